@@ -1,0 +1,219 @@
+Diphda-KVC bus plan
+===================
+
+Four buses cross the row of partitions. The append bus and the gather stream
+run west to east with one station register in each partition. The broadcast
+runs east to west and the notify bus west to east, both as feedthroughs that
+reach end to end in one cycle. The four partitions are copies of one layout,
+so every bus bit enters a partition on one side edge and leaves it on the
+other at the same height. The copies then connect straight across the 12 um
+channels, and one pin set serves all four positions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 10 19 26 14 18
+
+   * - Bus
+     - Direction
+     - Width
+     - Stations
+     - Layers
+     - Partition pins
+   * - Append
+     - west to east
+     - 515: valid, beat 2, data 512
+     - Ingress station in the west region, one in each partition
+     - M6 over the north bank row
+     - ``append_in_*`` west, ``append_out_*`` east
+   * - Gather stream
+     - west to east
+     - 769: valid, data 768
+     - One in each partition, output register in the east region
+     - M6 over the south bank row
+     - ``stream_in_*`` west, ``stream_out_*`` east
+   * - Broadcast
+     - east to west
+     - 288: read command 13, write command 12, coefficient row 261,
+       releases 2
+     - Launch register in the east region. Capture register in each
+       partition, ingress capture register in the west region.
+     - M4 and M6 in the central band
+     - ``broadcast_in_*`` east, ``broadcast_out_*`` west
+   * - Notify
+     - west to east
+     - 6: first wait, last wait, last done, layer 3
+     - Ingress registers in the west region, ring controller register in the
+       east region
+     - M4 and M6 in the central band
+     - ``notify_in_*`` west, ``notify_out_*`` east
+
+
+Append bus
+----------
+
+The ingress loads each accepted beat into its station register in the west
+region. Each partition copies ``append_in`` into its station one cycle later
+and drives ``append_out`` from that register, so a beat reaches ``u_part0``'s
+output five cycles after it is accepted. Partition Q loads the beat into its
+write buffer when ``append_in_beat`` equals ``part_id``. ``append_out`` of
+``u_part0`` feeds the sink store in the east region, which writes a sink beat
+from it in the same cycle.
+
+Gather stream
+-------------
+
+The stream station of each partition is the third rotator stage of row 3. It
+loads the partition's own beat when it has one and otherwise ``stream_in``.
+The top ties ``stream_in`` of ``u_part3`` to 0. ``stream_out`` of ``u_part0``
+feeds the output register in the east region, which drives ``str_``.
+
+Broadcast
+---------
+
+The ring controller loads the launch register in the east region once a cycle.
+The broadcast passes every partition without a register and reaches the
+ingress in the west region in the same cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Field
+     - Width
+     - Use
+   * - ``rd_valid``, ``rd_bank``, ``rd_row``, ``rd_coef_sel``
+     - 13
+     - Read command, loaded into each partition's capture register.
+   * - ``wr_valid``, ``wr_bank``, ``wr_row``
+     - 12
+     - Write command, loaded into each partition's capture register.
+   * - ``coef_valid``, ``coef_index``, ``coef_sel``, ``coef_data``
+     - 261
+     - Coefficient row, loaded from the input pins straight into coefficient
+       bank ``coef_sel``.
+   * - ``rel_first``, ``rel_last``
+     - 2
+     - Releases of beat 0 and beat 3, loaded by the ingress.
+
+The west region uses only the release fields of ``broadcast_out`` of
+``u_part3``.
+
+Notify
+------
+
+The ingress drives the notify bus from registers with one-cycle pulses. The
+bus passes the four partitions without a register, and the ring controller
+registers it in the east region.
+
+
+Pin positions
+-------------
+
+Positions are given in the partition's frame, with x = 0 at the west edge and
+y = 0 at the south edge. A west pin and its east partner always stand at the
+same y on the same layer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 36
+
+   * - Pins
+     - Edges
+     - Layer
+     - Height
+   * - ``append_in_*``, ``append_out_*``
+     - west, east
+     - M6
+     - Over the north bank row, y = 126 to 210 um
+   * - ``stream_in_*``, ``stream_out_*``
+     - west, east
+     - M6
+     - Over the south bank row, y = 0 to 84 um
+   * - ``broadcast_in_*``, ``broadcast_out_*``, ``notify_in_*``,
+       ``notify_out_*``
+     - east, west
+     - M4, M6
+     - Central band, y = 84 to 126 um
+   * - ``clk``, ``rst_n``, ``part_id``, ``test_mode``, ``scan_en``,
+       ``scan_in``, ``scan_out``
+     - north
+     -
+     - One position, the same in every copy
+
+The pins stand on free M6 tracks between the straps, spread evenly over their
+range. The specification, section Floorplan, counts the tracks. The
+stations stand in the central band and are reached from the pin rows by M5
+drops.
+
+
+Feedthroughs
+------------
+
+Every partition reserves 294 feedthroughs in its central band, one for each
+broadcast and notify bit. A feedthrough runs from its pin on one side edge to
+its partner on the other, on M4 or M6, with repeaters as needed and no
+register. The partition taps the read, write and coefficient fields of the
+broadcast on the way. The append and stream bits are not feedthroughs: each
+passes the partition's station register.
+
+
+Port budgets
+------------
+
+The partition is built to these budgets. Each includes the launching
+register's clock-to-output delay where the path starts at a register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Path inside the partition
+     - Budget
+   * - Input pin to station register (``append_in``, ``stream_in``)
+     - 300 ps
+   * - Station register to output pin (``append_out``, ``stream_out``)
+     - 200 ps
+   * - Feedthrough, pin to pin (broadcast, notify)
+     - 100 ps
+   * - Broadcast input pin to capture register or coefficient bank
+     - 200 ps
+
+The top paths that result, with about 120 ps from an east-region register
+through its channel to ``u_part0``, about 50 ps through the west channel to a
+west-region register, and about 10 ps for each 12 um channel between
+partitions:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 38 16
+
+   * - Top path
+     - Parts
+     - About
+   * - Broadcast, launch register to ``u_part3``'s capture register
+     - 120 + 3 x 100 + 3 x 10 + 200
+     - 650 ps
+   * - Broadcast, launch register to the ingress capture register
+     - 120 + 4 x 100 + 3 x 10 + 50
+     - 600 ps
+   * - Notify, ingress register to the ring controller's register
+     - 50 + 4 x 100 + 3 x 10 + 120
+     - 600 ps
+   * - Append or stream, station to the next partition's station
+     - 200 + 10 + 300
+     - 510 ps
+
+The slowest path, the broadcast from the east region through three partitions
+to ``u_part3``, leaves about 350 ps of the 1 ns cycle for the setup time, the
+30 ps setup uncertainty, the 5% OCV derate and the clock skew between the east
+region and ``u_part3``. The top is timed flat across both levels with
+extracted parasitics.
+
+
+Check against the routed design
+-------------------------------
+
+A project script holds the routed design to this plan, station for station.
+For every bus it counts the registers between source and destination, checks
+that the feedthroughs carry no register, and checks the layer, edge and height
+of every partition pin and of its partner. It runs after routing.

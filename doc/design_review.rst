@@ -1,0 +1,147 @@
+Diphda-KVC design review
+========================
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and had only the requirements and the plan. They worked concrete cases
+through it and reported the faults they could show. Cases R1 to R9 come from
+that review. Cases C1 to C6 come from a second review of the same kind, held
+on the plan as changed. Every case is fixed in the plan.
+
+Tests are the testbench's runs, selected by name with ``+test=NAME``.
+``make model`` runs the Murphi models of the ring controller.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 33 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Gather B, accepted one cycle after gather A's last read command,
+       overwrites the coefficients of A's last token in the rotators, meets
+       A on the single-port coefficient SRAM and meets A's sink beats on a
+       stream without ready.
+     - serious
+     - Acceptances at least 8 cycles apart, and none before the previous
+       stream would end. Two coefficient banks since C6.
+     - ``back_to_back``, ``make model``
+   * - R2
+     - A hold decided from the first beat of an evicting append reaches the
+       ingress after back-to-back beat 3 has passed, so a gather at t+6 sees
+       the new window with old coefficients or misses the token, and
+       one-token gathers starve the rewrite.
+     - serious
+     - The ingress holds every beat 3 until released. For an evicting append
+       ``req_ready`` is low from the hold to the end of the bank write, the
+       rewrite starts after the coefficient reads in flight, and beat 3 is
+       released after it.
+     - ``evict``
+   * - R3
+     - A bank write slipped by one frame still meets a read at the wrap of a
+       length-9 window, an early credit lets the next token reload the write
+       buffers, and a gather at t+6 reads the slot before its write.
+     - serious
+     - Each row write is issued only without a read of its bank and after the
+       layer's gathers have read the slot. No gather is accepted while a
+       committed write is unfinished, and beat 0 of the next token is
+       released only when no write is pending.
+     - ``wrap``, ``back_to_back``
+   * - R4
+     - A sink append to one layer meets a gather of another layer that reads
+       its sinks from the single-port sink store in every cycle, and one of
+       them loses data.
+     - serious
+     - The ingress holds beat 0 of every token. A sink append is released
+       only when no accepted gather has sink reads left, and no gather is
+       accepted until the sink is written.
+     - ``sinks``
+   * - R5
+     - Phase accumulators and coefficients survive a reset in SRAM, so keys
+       are rotated with stale coefficients and the first eviction adds to a
+       stale accumulator.
+     - serious
+     - A layer clear sets the accumulators to 0 and the coefficients to
+       (1.0, +0) and applies the staged settings. After a core reset every
+       layer is disabled until cleared.
+     - ``clear``, ``reset_core``
+   * - R6
+     - During a core reset the AXI slave still accepts reads of core
+       registers and of the table.
+     - serious
+     - The AXI slave accepts no address and no write data while either
+       domain is in reset.
+     - ``reset_core``, ``reset_reg``, ``reset_both``
+   * - R7
+     - Each partition side edge needs more pins than the central band has M4
+       and M6 tracks.
+     - serious
+     - Append and stream pins on M6 over the bank rows, with straps on a pitch
+       that leaves their tracks free. Broadcast and notify in the band.
+     - Floorplan check, global route of the partition
+   * - R8
+     - The last coefficient row of the first token lands one cycle before
+       use, so a capture stage would rotate dimensions 112 to 127 of the first
+       token with stale coefficients.
+     - minor
+     - Coefficient rows load straight from the broadcast pins into the
+       coefficient bank.
+     - ``workload``
+   * - R9
+     - With one sine value in a table row a rewrite needs over 130 cycles
+       against 80.
+     - minor
+     - Each table row holds the sine and cosine of two angles, one read for
+       each pair.
+     - ``evict``
+   * - C1
+     - A clear lets new appends overwrite slots that a running gather has not
+       read.
+     - serious
+     - A clear waits for every accepted gather to finish its bank and sink
+       reads.
+     - ``clear``
+   * - C2
+     - A clear in the middle of an append turns a window token into a sink
+       with three quarters missing.
+     - serious
+     - New first beats of the layer are held, started tokens commit under the
+       old settings, and then the clear runs.
+     - ``clear_mid``
+   * - C3
+     - Asynchronous assertion of one reset can corrupt the running domain and
+       the SRAMs.
+     - serious
+     - Assertion and release synchronized in each domain, synchronous resets
+       only, SRAM enables from registers.
+     - ``reset_core``, ``reset_reg``, ``reset_both``
+   * - C4
+     - A core reset in the middle of a token misaligns every later append.
+     - serious
+     - ``app_first`` port. After a reset the ingress discards beats until one
+       with ``app_first`` set.
+     - ``reset_core``
+   * - C5
+     - The ring controller is not told that a sink append waits.
+     - serious
+     - The notify bus reports a waiting beat 0 with its layer. The ring
+       controller closes ``req_ready``, waits for the accepted sink phases
+       and releases that token only.
+     - ``sinks``, ``make model``
+   * - C6
+     - A single coefficient register in each partition forces a gap between
+       back-to-back gathers.
+     - minor
+     - Two coefficient banks in each partition. The admission rule that kept
+       a gather waiting for the previous one's last read command is removed.
+     - ``back_to_back`` (gaps between gathers measured)
+
+Two points were not faults but are watched. The top's cell estimate has little
+margin once the frequency words, port buffers and hold buffers are counted,
+and two rotators a partition would bring the gather latency to the bound with
+no margin.
+
+The runs ``regs`` and ``empty`` cover the register map and the empty gather,
+which no case above needed.

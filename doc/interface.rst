@@ -1,0 +1,656 @@
+Diphda-KVC interface specification
+==================================
+
+This document specifies what you see at the ports and registers of
+``kvc_top`` and at the ports of the partition ``kvc_part``. Every port except
+the register port and the test ports belongs to ``clk`` and is sampled at its
+rising edge. A transfer on a valid/ready pair takes place at the edge that ends
+a cycle in which both are 1, and that cycle is called the cycle of the
+transfer. Formats, the rotation and the window rules are those of the
+specification, sections Function and Memories.
+
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 7 7 10 54
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Core clock, 1.0 GHz.
+   * - ``reg_clk``
+     - in
+     - 1
+     -
+     - Register clock, 500 MHz, rising edges on every second ``clk`` rising
+       edge.
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - Core reset, active low.
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - async
+     - Register-port reset, active low.
+   * - ``app_valid``
+     - in
+     - 1
+     - clk
+     - Append beat valid.
+   * - ``app_ready``
+     - out
+     - 1
+     - clk
+     - Append beat accepted when ``app_valid`` and ``app_ready`` are 1.
+   * - ``app_first``
+     - in
+     - 1
+     - clk
+     - 1 on beat 0 of a token, 0 on beats 1 to 3.
+   * - ``app_layer``
+     - in
+     - 3
+     - clk
+     - Layer of the token, sampled with beat 0.
+   * - ``app_data``
+     - in
+     - 512
+     - clk
+     - Beat b: bits [8i+7:8i] the key and bits [256+8i+7:256+8i] the value of
+       dimension 32b+i (i = 0 to 31), FP8 E4M3.
+   * - ``req_valid``
+     - in
+     - 1
+     - clk
+     - Gather request valid.
+   * - ``req_ready``
+     - out
+     - 1
+     - clk
+     - Gather request accepted when ``req_valid`` and ``req_ready`` are 1.
+   * - ``req_layer``
+     - in
+     - 3
+     - clk
+     - Layer to gather.
+   * - ``req_tag``
+     - in
+     - 8
+     - clk
+     - Returned on every beat of the gather.
+   * - ``str_valid``
+     - out
+     - 1
+     - clk
+     - Stream beat valid. The stream has no ready.
+   * - ``str_data``
+     - out
+     - 768
+     - clk
+     - Beat q of a token: bits [16i+15:16i] the BF16 key and bits
+       [512+8i+7:512+8i] the FP8 value of dimension 32q+i (i = 0 to 31).
+   * - ``str_tag``
+     - out
+     - 8
+     - clk
+     - ``req_tag`` of the gather.
+   * - ``str_last``
+     - out
+     - 1
+     - clk
+     - Last beat of the gather.
+   * - ``str_empty``
+     - out
+     - 1
+     - clk
+     - The gather had no tokens and no sinks.
+   * - ``axi_awvalid``, ``axi_awready``
+     - in, out
+     - 1, 1
+     - reg_clk
+     - Write address handshake.
+   * - ``axi_awaddr``
+     - in
+     - 12
+     - reg_clk
+     - Write byte address. There is no AWPROT.
+   * - ``axi_wvalid``, ``axi_wready``
+     - in, out
+     - 1, 1
+     - reg_clk
+     - Write data handshake.
+   * - ``axi_wdata``, ``axi_wstrb``
+     - in
+     - 32, 4
+     - reg_clk
+     - Write data and byte strobes.
+   * - ``axi_bvalid``, ``axi_bready``
+     - out, in
+     - 1, 1
+     - reg_clk
+     - Write response handshake.
+   * - ``axi_bresp``
+     - out
+     - 2
+     - reg_clk
+     - Write response.
+   * - ``axi_arvalid``, ``axi_arready``
+     - in, out
+     - 1, 1
+     - reg_clk
+     - Read address handshake.
+   * - ``axi_araddr``
+     - in
+     - 12
+     - reg_clk
+     - Read byte address. There is no ARPROT.
+   * - ``axi_rvalid``, ``axi_rready``
+     - out, in
+     - 1, 1
+     - reg_clk
+     - Read data handshake.
+   * - ``axi_rdata``, ``axi_rresp``
+     - out
+     - 32, 2
+     - reg_clk
+     - Read data and response.
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 1 in the test modes. It switches the SRAMs off.
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - Scan shift enable.
+   * - ``scan_in``
+     - in
+     - 12
+     -
+     - Chain inputs. Bits [2Q+1:2Q] feed the chains of ``u_partQ``, bits
+       [11:8] the four chains of the top.
+   * - ``scan_out``
+     - out
+     - 12
+     -
+     - Chain outputs, numbered as ``scan_in``.
+
+When ``str_valid`` is 0, ``str_data``, ``str_tag``, ``str_last`` and
+``str_empty`` are 0.
+
+``app_first`` was added to the planned ports after the design review (case
+C4). Without it a core reset in the middle of a token would leave the ingress
+counting beats from the wrong one, and every later append would be
+misaligned.
+
+Port timing
+~~~~~~~~~~~
+
+The block is built for these external delays. The register port is timed
+against ``reg_clk``, the other ports against ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Input delay
+     - Output delay
+   * - ``app_``
+     - 400 ps
+     - 400 ps
+   * - ``req_``
+     - 400 ps
+     - 400 ps
+   * - ``str_``
+     -
+     - 500 ps
+   * - ``axi_``
+     - 1.0 ns
+     - 1.0 ns
+
+
+Append
+------
+
+A token is four beats, b = 0 to 3, and beat b carries quarter b of the keys and
+values. You keep a presented beat, with ``app_valid`` and all its fields,
+stable until it is accepted. You set ``app_first`` on beat 0 only and present
+``app_layer`` with beat 0, where it is sampled.
+
+The ingress may hold any beat with ``app_ready`` at 0, so appends may stall. It
+looks at ``app_valid`` and ``app_first`` before it raises ``app_ready``. While
+it expects beat 0, a beat with ``app_first`` at 0 is accepted and discarded,
+which brings the ingress back in step with you after a core reset. While it
+expects beat 1, 2 or 3, ``app_first`` is ignored and the beat is taken as the
+expected one.
+
+The outcome of a token for layer L is decided when the ring controller
+releases its beat 0, a few cycles before beat 0 is accepted:
+
+- If the layer is disabled, the token is accepted and dropped.
+- If the layer has fewer sinks written than its sink count S, the token
+  becomes sink number sinks written, and sinks written grows by one.
+- Otherwise it is a window token, written to slot (base + head) mod 512. Head
+  advances modulo the length. If count is below the length, count grows by one.
+  Otherwise offset grows by one: the oldest token is evicted, and the layer's
+  phase accumulators and coefficients move to the new offset.
+
+A token whose beat 3 is accepted in cycle t is in every gather of its layer
+accepted after cycle t, until it is evicted or the layer is cleared, and in no
+gather accepted in cycle t or earlier. For a token that is kept, ``req_ready``
+is 0 from before beat 3 is accepted until the token can be gathered, so no
+gather is accepted while the token is half written.
+
+
+Gather request
+--------------
+
+A request for layer L accepted in cycle a returns the layer's window as of
+cycle a: its count n window tokens, oldest first, then its sinks written S'
+sink tokens, sink 0 first. Window keys are rotated with the layer's
+coefficients as of cycle a. Sink keys are converted to BF16 without rotation.
+Values pass unchanged.
+
+``req_ready`` is 0 while any of these holds:
+
+1. The core is in reset, or has left it and the ring controller is not idle
+   yet.
+2. Fewer than 8 cycles have passed since the previous acceptance.
+3. The previous gather's stream would not have finished, that is
+   a < a_prev + beats_prev, where beats_prev = 4 * (n + S') or 1 when the
+   gather was empty.
+4. An append's beat 3 has been released and its bank write has not finished,
+   or an evicting append is waiting for or doing its coefficient rewrite.
+5. A sink append is between the release of its beat 0 and the write of its
+   beat 3.
+6. A layer clear or disable is pending or running.
+
+When nothing else blocks, a request made while a gather streams is accepted at
+a_prev + max(8, beats_prev), and its stream follows the previous one without a
+gap.
+
+
+Gather stream
+-------------
+
+Beat x of a gather accepted in cycle a is on ``str_`` in cycle a + 16 + x. The
+requirements' bound is 18. Beats follow on every cycle without a gap until the
+last, which has ``str_last`` at 1. Window token j (j = 0 to n - 1) gives the
+beats x = 4j + q for its quarters q = 0 to 3, and sink k gives the beats
+x = 4n + 4k + q. Every beat carries ``str_tag`` = ``req_tag``.
+
+A gather of a layer with n = 0 and S' = 0, or of a disabled layer, returns one
+beat in cycle a + 16 with ``str_last`` = 1, ``str_empty`` = 1 and zero data.
+
+
+Register port
+-------------
+
+The register port is an AXI4-Lite slave on ``reg_clk`` with 12-bit byte
+addresses and 32-bit data. It handles one transaction at a time. If a write
+(address and data both present) and a read are pending together, the write
+goes first. Write address and write data may come in either order, and the
+slave raises ``axi_awready`` and ``axi_wready`` together once both valids are
+1. The response stays valid until you accept it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Response
+     - Code
+     - When
+   * - OKAY
+     - 0
+     - Access done.
+   * - SLVERR
+     - 2
+     - Write to a read-only register, or a transaction cut by a core reset
+       (read data 0).
+   * - DECERR
+     - 3
+     - Address not in the map below (read data 0).
+
+The strobes select bytes, and a partial write keeps the other bytes. Bits
+outside a register's fields read as 0 and ignore writes. The slave decodes all
+12 address bits, so an address that is not a multiple of 4 is not in the map.
+Response latency is not fixed. A table access waits while the phase engine
+runs a rewrite or a clear, and a clear or disable request waits while another
+one is pending or running. Their responses come later.
+
+Register map
+~~~~~~~~~~~~
+
+L is the layer (0 to 7) and m the pair (0 to 63). Every reset value is the
+value after a core reset. A register-port reset alone changes no register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 9 11 50
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x4B564301
+     - [31:0] block identifier.
+   * - 0x004
+     - STATUS
+     - RO
+     - 0
+     - [0] a clear or disable is pending or running, [1] a rewrite is running,
+       [15:8] enabled layers, bit 8+L for layer L.
+   * - 0x100 + 16L
+     - LAYER_BASE
+     - RW
+     - 0
+     - [8:0] base slot. Staged, applied at the next clear.
+   * - 0x104 + 16L
+     - LAYER_LENGTH
+     - RW
+     - 0
+     - [9:0] window length 1 to 512. Staged. The values 0 and above 512 read
+       back as written and act as 1 and 512.
+   * - 0x108 + 16L
+     - LAYER_SINKS
+     - RW
+     - 0
+     - [3:0] sink count 0 to 8. Staged. Values above 8 read back as written
+       and act as 8.
+   * - 0x10C + 16L
+     - LAYER_CTRL
+     - RW
+     - 0
+     - Write: [0] = 1 clears the layer and enables it with the staged
+       settings, [1] = 1 disables it. Bit 0 wins when both are set. Read:
+       [0] a clear or disable of this layer is pending or running,
+       [1] enabled, [13:4] count, [19:16] sinks written. A write with bits 0
+       and 1 at 0 does nothing.
+   * - 0x180 + 4L
+     - LAYER_OFFSET
+     - RO
+     - 0
+     - [31:0] evictions since the last clear of the layer, wrapping.
+   * - 0x200 + 4m
+     - FREQ[m]
+     - RW
+     - 0
+     - [31:0] phase increment of pair m at each eviction, a fraction of a
+       turn.
+   * - 0x300
+     - TABLE_ADDR
+     - RW
+     - 0
+     - [7:0] row of the quarter-wave table.
+   * - 0x304
+     - TABLE_WDATA_LO
+     - RW
+     - 0
+     - [31:0] bits 31:0 of the next row write.
+   * - 0x308
+     - TABLE_WDATA_HI
+     - RW
+     - 0
+     - [31:0] bits 63:32 of the row. A write to this register writes
+       {TABLE_WDATA_HI, TABLE_WDATA_LO} to row TABLE_ADDR and then increments
+       TABLE_ADDR modulo 256. A read returns the value last written.
+   * - 0x30C
+     - TABLE_RDATA_LO
+     - RO
+     -
+     - [31:0] bits 31:0 of row TABLE_ADDR, read from the table at this access.
+   * - 0x310
+     - TABLE_RDATA_HI
+     - RO
+     -
+     - [31:0] bits 63:32 of row TABLE_ADDR, read from the table at this
+       access. Then TABLE_ADDR is incremented modulo 256.
+
+The response to a LAYER_CTRL write comes when the ring controller has taken
+the request, before the clear has finished. LAYER_CTRL bit 0 tells you when it
+has. The response to a TABLE_WDATA_HI write comes after the row is written.
+The table contents survive both resets.
+
+A clear takes these steps. New first beats of the layer are held. Tokens of
+the layer whose beat 0 was accepted before finish under the old settings.
+Every accepted gather finishes its bank and sink reads while ``req_ready`` is
+0. The layer's accumulators are set to 0 and its coefficients to (1.0, +0),
+which takes about 40 cycles. The staged settings are applied with count, head,
+sinks written and offset at 0, the layer is enabled, and held beats are
+released. A disable takes the same steps, leaves the memories as they are and
+ends with the layer disabled.
+
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 66
+
+   * - Reset
+     - Minimum length
+     - Effect
+   * - ``rst_n`` alone
+     - 8 ``clk`` cycles
+     - Every window is empty, every layer disabled, configuration registers
+       and frequency words are 0. ``app_ready`` and ``req_ready`` are 0. No
+       stream beat is driven, and a stream in progress is cut without
+       ``str_last``. The SRAM contents survive but are not used until a layer
+       is cleared. The AXI slave accepts nothing, and a transaction whose
+       response has not been presented ends with SLVERR and read data 0. The
+       ingress discards beats until one with ``app_first`` at 1.
+   * - ``reg_rst_n`` alone
+     - 4 ``reg_clk`` cycles (8 ``clk`` cycles)
+     - The AXI slave returns to idle with ``axi_bvalid`` and ``axi_rvalid`` at
+       0. The core keeps running. A core access already started completes in
+       the core, and its response is lost.
+   * - Both
+     - as above
+     - Either order, any overlap. The result is that of both resets.
+
+Both reset pins may change at any time. The block synchronizes assertion and
+release to the clock of each domain. A shorter pulse than the minimum is not
+allowed.
+
+No port accepts a transfer while the logic behind it is in reset.
+``app_ready`` and ``req_ready`` are 0 while the core is in reset.
+``axi_awready``, ``axi_wready`` and ``axi_arready`` are 0 while either domain
+is in reset, and until the slave is idle after it. From the first cycle after
+a reset ends you may present a transfer. It is accepted once the logic behind
+the port is ready, and the ready output stays 0 until then.
+
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Requests
+     - Outcome
+   * - Append and gather of one layer
+     - A gather accepted after the cycle in which beat 3 is accepted includes
+       the token, one accepted in that cycle or earlier excludes it. A gather
+       accepted before beat 0 is accepted therefore always excludes it.
+   * - Evicting append and gather of one layer
+     - As above. The gather that includes the token also uses the new offset's
+       coefficients, the one that excludes it the old ones.
+   * - Append and gather of different layers
+     - The gather's contents do not depend on the append. Its acceptance may
+       wait by rules 4 and 5 of section Gather request.
+   * - Evicting append and a gather still to read the evicted token
+     - The gather returns the old token. The bank write waits until it has
+       been read.
+   * - Sink append and a gather's sink phase, any layers
+     - The sink append's beat 0 is held until no accepted gather has sinks
+       left to stream. A gather of the sink's layer accepted before that beat
+       is accepted excludes the sink. A gather requested meanwhile is
+       accepted after the sink is written and includes it.
+   * - Append and clear or disable of its layer
+     - Each token falls wholly before or wholly after the clear. A token
+       whose beat 0 is accepted before the request is taken finishes under the
+       old settings and is then removed by the clear. A beat 0 presented
+       while the clear is pending is held, and a token whose beat 0 is
+       accepted after the clear has finished is the first token after it.
+       Which side a token falls on when the AXI write and beat 0 come close
+       together is free.
+   * - Gather and clear or disable
+     - A gather accepted before the request was taken returns its full window.
+       Later gathers wait and see the cleared (empty) or disabled layer. Which
+       side a gather falls on when the two come close together is free.
+   * - Two clears or disables
+     - Handled one at a time in the order their writes complete. The second
+       write's response waits.
+   * - Staged setting write and a clear of that layer
+     - A clear applies the staged values as they are when it applies them.
+       Whether a write made while the clear is pending is taken is free. Wait
+       for LAYER_CTRL bit 0 to read 0 first.
+   * - FREQ write and a rewrite
+     - Each accumulator row uses the frequency words as they are when it is
+       read, so a rewrite may use old words for some pairs and new for
+       others. Which is free.
+   * - Table access and a rewrite or clear
+     - Done one after the other. A rewrite that starts in the same cycle as a
+       table access goes first. A rewrite uses the table as it is when it
+       starts.
+   * - Two AXI transactions
+     - One at a time. A pending write goes before a pending read. Address and
+       data of a write may come in either order.
+   * - AXI transaction and a core reset
+     - See section Resets. The transaction's effect on core state is lost in
+       the reset.
+   * - AXI transaction and a register-port reset
+     - See section Resets. A core access already started takes effect.
+   * - Append or gather and a core reset
+     - A stream in progress is cut without ``str_last``. A token not fully
+       committed is lost. After the reset the ingress discards beats until
+       one with ``app_first`` at 1.
+   * - Register read of layer state and an append
+     - The value is the one in the cycle in which the core performs the read.
+       Its order against an append is free.
+   * - Two layers with overlapping slot ranges
+     - Appends of each layer overwrite the other's tokens in the common slots.
+       The block does not check this.
+
+
+Partition ports
+---------------
+
+All partition ports belong to ``clk``. West-to-east buses have their station
+register inside the partition. The broadcast and notify buses pass through
+without a register, and the partition taps the broadcast into its own capture
+register and coefficient banks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 7 7 8 48
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - north
+     - Core clock.
+   * - ``rst_n``
+     - in
+     - 1
+     - north
+     - Synchronized core reset from the top, registered once before use.
+   * - ``part_id``
+     - in
+     - 2
+     - north
+     - Position Q, tied at the top.
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1, 1
+     - north
+     - Test mode and scan shift enable.
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 2, 2
+     - north
+     - The partition's two chains.
+   * - ``append_in_valid``, ``append_in_beat``, ``append_in_data``
+     - in
+     - 1, 2, 512
+     - west
+     - Append beat from the west.
+   * - ``append_out_valid``, ``append_out_beat``, ``append_out_data``
+     - out
+     - 1, 2, 512
+     - east
+     - Registered copy of ``append_in``.
+   * - ``stream_in_valid``, ``stream_in_data``
+     - in
+     - 1, 768
+     - west
+     - Stream beat from the west.
+   * - ``stream_out_valid``, ``stream_out_data``
+     - out
+     - 1, 768
+     - east
+     - Registered: the partition's own beat when it has one, otherwise
+       ``stream_in``.
+   * - ``notify_in_first_wait``, ``notify_in_last_wait``,
+       ``notify_in_last_done``, ``notify_in_layer``
+     - in
+     - 1, 1, 1, 3
+     - west
+     - Ingress notices to the ring controller.
+   * - ``notify_out_*``
+     - out
+     - 6
+     - east
+     - Same fields, wired straight through.
+   * - ``broadcast_in_rd_valid``, ``_rd_bank``, ``_rd_row``, ``_rd_coef_sel``
+     - in
+     - 1, 3, 8, 1
+     - east
+     - Read command for one row of every partition.
+   * - ``broadcast_in_wr_valid``, ``_wr_bank``, ``_wr_row``
+     - in
+     - 1, 3, 8
+     - east
+     - Write command. The partition writes write-buffer quarter
+       ``wr_row[1:0]``.
+   * - ``broadcast_in_coef_valid``, ``_coef_index``, ``_coef_sel``,
+       ``_coef_data``
+     - in
+     - 1, 3, 1, 256
+     - east
+     - Coefficient row R = ``coef_index`` for coefficient bank ``coef_sel``.
+       ``u_partQ`` takes rows 2Q and 2Q+1.
+   * - ``broadcast_in_rel_first``, ``broadcast_in_rel_last``
+     - in
+     - 1, 1
+     - east
+     - Releases for the ingress, not used in the partition.
+   * - ``broadcast_out_*``
+     - out
+     - 288
+     - west
+     - Same fields, wired straight through.
+
+The partition's port budgets are given in the bus plan, section Port budgets.

@@ -1,0 +1,806 @@
+Diphda-KVC specification
+========================
+
+Diphda-KVC keeps the sliding key and value windows of one KV head for up to
+eight local-attention layers of an LLM decode accelerator. A chip carries 32
+such blocks. Keys and values arrive on the west edge from the projection unit,
+four 512-bit beats a token, and are stored in 32 single-port SRAM banks
+interleaved by token. The attention engine on the east edge requests a layer's
+window and receives it as a stream of 768-bit beats, one token every four
+cycles, with every window key re-rotated to the layer's current offset and the
+layer's pinned sink tokens at the end. Configuration, the pair frequencies and
+the quarter-wave sine table are reached through an AXI4-Lite port at half the
+core clock.
+
+The block is built in ASAP7 at 1.0 GHz as a top level, ``kvc_top``, and four
+copies of one hardened partition, ``kvc_part`` (instances ``u_part0`` to
+``u_part3``). Partition ``u_partQ`` holds dimensions 32Q to 32Q+31 of every key
+and value, which are the RoPE pairs 16Q to 16Q+15, in eight 256x128 banks, and
+re-rotates them with four rotators. The rotator count is the parameter
+``ROTATORS`` of ``kvc_part``. Only 4 is implemented, and the RTL stops with an
+error at elaboration for any other value. The copies stand west to east in the
+order ``u_part3``, ``u_part2``, ``u_part1``, ``u_part0``, so quarter 0, the
+first beat of every streamed token, comes from the copy next to the east edge.
+The only input that differs between copies is ``part_id``, tied at the top.
+
+The top holds the append ingress in a narrow west region. An east region holds
+the ring controller, the phase engine, the sink store, the output assembly,
+the register file and the AXI slave. The ring controller keeps each layer's
+pointers, issues every bank read and write, and enforces the ordering rules
+below. The phase engine keeps the phase accumulators, the quarter-wave table
+and the current coefficients.
+
+The ports, the registers and what you see at them are specified in the
+interface specification. The buses that cross the partitions are planned in
+the bus plan.
+
+
+Function
+--------
+
+Windows and sinks
+~~~~~~~~~~~~~~~~~
+
+Each layer L has a base slot, a window length of 1 to 512 slots and a sink
+count S of 0 to 8. You write them into staging registers, and they take effect
+when you clear the layer. The window occupies slots base to base + length - 1,
+counted modulo 512. The block does not check that the slot ranges of two layers
+are disjoint.
+
+After a clear the first S tokens appended to the layer become its sinks 0 to
+S - 1. They stay in the sink store until the next clear. Every later token is a
+window token, written to slot (base + head) mod 512, after which head advances
+modulo the length. While count is below the length it grows by one. Once the
+window is full each new token replaces the oldest one, count stays at the
+length, and the layer's offset grows by one. The offset is the number of
+evictions since the clear.
+
+A gather returns the layer's window tokens oldest first, then its sinks, sink 0
+first. The oldest window token sits (head - count) mod length slots after
+base.
+
+Offsets and coefficients
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Keys arrive rotated for their absolute position. The gather re-rotates every
+window key of pair m by minus the layer's offset times the pair's frequency,
+which moves the oldest window token to the position right after the sinks.
+
+The phase engine keeps this angle as a 32-bit fraction of a turn. The phase
+accumulator of layer L and pair m holds
+``acc[L][m] = (offset[L] * freq[m]) mod 2^32``. It is kept by addition: every
+eviction adds ``freq[m]`` to all 64 accumulators of the layer, and a clear sets
+them to 0. The angle is ``theta = 2 * pi * acc[L][m] / 2^32``, and the
+coefficient for a rotation by minus theta is ``c = cos(theta)``,
+``s = -sin(theta)``.
+
+The cosine and sine come from a quarter-wave table that you load through the
+register port. For angle index k (0 to 511) it holds ``TS[k]``, intended as
+``sin(k * 2 * pi / 2048)``, and ``TC[k]``, intended as the cosine, both BF16.
+The hardware treats them as opaque 16-bit words. The lookup truncates the
+accumulator to ``idx = acc[31:21]`` and splits it into the quadrant
+``q = idx[10:9]`` and ``k = idx[8:0]``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - q
+     - cos
+     - sin
+   * - 0
+     - TC[k]
+     - TS[k]
+   * - 1
+     - -TS[k]
+     - TC[k]
+   * - 2
+     - -TC[k]
+     - -TS[k]
+   * - 3
+     - TS[k]
+     - -TC[k]
+
+Negation flips bit 15 and nothing else. The coefficient is c = cos and
+s = sin with bit 15 flipped. A clear writes c = 0x3F80 (1.0) and s = 0x0000 for
+every pair of the layer, without a table lookup.
+
+Rotation arithmetic
+~~~~~~~~~~~~~~~~~~~
+
+Keys and values are FP8 E4M3 with sign s, a 4-bit exponent e, a 3-bit fraction
+f and bias 7. For e = 0 the value is (-1)^s * f/8 * 2^-6, which covers zero and
+the subnormals. The code e = 15, f = 7 is NaN with either sign. Every other
+code has the value (-1)^s * (1 + f/8) * 2^(e-7), so the largest magnitude is
+448 and there is no infinity. BF16 has a sign, an 8-bit exponent with bias 127
+and a 7-bit fraction, as in IEEE 754.
+
+For pair m the rotator takes the keys k0 (dimension 2m) and k1 (dimension
+2m+1) and the BF16 coefficients c and s, and forms::
+
+   y0 = k0*c - k1*s      (dimension 2m)
+   y1 = k0*s + k1*c      (dimension 2m+1)
+
+Each output is rounded to BF16 by these rules, applied in order. Every
+implementation, the reference model included, must match them bit for bit.
+
+1. If k0 or k1 is NaN, or c or s has exponent field 255 (infinity or NaN),
+   both outputs are the canonical NaN 0x7FC0.
+2. A coefficient with exponent field 0 (zero or subnormal) is taken as zero.
+3. The exact value v of the output is formed, with exact products and an
+   exact sum.
+4. If v is exactly zero the output is +0 (0x0000).
+5. Otherwise v is rounded to 8 significant bits (hidden bit and 7 fraction
+   bits), to nearest with ties to even, with an unbounded exponent. A rounded
+   magnitude below 2^-126 gives zero with the sign of v (0x0000 or 0x8000). A
+   rounded magnitude of 2^128 or more gives infinity with the sign of v
+   (0x7F80 or 0xFF80). Any other result is the normal BF16 value.
+
+Values pass through unchanged. Sink keys are not rotated but converted exactly
+to BF16. FP8 NaN becomes 0x7FC0, zero keeps its sign (0x0000 or 0x8000), and
+every other value, subnormals included, becomes the normal BF16 of the same
+value.
+
+
+Memories
+--------
+
+Every SRAM sits behind a wrapper with the ports ``clk``, ``ce``, ``we``,
+``addr``, ``wdata``, ``rdata`` and ``test_mode``. The wrapper passes ``ce`` to
+the macro while ``test_mode`` is 0 and holds it off while ``test_mode`` is 1.
+Read data is valid in
+the cycle after the read and is captured in that cycle. Every memory is
+single-port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 12 56
+
+   * - Memory
+     - Macro
+     - Count
+     - Row layout
+   * - Bank store
+     - fakeram_256x128
+     - 8 in each partition
+     - Slot s is in bank s mod 8 at rows 4*(s div 8) + r, r = 0 to 3. Row r of
+       ``u_partQ`` holds dimensions 32Q+8r+i (i = 0 to 7): the key at bits
+       [8i+7:8i] and the value at bits [64+8i+7:64+8i].
+   * - Phase accumulators
+     - fakeram_256x64
+     - 1, east region
+     - Row 32L + (m >> 1) holds acc[L][m] at bits [32*(m & 1)+31 : 32*(m & 1)].
+   * - Quarter-wave table
+     - fakeram_256x64
+     - 1, east region
+     - Row k >> 1 holds angle k in half h = k & 1: TS[k] at bits
+       [32h+15:32h], TC[k] at bits [32h+31:32h+16].
+   * - Coefficients
+     - fakeram7_64x256
+     - 1, east region
+     - Row 8L + R holds pairs 8R to 8R+7. Pair p = m - 8R has c at bits
+       [32p+15:32p] and s at bits [32p+31:32p+16].
+   * - Sink keys, sink values
+     - fakeram7_256x256
+     - 1 each, east region
+     - Row (8L + j)*4 + q holds the 32 keys (values) of quarter q of sink j of
+       layer L, lane i at bits [8i+7:8i].
+
+That makes 37 SRAMs: 32 banks and five in the east region.
+
+Inside a partition, row r of a token covers the pairs 4r to 4r+3 of the
+partition's 16. Coefficient row 2Q holds the first eight pairs of ``u_partQ``
+and row 2Q+1 the last eight, so rows 0 and 1 of a token use the first half and
+rows 2 and 3 the second.
+
+
+Gather pipeline
+---------------
+
+A gather request is accepted in cycle a, at the clock edge that ends cycle a.
+The ring controller takes the layer's window as of cycle a, n window tokens and
+S' sinks, and turns it into beat slots x = 0 to beats - 1. Window token j
+gives the slots x = 4j + r, one for each row r. Sink k gives the slots
+x = 4n + 4k + q, one for each quarter q. A gather with no tokens and no sinks,
+or of a disabled layer, has the single empty slot x = 0. The ring controller
+issues one slot a cycle, and each slot becomes one beat on ``str_`` exactly 11
+cycles after it is issued.
+
+All four partitions receive each read command in the same cycle and work in
+lockstep. Each reads its row of the token, rotates it, and after the fourth row
+puts its 768-bit beat into its stream station, in the same cycle as the other
+three. The stream moves one station a cycle toward the east, so the beats of
+``u_part0``, ``u_part1``, ``u_part2`` and ``u_part3`` leave the east region on
+consecutive cycles, and the next token follows without a gap.
+
+Latency
+~~~~~~~
+
+The table uses one convention: a register "loaded at the end of cycle X" takes
+its value at the edge that ends cycle X and holds it during cycle X+1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 60 24
+
+   * - Loaded at the end of
+     - Register or memory
+     - Unit
+   * - a
+     - Request register. The window and the coefficients as of cycle a belong
+       to the gather.
+     - ring controller
+   * - a+1+k
+     - Coefficient SRAM, read of row k of the order R = 0, 2, 4, 6, 1, 3, 5, 7
+       (k = 0 to 7).
+     - phase engine
+   * - a+2+k
+     - Broadcast launch register: ``coef_valid``, ``coef_index`` = R,
+       ``coef_sel`` and ``coef_data``.
+     - ring controller
+   * - a+3+k
+     - Coefficient bank ``coef_sel`` of every partition, straight from its
+       broadcast input pins. ``u_partQ`` loads row 2Q (k = Q) into half 0 and
+       row 2Q+1 (k = 4+Q) into half 1. The last load is at the end of a+10.
+     - partition
+   * - a+5+x
+     - Broadcast launch register with slot x. For a window slot this is the
+       read command: ``rd_bank`` = slot mod 8, ``rd_row`` = 4*(slot div 8) + r
+       and ``rd_coef_sel``. The beat descriptor (valid, kind, tag, last, sink
+       row) enters a delay line.
+     - ring controller
+   * - a+6+x
+     - Capture register (command station).
+     - partition
+   * - a+7+x
+     - Bank SRAM read, ``ce`` and ``addr`` from the capture register.
+     - partition
+   * - a+8+x
+     - Read-mux register, 8:1 by the registered bank number.
+     - partition
+   * - a+9+x
+     - Rotator stage 1, which reads half r div 2 of coefficient bank
+       ``rd_coef_sel``. Values are delayed beside the rotators.
+     - partition
+   * - a+10+x
+     - Rotator stage 2.
+     - partition
+   * - a+11+x
+     - Rotator stage 3. Rows 0 to 2 go into the collector.
+     - partition
+   * - a+14+4j
+     - Stage 3 of row 3 of token j is the stream station itself. All four
+       partitions load their beat of token j at this edge.
+     - partition
+   * - a+14+x
+     - Sink SRAMs, read of row (8L + k)*4 + q for a sink slot.
+     - sink store
+   * - a+15+x
+     - Output register: ``stream_out`` of ``u_part0`` for a window slot, the
+       converted sink row for a sink slot, zero for the empty slot.
+     - output assembly
+
+Beat x is on ``str_`` during cycle a+16+x. The beat of ``u_partQ`` for window
+token j is beat x = 4j + Q. It is loaded into the stations at the end of
+a+14+4j and needs Q more stations to reach ``u_part0``, so row r and beat q of
+a token share the slot number and the stream has no gaps. The first beat comes
+16 cycles after acceptance, against the requirements' bound of 18.
+
+A stream station loads its own beat when it has one and otherwise the beat on
+``stream_in``. With four rotators the two never coincide, because a partition's
+own beats are four cycles apart and the three beats from the west arrive in
+between. The top ties ``stream_in`` of ``u_part3`` to zero.
+
+Coefficient broadcast
+~~~~~~~~~~~~~~~~~~~~~
+
+The broadcast carries 256 coefficient bits a cycle, while four partitions in
+lockstep need 512 bits a cycle during the first token. The coefficient rows
+therefore start four cycles ahead of the read commands, and the first halves go
+out before the second halves. The last row, the second half of ``u_part3``, is
+loaded at the end of a+10 and first used by stage 1 of row 2 of token 0 in
+cycle a+11. Any capture stage between the broadcast pins and the coefficient
+bank would make that row late, so there is none.
+
+Each partition has two coefficient banks. Accepted gathers alternate between
+them, bank 0 first after reset, and every read command names its bank. A gather
+can therefore load its coefficients while the previous gather still rotates
+with the other bank. The third gather reuses the first one's bank. Its first
+half-0 load comes at the end of its own cycle +3 and its first half-1 load at
++7, so it needs to be accepted no earlier than a + 4n + 3 after a first gather
+of n window tokens accepted in a. The admission rules guarantee at least
+a + 4n + 8.
+
+Sinks and empty gathers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+After the window tokens the ring controller issues the sink slots at the same
+cadence. The sink store reads one 256-bit key row and one value row a cycle,
+the output assembly converts the 32 keys to BF16 and loads the beat into the
+output register. An empty gather issues one slot, and the output register
+carries ``str_last`` and ``str_empty`` with zero data. The last slot of every
+gather carries ``str_last``.
+
+
+Append path
+-----------
+
+A token arrives as four beats, beat b carrying quarter b. The ingress in the
+west region accepts a beat on ``app_valid`` and ``app_ready``, holds it in its
+station register in the next cycle, and the append bus carries it through the
+stations of ``u_part3``, ``u_part2``, ``u_part1`` and ``u_part0``, one cycle
+each. Partition Q loads beat Q into its 512-bit write buffer (keys in bits
+255:0, values in bits 511:256) when ``append_in_valid`` is set and
+``append_in_beat`` equals ``part_id``. With back-to-back beats all four
+partitions load in the same cycle, the one after beat 3 is accepted. After
+``u_part0`` the bus ends at the sink store.
+
+The ingress holds beat 0 and beat 3 of every token, with ``app_ready`` low,
+until the ring controller releases them. It tells the ring controller over the
+notify bus, with one-cycle pulses from registers:
+
+- ``first_wait`` with the layer, when it starts holding beat 0,
+- ``last_wait``, when it starts holding beat 3,
+- ``last_done``, in the cycle after beat 3 is accepted.
+
+The ring controller registers the notify bus, decides in the next cycle, and
+puts ``rel_first`` or ``rel_last`` into the broadcast launch register. The
+ingress captures the broadcast at its input and raises ``app_ready`` from a
+register one cycle later. A held beat is therefore accepted five cycles after
+it is first presented if the ring controller releases it at once.
+
+The outcome of a token is decided when its beat 0 is released. A token for a
+disabled layer is accepted and dropped. While the layer has fewer sinks than S
+the token becomes the next sink. Otherwise it is a window token, which evicts
+when count equals the length.
+
+For a window token the ring controller commits on ``last_done``. The commit
+updates head, count and offset two cycles after beat 3 was accepted, and sets
+up the token's bank write. The partitions write quarter r of their write buffer
+to the slot's bank and row when the write command for row r arrives in their
+capture register, one cycle after the capture, as for a read. A token that does
+not wait for anything takes about 17 cycles at the append port, mostly the two
+release loops and the bank write.
+
+
+Gather admission
+----------------
+
+The interface specification, section Gather request, lists when ``req_ready``
+is low. The reasons are these:
+
+- While the core is in reset and until the ring controller is idle, the
+  pipeline state is not defined.
+- Acceptances are at least 8 cycles apart because each gather reads eight rows
+  from the single-port coefficient SRAM in cycles a+1 to a+8.
+- The stream has no ready, so a gather's first beat (a+16) may not come before
+  the previous gather's last beat (a_prev + 15 + beats_prev).
+- An append whose beat 3 has been released changes the window at its commit
+  and its slot's contents at its bank write, and an evicting append also
+  changes the coefficients. No gather may be accepted between these changes.
+- A sink append writes the single-port sink store and changes the sink count.
+- A layer clear changes the window, the coefficients and the settings.
+
+A successor requested while a gather streams is therefore accepted at
+a_prev + max(8, beats_prev) when nothing else blocks, and its stream follows
+without a gap. A run of one-token gathers streams at half rate because of the
+8-cycle spacing.
+
+
+Ordering rules
+--------------
+
+These rules keep every gather equal to the window, the sinks and the
+coefficients of its layer as of its acceptance.
+
+Snapshot and commit
+~~~~~~~~~~~~~~~~~~~
+
+The ring controller copies the layer's oldest slot, count and sink count into
+the gather when it accepts the request, and reads the coefficients from SRAM in
+the next eight cycles. A commit changes head, count, sinks written and offset
+in one cycle. Between an append's release of beat 3 and the end of its bank
+write no gather is accepted, so every gather sees a committed token together
+with its data.
+
+Holds and releases
+~~~~~~~~~~~~~~~~~~
+
+The ring controller releases beat 0 of a token only when no bank write is
+pending, so a partition's write buffer is never reloaded while it still holds
+data to be written. Beat 0 of a layer with a clear pending is not released.
+For a sink append the release also waits for the sink store, as described
+below.
+
+It releases beat 3 of a dropped, sink or non-evicting window token at once.
+For an evicting token it first has the coefficients rewritten. A release
+decided after beat 0 would reach the ingress after back-to-back beats had
+passed, which is why every beat 3 is held.
+
+Write scheduling and the wrap hazard
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ring controller keeps one pending bank write, a slot and its four rows. It
+issues the rows in order through the write fields of the launch register. Row
+r goes out in a cycle in which the read command in the same launch register
+does not address the slot's bank, and in which neither the active gather nor
+the waiting gather of the same layer still has to read the slot. The second
+condition is the wrap hazard: an evicting token goes to the slot of the oldest
+token, which a gather accepted earlier may not have read yet. Gathers read the
+oldest token first, so the wait is at most one token time. In practice the
+rewrite that comes before the release outlasts it. The write is done when row 3
+has been issued.
+
+The ring controller never sends a read and a write for the same bank in the
+same cycle.
+
+Sink appends
+~~~~~~~~~~~~
+
+When the notify bus reports a waiting beat 0 whose layer has fewer sinks than
+S, the ring controller drops ``req_ready``. It waits until neither the active
+nor the waiting gather has sink reads left, then releases that token only. The
+beats travel along the append bus, and the sink store writes keys and values to
+row (8L + j)*4 + b as each beat leaves ``u_part0``. Beat 3 is released at once
+on ``last_wait``. The commit increments sinks written when beat 3 has been
+written, five cycles after it was accepted, and then ``req_ready`` may rise.
+
+Evicting appends
+~~~~~~~~~~~~~~~~
+
+On ``last_wait`` of an evicting token the ring controller drops ``req_ready``.
+It waits until no coefficient read for a gather is in flight and no accepted
+gather still has to read its coefficients, then starts the phase engine's
+rewrite of the layer. The rewrite reads the layer's 32 accumulator rows, adds
+the frequencies, writes the rows back, reads the table once for each of the 64
+pairs and writes the 8 coefficient rows. When it ends, the ring controller
+releases beat 3, commits on ``last_done`` and keeps ``req_ready`` low until the
+bank write is done. A gather accepted earlier already holds its coefficients in
+its coefficient bank. Because new gathers wait, a run of short gathers cannot
+starve the rewrite.
+
+Layer clear
+~~~~~~~~~~~
+
+A clear request holds every new beat 0 of the layer. Tokens of the layer whose
+beat 0 has been released finish under the old settings. ``req_ready`` is low
+from the request on. The ring controller then waits until every accepted gather
+has finished its bank and sink reads, so that no slot or sink row is reused
+under a gather that still needs it. The phase engine writes the layer's
+accumulators to 0 and its coefficients to (1.0, +0), about 40 cycles. The
+staged base, length and sink count are applied with count, head, sinks written
+and offset at 0, the layer is enabled, and the held beat is released. A disable
+takes the same path without the phase engine's writes and leaves the layer
+disabled. One clear is handled at a time.
+
+
+Resets
+------
+
+Each domain has its own reset pin: ``rst_n`` for the core (``clk``) and
+``reg_rst_n`` for the register port (``reg_clk``). The reset synchronizer turns
+each into a reset of its own domain through two plain flops, for assertion and
+release alike, so every register sees a reset only at a clock edge. There is no
+asynchronous reset in the design. Control state and valid bits have a
+synchronous reset, and wide data registers have none. The partitions receive
+the synchronized core reset on their ``rst_n`` pin and register it once. Every
+SRAM enable and write enable comes from a register, so a reset cannot cut an
+SRAM access short or start one.
+
+The minimum lengths at the pins are 8 ``clk`` cycles for ``rst_n`` and 4
+``reg_clk`` cycles for ``reg_rst_n``. The synchronizer delays both edges of a
+pulse by two edges of its clock, or by three when the pin changes near an
+edge, so the synchronized core reset lasts at least seven ``clk`` cycles and
+the synchronized register-port reset at least three ``reg_clk`` cycles. One
+edge in reset clears a register. The rest covers the partitions' reset
+register, which delays both edges by one more cycle, and the AXI slave, which
+samples the core reset only at ``reg_clk`` edges and must see it to end a
+transaction in progress.
+
+A core reset alone empties every window, disables every layer, sets the
+configuration registers and frequency words to 0 and cuts a stream in
+progress. SRAM contents survive but are not used until a layer is cleared,
+because phase accumulators and coefficients are not reset. A register-port
+reset alone returns the AXI slave to idle while the core keeps running. The
+interface specification, section Resets, gives what you see at the ports.
+
+
+Protocol model
+--------------
+
+The ring controller's ordering rules are model-checked in Murphi, and
+``make model`` runs the checks. One model covers the messages between the
+ingress, the ring controller, the phase engine and one partition, and one
+covers the ring controller's pipeline cycle by cycle. Both are checked at two
+layers, windows of two slots, one sink and two banks.
+
+
+Floorplan
+---------
+
+Top level
+~~~~~~~~~
+
+The die is 695 um by 230 um, a 3:1 rectangle with its long side west to east.
+The partitions stand in one row between y = 10 um and y = 220 um, with 12 um
+channels between every two neighbouring blocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - Block
+     - x (um)
+     - Contents
+   * - West region
+     - 0 to 25
+     - Append ingress, ``app_`` pins on the west edge.
+   * - ``u_part3``
+     - 37 to 167
+     - Partition, dimensions 96 to 127.
+   * - ``u_part2``
+     - 179 to 309
+     - Partition, dimensions 64 to 95.
+   * - ``u_part1``
+     - 321 to 451
+     - Partition, dimensions 32 to 63.
+   * - ``u_part0``
+     - 463 to 593
+     - Partition, dimensions 0 to 31.
+   * - East region
+     - 605 to 695
+     - Coefficient and phase SRAMs next to ``u_part0``, ring controller,
+       register file, the two sink SRAMs and the output assembly along the
+       east edge with the ``req_`` and ``str_`` pins.
+
+A strip 10 um high along the north edge carries the clock trunk, the resets,
+``scan_en`` and ``test_mode``. The ``axi_`` pins are on the north edge above
+the east region. Each partition has its ``clk``, ``rst_n``, scan and
+``part_id`` pins on its north edge, at the same position in every copy. The
+10 um along the south edge stay free of cells.
+
+Partition
+~~~~~~~~~
+
+A partition is 130 um by 210 um. Its eight banks (16.72 um by 84 um each)
+stand in two rows of four, one row along the north edge (y = 126 to 210 um)
+and one along the south edge (y = 0 to 84 um), with their pin edges toward
+pin-access channels. The central band between the rows is 42 um high and holds
+the bank select, the write buffer, the rotators, the coefficient banks, the
+capture register and the stations.
+
+The partition's area is set by the requirement that it start at 54%
+utilization, counted as cell and macro area over the partition's area:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um\ :sup:`2`)
+   * - Eight banks, 8 x 16.72 x 84
+     - 11,236
+   * - 4,500 scan flops at 0.3645 (SDFHx1)
+     - 1,640
+   * - 17,500 other cells at about 0.107
+     - 1,870
+   * - Total
+     - 14,746
+   * - Partition, 130 x 210
+     - 27,300
+   * - Utilization
+     - 54.0%
+
+Each side edge carries 515 + 769 + 288 + 6 = 1,578 pins (append, stream,
+broadcast, notify). The band alone has 875 M4 tracks (pitch 48 nm) and 656 M6
+tracks (pitch 64 nm), about 1,530 in all, before its own logic, so it cannot
+take every pin. The banks block M1 to M4 only, so M6 runs freely over the bank
+rows: 168 um of edge give 2,625 M6 tracks, and about 2,250 remain when the M6
+straps take one track in seven. The append and stream pins (1,284) use M6 over
+the bank rows, and the broadcast and notify pins (294) use M4 and M6 in the
+band. The bus plan gives the pin positions.
+
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode func
+     - Mode shift
+   * - ``clk``
+     - 1.0 GHz
+     - 100 MHz
+   * - ``reg_clk``
+     - 500 MHz, rising edges on every second ``clk`` rising edge
+     - 100 MHz
+
+``reg_clk`` is derived from ``clk`` outside the block and enters as its own
+port. The two clocks are synchronous, so the AXI slave and the register file
+sample each other's registers directly, as timed paths. Timing is closed at SS,
+0.63 V, 100 C with 5% OCV, hold also at FF, with 30 ps setup and 8 ps hold
+uncertainty.
+
+Each partition builds its own clock tree from its ``clk`` pin, with the SRAM
+clock pins on the register tree. The top's trunk runs along the north strip and
+delivers ``clk`` to the four partition pins and to the west and east regions
+with matched delay. The top's registers on partition paths (ingress station,
+broadcast launch, notify capture, output register) are balanced against the
+partition's own insertion delay, so the stations of neighbouring copies see
+the same clock edge. ``reg_clk`` has a small tree balanced against ``clk`` at
+the registers where the two domains meet.
+
+
+Power
+-----
+
+Partitions route on M1 to M6. Their grid has rails on M1 and M2 and straps on
+M5 and M6, and their supply pins are the M6 straps. The top routes signals up
+to M7 and puts its grid on M8 and M9, with M7 straps dropping onto each
+partition's M6 pins. Supply enters on M9 at the chip's bump sites, which the
+power plan states and gives to sign-off as sources.
+
+The static IR-drop limit of 3% per rail is split between the levels because
+their drops add: 2% for the top and 1% inside a partition. Macro power is taken
+at the requirements' full-load figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Power each
+     - Count
+     - Total
+   * - fakeram_256x128
+     - 3 mW
+     - 32 (8 a partition)
+     - 96 mW
+   * - fakeram7_64x256
+     - 3 mW
+     - 1
+     - 3 mW
+   * - fakeram7_256x256
+     - 5 mW
+     - 2
+     - 10 mW
+   * - fakeram_256x64
+     - 1.5 mW
+     - 2
+     - 3 mW
+
+Each partition draws 24 mW for its banks alone. Logic power comes from the
+workload run's activity.
+
+
+Design for test
+---------------
+
+The design is full scan. Every flop is a scan flop, with two chains in each
+partition (``scan_in[2Q+1:2Q]`` for ``u_partQ``) and four in the top
+(``scan_in[11:8]``). The RTL ties ``scan_out`` to 0, and the flow stitches the
+chains by location after a first placement. Every clock gate sits behind the
+clock-gate wrapper, whose test enable is tied to ``scan_en``, so gated flops
+shift. ``test_mode`` is static and switches every SRAM's chip enable off. In
+the shift mode both clocks run at 100 MHz with coincident edges. A partition
+chain holds about 2,250 flops, so one load takes about 22.5 us.
+
+
+Sizes and margins
+-----------------
+
+Cell estimates
+~~~~~~~~~~~~~~
+
+The flop counts follow from the structure above. The other figures are
+estimates to be replaced by synthesis results.
+
+.. list-table:: Partition
+   :header-rows: 1
+   :widths: 75 25
+
+   * - Group
+     - Cells
+   * - Flops: append station 515, write buffer 512, stream station 769,
+       coefficient banks 1,024, collector 576, read-mux register 128, capture
+       register 25, rotator stages and value delay about 870, control about 50
+     - 4,500
+   * - Rotator arithmetic, four rotators with exact products, alignment,
+       rounding and exceptions
+     - 8,000
+   * - Selection: 8:1 read mux, coefficient half and bank, write-buffer
+       quarter, stream station
+     - 2,600
+   * - Port buffers on the 1,284 station pins each way, repeaters on the 294
+       feedthroughs
+     - 3,500
+   * - Hold buffers on the 1,104 bank inputs
+     - 1,100
+   * - Clock tree, clock gates, decode, control and ties
+     - 2,300
+   * - Total
+     - 22,000
+
+.. list-table:: Top
+   :header-rows: 1
+   :widths: 75 25
+
+   * - Group
+     - Cells
+   * - Flops: frequency words 2,048, output register 779, ingress 534,
+       broadcast launch 288, layer state and staged settings 896, phase engine
+       420, gather issuer, descriptor line and AXI slave 450
+     - 5,400
+   * - Logic: register read mux and write enables, ring controller, phase
+       engine arithmetic, sink conversion, output select
+     - 6,300
+   * - Port buffers on about 1,420 signal ports
+     - 1,400
+   * - Hold buffers on the 944 SRAM inputs
+     - 950
+   * - Bus repeaters in the channels and regions, clock tree and ties
+     - 1,950
+   * - Total
+     - 16,000
+
+Four partitions and the top make about 104,000 cells with 37 SRAMs. The top's
+figure has little margin because of the frequency words and the hold buffers.
+
+Latency, rewrite and visibility
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The gather latency follows from the pipeline table. The read commands start at
+a+5 because the last coefficient row is needed in a+11, and ten stages follow
+to the output register.
+
+The rewrite is bound by the accumulator SRAM, which carries 32 reads and 32
+writes, one a cycle. The 64 table reads and the 8 coefficient writes run beside
+them on their own macros. With about six cycles to fill and drain the
+read-add-lookup pipeline a rewrite takes about 70 cycles. A clear is bound by
+its 32 accumulator writes and takes about 40 cycles with its overhead.
+
+A window token is committed two cycles after its beat 3 is accepted: the
+ingress register pulses ``last_done`` in the next cycle, and the ring
+controller registers it and commits. A sink is committed with its last
+sink-store write, five cycles after beat 3 (ingress station and four partition
+stations). Both are within the six cycles that the requirements allow, and no
+gather is accepted before the commit.
+
+Summary
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Plan
+     - Bound
+     - Derived in
+   * - Gather latency, cycles
+     - 16
+     - 18
+     - Gather pipeline
+   * - Cycles a token within a gather
+     - 4
+     - 16/N = 4
+     - Gather pipeline
+   * - Append visibility, cycles
+     - 2 (window), 5 (sink)
+     - 6
+     - this section
+   * - Rewrite, cycles
+     - about 70
+     - 80
+     - this section
+   * - Slowest top path
+     - about 650 ps
+     - 1,000 ps
+     - bus plan, section Port budgets
+   * - Pins per side edge
+     - 1,578
+     - about 3,780 tracks
+     - Floorplan
+   * - Partition utilization
+     - 54%
+     - 54% at start
+     - Floorplan
