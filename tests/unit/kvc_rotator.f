@@ -1,0 +1,2 @@
+rtl/kvc_rotator.v
+tests/unit/kvc_rotator_tb.sv
