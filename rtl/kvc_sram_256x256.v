@@ -1,0 +1,25 @@
+// 256x256 SRAM wrapper
+
+module kvc_sram_256x256 (
+    input  wire         clk,
+    input  wire         ce,
+    input  wire         we,
+    input  wire [7:0]   addr,
+    input  wire [255:0] wdata,
+    output wire [255:0] rdata,
+    input  wire         test_mode
+);
+
+    // Block the macro in test mode
+    wire chip_enable = ce & ~test_mode;
+
+    fakeram7_256x256 u_macro (
+        .clk     (clk),
+        .ce_in   (chip_enable),
+        .we_in   (we),
+        .addr_in (addr),
+        .wd_in   (wdata),
+        .rd_out  (rdata)
+    );
+
+endmodule

@@ -1,0 +1,20 @@
+// Two-flop synchronizer
+
+module kvc_sync_cell (
+    input  wire clk,
+    input  wire d,
+    output wire q
+);
+
+    reg first_stage;
+    reg second_stage;
+
+    // Sample twice in the destination clock
+    always @(posedge clk) begin
+        first_stage  <= d;
+        second_stage <= first_stage;
+    end
+
+    assign q = second_stage;
+
+endmodule
