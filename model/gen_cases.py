@@ -1,0 +1,1222 @@
+#!/usr/bin/env python3
+# Diphda-KVC bench case generator
+
+import argparse
+import math
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import kvc_model as km
+
+MAGIC = 0x4B564331
+MEMORY_WORDS = 1 << 17
+WORD_MASK = (1 << 512) - 1
+
+# Command codes shared with the testbench
+OP_APPEND = 1
+OP_BEAT = 2
+OP_GATHER = 3
+OP_WRITE = 4
+OP_READ = 5
+OP_RESET = 6
+OP_MARK = 8
+OP_END = 9
+OP_BOTH = 10
+
+SYNC_NOW = 0
+SYNC_EVENT = 1
+SYNC_START = 2
+SYNC_IDLE = 3
+
+GATHER_TIGHT = 1
+GATHER_PROBE = 2
+GATHER_EMPTY = 4
+
+APPEND_EVICT = 1
+
+HEADER_WORKLOAD = 1
+
+CHANNEL = {OP_APPEND: "app", OP_BEAT: "app", OP_GATHER: "req", OP_WRITE: "axi",
+           OP_READ: "axi", OP_BOTH: "axi", OP_RESET: "rst",
+           OP_MARK: "seq", OP_END: "seq"}
+
+ALL_OKAY = 1 << km.RESP_OKAY
+OKAY_OR_SLVERR = (1 << km.RESP_OKAY) | (1 << km.RESP_SLVERR)
+
+REG_ID = 0x000
+REG_STATUS = 0x004
+REG_TABLE_ADDRESS = 0x300
+REG_TABLE_LOW = 0x304
+REG_TABLE_HIGH = 0x308
+REG_TABLE_READ_LOW = 0x30C
+REG_TABLE_READ_HIGH = 0x310
+
+
+def reg_base(layer):
+    return 0x100 + 16 * layer
+
+
+def reg_length(layer):
+    return 0x104 + 16 * layer
+
+
+def reg_sinks(layer):
+    return 0x108 + 16 * layer
+
+
+def reg_control(layer):
+    return 0x10C + 16 * layer
+
+
+def reg_offset(layer):
+    return 0x180 + 4 * layer
+
+
+def reg_frequency(pair):
+    return 0x200 + 4 * pair
+
+
+def on_event(ref, delay=1):
+    return ("event", ref, delay)
+
+
+def on_start(ref, delay=0):
+    return ("start", ref, delay)
+
+
+def on_idle(delay=0):
+    return ("idle", delay)
+
+
+# Quarter-wave table
+
+def bf16_of_float(value):
+    numerator, denominator = value.as_integer_ratio()
+    return km.round_bf16((numerator, -(denominator.bit_length() - 1)))
+
+
+def bf16_correctly_rounded(value):
+    """Round a double to BF16 and make sure no error of the double could change the result."""
+    low = bf16_of_float(value * (1 - 2.0 ** -48))
+    high = bf16_of_float(value * (1 + 2.0 ** -48))
+    if low != high:
+        raise ValueError("BF16 rounding of %r is too close to a tie" % value)
+    return bf16_of_float(value)
+
+
+def quarter_wave_rows():
+    rows = []
+    for row in range(256):
+        word = 0
+        for half in range(2):
+            angle = 2 * math.pi * (2 * row + half) / 2048
+            sine = bf16_correctly_rounded(math.sin(angle))
+            cosine = bf16_correctly_rounded(math.cos(angle))
+            word |= (sine | cosine << 16) << (32 * half)
+        rows.append(word)
+    return rows
+
+
+def rope_frequencies(rng, random_pairs=(7, 29, 46, 63), base=10000.0):
+    words = []
+    for m in range(km.PAIRS):
+        turns = base ** (-2.0 * m / 128) / (2 * math.pi)
+        words.append(int(round(turns * 2 ** 32)) & km.MASK32)
+    for m in random_pairs:
+        words[m] = rng.getrandbits(32)
+    return words
+
+
+# Token contents
+
+def random_key(rng):
+    roll = rng.random()
+    if roll < 0.03:
+        return rng.choice((0x00, 0x80))
+    if roll < 0.06:
+        return rng.randrange(1, 8) | rng.choice((0, 0x80))
+    return rng.choice((0, 0x80)) | rng.randrange(3, 12) << 3 | rng.randrange(8)
+
+
+def random_token(rng, any_codes=False):
+    if any_codes:
+        keys = [rng.randrange(256) for _ in range(km.DIMS)]
+    else:
+        keys = [random_key(rng) for _ in range(km.DIMS)]
+    values = [rng.randrange(256) for _ in range(km.DIMS)]
+    return km.Token(keys, values)
+
+
+class Case:
+    """One bench run: commands, stimulus words and expected beats."""
+
+    def __init__(self, name, seed, core_reset=8, reg_reset=4):
+        self.name = name
+        self.random = random.Random(seed)
+        self.model = km.KvcModel()
+        self.words = [0, 0]
+        self.word_address = {0: 1}
+        self.value_address = {0: 1}
+        self.token_address = {}
+        self.commands = []
+        self.channels = []
+        self.touches = []
+        self.frontiers = []
+        self.history_start = 0
+        self.core_reset = core_reset
+        self.reg_reset = reg_reset
+        self.flags = 0
+        self.clear_state = {}
+        self.tag = 0
+        self.beats = 0
+        self.cycle_estimate = 200
+
+    # Data words
+
+    def data_word(self, value):
+        address = self.word_address.get(value)
+        if address is None:
+            address = len(self.words)
+            self.words.append(value)
+            self.word_address[value] = address
+        return address
+
+    def token_words(self, token):
+        beats = tuple(token.append_beat(q) for q in range(4))
+        address = self.token_address.get(beats)
+        if address is None:
+            address = len(self.words)
+            self.words.extend(beats)
+            self.token_address[beats] = address
+            for q, beat in enumerate(beats):
+                self.value_address.setdefault(beat >> 256, address + q)
+        return address
+
+    def beat_word(self, data):
+        address = len(self.words)
+        self.words.append(data)
+        self.value_address.setdefault(data >> 256, address)
+        return address
+
+    def expected_entries(self, beats):
+        entries = []
+        for beat in beats:
+            keys = beat.data & WORD_MASK
+            values = beat.data >> 512
+            key_address = self.data_word(keys)
+            value_address = self.value_address.get(values)
+            if value_address is None:
+                value_address = self.data_word(values << 256)
+                self.value_address[values] = value_address
+            entries.append(key_address | value_address << 20)
+        start = len(self.words)
+        self.words.extend(entries)
+        return start
+
+    # Ordering check
+
+    def frontier_for(self, channel, after):
+        frontier = dict(self.frontiers[-1]) if self.frontiers else {}
+        for index in range(len(self.commands) - 1, self.history_start - 1, -1):
+            if self.channels[index] == channel:
+                frontier[channel] = max(frontier.get(channel, -1), index)
+                break
+        if after is None:
+            return frontier
+        if after[0] == "idle":
+            for index in range(len(self.commands)):
+                chan = self.channels[index]
+                frontier[chan] = max(frontier.get(chan, -1), index)
+            return frontier
+        kind, ref = after[0], after[1]
+        for chan, index in self.frontiers[ref].items():
+            frontier[chan] = max(frontier.get(chan, -1), index)
+        if kind == "event":
+            chan = self.channels[ref]
+            frontier[chan] = max(frontier.get(chan, -1), ref)
+        return frontier
+
+    def check_order(self, channel, touches, frontier):
+        for index in range(self.history_start, len(self.commands)):
+            if self.channels[index] == channel:
+                continue
+            for resource, mode in touches:
+                if (resource, "write") not in self.touches[index] and \
+                        (mode != "write" or (resource, "read") not in self.touches[index]):
+                    continue
+                if frontier.get(self.channels[index], -1) < index:
+                    raise ValueError("%s: command %d may overlap command %d on %s" % (
+                        self.name, len(self.commands), index, resource))
+
+    # Command words
+
+    def command(self, op, args=(), after=None, touches=frozenset(), overlap=False, text=""):
+        channel = CHANNEL[op]
+        frontier = self.frontier_for(channel, after)
+        if not overlap:
+            self.check_order(channel, touches, frontier)
+        sync, ref, delay = SYNC_NOW, 0, 0
+        if after is not None:
+            if after[0] == "idle":
+                sync, delay = SYNC_IDLE, after[1]
+            else:
+                sync = SYNC_EVENT if after[0] == "event" else SYNC_START
+                ref, delay = after[1], after[2]
+        word = op | sync << 8 | ref << 32 | delay << 64
+        for slot, value in enumerate(args):
+            word |= (value & km.MASK32) << (96 + 32 * slot)
+        for position, character in enumerate(text[:48].encode()):
+            word |= character << (128 + 8 * (47 - position))
+        self.commands.append(word)
+        self.channels.append(channel)
+        self.touches.append(frozenset(touches))
+        self.frontiers.append(frontier)
+        return len(self.commands) - 1
+
+    def previous(self):
+        return len(self.commands) - 1
+
+    # Operations
+
+    def mark(self, text, after=None):
+        print("  %s: %s" % (self.name, text))
+        return self.command(OP_MARK, (0,), after, text=text)
+
+    def append(self, layer, token=None, after=None, gap=0, overlap=False):
+        if token is None:
+            token = random_token(self.random)
+        outcome = self.model.token_outcome(layer)
+        touches = {(("layer", layer), "write")}
+        if outcome == "evict":
+            touches |= {("frequency", "read"), ("table", "read")}
+        address = self.token_words(token)
+        self.model.append_token(layer, token)
+        self.note_settling(layer)
+        flags = APPEND_EVICT if outcome == "evict" else 0
+        self.cycle_estimate += 8 + 4 * gap + (100 if outcome == "evict" else 0)
+        return self.command(OP_APPEND, (layer, address, gap, flags), after, touches, overlap)
+
+    def beat(self, layer, data, first, after=None, overlap=False):
+        address = self.beat_word(data)
+        touches = {(("layer", layer), "write")}
+        if self.model.expected_beat == 3 and self.model.token_kind == "evict":
+            touches |= {("frequency", "read"), ("table", "read")}
+        self.model.append_beat(first, layer, data)
+        self.cycle_estimate += 4
+        return self.command(OP_BEAT, (layer, address, int(first)), after, touches, overlap)
+
+    def gather(self, layer, after=None, tight=False, probe=None, overlap=False):
+        beats = self.model.gather(layer)
+        start = self.expected_entries(beats)
+        self.note_settling(layer)
+        flags = 0
+        if tight:
+            flags |= GATHER_TIGHT
+        if probe is not None:
+            flags |= GATHER_PROBE
+        if beats[0].empty:
+            flags |= GATHER_EMPTY
+        tag = self.tag
+        self.tag = (self.tag + 37) & 0xFF
+        self.beats += len(beats)
+        self.cycle_estimate += 20 + len(beats)
+        return self.command(OP_GATHER, (layer, tag, start, len(beats), flags),
+                            after, {(("layer", layer), "read")}, overlap)
+
+    def write_touches(self, address, data, strobes):
+        kind = self.model.register_kind(address)
+        if kind is None:
+            return set()
+        name, index = kind
+        if name == "control" and strobes & 1 and data & 3:
+            return {(("layer", index), "write")}
+        if name == "frequency":
+            return {("frequency", "write")}
+        if name == "table_high":
+            return {("table", "write")}
+        return set()
+
+    def note_settling(self, layer):
+        # A gather or append of the layer waits for its clear, so it marks the clear as done
+        if self.clear_state.get(layer) == "pending":
+            self.clear_state[layer] = len(self.commands)
+
+    def unsettled_layers(self, after):
+        frontier = self.frontier_for("axi", after)
+        layers = set()
+        for layer, state in self.clear_state.items():
+            if state == "pending" or frontier.get(self.channels[state], -1) < state:
+                layers.add(layer)
+        return layers
+
+    def settled_mask(self, address, after):
+        """Leave out layer fields that a clear still in progress may hold at their old values."""
+        kind = self.model.register_kind(address)
+        if kind is None:
+            return km.MASK32
+        name, index = kind
+        unsettled = self.unsettled_layers(after)
+        if name in ("control", "offset") and index in unsettled:
+            return 0
+        if name == "status":
+            return km.MASK32 & ~sum(1 << (8 + layer) for layer in unsettled)
+        return km.MASK32
+
+    def read_touches(self, address):
+        kind = self.model.register_kind(address)
+        if kind is None:
+            return set()
+        name, index = kind
+        if name in ("control", "offset"):
+            return {(("layer", index), "read")}
+        if name == "status":
+            return {(("layer", layer), "read") for layer in range(km.LAYERS)}
+        return set()
+
+    def write(self, address, data, strobes=0xF, after=None, order=0, lead=0, bready_delay=0,
+              responses=None, apply=True, overlap=False):
+        touches = self.write_touches(address, data, strobes)
+        response = self.model.write(address, data, strobes) if apply else km.RESP_OKAY
+        kind = self.model.register_kind(address)
+        if kind is not None and kind[0] == "control" and strobes & 1 and data & 3:
+            self.clear_state[kind[1]] = "pending"
+        if responses is None:
+            responses = 1 << response
+        self.cycle_estimate += 24
+        return self.command(OP_WRITE, (address, data, strobes, responses, order, lead, bready_delay),
+                            after, touches, overlap)
+
+    def read(self, address, after=None, rready_delay=0, responses=None, alternative=None,
+             mask=None, overlap=False):
+        data, response, fixed = self.model.read(address)
+        fixed &= self.settled_mask(address, after)
+        if mask is not None:
+            fixed &= mask
+        if responses is None:
+            responses = 1 << response
+        self.cycle_estimate += 24
+        args = (address, data, fixed, responses, rready_delay,
+                alternative if alternative is not None else 0, int(alternative is not None))
+        return self.command(OP_READ, args, after, self.read_touches(address), overlap)
+
+    def write_then_read(self, write_address, data, read_address, after=None):
+        touches = self.write_touches(write_address, data, 0xF) | self.read_touches(read_address)
+        write_response = self.model.write(write_address, data)
+        value, read_response, fixed = self.model.read(read_address)
+        fixed &= self.settled_mask(read_address, after)
+        responses = 1 << write_response | (1 << read_response) << 8
+        self.cycle_estimate += 40
+        return self.command(OP_BOTH, (write_address, data, 0xF, read_address, value, fixed, responses),
+                            after, touches)
+
+    def reset(self, core=0, register=0, core_delay=0, register_delay=0, after=None, apply=True):
+        """Pulse rst_n for core clk cycles and reg_rst_n for register reg_clk cycles."""
+        if apply and core:
+            self.model.core_reset()
+            self.clear_state = {}
+        self.cycle_estimate += 40 + core + 2 * register + core_delay + register_delay
+        index = self.command(OP_RESET, (core, register, core_delay, register_delay), after, overlap=True)
+        return index
+
+    def forget_history(self):
+        """Start the ordering check afresh after a reset has wiped the state it guards."""
+        self.history_start = len(self.commands)
+
+    def end(self):
+        return self.command(OP_END, (), on_idle(4), overlap=True)
+
+    # Common sequences
+
+    def load_table(self, rows, after=None):
+        self.write(REG_TABLE_ADDRESS, 0, after=after)
+        for row in rows:
+            self.write(REG_TABLE_LOW, row & km.MASK32)
+            self.write(REG_TABLE_HIGH, row >> 32)
+
+    def load_frequencies(self, words, after=None):
+        for m, word in enumerate(words):
+            self.write(reg_frequency(m), word, after=after if m == 0 else None)
+
+    def configure(self, layer, base, length, sinks, after=None):
+        self.write(reg_base(layer), base, after=after)
+        self.write(reg_length(layer), length)
+        self.write(reg_sinks(layer), sinks)
+        return self.write(reg_control(layer), 1)
+
+    # Output
+
+    def file_text(self):
+        command_base = len(self.words)
+        words = self.words + self.commands
+        if len(words) > MEMORY_WORDS:
+            raise ValueError("%s needs %d words" % (self.name, len(words)))
+        cycle_limit = 4 * self.cycle_estimate + 20000
+        header = (MAGIC | len(self.commands) << 32 | command_base << 64 | len(words) << 96
+                  | cycle_limit << 128 | self.core_reset << 160 | self.reg_reset << 192
+                  | self.flags << 224)
+        words[0] = header
+        lines = ["// Generated by model/gen_cases.py (run %s); do not edit." % self.name]
+        lines.extend("%x" % word for word in words)
+        return "\n".join(lines) + "\n", cycle_limit
+
+
+# Helpers for scenarios
+
+def fill_layer(case, layer, tokens, after=None, gap=0):
+    first = None
+    for _ in range(tokens):
+        index = case.append(layer, after=after if first is None else None, gap=gap)
+        if first is None:
+            first = index
+    return case.previous()
+
+
+def standard_setup(case, table=True, frequencies=None):
+    case.mark("setup: table and frequency words", after=on_idle(2))
+    if table:
+        case.load_table(quarter_wave_rows())
+    if frequencies is None:
+        frequencies = rope_frequencies(case.random)
+    case.load_frequencies(frequencies)
+    return frequencies
+
+
+# Runs
+
+def run_workload(case):
+    case.flags |= HEADER_WORKLOAD
+    standard_setup(case)
+    layout = [(26, 64, 0), (90, 2, 8), (92, 16, 2), (108, 1, 1),
+              (109, 32, 4), (141, 8, 0), (490, 48, 8), (149, 4, 3)]
+    extra = [2, 3, 2, 3, 1, 2, 1, 3]
+    case.mark("setup: eight layers")
+    clears = [case.configure(layer, *settings) for layer, settings in enumerate(layout)]
+
+    # Fill every window past its length, round robin
+    case.mark("prefill: windows wrap and evict", after=on_event(clears[-1], 2))
+    remaining = [settings[1] + settings[2] + extra[layer] for layer, settings in enumerate(layout)]
+    last_gather = [None] * 8
+    last_append = [None] * 8
+    round_number = 0
+    while any(remaining):
+        for layer in range(8):
+            if remaining[layer]:
+                after = on_event(last_gather[layer]) if last_gather[layer] is not None else None
+                last_append[layer] = case.append(layer, after=after)
+                remaining[layer] -= 1
+        target = round_number % 8
+        if last_append[target] is not None:
+            last_gather[target] = case.gather(target, after=on_event(last_append[target]))
+        round_number += 1
+
+    # Decode steps
+    for step in range(4):
+        case.mark("decode step %d" % step)
+        for layer in range(8):
+            after = on_event(last_gather[layer])
+            probe = None
+            if step in (1, 3) and layer < 7:
+                probe = layer if step == 1 else 6 - layer
+                previous_layer = (layer - 1) % 8
+                after = on_event(max(last_gather[layer], last_gather[previous_layer]))
+            append = case.append(layer, after=after)
+            if probe is None:
+                last_gather[layer] = case.gather(layer, after=on_event(append))
+            else:
+                last_gather[layer] = case.gather(layer, after=on_event(append, probe), probe=probe)
+
+    # One round of back-to-back gathers
+    case.mark("back-to-back gathers of all layers", after=on_idle(2))
+    for index, layer in enumerate([0, 6, 4, 2, 1, 7, 5, 3, 6, 0]):
+        case.gather(layer, tight=index > 0)
+    case.end()
+
+
+def run_back_to_back(case):
+    standard_setup(case)
+    layout = [(0, 1, 0), (1, 1, 8), (2, 2, 0), (4, 2, 8),
+              (8, 64, 0), (72, 64, 8), (136, 1, 0), (137, 3, 0)]
+    evictions = [3, 5, 2, 7, 4, 1, 9, 0]
+    case.mark("setup: windows of 1, 2 and 64 tokens")
+    clears = [case.configure(layer, *settings) for layer, settings in enumerate(layout)]
+    after = on_event(clears[-1], 2)
+    for layer, (base, length, sinks) in enumerate(layout):
+        if layer == 7:
+            continue
+        fill_layer(case, layer, sinks + length + evictions[layer], after=after)
+        after = None
+
+    # Back-to-back gathers over every pair of shapes
+    order = [0, 0, 1, 0, 2, 3, 4, 0, 5, 1, 7, 0, 7, 7, 3, 2, 6, 0, 6, 4, 4, 5, 5, 1, 1,
+             2, 2, 3, 3, 6, 7, 4, 2, 5, 0, 1, 6, 3, 7, 5, 4, 1, 7, 2, 0, 3]
+    case.mark("back-to-back gathers, %d in a row" % len(order), after=on_idle(2))
+    for index, layer in enumerate(order):
+        case.gather(layer, tight=index > 0)
+
+    # Gathers presented one cycle after the previous acceptance
+    case.mark("gathers 1 to 12 cycles after the last acceptance", after=on_idle(2))
+    previous = None
+    for delay, layer in enumerate([0, 6, 1, 2, 6, 0, 3, 4, 0, 7, 2, 1, 6], start=0):
+        after = on_event(previous, delay) if previous is not None else None
+        previous = case.gather(layer, after=after, tight=previous is not None)
+    case.end()
+
+
+def run_evict(case):
+    standard_setup(case)
+    case.mark("setup: evicting layers")
+    clear0 = case.configure(0, 0, 4, 0)
+    case.configure(1, 8, 1, 0)
+    case.configure(2, 16, 1, 2)
+    clear3 = case.configure(3, 24, 6, 0)
+    fill_layer(case, 0, 6, after=on_event(clear3, 2))
+    fill_layer(case, 1, 2)
+    fill_layer(case, 2, 4)
+    fill_layer(case, 3, 7)
+
+    # Evicting appends with back-to-back beats, gathers at t+k
+    case.mark("evicting appends, gathers at t+0 to t+6", after=on_idle(2))
+    last = None
+    for k in [1, 2, 3, 4, 5, 6, 0, 3, 1]:
+        append = case.append(0, after=on_event(last) if last is not None else None)
+        gather = case.gather(0, after=on_event(append, k), probe=k)
+        last = case.read(reg_offset(0), after=on_event(gather))
+    for k in [1, 2, 4, 6]:
+        append = case.append(3, after=on_event(last))
+        last = case.gather(3, after=on_event(append, k), probe=k)
+
+    # Evicting appends during a run of one-token gathers
+    case.mark("evicting appends during one-token gathers", after=on_idle(2))
+    first = None
+    for index in range(48):
+        gather = case.gather(2 if index % 3 else 1, overlap=False)
+        if first is None:
+            first = gather
+        if index == 4:
+            case.append(0, after=on_start(first, 3))
+        if index == 20:
+            case.append(3, after=on_event(gather))
+            case.append(0)
+    final = case.gather(0, after=on_idle(0))
+    case.gather(3)
+    case.read(reg_offset(0), after=on_event(final))
+    case.read(reg_offset(3))
+
+    # Eviction with beats spread out
+    case.mark("evicting appends with gaps between beats")
+    for gap in [1, 3, 7]:
+        append = case.append(0, gap=gap, after=on_idle(0))
+        case.gather(0, after=on_event(append, 2))
+    case.end()
+
+
+def run_wrap(case):
+    standard_setup(case)
+    case.mark("setup: length-9 windows sharing banks")
+    case.configure(0, 3, 9, 0)
+    case.configure(1, 12, 9, 0)
+    case.configure(2, 100, 64, 8)
+    case.configure(3, 200, 1, 0)
+    clear4 = case.configure(4, 300, 40, 0)
+    fill_layer(case, 0, 11, after=on_event(clear4, 2))
+    fill_layer(case, 1, 10)
+    fill_layer(case, 2, 70)
+    fill_layer(case, 3, 2)
+    fill_layer(case, 4, 5)
+
+    # Appends to the layer whose oldest slot is being read
+    case.mark("appends into the bank being read", after=on_idle(2))
+    for round_number in range(4):
+        gather = case.gather(0)
+        for _ in range(3):
+            case.append(0, after=on_event(gather) if _ == 0 else None)
+        case.append(1)
+        gather = case.gather(0, after=on_idle(0))
+        case.gather(1)
+
+    # Back-to-back appends during a long gather
+    case.mark("back-to-back appends during a long gather", after=on_idle(2))
+    for round_number in range(3):
+        long_gather = case.gather(2)
+        first = case.append(2, after=on_event(long_gather))
+        for _ in range(2):
+            case.append(2)
+        for _ in range(4):
+            case.append(4)
+        case.append(0)
+        case.append(1)
+        case.gather(2, after=on_idle(0))
+        case.gather(4)
+        case.gather(0)
+
+    # Gathers at t+1 to t+6 of a one-token window
+    case.mark("gathers of a one-token window at t+k", after=on_idle(2))
+    last = None
+    for k in [3, 1, 2, 3, 4, 5, 6, 0, 3, 3]:
+        append = case.append(3, after=on_event(last) if last is not None else None)
+        last = case.gather(3, after=on_event(append, k), probe=k)
+    for k in [3, 1, 2]:
+        append = case.append(4, after=on_event(last))
+        last = case.gather(4, after=on_event(append, k), probe=k)
+    case.end()
+
+
+def run_sinks(case):
+    standard_setup(case)
+    case.mark("setup: sink layers")
+    case.configure(0, 0, 4, 8)
+    case.configure(1, 8, 4, 8)
+    case.configure(2, 16, 2, 8)
+    clear3 = case.configure(3, 24, 3, 5)
+    fill_layer(case, 0, 14, after=on_event(clear3, 2))
+    fill_layer(case, 3, 4)
+
+    # Sink appends to layer 1 while layer 0 streams eight sinks
+    case.mark("sink appends during a gather that streams sinks", after=on_idle(2))
+    for delay in [0, 6, 14, 20, 26, 31, 36, 40, 44, 48, 52, 60]:
+        gather = case.gather(0, after=on_idle(0))
+        case.append(1, after=on_start(gather, delay))
+    case.mark("read back the sinks of layer 1")
+    case.gather(1, after=on_idle(0))
+    case.read(reg_control(1))
+
+    # Sink appends with spread beats during back-to-back gathers
+    case.mark("sink appends during back-to-back gathers", after=on_idle(2))
+    for index in range(14):
+        gather = case.gather(0 if index % 2 else 3)
+        if index in (1, 5, 9):
+            case.append(2, after=on_start(gather, 2), gap=index % 4)
+    case.gather(2, after=on_idle(0))
+    for index in range(8):
+        gather = case.gather(0 if index % 2 else 3)
+        if index in (2, 6):
+            case.append(2, after=on_start(gather, 5))
+    case.gather(2, after=on_idle(0))
+
+    # Sink appends followed by gathers of the same layer at t+k
+    case.mark("sink appends then gathers at t+k")
+    case.configure(5, 40, 2, 3, after=on_idle(0))
+    last = None
+    for k in [1, 3, 6, 2, 1]:
+        append = case.append(5, after=on_idle(0) if last is None else on_event(last))
+        last = case.gather(5, after=on_event(append, k), probe=k)
+    case.read(reg_control(5), after=on_event(last))
+    case.end()
+
+
+def run_clear(case):
+    frequencies = standard_setup(case)
+
+    # Gather right after a clear, then unrotated keys
+    case.mark("gather right after a clear")
+    clear = case.configure(0, 0, 4, 2)
+    case.gather(0, after=on_event(clear))
+    case.read(reg_control(0), after=on_event(clear))
+    fill_layer(case, 0, 3, after=on_idle(0))
+    case.gather(0, after=on_event(case.previous()))
+    fill_layer(case, 0, 3, after=on_idle(0))
+    case.gather(0, after=on_event(case.previous()))
+    case.read(reg_offset(0), after=on_idle(0))
+
+    # First eviction after a clear
+    case.mark("first eviction after a clear")
+    case.append(0, after=on_idle(0))
+    case.gather(0, after=on_event(case.previous()))
+    case.read(reg_offset(0), after=on_idle(0))
+
+    # Clear while a gather streams
+    case.mark("clear while a gather streams")
+    gather = case.gather(0, after=on_idle(0))
+    clear = case.write(reg_control(0), 1, after=on_event(gather))
+    case.gather(0, after=on_event(clear))
+    fill_layer(case, 0, 7, after=on_idle(0))
+    case.gather(0, after=on_event(case.previous()))
+    case.read(reg_offset(0), after=on_idle(0))
+
+    # Clear in the middle of an append
+    case.mark("clear in the middle of an evicting append")
+    case.configure(1, 20, 3, 0, after=on_idle(0))
+    fill_layer(case, 1, 4, after=on_idle(0))
+    case.write(reg_sinks(1), 2)
+    case.write(reg_length(1), 5)
+    token = random_token(case.random)
+    beat0 = case.beat(1, token.append_beat(0), True, after=on_idle(0))
+    clear = case.write(reg_control(1), 1, after=on_event(beat0), overlap=True)
+    for quarter in range(1, 4):
+        case.beat(1, token.append_beat(quarter), False,
+                  after=on_start(clear, 30) if quarter == 1 else None, overlap=True)
+    case.gather(1, after=on_idle(0))
+    case.read(reg_control(1), after=on_idle(0))
+    case.read(reg_offset(1))
+    fill_layer(case, 1, 4, after=on_idle(0))
+    case.gather(1, after=on_event(case.previous()))
+
+    # Clear of another layer in the middle of an append
+    case.mark("clear of another layer during an append")
+    case.configure(2, 40, 2, 1, after=on_idle(0))
+    token = random_token(case.random)
+    beat0 = case.beat(1, token.append_beat(0), True, after=on_idle(0))
+    clear = case.write(reg_control(2), 1, after=on_event(beat0), overlap=True)
+    for quarter in range(1, 4):
+        case.beat(1, token.append_beat(quarter), False,
+                  after=on_start(clear, 30) if quarter == 1 else None, overlap=True)
+    case.gather(1, after=on_idle(0))
+    case.gather(2)
+
+    # Layer that was never enabled
+    case.mark("disabled and empty layers", after=on_idle(0))
+    case.gather(6)
+    case.append(6, after=on_idle(0))
+    case.gather(6, after=on_event(case.previous()))
+    case.read(reg_control(6), after=on_idle(0))
+
+    # Enabled layer with no tokens, then sinks only
+    case.configure(7, 60, 3, 2, after=on_idle(0))
+    case.gather(7, after=on_event(case.previous()))
+    case.read(REG_STATUS, after=on_idle(0))
+    fill_layer(case, 7, 2, after=on_idle(0))
+    case.gather(7, after=on_event(case.previous()))
+    fill_layer(case, 7, 2, after=on_idle(0))
+    case.gather(7, after=on_event(case.previous()))
+
+    # Disable, then clear with both bits, then writes that do nothing
+    disable = case.write(reg_control(7), 2, after=on_idle(0))
+    case.gather(7, after=on_event(disable))
+    case.read(reg_control(7), after=on_idle(0))
+    case.read(REG_STATUS)
+    case.append(7, after=on_idle(0))
+    case.gather(7, after=on_event(case.previous()))
+    both = case.write(reg_control(7), 3, after=on_idle(0))
+    case.gather(7, after=on_event(both))
+    fill_layer(case, 7, 3, after=on_idle(0))
+    case.write(reg_control(7), 0, after=on_idle(0))
+    case.write(reg_control(7), 0xFFFFFFFC)
+    case.write(reg_control(7), 1, strobes=0xE)
+    case.gather(7, after=on_event(case.previous()))
+    case.read(reg_control(7), after=on_idle(0))
+
+    # Settings that act as limits
+    case.mark("length 0 and 600, sinks 12")
+    case.configure(4, 70, 0, 12, after=on_idle(0))
+    case.read(reg_length(4))
+    case.read(reg_sinks(4))
+    fill_layer(case, 4, 10, after=on_idle(0))
+    case.gather(4, after=on_event(case.previous()))
+    case.read(reg_offset(4), after=on_idle(0))
+    case.read(reg_control(4))
+    case.configure(5, 80, 600, 0, after=on_idle(0))
+    case.read(reg_length(5))
+    fill_layer(case, 5, 3, after=on_idle(0))
+    case.gather(5, after=on_event(case.previous()))
+
+    # Overlapping windows share slots
+    case.mark("overlapping windows share slots")
+    case.configure(4, 70, 2, 0, after=on_idle(0))
+    case.configure(5, 71, 2, 0)
+    fill_layer(case, 4, 2, after=on_idle(0))
+    fill_layer(case, 5, 1)
+    case.gather(4, after=on_idle(0))
+    case.gather(5)
+
+    # Ingress resynchronisation by app_first
+    case.mark("app_first: discarded and forced beats", after=on_idle(0))
+    case.configure(3, 90, 4, 0)
+    stray = random_token(case.random)
+    case.beat(3, stray.append_beat(2), False, after=on_idle(0))
+    case.beat(3, stray.append_beat(3), False)
+    token = random_token(case.random)
+    case.beat(3, token.append_beat(0), True)
+    for quarter in range(1, 4):
+        case.beat(3, token.append_beat(quarter), True)
+    case.gather(3, after=on_event(case.previous()))
+    case.read(reg_control(3), after=on_idle(0))
+
+    # Core reset, then a gather and unrotated keys after the next clear
+    case.mark("core reset, then unrotated keys", after=on_idle(0))
+    reset = case.reset(core=12)
+    case.forget_history()
+    case.gather(0, after=on_event(reset))
+    case.read(REG_STATUS, after=on_event(reset))
+    case.read(reg_frequency(3))
+    case.read(reg_base(0))
+    case.load_frequencies(frequencies)
+    clear = case.configure(0, 0, 4, 2, after=on_idle(0))
+    case.gather(0, after=on_event(clear))
+    fill_layer(case, 0, 5, after=on_idle(0))
+    case.gather(0, after=on_event(case.previous()))
+    fill_layer(case, 0, 2, after=on_idle(0))
+    case.gather(0, after=on_event(case.previous()))
+    case.read(reg_offset(0), after=on_idle(0))
+    case.end()
+
+
+def traffic_layers(case):
+    case.configure(0, 0, 24, 4, after=on_idle(0))
+    case.configure(1, 32, 8, 2)
+    case.configure(2, 48, 3, 0)
+    fill_layer(case, 0, 30, after=on_idle(0))
+    fill_layer(case, 1, 6)
+    fill_layer(case, 2, 4)
+
+
+def run_reset_traffic(case):
+    frequencies = standard_setup(case)
+    case.mark("setup: layers with traffic")
+    traffic_layers(case)
+
+    # Core reset during a gather, an append and a write, accesses during it
+    case.mark("core reset in traffic, accesses during it", after=on_idle(2))
+    gather = case.gather(0)
+    case.append(1, gap=5, after=on_start(gather, 0))
+    case.write(reg_frequency(3), 0x12345678, after=on_start(gather, 0), responses=OKAY_OR_SLVERR,
+               apply=False)
+    reset = case.reset(core=24, after=on_start(gather, 26))
+    case.forget_history()
+    case.read(REG_ID, after=on_start(reset, 8), overlap=True)
+    case.write(reg_base(2), 0x55, overlap=True)
+    case.gather(1, after=on_start(reset, 9), overlap=True)
+    case.append(1, after=on_start(reset, 10), overlap=True)
+    case.read(reg_base(2), after=on_idle(0))
+    case.read(reg_frequency(3))
+    case.read(reg_control(1))
+    case.read(REG_STATUS)
+
+    # Core reset during a gather and a write, accesses in the first cycle after it
+    case.mark("core reset in traffic, accesses right after it")
+    case.load_frequencies(frequencies)
+    traffic_layers(case)
+    gather = case.gather(0, after=on_idle(2))
+    case.append(1, after=on_start(gather, 0))
+    reset = case.reset(core=16, after=on_start(gather, 40))
+    case.forget_history()
+    case.read(reg_length(0), after=on_event(reset), overlap=True)
+    case.gather(0, after=on_event(reset), overlap=True)
+    case.append(0, after=on_event(reset), overlap=True)
+    case.load_frequencies(frequencies)
+    traffic_layers(case)
+    case.gather(0, after=on_idle(0))
+    case.gather(1)
+    case.gather(2)
+
+    # Register reset during a gather, an append and a read, accesses during it
+    case.mark("register reset in traffic, accesses during it", after=on_idle(2))
+    gather = case.gather(0)
+    append = case.append(1, gap=3, after=on_start(gather, 0))
+    case.write(reg_frequency(5), frequencies[5], after=on_start(gather, 0))
+    case.read(REG_ID)
+    reset = case.reset(register=6, register_delay=12, after=on_start(gather, 0))
+    case.read(reg_length(1), after=on_start(reset, 16), overlap=True)
+    case.write(reg_length(2), 3, overlap=True)
+    case.gather(1, after=on_event(append), overlap=True)
+    case.read(reg_length(2), after=on_idle(0))
+    case.read(reg_frequency(5))
+    case.gather(0)
+    case.gather(2)
+
+    # Register reset during a write, accesses in the first cycle after it
+    case.mark("register reset in traffic, access right after it", after=on_idle(2))
+    gather = case.gather(0)
+    case.append(1, after=on_start(gather, 0))
+    case.write(reg_frequency(5), frequencies[5], after=on_start(gather, 0))
+    reset = case.reset(register=5, register_delay=6, after=on_start(gather, 0))
+    case.read(reg_length(2), after=on_event(reset), overlap=True)
+    case.gather(1, after=on_idle(0))
+
+    # Both resets, overlapping, in mid-traffic
+    case.mark("both resets in mid-traffic", after=on_idle(2))
+    gather = case.gather(0)
+    case.append(1, gap=2, after=on_start(gather, 0))
+    reset = case.reset(core=10, register=8, core_delay=30, register_delay=20, after=on_start(gather, 0))
+    case.forget_history()
+    case.write(reg_length(0), 7, after=on_start(reset, 36), overlap=True)
+    case.read(reg_length(0), after=on_event(reset), overlap=True)
+    case.gather(0, after=on_event(reset), overlap=True)
+    case.append(2, after=on_event(reset), overlap=True)
+    case.read(REG_ID, after=on_idle(0))
+    case.load_frequencies(frequencies)
+    traffic_layers(case)
+    case.gather(0, after=on_idle(0))
+    case.gather(1)
+    case.end()
+
+
+def run_reset_min(case):
+    case.mark("both resets at minimum length from the start", after=on_idle(2))
+    case.read(REG_ID)
+    case.write(reg_base(1), 0x1AB)
+    case.read(reg_base(1))
+    clear = case.configure(0, 10, 2, 1)
+    fill_layer(case, 0, 3, after=on_event(clear))
+    case.gather(0, after=on_event(case.previous()))
+
+    # Each reset alone and both together at minimum length
+    checks = [("core alone", dict(core=8)),
+              ("register alone", dict(register=4)),
+              ("both together", dict(core=8, register=4)),
+              ("core, then register 4 cycles later", dict(core=8, register=4, register_delay=4)),
+              ("register, then core 5 cycles later", dict(core=8, register=4, core_delay=5)),
+              ("core inside register", dict(core=8, register=6, core_delay=2))]
+    for name, pulse in checks:
+        case.mark("minimum reset: " + name, after=on_idle(2))
+        reset = case.reset(**pulse)
+        if pulse.get("core"):
+            case.forget_history()
+        case.read(REG_ID, after=on_event(reset))
+        case.read(reg_base(1))
+        case.read(reg_control(0))
+        case.gather(0, after=on_event(reset))
+        case.write(reg_base(1), 0x100 | len(case.commands) & 0xFF, after=on_idle(0))
+        case.read(reg_base(1))
+        clear = case.configure(0, 10, 2, 1)
+        fill_layer(case, 0, 3, after=on_event(clear))
+        case.gather(0, after=on_event(case.previous()))
+
+    # Register reset in each reg_clk cycle of a write and a read
+    case.mark("register reset in each cycle of a transfer", after=on_idle(2))
+    value = case.model.frequency[9]
+    for cycle in range(14):
+        new = 0x01010101 * (cycle + 1)
+        write = case.write(reg_frequency(9), new, after=on_idle(1), responses=ALL_OKAY, apply=False)
+        case.reset(register=4, register_delay=2 * cycle, after=on_start(write, 0))
+        case.read(reg_frequency(9), after=on_idle(0), alternative=new, mask=km.MASK32)
+        case.model.frequency[9] = value
+        case.read(REG_ID, after=on_idle(1), responses=ALL_OKAY)
+        case.reset(register=4, register_delay=2 * cycle, after=on_start(case.previous(), 0))
+        case.write(reg_frequency(9), new, after=on_idle(0))
+        value = new
+
+    # Core reset in each cycle of a write
+    case.mark("core reset in each cycle of a transfer", after=on_idle(2))
+    for cycle in range(0, 24):
+        write = case.write(reg_frequency(9), 0xA5A5A5A5, after=on_idle(1), responses=OKAY_OR_SLVERR,
+                           apply=False)
+        case.reset(core=8, core_delay=cycle, after=on_start(write, 0))
+        case.forget_history()
+        case.read(reg_frequency(9), after=on_idle(0))
+        case.write(reg_frequency(9), 0x5A5A5A5A + cycle)
+        case.read(reg_frequency(9))
+
+    # Both resets in each cycle of a read
+    case.mark("both resets in each cycle of a read", after=on_idle(2))
+    for cycle in range(0, 20):
+        read = case.read(REG_ID, after=on_idle(1), responses=OKAY_OR_SLVERR)
+        case.reset(core=8, register=4, core_delay=cycle, register_delay=cycle, after=on_start(read, 0))
+        case.forget_history()
+        case.read(reg_frequency(9), after=on_idle(0))
+    case.end()
+
+
+def run_registers(case):
+    rng = case.random
+    case.mark("identity and status", after=on_idle(2))
+    case.read(REG_ID)
+    case.read(REG_STATUS)
+
+    # Layer registers, full and partial writes
+    case.mark("layer registers")
+    for layer in range(8):
+        case.write(reg_base(layer), rng.getrandbits(32))
+        case.write(reg_length(layer), rng.getrandbits(32))
+        case.write(reg_sinks(layer), rng.getrandbits(32))
+    for layer in range(8):
+        case.read(reg_base(layer))
+        case.read(reg_length(layer))
+        case.read(reg_sinks(layer))
+        case.read(reg_control(layer))
+        case.read(reg_offset(layer))
+    for strobes in [0x1, 0x2, 0x4, 0x8, 0x3, 0xC, 0x0, 0x5]:
+        case.write(reg_base(3), rng.getrandbits(32), strobes=strobes)
+        case.read(reg_base(3))
+        case.write(reg_length(5), rng.getrandbits(32), strobes=strobes)
+        case.read(reg_length(5))
+
+    # Frequency words
+    case.mark("frequency words")
+    for m in range(64):
+        case.write(reg_frequency(m), rng.getrandbits(32))
+    for m in range(64):
+        case.read(reg_frequency(m), rready_delay=m % 3)
+    for strobes in range(16):
+        case.write(reg_frequency(17), rng.getrandbits(32), strobes=strobes, bready_delay=strobes % 4)
+        case.read(reg_frequency(17))
+
+    # Write address and data in either order
+    case.mark("write address and data in either order")
+    for order, lead in [(1, 1), (1, 3), (2, 1), (2, 2), (0, 0), (1, 6), (2, 5)]:
+        case.write(reg_frequency(33), rng.getrandbits(32), order=order, lead=lead)
+        case.read(reg_frequency(33))
+
+    # A write and a read presented together
+    case.mark("write and read presented together")
+    for m in [40, 41, 40]:
+        case.write_then_read(reg_frequency(m), rng.getrandbits(32), reg_frequency(40))
+    case.write_then_read(reg_base(6), rng.getrandbits(32), reg_base(6))
+
+    # Read-only and unmapped addresses
+    case.mark("read-only and unmapped addresses")
+    for address in [REG_ID, REG_STATUS, reg_offset(0), reg_offset(7), REG_TABLE_READ_LOW,
+                    REG_TABLE_READ_HIGH]:
+        case.write(address, rng.getrandbits(32))
+    case.read(REG_ID)
+    for address in [0x008, 0x00C, 0x0FC, 0x1A0, 0x1FC, 0x314, 0x318, 0x3FC, 0x400, 0x800, 0xFFC]:
+        case.write(address, rng.getrandbits(32))
+        case.read(address)
+
+    # Quarter-wave table through the indirect registers
+    case.mark("table write and read-back")
+    rows = [rng.getrandbits(64) for _ in range(256)]
+    case.load_table(rows)
+    case.read(REG_TABLE_ADDRESS)
+    case.read(REG_TABLE_LOW)
+    case.read(REG_TABLE_HIGH)
+    for row in [0, 1, 2, 100, 254, 255]:
+        case.write(REG_TABLE_ADDRESS, row)
+        case.read(REG_TABLE_READ_LOW)
+        case.read(REG_TABLE_READ_HIGH)
+        case.read(REG_TABLE_ADDRESS)
+        case.read(REG_TABLE_READ_LOW)
+    case.write(REG_TABLE_ADDRESS, 0x1FE)
+    case.read(REG_TABLE_ADDRESS)
+    for _ in range(4):
+        case.read(REG_TABLE_READ_HIGH)
+    case.write(REG_TABLE_ADDRESS, 255)
+    case.write(REG_TABLE_LOW, 0x11223344)
+    case.write(REG_TABLE_HIGH, 0x55667788)
+    case.read(REG_TABLE_ADDRESS)
+    case.write(REG_TABLE_ADDRESS, 255, strobes=0x2)
+    case.read(REG_TABLE_ADDRESS)
+    case.write(REG_TABLE_ADDRESS, 255)
+    case.read(REG_TABLE_READ_LOW)
+    case.read(REG_TABLE_READ_HIGH)
+
+    # Table reads while evictions rewrite coefficients
+    case.mark("table reads during coefficient rewrites")
+    case.load_table(quarter_wave_rows())
+    clear = case.configure(0, 0, 1, 0)
+    fill_layer(case, 0, 1, after=on_event(clear))
+    for index in range(6):
+        append = case.append(0, after=on_idle(0))
+        case.write(REG_TABLE_ADDRESS, 37 * index, after=on_start(append, 3))
+        case.read(REG_TABLE_READ_LOW)
+        case.read(REG_TABLE_READ_HIGH)
+        case.read(REG_STATUS, after=on_event(append))
+        case.gather(0, after=on_event(append))
+
+    # Layer status fields
+    case.mark("layer status fields")
+    clear = case.configure(1, 20, 5, 3, after=on_idle(0))
+    for count in range(10):
+        append = case.append(1, after=on_event(clear) if count == 0 else on_idle(0))
+        case.read(reg_control(1), after=on_event(append))
+        case.read(reg_offset(1))
+    case.read(REG_STATUS)
+    case.end()
+
+
+def special_bf16(rng):
+    specials = [0x0000, 0x8000, 0x0001, 0x807F, 0x0080, 0x8080, 0x7F7F, 0xFF7F, 0x7F80,
+                0xFF80, 0x7FC0, 0x7F81, 0xFFFF, 0x3F80, 0xBF80, 0x0100, 0x00FF, 0x7E80]
+    roll = rng.random()
+    if roll < 0.15:
+        return rng.choice(specials)
+    if roll < 0.45:
+        return rng.getrandbits(16)
+    return rng.choice((0, 0x8000)) | rng.randrange(0x3000, 0x4080)
+
+
+def run_rotation(case):
+    rng = case.random
+    case.mark("setup: table of arbitrary coefficient words", after=on_idle(2))
+    rows = []
+    for _ in range(256):
+        row = 0
+        for slot in range(4):
+            row |= special_bf16(rng) << (16 * slot)
+        rows.append(row)
+    case.load_table(rows)
+    case.load_frequencies([rng.getrandbits(32) for _ in range(64)])
+
+    # Sinks that hold every FP8 code
+    case.mark("sinks with every FP8 code")
+    clear = case.configure(0, 0, 1, 2)
+    codes = list(range(256))
+    for part in range(2):
+        keys = codes[128 * part:128 * part + 128]
+        token = km.Token(keys, [rng.randrange(256) for _ in range(128)])
+        case.append(0, token, after=on_event(clear) if part == 0 else None)
+
+    # Unrotated window keys of every code
+    case.mark("window keys of every code, unrotated")
+    clear = case.configure(1, 8, 4, 0, after=on_idle(0))
+    for part in range(2):
+        keys = codes[128 * part:128 * part + 128]
+        rng.shuffle(keys)
+        token = km.Token(keys, [rng.randrange(256) for _ in range(128)])
+        case.append(1, token, after=on_event(clear) if part == 0 else None)
+    case.gather(1, after=on_event(case.previous()))
+
+    # Evictions through arbitrary coefficients
+    case.mark("evictions through arbitrary coefficients")
+    last = case.append(0, random_token(rng, any_codes=True))
+    for index in range(120):
+        append = case.append(0, random_token(rng, any_codes=index % 3 == 0),
+                             after=on_event(last) if index else None)
+        last = case.gather(0, after=on_event(append))
+        if index % 40 == 39:
+            case.load_frequencies([rng.getrandbits(32) for _ in range(64)], after=on_event(last))
+            last = case.previous()
+    case.read(reg_offset(0), after=on_event(last))
+
+    # Quadrant walk with single-step frequency words
+    case.mark("quadrant walk")
+    steps = [(m * 37 + 1) << 21 for m in range(64)]
+    case.load_frequencies(steps)
+    clear = case.configure(2, 16, 1, 0)
+    case.append(2, after=on_event(clear))
+    last = case.previous()
+    for index in range(40):
+        append = case.append(2, random_token(rng), after=on_event(last))
+        last = case.gather(2, after=on_event(append))
+    case.end()
+
+
+RUNS = [
+    ("workload", run_workload),
+    ("back_to_back", run_back_to_back),
+    ("evict", run_evict),
+    ("wrap", run_wrap),
+    ("sinks", run_sinks),
+    ("clear", run_clear),
+    ("reset_traffic", run_reset_traffic),
+    ("reset_min", run_reset_min),
+    ("registers", run_registers),
+    ("rotation", run_rotation),
+]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the bench cases into tests/cases.")
+    parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
+                                                      "..", "tests", "cases"))
+    parser.add_argument("runs", nargs="*", help="runs to write (default: all)")
+    options = parser.parse_args()
+    os.makedirs(options.out, exist_ok=True)
+    for seed, (name, builder) in enumerate(RUNS):
+        if options.runs and name not in options.runs:
+            continue
+        print("writing run %s" % name)
+        case = Case(name, 1000 + seed)
+        builder(case)
+        text, cycle_limit = case.file_text()
+        path = os.path.join(options.out, name + ".hex")
+        with open(path, "w") as handle:
+            handle.write(text)
+        print("  %d commands, %d words, %d expected beats, cycle limit %d" % (
+            len(case.commands), len(case.words), case.beats, cycle_limit))
+
+
+if __name__ == "__main__":
+    main()
