@@ -1,0 +1,339 @@
+// Gather issuer
+
+module kvc_gather_issue (
+    input  wire         clk,
+    input  wire         rst_n,
+
+    // Accepted request
+    input  wire         accept,
+    input  wire [2:0]   accept_layer,
+    input  wire [7:0]   accept_tag,
+    output wire         admit_open,
+
+    // Layer state
+    input  wire [7:0]   enabled,
+    input  wire [71:0]  base,
+    input  wire [79:0]  length,
+    input  wire [79:0]  head,
+    input  wire [79:0]  count,
+    input  wire [31:0]  sinks_written,
+
+    // Coefficient rows of the gather
+    output wire         coef_rd_valid,
+    output wire [5:0]   coef_rd_row,
+    output reg          coef_launch_valid,
+    output reg  [2:0]   coef_launch_index,
+    output reg          coef_launch_sel,
+
+    // One slot a cycle: read command and beat descriptor
+    output wire         issue_valid,
+    output wire         issue_read,
+    output wire [2:0]   issue_bank,
+    output wire [7:0]   issue_row,
+    output wire         issue_sel,
+    output wire         issue_window,
+    output wire         issue_sink,
+    output wire         issue_last,
+    output wire [7:0]   issue_tag,
+    output wire [7:0]   issue_sink_row,
+
+    // Evictions and the wrap hazard of a pending write
+    input  wire         evict_valid,
+    input  wire [2:0]   evict_layer,
+    input  wire [2:0]   hazard_layer,
+    output wire         wrap_hazard,
+
+    // Gathers in flight
+    output wire         waiting,
+    output wire         active,
+    output wire         sinks_ahead,
+    output wire         coef_busy
+);
+
+    // Coefficient bank alternates from gather to gather
+    reg next_sel;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            next_sel <= 1'b0;
+        else if (accept)
+            next_sel <= ~next_sel;
+    end
+
+    // Waiting gather, one stage a cycle from a+1 to a+4
+    reg       stage1;
+    reg       stage2;
+    reg       stage3;
+    reg       stage4;
+    reg [2:0] wait_layer;
+    reg [7:0] wait_tag;
+    reg       wait_sel;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            stage1 <= 1'b0;
+            stage2 <= 1'b0;
+            stage3 <= 1'b0;
+            stage4 <= 1'b0;
+        end else begin
+            stage1 <= accept;
+            stage2 <= stage1;
+            stage3 <= stage2;
+            stage4 <= stage3;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (accept) begin
+            wait_layer <= accept_layer;
+            wait_tag <= accept_tag;
+            wait_sel <= next_sel;
+        end
+    end
+
+    assign waiting = stage1 | stage2 | stage3 | stage4;
+
+    // Take the window snapshot in a+1
+    wire       snap_enabled = enabled[wait_layer];
+    wire [8:0] snap_base = base[9 * wait_layer +: 9];
+    wire [9:0] snap_length = length[10 * wait_layer +: 10];
+    wire [9:0] snap_head = head[10 * wait_layer +: 10];
+    wire [9:0] snap_count = count[10 * wait_layer +: 10];
+    wire [3:0] snap_sinks = sinks_written[4 * wait_layer +: 4];
+
+    reg [9:0]  wait_tokens;
+    reg [3:0]  wait_sinks;
+    reg [8:0]  wait_base;
+    reg [9:0]  wait_length;
+    reg [9:0]  wait_head;
+    reg [9:0]  wait_head_wrapped;
+
+    always @(posedge clk) begin
+        if (stage1) begin
+            wait_tokens <= snap_enabled ? snap_count : 10'd0;
+            wait_sinks <= snap_enabled ? snap_sinks : 4'd0;
+            wait_base <= snap_base;
+            wait_length <= snap_length;
+            wait_head <= snap_head;
+            wait_head_wrapped <= snap_head + snap_length;
+        end
+    end
+
+    // Find the oldest position and the beat count in a+2
+    wire [10:0] head_minus_count = {1'b0, wait_head} - {1'b0, wait_tokens};
+    wire [9:0]  oldest_wrapped = wait_head_wrapped - wait_tokens;
+
+    reg [9:0] wait_oldest;
+    reg [9:0] wait_length_m1;
+    reg [9:0] wait_entries;
+
+    always @(posedge clk) begin
+        if (stage2) begin
+            wait_oldest <= head_minus_count[10] ? oldest_wrapped : head_minus_count[9:0];
+            wait_length_m1 <= wait_length - 10'd1;
+            wait_entries <= wait_tokens + {6'd0, wait_sinks};
+        end
+    end
+
+    // Find the first slot and the distance to the wrap in a+3
+    reg [8:0] wait_slot;
+    reg [9:0] wait_to_wrap;
+    reg       wait_has_tokens;
+    reg       wait_has_sinks;
+    reg [2:0] wait_sinks_m1;
+
+    always @(posedge clk) begin
+        if (stage3) begin
+            wait_slot <= wait_base + wait_oldest[8:0];
+            wait_to_wrap <= wait_length_m1 - wait_oldest;
+            wait_has_tokens <= (wait_tokens != 10'd0);
+            wait_has_sinks <= (wait_sinks != 4'd0);
+            wait_sinks_m1 <= wait_sinks[2:0] - 3'd1;
+        end
+    end
+
+    // Admission: 8 cycles after the last acceptance and once its stream allows it
+    reg [2:0]  gap_left;
+    reg [11:0] stream_left;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            gap_left <= 3'd0;
+        else if (accept)
+            gap_left <= 3'd7;
+        else if (gap_left != 3'd0)
+            gap_left <= gap_left - 3'd1;
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            stream_left <= 12'd0;
+        else if (stage3)
+            stream_left <= (wait_entries == 10'd0) ? 12'd0 : {wait_entries - 10'd1, 2'b00};
+        else if (stream_left != 12'd0)
+            stream_left <= stream_left - 12'd1;
+    end
+
+    assign admit_open = (gap_left[2:1] == 2'b00) & (stream_left[11:1] == 11'd0);
+
+    // Coefficient rows in the order 0, 2, 4, 6, 1, 3, 5, 7 from a+1 to a+8
+    reg       coef_run;
+    reg [2:0] coef_step;
+
+    wire [2:0] coef_index = {coef_step[1:0], coef_step[2]};
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            coef_run <= 1'b0;
+        else if (accept)
+            coef_run <= 1'b1;
+        else if (coef_step == 3'd7)
+            coef_run <= 1'b0;
+    end
+
+    always @(posedge clk) begin
+        if (accept)
+            coef_step <= 3'd0;
+        else if (coef_run)
+            coef_step <= coef_step + 3'd1;
+    end
+
+    assign coef_rd_valid = coef_run;
+    assign coef_rd_row = {wait_layer, coef_index};
+    assign coef_busy = coef_run;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            coef_launch_valid <= 1'b0;
+        else
+            coef_launch_valid <= coef_run;
+    end
+
+    always @(posedge clk) begin
+        coef_launch_index <= coef_index;
+        coef_launch_sel <= wait_sel;
+    end
+
+    // Active gather
+    reg       act_valid;
+    reg       act_window;
+    reg       act_sink_phase;
+    reg       act_has_sinks;
+    reg [1:0] act_row;
+    reg [8:0] act_slot;
+    reg [9:0] act_to_wrap;
+    reg [8:0] act_base;
+    reg [9:0] act_length_m1;
+    reg [9:0] act_tokens_left;
+    reg [9:0] act_tokens;
+    reg [9:0] act_done;
+    reg [8:0] next_slot;
+    reg [9:0] next_to_wrap;
+    reg [9:0] next_tokens_left;
+    reg [9:0] next_done;
+    reg       token_last;
+    reg [9:0] act_evicted;
+    reg [2:0] act_sink_index;
+    reg [2:0] act_sinks_m1;
+    reg [2:0] act_layer;
+    reg [7:0] act_tag;
+    reg       act_sel;
+
+    wire row_last = (act_row == 2'd3);
+    wire sink_last = (act_sink_index == act_sinks_m1);
+    wire act_empty = ~act_window & ~act_sink_phase;
+    wire window_end = act_window & row_last & token_last;
+    wire slot_last = act_empty | (window_end & ~act_has_sinks) | (act_sink_phase & row_last & sink_last);
+    wire act_evict = evict_valid & (evict_layer == act_layer);
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            act_valid <= 1'b0;
+        else if (stage4)
+            act_valid <= 1'b1;
+        else if (act_valid && slot_last)
+            act_valid <= 1'b0;
+    end
+
+    always @(posedge clk) begin
+        if (stage4) begin
+            act_window <= wait_has_tokens;
+            act_sink_phase <= ~wait_has_tokens & wait_has_sinks;
+            act_has_sinks <= wait_has_sinks;
+            act_row <= 2'd0;
+            act_slot <= wait_slot;
+            act_to_wrap <= wait_to_wrap;
+            act_base <= wait_base;
+            act_length_m1 <= wait_length_m1;
+            act_tokens_left <= wait_tokens;
+            act_tokens <= wait_tokens;
+            act_done <= 10'd0;
+            act_sink_index <= 3'd0;
+            act_sinks_m1 <= wait_sinks_m1;
+            act_layer <= wait_layer;
+            act_tag <= wait_tag;
+            act_sel <= wait_sel;
+        end else if (act_valid) begin
+            act_row <= act_row + 2'd1;
+            if (act_window && row_last) begin
+                act_tokens_left <= next_tokens_left;
+                act_done <= next_done;
+                act_slot <= next_slot;
+                act_to_wrap <= next_to_wrap;
+            end
+            if (window_end) begin
+                act_window <= 1'b0;
+                act_sink_phase <= act_has_sinks;
+            end
+            if (act_sink_phase && row_last)
+                act_sink_index <= act_sink_index + 3'd1;
+        end
+    end
+
+    // Step to the next token during rows 0 to 2, which keep the position of the current one
+    always @(posedge clk) begin
+        next_slot <= (act_to_wrap == 10'd0) ? act_base : act_slot + 9'd1;
+        next_to_wrap <= (act_to_wrap == 10'd0) ? act_length_m1 : act_to_wrap - 10'd1;
+        next_tokens_left <= act_tokens_left - 10'd1;
+        next_done <= act_done + 10'd1;
+        token_last <= (act_tokens_left == 10'd1);
+    end
+
+    // Count evictions of the layer after the snapshot, from the release of the evicting beat 3. None
+    // comes while a gather waits, because the coefficient rewrite before it starts only when no gather
+    // waits and req_ready is low. Evictions are many cycles apart, so the count is prepared a cycle ahead.
+    reg [9:0] evicted_step;
+
+    always @(posedge clk) begin
+        evicted_step <= act_evicted + 10'd1;
+    end
+
+    always @(posedge clk) begin
+        if (stage4)
+            act_evicted <= 10'd0;
+        else if (act_evict)
+            act_evicted <= evicted_step;
+    end
+
+    assign active = act_valid;
+    assign sinks_ahead = waiting | (act_valid & act_has_sinks);
+
+    // Slot outputs
+    assign issue_valid = act_valid;
+    assign issue_read = act_valid & act_window;
+    assign issue_bank = act_slot[2:0];
+    assign issue_row = {act_slot[8:3], act_row};
+    assign issue_sel = act_sel;
+    assign issue_window = act_window;
+    assign issue_sink = act_sink_phase;
+    assign issue_last = slot_last;
+    assign issue_tag = act_tag;
+    assign issue_sink_row = {act_layer, act_sink_index, act_row};
+
+    // The slot of an evicted token is still unread while the gather has not passed it
+    wire active_hazard = act_valid & (act_layer == hazard_layer) & (act_evicted <= act_tokens) & (act_evicted > act_done);
+    wire waiting_hazard = waiting & (wait_layer == hazard_layer);
+
+    assign wrap_hazard = active_hazard | waiting_hazard;
+
+endmodule

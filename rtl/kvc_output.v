@@ -1,0 +1,147 @@
+// Gather stream output
+
+module kvc_output (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         scan_en,
+
+    // Beat descriptors, one a slot
+    input  wire         issue_valid,
+    input  wire         issue_window,
+    input  wire         issue_sink,
+    input  wire         issue_last,
+    input  wire [7:0]   issue_tag,
+    input  wire [7:0]   issue_sink_row,
+
+    // Sink reads
+    output wire         sink_read_valid,
+    output wire [7:0]   sink_read_row,
+    output wire         sink_reads_pending,
+
+    // Beat sources
+    input  wire [767:0] stream_data,
+    input  wire [255:0] sink_key_data,
+    input  wire [255:0] sink_value_data,
+
+    // Stream port
+    output reg          str_valid,
+    output reg  [767:0] str_data,
+    output reg  [7:0]   str_tag,
+    output reg          str_last,
+    output reg          str_empty
+);
+
+    // Convert one FP8 E4M3 key to BF16, exactly
+    function [15:0] fp8_to_bf16;
+        input [7:0] key;
+        reg [3:0] exponent;
+        reg [2:0] mantissa;
+        begin
+            exponent = key[6:3];
+            mantissa = key[2:0];
+            if (exponent == 4'hF && mantissa == 3'h7)
+                fp8_to_bf16 = 16'h7FC0;
+            else if (exponent != 4'h0)
+                fp8_to_bf16 = {key[7], 8'd120 + {4'd0, exponent}, mantissa, 4'd0};
+            else if (mantissa[2])
+                fp8_to_bf16 = {key[7], 8'd120, mantissa[1:0], 5'd0};
+            else if (mantissa[1])
+                fp8_to_bf16 = {key[7], 8'd119, mantissa[0], 6'd0};
+            else if (mantissa[0])
+                fp8_to_bf16 = {key[7], 8'd118, 7'd0};
+            else
+                fp8_to_bf16 = {key[7], 15'd0};
+        end
+    endfunction
+
+    // Delay the descriptors from the slot issue (end of a+5+x) to the output register (end of a+15+x)
+    reg [9:0] line_valid;
+    reg [8:0] line_window;
+    reg [8:0] line_sink;
+    reg [9:0] line_last;
+    reg [7:0] line_tag [0:9];
+    reg [7:0] line_sink_row [0:8];
+
+    integer stage;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            line_valid <= 10'd0;
+        else
+            line_valid <= {line_valid[8:0], issue_valid};
+    end
+
+    always @(posedge clk) begin
+        line_window <= {line_window[7:0], issue_window};
+        line_sink <= {line_sink[7:0], issue_sink};
+        line_last <= {line_last[8:0], issue_last};
+        line_tag[0] <= issue_tag;
+        line_sink_row[0] <= issue_sink_row;
+        for (stage = 1; stage < 10; stage = stage + 1)
+            line_tag[stage] <= line_tag[stage - 1];
+        for (stage = 1; stage < 9; stage = stage + 1)
+            line_sink_row[stage] <= line_sink_row[stage - 1];
+    end
+
+    // Read the sink store at a+14+x
+    assign sink_read_valid = line_valid[8] & line_sink[8];
+    assign sink_read_row = line_sink_row[8];
+    assign sink_reads_pending = |(line_valid[8:0] & line_sink[8:0]);
+
+    // Assemble the sink beat
+    wire [511:0] sink_keys;
+
+    genvar lane;
+    generate
+        for (lane = 0; lane < 32; lane = lane + 1) begin : g_lane
+            assign sink_keys[16 * lane +: 16] = fp8_to_bf16(sink_key_data[8 * lane +: 8]);
+        end
+    endgenerate
+
+    // Register the source of the beat one stage early, ahead of the wide select
+    reg beat_window;
+    reg beat_sink;
+
+    always @(posedge clk) begin
+        beat_window <= line_valid[8] & line_window[8];
+        beat_sink <= line_valid[8] & line_sink[8];
+    end
+
+    wire beat_valid = line_valid[9];
+
+    // Select zero in reset, so that the data clears with str_valid
+    wire select_window = beat_window & rst_n;
+    wire select_sink = beat_sink & rst_n;
+
+    wire [767:0] beat_data = select_window ? stream_data : select_sink ? {sink_value_data, sink_keys} : 768'd0;
+
+    // Output register, all zero between beats
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            str_valid <= 1'b0;
+            str_tag <= 8'd0;
+            str_last <= 1'b0;
+            str_empty <= 1'b0;
+        end else begin
+            str_valid <= beat_valid;
+            str_tag <= beat_valid ? line_tag[9] : 8'd0;
+            str_last <= beat_valid & line_last[9];
+            str_empty <= beat_valid & ~beat_window & ~beat_sink;
+        end
+    end
+
+    // Reload the data only for a beat, after a beat, and in reset, which clears it
+    wire data_clk;
+
+    kvc_clock_gate u_data_gate (
+        .clk         (clk),
+        .enable      (beat_valid | str_valid | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (data_clk)
+    );
+
+    always @(posedge data_clk) begin
+        str_data <= beat_data;
+    end
+
+endmodule
