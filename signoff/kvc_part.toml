@@ -2,9 +2,78 @@ include = "signoff/kvc_part.limits.toml"
 design = "designs/kvc_part.json"
 
 [files]
-synth = "build/kvc_part/synth.v"
+synth = "build/kvc_part/synth/kvc_part.v"
 def = "build/kvc_part/final.def"
 gds = "build/kvc_part/final.gds"
+
+# Partition port budgets from the bus plan; the top's limits bind the top's own ports
+[[timing.port]]
+name = "append_in_*"
+modes = ["func"]
+input_ns = [0.0, 0.7]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "stream_in_*"
+modes = ["func"]
+input_ns = [0.0, 0.7]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "broadcast_in_*"
+modes = ["func"]
+input_ns = [0.0, 0.8]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "notify_in_*"
+modes = ["func"]
+input_ns = [0.0, 0.8]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "append_out_*"
+modes = ["func"]
+output_ns = [0.0, 0.8]
+load_ff = 10
+
+[[timing.port]]
+name = "stream_out_*"
+modes = ["func"]
+output_ns = [0.0, 0.8]
+load_ff = 10
+
+[[timing.port]]
+name = "broadcast_out_*"
+modes = ["func"]
+output_ns = [0.0, 0.1]
+load_ff = 10
+
+[[timing.port]]
+name = "notify_out_*"
+modes = ["func"]
+output_ns = [0.0, 0.1]
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
 
 [[mode]]
 name = "func"

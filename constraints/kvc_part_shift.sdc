@@ -1,0 +1,44 @@
+# Partition constraints, scan shift mode
+
+# Shift clock
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Hold test_mode at 1, which blocks the banks while the chains shift.
+set_case_analysis 1 [get_ports test_mode]
+
+# Hold scan_en at 1, which selects the scan inputs and opens every clock gate.
+set_case_analysis 1 [get_ports scan_en]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Derate the banks by 10% because their only Liberty view is typical.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+
+# Drivers and loads as the top's port limits give them
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Port delays count from the mean clock arrival at the registers.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Scan chains
+set_input_delay {*}$outside -max 4000 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 4000 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+
+# Functional ports at 40% of the shift period each, which leaves the feedthroughs 20%
+set functional_inputs [get_ports {rst_n part_id[*] append_in_* stream_in_* broadcast_in_* notify_in_*}]
+set functional_outputs [get_ports {append_out_* stream_out_* broadcast_out_* notify_out_*}]
+set_input_delay {*}$outside -max 4000 $functional_inputs
+set_input_delay {*}$outside -min 0 $functional_inputs
+set_output_delay {*}$outside -max 4000 $functional_outputs
+set_output_delay {*}$outside -min 0 $functional_outputs

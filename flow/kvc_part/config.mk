@@ -1,0 +1,57 @@
+# Partition flow settings
+
+export DESIGN_NAME     = kvc_part
+export DESIGN_NICKNAME = kvc_part
+export PLATFORM        = asap7
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
+HOOKS        := $(PROJECT_ROOT)/flow/scripts
+
+# Libraries and corners
+export ASAP7_USE_VT    = RVT LVT
+export CORNER          = WC
+export CORNERS         = slow fast
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Synthesis is run outside the flow; the netlist arrives as SYNTH_NETLIST_FILES.
+export SDC_FILE        = $(PROJECT_ROOT)/constraints/kvc_part.sdc
+
+# Floorplan: core sized from the netlist, then banks and scan flops
+export PART_UTILIZATION   = 0.54
+export PART_BAND_HEIGHT   = 42
+export PRE_FLOORPLAN_TCL  = $(HOOKS)/kvc_part_core.tcl
+export POST_FLOORPLAN_TCL = $(HOOKS)/kvc_part_floorplan.tcl
+export MIN_ROUTING_LAYER  = M2
+export MAX_ROUTING_LAYER  = M6
+export REMOVE_ABC_BUFFERS = 0
+
+# Halos: no rows within 1 um of a bank, and a soft keep-off of 2 um
+export MACRO_ROWS_HALO_X  = 1.0
+export MACRO_ROWS_HALO_Y  = 1.0
+export MACRO_PLACE_HALO   = 2 2
+
+# Taps and scan flops
+export PRE_TAPCELL_TCL    = $(HOOKS)/kvc_part_scan_swap.tcl
+export PART_SCAN_EXCLUDE  = *u_sync*
+
+# Power grid, then pins on the tracks that the straps leave free
+export PDN_TCL              = $(HOOKS)/kvc_part_pdn.tcl
+export POST_PDN_TCL         = $(HOOKS)/kvc_part_pins.tcl
+export PART_M6_STRAP_WIDTH  = 0.288
+export PART_M6_STRAP_PITCH  = 5.376
+export PART_M6_STRAP_OFFSET = 2.4
+
+# Placement, then scan chains stitched by location; the make include adds its own settings
+# ahead of global placement and resizing
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(HOOKS)/kvc_part_scan_stitch.tcl
+export PART_SCAN_CHAINS       = 2
+export PART_SCAN_STRIP        = 10
+
+# Repair after placement
+export POST_RESIZE_TCL        = $(HOOKS)/kvc_part_repair.tcl
