@@ -1,0 +1,149 @@
+# Partition flow: synthesis by gatesyn, layout by laypnr in ORFS, equivalence by eqcheck
+
+ifeq ($(FLOW_HOME),)
+  $(error FLOW_HOME must name the OpenROAD flow scripts' flow folder)
+endif
+
+PART          := kvc_part
+PART_BUILD    := $(abspath build/$(PART))
+PART_CONFIG   := $(abspath flow/$(PART)/config.mk)
+PART_RTL      ?= $(wildcard $(addprefix rtl/,kvc_part.v kvc_bank_store.v kvc_rotator.v kvc_coef_regs.v \
+                 kvc_stream_collect.v kvc_sram_256x128.v kvc_clock_gate.v))
+PART_THREADS  ?= 8
+PART_CPUS     ?= 7-14
+PART_PIN      := taskset -c $(PART_CPUS)
+PLATFORM_DIR  := $(FLOW_HOME)/platforms/asap7
+PART_STAMPS   := $(PART_BUILD)/stamps
+PART_RESULTS  := $(PART_BUILD)/orfs/results/asap7/$(PART)/base
+PART_REPORTS  := $(PART_BUILD)/reports
+part_nothing  :=
+part_space    := $(part_nothing) $(part_nothing)
+part_comma    := ,
+
+# Flops without a scan twin, and latches, are barred; the flow swaps DFFHQN for SDFH by odb.
+PART_SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+PART_FLOW_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDFL*
+
+# laypnr runs the flow, with a hook of its own commands ahead of placement and repair.
+PART_ORFS = $(PART_PIN) $(MAKE) --no-print-directory \
+  -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PART_CONFIG) WORK_HOME=$(PART_BUILD)/orfs \
+  NUM_CORES=$(PART_THREADS) OPENROAD_EXE=$(shell command -v laypnr) \
+  SYNTH_NETLIST_FILES=$(PART_BUILD)/synth/$(PART).v DONT_USE_CELLS="$(PART_FLOW_DONT_USE)" \
+  PRE_GLOBAL_PLACE_TCL=$(abspath tools/$(PART)_laypnr.tcl) PRE_RESIZE_TCL=$(abspath tools/$(PART)_laypnr.tcl)
+part_variable = $(shell $(MAKE) -s --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PART_CONFIG) WORK_HOME=$(PART_BUILD)/orfs print-$(1) | sed 's/^$(1): //')
+
+# Tool environment of the scripts
+PART_ENV = PART_BUILD=$(PART_BUILD) PART_REPORTS=$(PART_REPORTS) PART_THREADS=$(PART_THREADS) \
+  PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  PART_LEFS="$(call part_variable,SC_LEF) $(call part_variable,ADDITIONAL_LEFS)" \
+  PART_SLOW_LIBS="$(call part_variable,SLOW_LIB_FILES)" PART_FAST_LIBS="$(call part_variable,FAST_LIB_FILES)" \
+  PART_SDC=$(abspath constraints/$(PART).sdc)
+PART_LAYPNR = $(PART_PIN) laypnr -threads $(PART_THREADS) -exit
+
+# Keys: a stage runs again when the hash of its inputs' content changes, not their dates.
+# Each key file is rewritten only when its hash differs, so make sees a change only then.
+# The inputs are prerequisites too, so that an upstream key is brought up to date first and a
+# missing input stops the build.
+define part_key
+$(PART_STAMPS)/$(1).key: $(2) FORCE
+	@mkdir -p $(PART_STAMPS)
+	@sha256sum $(2) > $$@.new && echo '$(3)' >> $$@.new
+	@if cmp -s $$@.new $$@ ; then rm $$@.new ; else mv $$@.new $$@ ; echo "$(1): inputs changed" ; fi
+endef
+
+PART_HOOKS = $(filter-out %_checks.tcl %_write_def.tcl,$(wildcard flow/scripts/$(PART)_*.tcl))
+
+$(eval $(call part_key,synth,$(PART_RTL) constraints/$(PART).sdc tools/synth_$(PART).tcl,$(PART_SYNTH_DONT_USE)))
+$(eval $(call part_key,floorplan,$(PART_STAMPS)/synth.key $(PART_CONFIG) $(PART_HOOKS),$(PART_FLOW_DONT_USE)))
+$(eval $(call part_key,place,$(PART_STAMPS)/floorplan.key flow/scripts/$(PART)_checks.tcl tools/$(PART)_laypnr.tcl,))
+$(eval $(call part_key,eqcheck,$(PART_STAMPS)/place.key tools/eqcheck_$(PART).yaml,))
+$(eval $(call part_key,check,$(PART_STAMPS)/place.key scripts/check_floorplan.tcl,))
+$(eval $(call part_key,picture,$(PART_STAMPS)/place.key scripts/layout_picture.tcl,))
+
+.PHONY: FORCE part-synth part-floorplan part-place part-equiv part-check part-picture part-ci
+FORCE:
+
+# Synthesis
+part-synth: $(PART_STAMPS)/synth.done
+$(PART_STAMPS)/synth.done: $(PART_STAMPS)/synth.key
+	rm -rf $(PART_BUILD)/synth
+	mkdir -p $(PART_BUILD)/synth
+	@echo "Synthesis of $(PART) from $(PART_RTL)"
+	@$(PART_ENV) PART_SYNTH_DIR=$(PART_BUILD)/synth PART_SYNTH_DONT_USE="$(PART_SYNTH_DONT_USE)" \
+	PART_RTL_FILES="$(abspath $(PART_RTL))" \
+	  $(PART_PIN) gatesyn tools/synth_$(PART).tcl > $(PART_BUILD)/synth/synth.log 2>&1 \
+	  || { tail -20 $(PART_BUILD)/synth/synth.log ; exit 1 ; }
+	grep -E '^(cells|registers|area|worst slack|total negative)' $(PART_BUILD)/synth/synth.log
+	touch $@
+
+# Floorplan: core size, banks, scan flops, taps, power grid and pins
+part-floorplan: $(PART_STAMPS)/floorplan.done
+$(PART_STAMPS)/floorplan.done: $(PART_STAMPS)/floorplan.key $(PART_STAMPS)/synth.done
+	rm -rf $(PART_BUILD)/orfs $(PART_BUILD)/def
+	mkdir -p $(PART_BUILD)/def
+	$(PART_ORFS) do-yosys do-1_synth do-2_1_floorplan do-2_2_floorplan_macro \
+	  do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+	@$(PART_ENV) PART_DB=$(PART_RESULTS)/2_floorplan.odb PART_STAGE=2_floorplan \
+	  $(PART_LAYPNR) flow/scripts/$(PART)_write_def.tcl > $(PART_BUILD)/def/2_floorplan.log 2>&1
+	touch $@
+
+# Global placement, scan stitching, repair and legal placement; global and legal placement checked
+part-place: $(PART_STAMPS)/place.done
+$(PART_STAMPS)/place.done: $(PART_STAMPS)/place.key $(PART_STAMPS)/floorplan.done
+	rm -rf $(PART_REPORTS) $(PART_BUILD)/netlist
+	mkdir -p $(PART_REPORTS) $(PART_BUILD)/netlist
+	$(PART_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized \
+	  do-3_5_place_dp
+	@for stage in 3_3_place_gp 3_5_place_dp ; do \
+	  echo "Checking $$stage" ; \
+	  $(PART_ENV) PART_DB=$(PART_RESULTS)/$$stage.odb PART_STAGE=$$stage PART_LEGAL=$$(test $$stage = 3_5_place_dp && echo 1 || echo 0) \
+	    $(PART_LAYPNR) flow/scripts/$(PART)_checks.tcl > $(PART_REPORTS)/$${stage}_checks.log 2>&1 ; \
+	  status=$$? ; grep -E '^(check |checks:)' $(PART_REPORTS)/$${stage}_checks.log ; \
+	  cat $(PART_REPORTS)/$${stage}_cells.txt $(PART_REPORTS)/$${stage}_timing.txt 2>/dev/null | head -8 ; \
+	  test $$status -eq 0 || exit 1 ; \
+	done
+	touch $@
+
+# Equivalence of the last placed netlist with the RTL, scan_en held at 0 and scan_out left out.
+# eqcheck refuses paths through links and inputs in its own folder, so it runs in the real
+# folder with its inputs one level down.
+PART_EQ = $(shell mkdir -p $(PART_BUILD) && realpath $(PART_BUILD))/eqcheck
+part-equiv: $(PART_STAMPS)/eqcheck.done
+$(PART_STAMPS)/eqcheck.done: $(PART_STAMPS)/eqcheck.key $(PART_STAMPS)/place.done
+	rm -rf $(PART_EQ)
+	mkdir -p $(PART_EQ)/ref $(PART_EQ)/net
+	cp -r $(PART_BUILD)/synth/stages $(PART_EQ)/stages
+	cp $(PART_BUILD)/netlist/3_5_place_dp_without_scan_out.v $(PART_EQ)/net/$(PART)_placed.v
+	@echo "Reference of $(PART) for the equivalence check"
+	@$(PART_PIN) gatesyn ref --top $(PART) $(foreach lib,$(call part_variable,SLOW_LIB_FILES),--lib $(lib)) \
+	  --remove-port scan_out -o $(PART_EQ)/ref/$(PART).v $(abspath $(PART_RTL)) > $(PART_EQ)/ref.log 2>&1 \
+	  || { tail -20 $(PART_EQ)/ref.log ; exit 1 ; }
+	@{ cat tools/eqcheck_$(PART).yaml ; \
+	  echo "liberty_files: [$(subst $(part_space),$(part_comma)$(part_space),$(strip $(call part_variable,SLOW_LIB_FILES)))]" ; \
+	  echo "threads: $(PART_THREADS)" ; } > $(PART_EQ)/job.yaml
+	@echo "Equivalence of the placed netlist with the RTL"
+	@cd $(PART_EQ) && $(PART_PIN) eqcheck --config job.yaml > eqcheck.log 2>&1 ; \
+	  status=$$? ; tail -5 eqcheck.log ; test $$status -eq 0
+	touch $@
+
+# Floorplan and scan targets on the placed layout
+part-check: $(PART_STAMPS)/check.done
+$(PART_STAMPS)/check.done: $(PART_STAMPS)/check.key $(PART_STAMPS)/place.done
+	@$(PART_ENV) PART_DEF=$(PART_BUILD)/def/3_5_place_dp.def \
+	  PART_UTILIZATION=$(call part_variable,PART_UTILIZATION) \
+	  MAX_ROUTING_LAYER=$(call part_variable,MAX_ROUTING_LAYER) \
+	  MACRO_ROWS_HALO_X=$(call part_variable,MACRO_ROWS_HALO_X) \
+	  PART_SCAN_CHAINS=$(call part_variable,PART_SCAN_CHAINS) \
+	  $(PART_PIN) openroad -exit scripts/check_floorplan.tcl
+	touch $@
+
+# Picture of the placed layout
+part-picture: runs/$(PART)_placed.png
+runs/$(PART)_placed.png: $(PART_STAMPS)/picture.key $(PART_STAMPS)/place.done
+	mkdir -p runs
+	@$(PART_ENV) PART_DEF=$(PART_BUILD)/def/3_5_place_dp.def PART_PICTURE=$(abspath $@) \
+	  QT_QPA_PLATFORM=offscreen $(PART_PIN) openroad -exit scripts/layout_picture.tcl
+
+# Continuous integration: the partition through placement, proved and checked
+part-ci: part-place part-equiv part-check

@@ -1,0 +1,42 @@
+# Simulation with Poppy: unit tests, the top-level bench in four states, the X check
+
+SIM_THREADS ?= 4
+SIM_BUILD   := build/sim
+SIM_RUNS    := workload back_to_back evict wrap sinks clear reset_traffic reset_min registers rotation
+SIM_MODELS  := $(wildcard tb/models/*.v)
+SIM_RTL     := $(wildcard rtl/*.v)
+POPPY       := poppy sim --threads $(SIM_THREADS) --timescale 1ns/1ps
+
+.PHONY: unit bench-4state xcheck
+
+# Unit tests of the partition, the rotator, the phase engine and the registers
+unit:
+	@mkdir -p $(SIM_BUILD)
+	@for test in kvc_rotator kvc_part kvc_phase_engine kvc_regs ; do \
+	  echo "unit: $$test" ; \
+	  $(POPPY) -f tests/unit/$$test.f --top $${test}_tb > $(SIM_BUILD)/$$test.log 2>&1 \
+	    || { tail -20 $(SIM_BUILD)/$$test.log ; exit 1 ; } ; \
+	  tail -1 $(SIM_BUILD)/$$test.log ; \
+	done
+	@echo "unit: kvc_top_smoke"
+	@$(POPPY) --top kvc_top_smoke_tb -G SEED=1 $(SIM_RTL) $(SIM_MODELS) tests/unit/kvc_top_smoke_tb.sv \
+	  > $(SIM_BUILD)/kvc_top_smoke.log 2>&1 || { tail -20 $(SIM_BUILD)/kvc_top_smoke.log ; exit 1 ; }
+	@tail -1 $(SIM_BUILD)/kvc_top_smoke.log
+
+# Every run of the top-level bench in four states
+bench-4state:
+	@mkdir -p $(SIM_BUILD)
+	@for run in $(SIM_RUNS) ; do \
+	  echo "bench-4state: $$run" ; \
+	  $(POPPY) --top kvc_tb $(SIM_RTL) $(SIM_MODELS) tb/kvc_tb.sv +test=$$run +period_ns=1.0 \
+	    > $(SIM_BUILD)/bench_$$run.log 2>&1 || { tail -20 $(SIM_BUILD)/bench_$$run.log ; exit 1 ; } ; \
+	  grep -E '^(FIGURE|BENCH)' $(SIM_BUILD)/bench_$$run.log ; \
+	done
+
+# Control outputs known after both resets, from an unknown start
+xcheck:
+	@mkdir -p $(SIM_BUILD)
+	@echo "xcheck: control outputs after reset"
+	@$(POPPY) --top kvc_xcheck_tb $(SIM_RTL) $(SIM_MODELS) tests/xcheck/kvc_xcheck_tb.sv \
+	  > $(SIM_BUILD)/xcheck.log 2>&1 || { tail -20 $(SIM_BUILD)/xcheck.log ; exit 1 ; }
+	@tail -1 $(SIM_BUILD)/xcheck.log
