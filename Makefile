@@ -1,0 +1,45 @@
+# Diphda-KVC build
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+CI_OUT := build/ci
+
+include tools/versions.mk
+include tools/sim.mk
+include tools/flow.mk
+include tools/top.mk
+-include model/protocol/model.mk
+
+.PHONY: help cases ci ci-function ci-early
+
+help:
+	@echo "make ci          what continuous integration runs"
+	@echo "make cases       regenerate tests/cases from the reference model"
+	@echo "make model       model-check the ring controller's protocol"
+	@echo "make unit        unit tests; make bench-4state, make xcheck"
+	@echo "make part-ci     partition through placement, equivalence (part-equiv) and floorplan check"
+	@echo "make top-place   top level through placement"
+
+# Test inputs written by the reference model and the unit-test generators
+cases:
+	python3 model/gen_cases.py
+	python3 tests/unit/gen_rotator_vectors.py
+	python3 tests/unit/gen_part_cases.py
+	python3 tests/unit/gen_phase_cases.py
+
+# Sign-off's function checks at both levels, each in a folder of its own
+ci-function:
+	@for level in kvc_top kvc_part ; do \
+	  echo "ci: sign-off function checks of $$level" ; \
+	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants \
+	    --out $(CI_OUT)/function_$$level || exit 1 ; \
+	done
+
+# Constraints and taps of both levels before routing
+ci-early: part-place top-synth
+	@echo "ci: early sign-off of kvc_part on the placed layout"
+	signoff run signoff/kvc_part.toml --early $(PART_BUILD)/def/3_5_place_dp.def --out $(CI_OUT)/early_kvc_part
+	@echo "ci: early sign-off of kvc_top on its synthesized netlist"
+	signoff run signoff/kvc_top.toml --early $(TOP_BUILD)/synth.v --out $(CI_OUT)/early_kvc_top
+
+ci: ci-function part-ci ci-early
