@@ -29,11 +29,13 @@ cases:
 
 # Sign-off's function checks at both levels, each in a folder of its own
 ci-function:
-	@for level in kvc_top kvc_part ; do \
+	@status=0 ; \
+	for level in kvc_top kvc_part ; do \
 	  echo "ci: sign-off function checks of $$level" ; \
 	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants \
-	    --out $(CI_OUT)/function_$$level || exit 1 ; \
-	done
+	    --out $(CI_OUT)/function_$$level || status=1 ; \
+	done ; \
+	exit $$status
 
 # Constraints and taps of both levels before routing
 ci-early: part-place top-synth

@@ -74,6 +74,7 @@
     "timescale": "1ns/1ps"
   },
   "macros": [
+    "kvc_part",
     "fakeram_256x128",
     "fakeram_256x64",
     "fakeram7_64x256",
