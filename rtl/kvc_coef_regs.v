@@ -2,19 +2,67 @@
 
 module kvc_coef_regs (
     input  wire         clk,
+    input  wire         reset_n,
     input  wire         test_enable,
     input  wire [1:0]   part_id,
     input  wire         coef_valid,
-    input  wire [2:0]   coef_index,
     input  wire         coef_sel,
     input  wire [255:0] coef_data,
     input  wire [7:0]   read_select,
     output wire [127:0] read_data
 );
 
+    // The gates take their enables from registers, a cycle ahead of the pins. Each gate's clock
+    // arrives before its registers' clock, which leaves too little of the cycle for an enable
+    // decoded from the broadcast pins.
+
+    // Register the part number, a static pin that the constraints time as a north input
+    reg [1:0] part;
+
+    always @(posedge clk) begin
+        part <= part_id;
+    end
+
+    // Take the previous cycle's row valid and bank at the pins
+    reg last_valid;
+    reg last_sel;
+
+    always @(posedge clk) begin
+        if (!reset_n)
+            last_valid <= 1'b0;
+        else
+            last_valid <= coef_valid;
+    end
+
+    always @(posedge clk) begin
+        last_sel <= coef_sel;
+    end
+
+    // Step to the row due now. Rows come on consecutive cycles in the order 0, 2, 4, 6, 1, 3, 5, 7,
+    // so step k brings row {k[1:0], k[2]}, and a gather's bank comes with its first row.
+    reg [2:0] last_step;
+    reg       last_bank;
+
+    wire [2:0] due_step = last_valid ? last_step + 3'd1 : 3'd0;
+    wire       due_bank = ~last_valid ? last_bank :
+                          (last_step == 3'd0) ? last_sel :
+                          (last_step == 3'd7) ? ~last_bank : last_bank;
+
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            last_step <= 3'd0;
+            last_bank <= 1'b0;
+        end else begin
+            last_step <= due_step;
+            last_bank <= due_bank;
+        end
+    end
+
     wire [255:0] half_data [0:3];
 
-    // Load rows 2Q and 2Q+1 straight from the broadcast
+    // Load rows 2Q and 2Q+1 straight from the broadcast. Between gathers the gate of row 0 stays
+    // open on the bank of the next gather: gathers alternate banks from reset and the gather
+    // before the last has finished with that bank, so it may take the idle pins until row 0 comes.
     genvar bank;
     genvar half;
     generate
@@ -23,7 +71,7 @@ module kvc_coef_regs (
                 localparam [0:0] BANK = bank;
                 localparam [0:0] HALF = half;
 
-                wire load = coef_valid & (coef_index == {part_id, HALF}) & (coef_sel == BANK);
+                wire load = (due_bank == BANK) & (due_step[2] == HALF) & (due_step[1:0] == part);
                 wire load_clk;
                 reg [255:0] coefficients;
 

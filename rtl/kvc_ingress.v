@@ -4,6 +4,7 @@ module kvc_ingress (
     input  wire         clk,
     input  wire         rst_n,
     input  wire         scan_en,
+    output wire         part_rst_n,
 
     // Append port
     input  wire         app_valid,
@@ -28,12 +29,21 @@ module kvc_ingress (
     output reg  [2:0]   notify_layer
 );
 
+    // Register the core reset here in the west region, for the ingress and u_part3
+    reg reset_n;
+
+    always @(posedge clk) begin
+        reset_n <= rst_n;
+    end
+
+    assign part_rst_n = reset_n;
+
     // Capture the releases at the input
     reg release_first;
     reg release_last;
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!reset_n) begin
             release_first <= 1'b0;
             release_last <= 1'b0;
         end else begin
@@ -60,18 +70,20 @@ module kvc_ingress (
     // Accept a stray beat while beat 0 is expected and drop it
     wire start_discard = app_valid & ~app_ready & expect_first & ~app_first & ~hold_first;
 
-    // Keep ready up over beats 0 to 2, drop it after beat 2, 3 and a discard
+    // Keep ready up over beats 0 to 2, drop it after beat 2, 3 and a discard. Drop it also when the
+    // core reset arrives, a cycle before the registered reset, so that no beat is taken while the
+    // ingress and the units behind it reset.
     wire ready_keep = app_ready & ~(accept & (discard | expected_beat[1]));
     wire ready_raise = start_discard | (hold_first & release_first) | (hold_last & release_last);
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!reset_n) begin
             app_ready <= 1'b0;
             expected_beat <= 2'd0;
             hold_first <= 1'b0;
             hold_last <= 1'b0;
         end else begin
-            app_ready <= ready_keep | ready_raise;
+            app_ready <= (ready_keep | ready_raise) & rst_n;
             if (launch)
                 expected_beat <= expected_beat + 2'd1;
             if (start_first)
@@ -87,7 +99,7 @@ module kvc_ingress (
 
     // Notify pulses
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!reset_n) begin
             notify_first_wait <= 1'b0;
             notify_last_wait <= 1'b0;
             notify_last_done <= 1'b0;
@@ -115,7 +127,7 @@ module kvc_ingress (
     );
 
     always @(posedge clk) begin
-        if (!rst_n)
+        if (!reset_n)
             append_valid <= 1'b0;
         else
             append_valid <= launch;

@@ -54,6 +54,13 @@ module kvc_output (
         end
     endfunction
 
+    // Register the core reset next to the output register
+    reg reset_n;
+
+    always @(posedge clk) begin
+        reset_n <= rst_n;
+    end
+
     // Delay the descriptors from the slot issue (end of a+5+x) to the output register (end of a+15+x)
     reg [9:0] line_valid;
     reg [8:0] line_window;
@@ -65,7 +72,7 @@ module kvc_output (
     integer stage;
 
     always @(posedge clk) begin
-        if (!rst_n)
+        if (!reset_n)
             line_valid <= 10'd0;
         else
             line_valid <= {line_valid[8:0], issue_valid};
@@ -103,21 +110,26 @@ module kvc_output (
     reg beat_sink;
 
     always @(posedge clk) begin
-        beat_window <= line_valid[8] & line_window[8];
-        beat_sink <= line_valid[8] & line_sink[8];
+        if (!reset_n) begin
+            beat_window <= 1'b0;
+            beat_sink <= 1'b0;
+        end else begin
+            beat_window <= line_valid[8] & line_window[8];
+            beat_sink <= line_valid[8] & line_sink[8];
+        end
     end
 
     wire beat_valid = line_valid[9];
 
-    // Select zero in reset, so that the data clears with str_valid
-    wire select_window = beat_window & rst_n;
-    wire select_sink = beat_sink & rst_n;
+    // Select zero in reset, also in its first cycle, so that the data clears with str_valid
+    wire select_window = beat_window & reset_n;
+    wire select_sink = beat_sink & reset_n;
 
     wire [767:0] beat_data = select_window ? stream_data : select_sink ? {sink_value_data, sink_keys} : 768'd0;
 
     // Output register, all zero between beats
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!reset_n) begin
             str_valid <= 1'b0;
             str_tag <= 8'd0;
             str_last <= 1'b0;
@@ -135,7 +147,7 @@ module kvc_output (
 
     kvc_clock_gate u_data_gate (
         .clk         (clk),
-        .enable      (beat_valid | str_valid | ~rst_n),
+        .enable      (beat_valid | str_valid | ~reset_n),
         .test_enable (scan_en),
         .gated_clk   (data_clk)
     );

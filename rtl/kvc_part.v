@@ -208,10 +208,10 @@ module kvc_part #(
 
     kvc_coef_regs u_coef_regs (
         .clk          (clk),
+        .reset_n      (reset_n),
         .test_enable  (scan_en),
         .part_id      (part_id),
         .coef_valid   (broadcast_in_coef_valid),
-        .coef_index   (broadcast_in_coef_index),
         .coef_sel     (broadcast_in_coef_sel),
         .coef_data    (broadcast_in_coef_data),
         .read_select  (read_coef_select),

@@ -33,6 +33,13 @@ module kvc_phase_engine (
     localparam [6:0]   CLEAR_LAST_STEP   = 7'd31;
     localparam [255:0] CLEAR_ROW         = {8{32'h0000_3F80}};
 
+    // Register the core reset next to the engine
+    reg reset_n;
+
+    always @(posedge clk) begin
+        reset_n <= rst_n;
+    end
+
     // Operation state
     reg       op_running;
     reg       op_clear;
@@ -43,7 +50,7 @@ module kvc_phase_engine (
     wire op_last  = op_clear ? (step == CLEAR_LAST_STEP) : (step == REWRITE_LAST_STEP);
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!reset_n) begin
             op_running <= 1'b0;
             op_clear   <= 1'b0;
             step       <= 7'd0;
@@ -134,7 +141,7 @@ module kvc_phase_engine (
     );
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!reset_n) begin
             table_stage <= 1'b0;
             tab_done    <= 1'b0;
         end
@@ -156,7 +163,7 @@ module kvc_phase_engine (
     reg       lookup_half;
 
     always @(posedge clk) begin
-        if (!rst_n)
+        if (!reset_n)
             lookup_valid <= 1'b0;
         else
             lookup_valid <= table_read;
@@ -198,7 +205,7 @@ module kvc_phase_engine (
     reg [2:0] row_index;
 
     always @(posedge clk) begin
-        if (!rst_n)
+        if (!reset_n)
             row_write <= 1'b0;
         else
             row_write <= lookup_valid & (lookup_pair[2:0] == 3'd7);

@@ -68,6 +68,13 @@ module kvc_regfile (
         end
     endfunction
 
+    // Register the core reset next to the registers
+    reg reset_n;
+
+    always @(posedge clk) begin
+        reset_n <= rst_n;
+    end
+
     reg [2:0] state;
     reg       abandoned;
 
@@ -171,7 +178,7 @@ module kvc_regfile (
             wire selected = layer == l;
 
             always @(posedge clk) begin
-                if (!rst_n) begin
+                if (!reset_n) begin
                     base_value[9*l +: 9]    <= 9'd0;
                     length_value[10*l +: 10] <= 10'd0;
                     sinks_value[4*l +: 4]   <= 4'd0;
@@ -194,7 +201,7 @@ module kvc_regfile (
 
     // Gate the clock of each frequency byte. Reset opens every gate and loads zero.
     wire [2047:0] freq_value;
-    wire [31:0]   freq_load_data = req_wdata & {32{rst_n}};
+    wire [31:0]   freq_load_data = req_wdata & {32{reset_n}};
     wire          freq_write     = write_now & hit_freq;
 
     genvar word;
@@ -202,7 +209,7 @@ module kvc_regfile (
     generate
         for (word = 0; word < 64; word = word + 1) begin : g_freq
             for (lane = 0; lane < 4; lane = lane + 1) begin : g_byte
-                wire      load = ~rst_n | (freq_write & (req_addr[7:2] == word) & req_wstrb[lane]);
+                wire      load = ~reset_n | (freq_write & (req_addr[7:2] == word) & req_wstrb[lane]);
                 wire      byte_clk;
                 reg [7:0] value;
 
@@ -230,7 +237,7 @@ module kvc_regfile (
     reg [31:0] table_hi;
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!reset_n) begin
             table_addr <= 8'd0;
             table_lo   <= 32'd0;
             table_hi   <= 32'd0;
@@ -254,7 +261,7 @@ module kvc_regfile (
     reg [2:0] clear_layer;
 
     always @(posedge clk) begin
-        if (!rst_n)
+        if (!reset_n)
             clear_layer <= 3'd0;
         else if (clr_valid && clr_ready && !clr_disable)
             clear_layer <= clr_layer;
@@ -289,7 +296,7 @@ module kvc_regfile (
     wire gave_up   = abandoned | ~creq;
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!reset_n) begin
             state       <= S_IDLE;
             abandoned   <= 1'b0;
             cack        <= 1'b0;

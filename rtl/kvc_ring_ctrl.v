@@ -4,6 +4,7 @@ module kvc_ring_ctrl (
     input  wire         clk,
     input  wire         rst_n,
     input  wire         scan_en,
+    output wire         store_rst_n,
 
     // Gather requests
     input  wire         req_valid,
@@ -83,6 +84,15 @@ module kvc_ring_ctrl (
     localparam [1:0] CLEAR_DRAIN = 2'd2;
     localparam [1:0] CLEAR_RUN = 2'd3;
 
+    // Register the core reset here in the east region, for the controller and the sink store
+    reg reset_n;
+
+    always @(posedge clk) begin
+        reset_n <= rst_n;
+    end
+
+    assign store_rst_n = reset_n;
+
     // Capture the notify bus
     reg       ntf_first_wait;
     reg       ntf_last_wait;
@@ -90,7 +100,7 @@ module kvc_ring_ctrl (
     reg [2:0] ntf_layer;
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!reset_n) begin
             ntf_first_wait <= 1'b0;
             ntf_last_wait <= 1'b0;
             ntf_last_done <= 1'b0;
@@ -144,7 +154,7 @@ module kvc_ring_ctrl (
 
     kvc_layer_table u_layer_table (
         .clk                  (clk),
-        .rst_n                (rst_n),
+        .rst_n                (reset_n),
         .apply_valid          (apply_valid),
         .apply_layer          (clear_layer),
         .apply_base           (apply_base),
@@ -193,7 +203,7 @@ module kvc_ring_ctrl (
 
     kvc_gather_issue u_gather_issue (
         .clk               (clk),
-        .rst_n             (rst_n),
+        .rst_n             (reset_n),
         .accept            (accept),
         .accept_layer      (req_layer),
         .accept_tag        (req_tag),
@@ -238,7 +248,7 @@ module kvc_ring_ctrl (
 
     kvc_write_sched u_write_sched (
         .clk           (clk),
-        .rst_n         (rst_n),
+        .rst_n         (reset_n),
         .load_valid    (write_load),
         .load_slot     (token_slot),
         .load_layer    (token_layer),
@@ -266,7 +276,7 @@ module kvc_ring_ctrl (
 
     // Hold the layer one more cycle after a clear or disable, until its classification follows
     always @(posedge clk) begin
-        if (!rst_n)
+        if (!reset_n)
             clear_settling <= 1'b0;
         else
             clear_settling <= apply_valid | disable_valid;
@@ -300,7 +310,7 @@ module kvc_ring_ctrl (
 
     // Token sequence
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!reset_n) begin
             token_state <= TOKEN_IDLE;
         end else begin
             case (token_state)
@@ -371,7 +381,7 @@ module kvc_ring_ctrl (
 
     // Sink token: write the sink store as the beats leave the east partition
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!reset_n) begin
             sink_write_pending <= 1'b0;
             sink_write_start <= 1'b0;
         end else begin
@@ -399,7 +409,7 @@ module kvc_ring_ctrl (
     assign apply_valid = (clear_state == CLEAR_RUN) & ~pe_busy;
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!reset_n) begin
             clear_state <= CLEAR_IDLE;
         end else begin
             case (clear_state)
@@ -446,16 +456,18 @@ module kvc_ring_ctrl (
     wire sink_hold = ((token_state == TOKEN_FIRST) & decide_sink) | (token_sink & (token_state != TOKEN_IDLE) & (token_state != TOKEN_FIRST)) | sink_write_pending;
     wire append_hold = rewrite_busy | ((token_state == TOKEN_LAST) & token_window) | write_pending;
 
+    // Drop ready also when the core reset arrives, a cycle before the registered reset, so that no
+    // request is taken while the controller and the units behind it reset
     always @(posedge clk) begin
-        if (!rst_n)
+        if (!reset_n)
             req_ready <= 1'b0;
         else
-            req_ready <= admit_open & ~accept & ~sink_hold & ~append_hold & ~clear_busy;
+            req_ready <= admit_open & ~accept & ~sink_hold & ~append_hold & ~clear_busy & rst_n;
     end
 
     // Broadcast launch register
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!reset_n) begin
             broadcast_rd_valid <= 1'b0;
             broadcast_wr_valid <= 1'b0;
             broadcast_coef_valid <= 1'b0;

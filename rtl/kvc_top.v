@@ -167,10 +167,12 @@ module kvc_top (
     wire          part3_broadcast_rel_first;
     wire          part3_broadcast_rel_last;
 
-    // Partition 3
+    // Partition 3, reset by the ingress's register beside it
+    wire west_rst_n;
+
     kvc_part u_part3 (
         .clk                       (clk),
-        .rst_n                     (core_rst_n),
+        .rst_n                     (west_rst_n),
         .part_id                   (2'd3),
         .test_mode                 (test_mode),
         .scan_en                   (scan_en),
@@ -391,6 +393,7 @@ module kvc_top (
         .clk                 (clk),
         .rst_n               (core_rst_n),
         .scan_en             (scan_en),
+        .part_rst_n          (west_rst_n),
         .app_valid           (app_valid),
         .app_ready           (app_ready),
         .app_first           (app_first),
@@ -547,11 +550,13 @@ module kvc_top (
     wire       sink_write_start;
     wire [5:0] sink_write_row;
     wire       sink_write_done;
+    wire       store_rst_n;
 
     kvc_ring_ctrl u_ring_ctrl (
         .clk                   (clk),
         .rst_n                 (core_rst_n),
         .scan_en               (scan_en),
+        .store_rst_n           (store_rst_n),
         .req_valid             (req_valid),
         .req_ready             (req_ready),
         .req_layer             (req_layer),
@@ -613,7 +618,7 @@ module kvc_top (
 
     kvc_sink_store u_sink_store (
         .clk          (clk),
-        .rst_n        (core_rst_n),
+        .rst_n        (store_rst_n),
         .test_mode    (test_mode),
         .append_valid (part0_append_valid),
         .append_beat  (part0_append_beat),

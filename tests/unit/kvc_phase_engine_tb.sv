@@ -242,7 +242,8 @@ module kvc_phase_engine_tb;
         for (r = 0; r < 64; r = r + 1)
             check_row(r[5:0], final_rows[r], "final");
 
-        // Reset in the middle of an operation, then clear the layer in the first cycle after reset
+        // Reset in the middle of an operation, then clear the layer in the first cycle after the
+        // engine's reset, which it registers once
         $display("phase engine: resets during operations");
         for (r = 0; r < 24; r = r + 1) begin
             k = $urandom_range(0, 7);
@@ -259,6 +260,7 @@ module kvc_phase_engine_tb;
             idle(8);
             rst_n     = 1'b1;
             tab_valid = 1'b0;
+            @(negedge clk);
             checks = checks + 1;
             if (pe_busy !== 1'b0 || tab_done !== 1'b0) begin
                 $display("ERROR: pe_busy %b tab_done %b in the first cycle after reset", pe_busy, tab_done);

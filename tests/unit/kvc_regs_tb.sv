@@ -161,6 +161,13 @@ module kvc_regs_tb;
         errors = errors + 1;
     endtask
 
+    // The stand-ins register the core reset once, as the ring controller and the phase engine do
+    reg unit_rst_n;
+
+    always @(posedge clk) begin
+        unit_rst_n <= core_rst_n;
+    end
+
     // Ring controller stand-in: accepts clear commands after a random delay
     integer clr_delay_max = 4;
     integer clr_wait      = -1;
@@ -169,7 +176,7 @@ module kvc_regs_tb;
     reg [2:0] last_clr_layer;
 
     always @(posedge clk) begin
-        if (core_rst_n !== 1'b1) begin
+        if (unit_rst_n !== 1'b1) begin
             clr_ready <= 1'b0;
             clr_wait  <= -1;
         end
@@ -200,7 +207,7 @@ module kvc_regs_tb;
     reg [63:0]  stub_table [0:255];
 
     always @(posedge clk) begin
-        if (core_rst_n !== 1'b1) begin
+        if (unit_rst_n !== 1'b1) begin
             tab_state <= 0;
             tab_done  <= 1'b0;
         end
