@@ -8,6 +8,8 @@ include tools/versions.mk
 include tools/sim.mk
 include tools/flow.mk
 include tools/top.mk
+include scripts/checks.mk
+include tools/checks.mk
 -include model/protocol/model.mk
 
 .PHONY: help cases ci ci-function ci-early
@@ -19,6 +21,7 @@ help:
 	@echo "make unit        unit tests; make bench-4state, make xcheck"
 	@echo "make part-ci     partition through placement, equivalence (part-equiv) and floorplan check"
 	@echo "make top-place   top level through placement"
+	@echo "make checks      the project's own checks of both levels (flat timing, SLVT, outline, bus plan, scan shift)"
 
 # Test inputs written by the reference model and the unit-test generators
 cases:

@@ -1,0 +1,118 @@
+# Project checks of both levels: flat timing, SLVT share, outline and bus plan
+
+CHECK_BUILD    := $(abspath build/checks)
+CHECK_CPUS     ?= 0-1
+CHECK_THREADS  ?= 2
+CHECK_PIN      := taskset -c $(CHECK_CPUS)
+CHECK_PLATFORM := $(FLOW_HOME)/platforms/asap7
+CHECK_LIBS_DIR := $(CHECK_PLATFORM)/lib/NLDM
+CHECK_OPENROAD  = $(CHECK_PIN) openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit
+
+# Layouts: the routed ones once they exist, else the placed ones. Give other files on the command
+# line, for example CHECK_PART_DEF=build/kvc_part/def/5_route.def.
+first_file      = $(firstword $(wildcard $(1)) $(lastword $(1)))
+CHECK_PART_DEF ?= $(call first_file,$(abspath build/kvc_part/def/6_final.def build/kvc_part/def/3_5_place_dp.def))
+CHECK_TOP_DEF  ?= $(call first_file,$(abspath build/kvc_top/final.def build/kvc_top/placed.def))
+CHECK_PART_ABSTRACT ?= $(abspath build/kvc_top/views/kvc_part.lef)
+CHECK_PART_SYNTH    ?= $(abspath build/kvc_part/synth/kvc_part.v)
+
+# Extracted parasitics of each level, at the slow and the fast corner
+CHECK_PART_SPEF      ?= $(abspath build/kvc_part/def/6_final.spef)
+CHECK_TOP_SPEF       ?= $(abspath build/kvc_top/report/final.spef)
+CHECK_PART_SPEF_SLOW ?= $(CHECK_PART_SPEF)
+CHECK_PART_SPEF_FAST ?= $(CHECK_PART_SPEF)
+CHECK_TOP_SPEF_SLOW  ?= $(CHECK_TOP_SPEF)
+CHECK_TOP_SPEF_FAST  ?= $(CHECK_TOP_SPEF)
+
+# Cells of every threshold voltage, so that no cell of the netlists goes without a model
+CHECK_TECH_LEF := $(CHECK_PLATFORM)/lef/asap7_tech_1x_201209.lef
+CHECK_SRAMS    := fakeram_256x128 fakeram_256x64 fakeram7_64x256 fakeram7_256x256
+CHECK_CELL_LEFS := $(foreach vt,R L SL,$(CHECK_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach sram,$(CHECK_SRAMS),$(CHECK_PLATFORM)/lef/$(sram).lef)
+check_libs = $(foreach vt,RVT LVT SLVT,$(addprefix $(CHECK_LIBS_DIR)/asap7sc7p5t_, \
+  AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  SEQ_$(vt)_$(1)_nldm_220123.lib SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)) \
+  $(foreach sram,$(CHECK_SRAMS),$(CHECK_LIBS_DIR)/$(sram).lib)
+CHECK_SLOW_LIBS := $(call check_libs,SS)
+CHECK_FAST_LIBS := $(call check_libs,FF)
+
+CHECK_NETLISTS := $(CHECK_BUILD)/netlist/kvc_part.v $(CHECK_BUILD)/netlist/kvc_top.v
+CHECK_LAYOUT_ENV = TECH_LEF=$(CHECK_TECH_LEF) CELL_LEFS="$(CHECK_CELL_LEFS)" PART_ABSTRACT=$(CHECK_PART_ABSTRACT) \
+  PART_DEF=$(CHECK_PART_DEF) TOP_DEF=$(CHECK_TOP_DEF)
+
+.PHONY: checks check-netlists check-slvt check-outline check-bus-plan flat-timing flat-timing-estimate
+
+# Each level's netlist from its layout, and the placement estimate of its wires for development
+define check_views
+	@mkdir -p $(CHECK_BUILD)/netlist $(CHECK_BUILD)/estimate
+	@echo "check-netlists: $(1) from $(2)"
+	@TECH_LEF=$(CHECK_TECH_LEF) VIEW_LEFS="$(CHECK_CELL_LEFS) $(3)" VIEW_LIBS="$(CHECK_SLOW_LIBS)" VIEW_DEF=$(2) \
+	VIEW_NETLIST=$(CHECK_BUILD)/netlist/$(1).v $(4) PLATFORM_DIR=$(CHECK_PLATFORM) \
+	  $(CHECK_OPENROAD) scripts/level_views.tcl > $(CHECK_BUILD)/netlist/$(1).log 2>&1 \
+	  || { tail -20 $(CHECK_BUILD)/netlist/$(1).log ; exit 1 ; }
+endef
+
+check-netlists:
+	$(call check_views,kvc_part,$(CHECK_PART_DEF),,)
+	$(call check_views,kvc_top,$(CHECK_TOP_DEF),$(CHECK_PART_ABSTRACT),)
+
+# SLVT share over both levels
+check-slvt: check-netlists
+	python3 scripts/check_slvt.py --part $(CHECK_BUILD)/netlist/kvc_part.v --top $(CHECK_BUILD)/netlist/kvc_top.v
+
+# Outline, channels, utilization and cell count
+check-outline:
+	@mkdir -p $(CHECK_BUILD)
+	@$(CHECK_LAYOUT_ENV) PART_SYNTH_NETLIST=$(CHECK_PART_SYNTH) \
+	  $(CHECK_OPENROAD) scripts/check_outline.tcl > $(CHECK_BUILD)/outline.log 2>&1 ; \
+	  status=$$? ; grep -E '^check(_outline:| )' $(CHECK_BUILD)/outline.log ; test $$status -eq 0
+
+# Bus plan, station for station
+check-bus-plan:
+	@mkdir -p $(CHECK_BUILD)
+	@$(CHECK_LAYOUT_ENV) $(CHECK_OPENROAD) scripts/check_bus_plan.tcl > $(CHECK_BUILD)/bus_plan.log 2>&1 ; \
+	  status=$$? ; grep -E '^check(_bus_plan:| )' $(CHECK_BUILD)/bus_plan.log ; test $$status -eq 0
+
+# Flat timing at both corners in both modes, one session each. Every run goes ahead; the target
+# fails if any does.
+define flat_runs
+	@failed=0 ; \
+	for corner in slow fast ; do \
+	  for mode in func shift ; do \
+	    libs="$(CHECK_SLOW_LIBS)" ; top_spef=$(1) ; part_spef=$(2) ; \
+	    if [ $$corner = fast ] ; then libs="$(CHECK_FAST_LIBS)" ; top_spef=$(3) ; part_spef=$(4) ; fi ; \
+	    sdc=$(abspath constraints/kvc_top.sdc) ; test $$mode = func || sdc=$(abspath constraints/kvc_top_$$mode.sdc) ; \
+	    log=$(CHECK_BUILD)/flat/$(5)$${corner}_$$mode.log ; \
+	    echo "flat-timing: corner $$corner, mode $$mode, log $$log" ; \
+	    FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_LIBS="$$libs" FLAT_SDC=$$sdc FLAT_THREADS=$(CHECK_THREADS) \
+	    TOP_NETLIST=$(CHECK_BUILD)/netlist/kvc_top.v PART_NETLIST=$(CHECK_BUILD)/netlist/kvc_part.v \
+	    TOP_SPEF=$$top_spef PART_SPEF=$$part_spef $(6) \
+	      $(CHECK_PIN) sta -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl > $$log 2>&1 ; \
+	    status=$$? ; \
+	    grep -E '^flat_timing: (setup|hold|PLACEMENT|[0-9]+ (drivers|loaded)|PASS|FAIL|no |.* not )' $$log ; \
+	    if [ $$status -ne 0 ] || ! grep -q '^flat_timing: PASS' $$log ; then failed=1 ; fi ; \
+	  done ; \
+	done ; \
+	test $$failed -eq 0
+endef
+
+flat-timing: check-netlists
+	@mkdir -p $(CHECK_BUILD)/flat
+	$(call flat_runs,$(CHECK_TOP_SPEF_SLOW),$(CHECK_PART_SPEF_SLOW),$(CHECK_TOP_SPEF_FAST),$(CHECK_PART_SPEF_FAST),,)
+
+# Placement estimate: wires from the placed layouts and ideal clocks. For development only; its
+# results are labelled as estimates and stand for no sign-off figure.
+flat-timing-estimate:
+	$(call check_views,kvc_part,$(CHECK_PART_DEF),,VIEW_ESTIMATE_SPEF=$(CHECK_BUILD)/estimate/kvc_part.spef)
+	$(call check_views,kvc_top,$(CHECK_TOP_DEF),$(CHECK_PART_ABSTRACT),VIEW_ESTIMATE_SPEF=$(CHECK_BUILD)/estimate/kvc_top.spef)
+	@mkdir -p $(CHECK_BUILD)/flat
+	$(call flat_runs,$(CHECK_BUILD)/estimate/kvc_top.spef,$(CHECK_BUILD)/estimate/kvc_part.spef,$(CHECK_BUILD)/estimate/kvc_top.spef,$(CHECK_BUILD)/estimate/kvc_part.spef,estimate_,FLAT_ESTIMATE=1)
+
+# Every project check of both levels, the scan shift included; each runs even when an earlier one fails
+checks:
+	@failed="" ; \
+	for target in check-slvt check-outline check-bus-plan scan-shift flat-timing ; do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || failed="$$failed $$target" ; \
+	done ; \
+	if [ -n "$$failed" ] ; then echo "checks: FAIL:$$failed" ; exit 1 ; fi ; \
+	echo "checks: PASS"
