@@ -661,6 +661,22 @@ def run_wrap(case):
     for k in [3, 1, 2]:
         append = case.append(4, after=on_event(last))
         last = case.gather(4, after=on_event(append, k), probe=k)
+
+    # A length-9 window read from head 1 ends with two tokens in bank 0 (slots 408, 400), so a
+    # write to bank 0 released near its end waits up to 8 cycles. The next token follows at once
+    # and must not reach the write buffers before that write is done.
+    case.mark("appends behind a write held by bank reads", after=on_idle(2))
+    case.configure(5, 400, 9, 0)
+    fill_layer(case, 5, 10, after=on_idle(0))
+    case.write(reg_base(6), 416, after=on_idle(0))
+    case.write(reg_length(6), 2)
+    case.write(reg_sinks(6), 0)
+    for delay in range(12, 28):
+        case.write(reg_control(6), 1, after=on_idle(0))
+        gather = case.gather(5, after=on_idle(80))
+        case.append(6, after=on_start(gather, delay))
+        case.append(6)
+        case.gather(6, after=on_idle(0))
     case.end()
 
 
@@ -1006,7 +1022,34 @@ def run_reset_min(case):
         case.reset(core=8, register=4, core_delay=cycle, register_delay=cycle, after=on_start(read, 0))
         case.forget_history()
         case.read(reg_frequency(9), after=on_idle(0))
+
+    # Every writable register keeps its value through a register reset and reads 0 after a core reset
+    case.mark("register words across register and core resets", after=on_idle(2))
+    write_register_words(case, 0xFFFFFFFF)
+    for pulse in (dict(register=4), dict(core=8)):
+        reset = case.reset(after=on_idle(2), **pulse)
+        if pulse.get("core"):
+            case.forget_history()
+        read_register_words(case, after=on_event(reset))
     case.end()
+
+
+def register_words():
+    addresses = [reg_frequency(m) for m in range(km.PAIRS)]
+    for layer in range(km.LAYERS):
+        addresses += [reg_base(layer), reg_length(layer), reg_sinks(layer)]
+    return addresses + [REG_TABLE_LOW, REG_TABLE_HIGH, REG_TABLE_ADDRESS]
+
+
+def write_register_words(case, value):
+    # Write the table address last, as the write of the high word moves it on
+    for index, address in enumerate(register_words()):
+        case.write(address, value, after=on_idle(0) if index == 0 else None)
+
+
+def read_register_words(case, after):
+    for index, address in enumerate(register_words()):
+        case.read(address, after=after if index == 0 else None)
 
 
 def run_registers(case):
@@ -1032,6 +1075,19 @@ def run_registers(case):
         case.read(reg_base(3))
         case.write(reg_length(5), rng.getrandbits(32), strobes=strobes)
         case.read(reg_length(5))
+
+    # Drive every bit of every layer's settings to one and to zero, then alternate by layer
+    case.mark("every bit of the layer settings")
+    for patterns in [(0xFFFFFFFF, 0xFFFFFFFF), (0, 0), (0xAAAAAAAA, 0x55555555), (0x55555555, 0xAAAAAAAA)]:
+        for layer in range(8):
+            pattern = patterns[layer % 2]
+            case.write(reg_base(layer), pattern)
+            case.write(reg_length(layer), pattern)
+            case.write(reg_sinks(layer), pattern)
+        for layer in range(8):
+            case.read(reg_base(layer))
+            case.read(reg_length(layer))
+            case.read(reg_sinks(layer))
 
     # Frequency words
     case.mark("frequency words")
@@ -1091,6 +1147,24 @@ def run_registers(case):
     case.write(REG_TABLE_ADDRESS, 255)
     case.read(REG_TABLE_READ_LOW)
     case.read(REG_TABLE_READ_HIGH)
+
+    # Merge partial writes into both data registers, kept bytes of either polarity
+    case.mark("partial writes of the table data registers")
+    first_row = 160
+    case.write(REG_TABLE_ADDRESS, first_row)
+    for strobes in range(16):
+        for kept in (0xFFFFFFFF, 0x00000000):
+            case.write(REG_TABLE_LOW, kept)
+            case.write(REG_TABLE_LOW, kept ^ 0xFFFFFFFF, strobes=strobes)
+            case.read(REG_TABLE_LOW)
+            case.write(REG_TABLE_HIGH, kept)
+            case.write(REG_TABLE_HIGH, kept ^ 0xFFFFFFFF, strobes=strobes)
+            case.read(REG_TABLE_HIGH)
+    case.read(REG_TABLE_ADDRESS)
+    case.write(REG_TABLE_ADDRESS, first_row)
+    for _ in range(64):
+        case.read(REG_TABLE_READ_LOW)
+        case.read(REG_TABLE_READ_HIGH)
 
     # Table reads while evictions rewrite coefficients
     case.mark("table reads during coefficient rewrites")
