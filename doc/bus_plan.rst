@@ -29,7 +29,8 @@ channels, and one pin set serves all four positions.
      - west to east
      - 769: valid, data 768
      - One in each partition, output register in the east region
-     - M6 over the south bank row
+     - M6, data bits 0 to 641 over the south bank row, the rest over the
+       north bank row
      - ``stream_in_*`` west, ``stream_out_*`` east
    * - Broadcast
      - east to west
@@ -37,14 +38,14 @@ channels, and one pin set serves all four positions.
        releases 2
      - Launch register in the east region. Capture register in each
        partition, ingress capture register in the west region.
-     - M4 and M6 in the central band
+     - M4 in the central band
      - ``broadcast_in_*`` east, ``broadcast_out_*`` west
    * - Notify
      - west to east
      - 6: first wait, last wait, last done, layer 3
      - Ingress registers in the west region, ring controller register in the
        east region
-     - M4 and M6 in the central band
+     - M4 in the central band
      - ``notify_in_*`` west, ``notify_out_*`` east
 
 
@@ -64,8 +65,12 @@ Gather stream
 
 The stream station of each partition is the third rotator stage of row 3. It
 loads the partition's own beat when it has one and otherwise ``stream_in``.
-The top ties ``stream_in`` of ``u_part3`` to 0. ``stream_out`` of ``u_part0``
-feeds the output register in the east region, which drives ``str_``.
+The top ties ``stream_in`` of ``u_part3`` to 0. ``stream_out_data`` of
+``u_part0`` feeds the output register in the east region, which drives
+``str_``. The top leaves ``stream_out_valid`` of ``u_part0`` unconnected,
+because the output assembly takes the validity of each beat from its own beat
+descriptor, which it delays from the cycle in which the slot is issued to the
+output register.
 
 Broadcast
 ---------
@@ -89,14 +94,17 @@ ingress in the west region in the same cycle.
      - Write command, loaded into each partition's capture register.
    * - ``coef_valid``, ``coef_index``, ``coef_sel``, ``coef_data``
      - 261
-     - Coefficient row, loaded from the input pins straight into coefficient
-       bank ``coef_sel``.
+     - Coefficient row, loaded from the input pins straight into a
+       coefficient bank. The partition takes the row number and the bank
+       from a count of the rows, not from ``coef_index``.
    * - ``rel_first``, ``rel_last``
      - 2
      - Releases of beat 0 and beat 3, loaded by the ingress.
 
 The west region uses only the release fields of ``broadcast_out`` of
-``u_part3``.
+``u_part3``. ``coef_index`` passes through every partition as a feedthrough
+and is used nowhere. The specification, section Coefficient broadcast, gives
+the row count that replaces it.
 
 Notify
 ------
@@ -110,8 +118,10 @@ Pin positions
 -------------
 
 Positions are given in the partition's frame, with x = 0 at the west edge and
-y = 0 at the south edge. A west pin and its east partner always stand at the
-same y on the same layer.
+y = 0 at the south edge. The partition is 118.584 um by 210.6 um. The south
+bank row covers y = 0 to 84 um, the central band y = 84 to 126.6 um and the
+north bank row y = 126.6 to 210.6 um. A west pin and its east partner always
+stand at the same y on the same layer.
 
 .. list-table::
    :header-rows: 1
@@ -121,40 +131,55 @@ same y on the same layer.
      - Edges
      - Layer
      - Height
-   * - ``append_in_*``, ``append_out_*``
+   * - ``stream_in_data[641:0]``, ``stream_out_data[641:0]``
      - west, east
      - M6
-     - Over the north bank row, y = 126 to 210 um
-   * - ``stream_in_*``, ``stream_out_*``
+     - Over the south bank row, y = 0.5 to 84 um
+   * - ``stream_in_data[767:642]``, ``stream_in_valid``, the same
+       ``stream_out_*`` bits, ``append_in_*``, ``append_out_*``
      - west, east
      - M6
-     - Over the south bank row, y = 0 to 84 um
-   * - ``broadcast_in_*``, ``broadcast_out_*``, ``notify_in_*``,
-       ``notify_out_*``
-     - east, west
-     - M4, M6
-     - Central band, y = 84 to 126 um
+     - Over the north bank row, y = 126.6 to 210.1 um
+   * - ``notify_in_*``, ``broadcast_out_*``
+     - west
+     - M4
+     - Central band, y = 85 to 125.6 um
+   * - ``broadcast_in_*``, ``notify_out_*``
+     - east
+     - M4
+     - Central band, y = 85 to 125.6 um
    * - ``clk``, ``rst_n``, ``part_id``, ``test_mode``, ``scan_en``,
        ``scan_in``, ``scan_out``
      - north
-     -
-     - One position, the same in every copy
+     - M5
+     - Middle of the north edge, four tracks apart, the same in every copy
 
-The pins stand on free M6 tracks between the straps, spread evenly over their
-range. The specification, section Floorplan, counts the tracks. The
-stations stand in the central band and are reached from the pin rows by M5
-drops.
+The append and stream pins are placed as one list of 1,284 west pins, the
+stream pins in bit order followed by the append pins. The first half,
+``stream_in_data`` bits 0 to 641, stands over the south bank row, and the
+second half, the other 127 stream pins and all 515 append pins, over the
+north bank row. Each half starts at the band and runs outwards, spread evenly
+over the free M6 tracks of its row. A free track keeps the 72 nm wide-metal
+spacing from every supply strap of its layer, so the top reaches each pin
+straight across the channel. The partition floorplan with the RTL of commit
+6d33b79 found 1,097 free M6 tracks over the south bank row and 1,109 over the
+north bank row, for 642 pins each.
 
+The notify pins come first and the broadcast pins after them, from the south
+of the band upwards, spread evenly over its free M4 tracks. The band keeps
+1 um clear of the banks, and the same floorplan found 846 free M4 tracks in
+it for 294 pins. The inputs of each bus stand on the edge that the bus comes
+from.
 
 Feedthroughs
 ------------
 
 Every partition reserves 294 feedthroughs in its central band, one for each
 broadcast and notify bit. A feedthrough runs from its pin on one side edge to
-its partner on the other, on M4 or M6, with repeaters as needed and no
-register. The partition taps the read, write and coefficient fields of the
-broadcast on the way. The append and stream bits are not feedthroughs: each
-passes the partition's station register.
+its partner on the other, on M4, with repeaters as needed and no register.
+The partition taps the read, write and coefficient fields of the broadcast on
+the way. The append and stream bits are not feedthroughs, since each passes
+the partition's station register.
 
 
 Port budgets
@@ -178,10 +203,11 @@ register's clock-to-output delay where the path starts at a register.
    * - Broadcast input pin to capture register or coefficient bank
      - 200 ps
 
-The top paths that result, with about 120 ps from an east-region register
-through its channel to ``u_part0``, about 50 ps through the west channel to a
-west-region register, and about 10 ps for each 12 um channel between
-partitions:
+The top paths that result are estimates, not results of a timing run. They
+add the budgets above to estimated wire delays of about 120 ps from an
+east-region register through its channel to ``u_part0``, about 50 ps through
+the west channel to a west-region register, and about 10 ps for each 12 um
+channel between partitions:
 
 .. list-table::
    :header-rows: 1
@@ -189,7 +215,7 @@ partitions:
 
    * - Top path
      - Parts
-     - About
+     - Estimate
    * - Broadcast, launch register to ``u_part3``'s capture register
      - 120 + 3 x 100 + 3 x 10 + 200
      - 650 ps
@@ -203,17 +229,19 @@ partitions:
      - 200 + 10 + 300
      - 510 ps
 
-The slowest path, the broadcast from the east region through three partitions
-to ``u_part3``, leaves about 350 ps of the 1 ns cycle for the setup time, the
-30 ps setup uncertainty, the 5% OCV derate and the clock skew between the east
-region and ``u_part3``. The top is timed flat across both levels with
-extracted parasitics.
+By this estimate the slowest path, the broadcast from the east region through
+three partitions to ``u_part3``, leaves about 350 ps of the 1 ns cycle for the
+setup time, the 30 ps setup uncertainty, the 5% OCV derate and the clock skew
+between the east region and ``u_part3``. The top is timed flat across both
+levels with extracted parasitics, and that timing, not this table, decides
+whether the paths meet.
 
 
 Check against the routed design
 -------------------------------
 
-A project script holds the routed design to this plan, station for station.
-For every bus it counts the registers between source and destination, checks
-that the feedthroughs carry no register, and checks the layer, edge and height
-of every partition pin and of its partner. It runs after routing.
+A project check holds the layout to this plan, station for station. For every
+bus it counts the registers between source and destination, checks that the
+feedthroughs carry no register, and checks the layer, edge and height of every
+partition pin and of its partner. It reads the routed layouts once they exist
+and the placed ones before.

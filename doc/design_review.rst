@@ -7,8 +7,15 @@ through it and reported the faults they could show. Cases R1 to R9 come from
 that review. Cases C1 to C6 come from a second review of the same kind, held
 on the plan as changed. Every case is fixed in the plan.
 
-Tests are the testbench's runs, selected by name with ``+test=NAME``.
-``make model`` runs the Murphi models of the ring controller.
+Tests are the testbench's runs, selected by name with ``+test=NAME``:
+``workload``, ``back_to_back``, ``evict``, ``wrap``, ``sinks``, ``clear``,
+``reset_traffic``, ``reset_min``, ``registers`` and ``rotation``. The
+reference model's stimulus generator writes their cases, and the testbench
+checks every beat, every register response and the port timing against the
+model. The last column names the part of each run that covers the case, or
+says that nothing does. The Murphi models of the ring controller, described
+in the specification, section Protocol model, are listed where they check
+the case.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +34,10 @@ Tests are the testbench's runs, selected by name with ``+test=NAME``.
      - serious
      - Acceptances at least 8 cycles apart, and none before the previous
        stream would end. Two coefficient banks since C6.
-     - ``back_to_back``, ``make model``
+     - Back-to-back gathers over every pair of window and sink shapes, and
+       gathers presented 1 to 12 cycles after the last acceptance, in
+       ``back_to_back``. A round of back-to-back gathers of all layers in
+       ``workload``. Protocol models.
    * - R2
      - A hold decided from the first beat of an evicting append reaches the
        ingress after back-to-back beat 3 has passed, so a gather at t+6 sees
@@ -38,7 +48,10 @@ Tests are the testbench's runs, selected by name with ``+test=NAME``.
        ``req_ready`` is low from the hold to the end of the bank write, the
        rewrite starts after the coefficient reads in flight, and beat 3 is
        released after it.
-     - ``evict``
+     - Evicting appends with gathers presented at t+0 to t+6, evicting
+       appends during a run of one-token gathers, and evicting appends with
+       gaps between beats, in ``evict``. Evictions through arbitrary
+       coefficients in ``rotation``. Protocol models.
    * - R3
      - A bank write slipped by one frame still meets a read at the wrap of a
        length-9 window, an early credit lets the next token reload the write
@@ -48,7 +61,16 @@ Tests are the testbench's runs, selected by name with ``+test=NAME``.
        layer's gathers have read the slot. No gather is accepted while a
        committed write is unfinished, and beat 0 of the next token is
        released only when no write is pending.
-     - ``wrap``, ``back_to_back``
+     - Appends into the bank being read, back-to-back appends during a long
+       gather, gathers of a one-token window at t+k, and appends behind a
+       write held by bank reads, in ``wrap``. Gathers at t+k in ``evict``.
+       The wrap-hazard guard itself is not covered. It cannot fire under the
+       present timing, because the coefficient rewrite of an eviction, up
+       to 80 cycles, always starts after the gathers' coefficient rows are
+       loaded, and by then the gathers have read the evicted token. The
+       wrap run shows no hazard for that reason, which proves nothing about
+       the guard. The pipeline model, with its rewrite shortened to three
+       cycles, checks the ordering that the guard keeps.
    * - R4
      - A sink append to one layer meets a gather of another layer that reads
        its sinks from the single-port sink store in every cycle, and one of
@@ -57,7 +79,9 @@ Tests are the testbench's runs, selected by name with ``+test=NAME``.
      - The ingress holds beat 0 of every token. A sink append is released
        only when no accepted gather has sink reads left, and no gather is
        accepted until the sink is written.
-     - ``sinks``
+     - Sink appends during a gather that streams eight sinks, sink appends
+       during back-to-back gathers, and gathers at t+k after sink appends,
+       in ``sinks``. Protocol models.
    * - R5
      - Phase accumulators and coefficients survive a reset in SRAM, so keys
        are rotated with stale coefficients and the first eviction adds to a
@@ -66,21 +90,26 @@ Tests are the testbench's runs, selected by name with ``+test=NAME``.
      - A layer clear sets the accumulators to 0 and the coefficients to
        (1.0, +0) and applies the staged settings. After a core reset every
        layer is disabled until cleared.
-     - ``clear``, ``reset_core``
+     - A core reset followed by a gather and by unrotated keys after the
+       next clear, and the first eviction after a clear, in ``clear``.
+       Evicting traffic after each core reset in ``reset_traffic``.
    * - R6
      - During a core reset the AXI slave still accepts reads of core
        registers and of the table.
      - serious
      - The AXI slave accepts no address and no write data while either
        domain is in reset.
-     - ``reset_core``, ``reset_reg``, ``reset_both``
+     - Register accesses during a core reset in ``reset_traffic``. A core
+       reset in each cycle of a write, and both resets in each cycle of a
+       read, in ``reset_min``.
    * - R7
      - Each partition side edge needs more pins than the central band has M4
        and M6 tracks.
      - serious
      - Append and stream pins on M6 over the bank rows, with straps on a pitch
        that leaves their tracks free. Broadcast and notify in the band.
-     - Floorplan check, global route of the partition
+     - The partition floorplan check, the bus plan check and the partition's
+       global routing, which stops the flow on overflow. No bench run.
    * - R8
      - The last coefficient row of the first token lands one cycle before
        use, so a capture stage would rotate dimensions 112 to 127 of the first
@@ -88,60 +117,75 @@ Tests are the testbench's runs, selected by name with ``+test=NAME``.
      - minor
      - Coefficient rows load straight from the broadcast pins into the
        coefficient bank.
-     - ``workload``
+     - ``workload`` and ``rotation``, which check every window key bit for
+       bit, token 0 included, after evictions have moved the
+       coefficients.
    * - R9
      - With one sine value in a table row a rewrite needs over 130 cycles
        against 80.
      - minor
      - Each table row holds the sine and cosine of two angles, one read for
        each pair.
-     - ``evict``
+     - Every run with evicting appends, ``evict`` above all. The testbench
+       fails an evicting append whose beat 3 waits more than 96 cycles.
    * - C1
      - A clear lets new appends overwrite slots that a running gather has not
        read.
      - serious
      - A clear waits for every accepted gather to finish its bank and sink
        reads.
-     - ``clear``
+     - ``clear`` in part, with a clear while a gather streams. No append of
+       the layer overlaps that gather, so the overwrite that the fix
+       prevents is not tried.
    * - C2
      - A clear in the middle of an append turns a window token into a sink
        with three quarters missing.
      - serious
      - New first beats of the layer are held, started tokens commit under the
        old settings, and then the clear runs.
-     - ``clear_mid``
+     - A clear in the middle of an evicting append, and a clear of another
+       layer during an append, in ``clear``.
    * - C3
      - Asynchronous assertion of one reset can corrupt the running domain and
        the SRAMs.
      - serious
      - Assertion and release synchronized in each domain, synchronous resets
        only, SRAM enables from registers.
-     - ``reset_core``, ``reset_reg``, ``reset_both``
+     - Each reset alone and both in mid-traffic in ``reset_traffic``.
+       Minimum-length resets, and resets in each cycle of an AXI transfer, in
+       ``reset_min``. The testbench changes the reset pins only at clock
+       edges, so the asynchronous side of the synchronizers is not covered.
    * - C4
      - A core reset in the middle of a token misaligns every later append.
      - serious
      - ``app_first`` port. After a reset the ingress discards beats until one
        with ``app_first`` set.
-     - ``reset_core``
+     - A core reset during an append, and appends right after it, in
+       ``reset_traffic``. Stray beats without ``app_first``, and beats 1 to 3
+       with ``app_first`` set, in ``clear``.
    * - C5
      - The ring controller is not told that a sink append waits.
      - serious
      - The notify bus reports a waiting beat 0 with its layer. The ring
        controller closes ``req_ready``, waits for the accepted sink phases
        and releases that token only.
-     - ``sinks``, ``make model``
+     - ``sinks``. Protocol models.
    * - C6
      - A single coefficient register in each partition forces a gap between
        back-to-back gathers.
      - minor
      - Two coefficient banks in each partition. The admission rule that kept
        a gather waiting for the previous one's last read command is removed.
-     - ``back_to_back`` (gaps between gathers measured)
+     - ``back_to_back``. The testbench fails a gather that had nothing else
+       in its way and is not accepted at a_prev + max(8, beats_prev), and it
+       measures the gaps between back-to-back streams.
 
-Two points were not faults but are watched. The top's cell estimate has little
-margin once the frequency words, port buffers and hold buffers are counted,
-and two rotators a partition would bring the gather latency to the bound with
-no margin.
+Two points were not faults but are watched. The top's cell estimate had
+little margin once the frequency words, port buffers and hold buffers were
+counted. The placement run with the RTL of commit 6d33b79 has 23,929 top
+cells against the estimate of 16,000, as the specification, section Cell
+counts, gives. Two rotators a partition would bring the gather latency to the
+bound with no margin.
 
-The runs ``regs`` and ``empty`` cover the register map and the empty gather,
-which no case above needed.
+The ``registers`` run covers the register map, and the ``clear`` run covers
+empty gathers and disabled layers, which no case above needed.

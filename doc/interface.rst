@@ -251,7 +251,10 @@ A token whose beat 3 is accepted in cycle t is in every gather of its layer
 accepted after cycle t, until it is evicted or the layer is cleared, and in no
 gather accepted in cycle t or earlier. For a token that is kept, ``req_ready``
 is 0 from before beat 3 is accepted until the token can be gathered, so no
-gather is accepted while the token is half written.
+gather is accepted while the token is half written. Without other traffic the
+first gather can be accepted in cycle t+5 after a window token and in t+8
+after a sink, whose beats reach the sink store only after the four partition
+stations.
 
 
 Gather request
@@ -273,13 +276,19 @@ Values pass unchanged.
    gather was empty.
 4. An append's beat 3 has been released and its bank write has not finished,
    or an evicting append is waiting for or doing its coefficient rewrite.
-5. A sink append is between the release of its beat 0 and the write of its
-   beat 3.
+5. A sink append waits for the release of its beat 0, or has been released
+   and its beat 3 is not yet written into the sink store.
 6. A layer clear or disable is pending or running.
 
-When nothing else blocks, a request made while a gather streams is accepted at
-a_prev + max(8, beats_prev), and its stream follows the previous one without a
-gap.
+``req_ready`` comes from a register. For rules 1, 4, 5 and 6 it is 0 in every
+cycle that follows a cycle in which the rule holds, so a request can still be
+accepted in the first cycle of such a condition. Rules 2 and 3 are exact as
+written. For a sink whose beat 3 is accepted in cycle t, the sink store writes
+beat 3 at the end of t+5, and ``req_ready`` stays 0 up to t+7.
+
+When nothing else blocks, a request made while a gather streams is thus
+accepted at a_prev + max(8, beats_prev), and its stream follows the previous
+one without a gap.
 
 
 Gather stream
@@ -353,8 +362,9 @@ value after a core reset. A register-port reset alone changes no register.
      - STATUS
      - RO
      - 0
-     - [0] a clear or disable is pending or running, [1] a rewrite is running,
-       [15:8] enabled layers, bit 8+L for layer L.
+     - [0] a clear or disable is pending or running, [1] an evicting append
+       waits for or runs its coefficient rewrite, [15:8] enabled layers, bit
+       8+L for layer L.
    * - 0x100 + 16L
      - LAYER_BASE
      - RW
@@ -378,9 +388,9 @@ value after a core reset. A register-port reset alone changes no register.
      - 0
      - Write: [0] = 1 clears the layer and enables it with the staged
        settings, [1] = 1 disables it. Bit 0 wins when both are set. Read:
-       [0] a clear or disable of this layer is pending or running,
-       [1] enabled, [13:4] count, [19:16] sinks written. A write with bits 0
-       and 1 at 0 does nothing.
+       [0] a clear of this layer is pending or running, [1] enabled,
+       [13:4] count, [19:16] sinks written. A write with bits 0 and 1 at 0,
+       or with ``axi_wstrb[0]`` at 0, does nothing.
    * - 0x180 + 4L
      - LAYER_OFFSET
      - RO
@@ -430,10 +440,16 @@ A clear takes these steps. New first beats of the layer are held. Tokens of
 the layer whose beat 0 was accepted before finish under the old settings.
 Every accepted gather finishes its bank and sink reads while ``req_ready`` is
 0. The layer's accumulators are set to 0 and its coefficients to (1.0, +0),
-which takes about 40 cycles. The staged settings are applied with count, head,
-sinks written and offset at 0, the layer is enabled, and held beats are
-released. A disable takes the same steps, leaves the memories as they are and
-ends with the layer disabled.
+which takes 32 cycles in the phase engine. The staged settings are applied
+with count, head, sinks written and offset at 0, the layer is enabled, and
+held beats are released.
+
+A disable holds new first beats of the layer and waits for its started
+tokens in the same way, but not for accepted gathers. It then clears the
+enable bit and nothing else. Count, sinks written and LAYER_OFFSET keep the
+values they had and read back as such until the next clear, while a gather of
+the disabled layer is empty. The memories and the staged settings are left as
+they are.
 
 
 Resets
@@ -453,13 +469,28 @@ Resets
        stream beat is driven, and a stream in progress is cut without
        ``str_last``. The SRAM contents survive but are not used until a layer
        is cleared. The AXI slave accepts nothing, and a transaction whose
-       response has not been presented ends with SLVERR and read data 0. The
-       ingress discards beats until one with ``app_first`` at 1.
+       response it has not presented when it sees the core reset ends with
+       SLVERR and read data 0. The ingress discards beats until one with
+       ``app_first`` at 1.
+   * - ``rst_n``, first cycles
+     -
+     - Cycle 1 is the first ``clk`` cycle in which ``rst_n`` is low.
+       ``app_ready`` and ``req_ready`` can still be 1 in cycles 1 to 3, and a
+       transfer in them is accepted and then lost in the reset. They are 0 from
+       cycle 4. Stream beats can still come up to cycle 4, and ``str_valid`` is
+       0 from cycle 5. ``axi_awready``, ``axi_wready`` and ``axi_arready`` can
+       still be 1 up to cycle 4, depending on the phase of ``reg_clk``, and a
+       transfer that the slave accepts after ``rst_n`` falls ends with SLVERR.
+       Each of these can come one cycle later when ``rst_n`` changes close to a
+       ``clk`` edge.
    * - ``reg_rst_n`` alone
      - 4 ``reg_clk`` cycles (8 ``clk`` cycles)
      - The AXI slave returns to idle with ``axi_bvalid`` and ``axi_rvalid`` at
        0. The core keeps running. A core access already started completes in
-       the core, and its response is lost.
+       the core, and its response is lost. The slave works on through the
+       first three ``reg_clk`` cycles in which ``reg_rst_n`` is low and is
+       idle from the fourth. A transfer that it accepts in those cycles may
+       get no response, and such a write may or may not take effect.
    * - Both
      - as above
      - Either order, any overlap. The result is that of both resets.
@@ -468,7 +499,8 @@ Both reset pins may change at any time. The block synchronizes assertion and
 release to the clock of each domain. A shorter pulse than the minimum is not
 allowed.
 
-No port accepts a transfer while the logic behind it is in reset.
+No port accepts a transfer while the logic behind it is in reset, counted
+from the synchronized reset, which follows the pin by the cycles given above.
 ``app_ready`` and ``req_ready`` are 0 while the core is in reset.
 ``axi_awready``, ``axi_wready`` and ``axi_arready`` are 0 while either domain
 is in reset, and until the slave is idle after it. From the first cycle after
@@ -497,12 +529,13 @@ Where requests meet
        wait by rules 4 and 5 of section Gather request.
    * - Evicting append and a gather still to read the evicted token
      - The gather returns the old token. The bank write waits until it has
-       been read.
+       been read. With the present timing the coefficient rewrite before the
+       write already lasts until then, so this wait is never seen.
    * - Sink append and a gather's sink phase, any layers
-     - The sink append's beat 0 is held until no accepted gather has sinks
-       left to stream. A gather of the sink's layer accepted before that beat
-       is accepted excludes the sink. A gather requested meanwhile is
-       accepted after the sink is written and includes it.
+     - The sink append's beat 0 is held until no accepted gather has sink rows
+       left to read from the sink store. A gather of the sink's layer accepted
+       before that beat is accepted excludes the sink. A gather requested
+       meanwhile is accepted after the sink is written and includes it.
    * - Append and clear or disable of its layer
      - Each token falls wholly before or wholly after the clear. A token
        whose beat 0 is accepted before the request is taken finishes under the
@@ -577,6 +610,8 @@ register and coefficient banks.
      - 1
      - north
      - Synchronized core reset from the top, registered once before use.
+       ``u_part3`` receives it through the ingress's reset register, one
+       cycle after the other partitions.
    * - ``part_id``
      - in
      - 2
@@ -612,7 +647,8 @@ register and coefficient banks.
      - 1, 768
      - east
      - Registered: the partition's own beat when it has one, otherwise
-       ``stream_in``.
+       ``stream_in``. The top does not use ``stream_out_valid`` of
+       ``u_part0``.
    * - ``notify_in_first_wait``, ``notify_in_last_wait``,
        ``notify_in_last_done``, ``notify_in_layer``
      - in
@@ -640,8 +676,13 @@ register and coefficient banks.
      - in
      - 1, 3, 1, 256
      - east
-     - Coefficient row R = ``coef_index`` for coefficient bank ``coef_sel``.
-       ``u_partQ`` takes rows 2Q and 2Q+1.
+     - Coefficient row for the gather's coefficient bank. ``u_partQ`` takes
+       rows 2Q and 2Q+1. The partition does not read ``coef_index``, which it
+       only passes on. It expects the eight rows of a gather on consecutive
+       cycles in the order 0, 2, 4, 6, 1, 3, 5, 7, and banks that alternate
+       from bank 0 after reset. Row 0 goes into the bank after the previous
+       gather's, rows 1 to 7 into the bank that ``coef_sel`` named with
+       row 0.
    * - ``broadcast_in_rel_first``, ``broadcast_in_rel_last``
      - in
      - 1, 1

@@ -187,6 +187,15 @@ single-port.
 
 That makes 37 SRAMs: 32 banks and five in the east region.
 
+The coefficient SRAM's single port serves both the phase engine's row
+writes and the ring controller's reads for gathers. The ring controller reads
+the eight rows of a gather in cycles a+1 to a+8, when no phase-engine
+operation, a rewrite or a clear, is requested or running. It accepts no gather
+while such an operation waits or runs, and it starts none while a gather waits
+for or reads its rows. A table access from the register port uses the table
+SRAM only, so it does not hold gathers back, although the phase engine counts
+as busy during it.
+
 Inside a partition, row r of a token covers the pairs 4r to 4r+3 of the
 partition's 16. Coefficient row 2Q holds the first eight pairs of ``u_partQ``
 and row 2Q+1 the last eight, so rows 0 and 1 of a token use the first half and
@@ -238,7 +247,7 @@ its value at the edge that ends cycle X and holds it during cycle X+1.
        ``coef_sel`` and ``coef_data``.
      - ring controller
    * - a+3+k
-     - Coefficient bank ``coef_sel`` of every partition, straight from its
+     - Coefficient bank of the gather in every partition, straight from its
        broadcast input pins. ``u_partQ`` loads row 2Q (k = Q) into half 0 and
        row 2Q+1 (k = 4+Q) into half 1. The last load is at the end of a+10.
      - partition
@@ -301,6 +310,23 @@ loaded at the end of a+10 and first used by stage 1 of row 2 of token 0 in
 cycle a+11. Any capture stage between the broadcast pins and the coefficient
 bank would make that row late, so there is none.
 
+The data goes straight from the pins into the coefficient registers, but
+their clock gates do not decode the pins. A gate's clock arrives ahead of the
+clock of its registers, which leaves too little of the cycle for an enable
+decoded from the broadcast. Each partition therefore registers ``coef_valid``
+and ``coef_sel`` of the previous cycle and counts the rows. The eight rows of
+a gather come on consecutive cycles in the order R = 0, 2, 4, 6, 1, 3, 5, 7,
+so step k of the count brings row R = 2 * (k mod 4) + (k div 4). Rows 1 to 7
+go into the bank named by the registered ``coef_sel`` of row 0, and row 0 goes
+into the bank after the one of the previous block of rows, bank 0 first after
+reset. The partition does not read ``coef_index``, which passes through it
+only as a feedthrough. The ring controller must therefore launch each
+gather's rows as one block of eight and alternate the banks, which it does.
+
+Between gathers the clock gate of row 0 stays open on the bank that the next
+gather will use, so ``u_part0`` loads half 0 of that bank from the idle pins
+in every cycle until row 0 comes.
+
 Each partition has two coefficient banks. Accepted gathers alternate between
 them, bank 0 first after reset, and every read command names its bank. A gather
 can therefore load its coefficients while the previous gather still rotates
@@ -308,7 +334,10 @@ with the other bank. The third gather reuses the first one's bank. Its first
 half-0 load comes at the end of its own cycle +3 and its first half-1 load at
 +7, so it needs to be accepted no earlier than a + 4n + 3 after a first gather
 of n window tokens accepted in a. The admission rules guarantee at least
-a + 4n + 8.
+a + 4n + 8. The open gate of row 0 starts to overwrite half 0 of that bank in
+``u_part0`` at the end of cycle a2 + 11, where a2 is the acceptance of the
+second gather. The first gather last reads that half in cycle a + 4n + 6, and
+a2 is at least a + 4n, so the overwrite always comes later.
 
 Sinks and empty gathers
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -330,9 +359,10 @@ station register in the next cycle, and the append bus carries it through the
 stations of ``u_part3``, ``u_part2``, ``u_part1`` and ``u_part0``, one cycle
 each. Partition Q loads beat Q into its 512-bit write buffer (keys in bits
 255:0, values in bits 511:256) when ``append_in_valid`` is set and
-``append_in_beat`` equals ``part_id``. With back-to-back beats all four
-partitions load in the same cycle, the one after beat 3 is accepted. After
-``u_part0`` the bus ends at the sink store.
+``append_in_beat`` equals ``part_id``. When beats 1 and 2 follow beat 0 at
+once, ``u_part0``, ``u_part1`` and ``u_part2`` load their beats in the same
+cycle. Beat 3 is always held, so ``u_part3`` loads it later, in the cycle after
+it is accepted. After ``u_part0`` the bus ends at the sink store.
 
 The ingress holds beat 0 and beat 3 of every token, with ``app_ready`` low,
 until the ring controller releases them. It tells the ring controller over the
@@ -353,13 +383,23 @@ disabled layer is accepted and dropped. While the layer has fewer sinks than S
 the token becomes the next sink. Otherwise it is a window token, which evicts
 when count equals the length.
 
-For a window token the ring controller commits on ``last_done``. The commit
-updates head, count and offset two cycles after beat 3 was accepted, and sets
-up the token's bank write. The partitions write quarter r of their write buffer
-to the slot's bank and row when the write command for row r arrives in their
-capture register, one cycle after the capture, as for a read. A token that does
-not wait for anything takes about 17 cycles at the append port, mostly the two
-release loops and the bank write.
+Every token, window or sink, commits on ``last_done``. With beat 3 accepted
+in cycle t, the ingress pulses ``last_done`` in t+1, the ring controller
+registers it at the end of t+1, and the commit updates head, count, offset or
+sinks written at the end of t+2. A window token's bank write is set up earlier,
+when beat 3 is released, and its first row waits two cycles so that it reaches
+the banks after ``u_part3`` has loaded beat 3 into its write buffer. The
+partitions write quarter r of their write buffer to the slot's bank and row
+when the write command for row r arrives in their capture register, one cycle
+after the capture, as for a read.
+
+A window token that waits for nothing else takes 15 cycles at the append port
+when you present each beat as soon as the last one is accepted. Beat 0 is
+accepted five cycles after it is presented, beats 1 and 2 follow at once, and
+beat 3 is accepted five cycles after it is presented. The bank write issues
+its four rows in the cycle in which beat 3 is accepted and the three after it,
+and the next beat 0, presented in the cycle after beat 3 is accepted, is
+accepted six cycles after it is presented instead of five.
 
 
 Gather admission
@@ -395,21 +435,28 @@ coefficients of its layer as of its acceptance.
 Snapshot and commit
 ~~~~~~~~~~~~~~~~~~~
 
-The ring controller copies the layer's oldest slot, count and sink count into
-the gather when it accepts the request, and reads the coefficients from SRAM in
-the next eight cycles. A commit changes head, count, sinks written and offset
-in one cycle. Between an append's release of beat 3 and the end of its bank
-write no gather is accepted, so every gather sees a committed token together
-with its data.
+The ring controller takes the layer's oldest slot, count and sink count into
+the gather in the cycle after it accepts the request, and reads the
+coefficients from SRAM in the next eight cycles. No commit or clear can change
+the layer at the edge that ends cycle a, because ``req_ready`` is low in every
+cycle that ends with one, so the snapshot is the window as of cycle a. A
+disable can take effect at that edge when it comes in the cycle after its
+request was taken, and the gather then finds the layer disabled and returns the
+empty beat. It was accepted after the request, so this is the outcome that the
+interface specification gives for a later gather. A commit changes head, count,
+sinks written and offset in one cycle. From an append's release of beat 3 to
+the end of its bank write no gather is accepted, so every gather sees a
+committed token together with its data.
 
 Holds and releases
 ~~~~~~~~~~~~~~~~~~
 
-The ring controller releases beat 0 of a token only when no bank write is
-pending, so a partition's write buffer is never reloaded while it still holds
-data to be written. Beat 0 of a layer with a clear pending is not released.
-For a sink append the release also waits for the sink store, as described
-below.
+The ring controller releases beat 0 of a token only when no bank write and no
+sink-store write is pending, so a partition's write buffer is never reloaded
+while it still holds data to be written. Beat 0 of a layer with a clear or
+disable pending is not released, nor in the cycle after the clear or disable
+takes effect. For a sink append the release also waits for the sink store, as
+described below.
 
 It releases beat 3 of a dropped, sink or non-evicting window token at once.
 For an evicting token it first has the coefficients rewritten. A release
@@ -419,16 +466,29 @@ passed, which is why every beat 3 is held.
 Write scheduling and the wrap hazard
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ring controller keeps one pending bank write, a slot and its four rows. It
+The ring controller keeps one pending bank write, a slot and its four rows.
+The write becomes pending when beat 3 of the window token is released. Beat 3
+is accepted three cycles after the release leaves the launch register, so the
+rows wait two cycles, and row 0 then reaches the banks in the cycle after
+``u_part3`` has loaded beat 3 into its write buffer. The ring controller
 issues the rows in order through the write fields of the launch register. Row
 r goes out in a cycle in which the read command in the same launch register
-does not address the slot's bank, and in which neither the active gather nor
-the waiting gather of the same layer still has to read the slot. The second
-condition is the wrap hazard: an evicting token goes to the slot of the oldest
-token, which a gather accepted earlier may not have read yet. Gathers read the
-oldest token first, so the wait is at most one token time. In practice the
-rewrite that comes before the release outlasts it. The write is done when row 3
-has been issued.
+does not address the slot's bank. The write is done when row 3 has been
+issued.
+
+For an evicting token there is a second condition, the wrap hazard. The token
+goes to the slot of the oldest token, which a gather accepted earlier may not
+have read yet, so the rows also wait while the active or the waiting gather of
+the same layer still has to read that slot. Under the present timing this
+guard never fires. The coefficient rewrite that comes before the release of an
+evicting beat 3 takes 68 cycles, against a bound of 80, and starts only after
+every accepted gather has read its coefficient rows, at a+9 at the earliest.
+By the time the write follows, each of those gathers has read the evicted
+token. It reads its tokens oldest first, one every four cycles from a+5, so
+the first token it loses is read in slots a+5 to a+8, and a later eviction
+needs another rewrite. No gather is accepted from the start of the rewrite to
+the end of the write. The wrap test therefore shows no hazard because of this
+order, which is no test of the guard itself.
 
 The ring controller never sends a read and a write for the same bank in the
 same cycle.
@@ -441,36 +501,46 @@ S, the ring controller drops ``req_ready``. It waits until neither the active
 nor the waiting gather has sink reads left, then releases that token only. The
 beats travel along the append bus, and the sink store writes keys and values to
 row (8L + j)*4 + b as each beat leaves ``u_part0``. Beat 3 is released at once
-on ``last_wait``. The commit increments sinks written when beat 3 has been
-written, five cycles after it was accepted, and then ``req_ready`` may rise.
+on ``last_wait``. The commit increments sinks written on ``last_done``, at the
+end of t+2 for beat 3 accepted in cycle t, as for a window token. The sink
+store writes beat 3 three cycles later, at the end of t+5, after the ingress
+station and the four partition stations. ``req_ready`` and the release of the
+next beat 0 stay blocked until that write, so the first gather can be accepted
+in t+8.
 
 Evicting appends
 ~~~~~~~~~~~~~~~~
 
 On ``last_wait`` of an evicting token the ring controller drops ``req_ready``.
-It waits until no coefficient read for a gather is in flight and no accepted
-gather still has to read its coefficients, then starts the phase engine's
-rewrite of the layer. The rewrite reads the layer's 32 accumulator rows, adds
-the frequencies, writes the rows back, reads the table once for each of the 64
-pairs and writes the 8 coefficient rows. When it ends, the ring controller
-releases beat 3, commits on ``last_done`` and keeps ``req_ready`` low until the
-bank write is done. A gather accepted earlier already holds its coefficients in
-its coefficient bank. Because new gathers wait, a run of short gathers cannot
-starve the rewrite.
+It waits until the phase engine is free, no coefficient read for a gather is
+in flight and no accepted gather still has to read its coefficients, then
+starts the phase engine's rewrite of the layer. The rewrite reads the layer's
+32 accumulator rows, adds the frequencies, writes the rows back, reads the
+table once for each of the 64 pairs and writes the 8 coefficient rows. When it
+ends, the ring controller releases beat 3, commits on ``last_done`` and keeps
+``req_ready`` low until the bank write is done. A gather accepted earlier
+already holds its coefficients in its coefficient bank. Because new gathers
+wait, a run of short gathers cannot starve the rewrite.
 
 Layer clear
 ~~~~~~~~~~~
 
 A clear request holds every new beat 0 of the layer. Tokens of the layer whose
-beat 0 has been released finish under the old settings. ``req_ready`` is low
-from the request on. The ring controller then waits until every accepted gather
-has finished its bank and sink reads, so that no slot or sink row is reused
-under a gather that still needs it. The phase engine writes the layer's
-accumulators to 0 and its coefficients to (1.0, +0), about 40 cycles. The
-staged base, length and sink count are applied with count, head, sinks written
-and offset at 0, the layer is enabled, and the held beat is released. A disable
-takes the same path without the phase engine's writes and leaves the layer
-disabled. One clear is handled at a time.
+beat 0 has been released finish under the old settings, their bank writes
+included. ``req_ready`` is low from the request on. The ring controller then
+waits until every accepted gather has finished its bank and sink reads, so
+that no slot or sink row is reused under a gather that still needs it, and
+until the phase engine is free. The phase engine writes the layer's 32
+accumulator rows to 0 and its 8 coefficient rows to (1.0, +0) in 32 cycles.
+The staged base, length and sink count are applied with count, head, sinks
+written and offset at 0, the layer is enabled, and the held beat is released
+one cycle later.
+
+A disable also holds new first beats and waits for the tokens of the layer
+already started, but not for the gathers, since it frees no slot. It then
+clears the enable bit and nothing else. Head, count, sinks written, offset,
+the settings and the memories keep their values until the next clear. One
+clear or disable is handled at a time.
 
 
 Resets
@@ -481,20 +551,38 @@ Each domain has its own reset pin: ``rst_n`` for the core (``clk``) and
 each into a reset of its own domain through two plain flops, for assertion and
 release alike, so every register sees a reset only at a clock edge. There is no
 asynchronous reset in the design. Control state and valid bits have a
-synchronous reset, and wide data registers have none. The partitions receive
-the synchronized core reset on their ``rst_n`` pin and register it once. Every
-SRAM enable and write enable comes from a register, so a reset cannot cut an
-SRAM access short or start one.
+synchronous reset, and wide data registers have none. Every SRAM enable and
+write enable comes from a register, so a reset cannot cut an SRAM access short
+or start one.
+
+Every core-domain unit of the top and every partition registers the
+synchronized core reset once, next to its logic, before it uses it. The ring
+controller's register also resets the sink store. The ingress's register in the
+west region also drives the ``rst_n`` pin of ``u_part3``, which registers it
+once more, so ``u_part3`` enters and leaves reset one cycle after the other
+partitions. The ingress and the ring controller also drop ``app_ready`` and
+``req_ready`` on the synchronized reset itself, a cycle ahead of their
+registered reset, so that no transfer is taken while the units behind them
+reset. The AXI slave takes the synchronized core reset straight from the
+synchronizer and samples it at ``reg_clk`` edges.
+
+Counted from the first cycle in which ``rst_n`` is low, ``app_ready`` and
+``req_ready`` can still be 1 in the first three cycles, and a transfer in them
+is accepted and then lost in the reset. The output register clears at the end
+of the fourth cycle, so the stream is cut from the fifth cycle on, without
+``str_last``. The AXI slave can still raise its ready outputs up to the fourth
+cycle, depending on the phase of ``reg_clk``. A transfer it accepts after
+``rst_n`` falls is answered with SLVERR. Each of these can come one cycle
+later when ``rst_n`` changes close to a clock edge.
 
 The minimum lengths at the pins are 8 ``clk`` cycles for ``rst_n`` and 4
 ``reg_clk`` cycles for ``reg_rst_n``. The synchronizer delays both edges of a
 pulse by two edges of its clock, or by three when the pin changes near an
 edge, so the synchronized core reset lasts at least seven ``clk`` cycles and
 the synchronized register-port reset at least three ``reg_clk`` cycles. One
-edge in reset clears a register. The rest covers the partitions' reset
-register, which delays both edges by one more cycle, and the AXI slave, which
-samples the core reset only at ``reg_clk`` edges and must see it to end a
-transaction in progress.
+edge in reset clears a register. The rest covers the units' reset registers,
+two in series for ``u_part3``, and the AXI slave, which samples the core reset
+only at ``reg_clk`` edges and must see it to end a transaction in progress.
 
 A core reset alone empties every window, disables every layer, sets the
 configuration registers and frequency words to 0 and cuts a stream in
@@ -520,13 +608,15 @@ Floorplan
 Top level
 ~~~~~~~~~
 
-The die is 695 um by 230 um, a 3:1 rectangle with its long side west to east.
-The partitions stand in one row between y = 10 um and y = 220 um, with 12 um
-channels between every two neighbouring blocks.
+The die is 649.728 um by 231.12 um, about 2.8:1, with its long side west to
+east. The top floorplan derives it from the partition's size, the region
+widths and 12 um channels, snapped to the pin grids. The partitions stand in
+one row between y = 10.368 um and y = 220.968 um, with 12 um channels between
+every two neighbouring blocks.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 18 64
+   :widths: 18 22 60
 
    * - Block
      - x (um)
@@ -535,41 +625,58 @@ channels between every two neighbouring blocks.
      - 0 to 25
      - Append ingress, ``app_`` pins on the west edge.
    * - ``u_part3``
-     - 37 to 167
+     - 37.008 to 155.592
      - Partition, dimensions 96 to 127.
    * - ``u_part2``
-     - 179 to 309
+     - 167.592 to 286.176
      - Partition, dimensions 64 to 95.
    * - ``u_part1``
-     - 321 to 451
+     - 298.176 to 416.76
      - Partition, dimensions 32 to 63.
    * - ``u_part0``
-     - 463 to 593
+     - 428.76 to 547.344
      - Partition, dimensions 0 to 31.
    * - East region
-     - 605 to 695
-     - Coefficient and phase SRAMs next to ``u_part0``, ring controller,
-       register file, the two sink SRAMs and the output assembly along the
-       east edge with the ``req_`` and ``str_`` pins.
+     - 559.344 to 649.728
+     - A column of the phase engine's SRAMs next to ``u_part0``, the
+       coefficient SRAM at the height of the partitions' band, the table
+       north of it and the accumulators south. The two sink SRAMs stand
+       flush with the east edge, keys south and values north. The ring
+       controller, register file, AXI slave and output assembly fill the
+       space between, with the ``req_`` and ``str_`` pins on the east edge.
 
-A strip 10 um high along the north edge carries the clock trunk, the resets,
-``scan_en`` and ``test_mode``. The ``axi_`` pins are on the north edge above
-the east region. Each partition has its ``clk``, ``rst_n``, scan and
+``app_data`` stands on M6 at the heights of the ``append_in_data`` pins of
+``u_part3``, and ``str_data`` and ``str_valid`` on M6 at the heights of the
+``stream_out`` pins of ``u_part0``, so these bits run straight across. The
+other append, request and stream pins are on M4 in the middle of their edges.
+A strip about 10 um high along the north edge carries the clock trunk, the
+resets, ``scan_en`` and ``test_mode``, whose pins stand on M5 in the middle of
+the north edge. The ``axi_`` pins and the top's scan chains are on the north
+edge above the east region, and each partition's scan pins at the top are
+straight above its own. Each partition has its ``clk``, ``rst_n``, scan and
 ``part_id`` pins on its north edge, at the same position in every copy. The
-10 um along the south edge stay free of cells.
+south strip, below y = 10.26 um, has no rows.
 
 Partition
 ~~~~~~~~~
 
-A partition is 130 um by 210 um. Its eight banks (16.72 um by 84 um each)
-stand in two rows of four, one row along the north edge (y = 126 to 210 um)
-and one along the south edge (y = 0 to 84 um), with their pin edges toward
-pin-access channels. The central band between the rows is 42 um high and holds
-the bank select, the write buffer, the rotators, the coefficient banks, the
-capture register and the stations.
+A partition is 118.584 um by 210.6 um. Its eight banks (16.72 um by 84 um
+each) stand in two rows of four, one along the south edge (y = 0 to 84 um)
+and one, mirrored, along the north edge (y = 126.6 to 210.6 um). In each row
+two banks stand back to back in the middle and one is flush with each side
+edge, at x = 0, 42.572, 59.292 and 101.864 um. That leaves two pin-access
+channels 25.852 um wide, x = 16.72 to 42.572 um and x = 76.012 to 101.864 um,
+and each bank turns its pin edge toward one of them. The central band between
+the rows is 42.6 um high. The standard cells, among them the bank select, the
+write buffer, the rotators, the coefficient banks, the capture register and
+the stations, stand in the band and the two access channels.
 
 The partition's area is set by the requirement that it start at 54%
-utilization, counted as cell and macro area over the partition's area:
+utilization, counted as cell and macro area over the partition's area. The
+height is two bank rows and a band of about 42 um, chosen so that the pins of
+both bank rows fall on the routing grid. The width then follows from the
+synthesized cells and the banks, rounded up to whole pairs of sites. The
+partition floorplan with the RTL of commit 6d33b79 gives these figures:
 
 .. list-table::
    :header-rows: 1
@@ -577,26 +684,26 @@ utilization, counted as cell and macro area over the partition's area:
    * - Item
      - Area (um\ :sup:`2`)
    * - Eight banks, 8 x 16.72 x 84
-     - 11,236
-   * - 4,500 scan flops at 0.3645 (SDFHx1)
-     - 1,640
-   * - 17,500 other cells at about 0.107
-     - 1,870
+     - 11,235.8
+   * - Synthesized cells
+     - 2,247.2
    * - Total
-     - 14,746
-   * - Partition, 130 x 210
-     - 27,300
+     - 13,483.0
+   * - Partition, 118.584 x 210.6
+     - 24,973.8
    * - Utilization
      - 54.0%
 
 Each side edge carries 515 + 769 + 288 + 6 = 1,578 pins (append, stream,
-broadcast, notify). The band alone has 875 M4 tracks (pitch 48 nm) and 656 M6
-tracks (pitch 64 nm), about 1,530 in all, before its own logic, so it cannot
+broadcast, notify). The band alone has 887 M4 tracks (pitch 48 nm) and 665 M6
+tracks (pitch 64 nm), about 1,550 in all, before its own logic, so it cannot
 take every pin. The banks block M1 to M4 only, so M6 runs freely over the bank
-rows: 168 um of edge give 2,625 M6 tracks, and about 2,250 remain when the M6
-straps take one track in seven. The append and stream pins (1,284) use M6 over
-the bank rows, and the broadcast and notify pins (294) use M4 and M6 in the
-band. The bus plan gives the pin positions.
+rows, where their 168 um of edge give 2,625 M6 tracks. The same floorplan found
+2,206 of them free of the M6 straps' spacing, 1,097 over the south row and
+1,109 over the north row, and 846 free M4 tracks in the band inside the banks'
+1 um halo. The append and stream pins (1,284) use M6 over the bank rows, and
+the broadcast and notify pins (294) use M4 in the band. The bus plan gives the
+pin positions.
 
 
 Clocking
@@ -617,9 +724,11 @@ Clocking
 
 ``reg_clk`` is derived from ``clk`` outside the block and enters as its own
 port. The two clocks are synchronous, so the AXI slave and the register file
-sample each other's registers directly, as timed paths. Timing is closed at SS,
-0.63 V, 100 C with 5% OCV, hold also at FF, with 30 ps setup and 8 ps hold
-uncertainty.
+sample each other's registers directly, as timed paths. The timing targets
+are SS, 0.63 V, 100 C with 5% OCV, hold also at FF, with 30 ps setup and 8 ps
+hold uncertainty. The SRAMs have typical timing views only, so the
+constraints derate them by a further 10%, and every timing result that rests
+on them is an estimate.
 
 Each partition builds its own clock tree from its ``clk`` pin, with the SRAM
 clock pins on the register tree. The top's trunk runs along the north strip and
@@ -675,75 +784,54 @@ workload run's activity.
 Design for test
 ---------------
 
-The design is full scan. Every flop is a scan flop, with two chains in each
-partition (``scan_in[2Q+1:2Q]`` for ``u_partQ``) and four in the top
+The design is full scan. Every flop is a scan flop except the four stages of
+the reset synchronizers, with two chains in each partition
+(``scan_in[2Q+1:2Q]`` for ``u_partQ``) and four in the top
 (``scan_in[11:8]``). The RTL ties ``scan_out`` to 0, and the flow stitches the
 chains by location after a first placement. Every clock gate sits behind the
 clock-gate wrapper, whose test enable is tied to ``scan_en``, so gated flops
 shift. ``test_mode`` is static and switches every SRAM's chip enable off. In
-the shift mode both clocks run at 100 MHz with coincident edges. A partition
-chain holds about 2,250 flops, so one load takes about 22.5 us.
+the shift mode both clocks run at 100 MHz with coincident edges. The placement
+runs with the RTL of commit 6d33b79 stitched 4,245 scan flops in a partition,
+in chains of 2,122 and 2,123, and 5,985 in the top, in chains of 1,496 or
+1,497. The longest chain takes 21.2 us to load.
 
 
 Sizes and margins
 -----------------
 
-Cell estimates
-~~~~~~~~~~~~~~
+Cell counts
+~~~~~~~~~~~
 
-The flop counts follow from the structure above. The other figures are
-estimates to be replaced by synthesis results.
+The requirements estimate a partition at 22,000 cells and the top at 16,000,
+about 104,000 in all with 37 SRAMs. These are estimates. The counts measured
+so far leave out taps and end caps:
 
-.. list-table:: Partition
+.. list-table::
    :header-rows: 1
-   :widths: 75 25
+   :widths: 34 22 22 22
 
-   * - Group
-     - Cells
-   * - Flops: append station 515, write buffer 512, stream station 769,
-       coefficient banks 1,024, collector 576, read-mux register 128, capture
-       register 25, rotator stages and value delay about 870, control about 50
-     - 4,500
-   * - Rotator arithmetic, four rotators with exact products, alignment,
-       rounding and exceptions
-     - 8,000
-   * - Selection: 8:1 read mux, coefficient half and bank, write-buffer
-       quarter, stream station
-     - 2,600
-   * - Port buffers on the 1,284 station pins each way, repeaters on the 294
-       feedthroughs
-     - 3,500
-   * - Hold buffers on the 1,104 bank inputs
-     - 1,100
-   * - Clock tree, clock gates, decode, control and ties
-     - 2,300
-   * - Total
+   * - Level
+     - Synthesized
+     - Placed
+     - Estimate
+   * - Partition
+     - 14,722
+     - 19,227
      - 22,000
-
-.. list-table:: Top
-   :header-rows: 1
-   :widths: 75 25
-
-   * - Group
-     - Cells
-   * - Flops: frequency words 2,048, output register 779, ingress 534,
-       broadcast launch 288, layer state and staged settings 896, phase engine
-       420, gather issuer, descriptor line and AXI slave 450
-     - 5,400
-   * - Logic: register read mux and write enables, ring controller, phase
-       engine arithmetic, sink conversion, output select
-     - 6,300
-   * - Port buffers on about 1,420 signal ports
-     - 1,400
-   * - Hold buffers on the 944 SRAM inputs
-     - 950
-   * - Bus repeaters in the channels and regions, clock tree and ties
-     - 1,950
-   * - Total
+   * - Top
+     - 18,885
+     - 23,929
      - 16,000
+   * - Four partitions and the top
+     - 77,773
+     - 100,837
+     - about 104,000
 
-Four partitions and the top make about 104,000 cells with 37 SRAMs. The top's
-figure has little margin because of the frequency words and the hold buffers.
+The synthesized counts come from the synthesis of the RTL of commit 6d33b79,
+the placed counts from the placement runs of the same RTL, the partition after
+detailed placement and the top after its placement timing repair. The
+partition stays below its estimate, and the top exceeds its own by half.
 
 Latency, rewrite and visibility
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -753,17 +841,24 @@ a+5 because the last coefficient row is needed in a+11, and ten stages follow
 to the output register.
 
 The rewrite is bound by the accumulator SRAM, which carries 32 reads and 32
-writes, one a cycle. The 64 table reads and the 8 coefficient writes run beside
-them on their own macros. With about six cycles to fill and drain the
-read-add-lookup pipeline a rewrite takes about 70 cycles. A clear is bound by
-its 32 accumulator writes and takes about 40 cycles with its overhead.
+writes, one a cycle, in 64 cycles, each time two reads and then the two writes
+of the same rows. The 64 table reads follow two cycles behind on their own
+macro, and the last coefficient row is written four cycles after the last
+accumulator access, so a rewrite keeps the phase engine busy for 68 cycles. A
+clear writes the 32 accumulator rows in 32 cycles and the 8 coefficient rows
+beside the first eight. Waiting for the gathers and the handshakes around it
+add to that.
 
-A window token is committed two cycles after its beat 3 is accepted: the
-ingress register pulses ``last_done`` in the next cycle, and the ring
-controller registers it and commits. A sink is committed with its last
-sink-store write, five cycles after beat 3 (ingress station and four partition
-stations). Both are within the six cycles that the requirements allow, and no
-gather is accepted before the commit.
+Every token commits two cycles after its beat 3 is accepted in cycle t. The
+ingress register pulses ``last_done`` in t+1, and the ring controller
+registers it and commits at the end of t+2. No gather is accepted between the
+release of beat 3 and the end of the token's write, to the banks or to the
+sink store. Without other traffic, the four bank-write rows of a window token
+go out in t to t+3 and the next gather can be accepted in t+5. The sink store
+writes beat 3 of a sink at the end of t+5, and the next gather can be accepted
+in t+8. The requirements ask that a token be in every gather requested from
+t+6. A gather requested then waits for ``req_ready`` if it must, and it
+includes the token.
 
 Summary
 ~~~~~~~
@@ -775,7 +870,7 @@ Summary
    * - Figure
      - Plan
      - Bound
-     - Derived in
+     - Source
    * - Gather latency, cycles
      - 16
      - 18
@@ -784,23 +879,27 @@ Summary
      - 4
      - 16/N = 4
      - Gather pipeline
-   * - Append visibility, cycles
-     - 2 (window), 5 (sink)
-     - 6
+   * - Commit after beat 3, cycles
+     - 2 (window and sink)
+     - in every gather requested from t+6
      - this section
    * - Rewrite, cycles
-     - about 70
+     - 68
      - 80
      - this section
    * - Slowest top path
-     - about 650 ps
+     - about 650 ps, estimate
      - 1,000 ps
      - bus plan, section Port budgets
    * - Pins per side edge
      - 1,578
-     - about 3,780 tracks
+     - 2,206 free M6 tracks, 846 free M4 tracks
      - Floorplan
-   * - Partition utilization
+   * - Partition utilization at the start
+     - 54.0%
      - 54%
-     - 54% at start
      - Floorplan
+   * - Cells as placed
+     - 100,837
+     - about 104,000, estimate
+     - Cell counts
