@@ -257,19 +257,23 @@ module kvc_regfile (
     assign tab_row   = table_addr;
     assign tab_wdata = {table_hi, table_lo};
 
-    // Remember which layer the accepted clear belongs to
+    // Remember the layer and kind of the accepted request
     reg [2:0] clear_layer;
+    reg       clear_kind;
 
     always @(posedge clk) begin
-        if (!reset_n)
+        if (!reset_n) begin
             clear_layer <= 3'd0;
-        else if (clr_valid && clr_ready && !clr_disable)
+            clear_kind  <= 1'b0;
+        end else if (clr_valid && clr_ready) begin
             clear_layer <= clr_layer;
+            clear_kind  <= ~clr_disable;
+        end
     end
 
     // Select the read data
     wire [31:0] ctrl_value = {12'd0, lay_sinks_written[4*layer +: 4], 2'd0, lay_count[10*layer +: 10],
-                              2'd0, lay_enabled[layer], clear_busy & (clear_layer == layer)};
+                              2'd0, lay_enabled[layer], clear_busy & clear_kind & (clear_layer == layer)};
 
     wire [31:0] read_data = ({32{hit_id}}         & DEVICE_ID)
                           | ({32{hit_status}}     & {16'd0, lay_enabled, 6'd0, rewrite_busy, clear_busy})

@@ -261,6 +261,7 @@ module kvc_regs_tb;
     reg [31:0] model_table_hi;
     reg [63:0] model_table  [0:255];
     reg [2:0]  model_clear_layer;
+    reg        model_clear_kind;
 
     task automatic model_reset;
         integer i;
@@ -275,6 +276,7 @@ module kvc_regs_tb;
         model_table_lo    = 32'd0;
         model_table_hi    = 32'd0;
         model_clear_layer = 3'd0;
+        model_clear_kind = 1'b0;
     endtask
 
     function automatic [31:0] merge(input [31:0] old_value, input [31:0] new_value, input [3:0] strobe);
@@ -335,7 +337,7 @@ module kvc_regs_tb;
                     2'd1: data = {22'd0, model_length[layer]};
                     2'd2: data = {28'd0, model_sinks[layer]};
                     default: data = {12'd0, lay_sinks_written[4*layer +: 4], 2'd0, lay_count[10*layer +: 10], 2'd0,
-                                     lay_enabled[layer], clear_busy && model_clear_layer == layer};
+                                     lay_enabled[layer], clear_busy && model_clear_kind && model_clear_layer == layer};
                 endcase
             end
             else if (a < 12'h1A0)
@@ -566,8 +568,10 @@ module kvc_regs_tb;
             $display("ERROR: write %h data %h: clear command layer %0d disable %b", a, d, last_clr_layer, last_clr_disable);
             errors = errors + 1;
         end
-        if (command && !disable_only)
+        if (command) begin
             model_clear_layer = a[6:4];
+            model_clear_kind = !disable_only;
+        end
     endtask
 
     task automatic read_check(input [11:0] a);
@@ -886,8 +890,10 @@ module kvc_regs_tb;
                 axi_read(12'h100 + 16 * i, 0, 0, resp, readback, done);
                 model_base[i] = readback[8:0];
             end
-            if (kind == 3 && !with_core && clr_accepted != clears_before)
+            if (kind == 3 && !with_core && clr_accepted != clears_before) begin
                 model_clear_layer = last_clr_layer;
+                model_clear_kind = !last_clr_disable;
+            end
         end
         else begin
             if (resp !== RESP_OKAY && resp !== RESP_SLVERR)
@@ -900,7 +906,10 @@ module kvc_regs_tb;
                         model_table[model_table_addr] = {d, model_table_lo};
                         model_table_addr = model_table_addr + 8'd1;
                     end
-                    3: model_clear_layer = a[6:4];
+                    3: begin
+                        model_clear_layer = a[6:4];
+                        model_clear_kind = 1'b1;
+                    end
                     4: model_table_addr = model_table_addr + 8'd1;
                     default: ;
                 endcase
