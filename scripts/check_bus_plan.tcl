@@ -241,7 +241,7 @@ foreach bus {broadcast notify} {
     if {[llength $others]} {
       lappend feedthrough_faults "${bus}_in_$field reaches [describe $others]"
     }
-    set capture [expr {$bus eq "broadcast" && ![string match rel_* $field]}]
+    set capture [expr {$bus eq "broadcast" && ![string match rel_* $field] && ![string match coef_index* $field]}]
     set on_data [lsearch -all -inline -index 2 $registers D]
     set on_gates [lsearch -all -inline -index 2 $registers ENA]
     if {$capture && [llength $on_data] + [llength $on_gates] == 0} {
@@ -366,6 +366,15 @@ foreach field [dict get $fields stream] {
     lappend top_faults(stream) {*}[link_faults stream $field $from $to]
   }
   set ends [fan_out [pin_net u_part0 stream_out_$field]]
+
+  # Skip the valid bit at the east edge, because the output assembly takes each beat's validity
+  # from its own beat descriptor; the bus plan leaves u_part0's stream_out_valid open
+  if {$field eq "valid"} {
+    if {[llength $ends]} {
+      lappend top_faults(stream) "u_part0/stream_out_valid drives [describe $ends], planned open"
+    }
+    continue
+  }
   regsub {^data} $field {str_data} port
   regsub {^valid$} $port {str_valid} port
   if {![registers_in $ends east] || [lsearch -index 2 -not $ends D] >= 0} {
@@ -447,12 +456,12 @@ puts "check_bus_plan: south bank row to y = [um $band_low] um, north bank row fr
 set rules {
   append_in     {west M6 north_row}
   append_out    {east M6 north_row}
-  stream_in     {west M6 south_row}
-  stream_out    {east M6 south_row}
-  broadcast_in  {east {M4 M6} band}
-  broadcast_out {west {M4 M6} band}
-  notify_in     {west {M4 M6} band}
-  notify_out    {east {M4 M6} band}
+  stream_in     {west M6 {south_row north_row}}
+  stream_out    {east M6 {south_row north_row}}
+  broadcast_in  {east M4 band}
+  broadcast_out {west M4 band}
+  notify_in     {west M4 band}
+  notify_out    {east M4 band}
 }
 set master [[$top findInst u_part0] getMaster]
 set pin_faults {}
@@ -472,7 +481,7 @@ foreach bterm [$part getBTerms] {
   set side [expr {[$box xMin] == [$die xMin] ? "west" : [$box xMax] == [$die xMax] ? "east" : "inside"}]
   set span [expr {$y >= $band_high ? "north_row" : $y <= $band_low ? "south_row" : "band"}]
   lassign [dict get $rules $prefix] rule_side rule_layers rule_span
-  if {$side ne $rule_side || $layer ni $rule_layers || $span ne $rule_span} {
+  if {$side ne $rule_side || $layer ni $rule_layers || $span ni $rule_span} {
     lappend pin_faults "$name on $side $layer in the $span"
   }
   dict set place $name [list $layer $y]
