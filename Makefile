@@ -10,9 +10,9 @@ include tools/flow.mk
 include tools/top.mk
 include scripts/checks.mk
 include tools/checks.mk
--include model/protocol/model.mk
+include model/protocol/model.mk
 
-.PHONY: help cases ci ci-function ci-early
+.PHONY: help cases model ci ci-function ci-early
 
 help:
 	@echo "make ci          what continuous integration runs"
@@ -29,6 +29,9 @@ cases:
 	python3 tests/unit/gen_rotator_vectors.py
 	python3 tests/unit/gen_part_cases.py
 	python3 tests/unit/gen_phase_cases.py
+
+# Protocol models of the ring controller, outside CI
+model: model-protocol model-protocol-selftest
 
 # Sign-off's function checks at both levels, each in a folder of its own
 ci-function:
