@@ -595,11 +595,232 @@ interface specification, section Resets, gives what you see at the ports.
 Protocol model
 --------------
 
-The ring controller's ordering rules are model-checked in Murphi, and
-``make model`` runs the checks. One model covers the messages between the
-ingress, the ring controller, the phase engine and one partition, and one
-covers the ring controller's pipeline cycle by cycle. Both are checked at two
-layers, windows of two slots, one sink and two banks.
+The ring controller orders every append, gather, clear and coefficient rewrite in the block.
+Two Murphi models check these ordering rules before and beside the RTL. Both run at the
+smallest size at which requests collide, which is two layers with windows of two slots
+(slots 0 and 1, and 2 and 3), one sink per layer and two banks (slot s in bank s mod 2).
+
+The message model (``kvc_messages.m``) follows the messages between the ingress, the ring
+controller, the phase engine, one partition and the sink store. Each component is a state
+machine, and a message that its state does not expect is an error. Messages may be delayed
+by any amount, so the model covers every order that the protocol allows, not only the orders
+that the fixed pipeline produces.
+
+The pipeline model (``kvc_pipeline.m``) advances the ring controller, the ingress, the append
+bus and the phase engine by one clock cycle per step. It keeps the timing of the design, with
+four rows a token, eight coefficient rows read in a+1 to a+8, slot x issued at the end of
+a+5+x, stage 1 in a+9+x and sink reads in a+14+x. A held beat is accepted three cycles after
+its release and reaches the sink store five cycles after acceptance. Only the phase engine is
+faster, with a rewrite of 3 cycles instead of up to 80 and a clear of 2 instead of about 40.
+
+Running the models
+~~~~~~~~~~~~~~~~~~
+
+``make model-protocol`` generates each checker with rumur, compiles it and runs it on four
+threads. A run passes only when the checker exits with 0, reports no error and reaches every
+listed situation (a ``cover`` property that is never reached counts as an error). A run that
+takes longer than 300 seconds fails. ``make model-protocol-selftest`` removes one rule from a
+copy of each model and requires the checker to find the resulting error.
+
+.. list-table:: Results
+   :header-rows: 1
+
+   * - Run
+     - States
+     - Time (4 threads)
+     - Result
+   * - Message model
+     - 3,998,961
+     - 142 s
+     - no error, every situation reached, progress property holds
+   * - Pipeline model
+     - 11,361,843
+     - 139 s, 624 MB
+     - no error, every situation reached
+   * - Message model without the wrap-hazard condition
+     - 412,053
+     - 5 s
+     - slot overwritten before an accepted gather read it, shortest trace 57 steps
+   * - Pipeline model without the same-bank check
+     - 398,166
+     - 4 s
+     - bank read meets a write, shortest trace 69 cycles
+
+What the models check
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Property
+     - Message model
+     - Pipeline model
+   * - A write buffer is not reloaded while its bank write still needs it
+     - yes
+     - yes
+   * - The sink store is not read and written at once
+     - as phases
+     - per cycle
+   * - The coefficient SRAM is not read during a rewrite or clear
+     - as phases
+     - per cycle
+   * - A coefficient bank is not loaded while another gather uses it
+     - yes
+     - yes
+   * - No bank read and write of the same bank in one cycle
+     - no
+     - yes
+   * - Every gather returns the tokens and coefficients of its acceptance
+     - yes
+     - yes
+   * - Window tokens oldest first, sinks last, gathers not interleaved
+     - yes
+     - issue order
+   * - No two gathers issue in one cycle (no stream collision)
+     - no
+     - yes
+   * - No gather is accepted while a sink append or an evicting append waits
+     - yes
+     - no
+   * - From every state, a state with nothing in progress is reachable
+     - yes
+     - no
+
+Each slot, sink and layer carries a generation number in place of data. A gather records the
+generations of its window tokens, its sinks and its layer's coefficients when it is accepted,
+and every read compares against them. Fields that nothing uses are cleared to undefined, and
+a read of an undefined value is an error, so a gather that reads a row never written since
+reset, or coefficients never written since the last clear, is caught.
+
+The stream follows each slot issue by a fixed 11 cycles, so the pipeline model checks
+collisions at the issue. The issuer never stalls, so a gather has no gaps by construction.
+
+Decisions taken in the models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These points are not fixed by the admission rules or the sequences as written. The models
+take the choices below, and the counterexamples in the next section show why.
+
+* A table access does not hold back the coefficient reads of a gather, because it does not
+  use the coefficient SRAM. Only a rewrite or a clear owns that port.
+* A clear starts only when no coefficient read is left, as a rewrite does.
+* A sink's first beat is released only when no sink read is left in the issuer or in the
+  beat delay line, that is, after the last sink SRAM read of every accepted gather.
+* The next first beat waits for a pending sink commit, as it waits for a pending bank write.
+* ``req_ready`` falls in the cycle in which the ring controller first sees the captured
+  first_wait of a sink or last_wait of an evicting append. Rule 5 applies from the first_wait.
+* A bank write may start in the cycle of its commit. A first beat may be released in the
+  cycle in which the last row of the previous write is issued.
+* The phase engine may write the coefficient SRAM in any cycle of a rewrite or clear.
+* A sink counts as finished, for a clear of its layer, once its last beat is written.
+
+What the models leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Disabling a layer, and staged settings other than length 2 and one sink.
+* The register port. A clear request and a table access each arrive as one event.
+* Table accesses in the pipeline model, where they would only delay a rewrite or a clear.
+* Resets, except in the message model, where a core reset returns every component to idle
+  at once, leaves the appender in the middle of its token and makes every SRAM content
+  unknown. The pipeline model starts from reset only.
+* The arithmetic. Keys, values, coefficients and accumulators are generation numbers.
+* In the pipeline model, a held gather request. A request is presented only in a cycle in
+  which it is accepted, since a waiting request changes nothing in the block.
+* The message model sends a token as two beats and two rows and the coefficients as one row.
+  The pipeline model keeps four beats, four rows and eight coefficient rows.
+* Fairness. The progress property of the message model says that from every reachable state
+  all work can finish. It does not say that it finishes under every fair schedule. The
+  pipeline model has no progress property, because at its size the check takes far longer
+  than five minutes.
+
+Counterexamples found with the rules as written
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each case below failed in a model that follows the written rules, or a plain reading of
+their timing, and passes in the models with the decisions above. Each is written as a directed test at the block's ports. Cycle a is
+the cycle at whose end a gather is accepted. Cycle h is the first cycle in which the appender
+presents a beat that the ingress holds.
+
+Sink append released by the issuer state
+   The sink append waits until "neither the active nor the waiting gather has sink reads
+   left". The issuer is done with a gather's sink slots nine cycles before its last sink
+   read, and a released first beat reaches the sink store eight cycles after its release.
+   The pipeline model fails after 40 cycles.
+
+   The test clears layers A and B with one sink each and appends one token to A. It then
+   requests a gather of A, accepted in a, which returns A's sink in a+16 to a+19. In a+7 it
+   presents beat 0 of B's first token, and beats 1 to 3 as soon as they are accepted. With
+   the written rule the ring controller releases in a+9, and beat 0 is accepted at the end of
+   a+12 and written in a+17, the cycle of A's read of quarter 3. The test checks A's four
+   beats and, with a later gather of B, B's sink.
+
+Next token decided before the sink commit
+   A first beat waits only for a pending bank write. A sink commits when its beat 3 is
+   written, five cycles after acceptance, while the next first_wait is seen three cycles
+   after it. The next token of the same layer is then taken as a sink again. The pipeline
+   model fails after 36 cycles with two sinks written on a layer with one.
+
+   The test clears layer A with one sink and appends two tokens to A. It presents beat 0 of
+   the second in the cycle after beat 3 of the first is accepted. A gather of A must return
+   one sink and one window token, and LAYER_CTRL must read count 1 and sinks written 1.
+
+Clear during the coefficient reads of an empty gather
+   A clear waits for the bank and sink reads of accepted gathers. A gather of an empty or
+   disabled layer has none, but it still reads eight coefficient rows in a+1 to a+8. A clear
+   that reaches the ring controller in a starts in a+1, and the phase engine is busy from
+   a+2. Both models fail, the pipeline model after 3 cycles and the message model after 3
+   steps.
+
+   The test requests gathers of an empty layer every 8 cycles while it writes LAYER_CTRL to
+   clear another layer, moving the write over 16 consecutive cycles. It then appends two
+   tokens to the cleared layer and checks that a gather returns their keys unrotated.
+
+Table access during the coefficient reads
+   ``coef_rd_valid`` is allowed only while ``pe_busy`` is low, and a table access raises
+   ``pe_busy``. A table access that holds ``pe_busy`` high in any cycle from a+1 to a+8 stops
+   the coefficient reads of a gather accepted in a, whose timing is fixed. The message model
+   fails after 2 steps.
+
+   The test requests gathers every 8 cycles of a layer with tokens and a non-zero offset while
+   it writes and reads the quarter-wave table through the register port. It checks every
+   beat against the reference model.
+
+Rule 5 from the release of beat 0
+   The admission rules hold ``req_ready`` low for a sink append from the release of its
+   beat 0, while the sink append sequence lowers it at first_wait. With the former, gathers
+   accepted while the first beat waits delay its release, and gathers requested back to
+   back keep a sink read pending in every cycle, so the sink append can wait for ever. The
+   message model fails after 8 steps on its check that no gather overtakes a waiting
+   append.
+
+   The test keeps ``req_valid`` high for gathers of A with two window tokens and one sink,
+   and presents beat 0 of B's first token in h. ``req_ready`` must be low from h+2, and
+   beat 0 must be accepted within 40 cycles.
+
+Rules 4 and 5 one cycle late
+   The ring controller sees a captured notify in h+2 and may release or start a rewrite in
+   that cycle. A gather accepted at the end of h+2 is not known to that decision. For a sink,
+   its sink reads in h+16 to h+19 meet the write of the sink's beat 3 in h+18 (pipeline model,
+   39 cycles). For an evicting append, the phase engine rewrites the coefficients from h+3
+   while the gather reads them in h+3 to h+10 (pipeline model, 64 cycles).
+
+   The test holds beat 0 of a sink from h, and in a second run beat 3 of an evicting append
+   from h. It accepts no gather in the eight cycles before h+2 and raises ``req_valid`` in
+   h+2, where ``req_ready`` must be low.
+
+Found without a counterexample
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The wrap-hazard condition never holds back a write. An evicting append replaces the oldest
+slot of every gather accepted before it, each such gather reads that slot in a+5 to a+8, and
+the rewrite, which precedes the commit and the write, starts only after the last coefficient
+read in a+8. A non-evicting append writes a slot outside every window. The pipeline model
+without the condition explores the same 11,361,843 states without error. No test at the ports
+can reach the condition, so you should cover it by an assertion that it never holds.
+
+A sink commits when its beat 3 is written, five cycles after beat 3 is accepted, while a
+token is to be visible no later than two cycles after it. The first gather that includes the
+sink can be accepted six cycles after beat 3, at the limit of the requirement.
 
 
 Floorplan
