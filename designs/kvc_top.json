@@ -69,7 +69,8 @@
       "+test=reset_traffic",
       "+test=reset_min",
       "+test=registers",
-      "+test=rotation"
+      "+test=rotation",
+      "+test=admission"
     ],
     "timescale": "1ns/1ps"
   },

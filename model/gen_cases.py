@@ -30,12 +30,15 @@ SYNC_NOW = 0
 SYNC_EVENT = 1
 SYNC_START = 2
 SYNC_IDLE = 3
+SYNC_HOLD = 4
 
 GATHER_TIGHT = 1
 GATHER_PROBE = 2
 GATHER_EMPTY = 4
 
 APPEND_EVICT = 1
+APPEND_BOUND = 2
+APPEND_QUIET = 4
 
 HEADER_WORKLOAD = 1
 
@@ -89,6 +92,10 @@ def on_start(ref, delay=0):
 
 def on_idle(delay=0):
     return ("idle", delay)
+
+
+def on_hold(ref, delay=0):
+    return ("hold", ref, delay)
 
 
 # Quarter-wave table
@@ -263,7 +270,7 @@ class Case:
             if after[0] == "idle":
                 sync, delay = SYNC_IDLE, after[1]
             else:
-                sync = SYNC_EVENT if after[0] == "event" else SYNC_START
+                sync = {"event": SYNC_EVENT, "start": SYNC_START, "hold": SYNC_HOLD}[after[0]]
                 ref, delay = after[1], after[2]
         word = op | sync << 8 | ref << 32 | delay << 64
         for slot, value in enumerate(args):
@@ -285,7 +292,11 @@ class Case:
         print("  %s: %s" % (self.name, text))
         return self.command(OP_MARK, (0,), after, text=text)
 
-    def append(self, layer, token=None, after=None, gap=0, overlap=False):
+    def append(self, layer, token=None, after=None, gap=0, overlap=False, hold_beat=0, bound=0,
+               quiet=None):
+        """Append a token. From the first cycle h in which beat hold_beat is presented, bound > 0
+        limits its acceptance to h+bound, and quiet = (start, end) allows no gather acceptance from
+        h+start to t+end, where t is the cycle in which beat 3 is accepted."""
         if token is None:
             token = random_token(self.random)
         outcome = self.model.token_outcome(layer)
@@ -296,8 +307,14 @@ class Case:
         self.model.append_token(layer, token)
         self.note_settling(layer)
         flags = APPEND_EVICT if outcome == "evict" else 0
+        if bound:
+            flags |= APPEND_BOUND
+        if quiet is not None:
+            flags |= APPEND_QUIET
+        quiet_start, quiet_end = quiet if quiet is not None else (0, 0)
         self.cycle_estimate += 8 + 4 * gap + (100 if outcome == "evict" else 0)
-        return self.command(OP_APPEND, (layer, address, gap, flags), after, touches, overlap)
+        return self.command(OP_APPEND, (layer, address, gap, flags, hold_beat, bound, quiet_start, quiet_end),
+                            after, touches, overlap)
 
     def beat(self, layer, data, first, after=None, overlap=False):
         address = self.beat_word(data)
@@ -720,6 +737,82 @@ def run_sinks(case):
         append = case.append(5, after=on_idle(0) if last is None else on_event(last))
         last = case.gather(5, after=on_event(append, k), probe=k)
     case.read(reg_control(5), after=on_event(last))
+
+    # A sink's beat 0 must wait for the last sink read of an accepted gather, which comes nine
+    # cycles after the issuer has passed it. Present it 1 to 20 cycles after the acceptance of a
+    # gather that returns one sink only.
+    case.mark("sink append behind a gather's sink reads", after=on_idle(2))
+    case.configure(4, 60, 2, 1)
+    case.configure(6, 70, 2, 1)
+    case.append(4, after=on_idle(0))
+    for delay in range(1, 21):
+        case.write(reg_control(6), 1, after=on_idle(0))
+        gather = case.gather(4, after=on_idle(0))
+        case.append(6, after=on_event(gather, delay))
+        case.gather(6, after=on_idle(0))
+
+    # The token after a sink must be classified after the sink's commit
+    case.mark("next token 1 to 6 cycles after a sink's beat 3", after=on_idle(2))
+    for sinks in (1, 2):
+        for delay in range(1, 7):
+            case.configure(7, 80, 4, sinks, after=on_idle(0))
+            previous = case.append(7, after=on_idle(0))
+            for _ in range(sinks):
+                previous = case.append(7, after=on_event(previous, delay))
+            case.gather(7, after=on_idle(0))
+            case.read(reg_control(7))
+
+    # Every gather requested from the cycle of a sink's beat 3 on includes the sink
+    case.mark("gathers at t+0 to t+8 after a sink's beat 3", after=on_idle(2))
+    for k in range(9):
+        case.write(reg_control(6), 1, after=on_idle(0))
+        append = case.append(6, after=on_idle(0))
+        case.gather(6, after=on_event(append, k), probe=k)
+    case.end()
+
+
+def run_admission(case):
+    standard_setup(case)
+    case.mark("setup: layers for held appends")
+    case.configure(0, 0, 2, 1)
+    case.configure(1, 8, 2, 1)
+    case.configure(2, 16, 2, 1)
+    case.configure(3, 24, 1, 0)
+    clear = case.configure(4, 32, 2, 0)
+    fill_layer(case, 0, 3, after=on_event(clear, 2))
+    fill_layer(case, 2, 1)
+    fill_layer(case, 3, 2)
+    fill_layer(case, 4, 4)
+
+    # A sink's beat 0 held from h against gathers requested back to back, each with a sink read
+    # pending. From h+2 no gather may be accepted until the sink is written, and beat 0 must be
+    # accepted within 40 cycles.
+    case.mark("sink append against back-to-back gathers", after=on_idle(2))
+    for delay in range(14):
+        case.write(reg_control(1), 1, after=on_idle(0))
+        first = case.gather(0, after=on_idle(0))
+        for _ in range(6):
+            case.gather(0)
+        case.append(1, after=on_event(first, 20 + delay), bound=40, quiet=(2, 5))
+        case.gather(1, after=on_idle(0))
+
+    # A sink's beat 0 held from h, and a gather of a sink layer requested at h+k
+    case.mark("gather at h+k while a sink's beat 0 is held", after=on_idle(2))
+    for k in range(7):
+        case.write(reg_control(1), 1, after=on_idle(0))
+        case.gather(1, after=on_idle(0))
+        append = case.append(1, after=on_idle(10), quiet=(2, 5))
+        case.gather(2, after=on_hold(append, k))
+        case.gather(1, after=on_idle(0))
+        case.read(reg_control(1))
+
+    # Beat 3 of an evicting append held from h, and a gather of another layer requested at h+k
+    case.mark("gather at h+k while an evicting beat 3 is held", after=on_idle(2))
+    for k in range(7):
+        append = case.append(3, after=on_idle(10), hold_beat=3, quiet=(2, 0))
+        case.gather(4, after=on_hold(append, k))
+        case.gather(3, after=on_idle(0))
+    case.read(reg_offset(3), after=on_idle(0))
     case.end()
 
 
@@ -866,6 +959,24 @@ def run_clear(case):
     fill_layer(case, 0, 2, after=on_idle(0))
     case.gather(0, after=on_event(case.previous()))
     case.read(reg_offset(0), after=on_idle(0))
+
+    # A clear must also wait for the coefficient reads of an empty gather, in a+1 to a+8. Shift
+    # a run of empty gathers over 16 cycles against a LAYER_CTRL write, then check that the
+    # cleared layer's keys come back unrotated and that its next eviction starts from offset 0.
+    case.mark("clears during empty gathers' coefficient reads", after=on_idle(0))
+    case.configure(7, 200, 4, 0)
+    case.configure(5, 100, 2, 0)
+    fill_layer(case, 5, 3, after=on_idle(0))
+    for delay in range(16):
+        anchor = case.read(REG_ID, after=on_idle(0))
+        case.gather(6 + delay % 2, after=on_start(anchor, delay))
+        for index in range(7):
+            case.gather(7 - index % 2)
+        case.write(reg_control(5), 1, after=on_start(anchor, 16))
+        fill_layer(case, 5, 2, after=on_idle(0))
+        case.gather(5, after=on_event(case.previous()))
+        case.append(5, after=on_idle(0))
+        case.gather(5, after=on_event(case.previous()))
     case.end()
 
 
@@ -1187,6 +1298,27 @@ def run_registers(case):
         case.read(reg_control(1), after=on_event(append))
         case.read(reg_offset(1))
     case.read(REG_STATUS)
+
+    # Table accesses must not hold back the coefficient reads of gathers, whose timing is fixed.
+    # Each row is written with the value it holds, so the order of accesses and gathers is free.
+    case.mark("table accesses during back-to-back gathers", after=on_idle(0))
+    rows = quarter_wave_rows()
+    clear = case.configure(2, 40, 2, 0)
+    fill_layer(case, 2, 4, after=on_event(clear))
+    for delay in range(16):
+        anchor = case.read(REG_ID, after=on_idle(0))
+        case.gather(2, after=on_start(anchor, delay))
+        for _ in range(9):
+            case.gather(2, tight=True)
+        row = (29 * delay + 3) % 256
+        case.write(REG_TABLE_ADDRESS, row, after=on_start(anchor, 8))
+        case.write(REG_TABLE_LOW, rows[row] & km.MASK32)
+        case.write(REG_TABLE_HIGH, rows[row] >> 32)
+        case.write(REG_TABLE_ADDRESS, row)
+        for _ in range(2):
+            case.read(REG_TABLE_READ_LOW)
+            case.read(REG_TABLE_READ_HIGH)
+    case.read(reg_offset(2), after=on_idle(0))
     case.end()
 
 
@@ -1268,6 +1400,7 @@ RUNS = [
     ("reset_min", run_reset_min),
     ("registers", run_registers),
     ("rotation", run_rotation),
+    ("admission", run_admission),
 ]
 
 
