@@ -456,13 +456,20 @@ module kvc_ring_ctrl (
     wire sink_hold = ((token_state == TOKEN_FIRST) & decide_sink) | (token_sink & (token_state != TOKEN_IDLE) & (token_state != TOKEN_FIRST)) | sink_write_pending;
     wire append_hold = rewrite_busy | ((token_state == TOKEN_LAST) & token_window) | write_pending;
 
+    // Close admission from the cycle in which the captured notify is first seen. A gather accepted
+    // in that cycle would not be known to the release or rewrite decided in it, so the arriving
+    // notify lowers ready a cycle ahead, and a released beat 3 lowers it for the next cycle.
+    wire notify_hold = (notify_first_wait & sink_due[notify_layer]) | (notify_last_wait & evict_needed);
+    wire captured_hold = (first_pending & decide_sink) | ((token_state == TOKEN_BODY) & ntf_last_wait & evict_needed);
+    wire release_hold = release_last & token_window;
+
     // Drop ready also when the core reset arrives, a cycle before the registered reset, so that no
     // request is taken while the controller and the units behind it reset
     always @(posedge clk) begin
         if (!reset_n)
             req_ready <= 1'b0;
         else
-            req_ready <= admit_open & ~accept & ~sink_hold & ~append_hold & ~clear_busy & rst_n;
+            req_ready <= admit_open & ~accept & ~sink_hold & ~append_hold & ~notify_hold & ~captured_hold & ~release_hold & ~clear_busy & rst_n;
     end
 
     // Broadcast launch register
