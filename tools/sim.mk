@@ -2,7 +2,7 @@
 
 SIM_THREADS ?= 4
 SIM_BUILD   := build/sim
-SIM_RUNS    := workload back_to_back evict wrap sinks clear reset_traffic reset_min registers rotation
+SIM_RUNS    := workload back_to_back evict wrap sinks clear reset_traffic reset_min registers rotation admission
 SIM_MODELS  := $(wildcard tb/models/*.v)
 SIM_RTL     := $(wildcard rtl/*.v)
 POPPY       := poppy sim --threads $(SIM_THREADS) --timescale 1ns/1ps
