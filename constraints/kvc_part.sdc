@@ -43,28 +43,17 @@ set_output_delay {*}$outside -max 800 [get_ports {stream_out_*}]
 set_output_delay {*}$outside -min 0 [get_ports {stream_out_*}]
 
 # Broadcast bus, east to west: capture register and coefficient banks within 200 ps of the
-# east pin; the west pin's delay is what is left of the cycle after the feedthrough
-set broadcast_in_delay 800
-set broadcast_out_delay 100
-set_input_delay {*}$outside -max $broadcast_in_delay [get_ports {broadcast_in_*}]
+# east pin. The feedthrough to the west pin is timed by the port delays alone, which leave it the
+# bus plan's 100 ps less the setup uncertainty. A set_max_delay can't bound it once the tree is
+# built: the timer adds the reference register's clock arrival to the input delay but not to the
+# output delay, so the bound would miss by the whole clock latency.
+set_input_delay {*}$outside -max 800 [get_ports {broadcast_in_*}]
 set_input_delay {*}$outside -min 0 [get_ports {broadcast_in_*}]
-set_output_delay {*}$outside -max $broadcast_out_delay [get_ports {broadcast_out_*}]
+set_output_delay {*}$outside -max 100 [get_ports {broadcast_out_*}]
 set_output_delay {*}$outside -min 0 [get_ports {broadcast_out_*}]
 
-# Bound the broadcast feedthrough to 100 ps from pin to pin, as the bus plan budgets each partition
-# it crosses. A max delay adds both port delays, so the bound adds them too; clock latency and
-# uncertainty belong to the registers at the ends of the whole path, not to this stretch of it.
-set_max_delay -ignore_clock_latency [expr {$broadcast_in_delay + 100 + $broadcast_out_delay}] \
-  -from [get_ports {broadcast_in_*}] -to [get_ports {broadcast_out_*}]
-
-# Notify bus, west to east
-set notify_in_delay 800
-set notify_out_delay 100
-set_input_delay {*}$outside -max $notify_in_delay [get_ports {notify_in_*}]
+# Notify bus, west to east, a feedthrough timed like the broadcast's
+set_input_delay {*}$outside -max 800 [get_ports {notify_in_*}]
 set_input_delay {*}$outside -min 0 [get_ports {notify_in_*}]
-set_output_delay {*}$outside -max $notify_out_delay [get_ports {notify_out_*}]
+set_output_delay {*}$outside -max 100 [get_ports {notify_out_*}]
 set_output_delay {*}$outside -min 0 [get_ports {notify_out_*}]
-
-# Bound the notify feedthrough to 100 ps from pin to pin, for the same reason as the broadcast.
-set_max_delay -ignore_clock_latency [expr {$notify_in_delay + 100 + $notify_out_delay}] \
-  -from [get_ports {notify_in_*}] -to [get_ports {notify_out_*}]

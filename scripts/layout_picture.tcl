@@ -1,4 +1,4 @@
-# Placed layout picture
+# Layout picture
 
 read_lef $::env(TECH_LEF)
 foreach lef $::env(PART_LEFS) {
@@ -16,6 +16,7 @@ foreach control {Nets/Power Nets/Ground Misc/Instances/Names Misc/Labels Tracks/
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]
-save_image {*}$options -resolution 0.27 \
+set resolution [expr {[info exists ::env(PART_PICTURE_RESOLUTION)] ? $::env(PART_PICTURE_RESOLUTION) : 0.27}]
+save_image {*}$options -resolution $resolution \
   -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] $::env(PART_PICTURE)
 puts "Picture: $::env(PART_PICTURE), [file size $::env(PART_PICTURE)] bytes"

@@ -43,6 +43,7 @@ export POST_PDN_TCL         = $(HOOKS)/kvc_part_pins.tcl
 export PART_M6_STRAP_WIDTH  = 0.288
 export PART_M6_STRAP_PITCH  = 5.376
 export PART_M6_STRAP_OFFSET = 2.4
+export PART_M5_STRAP_OFFSET = 2.7
 
 # Placement, then scan chains stitched by location; the make include adds its own settings
 # ahead of global placement and resizing
@@ -55,3 +56,35 @@ export PART_SCAN_STRIP        = 10
 
 # Repair after placement
 export POST_RESIZE_TCL        = $(HOOKS)/kvc_part_repair.tcl
+
+# Clock tree: the tree builder's own options come from the make include. Timing repair after the
+# tree runs in the hook, once the constraints are read again against the built tree.
+export PRE_CTS_TCL            = $(HOOKS)/kvc_part_cts.tcl
+export POST_CTS_TCL           = $(HOOKS)/kvc_part_post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export PART_SDC_FILE          = $(PROJECT_ROOT)/constraints/kvc_part.sdc
+export PART_PORT_VIEW_TCL     = $(HOOKS)/kvc_part_port_view.tcl
+export PART_FEEDTHROUGHS_TCL  = $(HOOKS)/kvc_part_feedthroughs.tcl
+export PART_FEED_BUFFER       = BUFx16f_ASAP7_75t_L
+export PART_FEED_TAP_BUFFER   = BUFx6f_ASAP7_75t_L
+export PART_CLOCK_BUFFER      = BUFx12f_ASAP7_75t_L
+export PART_CLOCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
+export HOLD_SLACK_MARGIN      = 5
+export SETUP_SLACK_MARGIN     = 0
+
+# Global routing, judged before detailed routing: no overflow, and setup no worse than this
+export PART_GRT_TCL         = $(HOOKS)/kvc_part_grt.tcl
+export PART_M5_ADJUSTMENT   = 0.15
+export PART_M6_ADJUSTMENT   = 0.10
+export POST_GLOBAL_ROUTE_TCL = $(HOOKS)/kvc_part_grt_report.tcl
+export PART_GRT_MIN_SLACK    = -100
+
+# Detailed routing and fill; the kit has no antenna rules, so the antenna steps find nothing
+export DETAILED_ROUTE_END_ITERATION = 40
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 2
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+export SKIP_REPORT_METRICS          = 1
+
+# Routed repair: a hold margin of its own, small, so that only real misses get new buffers
+export PART_ECO_HOLD_MARGIN = 2
+export PART_PORT_BUFFER     = BUFx4_ASAP7_75t_L

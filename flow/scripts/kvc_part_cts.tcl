@@ -1,0 +1,19 @@
+# Clock tree preparation
+
+# Estimate clock wires as M5, where the tree is routed; the platform's average is far more resistive.
+set_wire_rc -clock -layer M5
+
+# Take the banks' clock pins off the clock before the tree is built. The tree builder would
+# give them a macro tree of their own, clocked well apart from the registers that feed them;
+# the post-tree hook hangs them on the register tree instead.
+set ::part_bank_clocks {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set iterm [$inst findITerm clk]
+  lappend ::part_bank_clocks [list [$inst getName] [[$iterm getNet] getName]]
+  $iterm disconnect
+}
+puts "Clock tree: [llength $::part_bank_clocks] bank clock pins taken off the clock"
+
+# Rebuild the feedthroughs with a repeater at each pin
+source $::env(PART_FEEDTHROUGHS_TCL)
