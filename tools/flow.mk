@@ -52,7 +52,10 @@ $(PART_STAMPS)/$(1).key: $(2) FORCE
 	@if cmp -s $$@.new $$@ ; then rm $$@.new ; else mv $$@.new $$@ ; echo "$(1): inputs changed" ; fi
 endef
 
-PART_HOOKS = $(filter-out %_checks.tcl %_write_def.tcl,$(wildcard flow/scripts/$(PART)_*.tcl))
+# Hooks and scripts of the stages after placement key those stages alone
+PART_LATE_SCRIPTS = $(addprefix flow/scripts/$(PART)_,cts.tcl post_cts.tcl port_view.tcl feedthroughs.tcl grt.tcl grt_report.tcl \
+  stage_report.tcl eco.tcl views.tcl)
+PART_HOOKS = $(filter-out %_checks.tcl %_write_def.tcl $(PART_LATE_SCRIPTS),$(wildcard flow/scripts/$(PART)_*.tcl))
 
 $(eval $(call part_key,synth,$(PART_RTL) constraints/$(PART).sdc tools/synth_$(PART).tcl,$(PART_SYNTH_DONT_USE)))
 $(eval $(call part_key,floorplan,$(PART_STAMPS)/synth.key $(PART_CONFIG) $(PART_HOOKS),$(PART_FLOW_DONT_USE)))
@@ -61,7 +64,7 @@ $(eval $(call part_key,eqcheck,$(PART_STAMPS)/place.key tools/eqcheck_$(PART).ya
 $(eval $(call part_key,check,$(PART_STAMPS)/place.key scripts/check_floorplan.tcl,))
 $(eval $(call part_key,picture,$(PART_STAMPS)/place.key scripts/layout_picture.tcl,))
 
-.PHONY: FORCE part-synth part-floorplan part-place part-equiv part-check part-picture part-ci
+.PHONY: FORCE part-synth part-floorplan part-place part-equiv part-check part-picture part-ci part-routed-picture
 FORCE:
 
 # Synthesis
@@ -147,3 +150,138 @@ runs/$(PART)_placed.png: $(PART_STAMPS)/picture.key $(PART_STAMPS)/place.done
 
 # Continuous integration: the partition through placement, proved and checked
 part-ci: part-place part-equiv part-check
+
+# The stage's layout as DEF, and its timing in both modes as sign-off's timer reads it
+define part_report
+	@mkdir -p $(PART_BUILD)/def $(PART_REPORTS)
+	@$(PART_ENV) PART_DB=$(PART_RESULTS)/$(1).odb PART_STAGE=$(1) \
+	  $(PART_LAYPNR) flow/scripts/$(PART)_write_def.tcl > $(PART_BUILD)/def/$(1).log 2>&1 \
+	  || { tail -20 $(PART_BUILD)/def/$(1).log ; exit 1 ; }
+	@for mode in func shift ; do \
+	  $(PART_ENV) PART_DEF=$(PART_BUILD)/def/$(1).def PART_STAGE=$(1) PART_MODE=$$mode PART_PARASITICS=$(2) \
+	    PART_MODE_SDC=$(abspath constraints/$(PART))$$(test $$mode = shift && echo _shift).sdc \
+	    $(PART_PIN) openroad -no_init -threads $(PART_THREADS) -exit flow/scripts/$(PART)_stage_report.tcl > $(PART_REPORTS)/$(1)_$$mode.log 2>&1 \
+	    || { tail -20 $(PART_REPORTS)/$(1)_$$mode.log ; exit 1 ; } ; \
+	  cat $(PART_REPORTS)/$(1)_$${mode}_timing.txt ; \
+	done
+endef
+
+# Options of laypnr's tree builder: strong buffers, and skew bounded so that it spends none on timing
+PART_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(call part_variable,PART_CLOCK_BUFFER) -max_skew 20 -clone_clock_gates
+
+$(eval $(call part_key,cts,$(PART_STAMPS)/place.key $(addprefix flow/scripts/$(PART)_,cts.tcl post_cts.tcl port_view.tcl feedthroughs.tcl stage_report.tcl),$(PART_CTS_ARGS)))
+
+.PHONY: part-cts
+
+# Clock tree, banks on the register tree, constraints read again, timing and hold repaired
+part-cts: $(PART_STAMPS)/cts.done
+$(PART_STAMPS)/cts.done: $(PART_STAMPS)/cts.key $(PART_STAMPS)/place.done
+	mkdir -p $(PART_REPORTS)
+	$(PART_ORFS) CTS_ARGS="$(PART_CTS_ARGS)" do-3_place do-3_place.sdc do-4_1_cts do-4_cts
+	$(call part_report,4_1_cts,placement)
+	touch $@
+
+# Global routing, judged before detailed routing: a route with overflow or with setup far from met
+# stops here. laypnr's hook keeps the feedthroughs' wires on the top layers.
+$(eval $(call part_key,grt,$(PART_STAMPS)/cts.key $(addprefix flow/scripts/$(PART)_,grt.tcl grt_report.tcl) tools/$(PART)_grt_laypnr.tcl,))
+
+.PHONY: part-grt
+part-grt: $(PART_STAMPS)/grt.done
+$(PART_STAMPS)/grt.done: $(PART_STAMPS)/grt.key $(PART_STAMPS)/cts.done
+	$(PART_ORFS) PRE_GLOBAL_ROUTE_TCL=$(abspath tools/$(PART)_grt_laypnr.tcl) do-5_1_grt
+	@grep -hE 'GRT-90(10|11|38)' $(PART_BUILD)/orfs/logs/asap7/$(PART)/base/5_1_grt.log | tail -3
+	@if grep -E 'GRT-9038' $(PART_BUILD)/orfs/logs/asap7/$(PART)/base/5_1_grt.log | tail -1 | grep -qv ' 0 edges short of tracks' ; then \
+	  echo "part-grt: global routing overflows" ; exit 1 ; fi
+	@worst=$$(awk '/worst_setup_ps/ {print $$3}' $(PART_BUILD)/orfs/reports/asap7/$(PART)/base/5_1_grt_summary.txt) ; \
+	  limit=$(call part_variable,PART_GRT_MIN_SLACK) ; \
+	  if awk -v w=$$worst -v l=$$limit 'BEGIN {exit !(w < l)}' ; then \
+	    echo "part-grt: setup WNS $$worst ps is below $$limit ps at global route" ; exit 1 ; fi
+	$(call part_report,5_1_grt,placement)
+	touch $@
+
+# Detailed routing, with the antenna steps, and fill cells; judged on extracted wires
+$(eval $(call part_key,route,$(PART_STAMPS)/grt.key,))
+
+.PHONY: part-route
+part-route: $(PART_STAMPS)/route.done
+$(PART_STAMPS)/route.done: $(PART_STAMPS)/route.key $(PART_STAMPS)/grt.done
+	$(PART_ORFS) do-5_2_route do-5_3_fillcell
+	@grep -hE 'DRT-0199|Number of violations|ANT-0002' $(PART_BUILD)/orfs/logs/asap7/$(PART)/base/5_2_route.log | tail -3
+	$(call part_report,5_3_fillcell,extracted)
+	touch $@
+
+# Routed repair: slew, capacitance, setup and hold on extracted wires, changed nets routed again.
+# It writes the routed stage that the flow's last steps read.
+PART_ECO_ENV = PART_ECO_DIR=$(PART_BUILD)/eco PART_DB=$(PART_RESULTS)/5_3_fillcell.odb \
+  PART_ECO_DB=$(PART_RESULTS)/5_route.odb PART_ECO_SDC=$(PART_RESULTS)/5_route.sdc \
+  PART_SDC_FILE=$(abspath constraints/$(PART).sdc) PART_PORT_VIEW_TCL=$(abspath flow/scripts/$(PART)_port_view.tcl) \
+  SETUP_SLACK_MARGIN=$(call part_variable,SETUP_SLACK_MARGIN) PART_ECO_HOLD_MARGIN=$(call part_variable,PART_ECO_HOLD_MARGIN) \
+  DETAILED_ROUTE_END_ITERATION=$(call part_variable,DETAILED_ROUTE_END_ITERATION) \
+  FILL_CELLS="$(call part_variable,FILL_CELLS)" PART_PORT_BUFFER=$(call part_variable,PART_PORT_BUFFER)
+$(eval $(call part_key,eco,$(PART_STAMPS)/route.key flow/scripts/$(PART)_eco.tcl,))
+
+.PHONY: part-eco
+part-eco: $(PART_STAMPS)/eco.done
+$(PART_STAMPS)/eco.done: $(PART_STAMPS)/eco.key $(PART_STAMPS)/route.done
+	rm -rf $(PART_BUILD)/eco
+	mkdir -p $(PART_BUILD)/eco
+	@echo "Routed repair of $(PART)"
+	@$(PART_ENV) $(PART_ECO_ENV) $(PART_LAYPNR) flow/scripts/$(PART)_eco.tcl > $(PART_BUILD)/eco/eco.log 2>&1 \
+	  || { tail -20 $(PART_BUILD)/eco/eco.log ; exit 1 ; }
+	@grep -hE '^ECO|DRT-0199' $(PART_BUILD)/eco/eco.log | tail -8
+	$(call part_report,5_route,extracted)
+	touch $@
+
+# Final report, layout and GDS; the banks stay empty cells, as the kit has no layout for them
+$(eval $(call part_key,gds,$(PART_STAMPS)/eco.key flow/scripts/$(PART)_gds_pins.py,))
+
+.PHONY: part-gds
+part-gds: $(PART_STAMPS)/gds.done
+$(PART_STAMPS)/gds.done: $(PART_STAMPS)/gds.key $(PART_STAMPS)/eco.done
+	$(PART_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	cp $(PART_RESULTS)/6_final.def $(PART_BUILD)/final.def
+	$(PART_PIN) python3 flow/scripts/$(PART)_gds_pins.py $(PART_RESULTS)/6_final.gds $(PART_BUILD)/final.gds
+	cp $(PART_RESULTS)/6_final.v $(PART_BUILD)/final.v
+	touch $@
+
+# Views for the top: abstract and one timing view a corner, each corner in a session of its own,
+# since with several corners loaded every view takes the slow clock-to-output. The views' SDC
+# leaves out the driving cells, which would count into every arc.
+PART_VIEWS := $(PART_BUILD)/views
+$(eval $(call part_key,views,$(PART_STAMPS)/gds.key constraints/$(PART).sdc flow/scripts/$(PART)_views.tcl,))
+
+.PHONY: part-views
+part-views: $(PART_STAMPS)/views.done
+$(PART_STAMPS)/views.done: $(PART_STAMPS)/views.key $(PART_STAMPS)/gds.done
+	rm -rf $(PART_VIEWS)
+	mkdir -p $(PART_VIEWS)
+	grep -v set_driving_cell constraints/$(PART).sdc > $(PART_VIEWS)/$(PART)_views.sdc
+	@for corner in slow typical fast ; do \
+	  case $$corner in \
+	    slow) libs="$(call part_variable,SLOW_LIB_FILES)" ;; \
+	    typical) libs="$(call part_variable,TC_NLDM_LIB_FILES) $(call part_variable,ADDITIONAL_LIBS)" ;; \
+	    fast) libs="$(call part_variable,FAST_LIB_FILES)" ;; \
+	  esac ; \
+	  $(PART_ENV) PART_DB=$(PART_RESULTS)/6_final.odb PART_SPEF=$(PART_RESULTS)/6_final.spef PART_VIEWS=$(PART_VIEWS) \
+	    PART_VIEW_SDC=$(PART_VIEWS)/$(PART)_views.sdc PART_VIEW_CORNER=$$corner PART_VIEW_LIBS="$$libs" \
+	    $(PART_LAYPNR) flow/scripts/$(PART)_views.tcl > $(PART_VIEWS)/views_$$corner.log 2>&1 \
+	    || { tail -20 $(PART_VIEWS)/views_$$corner.log ; exit 1 ; } ; \
+	  grep -h '^Views:' $(PART_VIEWS)/views_$$corner.log ; \
+	done
+	touch $@
+
+# Picture of the routed layout
+$(eval $(call part_key,routed_picture,$(PART_STAMPS)/gds.key scripts/layout_picture.tcl,))
+part-routed-picture: runs/$(PART)_routed.png
+runs/$(PART)_routed.png: $(PART_STAMPS)/routed_picture.key $(PART_STAMPS)/gds.done
+	@$(PART_ENV) PART_DEF=$(PART_BUILD)/final.def PART_PICTURE=$(abspath $@) PART_PICTURE_RESOLUTION=0.32 \
+	  QT_QPA_PLATFORM=offscreen $(PART_PIN) openroad -exit scripts/layout_picture.tcl
+
+# Sign-off, whole or in part. Only one whole run may use the machine at a time, so it takes the
+# lock; the quick run checks timing between layouts.
+.PHONY: part-signoff part-signoff-timing
+part-signoff: $(PART_STAMPS)/gds.done
+	flock /tmp/kvc/signoff.lock signoff run signoff/$(PART).toml --out build/signoff_$(PART)
+
+part-signoff-timing: $(PART_STAMPS)/gds.done
+	signoff run signoff/$(PART).toml --only slack,electrical,clocks --out build/signoff_$(PART)_timing

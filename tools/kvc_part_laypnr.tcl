@@ -3,6 +3,13 @@
 # Let repair spend up to 20% of area for 1% of the period, since the partition has room.
 set_opt_config -area_per_period 20
 
+# Close the ends that are within reach while a few others can't meet: the enables of clock gates
+# fed from pins and the feedthroughs would otherwise hold the whole repair back.
+set_opt_config -close_reachable 1
+
+# Keep a buffer at every port through all repairs, as sign-off asks of each port that switches
+set_opt_config -keep_port_buffers 1
+
 # Keep nets that span more than 40 um on M4 to M6, where the bus plan routes them, so that
 # placement, repair and the router all take them at those layers' resistance. The setting
 # stays in the database, and nets behind new buffers take it over.
