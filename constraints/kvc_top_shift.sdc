@@ -58,8 +58,10 @@ set_output_delay {*}$register_outside -max 5000 $register_outputs
 set_output_delay {*}$register_outside -min 0 $register_outputs
 
 # Resets
-set_input_delay {*}$core_outside 0 [get_ports rst_n]
-set_input_delay {*}$register_outside 0 [get_ports reg_rst_n]
+# Time the resets from their clocks' edges rather than from the registers' mean arrival, because
+# the bound below ignores clock latency and a reference pin's latency would still count into it.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock reg_clk 0 [get_ports reg_rst_n]
 
 # Bound each reset to 500 ps from its pin to its synchronizer, as in the functional mode, because
 # both pins stay asynchronous while the chains shift.

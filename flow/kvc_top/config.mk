@@ -6,6 +6,7 @@ export PLATFORM        = asap7
 
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
 HOOKS        := $(PROJECT_ROOT)/flow/scripts
+export TOP_HOOKS = $(HOOKS)
 TOP_VIEWS    ?= $(PROJECT_ROOT)/build/kvc_top/views
 TOP_SRAMS     = fakeram_256x64 fakeram7_64x256 fakeram7_256x256
 
@@ -33,6 +34,9 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export REMOVE_ABC_BUFFERS = 0
 
+# Routing layers and their reserve for global routing, kept in the floorplan
+export FASTROUTE_TCL     = $(HOOKS)/top_fastroute.tcl
+
 # Macros: partitions in a row, SRAMs in the east region, then pins by interface edge
 export MACRO_PLACEMENT_TCL  = $(HOOKS)/top_macros.tcl
 export MACRO_PLACE_HALO     = 1 1
@@ -48,16 +52,72 @@ export MACRO_ROWS_HALO_Y  = 1
 
 # Power grid: M7 to M9 over the whole die, M7 dropping onto the partitions' M6 straps
 export PDN_TCL            = $(HOOKS)/top_pdn.tcl
-export TOP_M7_STRAP_PITCH = 10.8
-export TOP_M8_STRAP_PITCH = 21.6
-export TOP_M9_STRAP_PITCH = 21.6
+export POST_PDN_TCL       = $(HOOKS)/top_bumps.tcl
+export TOP_M7_STRAP_WIDTH  = 0.544
+export TOP_M7_STRAP_PITCH  = 5.4
+export TOP_M7_STRAP_OFFSET = 2.0
+export TOP_M8_STRAP_WIDTH  = 1.6
+export TOP_M8_STRAP_PITCH  = 10.8
+export TOP_M8_STRAP_OFFSET = 5.0
+export TOP_M9_STRAP_WIDTH  = 1.6
+export TOP_M9_STRAP_PITCH  = 10.8
+export TOP_M9_STRAP_OFFSET = 5.0
+
+# Supply bumps over the whole die, VDD and VSS in turn, each fed on the M9 strap under its pad
+export TOP_BUMP_PITCH     = 32.4
+export TOP_BUMP_PAD       = 16
+export TOP_BUMP_POINTS    = 4
+export TOP_BUMP_VOLTAGE   = 0.7
+export TOP_BUMP_DIR       = $(PROJECT_ROOT)/build/kvc_top/bumps
 
 # Placement with the reset synchronizers fixed under their pins, then the top's four scan
-# chains stitched by location
+# chains stitched by location. The density is kept low because the east region's logic between
+# the SRAM columns left a few edges of global routing overflowing at 0.55.
 export PRE_GLOBAL_PLACE_TCL   = $(HOOKS)/top_reset_place.tcl
-export PLACE_DENSITY          = 0.55
+export PLACE_DENSITY          = 0.45
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(HOOKS)/top_scan_stitch.tcl
 export TOP_SCAN_FIRST_CHAIN   = 8
 export TOP_SCAN_CHAINS        = 4
+
+# Clock tree: trunks from the clock ports along the north strip, trees below the region taps,
+# then the regions and the register clock balanced against the partitions. Timing repair after
+# the tree runs in the hook, once the constraints are read again against the built tree.
+export PRE_CTS_TCL            = $(HOOKS)/top_cts_trunk.tcl
+export POST_CTS_TCL           = $(HOOKS)/top_cts_balance.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_SDC_FILE           = $(PROJECT_ROOT)/constraints/kvc_top.sdc
+export TOP_TRUNK_CELL         = BUFx16f_ASAP7_75t_R
+export TOP_TAP_CELL           = BUFx12f_ASAP7_75t_R
+export TOP_WEST_CELLS         = u_ingress.*
+export TOP_MIDDLE_CELLS       = u_reset_sync.*
+export TOP_SRAM_CLOCK_LEVELS  = 1
+export TOP_DELAY_CELLS        = BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R
+export TOP_BALANCE_CORNER     = slow
+export TOP_BALANCE_TOLERANCE  = 5
+export TOP_BALANCE_SAMPLE     = 200
+export TOP_BALANCE_ROUNDS     = 80
+export TOP_SINK_WINDOW        = 30
+export HOLD_SLACK_MARGIN      = 10
+export SETUP_SLACK_MARGIN     = 0
+
+# Global routing: the make include stops on overflow, and the stage's report stops the flow before
+# detailed routing when timing misses by more than these limits (ns)
+export POST_GLOBAL_ROUTE_TCL = $(HOOKS)/top_grt_report.tcl
+export GLOBAL_ROUTE_ARGS     = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
+export TOP_GRT_SETUP_LIMIT   = -0.020
+export TOP_GRT_HOLD_LIMIT    = -0.010
+
+# Detailed routing and fillers; the kit has no antenna rules, so the antenna steps find nothing.
+# The route's report stops the flow while router violations remain.
+export POST_DETAIL_ROUTE_TCL        = $(HOOKS)/top_route_check.tcl
+export DETAILED_ROUTE_END_ITERATION = 40
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 2
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+
+# Final report: M8 and M9 get a resistance. The drop analysis runs in the routed report, fed at
+# the bumps, so the flow's own analysis with its default sources is left out.
+export PRE_FINAL_REPORT_TCL = $(HOOKS)/top_final.tcl
+export PWR_NETS_VOLTAGES    =
+export GND_NETS_VOLTAGES    =

@@ -25,10 +25,14 @@ proc snap_down {value grid} {
   return [expr {int(floor(double($value) / $grid)) * $grid}]
 }
 
-# Lay out the regions from west to east and from south to north
+# Lay out the regions from west to east and from south to north. The partition's width is an odd
+# number of half M5 pitches, so the step from one partition to the next is rounded up to the
+# grid: every copy then has its north pins on M5 tracks.
 set channel [snap_down [expr {round($::env(TOP_CHANNEL) * $dbu)}] $x_grid]
 set first_x [snap_up [expr {round($::env(TOP_WEST_REGION) * $dbu) + $channel}] $x_grid]
-set east_start [expr {$first_x + 4 * $part_width + 4 * $channel}]
+set step [snap_up [expr {$part_width + $channel}] $x_grid]
+set channel [expr {$step - $part_width}]
+set east_start [expr {$first_x + 4 * $step}]
 set die_width [snap_up [expr {$east_start + round($::env(TOP_EAST_REGION) * $dbu)}] 432]
 set core_bottom [snap_up [expr {round($::env(TOP_SOUTH_STRIP) * $dbu)}] $row_height]
 set part_y [snap_up $core_bottom $y_grid]
@@ -39,6 +43,7 @@ set block [ord::get_db_block]
 odb::dbIntProperty_create $block top_partition_x $first_x
 odb::dbIntProperty_create $block top_partition_y $part_y
 odb::dbIntProperty_create $block top_channel $channel
+odb::dbIntProperty_create $block top_partition_step $step
 odb::dbIntProperty_create $block top_east_start $east_start
 
 # Keep the south strip free of rows

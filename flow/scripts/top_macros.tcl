@@ -3,7 +3,7 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
-foreach name {top_partition_x top_partition_y top_channel top_east_start} {
+foreach name {top_partition_x top_partition_y top_partition_step top_east_start} {
   set $name [[odb::dbIntProperty_find $block $name] getValue]
 }
 
@@ -40,11 +40,10 @@ proc place_fixed {inst x y orient} {
 }
 
 # Place the partitions in one row, u_part3 west-most and u_part0 east-most
-set part_width [[[lindex $partitions 0 1] getMaster] getWidth]
 set x $top_partition_x
 foreach entry [lsort -decreasing -index 0 $partitions] {
   place_fixed [lindex $entry 1] $x $top_partition_y R0
-  set x [expr {$x + $part_width + $top_channel}]
+  set x [expr {$x + $top_partition_step}]
 }
 
 # Stack the phase engine's SRAMs next to u_part0, the coefficient SRAM at the height of the

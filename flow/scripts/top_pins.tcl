@@ -28,7 +28,19 @@ proc place_pin {name layer side coordinate} {
   $bpin setPlacementStatus FIRM
 }
 
-# Tracks of a layer between two coordinates, every step-th one
+# Whether an upright track runs within 100 nm of an M7 supply strap. The straps' via stacks reach
+# down to the top row's rails at the north edge, and a pin there would break their spacing.
+proc under_strap {x} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set width [expr {$::env(TOP_M7_STRAP_WIDTH) * $dbu}]
+  set step [expr {$::env(TOP_M7_STRAP_PITCH) * $dbu / 2}]
+  set first [expr {$::env(TOP_M7_STRAP_OFFSET) * $dbu + $width / 2}]
+  set offset [expr {fmod($x - $first, $step)}]
+  set distance [expr {min(abs($offset), $step - abs($offset))}]
+  return [expr {$distance < $width / 2 + 0.1 * $dbu}]
+}
+
+# Tracks of a layer between two coordinates, every step-th one, clear of the M7 straps when upright
 proc tracks {layer low high step} {
   set grid [[ord::get_db_block] findTrackGrid $layer]
   set coordinates [expr {[$layer getDirection] eq "VERTICAL" ? [$grid getGridX] : [$grid getGridY]}]
@@ -36,6 +48,7 @@ proc tracks {layer low high step} {
   set count 0
   foreach coordinate $coordinates {
     if {$coordinate < $low || $coordinate > $high} continue
+    if {[$layer getDirection] eq "VERTICAL" && [under_strap $coordinate]} continue
     if {$count % $step == 0} {
       lappend picked $coordinate
     }

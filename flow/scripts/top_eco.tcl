@@ -1,0 +1,96 @@
+# Top routed ECO
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+source $::env(TOP_HOOKS)/top_summary.tcl
+set block [ord::get_db_block]
+set results $::env(TOP_ECO_RESULTS)
+set_propagated_clock [all_clocks]
+
+# Extract the routed wires. The kit has one set of rules, so both corners read the same file.
+proc extract_corners {spef} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach scene [sta::scenes] {
+    read_spef -corner [$scene name] $spef
+  }
+}
+extract_corners $results/5_routed.spef
+lassign [top_timing_summary "ECO: routed"] setup hold
+
+# Write the routed design unchanged when it keeps the flow's setup and hold margins (ps) at both
+# corners
+if {$setup * 1000 >= $::env(SETUP_SLACK_MARGIN) && $hold * 1000 >= $::env(HOLD_SLACK_MARGIN)} {
+  puts "ECO: nothing to repair"
+  orfs_write_db $results/5_route.odb
+  write_sdc $results/5_route.sdc
+  exit
+}
+
+# Note the cells and the pins of each net, to find the nets that the repair touches
+proc net_pins {net} {
+  return [lsort [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]]
+}
+proc cell_state {inst} {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [cell_state $inst]
+}
+set nets_before [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set nets_before [$net getName] [net_pins $net]
+}
+
+# Repair setup and hold on the extracted parasitics, and legalize the new and resized cells
+remove_fillers
+global_route -start_incremental
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+
+# Take the wires off each net whose pins changed or whose cells moved or changed size, so that
+# the router routes them again
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
+    dict set touched $name 1
+  }
+}
+foreach name [dict keys $touched] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO: [dict size $touched] nets to route again"
+
+# Route the touched nets, fill the rows again and connect the new cells' supplies
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
+  -verbose 1
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+check_antennas
+
+# Time the result on its own extraction and write it
+extract_corners $results/5_eco.spef
+top_timing_summary "ECO: repaired"
+orfs_write_db $results/5_route.odb
+write_sdc $results/5_route.sdc
