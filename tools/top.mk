@@ -8,25 +8,37 @@ TOP_CPUS      ?= 3-6
 TOP_PIN       := taskset -c $(TOP_CPUS)
 TOP_PLATFORM  := $(FLOW_HOME)/platforms/asap7
 TOP_VIEWS     := $(TOP_BUILD)/views
-TOP_RESULTS   := $(TOP_BUILD)/orfs/results/asap7/$(TOP)/base
+TOP_STAMPS    := $(TOP_BUILD)/stamps
+TOP_WORK      := $(TOP_BUILD)/orfs
+TOP_RESULTS   := $(TOP_WORK)/results/asap7/$(TOP)/base
+TOP_ECO       := $(TOP_WORK)/results/asap7/$(TOP)/eco
 TOP_RTL       := $(sort $(wildcard rtl/*.v))
 TOP_SRAMS     := fakeram_256x64 fakeram7_64x256 fakeram7_256x256
 TOP_LAYPNR     = $(TOP_PIN) laypnr -threads $(TOP_THREADS) -exit -no_init -no_splash
+TOP_OPENROAD   = QT_QPA_PLATFORM=offscreen $(TOP_PIN) openroad -threads $(TOP_THREADS) -no_splash -no_init -exit
 
-# The partition as placed by its own flow. While its flow runs again the file is missing, and the
-# views stay as they are; a copy is taken first, so that a new run can't pull it away midway.
-TOP_PART_DB   ?= $(abspath build/kvc_part/orfs/results/asap7/kvc_part/base/3_5_place_dp.odb)
+# Partition views. The routed views and GDS replace the placed views as soon as all of them are
+# there; until then the views are written from the placed database. Either source is copied first,
+# so that a new run of the partition can't pull it away midway.
+TOP_PART_DB      ?= $(abspath build/kvc_part/orfs/results/asap7/kvc_part/base/3_5_place_dp.odb)
+TOP_ROUTED_VIEWS ?= $(abspath build/kvc_part/views)
+TOP_ROUTED_GDS   ?= $(abspath build/kvc_part/final.gds)
+TOP_ROUTED_FILES := $(addprefix $(TOP_ROUTED_VIEWS)/kvc_part,.lef _slow.lib _typical.lib _fast.lib) $(TOP_ROUTED_GDS)
+TOP_VIEW_SOURCE  := $(if $(filter-out $(wildcard $(TOP_ROUTED_FILES)),$(TOP_ROUTED_FILES)),$(if $(wildcard $(TOP_PART_DB)),placed,kept),routed)
+TOP_VIEW_INPUTS  := flow/scripts/top_lef_outline.tcl $(if $(filter routed,$(TOP_VIEW_SOURCE)),$(TOP_ROUTED_FILES),\
+                    $(if $(filter placed,$(TOP_VIEW_SOURCE)),$(TOP_PART_DB) constraints/kvc_part.sdc flow/scripts/top_part_views.tcl))
+TOP_VIEW_FILES   := $(addprefix $(TOP_VIEWS)/kvc_part,.lef _slow.lib _typical.lib _fast.lib)
 
 # Flops without a scan twin and latches are barred; the flow swaps DFFHQN for SDFH by odb.
 TOP_SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
 TOP_FLOW_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDFL*
 
 TOP_ORFS = $(TOP_PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_BUILD)/orfs NUM_CORES=$(TOP_THREADS) \
+  DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_THREADS) \
   OPENROAD_EXE=$(shell command -v laypnr) SYNTH_NETLIST_FILES=$(TOP_BUILD)/synth.v \
   DONT_USE_CELLS="$(TOP_FLOW_DONT_USE)" TOP_VIEWS=$(TOP_VIEWS)
 top_variable = $(shell MAKEFLAGS= $(MAKE) -s --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_BUILD)/orfs print-$(1) | sed 's/^$(1): //')
+  DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) print-$(1) | sed 's/^$(1): //')
 
 TOP_SLOW_CELLS = $(call top_variable,WC_NLDM_LIB_FILES)
 TOP_TYPICAL_CELLS = $(call top_variable,TC_NLDM_LIB_FILES)
@@ -40,20 +52,56 @@ top_view = PLATFORM_DIR=$(TOP_PLATFORM) TOP_PART_DB=$(TOP_VIEWS)/kvc_part_placed
   TOP_VIEW_CORNER=$(1) TOP_VIEW_LIB=$(TOP_VIEWS)/kvc_part_$(1).lib \
   TOP_VIEW_LIBS="$(2) $(TOP_PLATFORM)/lib/NLDM/fakeram_256x128.lib"
 
-.PHONY: top-views top-synth top-floorplan top-place top-report top-picture top-early top-clean
+# Keys: a stage runs again when the hash of its inputs' content changes, not their dates. Each key
+# file is rewritten only when its hash differs, so make sees a change only then.
+define top_key
+$(TOP_STAMPS)/$(1).key: $(2) FORCE
+	@mkdir -p $(TOP_STAMPS)
+	@sha256sum $(2) > $$@.new && echo '$(3)' >> $$@.new
+	@if cmp -s $$@.new $$@ ; then rm $$@.new ; else mv $$@.new $$@ ; echo "top $(1): inputs changed" ; fi
+endef
 
-# Partition views: abstract and one timing view a corner, each corner in a session of its own.
-# The views' SDC leaves out the driving cells, which would count into every arc.
-top-views: $(TOP_VIEWS)/views.done
-$(TOP_VIEWS)/views.done: $(wildcard $(TOP_PART_DB)) constraints/kvc_part.sdc flow/scripts/top_part_views.tcl
-	@if [ ! -f $(TOP_PART_DB) ] ; then \
-	  echo "top-views: $(TOP_PART_DB) is missing, the views stay as they are" ; \
-	  test -f $(TOP_VIEWS)/kvc_part.lef ; exit $$? ; \
-	fi
+TOP_FLOORPLAN_HOOKS := $(addprefix flow/scripts/,top_die.tcl top_macros.tcl top_pins.tcl kvc_part_scan_swap.tcl \
+  top_tapcell.tcl top_pdn.tcl top_bumps.tcl top_fastroute.tcl)
+
+$(eval $(call top_key,views,$(TOP_VIEW_INPUTS),$(TOP_VIEW_SOURCE)))
+$(eval $(call top_key,synth,$(TOP_VIEW_FILES) $(TOP_RTL) constraints/$(TOP).sdc tools/synth_$(TOP).tcl,$(TOP_SYNTH_DONT_USE)))
+$(eval $(call top_key,floorplan,$(TOP_STAMPS)/synth.key $(TOP_CONFIG) $(TOP_FLOORPLAN_HOOKS),$(TOP_FLOW_DONT_USE)))
+$(eval $(call top_key,place,$(TOP_STAMPS)/floorplan.key flow/scripts/top_reset_place.tcl flow/scripts/top_scan_stitch.tcl,))
+$(eval $(call top_key,cts,$(TOP_STAMPS)/place.key flow/scripts/top_cts_trunk.tcl flow/scripts/top_cts_balance.tcl \
+  flow/scripts/top_summary.tcl constraints/$(TOP).sdc,))
+$(eval $(call top_key,grt,$(TOP_STAMPS)/cts.key flow/scripts/top_grt_report.tcl,))
+$(eval $(call top_key,route,$(TOP_STAMPS)/grt.key flow/scripts/top_route_check.tcl,))
+$(eval $(call top_key,eco,$(TOP_STAMPS)/route.key flow/scripts/top_eco.tcl,))
+$(eval $(call top_key,final,$(TOP_STAMPS)/eco.key flow/scripts/top_final.tcl flow/scripts/top_routed_report.tcl constraints/$(TOP)_shift.sdc,))
+$(eval $(call top_key,gds,$(TOP_STAMPS)/final.key $(TOP_VIEWS)/kvc_part.gds flow/scripts/top_gds_merge.py,))
+$(eval $(call top_key,routed_picture,$(TOP_STAMPS)/final.key flow/scripts/top_picture.tcl,))
+
+.PHONY: top-views top-synth top-floorplan top-place top-report top-picture top-early top-cts top-grt \
+  top-route top-eco top-final top-gds top-routed-picture top-bumps-check top-signoff top-all top-clean
+
+# Partition views, each timing view in a session of its own. The placed views' SDC leaves out the
+# driving cells, which would count into every arc. The top takes the abstract with its obstructions
+# cut back to the block's outline.
+top-views: $(TOP_STAMPS)/views.done
+$(TOP_VIEW_FILES) $(TOP_VIEWS)/kvc_part.gds: $(TOP_STAMPS)/views.done ;
+$(TOP_STAMPS)/views.done: $(TOP_STAMPS)/views.key
+ifeq ($(TOP_VIEW_SOURCE),kept)
+	@echo "top-views: $(TOP_PART_DB) is missing, the views stay as they are"
+	test -f $(TOP_VIEWS)/kvc_part.lef
+else
+	rm -rf $(TOP_VIEWS)
 	mkdir -p $(TOP_VIEWS)
+ifeq ($(TOP_VIEW_SOURCE),routed)
+	@echo "top-views: routed partition views from $(TOP_ROUTED_VIEWS) and $(TOP_ROUTED_GDS)"
+	cp $(filter-out $(TOP_ROUTED_GDS),$(TOP_ROUTED_FILES)) $(TOP_VIEWS)/
+	cp $(TOP_ROUTED_GDS) $(TOP_VIEWS)/kvc_part.gds
+	mv $(TOP_VIEWS)/kvc_part.lef $(TOP_VIEWS)/kvc_part_abstract.lef
+else
+	@echo "top-views: placed partition views from $(TOP_PART_DB)"
 	cp $(TOP_PART_DB) $(TOP_VIEWS)/kvc_part_placed.odb
 	grep -v set_driving_cell constraints/kvc_part.sdc > $(TOP_VIEWS)/kvc_part_views.sdc
-	$(call top_view,slow,$(TOP_SLOW_CELLS)) TOP_VIEW_LEF=$(TOP_VIEWS)/kvc_part.lef \
+	$(call top_view,slow,$(TOP_SLOW_CELLS)) TOP_VIEW_LEF=$(TOP_VIEWS)/kvc_part_abstract.lef \
 	  $(TOP_LAYPNR) flow/scripts/top_part_views.tcl > $(TOP_VIEWS)/views_slow.log 2>&1 \
 	  || { tail -20 $(TOP_VIEWS)/views_slow.log ; exit 1 ; }
 	$(call top_view,typical,$(TOP_TYPICAL_CELLS)) \
@@ -63,13 +111,18 @@ $(TOP_VIEWS)/views.done: $(wildcard $(TOP_PART_DB)) constraints/kvc_part.sdc flo
 	  $(TOP_LAYPNR) flow/scripts/top_part_views.tcl > $(TOP_VIEWS)/views_fast.log 2>&1 \
 	  || { tail -20 $(TOP_VIEWS)/views_fast.log ; exit 1 ; }
 	grep -h '^Views:' $(TOP_VIEWS)/views_*.log
+endif
+	tclsh flow/scripts/top_lef_outline.tcl $(TOP_VIEWS)/kvc_part_abstract.lef $(TOP_VIEWS)/kvc_part.lef
+	echo $(TOP_VIEW_SOURCE) > $(TOP_VIEWS)/source.txt
+endif
 	touch $@
 
 # Synthesis with the partition as a black box timed by its slow view
-top-synth: $(TOP_BUILD)/synth.v
-$(TOP_BUILD)/synth.v: $(TOP_RTL) constraints/$(TOP).sdc tools/synth_$(TOP).tcl tools/top.mk $(TOP_VIEWS)/views.done
+top-synth: $(TOP_STAMPS)/synth.done
+$(TOP_STAMPS)/synth.done: $(TOP_STAMPS)/synth.key
+	rm -rf $(TOP_BUILD)/synth
 	mkdir -p $(TOP_BUILD)/synth
-	TOP_SYNTH_DIR=$(TOP_BUILD)/synth TOP_NETLIST=$@ TOP_THREADS=$(TOP_THREADS) \
+	TOP_SYNTH_DIR=$(TOP_BUILD)/synth TOP_NETLIST=$(TOP_BUILD)/synth.v TOP_THREADS=$(TOP_THREADS) \
 	TOP_SYNTH_DONT_USE="$(TOP_SYNTH_DONT_USE)" \
 	TOP_SLOW_LIBS="$(TOP_SLOW_CELLS) $(TOP_SRAM_LIBS) $(TOP_VIEWS)/kvc_part_slow.lib" \
 	TECH_LEF=$(TOP_TECH_LEF) PLATFORM_DIR=$(TOP_PLATFORM) \
@@ -78,28 +131,109 @@ $(TOP_BUILD)/synth.v: $(TOP_RTL) constraints/$(TOP).sdc tools/synth_$(TOP).tcl t
 	  $(TOP_PIN) gatesyn tools/synth_$(TOP).tcl > $(TOP_BUILD)/synth/synth.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/synth/synth.log ; exit 1 ; }
 	grep -E '^(cells|registers|area|worst slack|total negative)' $(TOP_BUILD)/synth/synth.log
+	touch $@
 
-# Floorplan: die, partitions and SRAMs, pins, scan flops, rows and taps, power grid
-top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
-$(TOP_RESULTS)/2_floorplan.odb: $(TOP_BUILD)/synth.v $(TOP_CONFIG) \
-    $(addprefix flow/scripts/,top_die.tcl top_macros.tcl top_pins.tcl kvc_part_scan_swap.tcl top_tapcell.tcl top_pdn.tcl)
-	rm -rf $(TOP_BUILD)/orfs
+# Floorplan: die, partitions and SRAMs, pins, scan flops, rows and taps, power grid and bumps
+top-floorplan: $(TOP_STAMPS)/floorplan.done
+$(TOP_STAMPS)/floorplan.done: $(TOP_STAMPS)/floorplan.key $(TOP_STAMPS)/synth.done
+	rm -rf $(TOP_WORK)
 	$(TOP_ORFS) do-yosys do-1_synth do-2_1_floorplan do-2_2_floorplan_macro \
 	  do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+	touch $@
 
 # Placement: global placement, scan chains, port buffers and repair of slew and load, legal
-# placement, then a round of timing repair on the placed cells
-top-place: $(TOP_RESULTS)/3_6_place_repair_timing.odb
-$(TOP_RESULTS)/3_6_place_repair_timing.odb: $(TOP_RESULTS)/2_floorplan.odb flow/scripts/top_reset_place.tcl \
-    flow/scripts/top_scan_stitch.tcl
+# placement, then a round of timing repair on the placed cells for the placed report
+top-place: $(TOP_STAMPS)/place.done
+$(TOP_STAMPS)/place.done: $(TOP_STAMPS)/place.key $(TOP_STAMPS)/floorplan.done
 	$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized \
 	  do-3_5_place_dp do-3_place do-3_place.sdc do-3_6_place_repair_timing
+	touch $@
+
+# Clock tree: trunks, trees below the taps, balance, then timing repair against the built tree
+top-cts: $(TOP_STAMPS)/cts.done
+$(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.key $(TOP_STAMPS)/place.done
+	$(TOP_ORFS) do-4_1_cts do-4_cts
+	grep -E '^(Trunk|Balance):' $(TOP_WORK)/logs/asap7/$(TOP)/base/4_1_cts.log | grep -v ' by BUF'
+	touch $@
+
+# Global routing with repair on its parasitics, judged before detailed routing: the stage's report
+# fails the step when timing is not nearly met, and any overflow left in the final congestion
+# report fails it here.
+TOP_GRT_LOG = $(TOP_WORK)/logs/asap7/$(TOP)/base/5_1_grt.log
+top-grt: $(TOP_STAMPS)/grt.done
+$(TOP_STAMPS)/grt.done: $(TOP_STAMPS)/grt.key $(TOP_STAMPS)/cts.done
+	$(TOP_ORFS) do-5_1_grt
+	grep -E '^Global route:' $(TOP_GRT_LOG)
+	@overflow=$$(awk '/Final congestion report/ {final = 1} final && $$1 == "Total" {print $$NF ; exit}' $(TOP_GRT_LOG)) ; \
+	  echo "top-grt: overflow $${overflow:-unknown} in the final congestion report" ; \
+	  test "$$overflow" = 0
+	touch $@
+
+# Detailed routing with antenna checks, then filler cells
+top-route: $(TOP_STAMPS)/route.done
+$(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.key $(TOP_STAMPS)/grt.done
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	grep -E '^Detailed route:' $(TOP_WORK)/logs/asap7/$(TOP)/base/5_2_route.log
+	touch $@
+
+# ECO on the routed database: repair on extracted parasitics at both corners, incremental routing
+# of the touched nets, new fillers. Its result is the routed design of the flow variant eco.
+top-eco: $(TOP_STAMPS)/eco.done
+$(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.key $(TOP_STAMPS)/route.done
+	rm -rf $(TOP_ECO) $(TOP_WORK)/logs/asap7/$(TOP)/eco $(TOP_WORK)/reports/asap7/$(TOP)/eco
+	mkdir -p $(TOP_ECO)
+	$(TOP_ORFS) TOP_ECO_RESULTS=$(TOP_ECO) RUN_SCRIPT=$(abspath flow/scripts/top_eco.tcl) \
+	  RUN_LOG_NAME_STEM=5_4_eco run > /dev/null 2>&1 \
+	  || { tail -30 $(TOP_WORK)/logs/asap7/$(TOP)/base/5_4_eco.log ; exit 1 ; }
+	grep -E '^ECO:' $(TOP_WORK)/logs/asap7/$(TOP)/base/5_4_eco.log
+	touch $@
+
+# Final database, DEF and netlist of the ECO, with the flow's report, then timing by mode and corner
+# on extracted parasitics
+top-final: $(TOP_STAMPS)/final.done
+$(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.key $(TOP_STAMPS)/eco.done
+	$(TOP_ORFS) FLOW_VARIANT=eco do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	cp $(TOP_ECO)/6_final.def $(TOP_BUILD)/final.def
+	cp $(TOP_ECO)/6_final.v $(TOP_BUILD)/final.v
+	@for mode in func shift ; do \
+	  sdc=$(abspath constraints/$(TOP)).sdc ; test $$mode = func || sdc=$(abspath constraints/$(TOP))_$$mode.sdc ; \
+	  $(TOP_ORFS) FLOW_VARIANT=eco TOP_REPORT_MODE=$$mode TOP_REPORT_SDC=$$sdc TOP_REPORT_DIR=$(TOP_BUILD)/report \
+	    RUN_SCRIPT=$(abspath flow/scripts/top_routed_report.tcl) RUN_LOG_NAME_STEM=6_routed_$$mode run > /dev/null 2>&1 \
+	    || { tail -30 $(TOP_WORK)/logs/asap7/$(TOP)/eco/6_routed_$$mode.log ; exit 1 ; } ; \
+	  grep -E '^Routed:|PSM-00(60|61|62|63|64|65|66)' $(TOP_WORK)/logs/asap7/$(TOP)/eco/6_routed_$$mode.log ; \
+	done
+	touch $@
+
+# GDS: the flow's KLayout merge of the top with an empty partition cell, then the partition's own
+# GDS placed in it and the top's pin shapes (the flow's datatype 251) drawn on the metal datatype 0,
+# which the layout deck reads, where no metal covers them yet
+TOP_PART_GDS   = $(TOP_VIEWS)/kvc_part.gds
+TOP_GDS_METALS = 19,20,30,40,50,60,70,80,90
+top-gds: $(TOP_STAMPS)/gds.done
+$(TOP_STAMPS)/gds.done: $(TOP_STAMPS)/gds.key $(TOP_STAMPS)/final.done
+	$(TOP_ORFS) FLOW_VARIANT=eco GDS_ALLOW_EMPTY='fakeram.*|kvc_part' do-gds
+	$(TOP_PIN) klayout -b -r flow/scripts/top_gds_merge.py -rd top=$(TOP_ECO)/6_final.gds -rd block=$(TOP_PART_GDS) \
+	  -rd block_cell=kvc_part -rd output=$(TOP_BUILD)/final.gds -rd metals=$(TOP_GDS_METALS) \
+	  -rd pin_datatype=251 -rd drawing_datatype=0
+	rm -f $(TOP_BUILD)/final.gds.block.gds
+	touch $@
+
+# Picture of the routed top, small enough to commit
+top-routed-picture: runs/$(TOP)_routed.png
+runs/$(TOP)_routed.png: $(TOP_STAMPS)/routed_picture.key $(TOP_STAMPS)/final.done
+	TOP_PICTURE=$(TOP_BUILD)/routed_full.png TOP_PICTURE_DEF=$(TOP_BUILD)/final.def \
+	TOP_PICTURE_TECH_LEF=$(TOP_TECH_LEF) TOP_PICTURE_LEFS="$(TOP_CELL_LEFS) $(TOP_SRAM_LEFS) $(TOP_VIEWS)/kvc_part.lef" \
+	  $(TOP_OPENROAD) flow/scripts/top_picture.tcl > $(TOP_BUILD)/routed_picture.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/routed_picture.log ; exit 1 ; }
+	convert $(TOP_BUILD)/routed_full.png -resize 1000x -colors 64 $@
+	@echo "top-routed-picture: $@, $$(stat -c %s $@) bytes"
 
 # Timing at the slow corner with the partition's view, and the placed DEF
 top-report: $(TOP_BUILD)/placed.def
-$(TOP_BUILD)/placed.def: $(TOP_RESULTS)/3_6_place_repair_timing.odb flow/scripts/top_report.tcl
-	PLATFORM_DIR=$(TOP_PLATFORM) TOP_REPORT_DB=$< TOP_REPORT_SDC=$(abspath constraints/$(TOP).sdc) \
-	TOP_REPORT_LIBS="$(TOP_SLOW_CELLS) $(TOP_SRAM_LIBS) $(TOP_VIEWS)/kvc_part_slow.lib" TOP_REPORT_DEF=$@ \
+$(TOP_BUILD)/placed.def: $(TOP_STAMPS)/place.done flow/scripts/top_report.tcl
+	PLATFORM_DIR=$(TOP_PLATFORM) TOP_REPORT_DB=$(TOP_RESULTS)/3_6_place_repair_timing.odb \
+	TOP_REPORT_SDC=$(abspath constraints/$(TOP).sdc) TOP_REPORT_DEF=$@ \
+	TOP_REPORT_LIBS="$(TOP_SLOW_CELLS) $(TOP_SRAM_LIBS) $(TOP_VIEWS)/kvc_part_slow.lib" \
 	  $(TOP_LAYPNR) flow/scripts/top_report.tcl > $(TOP_BUILD)/placed_report.txt 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/placed_report.txt ; exit 1 ; }
 	grep -E '^(Report:|tns|wns|worst slack)' $(TOP_BUILD)/placed_report.txt
@@ -107,15 +241,25 @@ $(TOP_BUILD)/placed.def: $(TOP_RESULTS)/3_6_place_repair_timing.odb flow/scripts
 # Picture of the placed top, drawn in detail and scaled down to 1,300 pixels
 top-picture: runs/$(TOP)_placed.png
 runs/$(TOP)_placed.png: $(TOP_BUILD)/placed.def flow/scripts/top_picture.tcl
-	QT_QPA_PLATFORM=offscreen TOP_PICTURE=$(TOP_BUILD)/placed_full.png TOP_PICTURE_DEF=$< \
+	TOP_PICTURE=$(TOP_BUILD)/placed_full.png TOP_PICTURE_DEF=$< \
 	TOP_PICTURE_TECH_LEF=$(TOP_TECH_LEF) TOP_PICTURE_LEFS="$(TOP_CELL_LEFS) $(TOP_SRAM_LEFS) $(TOP_VIEWS)/kvc_part.lef" \
-	  $(TOP_PIN) openroad -no_splash -no_init -exit flow/scripts/top_picture.tcl > $(TOP_BUILD)/picture.log 2>&1 \
+	  $(TOP_OPENROAD) flow/scripts/top_picture.tcl > $(TOP_BUILD)/picture.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/picture.log ; exit 1 ; }
 	convert $(TOP_BUILD)/placed_full.png -resize 1300x $@
 
 # Early sign-off on the placed DEF
 top-early: $(TOP_BUILD)/placed.def
 	signoff run signoff/$(TOP).toml --early $< --out build/signoff_early_top
+
+# The sign-off configuration's supply sources against the bumps of the power plan
+top-bumps-check: $(TOP_STAMPS)/floorplan.done
+	python3 scripts/check_bumps.py signoff/$(TOP).toml $(TOP_BUILD)/bumps/sources.toml
+
+# Sign-off of the routed top, one whole run on the machine at a time
+top-signoff: $(TOP_STAMPS)/gds.done
+	flock /tmp/kvc/signoff.lock signoff run signoff/$(TOP).toml --out build/signoff_$(TOP)
+
+top-all: top-gds top-routed-picture top-bumps-check
 
 top-clean:
 	rm -rf $(TOP_BUILD)
