@@ -1,0 +1,341 @@
+kvc_top from placement to GDS
+=============================
+
+This record follows the top level of Diphda-KVC from its placed database to
+the routed layout, the GDS and sign-off. Each section below is a run that
+decided something: what it showed, why, what was changed, and the figures
+before and after. Rows of the run table ``runs.csv`` carry the same run names.
+
+You run the flow with ``make top-all``. Each stage runs again only when the
+content of its inputs changes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Target
+     - Stage
+   * - ``top-views``
+     - Partition views: the routed LEF, Liberty per corner and GDS once all
+       of them exist, else views written from the placed partition. The top
+       takes the abstract with its obstructions cut back to the block's
+       outline.
+   * - ``top-synth`` to ``top-place``
+     - Synthesis, floorplan with power grid and bumps, placement.
+   * - ``top-cts``
+     - Clock trunks, trees below the region taps, balance, timing repair.
+   * - ``top-grt``
+     - Global routing with repair, judged before detailed routing.
+   * - ``top-route``
+     - Detailed routing, antenna check, fillers; stops on router violations.
+   * - ``top-eco``
+     - Repair on extracted parasitics of the routed design, incremental
+       routing of the touched nets.
+   * - ``top-final``
+     - Final database and DEF, timing of both modes at both corners on
+       extracted parasitics, drop at the bumps.
+   * - ``top-gds``
+     - KLayout merge with the partition's GDS, pin shapes onto drawn metal.
+   * - ``top-signoff``
+     - The whole sign-off, one on the machine at a time.
+
+The times below are wall times on four pinned cores. From synthesis to the
+final report the top takes about two minutes.
+
+Clock structure
+---------------
+
+The clock ``clk`` enters in the middle of the north edge. A root buffer at
+the pin drives a centre buffer over the middle of the partition row, which
+drives one buffer over the middle of each pair of partitions. Each pair's
+buffer drives a tap just above each of its two partitions' clock pins, and a
+feed to its region: the ingress in the west, everything else in the east. The
+regions' taps stand in the north strip, and the tree builder builds the
+regions' trees below them. The synchronizers in the middle of the north strip
+have a tap of their own on the root. The register clock ``reg_clk`` has a root
+at its pin, a feed over the east pair and a tap for the AXI slave, and a tap
+for its synchronizer.
+
+Because each region shares the trunk with its two neighbour partitions down to
+the pair's buffer, clock reconvergence takes that part of the derate off the
+paths between them. The trunk's cells and its nets down to the partitions'
+pins are kept from the tree builder and from the repairs.
+
+After the tree, a balance step delays the early groups at the slow corner
+until each is within 5 ps of the latest: the partitions (pin arrival plus the
+clock tree delay that their view gives), the west and east regions, the
+middle synchronizers, and the register clock's east and middle groups. The
+partitions take their delay at each of the four taps alike. Registers that
+the tree clocks more than 30 ps ahead of their clock's mean then get a delay
+buffer on their leaf net. The SRAMs' clock pins are taken off the clock before
+the tree and hung on the east tree one level above the leaf nearest each
+SRAM: the SRAMs ask 50 ps of hold on every input, and that clock gives it
+without a hold chain on each input.
+
+Runs with the placed partition views
+-------------------------------------
+
+These runs used views written from the placed partition, which has no clock
+tree: its clock pin loads the top with 243 fF, and its clock tree delay is 0.
+
+top-01: first global route
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Global routing stopped before it began:
+
+.. code-block:: text
+
+   [ERROR DRT-0073] No access point for u_part0/part_id[0] (kvc_part). 40 pins have none
+   (kvc_part/clk N: 4, ... kvc_part/test_mode N: 4). 20 pins of blocks lie on no track of their layer
+
+The partition is 118.584 um wide, an odd number of half M5 pitches, so every
+other copy stood half a pitch off the M5 tracks. The other copies' north pins
+were shut in by the abstract's obstructions, which reach 23 nm past the
+block's outline because the partition's M5 supply straps do. The floorplan
+now rounds the step from one partition to the next up to the M5 pitch
+(channels of 12.024 um), and the top cuts the abstract's obstructions back to
+the outline (``flow/scripts/top_lef_outline.tcl``). The straps themselves
+still reach past the outline in the partition's layout.
+
+top-02: the first route to the end
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With a first trunk (regions fed from the root), the route was clean and met
+timing, but repair had added 3,756 hold buffers after the tree and 3,788 more
+at global routing, 19,976 repair buffers in all. Hold chains by endpoint:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Endpoints
+     - Buffers
+     - Cause
+   * - ingress registers from ``app_data``
+     - 2,554
+     - input ports against the mean arrival, 5% derate on 400 ps of latency
+   * - output registers from ``u_part0``
+     - 1,584
+     - the gated output branch clocked late, derate
+   * - value SRAM ``wd_in``
+     - 1,394
+     - 50 ps SRAM hold, SRAM clocked at the leaves
+
+The SRAMs were moved one tree level up, and the regions' feeds onto the
+pairs' buffers. The hold deficit to the output registers and the SRAM inputs
+fell from 43 ns and 25 ns summed over their endpoints to under 1 ns.
+
+top-03: the balance ran away, then missed the west region
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the regions below the pairs, delay added ahead of the centre buffer
+raised the regions too, and the aim rose with each buffer (latencies of 735
+to 892 ps). The partitions now take their delay at their four taps. The
+regions were first told apart by place, but the placer had put the ingress's
+clock gate and two of its registers in the north strip over ``u_part3``, so the
+west feed reached 18 of the west region's 528 registers and its delay chain
+grew to 17 buffers. The regions are now told apart by unit (``TOP_WEST_CELLS``,
+``TOP_MIDDLE_CELLS``). The aim is now set once, from the latest group.
+
+top-04: global routing stopped on the resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The judgement at global routing stopped the flow:
+
+.. code-block:: text
+
+   Global route: slow  setup wns  -0.064 tns   -0.126  hold wns   0.033 tns    0.000
+   Startpoint: reg_rst_n (input port clocked by reg_clk)
+   0.00  540.52 ^ input external delay ... 500.00 max_delay ... -74.77 slack (VIOLATED)
+
+The resets had input delays against the registers' mean arrival, whose
+latency (535 ps) counted into the 500 ps bound although the bound ignores
+clock latency. The resets now take input delays against their clocks' edges
+in both modes. Setup went from -0.075 ns after the tree to +0.058 ns.
+
+top-05: the drop at the bumps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first bump plan (16 um pads 43.2 um apart) dropped 17.8 mV (2.5%) at the
+slow corner's cell power, without the partitions' power, which the flow's
+analysis does not see. Trials on the routed database:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Grid
+     - Drop (mV)
+     - Drop (%)
+   * - M7 10.8 um, M8 and M9 21.6 um, bumps 43.2 um
+     - 17.8
+     - 2.5
+   * - bumps 32.4 um
+     - 14.2
+     - 2.0
+   * - M8 and M9 10.8 um
+     - 14.9
+     - 2.1
+   * - M7 5.4 um
+     - 11.1
+     - 1.6
+   * - M7 5.4 um, M8 and M9 10.8 um, bumps 32.4 um
+     - 7.6
+     - 1.1
+
+The last grid was kept, with 140 bumps in 7 rows of 20, VDD and VSS in turn.
+Sign-off gets four feed points on the M9 strap under each pad
+(``scripts/check_bumps.py`` holds the configuration to the power plan).
+
+top-06: north pins beside the strap stacks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With M7 straps every 2.7 um, the router left two spacing faults on M5 between
+north pins (``scan_out[8]``, ``axi_wdata[1]``) and the M5 pads of the straps' via
+stacks on the top row. North pins now keep off the tracks within 100 nm of an
+M7 strap. Router violations went from 2 to 0.
+
+top-07: overflow at global routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The final congestion report held 851 overflowing edges, 773 of them on M6,
+although the route finished: the stream outputs cross the sink SRAMs on M6 to
+the east edge, and a via stack from every SRAM supply bar to M7 shut a third of
+the M6 tracks over them. The make include now fails on any overflow left.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Change
+     - Overflow
+     - Setup at global route (ns)
+   * - none
+     - 851
+     - +0.088
+   * - reserve 10% on M6 and M7
+     - 91
+     - +0.091
+   * - SRAM bars joined through M5 and M6 straps
+     - 4
+     - +0.041
+   * - M5 straps over SRAMs at 5.4 um, 100 congestion rounds
+     - 2
+     - +0.065
+   * - stacks to M7 two cuts wide, placement density 0.45
+     - 0
+     - +0.050
+
+With the narrower stacks the drop rose from 1.19% to 1.27%.
+
+top-08: sign-off between layouts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/kvc_top.toml --only slack,electrical,clocks`` on this
+layout: setup +0.061 ns, hold +0.015 ns. Port skew first failed at the slow
+corner (``u_ingress.append_valid`` 65 ps ahead of the mean, limit 50 ps); the
+step that delays early registers cured it. Left with these views:
+
+* pulse width at every partition clock pin, from the placed view's
+  ``min_pulse_width`` of 4.8 ns;
+* slew at the partitions' clock pins (0.381 ns at the slow corner), from the
+  placed view's pin load;
+* slew at each partition's ``scan_out[1]`` (0.374 ns) and at ``append_in_data``
+  bits 64 to 70 (up to 0.327 ns against the view's 0.274 ns), driven from
+  inside the partition straight across a channel with no rows.
+
+Runs with the routed partition views
+-------------------------------------
+
+The routed views load the top's clock tap with 9.3 fF, and give the partition's
+own clock tree as a table over the pin's slew: 267 to 296 ps early and 309 to
+337 ps late at the slow corner, 167 to 204 ps at the fast one. The balance step
+takes the mean of the two at the slew of each clock pin.
+
+top-09: routed views, before the partition's GDS
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partitions came out within 2 ps of the east region without a delay buffer
+(slow corner, partition pin arrival plus its tree, against the east registers):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Corner
+     - Partitions
+     - West
+     - East
+     - Middle
+     - ``reg_clk`` east
+     - ``reg_clk`` middle
+   * - slow, before
+     - 497.6
+     - 436.8
+     - 500.7
+     - 59.7
+     - 216.0
+     - 67.1
+   * - slow, after
+     - 495.7
+     - 502.3
+     - 499.4
+     - 498.9
+     - 500.0
+     - 501.2
+   * - fast, after
+     - 301.1
+     - 282.6
+     - 291.4
+     - 258.7
+     - 282.3
+     - 259.2
+
+Latencies are in ps, midway between early and late. At the fast corner the
+partitions stand 10 to 40 ps after the regions; the step balances at the slow
+corner only. Sign-off between layouts passed slack (setup +0.088 ns, hold
++0.016 ns) and clocks. Electrical failed only on pins that the partition
+drives: each ``scan_out[1]`` (0.400 ns at the slow corner against 0.32 ns) and
+``stream_in_data`` bits 23, 28, 75 and 287 (up to 0.284 ns against the view's
+0.233 ns). Those nets run from one partition straight into the next across a
+channel, where the top has no rows for a buffer. The partition's next views
+passed them.
+
+top-10: first whole sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flock /tmp/kvc/signoff.lock signoff run signoff/kvc_top.toml --out
+build/signoff_kvc_top`` took 27 minutes. 23 checks passed (setup +0.069 ns,
+hold +0.015 ns, drop within the 2% limit, routing, clocks, electrical, power
+38.4 mW). It failed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Check
+     - Report
+     - Cause and fix
+   * - gatesim, rtl
+     - ``admission`` fails on both netlists; ``u_ring_ctrl.req_ready`` differs
+       from the RTL
+     - The ring controller's RTL changed after the top was synthesized. The
+       top was synthesized and laid out again.
+   * - lvs, drc
+     - ``kvc_part is not drawn as in its library``; 17,000 M4 markers inside the
+       partitions (M4.W.3, M4.AUX.3, M4.S.1)
+     - The flow's merge read the top's DEF and the partition's GDS into one
+       layout, and their via cells of the same generated names ran together
+       (14,878 pieces of M4 differed). The top's GDS is now merged with an
+       empty partition cell, and ``flow/scripts/top_gds_merge.py`` places the
+       partition's own GDS in it with its via cells renamed, and checks that
+       the partition is drawn as in its GDS.
+   * - crossings
+     - ``rst_n`` and ``reg_rst_n`` into their synchronizers have no entry
+     - Both listed as reset crossings in ``signoff/kvc_top.toml``.
+   * - levels
+     - the partition's own sign-off says FAIL
+     - The partition's.
+   * - record
+     - ``runs/signoff.csv`` has no row for ``kvc_top``
+     - The next whole run is made with ``--record``.

@@ -1,0 +1,20 @@
+run,level,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit_or_note
+top-01,kvc_top,global route (pin access),,,,,,,partition north pins off the M5 tracks and shut in by the abstract's obstructions
+top-02,kvc_top,ECO,0.042,0.000,0.009,,0,5388,placed views; regions fed from the root; 19976 repair buffers
+top-04,kvc_top,global route,-0.064,-0.126,0.010,,,,placed views; stopped: resets' input delay counted the reference pin's latency
+top-05,kvc_top,final report,0.091,0.000,0.014,851,0,,placed views; grid M7 5.4 M8 M9 10.8 bumps 32.4; drop 1.19% without partitions
+top-07,kvc_top,final report,0.055,0.000,0.016,0,0,5274,placed views; SRAM bars through M5 and M6; stacks two cuts wide; density 0.45
+top-08,kvc_top,final report,0.104,0.000,0.015,0,0,,placed views; balance keeps the nearest cell; sign-off slack +0.061 ns hold +0.015 ns (run before this change)
+top-09,kvc_top,final report,0.088,0.000,0.016,0,0,,routed partition views (LEF and Liberty of 00:42); sign-off slack +0.088 ns hold +0.016 ns
+top-10,kvc_top,sign-off,0.069,0.000,0.015,0,0,4969,routed views and GDS; whole sign-off FAIL: gatesim rtl (stale netlist) lvs drc (merge) crossings levels record
+part-01,kvc_part,clock tree,-0.315,-94.700,0.006,,,,feedthrough set_max_delay against reference-pin port delays; bound removed from the SDC
+part-02,kvc_part,clock tree,-0.193,-30.988,-0.004,,,,banks on the ungated leaf feed: banks 357-408 ps against registers 297-338 ps; trunk buffer and walk-up after
+part-03,kvc_part,clock tree,-0.110,-34.565,0.003,,,,repair taken back (RSZ-9930): output reference gap 45 ps and clock-gate enables from inputs; port view hook
+part-04,kvc_part,global route,-0.159,-24.123,0.001,4629,,,25% reserve on M6; 4542 tracks over on M6 above the middle banks
+part-05,kvc_part,detailed route,-0.068,-18.741,0.001,12,144,,M6 10% M5 15% reserves; 144 M4 violations at west band pins from M5 strap via stacks
+part-06,kvc_part,ECO,-0.205,-15.308,-0.009,12,32,3648,M5 straps offset 2.7 um: route clean; ECO at 10 ps hold margin left 32 M6 shorts
+part-07,kvc_part,GDS,-0.197,-27.968,0.000,,0,3524,ECO hold margin 2 ps; quick sign-off: clock-gate enables and feedthroughs -0.039; 5 ports unbuffered
+part-08,kvc_part,sign-off,-0.164,-31.699,-0.007,,0,3524,one feed buffer at the input pin; whole sign-off failed on instance and net of one name in the netlist
+part-09,kvc_part,ECO,-0.152,-30.837,-0.004,,0,,two feed buffers; pin net kept from repair reached old repeaters (22.6 fF); ECO stopped on ODB-0372
+part-10,kvc_part,sign-off,-0.171,-32.264,0.001,29,0,3657,tap buffer at each feedthrough input; whole sign-off run; setup misses at SS and TT remain
+part-11,kvc_part,ECO,-0.164,-27.506,-0.001,,0,,trial: 647 input-path buffers sized to BUFx12f; hold repair gave it back; dropped

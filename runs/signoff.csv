@@ -1,0 +1,22 @@
+name,figure,value
+kvc_top,bench_append_visible_cycles,0
+kvc_top,bench_cycles,19363
+kvc_top,bench_evict_hold_cycles,76
+kvc_top,bench_gather_gap_cycles,78
+kvc_top,bench_gather_latency_cycles,16
+kvc_top,bench_rotators,4
+kvc_top,bench_token_cycles,4
+kvc_top,cell_area_um2,4972.09
+kvc_top,core_area_um2,143499
+kvc_top,die_area_um2,150165
+kvc_top,excepted_endpoints,8
+kvc_top,exceptions,6
+kvc_top,hold_slack_ns,0.012995
+kvc_top,max_delays_ns,0.5
+kvc_top,period_ns,1
+kvc_top,power_mw,38.4116
+kvc_top,setup_slack_ns,0.020885
+kvc_top,synth_cells,18319
+kvc_top,timed_endpoints,45296
+kvc_top,token_cycles_times_rotators,16
+kvc_top,wire_length_um,493201
