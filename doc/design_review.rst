@@ -189,3 +189,14 @@ bound with no margin.
 
 The ``registers`` run covers the register map, and the ``clear`` run covers
 empty gathers and disabled layers, which no case above needed.
+
+The protocol models found six further cases in the rules as first written,
+which the specification, section Protocol model, lists with the decisions
+that close them. Each is a bench case: sink releases against a gather's sink
+reads and the next token after a sink in ``sinks``, clears during an empty
+gather's coefficient reads in ``clear``, table accesses during coefficient
+reads in ``registers``, and sink appends under back-to-back gathers and
+gathers requested around a held sink or evicting beat in ``admission``. The
+``admission`` run failed once on the RTL, because ``req_ready`` fell two
+cycles after the ring controller first saw the held beat; the RTL was changed
+and the run passes.
