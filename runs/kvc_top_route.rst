@@ -339,3 +339,87 @@ hold +0.015 ns, drop within the 2% limit, routing, clocks, electrical, power
    * - record
      - ``runs/signoff.csv`` has no row for ``kvc_top``
      - The next whole run is made with ``--record``.
+
+top-11: whole sign-off after the fixes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the top synthesized from the current RTL, the new GDS merge and the reset
+crossings listed, the same command with ``--record`` passed 28 checks in 13
+minutes: drc and lvs clean, setup +0.021 ns at the slow corner, hold +0.013 ns
+at the fast one, drop 0.99%. Only levels failed, on the partition's own
+sign-off.
+
+top-12: the partition's last views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition then wrote new views and a new GDS, and the top was built again.
+Global routing stopped on one overflowing M3 edge beside the sink SRAMs'
+pins (capacity 28, usage 29). With a sixth of the lower layers' tracks in
+reserve instead of a fifth, the overflow was 0 and the route clean.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Stage
+     - Setup slow (ns)
+     - Hold slow (ns)
+     - Setup fast (ns)
+     - Hold fast (ns)
+   * - after the tree and repair
+     - +0.026
+     - +0.026
+     - +0.276
+     - +0.010
+   * - global route
+     - +0.067
+     - +0.035
+     - +0.297
+     - +0.010
+   * - routed, extracted
+     - +0.079
+     - +0.030
+     - +0.300
+     - +0.005
+   * - after the ECO (hold margin 10 ps)
+     - +0.079
+     - +0.037
+     - +0.300
+     - +0.015
+   * - sign-off, SS and FF
+     - +0.080
+     - +0.037
+     - +0.313
+     - +0.014
+
+The ECO found hold under its 10 ps margin at the fast corner, added hold
+buffers and routed 1,796 nets again with no violation left. The shift mode
+has +0.455 ns of setup and the same hold. The top has 41,606 cells without
+fill (5,181 um2), of which 16,100 are repair buffers: 3,882 hold buffers went
+in after the tree and 2,251 at global routing, most of them on the 512 append
+inputs, which the 5% derates on 500 ps of clock latency leave short of hold.
+
+The whole sign-off (``--record``, 15 minutes) ended OPEN: every check passed
+but levels, which is on ``signoff/pending`` because the partition's own
+sign-off fails. Excerpts are in ``kvc_top_signoff.txt``. Sign-off counts each
+partition with its own run's power: 252 mW in all, 244 mW of it in macros,
+and the drop at the bumps stays at 1.12% against the limit of 2%.
+
+Open points
+-----------
+
+* The top is signed off only against the partition's views and GDS as they
+  stand; each new partition run sends the top through the flow and sign-off
+  again (``make top-all``, then ``make top-signoff``).
+* The balance step works at the slow corner. At the fast corner the
+  partitions stand up to 20 ps after the east region and 40 ps after the
+  synchronizers; sign-off's port skew (45 ps against 50 ps) passes.
+* The abstract's obstructions are cut back to the outline in the top's copy
+  of the LEF, which sign-off takes; the partition's M5 supply straps still
+  reach 23 nm past its edge in its layout.
+* Timing is by the partition's Liberty views, not flat; hold inside the
+  partition and across its edge was not checked flat.
+* The flow repairs hold at two corners only; the typical corner is seen only
+  by sign-off.
+* The repair buffers nets into and over the partitions for sharper edges
+  (about 6,400 buffers at global routing), which no limit asks for.

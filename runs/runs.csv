@@ -18,3 +18,5 @@ part-08,kvc_part,sign-off,-0.164,-31.699,-0.007,,0,3524,one feed buffer at the i
 part-09,kvc_part,ECO,-0.152,-30.837,-0.004,,0,,two feed buffers; pin net kept from repair reached old repeaters (22.6 fF); ECO stopped on ODB-0372
 part-10,kvc_part,sign-off,-0.171,-32.264,0.001,29,0,3657,tap buffer at each feedthrough input; whole sign-off run; setup misses at SS and TT remain
 part-11,kvc_part,ECO,-0.164,-27.506,-0.001,,0,,trial: 647 input-path buffers sized to BUFx12f; hold repair gave it back; dropped
+top-11,kvc_top,sign-off,0.021,0.000,0.013,0,0,4972,resynthesized RTL; own GDS merge; reset crossings listed; sign-off FAIL on levels only; drop 0.99%
+top-12,kvc_top,sign-off,0.080,0.000,0.014,0,0,5016,partition's last views and GDS; reserve 0.16 below M6; sign-off OPEN (levels pending); drop 1.12% at 252 mW
