@@ -480,7 +480,7 @@ class Case:
         return "\n".join(lines) + "\n", cycle_limit
 
 
-# Helpers for scenarios
+# Scenario building blocks
 
 def fill_layer(case, layer, tokens, after=None, gap=0):
     first = None

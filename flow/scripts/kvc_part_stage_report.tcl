@@ -57,7 +57,7 @@ with_output_to_variable limits { report_check_types -max_slew -max_capacitance -
 set broken [regexp -all -line {\(VIOLATED\)} $limits]
 puts $summary "$stage $mode: $broken slew, capacitance or fanout limits broken"
 
-# Measure the clock arrivals at the registers as sign-off's constraint helper does, banks aside
+# Measure the clock arrivals at the registers as sign-off's constraint script does, banks aside
 lassign [::clock_arrival::measure clk] name pins means
 dict for {corner mean} $means {
   set times {}
