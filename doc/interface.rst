@@ -636,7 +636,8 @@ register and coefficient banks.
      - out
      - 1, 2, 512
      - east
-     - Registered copy of ``append_in``.
+     - Registered copy of ``append_in``. Beat and data are loaded in
+       every cycle and count only with ``append_out_valid``.
    * - ``stream_in_valid``, ``stream_in_data``
      - in
      - 1, 768
@@ -648,7 +649,8 @@ register and coefficient banks.
      - east
      - Registered: the partition's own beat when it has one, otherwise
        ``stream_in``. The top does not use ``stream_out_valid`` of
-       ``u_part0``.
+       ``u_part0``. The data is loaded in every cycle and counts only with
+       ``stream_out_valid``.
    * - ``notify_in_first_wait``, ``notify_in_last_wait``,
        ``notify_in_last_done``, ``notify_in_layer``
      - in
@@ -670,7 +672,10 @@ register and coefficient banks.
      - 1, 3, 8
      - east
      - Write command. The partition writes write-buffer quarter
-       ``wr_row[1:0]``.
+       ``wr_row[1:0]``. The write buffer takes the partition's beat from
+       ``append_out`` at the end of the cycle after the beat was on
+       ``append_in``. A write command may be on these pins from that cycle on,
+       since it reaches the banks from the capture register a cycle later.
    * - ``broadcast_in_coef_valid``, ``_coef_index``, ``_coef_sel``,
        ``_coef_data``
      - in

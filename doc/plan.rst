@@ -357,12 +357,17 @@ A token arrives as four beats, beat b carrying quarter b. The ingress in the
 west region accepts a beat on ``app_valid`` and ``app_ready``, holds it in its
 station register in the next cycle, and the append bus carries it through the
 stations of ``u_part3``, ``u_part2``, ``u_part1`` and ``u_part0``, one cycle
-each. Partition Q loads beat Q into its 512-bit write buffer (keys in bits
-255:0, values in bits 511:256) when ``append_in_valid`` is set and
-``append_in_beat`` equals ``part_id``. When beats 1 and 2 follow beat 0 at
-once, ``u_part0``, ``u_part1`` and ``u_part2`` load their beats in the same
-cycle. Beat 3 is always held, so ``u_part3`` loads it later, in the cycle after
-it is accepted. After ``u_part0`` the bus ends at the sink store.
+each. A station register loads in every cycle; its beat and data count only
+with its valid bit. Partition Q loads beat Q from its station register into its
+512-bit write buffer (keys in bits 255:0, values in bits 511:256) when
+``append_out_valid`` is set and ``append_out_beat`` equals ``part_id``, at the
+end of the cycle after the beat was on its input pins. The write buffer's clock
+gate thus takes its enable from registers: input pins arrive too late in the
+cycle for a gate whose clock comes ahead of its registers' clock. When beats 1
+and 2 follow beat 0 at once, ``u_part0``, ``u_part1`` and ``u_part2`` load
+their beats in the same cycle. Beat 3 is always held, so ``u_part3`` loads it
+later, at the end of the cycle after it is accepted. After ``u_part0`` the bus
+ends at the sink store.
 
 The ingress holds beat 0 and beat 3 of every token, with ``app_ready`` low,
 until the ring controller releases them. It tells the ring controller over the
@@ -387,19 +392,19 @@ Every token, window or sink, commits on ``last_done``. With beat 3 accepted
 in cycle t, the ingress pulses ``last_done`` in t+1, the ring controller
 registers it at the end of t+1, and the commit updates head, count, offset or
 sinks written at the end of t+2. A window token's bank write is set up earlier,
-when beat 3 is released, and its first row waits two cycles so that it reaches
-the banks after ``u_part3`` has loaded beat 3 into its write buffer. The
+when beat 3 is released, and its first row waits three cycles so that it
+reaches the banks after ``u_part3`` has loaded beat 3 into its write buffer. The
 partitions write quarter r of their write buffer to the slot's bank and row
 when the write command for row r arrives in their capture register, one cycle
 after the capture, as for a read.
 
-A window token that waits for nothing else takes 15 cycles at the append port
+A window token that waits for nothing else takes 16 cycles at the append port
 when you present each beat as soon as the last one is accepted. Beat 0 is
 accepted five cycles after it is presented, beats 1 and 2 follow at once, and
 beat 3 is accepted five cycles after it is presented. The bank write issues
-its four rows in the cycle in which beat 3 is accepted and the three after it,
+its four rows in the cycle after beat 3 is accepted and the three after that,
 and the next beat 0, presented in the cycle after beat 3 is accepted, is
-accepted six cycles after it is presented instead of five.
+accepted seven cycles after it is presented instead of five.
 
 
 Gather admission
@@ -468,9 +473,9 @@ Write scheduling and the wrap hazard
 
 The ring controller keeps one pending bank write, a slot and its four rows.
 The write becomes pending when beat 3 of the window token is released. Beat 3
-is accepted three cycles after the release leaves the launch register, so the
-rows wait two cycles, and row 0 then reaches the banks in the cycle after
-``u_part3`` has loaded beat 3 into its write buffer. The ring controller
+is accepted three cycles after the release leaves the launch register and
+loaded into ``u_part3``'s write buffer a cycle later, so the rows wait three
+cycles, and row 0 then reaches the banks in the cycle after that load. The ring controller
 issues the rows in order through the write fields of the launch register. Row
 r goes out in a cycle in which the read command in the same launch register
 does not address the slot's bank. The write is done when row 3 has been

@@ -97,16 +97,8 @@ module kvc_part #(
         reset_n <= rst_n;
     end
 
-    // Append station
-    wire append_clk;
-
-    kvc_clock_gate u_append_gate (
-        .clk         (clk),
-        .enable      (append_in_valid),
-        .test_enable (scan_en),
-        .gated_clk   (append_clk)
-    );
-
+    // Append station. It loads every cycle, so no enable comes from the input pins, which arrive
+    // late in the cycle; the beat and data count only with append_out_valid.
     always @(posedge clk) begin
         if (!reset_n) begin
             append_out_valid <= 1'b0;
@@ -115,13 +107,14 @@ module kvc_part #(
         end
     end
 
-    always @(posedge append_clk) begin
+    always @(posedge clk) begin
         append_out_beat <= append_in_beat;
         append_out_data <= append_in_data;
     end
 
-    // Write buffer takes the beat of this partition's quarter
-    wire        write_buffer_load = append_in_valid & (append_in_beat == part_id);
+    // Write buffer takes the beat of this partition's quarter from the station register, a cycle
+    // after the beat passes the input pins, so that its clock gate is enabled from registers
+    wire        write_buffer_load = append_out_valid & (append_out_beat == part_id);
     wire        write_buffer_clk;
     reg [511:0] write_buffer;
 
@@ -133,11 +126,11 @@ module kvc_part #(
     );
 
     always @(posedge write_buffer_clk) begin
-        write_buffer <= append_in_data;
+        write_buffer <= append_out_data;
     end
 
-    // Capture register of the bank commands
-    wire      capture_clk;
+    // Capture register of the bank commands. Bank and row load every cycle and count only with
+    // their valid bits, so no enable comes from the input pins.
     reg       capture_rd_valid;
     reg [2:0] capture_rd_bank;
     reg [7:0] capture_rd_row;
@@ -145,13 +138,6 @@ module kvc_part #(
     reg       capture_wr_valid;
     reg [2:0] capture_wr_bank;
     reg [7:0] capture_wr_row;
-
-    kvc_clock_gate u_capture_gate (
-        .clk         (clk),
-        .enable      (broadcast_in_rd_valid | broadcast_in_wr_valid),
-        .test_enable (scan_en),
-        .gated_clk   (capture_clk)
-    );
 
     always @(posedge clk) begin
         if (!reset_n) begin
@@ -163,7 +149,7 @@ module kvc_part #(
         end
     end
 
-    always @(posedge capture_clk) begin
+    always @(posedge clk) begin
         capture_rd_bank <= broadcast_in_rd_bank;
         capture_rd_row <= broadcast_in_rd_row;
         capture_rd_coef_sel <= broadcast_in_rd_coef_sel;
@@ -309,16 +295,9 @@ module kvc_part #(
         end
     endgenerate
 
-    // Stream station: row 3 completes the own beat, else pass stream_in
+    // Stream station: row 3 completes the own beat, else pass stream_in. It loads every cycle, so
+    // no enable comes from the input pins; the data counts only with stream_out_valid.
     wire own_beat = stage2_valid & (stage2_quarter == 2'd3);
-    wire station_clk;
-
-    kvc_clock_gate u_station_gate (
-        .clk         (clk),
-        .enable      (own_beat | stream_in_valid),
-        .test_enable (scan_en),
-        .gated_clk   (station_clk)
-    );
 
     always @(posedge clk) begin
         if (!reset_n) begin
@@ -328,7 +307,7 @@ module kvc_part #(
         end
     end
 
-    always @(posedge station_clk) begin
+    always @(posedge clk) begin
         if (own_beat) begin
             stream_out_data <= {stage2_values, collect_values[2], collect_values[1], collect_values[0],
                                 row_keys, collect_keys[2], collect_keys[1], collect_keys[0]};

@@ -32,11 +32,12 @@ module kvc_write_sched (
     reg       evict;
     reg [1:0] ripen;
 
-    // Hold the rows for 2 cycles after the release of beat 3 is launched. Beat 3 is accepted 3 cycles
-    // after that launch, and a row launched then reaches the banks after u_part3 has buffered the beat.
+    // Hold the rows for 3 cycles after the release of beat 3 is launched. Beat 3 is accepted 3 cycles
+    // after that launch, u_part3 loads it into its write buffer from its station register a cycle
+    // later, and a row launched then reaches the banks after that load.
     always @(posedge clk) begin
         if (load_valid)
-            ripen <= 2'd2;
+            ripen <= 2'd3;
         else if (ripen != 2'd0)
             ripen <= ripen - 2'd1;
     end

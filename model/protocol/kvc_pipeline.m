@@ -595,8 +595,9 @@ begin
   sink_write := false;
   sink_commit := false;
   for b: beat_t do
-    -- partition b loads beat b at the end of the cycle it reaches its input
-    if bus_age[b] = ROWS - b then
+    -- partition b loads beat b from its station register, at the end of the cycle after it
+    -- reaches its input
+    if bus_age[b] = ROWS - b + 1 then
       assert !wr_pending & !wr_drain "write buffer reloaded under a pending bank write";
     endif;
     if bus_age[b] = SINK_WRITE then

@@ -303,7 +303,7 @@ module kvc_part_tb;
                 s_app_valid[c] = 1'b1;
                 s_app_beat[c] = 2'(b);
                 s_app_data[c] = tokens[t][512 * b +: 512];
-                earliest = max(earliest, c + 3 - b);
+                earliest = max(earliest, c + 4 - b);
                 c = c + 1 + (($urandom % 4 == 0) ? $urandom % 3 : 0);
             end
 
