@@ -5,6 +5,13 @@ create_clock -name clk -period 1000 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
+# Hold test_mode at 0, the functional value, which lets the banks run.
+set_case_analysis 0 [get_ports test_mode]
+
+# Hold scan_en at 0, the functional value, which selects the functional data and leaves the clock
+# gates to their enables. Scan shift mode times the chains with scan_en at 1.
+set_case_analysis 0 [get_ports scan_en]
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -30,30 +37,30 @@ set_input_delay {*}$outside -min 0 $north_inputs
 set_output_delay {*}$outside -max 500 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
-# Append bus, west to east: station within 300 ps of the west pin, 200 ps of the east pin
-set_input_delay {*}$outside -max 700 [get_ports {append_in_*}]
+# Append bus, west to east: station within 400 ps of the west pin, 300 ps of the east pin
+set_input_delay {*}$outside -max 600 [get_ports {append_in_*}]
 set_input_delay {*}$outside -min 0 [get_ports {append_in_*}]
-set_output_delay {*}$outside -max 800 [get_ports {append_out_*}]
+set_output_delay {*}$outside -max 700 [get_ports {append_out_*}]
 set_output_delay {*}$outside -min 0 [get_ports {append_out_*}]
 
-# Gather stream, west to east: station within 300 ps of the west pin, 200 ps of the east pin
-set_input_delay {*}$outside -max 700 [get_ports {stream_in_*}]
+# Gather stream, west to east: station within 400 ps of the west pin, 300 ps of the east pin
+set_input_delay {*}$outside -max 600 [get_ports {stream_in_*}]
 set_input_delay {*}$outside -min 0 [get_ports {stream_in_*}]
-set_output_delay {*}$outside -max 800 [get_ports {stream_out_*}]
+set_output_delay {*}$outside -max 700 [get_ports {stream_out_*}]
 set_output_delay {*}$outside -min 0 [get_ports {stream_out_*}]
 
-# Broadcast bus, east to west: capture register and coefficient banks within 200 ps of the
+# Broadcast bus, east to west: capture register and coefficient banks within 250 ps of the
 # east pin. The feedthrough to the west pin is timed by the port delays alone, which leave it the
-# bus plan's 100 ps less the setup uncertainty. A set_max_delay can't bound it once the tree is
+# bus plan's 150 ps less the setup uncertainty. A set_max_delay can't bound it once the tree is
 # built: the timer adds the reference register's clock arrival to the input delay but not to the
 # output delay, so the bound would miss by the whole clock latency.
-set_input_delay {*}$outside -max 800 [get_ports {broadcast_in_*}]
+set_input_delay {*}$outside -max 750 [get_ports {broadcast_in_*}]
 set_input_delay {*}$outside -min 0 [get_ports {broadcast_in_*}]
 set_output_delay {*}$outside -max 100 [get_ports {broadcast_out_*}]
 set_output_delay {*}$outside -min 0 [get_ports {broadcast_out_*}]
 
 # Notify bus, west to east, a feedthrough timed like the broadcast's
-set_input_delay {*}$outside -max 800 [get_ports {notify_in_*}]
+set_input_delay {*}$outside -max 750 [get_ports {notify_in_*}]
 set_input_delay {*}$outside -min 0 [get_ports {notify_in_*}]
 set_output_delay {*}$outside -max 100 [get_ports {notify_out_*}]
 set_output_delay {*}$outside -min 0 [get_ports {notify_out_*}]

@@ -195,13 +195,13 @@ register's clock-to-output delay where the path starts at a register.
    * - Path inside the partition
      - Budget
    * - Input pin to station register (``append_in``, ``stream_in``)
-     - 300 ps
+     - 400 ps
    * - Station register to output pin (``append_out``, ``stream_out``)
-     - 200 ps
+     - 300 ps
    * - Feedthrough, pin to pin (broadcast, notify)
-     - 100 ps
+     - 150 ps
    * - Broadcast input pin to capture register or coefficient bank
-     - 200 ps
+     - 250 ps
 
 The top paths that result are estimates, not results of a timing run. They
 add the budgets above to estimated wire delays of about 120 ps from an
@@ -217,22 +217,33 @@ channel between partitions:
      - Parts
      - Estimate
    * - Broadcast, launch register to ``u_part3``'s capture register
-     - 120 + 3 x 100 + 3 x 10 + 200
-     - 650 ps
+     - 120 + 3 x 150 + 3 x 10 + 250
+     - 850 ps
    * - Broadcast, launch register to the ingress capture register
-     - 120 + 4 x 100 + 3 x 10 + 50
-     - 600 ps
+     - 120 + 4 x 150 + 3 x 10 + 50
+     - 800 ps
    * - Notify, ingress register to the ring controller's register
-     - 50 + 4 x 100 + 3 x 10 + 120
-     - 600 ps
+     - 50 + 4 x 150 + 3 x 10 + 120
+     - 800 ps
    * - Append or stream, station to the next partition's station
-     - 200 + 10 + 300
-     - 510 ps
+     - 300 + 10 + 400
+     - 710 ps
 
 By this estimate the slowest path, the broadcast from the east region through
-three partitions to ``u_part3``, leaves about 350 ps of the 1 ns cycle for the
+three partitions to ``u_part3``, leaves about 150 ps of the 1 ns cycle for the
 setup time, the 30 ps setup uncertainty, the 5% OCV derate and the clock skew
-between the east region and ``u_part3``. The top is timed flat across both
+between the east region and ``u_part3``.
+
+The first budgets gave the partition 300 ps and 200 ps around a station,
+100 ps for a feedthrough and 200 ps to the capture register. The routed
+partition of run part-10 missed them at the slow corner: feedthroughs and
+station outputs by up to 38 ps, and the coefficient banks by up to 71 ps,
+where hold at the fast corner with a minimum input delay of 0 kept the input
+buffers small. The top of run top-12, timed with that partition's own
+Liberty views, met every path through the partitions with 230 ps or more to
+spare (``u_part3``'s broadcast inputs +233 to +314 ps, the append and stream
+inputs +381 ps and more). The budgets above move that spare time from the
+channels into the partition. The top is timed flat across both
 levels with extracted parasitics, and that timing, not this table, decides
 whether the paths meet.
 

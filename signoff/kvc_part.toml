@@ -10,41 +10,41 @@ gds = "build/kvc_part/final.gds"
 [[timing.port]]
 name = "append_in_*"
 modes = ["func"]
-input_ns = [0.0, 0.7]
+input_ns = [0.0, 0.6]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "stream_in_*"
 modes = ["func"]
-input_ns = [0.0, 0.7]
+input_ns = [0.0, 0.6]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "broadcast_in_*"
 modes = ["func"]
-input_ns = [0.0, 0.8]
+input_ns = [0.0, 0.75]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "notify_in_*"
 modes = ["func"]
-input_ns = [0.0, 0.8]
+input_ns = [0.0, 0.75]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "append_out_*"
 modes = ["func"]
-output_ns = [0.0, 0.8]
+output_ns = [0.0, 0.7]
 load_ff = 10
 
 [[timing.port]]
 name = "stream_out_*"
 modes = ["func"]
-output_ns = [0.0, 0.8]
+output_ns = [0.0, 0.7]
 load_ff = 10
 
 [[timing.port]]

@@ -24,10 +24,9 @@ rename set_output_delay {}
 rename part_set_output_delay set_output_delay
 puts [format "Ports: outputs timed against the reference register's late arrival, %.1f ps later" $::part_output_gap]
 
-# Leave the enables of clock gates that input ports drive out of setup repair. The gates are
-# clocked some 160 ps before their registers while the inputs come 700 ps or more into the cycle,
-# so these paths miss by more than repair can mend, and their miss would have it take back whole
-# rounds that mend the rest. Sign-off times them from the committed constraints.
-set gate_enables [get_pins -hierarchical */ENA]
-set_false_path -setup -from [all_inputs] -to $gate_enables
-puts "Ports: [llength $gate_enables] clock gate enables left out of setup repair on paths from inputs"
+# Leave scan_en and test_mode free in the flow, as sign-off's shift mode sets scan_en to 1: hold
+# repair then mends the scan paths, which the functional constraints' case analysis would hide.
+# Their setup in functional mode is not judged, as the two stay constant there.
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_false_path -setup -from [get_ports {scan_en test_mode}]
+puts "Ports: scan_en and test_mode free for hold repair"
