@@ -246,7 +246,8 @@ $(PART_STAMPS)/gds.done: $(PART_STAMPS)/gds.key $(PART_STAMPS)/eco.done
 
 # Views for the top: abstract and one timing view a corner, each corner in a session of its own,
 # since with several corners loaded every view takes the slow clock-to-output. The views' SDC
-# leaves out the driving cells, which would count into every arc.
+# leaves out the driving cells, which would count into every arc, and the functional case
+# analysis of scan_en and test_mode, so that the views keep the scan arcs for the top's shift mode.
 PART_VIEWS := $(PART_BUILD)/views
 $(eval $(call part_key,views,$(PART_STAMPS)/gds.key constraints/$(PART).sdc flow/scripts/$(PART)_views.tcl,))
 
@@ -255,7 +256,7 @@ part-views: $(PART_STAMPS)/views.done
 $(PART_STAMPS)/views.done: $(PART_STAMPS)/views.key $(PART_STAMPS)/gds.done
 	rm -rf $(PART_VIEWS)
 	mkdir -p $(PART_VIEWS)
-	grep -v set_driving_cell constraints/$(PART).sdc > $(PART_VIEWS)/$(PART)_views.sdc
+	grep -v -e set_driving_cell -e set_case_analysis constraints/$(PART).sdc > $(PART_VIEWS)/$(PART)_views.sdc
 	@for corner in slow typical fast ; do \
 	  case $$corner in \
 	    slow) libs="$(call part_variable,SLOW_LIB_FILES)" ;; \
