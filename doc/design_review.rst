@@ -134,9 +134,10 @@ the case.
      - serious
      - A clear waits for every accepted gather to finish its bank and sink
        reads.
-     - ``clear`` in part, with a clear while a gather streams. No append of
-       the layer overlaps that gather, so the overwrite that the fix
-       prevents is not tried.
+     - ``clear``: a clear while a gather streams, and an append of the layer
+       presented while the clear waits for a gather (its beat 0 waits from
+       the fourth cycle of that wait until the clear has run, and the token
+       lands in the cleared window).
    * - C2
      - A clear in the middle of an append turns a window token into a sink
        with three quarters missing.

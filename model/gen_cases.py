@@ -977,6 +977,16 @@ def run_clear(case):
         case.gather(5, after=on_event(case.previous()))
         case.append(5, after=on_idle(0))
         case.gather(5, after=on_event(case.previous()))
+
+    # Append presented while a clear waits for a streaming gather (design review C1). The clear
+    # holds the layer's beat 0 until it has run, so the token lands in the cleared window.
+    case.mark("append while a clear waits for a gather", after=on_idle(0))
+    fill_layer(case, 0, 6, after=on_idle(0))
+    gather = case.gather(0, after=on_idle(0))
+    clear = case.write(reg_control(0), 1, after=on_event(gather))
+    case.append(0, after=on_event(clear), overlap=True)
+    case.gather(0, after=on_idle(0))
+    case.read(reg_offset(0), after=on_idle(0))
     case.end()
 
 
