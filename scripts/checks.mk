@@ -16,13 +16,14 @@ CHECK_TOP_DEF  ?= $(call first_file,$(abspath build/kvc_top/final.def build/kvc_
 CHECK_PART_ABSTRACT ?= $(abspath build/kvc_top/views/kvc_part.lef)
 CHECK_PART_SYNTH    ?= $(abspath build/kvc_part/synth/kvc_part.v)
 
-# Extracted parasitics of each level, at the slow and the fast corner
-CHECK_PART_SPEF      ?= $(abspath build/kvc_part/def/6_final.spef)
-CHECK_TOP_SPEF       ?= $(abspath build/kvc_top/report/final.spef)
-CHECK_PART_SPEF_SLOW ?= $(CHECK_PART_SPEF)
-CHECK_PART_SPEF_FAST ?= $(CHECK_PART_SPEF)
-CHECK_TOP_SPEF_SLOW  ?= $(CHECK_TOP_SPEF)
-CHECK_TOP_SPEF_FAST  ?= $(CHECK_TOP_SPEF)
+# Extracted parasitics of each level at the slow and the fast corner, as each level's whole
+# sign-off run extracted them (make part-signoff, make top-signoff)
+CHECK_PART_SIGNOFF   ?= $(abspath build/signoff_kvc_part)
+CHECK_TOP_SIGNOFF    ?= $(abspath build/signoff_kvc_top)
+CHECK_PART_SPEF_SLOW ?= $(CHECK_PART_SIGNOFF)/parasitics/SS.spef
+CHECK_PART_SPEF_FAST ?= $(CHECK_PART_SIGNOFF)/parasitics/FF.spef
+CHECK_TOP_SPEF_SLOW  ?= $(CHECK_TOP_SIGNOFF)/parasitics/SS.spef
+CHECK_TOP_SPEF_FAST  ?= $(CHECK_TOP_SIGNOFF)/parasitics/FF.spef
 
 # Cells of every threshold voltage, so that no cell of the netlists goes without a model
 CHECK_TECH_LEF := $(CHECK_PLATFORM)/lef/asap7_tech_1x_201209.lef

@@ -107,6 +107,16 @@ if {!$estimate} {
   set_propagated_clock [all_clocks]
 }
 
+# The top's constraints derate its own typical-only SRAMs. The partitions' banks, which only the
+# flat netlist holds, have a typical view alone too: derate them by 10% as the partition's
+# constraints do.
+set banks [get_lib_cells -quiet */fakeram_256x128]
+if {[llength $banks] == 0} {
+  stop "no Liberty cell fakeram_256x128 for the partitions' banks"
+}
+set_timing_derate -early 0.90 -cell_delay $banks
+set_timing_derate -late 1.10 -cell_delay $banks
+
 # Report setup and hold over the whole design
 set setup_wns [worst_slack -max]
 set setup_tns [total_negative_slack -max]
