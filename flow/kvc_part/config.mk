@@ -81,6 +81,7 @@ export PART_GRT_MIN_SLACK    = -100
 
 # Detailed routing and fill; the kit has no antenna rules, so the antenna steps find nothing
 export DETAILED_ROUTE_END_ITERATION = 40
+export POST_DETAIL_ROUTE_TCL        = $(HOOKS)/kvc_part_route_close.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 2
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 export SKIP_REPORT_METRICS          = 1
