@@ -54,7 +54,7 @@ endef
 
 # Hooks and scripts of the stages after placement key those stages alone
 PART_LATE_SCRIPTS = $(addprefix flow/scripts/$(PART)_,cts.tcl post_cts.tcl port_view.tcl feedthroughs.tcl grt.tcl grt_report.tcl \
-  stage_report.tcl eco.tcl views.tcl)
+  stage_report.tcl eco.tcl views.tcl route_close.tcl)
 PART_HOOKS = $(filter-out %_checks.tcl %_write_def.tcl $(PART_LATE_SCRIPTS),$(wildcard flow/scripts/$(PART)_*.tcl))
 
 $(eval $(call part_key,synth,$(PART_RTL) constraints/$(PART).sdc tools/synth_$(PART).tcl,$(PART_SYNTH_DONT_USE)))
@@ -200,7 +200,7 @@ $(PART_STAMPS)/grt.done: $(PART_STAMPS)/grt.key $(PART_STAMPS)/cts.done
 	touch $@
 
 # Detailed routing, with the antenna steps, and fill cells; judged on extracted wires
-$(eval $(call part_key,route,$(PART_STAMPS)/grt.key,))
+$(eval $(call part_key,route,$(PART_STAMPS)/grt.key flow/scripts/$(PART)_route_close.tcl,))
 
 .PHONY: part-route
 part-route: $(PART_STAMPS)/route.done
@@ -282,7 +282,7 @@ runs/$(PART)_routed.png: $(PART_STAMPS)/routed_picture.key $(PART_STAMPS)/gds.do
 # lock; the quick run checks timing between layouts.
 .PHONY: part-signoff part-signoff-timing
 part-signoff: $(PART_STAMPS)/gds.done
-	flock /tmp/kvc/signoff.lock signoff run signoff/$(PART).toml --out build/signoff_$(PART)
+	mkdir -p build && flock build/signoff.lock signoff run signoff/$(PART).toml --out build/signoff_$(PART)
 
 part-signoff-timing: $(PART_STAMPS)/gds.done
 	signoff run signoff/$(PART).toml --only slack,electrical,clocks --out build/signoff_$(PART)_timing

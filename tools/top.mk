@@ -257,7 +257,7 @@ top-bumps-check: $(TOP_STAMPS)/floorplan.done
 
 # Sign-off of the routed top, one whole run on the machine at a time
 top-signoff: $(TOP_STAMPS)/gds.done
-	flock /tmp/kvc/signoff.lock signoff run signoff/$(TOP).toml --out build/signoff_$(TOP)
+	mkdir -p build && flock build/signoff.lock signoff run signoff/$(TOP).toml --out build/signoff_$(TOP)
 
 top-all: top-gds top-routed-picture top-bumps-check
 
