@@ -12,7 +12,7 @@ include scripts/checks.mk
 include tools/checks.mk
 include model/protocol/model.mk
 
-.PHONY: help cases model ci ci-function ci-early
+.PHONY: help cases model ci ci-function ci-early signoff
 
 help:
 	@echo "make ci          what continuous integration runs"
@@ -22,6 +22,7 @@ help:
 	@echo "make part-ci     partition through placement, equivalence (part-equiv) and floorplan check"
 	@echo "make top-place   top level through placement"
 	@echo "make checks      the project's own checks of both levels (flat timing, SLVT, outline, bus plan, scan shift)"
+	@echo "make signoff     both levels to GDS, each level's whole sign-off, then the project's checks"
 
 # Test inputs written by the reference model and the unit-test generators
 cases:
@@ -51,3 +52,13 @@ ci-early: part-place top-synth
 	signoff run signoff/kvc_top.toml --early $(TOP_BUILD)/synth.v --out $(CI_OUT)/early_kvc_top
 
 ci: ci-function part-ci ci-early
+
+# Both levels from a clean checkout to GDS, each level's whole sign-off in turn, then the
+# project's own checks. The partition is signed off first, since the top's check of its levels
+# reads that run.
+signoff:
+	$(MAKE) --no-print-directory part-views part-routed-picture
+	$(MAKE) --no-print-directory part-signoff
+	$(MAKE) --no-print-directory top-all
+	$(MAKE) --no-print-directory top-signoff
+	$(MAKE) --no-print-directory checks
