@@ -64,13 +64,15 @@ the case.
      - Appends into the bank being read, back-to-back appends during a long
        gather, gathers of a one-token window at t+k, and appends behind a
        write held by bank reads, in ``wrap``. Gathers at t+k in ``evict``.
-       The wrap-hazard guard itself is not covered. It cannot fire under the
-       present timing, because the coefficient rewrite of an eviction, up
+       The wrap-hazard guard cannot fire at the ports under the present
+       timing, because the coefficient rewrite of an eviction, up
        to 80 cycles, always starts after the gathers' coefficient rows are
        loaded, and by then the gathers have read the evicted token. The
        wrap run shows no hazard for that reason, which proves nothing about
        the guard. The pipeline model, with its rewrite shortened to three
-       cycles, checks the ordering that the guard keeps.
+       cycles, checks the ordering that the guard keeps, and the write
+       scheduler's unit test drives the guard directly: an evicting write
+       waits while the hazard is raised, before any row and between rows.
    * - R4
      - A sink append to one layer meets a gather of another layer that reads
        its sinks from the single-port sink store in every cycle, and one of

@@ -1,0 +1,2 @@
+rtl/kvc_write_sched.v
+tests/unit/kvc_write_sched_tb.sv
