@@ -9,10 +9,10 @@ POPPY       := poppy sim --threads $(SIM_THREADS) --timescale 1ns/1ps
 
 .PHONY: unit bench-4state xcheck
 
-# Unit tests of the partition, the rotator, the phase engine and the registers
+# Unit tests of the partition, the rotator, the phase engine, the registers and the write scheduler
 unit:
 	@mkdir -p $(SIM_BUILD)
-	@for test in kvc_rotator kvc_part kvc_phase_engine kvc_regs ; do \
+	@for test in kvc_rotator kvc_part kvc_phase_engine kvc_regs kvc_write_sched ; do \
 	  echo "unit: $$test" ; \
 	  $(POPPY) -f tests/unit/$$test.f --top $${test}_tb > $(SIM_BUILD)/$$test.log 2>&1 \
 	    || { tail -20 $(SIM_BUILD)/$$test.log ; exit 1 ; } ; \
