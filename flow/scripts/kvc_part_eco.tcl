@@ -30,6 +30,7 @@ proc extract_both_corners {spef} {
     read_spef -corner $corner $spef
   }
 }
+source [file join [file dirname [info script]] cut_resistance.tcl]
 define_process_corner -ext_model_index 0 X
 extract_both_corners $::env(PART_ECO_DIR)/before.spef
 proc report_slack {label} {

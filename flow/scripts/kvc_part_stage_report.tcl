@@ -31,6 +31,7 @@ if {$::env(PART_PARASITICS) eq "placement"} {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 } else {
+  source [file join [file dirname [info script]] cut_resistance.tcl]
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   set spef $reports/${stage}_${mode}.spef

@@ -1,11 +1,13 @@
 # Partition views for the top
 
-# Load one corner and the routed partition with its extracted wires
+# Load one corner and the routed partition, and extract its wires with the vias' resistance
 foreach library $::env(PART_VIEW_LIBS) {
   read_liberty $library
 }
 read_db $::env(PART_DB)
-read_spef $::env(PART_SPEF)
+source [file join [file dirname [info script]] cut_resistance.tcl]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 # Read the constraints without driving cells, which would count into every arc, against the
 # built tree; the model holds the tree's own latency, none from outside the partition.

@@ -8,6 +8,7 @@ set results $::env(TOP_ECO_RESULTS)
 set_propagated_clock [all_clocks]
 
 # Extract the routed wires. The kit has one set of rules, so both corners read the same file.
+source $::env(TOP_HOOKS)/cut_resistance.tcl
 proc extract_corners {spef} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)

@@ -8,6 +8,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(TOP_HOOKS)/top_final.tcl
 source $::env(TOP_HOOKS)/top_summary.tcl
 file mkdir $::env(TOP_REPORT_DIR)
+source $::env(TOP_HOOKS)/cut_resistance.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(TOP_REPORT_DIR)/final.spef
