@@ -169,7 +169,7 @@ endef
 # Options of laypnr's tree builder: strong buffers, and skew bounded so that it spends none on timing
 PART_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(call part_variable,PART_CLOCK_BUFFER) -max_skew 20 -clone_clock_gates
 
-$(eval $(call part_key,cts,$(PART_STAMPS)/place.key $(addprefix flow/scripts/$(PART)_,cts.tcl post_cts.tcl port_view.tcl feedthroughs.tcl stage_report.tcl),$(PART_CTS_ARGS)))
+$(eval $(call part_key,cts,$(PART_STAMPS)/place.key $(addprefix flow/scripts/$(PART)_,cts.tcl post_cts.tcl port_view.tcl feedthroughs.tcl stage_report.tcl) flow/scripts/cut_resistance.tcl,$(PART_CTS_ARGS)))
 
 .PHONY: part-cts
 
@@ -218,7 +218,7 @@ PART_ECO_ENV = PART_ECO_DIR=$(PART_BUILD)/eco PART_DB=$(PART_RESULTS)/5_3_fillce
   SETUP_SLACK_MARGIN=$(call part_variable,SETUP_SLACK_MARGIN) PART_ECO_HOLD_MARGIN=$(call part_variable,PART_ECO_HOLD_MARGIN) \
   DETAILED_ROUTE_END_ITERATION=$(call part_variable,DETAILED_ROUTE_END_ITERATION) \
   FILL_CELLS="$(call part_variable,FILL_CELLS)" PART_PORT_BUFFER=$(call part_variable,PART_PORT_BUFFER)
-$(eval $(call part_key,eco,$(PART_STAMPS)/route.key flow/scripts/$(PART)_eco.tcl,))
+$(eval $(call part_key,eco,$(PART_STAMPS)/route.key flow/scripts/$(PART)_eco.tcl flow/scripts/cut_resistance.tcl,))
 
 .PHONY: part-eco
 part-eco: $(PART_STAMPS)/eco.done
@@ -249,7 +249,8 @@ $(PART_STAMPS)/gds.done: $(PART_STAMPS)/gds.key $(PART_STAMPS)/eco.done
 # leaves out the driving cells, which would count into every arc, and the functional case
 # analysis of scan_en and test_mode, so that the views keep the scan arcs for the top's shift mode.
 PART_VIEWS := $(PART_BUILD)/views
-$(eval $(call part_key,views,$(PART_STAMPS)/gds.key constraints/$(PART).sdc flow/scripts/$(PART)_views.tcl,))
+$(eval $(call part_key,views,$(PART_STAMPS)/gds.key constraints/$(PART).sdc flow/scripts/$(PART)_views.tcl \
+  flow/scripts/cut_resistance.tcl,))
 
 .PHONY: part-views
 part-views: $(PART_STAMPS)/views.done
@@ -263,7 +264,7 @@ $(PART_STAMPS)/views.done: $(PART_STAMPS)/views.key $(PART_STAMPS)/gds.done
 	    typical) libs="$(call part_variable,TC_NLDM_LIB_FILES) $(call part_variable,ADDITIONAL_LIBS)" ;; \
 	    fast) libs="$(call part_variable,FAST_LIB_FILES)" ;; \
 	  esac ; \
-	  $(PART_ENV) PART_DB=$(PART_RESULTS)/6_final.odb PART_SPEF=$(PART_RESULTS)/6_final.spef PART_VIEWS=$(PART_VIEWS) \
+	  $(PART_ENV) PART_DB=$(PART_RESULTS)/6_final.odb PART_VIEWS=$(PART_VIEWS) \
 	    PART_VIEW_SDC=$(PART_VIEWS)/$(PART)_views.sdc PART_VIEW_CORNER=$$corner PART_VIEW_LIBS="$$libs" \
 	    $(PART_LAYPNR) flow/scripts/$(PART)_views.tcl > $(PART_VIEWS)/views_$$corner.log 2>&1 \
 	    || { tail -20 $(PART_VIEWS)/views_$$corner.log ; exit 1 ; } ; \

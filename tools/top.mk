@@ -72,7 +72,7 @@ $(eval $(call top_key,cts,$(TOP_STAMPS)/place.key flow/scripts/top_cts_trunk.tcl
   flow/scripts/top_summary.tcl constraints/$(TOP).sdc,))
 $(eval $(call top_key,grt,$(TOP_STAMPS)/cts.key flow/scripts/top_grt_report.tcl,))
 $(eval $(call top_key,route,$(TOP_STAMPS)/grt.key flow/scripts/top_route_check.tcl,))
-$(eval $(call top_key,eco,$(TOP_STAMPS)/route.key flow/scripts/top_eco.tcl,))
+$(eval $(call top_key,eco,$(TOP_STAMPS)/route.key flow/scripts/top_eco.tcl flow/scripts/cut_resistance.tcl,))
 $(eval $(call top_key,final,$(TOP_STAMPS)/eco.key flow/scripts/top_final.tcl flow/scripts/top_routed_report.tcl constraints/$(TOP)_shift.sdc,))
 $(eval $(call top_key,gds,$(TOP_STAMPS)/final.key $(TOP_VIEWS)/kvc_part.gds flow/scripts/top_gds_merge.py,))
 $(eval $(call top_key,routed_picture,$(TOP_STAMPS)/final.key flow/scripts/top_picture.tcl,))
