@@ -72,8 +72,10 @@ set_max_delay -ignore_clock_latency 500 -from [get_ports {rst_n reg_rst_n}]
 # Drop the resets' hold check, because an asynchronous pin has no edge that a hold check could hold it to.
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
-# Test and scan, north. Give these pins 100 ps of the cycle: they hold still in functional
-# operation, so this mode only keeps the scan enable's tree and the chain ends within one period.
+# Test and scan, north. Hold test_mode and scan_en at 0, their functional values, which select
+# the functional data and leave the clock gates to their enables; scan shift mode times the
+# chains with scan_en at 1. The other test pins keep 100 ps of the cycle.
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 set test_inputs [get_ports {test_mode scan_en scan_in[*]}]
 set_input_delay {*}$core_outside -max 100 $test_inputs
 set_input_delay {*}$core_outside -min 0 $test_inputs

@@ -345,6 +345,12 @@ foreach clock {clk reg_clk} {
 set ::clock_tree_built 1
 source $::env(TOP_SDC_FILE)
 set_propagated_clock [all_clocks]
+
+# Leave scan_en and test_mode free from here on, as sign-off's shift mode sets scan_en to 1: hold
+# repair then mends the scan paths, which the functional case analysis would hide. Their setup
+# in functional mode is not judged, as the two stay constant there.
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_false_path -setup -from [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 source $::env(TOP_HOOKS)/top_summary.tcl
 top_timing_summary "Clock tree: built"
