@@ -165,6 +165,15 @@ straight across the channel. The partition floorplan with the RTL of commit
 6d33b79 found 1,097 free M6 tracks over the south bank row and 1,109 over the
 north bank row, for 642 pins each.
 
+Each append and stream bit keeps its own M6 track across the partition. After
+global placement the flow moves the cells of every station into the row of its
+pins: the input buffer to the west end of the row, the output buffer to the
+east end, and the register with the cells between them to the nearest access
+channel at that height. Left at other heights, the stations of run part-13 had
+252 wires more than twice as long as their pins' spread, since the router had
+to lead them around M6 tracks that other bits held (up to 308 um for a spread
+of 85 um), and sign-off failed 21 station paths by up to 120 ps.
+
 The notify pins come first and the broadcast pins after them, from the south
 of the band upwards, spread evenly over its free M4 tracks. The band keeps
 1 um clear of the banks, and the same floorplan found 846 free M4 tracks in

@@ -1,5 +1,8 @@
 # Scan chain stitching
 
+# Put the stations in the rows of their pins first, so that the chains follow them
+source [file join [file dirname [info script]] kvc_part_stations.tcl]
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set chain_count $::env(PART_SCAN_CHAINS)
