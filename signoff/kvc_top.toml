@@ -82,7 +82,8 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 # Supply bumps of the power plan: 16 um pads in a 32.4 um grid, VDD and VSS in turn, each fed at
-# four points on the M9 strap under it
+# four points on the M9 strap under it. The lists are copied from the sources.toml that the power
+# plan writes, and make top-bumps-check compares the two.
 [power]
 sources.VDD = [
   ["M9", 21.200, 12.360], ["M9", 21.200, 16.360], ["M9", 21.200, 20.360], ["M9", 21.200, 24.360],
@@ -95,6 +96,7 @@ sources.VDD = [
   ["M9", 474.800, 12.360], ["M9", 474.800, 16.360], ["M9", 474.800, 20.360], ["M9", 474.800, 24.360],
   ["M9", 539.600, 12.360], ["M9", 539.600, 16.360], ["M9", 539.600, 20.360], ["M9", 539.600, 24.360],
   ["M9", 604.400, 12.360], ["M9", 604.400, 16.360], ["M9", 604.400, 20.360], ["M9", 604.400, 24.360],
+  ["M9", 669.200, 12.360], ["M9", 669.200, 16.360], ["M9", 669.200, 20.360], ["M9", 669.200, 24.360],
   ["M9", 53.600, 44.760], ["M9", 53.600, 48.760], ["M9", 53.600, 52.760], ["M9", 53.600, 56.760],
   ["M9", 118.400, 44.760], ["M9", 118.400, 48.760], ["M9", 118.400, 52.760], ["M9", 118.400, 56.760],
   ["M9", 183.200, 44.760], ["M9", 183.200, 48.760], ["M9", 183.200, 52.760], ["M9", 183.200, 56.760],
@@ -115,6 +117,7 @@ sources.VDD = [
   ["M9", 474.800, 77.160], ["M9", 474.800, 81.160], ["M9", 474.800, 85.160], ["M9", 474.800, 89.160],
   ["M9", 539.600, 77.160], ["M9", 539.600, 81.160], ["M9", 539.600, 85.160], ["M9", 539.600, 89.160],
   ["M9", 604.400, 77.160], ["M9", 604.400, 81.160], ["M9", 604.400, 85.160], ["M9", 604.400, 89.160],
+  ["M9", 669.200, 77.160], ["M9", 669.200, 81.160], ["M9", 669.200, 85.160], ["M9", 669.200, 89.160],
   ["M9", 53.600, 109.560], ["M9", 53.600, 113.560], ["M9", 53.600, 117.560], ["M9", 53.600, 121.560],
   ["M9", 118.400, 109.560], ["M9", 118.400, 113.560], ["M9", 118.400, 117.560], ["M9", 118.400, 121.560],
   ["M9", 183.200, 109.560], ["M9", 183.200, 113.560], ["M9", 183.200, 117.560], ["M9", 183.200, 121.560],
@@ -135,6 +138,7 @@ sources.VDD = [
   ["M9", 474.800, 141.960], ["M9", 474.800, 145.960], ["M9", 474.800, 149.960], ["M9", 474.800, 153.960],
   ["M9", 539.600, 141.960], ["M9", 539.600, 145.960], ["M9", 539.600, 149.960], ["M9", 539.600, 153.960],
   ["M9", 604.400, 141.960], ["M9", 604.400, 145.960], ["M9", 604.400, 149.960], ["M9", 604.400, 153.960],
+  ["M9", 669.200, 141.960], ["M9", 669.200, 145.960], ["M9", 669.200, 149.960], ["M9", 669.200, 153.960],
   ["M9", 53.600, 174.360], ["M9", 53.600, 178.360], ["M9", 53.600, 182.360], ["M9", 53.600, 186.360],
   ["M9", 118.400, 174.360], ["M9", 118.400, 178.360], ["M9", 118.400, 182.360], ["M9", 118.400, 186.360],
   ["M9", 183.200, 174.360], ["M9", 183.200, 178.360], ["M9", 183.200, 182.360], ["M9", 183.200, 186.360],
@@ -155,76 +159,81 @@ sources.VDD = [
   ["M9", 474.800, 206.760], ["M9", 474.800, 210.760], ["M9", 474.800, 214.760], ["M9", 474.800, 218.760],
   ["M9", 539.600, 206.760], ["M9", 539.600, 210.760], ["M9", 539.600, 214.760], ["M9", 539.600, 218.760],
   ["M9", 604.400, 206.760], ["M9", 604.400, 210.760], ["M9", 604.400, 214.760], ["M9", 604.400, 218.760],
+  ["M9", 669.200, 206.760], ["M9", 669.200, 210.760], ["M9", 669.200, 214.760], ["M9", 669.200, 218.760]
 ]
 sources.VSS = [
-  ["M9", 48.200, 12.360], ["M9", 48.200, 16.360], ["M9", 48.200, 20.360], ["M9", 48.200, 24.360],
-  ["M9", 113.000, 12.360], ["M9", 113.000, 16.360], ["M9", 113.000, 20.360], ["M9", 113.000, 24.360],
-  ["M9", 177.800, 12.360], ["M9", 177.800, 16.360], ["M9", 177.800, 20.360], ["M9", 177.800, 24.360],
-  ["M9", 242.600, 12.360], ["M9", 242.600, 16.360], ["M9", 242.600, 20.360], ["M9", 242.600, 24.360],
-  ["M9", 307.400, 12.360], ["M9", 307.400, 16.360], ["M9", 307.400, 20.360], ["M9", 307.400, 24.360],
-  ["M9", 372.200, 12.360], ["M9", 372.200, 16.360], ["M9", 372.200, 20.360], ["M9", 372.200, 24.360],
-  ["M9", 437.000, 12.360], ["M9", 437.000, 16.360], ["M9", 437.000, 20.360], ["M9", 437.000, 24.360],
-  ["M9", 501.800, 12.360], ["M9", 501.800, 16.360], ["M9", 501.800, 20.360], ["M9", 501.800, 24.360],
-  ["M9", 566.600, 12.360], ["M9", 566.600, 16.360], ["M9", 566.600, 20.360], ["M9", 566.600, 24.360],
-  ["M9", 631.400, 12.360], ["M9", 631.400, 16.360], ["M9", 631.400, 20.360], ["M9", 631.400, 24.360],
-  ["M9", 15.800, 44.760], ["M9", 15.800, 48.760], ["M9", 15.800, 52.760], ["M9", 15.800, 56.760],
-  ["M9", 80.600, 44.760], ["M9", 80.600, 48.760], ["M9", 80.600, 52.760], ["M9", 80.600, 56.760],
-  ["M9", 145.400, 44.760], ["M9", 145.400, 48.760], ["M9", 145.400, 52.760], ["M9", 145.400, 56.760],
-  ["M9", 210.200, 44.760], ["M9", 210.200, 48.760], ["M9", 210.200, 52.760], ["M9", 210.200, 56.760],
-  ["M9", 275.000, 44.760], ["M9", 275.000, 48.760], ["M9", 275.000, 52.760], ["M9", 275.000, 56.760],
-  ["M9", 339.800, 44.760], ["M9", 339.800, 48.760], ["M9", 339.800, 52.760], ["M9", 339.800, 56.760],
-  ["M9", 404.600, 44.760], ["M9", 404.600, 48.760], ["M9", 404.600, 52.760], ["M9", 404.600, 56.760],
-  ["M9", 469.400, 44.760], ["M9", 469.400, 48.760], ["M9", 469.400, 52.760], ["M9", 469.400, 56.760],
-  ["M9", 534.200, 44.760], ["M9", 534.200, 48.760], ["M9", 534.200, 52.760], ["M9", 534.200, 56.760],
-  ["M9", 599.000, 44.760], ["M9", 599.000, 48.760], ["M9", 599.000, 52.760], ["M9", 599.000, 56.760],
-  ["M9", 48.200, 77.160], ["M9", 48.200, 81.160], ["M9", 48.200, 85.160], ["M9", 48.200, 89.160],
-  ["M9", 113.000, 77.160], ["M9", 113.000, 81.160], ["M9", 113.000, 85.160], ["M9", 113.000, 89.160],
-  ["M9", 177.800, 77.160], ["M9", 177.800, 81.160], ["M9", 177.800, 85.160], ["M9", 177.800, 89.160],
-  ["M9", 242.600, 77.160], ["M9", 242.600, 81.160], ["M9", 242.600, 85.160], ["M9", 242.600, 89.160],
-  ["M9", 307.400, 77.160], ["M9", 307.400, 81.160], ["M9", 307.400, 85.160], ["M9", 307.400, 89.160],
-  ["M9", 372.200, 77.160], ["M9", 372.200, 81.160], ["M9", 372.200, 85.160], ["M9", 372.200, 89.160],
-  ["M9", 437.000, 77.160], ["M9", 437.000, 81.160], ["M9", 437.000, 85.160], ["M9", 437.000, 89.160],
-  ["M9", 501.800, 77.160], ["M9", 501.800, 81.160], ["M9", 501.800, 85.160], ["M9", 501.800, 89.160],
-  ["M9", 566.600, 77.160], ["M9", 566.600, 81.160], ["M9", 566.600, 85.160], ["M9", 566.600, 89.160],
-  ["M9", 631.400, 77.160], ["M9", 631.400, 81.160], ["M9", 631.400, 85.160], ["M9", 631.400, 89.160],
-  ["M9", 15.800, 109.560], ["M9", 15.800, 113.560], ["M9", 15.800, 117.560], ["M9", 15.800, 121.560],
-  ["M9", 80.600, 109.560], ["M9", 80.600, 113.560], ["M9", 80.600, 117.560], ["M9", 80.600, 121.560],
-  ["M9", 145.400, 109.560], ["M9", 145.400, 113.560], ["M9", 145.400, 117.560], ["M9", 145.400, 121.560],
-  ["M9", 210.200, 109.560], ["M9", 210.200, 113.560], ["M9", 210.200, 117.560], ["M9", 210.200, 121.560],
-  ["M9", 275.000, 109.560], ["M9", 275.000, 113.560], ["M9", 275.000, 117.560], ["M9", 275.000, 121.560],
-  ["M9", 339.800, 109.560], ["M9", 339.800, 113.560], ["M9", 339.800, 117.560], ["M9", 339.800, 121.560],
-  ["M9", 404.600, 109.560], ["M9", 404.600, 113.560], ["M9", 404.600, 117.560], ["M9", 404.600, 121.560],
-  ["M9", 469.400, 109.560], ["M9", 469.400, 113.560], ["M9", 469.400, 117.560], ["M9", 469.400, 121.560],
-  ["M9", 534.200, 109.560], ["M9", 534.200, 113.560], ["M9", 534.200, 117.560], ["M9", 534.200, 121.560],
-  ["M9", 599.000, 109.560], ["M9", 599.000, 113.560], ["M9", 599.000, 117.560], ["M9", 599.000, 121.560],
-  ["M9", 48.200, 141.960], ["M9", 48.200, 145.960], ["M9", 48.200, 149.960], ["M9", 48.200, 153.960],
-  ["M9", 113.000, 141.960], ["M9", 113.000, 145.960], ["M9", 113.000, 149.960], ["M9", 113.000, 153.960],
-  ["M9", 177.800, 141.960], ["M9", 177.800, 145.960], ["M9", 177.800, 149.960], ["M9", 177.800, 153.960],
-  ["M9", 242.600, 141.960], ["M9", 242.600, 145.960], ["M9", 242.600, 149.960], ["M9", 242.600, 153.960],
-  ["M9", 307.400, 141.960], ["M9", 307.400, 145.960], ["M9", 307.400, 149.960], ["M9", 307.400, 153.960],
-  ["M9", 372.200, 141.960], ["M9", 372.200, 145.960], ["M9", 372.200, 149.960], ["M9", 372.200, 153.960],
-  ["M9", 437.000, 141.960], ["M9", 437.000, 145.960], ["M9", 437.000, 149.960], ["M9", 437.000, 153.960],
-  ["M9", 501.800, 141.960], ["M9", 501.800, 145.960], ["M9", 501.800, 149.960], ["M9", 501.800, 153.960],
-  ["M9", 566.600, 141.960], ["M9", 566.600, 145.960], ["M9", 566.600, 149.960], ["M9", 566.600, 153.960],
-  ["M9", 631.400, 141.960], ["M9", 631.400, 145.960], ["M9", 631.400, 149.960], ["M9", 631.400, 153.960],
-  ["M9", 15.800, 174.360], ["M9", 15.800, 178.360], ["M9", 15.800, 182.360], ["M9", 15.800, 186.360],
-  ["M9", 80.600, 174.360], ["M9", 80.600, 178.360], ["M9", 80.600, 182.360], ["M9", 80.600, 186.360],
-  ["M9", 145.400, 174.360], ["M9", 145.400, 178.360], ["M9", 145.400, 182.360], ["M9", 145.400, 186.360],
-  ["M9", 210.200, 174.360], ["M9", 210.200, 178.360], ["M9", 210.200, 182.360], ["M9", 210.200, 186.360],
-  ["M9", 275.000, 174.360], ["M9", 275.000, 178.360], ["M9", 275.000, 182.360], ["M9", 275.000, 186.360],
-  ["M9", 339.800, 174.360], ["M9", 339.800, 178.360], ["M9", 339.800, 182.360], ["M9", 339.800, 186.360],
-  ["M9", 404.600, 174.360], ["M9", 404.600, 178.360], ["M9", 404.600, 182.360], ["M9", 404.600, 186.360],
-  ["M9", 469.400, 174.360], ["M9", 469.400, 178.360], ["M9", 469.400, 182.360], ["M9", 469.400, 186.360],
-  ["M9", 534.200, 174.360], ["M9", 534.200, 178.360], ["M9", 534.200, 182.360], ["M9", 534.200, 186.360],
-  ["M9", 599.000, 174.360], ["M9", 599.000, 178.360], ["M9", 599.000, 182.360], ["M9", 599.000, 186.360],
-  ["M9", 48.200, 206.760], ["M9", 48.200, 210.760], ["M9", 48.200, 214.760], ["M9", 48.200, 218.760],
-  ["M9", 113.000, 206.760], ["M9", 113.000, 210.760], ["M9", 113.000, 214.760], ["M9", 113.000, 218.760],
-  ["M9", 177.800, 206.760], ["M9", 177.800, 210.760], ["M9", 177.800, 214.760], ["M9", 177.800, 218.760],
-  ["M9", 242.600, 206.760], ["M9", 242.600, 210.760], ["M9", 242.600, 214.760], ["M9", 242.600, 218.760],
-  ["M9", 307.400, 206.760], ["M9", 307.400, 210.760], ["M9", 307.400, 214.760], ["M9", 307.400, 218.760],
-  ["M9", 372.200, 206.760], ["M9", 372.200, 210.760], ["M9", 372.200, 214.760], ["M9", 372.200, 218.760],
-  ["M9", 437.000, 206.760], ["M9", 437.000, 210.760], ["M9", 437.000, 214.760], ["M9", 437.000, 218.760],
-  ["M9", 501.800, 206.760], ["M9", 501.800, 210.760], ["M9", 501.800, 214.760], ["M9", 501.800, 218.760],
-  ["M9", 566.600, 206.760], ["M9", 566.600, 210.760], ["M9", 566.600, 214.760], ["M9", 566.600, 218.760],
-  ["M9", 631.400, 206.760], ["M9", 631.400, 210.760], ["M9", 631.400, 214.760], ["M9", 631.400, 218.760],
+  ["M9", 59.000, 12.360], ["M9", 59.000, 16.360], ["M9", 59.000, 20.360], ["M9", 59.000, 24.360],
+  ["M9", 123.800, 12.360], ["M9", 123.800, 16.360], ["M9", 123.800, 20.360], ["M9", 123.800, 24.360],
+  ["M9", 188.600, 12.360], ["M9", 188.600, 16.360], ["M9", 188.600, 20.360], ["M9", 188.600, 24.360],
+  ["M9", 253.400, 12.360], ["M9", 253.400, 16.360], ["M9", 253.400, 20.360], ["M9", 253.400, 24.360],
+  ["M9", 318.200, 12.360], ["M9", 318.200, 16.360], ["M9", 318.200, 20.360], ["M9", 318.200, 24.360],
+  ["M9", 383.000, 12.360], ["M9", 383.000, 16.360], ["M9", 383.000, 20.360], ["M9", 383.000, 24.360],
+  ["M9", 447.800, 12.360], ["M9", 447.800, 16.360], ["M9", 447.800, 20.360], ["M9", 447.800, 24.360],
+  ["M9", 512.600, 12.360], ["M9", 512.600, 16.360], ["M9", 512.600, 20.360], ["M9", 512.600, 24.360],
+  ["M9", 577.400, 12.360], ["M9", 577.400, 16.360], ["M9", 577.400, 20.360], ["M9", 577.400, 24.360],
+  ["M9", 642.200, 12.360], ["M9", 642.200, 16.360], ["M9", 642.200, 20.360], ["M9", 642.200, 24.360],
+  ["M9", 26.600, 44.760], ["M9", 26.600, 48.760], ["M9", 26.600, 52.760], ["M9", 26.600, 56.760],
+  ["M9", 91.400, 44.760], ["M9", 91.400, 48.760], ["M9", 91.400, 52.760], ["M9", 91.400, 56.760],
+  ["M9", 156.200, 44.760], ["M9", 156.200, 48.760], ["M9", 156.200, 52.760], ["M9", 156.200, 56.760],
+  ["M9", 221.000, 44.760], ["M9", 221.000, 48.760], ["M9", 221.000, 52.760], ["M9", 221.000, 56.760],
+  ["M9", 285.800, 44.760], ["M9", 285.800, 48.760], ["M9", 285.800, 52.760], ["M9", 285.800, 56.760],
+  ["M9", 350.600, 44.760], ["M9", 350.600, 48.760], ["M9", 350.600, 52.760], ["M9", 350.600, 56.760],
+  ["M9", 415.400, 44.760], ["M9", 415.400, 48.760], ["M9", 415.400, 52.760], ["M9", 415.400, 56.760],
+  ["M9", 480.200, 44.760], ["M9", 480.200, 48.760], ["M9", 480.200, 52.760], ["M9", 480.200, 56.760],
+  ["M9", 545.000, 44.760], ["M9", 545.000, 48.760], ["M9", 545.000, 52.760], ["M9", 545.000, 56.760],
+  ["M9", 609.800, 44.760], ["M9", 609.800, 48.760], ["M9", 609.800, 52.760], ["M9", 609.800, 56.760],
+  ["M9", 674.600, 44.760], ["M9", 674.600, 48.760], ["M9", 674.600, 52.760], ["M9", 674.600, 56.760],
+  ["M9", 59.000, 77.160], ["M9", 59.000, 81.160], ["M9", 59.000, 85.160], ["M9", 59.000, 89.160],
+  ["M9", 123.800, 77.160], ["M9", 123.800, 81.160], ["M9", 123.800, 85.160], ["M9", 123.800, 89.160],
+  ["M9", 188.600, 77.160], ["M9", 188.600, 81.160], ["M9", 188.600, 85.160], ["M9", 188.600, 89.160],
+  ["M9", 253.400, 77.160], ["M9", 253.400, 81.160], ["M9", 253.400, 85.160], ["M9", 253.400, 89.160],
+  ["M9", 318.200, 77.160], ["M9", 318.200, 81.160], ["M9", 318.200, 85.160], ["M9", 318.200, 89.160],
+  ["M9", 383.000, 77.160], ["M9", 383.000, 81.160], ["M9", 383.000, 85.160], ["M9", 383.000, 89.160],
+  ["M9", 447.800, 77.160], ["M9", 447.800, 81.160], ["M9", 447.800, 85.160], ["M9", 447.800, 89.160],
+  ["M9", 512.600, 77.160], ["M9", 512.600, 81.160], ["M9", 512.600, 85.160], ["M9", 512.600, 89.160],
+  ["M9", 577.400, 77.160], ["M9", 577.400, 81.160], ["M9", 577.400, 85.160], ["M9", 577.400, 89.160],
+  ["M9", 642.200, 77.160], ["M9", 642.200, 81.160], ["M9", 642.200, 85.160], ["M9", 642.200, 89.160],
+  ["M9", 26.600, 109.560], ["M9", 26.600, 113.560], ["M9", 26.600, 117.560], ["M9", 26.600, 121.560],
+  ["M9", 91.400, 109.560], ["M9", 91.400, 113.560], ["M9", 91.400, 117.560], ["M9", 91.400, 121.560],
+  ["M9", 156.200, 109.560], ["M9", 156.200, 113.560], ["M9", 156.200, 117.560], ["M9", 156.200, 121.560],
+  ["M9", 221.000, 109.560], ["M9", 221.000, 113.560], ["M9", 221.000, 117.560], ["M9", 221.000, 121.560],
+  ["M9", 285.800, 109.560], ["M9", 285.800, 113.560], ["M9", 285.800, 117.560], ["M9", 285.800, 121.560],
+  ["M9", 350.600, 109.560], ["M9", 350.600, 113.560], ["M9", 350.600, 117.560], ["M9", 350.600, 121.560],
+  ["M9", 415.400, 109.560], ["M9", 415.400, 113.560], ["M9", 415.400, 117.560], ["M9", 415.400, 121.560],
+  ["M9", 480.200, 109.560], ["M9", 480.200, 113.560], ["M9", 480.200, 117.560], ["M9", 480.200, 121.560],
+  ["M9", 545.000, 109.560], ["M9", 545.000, 113.560], ["M9", 545.000, 117.560], ["M9", 545.000, 121.560],
+  ["M9", 609.800, 109.560], ["M9", 609.800, 113.560], ["M9", 609.800, 117.560], ["M9", 609.800, 121.560],
+  ["M9", 674.600, 109.560], ["M9", 674.600, 113.560], ["M9", 674.600, 117.560], ["M9", 674.600, 121.560],
+  ["M9", 59.000, 141.960], ["M9", 59.000, 145.960], ["M9", 59.000, 149.960], ["M9", 59.000, 153.960],
+  ["M9", 123.800, 141.960], ["M9", 123.800, 145.960], ["M9", 123.800, 149.960], ["M9", 123.800, 153.960],
+  ["M9", 188.600, 141.960], ["M9", 188.600, 145.960], ["M9", 188.600, 149.960], ["M9", 188.600, 153.960],
+  ["M9", 253.400, 141.960], ["M9", 253.400, 145.960], ["M9", 253.400, 149.960], ["M9", 253.400, 153.960],
+  ["M9", 318.200, 141.960], ["M9", 318.200, 145.960], ["M9", 318.200, 149.960], ["M9", 318.200, 153.960],
+  ["M9", 383.000, 141.960], ["M9", 383.000, 145.960], ["M9", 383.000, 149.960], ["M9", 383.000, 153.960],
+  ["M9", 447.800, 141.960], ["M9", 447.800, 145.960], ["M9", 447.800, 149.960], ["M9", 447.800, 153.960],
+  ["M9", 512.600, 141.960], ["M9", 512.600, 145.960], ["M9", 512.600, 149.960], ["M9", 512.600, 153.960],
+  ["M9", 577.400, 141.960], ["M9", 577.400, 145.960], ["M9", 577.400, 149.960], ["M9", 577.400, 153.960],
+  ["M9", 642.200, 141.960], ["M9", 642.200, 145.960], ["M9", 642.200, 149.960], ["M9", 642.200, 153.960],
+  ["M9", 26.600, 174.360], ["M9", 26.600, 178.360], ["M9", 26.600, 182.360], ["M9", 26.600, 186.360],
+  ["M9", 91.400, 174.360], ["M9", 91.400, 178.360], ["M9", 91.400, 182.360], ["M9", 91.400, 186.360],
+  ["M9", 156.200, 174.360], ["M9", 156.200, 178.360], ["M9", 156.200, 182.360], ["M9", 156.200, 186.360],
+  ["M9", 221.000, 174.360], ["M9", 221.000, 178.360], ["M9", 221.000, 182.360], ["M9", 221.000, 186.360],
+  ["M9", 285.800, 174.360], ["M9", 285.800, 178.360], ["M9", 285.800, 182.360], ["M9", 285.800, 186.360],
+  ["M9", 350.600, 174.360], ["M9", 350.600, 178.360], ["M9", 350.600, 182.360], ["M9", 350.600, 186.360],
+  ["M9", 415.400, 174.360], ["M9", 415.400, 178.360], ["M9", 415.400, 182.360], ["M9", 415.400, 186.360],
+  ["M9", 480.200, 174.360], ["M9", 480.200, 178.360], ["M9", 480.200, 182.360], ["M9", 480.200, 186.360],
+  ["M9", 545.000, 174.360], ["M9", 545.000, 178.360], ["M9", 545.000, 182.360], ["M9", 545.000, 186.360],
+  ["M9", 609.800, 174.360], ["M9", 609.800, 178.360], ["M9", 609.800, 182.360], ["M9", 609.800, 186.360],
+  ["M9", 674.600, 174.360], ["M9", 674.600, 178.360], ["M9", 674.600, 182.360], ["M9", 674.600, 186.360],
+  ["M9", 59.000, 206.760], ["M9", 59.000, 210.760], ["M9", 59.000, 214.760], ["M9", 59.000, 218.760],
+  ["M9", 123.800, 206.760], ["M9", 123.800, 210.760], ["M9", 123.800, 214.760], ["M9", 123.800, 218.760],
+  ["M9", 188.600, 206.760], ["M9", 188.600, 210.760], ["M9", 188.600, 214.760], ["M9", 188.600, 218.760],
+  ["M9", 253.400, 206.760], ["M9", 253.400, 210.760], ["M9", 253.400, 214.760], ["M9", 253.400, 218.760],
+  ["M9", 318.200, 206.760], ["M9", 318.200, 210.760], ["M9", 318.200, 214.760], ["M9", 318.200, 218.760],
+  ["M9", 383.000, 206.760], ["M9", 383.000, 210.760], ["M9", 383.000, 214.760], ["M9", 383.000, 218.760],
+  ["M9", 447.800, 206.760], ["M9", 447.800, 210.760], ["M9", 447.800, 214.760], ["M9", 447.800, 218.760],
+  ["M9", 512.600, 206.760], ["M9", 512.600, 210.760], ["M9", 512.600, 214.760], ["M9", 512.600, 218.760],
+  ["M9", 577.400, 206.760], ["M9", 577.400, 210.760], ["M9", 577.400, 214.760], ["M9", 577.400, 218.760],
+  ["M9", 642.200, 206.760], ["M9", 642.200, 210.760], ["M9", 642.200, 214.760], ["M9", 642.200, 218.760]
 ]
+

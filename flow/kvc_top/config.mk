@@ -24,9 +24,9 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TOP_VIEWS)/kvc_part
 export SDC_FILE        = $(PROJECT_ROOT)/constraints/kvc_top.sdc
 
 # Floorplan: die from the partition's size and the region widths
-export TOP_WEST_REGION  = 25
+export TOP_WEST_REGION  = 41
 export TOP_CHANNEL      = 12
-export TOP_EAST_REGION  = 90
+export TOP_EAST_REGION  = 118
 export TOP_SOUTH_STRIP  = 10
 export TOP_NORTH_STRIP  = 10
 export PRE_FLOORPLAN_TCL = $(HOOKS)/top_die.tcl
