@@ -164,7 +164,7 @@ repair keeps the weak buffers. A trial in part-11 sized 647 such buffers to
 BUFx12f before hold repair: hold repair gave the time back (TNS -27.5 ns
 before and after), and the step was dropped.
 
-Final layout and sign-off (part-10)
+Sign-off of the first RTL (part-10)
 -----------------------------------
 
 .. list-table::
@@ -199,3 +199,121 @@ change (an enable known a cycle ahead, or data-enable registers); the
 coefficient registers' window between setup at SS and hold at FF; and the
 station and feedthrough outputs at SS. Flat timing with the top was not run
 here, and the views carry the partition's own latency only.
+
+
+Clock gates off the input pins (part-12, part-13)
+-------------------------------------------------
+
+The RTL was changed for the part-10 report: the append station, the stream
+station and the capture register now load every cycle, and the write buffer
+loads from the station register under a gate enabled from registers (the
+write scheduler holds its rows a cycle longer to match). The same runs took
+the new port budgets of the bus plan (400/300 ps around a station, 150 ps a
+feedthrough, 250 ps to the capture register) and held ``scan_en`` and
+``test_mode`` at 0 in functional mode.
+
+The first route (part-12) left two M6 shorts at the partition's north and
+south edges, and the routed repair stopped at extraction (RCX-0577, "4 faults
+of the layout"). A post-route hook now calls the router again while
+violations remain; one further call closed part-13. Its sign-off showed the
+gates gone from the failing paths:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off, SS
+     - part-10
+     - part-13
+   * - Setup
+     - -171 ps, 1,066 endpoints
+     - -120 ps, 16 endpoints
+   * - Output setup
+     - -38 ps, 314 endpoints
+     - -91 ps, 5 endpoints
+   * - Slew over 320 ps
+     - none
+     - 8 pins, up to 648 ps
+
+Every remaining miss was a station wire. One input path ran through
+``rebuffer12177`` (INVx8) into 60 fF and arrived with 637 ps of slew, and the
+output buffer of ``stream_out_data[588]`` stood 80 um from its pin behind
+72 fF.
+
+Via resistance (part-14)
+------------------------
+
+The flow's own report after routing had shown the part-13 station path at
+-5 ps where sign-off found -120 ps. The technology LEF gives the cut layers
+no resistance, and sign-off sets the kit's (17.2 ohm on V1 to V3). With the
+same resistances set from the platform's RC settings before every
+extraction, the flow's report of the same layout read -133.5 ps at SS and
+-82.1 ps at FF, in line with sign-off. The routed repair could not mend
+these paths (-124.5 ps after it): the wires themselves were too long.
+
+Stations in their pins' rows (part-15)
+--------------------------------------
+
+The routed part-14 layout had 252 nets more than twice as long as their pins'
+spread, mostly station wires, up to 308 um for 85 um
+(``stream_out_data[588]``: from the west access channel up 40 um over the
+bank on M5 to free M6 tracks and back down). A bit's west and east pins stand
+at one height on their own M6 track, but global placement had left its
+station cells at other heights, so their M6 runs took other bits' tracks. A
+hook after global placement now moves each station into its pins' row:
+input buffer at the west end, output buffer at the east end, the register and
+the cells between in the nearest access channel (7,291 moves for 1,284
+bits).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flow's timer, SS, extracted wires
+     - part-14
+     - part-15
+   * - Setup after routing
+     - -133.5 ps
+     - +0.8 ps
+   * - Setup after the routed repair
+     - -124.5 ps
+     - +6.3 ps
+   * - Router violations before further calls
+     - 2
+     - 0
+   * - Run time, floorplan to views
+     - 28 min (part-13)
+     - 8.5 min
+
+Final layout and sign-off (part-15)
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Cells, placed
+     - 23,095 (14,620 synthesized), 3,498 um2
+   * - Partition
+     - 118.476 x 210.6 um, 24,951 um2, 59.4% utilization
+   * - Router violations
+     - 0
+   * - Register clock arrival, SS / FF
+     - 252 to 277 ps / 145 to 165 ps
+   * - Bank clock arrival, SS / FF
+     - 237 to 241 ps / 147 to 151 ps
+   * - Sign-off setup slack, SS / TT / FF
+     - +3.9 ps / +37.8 ps / +50.6 ps
+   * - Sign-off hold slack, SS / TT / FF
+     - +26.7 ps / +17.7 ps / +9.6 ps
+   * - Clock skew, clock slew, port skew
+     - 25 ps, 31 ps, 14 ps
+   * - Static IR drop, power
+     - 0.28% (2.0 mV), 54.8 mW with the banks' 46.6 mW
+   * - Mutants, coverage
+     - 90% and 75% control; 100% lines and branches
+
+The whole sign-off passed (SIGNOFF PASS, 27 checks, 9 minutes) and was run
+again with ``--record`` to write the figures into ``signoff.csv``. Excerpts are
+in ``kvc_part_signoff.txt``. Slack figures rest on the banks' typical-only
+views with a 10% derate and are estimates to that extent.
+

@@ -20,3 +20,7 @@ part-10,kvc_part,sign-off,-0.171,-32.264,0.001,29,0,3657,tap buffer at each feed
 part-11,kvc_part,ECO,-0.164,-27.506,-0.001,,0,,trial: 647 input-path buffers sized to BUFx12f; hold repair gave it back; dropped
 top-11,kvc_top,sign-off,0.021,0.000,0.013,0,0,4972,resynthesized RTL; own GDS merge; reset crossings listed; sign-off FAIL on levels only; drop 0.99%
 top-12,kvc_top,sign-off,0.080,0.000,0.014,0,0,5016,partition's last views and GDS; reserve 0.16 below M6; sign-off OPEN (levels pending); drop 1.12% at 252 mW
+part-12,kvc_part,detailed route,-0.054,-0.079,0.003,,2,,RTL: no clock gate enabled from pins; new port budgets; scan_en held at 0; route left 2 M6 shorts and the ECO stopped at extraction
+part-13,kvc_part,sign-off,-0.120,-0.273,,,0,,further router call closed the route; sign-off: 16 setup endpoints and 5 outputs on station wires; 8 slew misses
+part-14,kvc_part,ECO,-0.125,-0.485,0.007,,0,,extraction with the vias' resistance: flow's timer -133.5 ps like sign-off; ECO could not mend the long station wires
+part-15,kvc_part,sign-off,0.004,0.000,0.010,,0,3498,stations in their pins' rows; SIGNOFF PASS; recorded
