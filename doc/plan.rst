@@ -834,11 +834,11 @@ Floorplan
 Top level
 ~~~~~~~~~
 
-The die is 649.728 um by 231.12 um, about 2.8:1, with its long side west to
-east. The top floorplan derives it from the partition's size, the region
-widths and 12 um channels, snapped to the pin grids. The partitions stand in
-one row between y = 10.368 um and y = 220.968 um, with 12 um channels between
-every two neighbouring blocks.
+The die is 692.928 um by 231.12 um, 3.0:1, with its long side west to east.
+The top floorplan derives it from the partition's size, the region widths and
+channels of at most 12 um, snapped to the pin grids. The partitions stand in
+one row between y = 10.368 um and y = 220.968 um, with 11.988 um channels
+between every two neighbouring blocks.
 
 .. list-table::
    :header-rows: 1
@@ -848,22 +848,22 @@ every two neighbouring blocks.
      - x (um)
      - Contents
    * - West region
-     - 0 to 25
+     - 0 to 41.004
      - Append ingress, ``app_`` pins on the west edge.
    * - ``u_part3``
-     - 37.008 to 155.592
+     - 53.04 to 171.516
      - Partition, dimensions 96 to 127.
    * - ``u_part2``
-     - 167.592 to 286.176
+     - 183.504 to 301.98
      - Partition, dimensions 64 to 95.
    * - ``u_part1``
-     - 298.176 to 416.76
+     - 313.968 to 432.444
      - Partition, dimensions 32 to 63.
    * - ``u_part0``
-     - 428.76 to 547.344
+     - 444.432 to 562.908
      - Partition, dimensions 0 to 31.
    * - East region
-     - 559.344 to 649.728
+     - 574.896 to 692.928
      - A column of the phase engine's SRAMs next to ``u_part0``, the
        coefficient SRAM at the height of the partitions' band, the table
        north of it and the accumulators south. The two sink SRAMs stand
@@ -886,12 +886,12 @@ south strip, below y = 10.26 um, has no rows.
 Partition
 ~~~~~~~~~
 
-A partition is 118.584 um by 210.6 um. Its eight banks (16.72 um by 84 um
+A partition is 118.476 um by 210.6 um. Its eight banks (16.72 um by 84 um
 each) stand in two rows of four, one along the south edge (y = 0 to 84 um)
 and one, mirrored, along the north edge (y = 126.6 to 210.6 um). In each row
 two banks stand back to back in the middle and one is flush with each side
-edge, at x = 0, 42.572, 59.292 and 101.864 um. That leaves two pin-access
-channels 25.852 um wide, x = 16.72 to 42.572 um and x = 76.012 to 101.864 um,
+edge, at x = 0, 42.518, 59.238 and 101.756 um. That leaves two pin-access
+channels 25.798 um wide, x = 16.72 to 42.518 um and x = 75.958 to 101.756 um,
 and each bank turns its pin edge toward one of them. The central band between
 the rows is 42.6 um high. The standard cells, among them the bank select, the
 write buffer, the rotators, the coefficient banks, the capture register and
@@ -902,7 +902,8 @@ utilization, counted as cell and macro area over the partition's area. The
 height is two bank rows and a band of about 42 um, chosen so that the pins of
 both bank rows fall on the routing grid. The width then follows from the
 synthesized cells and the banks, rounded up to whole pairs of sites. The
-partition floorplan with the RTL of commit 6d33b79 gives these figures:
+partition floorplan with the RTL of commit 260106b (run part-15) gives these
+figures:
 
 .. list-table::
    :header-rows: 1
@@ -912,11 +913,11 @@ partition floorplan with the RTL of commit 6d33b79 gives these figures:
    * - Eight banks, 8 x 16.72 x 84
      - 11,235.8
    * - Synthesized cells
-     - 2,247.2
+     - 2,237.6
    * - Total
-     - 13,483.0
-   * - Partition, 118.584 x 210.6
-     - 24,973.8
+     - 13,473.4
+   * - Partition, 118.476 x 210.6
+     - 24,951.0
    * - Utilization
      - 54.0%
 

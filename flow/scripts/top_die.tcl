@@ -25,12 +25,12 @@ proc snap_down {value grid} {
   return [expr {int(floor(double($value) / $grid)) * $grid}]
 }
 
-# Lay out the regions from west to east and from south to north. The partition's width is an odd
-# number of half M5 pitches, so the step from one partition to the next is rounded up to the
-# grid: every copy then has its north pins on M5 tracks.
+# Lay out the regions from west to east and from south to north. The partition's width is not a
+# whole number of M5 pitches, so the step from one partition to the next is rounded down to the
+# grid: every copy then has its north pins on M5 tracks, and no channel is wider than TOP_CHANNEL.
 set channel [snap_down [expr {round($::env(TOP_CHANNEL) * $dbu)}] $x_grid]
 set first_x [snap_up [expr {round($::env(TOP_WEST_REGION) * $dbu) + $channel}] $x_grid]
-set step [snap_up [expr {$part_width + $channel}] $x_grid]
+set step [snap_down [expr {$part_width + $channel}] $x_grid]
 set channel [expr {$step - $part_width}]
 set east_start [expr {$first_x + 4 * $step}]
 set die_width [snap_up [expr {$east_start + round($::env(TOP_EAST_REGION) * $dbu)}] 432]
