@@ -11,7 +11,7 @@ CHECK_OPENROAD  = $(CHECK_PIN) openroad -no_init -no_splash -threads $(CHECK_THR
 # Layouts: the routed ones once they exist, else the placed ones. Give other files on the command
 # line, for example CHECK_PART_DEF=build/kvc_part/def/5_route.def.
 first_file      = $(firstword $(wildcard $(1)) $(lastword $(1)))
-CHECK_PART_DEF ?= $(call first_file,$(abspath build/kvc_part/def/6_final.def build/kvc_part/def/3_5_place_dp.def))
+CHECK_PART_DEF ?= $(call first_file,$(abspath build/kvc_part/final.def build/kvc_part/def/3_5_place_dp.def))
 CHECK_TOP_DEF  ?= $(call first_file,$(abspath build/kvc_top/final.def build/kvc_top/placed.def))
 CHECK_PART_ABSTRACT ?= $(abspath build/kvc_top/views/kvc_part.lef)
 CHECK_PART_SYNTH    ?= $(abspath build/kvc_part/synth/kvc_part.v)

@@ -8,6 +8,9 @@ read_db $::env(PART_DB)
 source [file join [file dirname [info script]] cut_resistance.tcl]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set spef $::env(PART_VIEWS)/kvc_part_$::env(PART_VIEW_CORNER).spef
+write_spef $spef
+read_spef $spef
 
 # Read the constraints without driving cells, which would count into every arc, against the
 # built tree; the model holds the tree's own latency, none from outside the partition.
