@@ -405,6 +405,95 @@ sign-off fails. Excerpts are in ``kvc_top_signoff.txt``. Sign-off counts each
 partition with its own run's power: 252 mW in all, 244 mW of it in macros,
 and the drop at the bumps stays at 1.12% against the limit of 2%.
 
+Outline at 3:1 and the partition's new layout (top-13 to top-17)
+----------------------------------------------------------------
+
+The die of top-12 was 649.7 x 231.1 um, 2.81:1, outside the outline check's
+window around the specified 3:1. The west region grew from 25 to 41 um and the
+east region from 90 to 118 um. The first run with the wider die (top-13, with
+the views of partition run part-14) stopped at global routing:
+
+::
+
+  Clock tree: built slow  setup wns  -1.065 tns   -4.514  hold wns  -0.071 tns  -20.797
+  Endpoint: u_part3 (rising edge-triggered flip-flop clocked by clk)
+                       -1419.56 -272.11   library setup time
+                                -978.32   slack (VIOLATED)
+
+The partition, whose functional mode now holds ``scan_en`` at 0, no longer
+repairs the scan enable's setup, and its view asks 1.4 ns at that pin. The top's
+functional mode now holds ``scan_en`` and ``test_mode`` at 0 as well, and its
+flow leaves them free for hold repair from the tree on. Top-14 then met timing
+at global routing (+91 ps), and its power plan laid new bumps, whose feed
+points went into the sign-off configuration.
+
+With the views of the passing partition (part-15) the die came out at
+693.36 um with 12.036 um channels (top-15): rounding the step between
+partitions up to the M5 grid made the channels wider than the specified
+12 um. The step is now rounded down, which gives 11.988 um channels and a die
+of 692.928 x 231.12 um, 3.0:1 (top-16). Top-16 passed its whole sign-off, but
+flat timing failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flat timing, SS, functional
+     - top-16
+     - top-17
+   * - Setup WNS
+     - -21.7 ps (notify through four feedthroughs to ``req_ready``)
+     - +18.5 ps
+   * - Hold WNS
+     - -6.7 ps (``u_part0``'s coefficient registers)
+     - +26.6 ps
+   * - Partition registers against the top's launch register
+     - 211 ps later
+     - balanced
+
+The partition's views had been written after extraction without reading its
+result, so they carried no wire delay: a feedthrough's arc read 33 ps where the
+flat design spends about 85 ps, and the clock-tree path was short, so the
+balance step put six delay buffers (200 ps) ahead of the partitions. With the
+extracted wires read into the views (clock-tree path 255 ps at SS), the
+balance moved the top's own groups to the partitions instead
+(``Balance: after slow partitions 526.2 ... register_middle 528.4``).
+
+Final layout and sign-off (top-17)
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Die
+     - 692.928 x 231.12 um, 160,150 um2, 3.0:1; channels 11.988 um
+   * - Cells, placed
+     - 33,063 (18,324 synthesized), 4,713 um2; 75,611 cells over both levels
+       in sign-off's count, 127,141 in the project's (4 x 23,095 + 34,761)
+   * - Router violations, DRC
+     - 0, 0
+   * - Sign-off setup slack, SS / TT / FF
+     - +73.2 ps / +230.7 ps / +314.5 ps
+   * - Sign-off hold slack, SS / TT / FF
+     - +37.0 ps / +23.3 ps / +13.2 ps
+   * - Clock latency, skew, slew, port skew
+     - 501 ps, 79 ps, 30 ps, 29 ps
+   * - Static IR drop, power
+     - 1.17% of 2%, 257 mW (the SRAMs' share from the stated macro power)
+   * - Mutants, coverage
+     - 90% and 95% control; 99.2% lines, 98.8% branches
+   * - Flat timing, SS / FF, functional
+     - setup +18.5 ps / +307.0 ps, hold +26.6 ps / +9.6 ps
+   * - Flat timing, SS / FF, shift
+     - setup +455.0 ps / +475.9 ps, hold +30.5 ps / +9.6 ps
+
+The whole sign-off (``--record``, 19 minutes) passed: SIGNOFF PASS, 29 checks,
+levels included. Excerpts are in ``kvc_top_signoff.txt`` and
+``flat_timing.txt``. Timing through the SRAMs rests on their typical-only
+views with a 10% derate and is an estimate to that extent, and so is the power
+of the SRAMs.
+
 Open points
 -----------
 
@@ -417,8 +506,9 @@ Open points
 * The abstract's obstructions are cut back to the outline in the top's copy
   of the LEF, which sign-off takes; the partition's M5 supply straps still
   reach 23 nm past its edge in its layout.
-* Timing is by the partition's Liberty views, not flat; hold inside the
-  partition and across its edge was not checked flat.
+* Sign-off times the top by the partition's Liberty views. The project's flat
+  timing checks both levels together at SS and FF in both modes; the typical
+  corner is not timed flat.
 * The flow repairs hold at two corners only; the typical corner is seen only
   by sign-off.
 * The repair buffers nets into and over the partitions for sharper edges

@@ -24,3 +24,8 @@ part-12,kvc_part,detailed route,-0.054,-0.079,0.003,,2,,RTL: no clock gate enabl
 part-13,kvc_part,sign-off,-0.120,-0.273,,,0,,further router call closed the route; sign-off: 16 setup endpoints and 5 outputs on station wires; 8 slew misses
 part-14,kvc_part,ECO,-0.125,-0.485,0.007,,0,,extraction with the vias' resistance: flow's timer -133.5 ps like sign-off; ECO could not mend the long station wires
 part-15,kvc_part,sign-off,0.004,0.000,0.010,,0,3498,stations in their pins' rows; SIGNOFF PASS; recorded
+top-13,kvc_top,clock tree,-1.065,-4.514,-0.071,,,,die widened to 3:1; part-14 views ask 1.4 ns setup at scan_en; stopped at global route
+top-14,kvc_top,ECO,0.092,0.000,0.013,0,0,,scan_en and test_mode held at 0 in functional mode; new bumps into the sign-off configuration
+top-15,kvc_top,GDS,0.080,0.000,0.007,0,0,,part-15 views; channels 12.036 um over the limit; sign-off stopped
+top-16,kvc_top,sign-off,0.093,0.000,0.015,0,0,4814,step rounded down: channels 11.988 um; SIGNOFF PASS; flat timing -21.7 ps setup and -6.7 ps hold (views without wires)
+top-17,kvc_top,sign-off,0.073,0.000,0.013,0,0,4713,views read their extracted wires; SIGNOFF PASS; flat timing passes at SS and FF in both modes; recorded
