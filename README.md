@@ -12,48 +12,81 @@ partition (`kvc_part`) and a top level (`kvc_top`), 37 SRAMs in all.
 
 ## Status
 
-The design is not signed off. Both levels have been routed to GDS and run
-through the whole sign-off once. The partition passes 26 of its 28 checks,
-DRC and LVS among them, and misses setup at the slow and typical corners
-(`signoff/pending` lists each miss with its figure). The top's whole
-sign-off ends SIGNOFF OPEN: 28 checks pass, and only `levels` stays open
-until the partition passes. The RTL is not frozen yet, because the partition's setup miss needs
-one more RTL change: four clock gates take their enables straight from input
-pins and miss by up to 171 ps once the clock tree is built.
+Both levels are signed off. From one build of the committed files, the
+partition's whole sign-off ends SIGNOFF PASS (run part-15, 27 checks) and the
+top's ends SIGNOFF PASS with the partition's run counted in `levels` (run
+top-17, 29 checks). The project's own checks pass on the routed layouts: flat
+timing across both levels with extracted parasitics at SS and FF in both
+modes, the SLVT share, the outline, channels and cell count, the bus plan
+station for station, the scan shift through all 12 chains, and the four-state
+check after reset. `signoff/pending` is empty.
+
+RTL freeze is declared with the RTL of commit 260106b, the last RTL change,
+which its commit message ties to the partition's sign-off slack report. From
+here on an RTL change names its reason from a report, a review or a failing
+test in its commit.
+
+At the 54% starting utilization the partition's floorplan (run part-15) gives
+a core and die of 118.476 x 210.6 um, 24,951.0 um2 (banks 11,235.8 um2 and
+synthesized cells 2,237.6 um2). The top's die is 692.928 x 231.12 um,
+160,149.5 um2. These outlines are not yet among the locked limits.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner (SS, 0.63 V, 100 C, 5% OCV) | 1.0 GHz, setup slack >= 0 | partition -171 ps; top +80 ps | whole sign-off: partition run part-10, top run recorded in `runs/signoff.csv` |
-| hold, fast corner | >= 0 | partition +1 ps; top +14 ps | same sign-off runs |
-| gather latency | at most 18 cycles | 16 cycles | bench run workload |
-| token spacing | 16/N cycles with N = 4 | 4 cycles, no gap inside a gather | bench run workload |
+| core clock, slow corner (SS, 0.63 V, 100 C, 5% OCV) | 1.0 GHz, setup slack >= 0 | partition +3.9 ps; top +73.2 ps; flat +18.5 ps | sign-off part-15 and top-17; flat timing of top-17 |
+| hold, fast corner | >= 0 | partition +9.6 ps; top +13.2 ps; flat +9.6 ps | same runs |
+| scan shift, 100 MHz | setup and hold >= 0 | flat setup +455 ps, hold +9.6 ps; 12 chains shift | flat timing and scan shift check of top-17 |
+| gather latency | at most 18 cycles | 16 cycles, RTL and both netlists | bench run workload; sign-off `gatesim` of top-17 |
+| token spacing | 16/N cycles with N = 4 | 4 cycles, no gap inside a gather, RTL and both netlists | same runs |
 | append visible to gathers | from t+6 | from t+0 (t+6 for a sink) | bench runs workload and sinks |
 | coefficient rewrite | at most 80 cycles | 69 cycles | unit test of the phase engine |
 | rotators per partition | 2 to 4 | 4 | RTL |
-| cells, partition and top | about 22,000 and 16,000 (estimates) | partition 14,722 synthesized, 23,422 routed; top 18,319 synthesized, 41,606 routed (16,100 of them repair buffers) | sign-off `size` and `placement` |
-| partition utilization | 54% at the start | 54% core sizing, 60.0% routed | partition flow, sign-off |
-| outline | near 3:1, west to east | 649.7 x 231.1 um, 2.81:1 | top floorplan, outline check (fails its 5% window) |
-| SLVT share | at most 32% of cells | 0% | SLVT check on the placed layouts |
-| static IR drop | 1% partition, 2% top | 0.38% partition, 1.12% top | sign-off `ir` |
-| mutants | 85% of 30, 70% of 20 control | top 28/30 and 19/20; partition 27/30 and 14/20 | sign-off `mutants` |
+| cells | about 104,000 placed; estimates 22,000 a partition and 16,000 top | 127,141: partition 23,095 (14,620 synthesized), top 34,761 (18,324 synthesized) | project cell count of top-17 and part-15 |
+| partition utilization | 54% at the start | 54.0% at the start, 59.4% routed | partition floorplan, sign-off `placement` of part-15 |
+| outline | near 3:1, west to east; channels at most 12 um | 692.928 x 231.12 um, 3.0:1; channels 11.988 um | outline check of top-17 |
+| SLVT share | at most 32% of cells | 0% | SLVT check of the routed layouts |
+| static IR drop | 1% partition, 2% top | 0.28% partition, 1.17% top | sign-off `ir` of part-15 and top-17 |
+| mutants | 85% of 30, 70% of 20 control | top 90% and 95%; partition 90% and 75% | sign-off `mutants` |
 | line and branch coverage | 90% | top 99.2% and 98.8%; partition 100% | sign-off `coverage` |
-| protocol models | pass in under 5 minutes each | pass, 142 s and 139 s | `make model` |
+| protocol models | pass in under 5 minutes each | pass, 138 s and 137 s | `make model` |
 
-Timing figures that cross an SRAM rest on the macros' typical-only views and
-are estimates. The figures come from the layouts built from the RTL of
-commit da48dcf, the flow files of this commit, and the runs named in
-`runs/runs.csv`. Flat timing across both levels with extracted parasitics has
-not been run yet (`make flat-timing` needs the routed partition's SPEF).
+Timing and power figures that rest on an SRAM use the macros' typical-only
+views (with a 10% timing derate) and are estimates. The layouts were built
+from the RTL of commit 260106b and the flow files of this commit;
+`runs/runs.csv` lists every run, and `runs/` holds the run records, the
+sign-off and flat timing excerpts and the layout pictures.
+
+What was not checked, or only in part:
+
+- Flat timing covers the slow and fast corners; the typical corner is timed
+  by sign-off alone, level by level.
+- The four-state check and the bench change the reset pins only at clock
+  edges, so the asynchronous side of the reset synchronizers is not simulated
+  (design review case C3).
+- The wrap-hazard guard cannot fire at the ports under the present timing. It
+  is tested in the write scheduler's unit test and ordered by the pipeline
+  model, not by a top-level run.
+- The cell count is 22% above the requirements' estimate of 104,000: clock
+  tree, port, repair and hold buffers add 66% to the 76,804 synthesized cells.
 
 ## Using the repository
 
+`make signoff` builds both levels from a clean checkout to GDS, runs each
+level's whole sign-off in turn (the partition first, since the top's `levels`
+check reads its run) and then the project's own checks (`make checks`). It
+takes about an hour on this machine, and a whole sign-off needs up to 36 GB.
 `make ci` runs what continuous integration runs (`bash .ci/run` wraps it):
 sign-off's function checks of both levels, the partition through placement,
 its equivalence with the RTL, the floorplan and scan check, and the early
 sign-off of both levels. `make help` lists the other targets: `make model` for
 the protocol models, `make cases` for the test inputs, `make unit` and
-`make xcheck` for the simulator runs, `make checks` for the project's own
-checks, and the flow targets of both levels (`part-signoff`, `top-all`).
+`make xcheck` for the simulator runs, and the flow targets of both levels
+(`part-signoff`, `top-all`, `top-signoff`). Hand-off views are under
+`build/`: the top GDS (`kvc_top/final.gds`), the partition's LEF abstract
+and Liberty views of three corners (`kvc_part/views`), both levels' netlists
+and each sign-off run's SPEF (`signoff_kvc_part/parasitics`,
+`signoff_kvc_top/parasitics`); the constraints are in `constraints/` and the
+bus plan and partition budgets in `doc/`.
 
 The project needs these tools, installed on the machine:
 
