@@ -259,7 +259,35 @@ top-bumps-check: $(TOP_STAMPS)/floorplan.done
 top-signoff: $(TOP_STAMPS)/gds.done
 	mkdir -p build && flock build/signoff.lock signoff run signoff/$(TOP).toml --out build/signoff_$(TOP)
 
-top-all: top-gds top-routed-picture top-bumps-check
+# Hand-off views of the block: abstract, one timing view a corner (each in a session of its own),
+# netlist, each corner's SPEF, the GDS and the constraints. The views' constraints leave out the
+# driving cells and the functional case analysis, as the partition's do.
+TOP_HANDOFF := $(TOP_BUILD)/handoff
+$(eval $(call top_key,handoff,$(TOP_STAMPS)/gds.key flow/scripts/top_handoff.tcl flow/scripts/cut_resistance.tcl \
+  constraints/$(TOP).sdc constraints/$(TOP)_shift.sdc,))
+.PHONY: top-handoff
+top-handoff: $(TOP_STAMPS)/handoff.done
+$(TOP_STAMPS)/handoff.done: $(TOP_STAMPS)/handoff.key $(TOP_STAMPS)/gds.done
+	rm -rf $(TOP_HANDOFF)
+	mkdir -p $(TOP_HANDOFF)
+	grep -v -e set_driving_cell -e set_case_analysis constraints/$(TOP).sdc > $(TOP_HANDOFF)/kvc_top_views.sdc
+	@for corner in slow typical fast ; do \
+	  case $$corner in \
+	    slow) libs="$(TOP_SLOW_CELLS) $(TOP_SRAM_LIBS) $(TOP_VIEWS)/kvc_part_slow.lib" ;; \
+	    typical) libs="$(TOP_TYPICAL_CELLS) $(TOP_SRAM_LIBS) $(TOP_VIEWS)/kvc_part_typical.lib" ;; \
+	    fast) libs="$(TOP_FAST_CELLS) $(TOP_SRAM_LIBS) $(TOP_VIEWS)/kvc_part_fast.lib" ;; \
+	  esac ; \
+	  PLATFORM_DIR=$(TOP_PLATFORM) TOP_HANDOFF_DB=$(TOP_ECO)/6_final.odb TOP_HANDOFF_DIR=$(TOP_HANDOFF) \
+	    TOP_HANDOFF_SDC=$(TOP_HANDOFF)/kvc_top_views.sdc TOP_HANDOFF_CORNER=$$corner TOP_HANDOFF_LIBS="$$libs" \
+	    $(TOP_LAYPNR) flow/scripts/top_handoff.tcl > $(TOP_HANDOFF)/views_$$corner.log 2>&1 \
+	    || { tail -20 $(TOP_HANDOFF)/views_$$corner.log ; exit 1 ; } ; \
+	  grep -h '^Hand-off:' $(TOP_HANDOFF)/views_$$corner.log ; \
+	done
+	cp $(TOP_BUILD)/final.gds constraints/$(TOP).sdc constraints/$(TOP)_shift.sdc $(TOP_HANDOFF)/
+	cp $(abspath build/kvc_part/final.v) $(TOP_HANDOFF)/kvc_part.v
+	touch $@
+
+top-all: top-gds top-routed-picture top-bumps-check top-handoff
 
 top-clean:
 	rm -rf $(TOP_BUILD)
