@@ -81,12 +81,12 @@ its equivalence with the RTL, the floorplan and scan check, and the early
 sign-off of both levels. `make help` lists the other targets: `make model` for
 the protocol models, `make cases` for the test inputs, `make unit` and
 `make xcheck` for the simulator runs, and the flow targets of both levels
-(`part-signoff`, `top-all`, `top-signoff`). Hand-off views are under
-`build/`: the top GDS (`kvc_top/final.gds`), the partition's LEF abstract
-and Liberty views of three corners (`kvc_part/views`), both levels' netlists
-and each sign-off run's SPEF (`signoff_kvc_part/parasitics`,
-`signoff_kvc_top/parasitics`); the constraints are in `constraints/` and the
-bus plan and partition budgets in `doc/`.
+(`part-signoff`, `top-all`, `top-signoff`). `make top-all` also writes the
+hand-off views into `build/kvc_top/handoff`: the merged GDS, the block's LEF
+abstract, its Liberty timing model at the slow, typical and fast corners, the
+netlists of both levels, the SPEF of each corner and the constraints of both
+modes. The partition's own views are in `build/kvc_part/views`, and the bus
+plan with the partition budgets in `doc/`.
 
 The project needs these tools, installed on the machine:
 
