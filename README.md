@@ -21,6 +21,12 @@ modes, the SLVT share, the outline, channels and cell count, the bus plan
 station for station, the scan shift through all 12 chains, and the four-state
 check after reset. `signoff/pending` is empty.
 
+A clean clone built everything with `make signoff`. Its partition sign-off
+passed, and its top sign-off failed only on a stale row of `signoff/pending`,
+which commit 892d3f9 removed; the top's sign-off and the project's checks then
+passed in that same build, and sign-off's `record` found every recorded figure
+reproduced (21 of the partition's and 23 of the top's).
+
 RTL freeze is declared with the RTL of commit 260106b, the last RTL change,
 which its commit message ties to the partition's sign-off slack report. From
 here on an RTL change names its reason from a report, a review or a failing
