@@ -70,7 +70,8 @@
       "+test=reset_min",
       "+test=registers",
       "+test=rotation",
-      "+test=admission"
+      "+test=admission",
+      "+test=reset_async"
     ],
     "timescale": "1ns/1ps"
   },

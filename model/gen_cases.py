@@ -39,6 +39,7 @@ GATHER_EMPTY = 4
 APPEND_EVICT = 1
 APPEND_BOUND = 2
 APPEND_QUIET = 4
+APPEND_SINK = 8
 
 HEADER_WORKLOAD = 1
 
@@ -307,6 +308,8 @@ class Case:
         self.model.append_token(layer, token)
         self.note_settling(layer)
         flags = APPEND_EVICT if outcome == "evict" else 0
+        if outcome == "sink":
+            flags |= APPEND_SINK
         if bound:
             flags |= APPEND_BOUND
         if quiet is not None:
@@ -325,8 +328,10 @@ class Case:
         self.cycle_estimate += 4
         return self.command(OP_BEAT, (layer, address, int(first)), after, touches, overlap)
 
-    def gather(self, layer, after=None, tight=False, probe=None, overlap=False):
-        beats = self.model.gather(layer)
+    def gather(self, layer, after=None, tight=False, probe=None, overlap=False, snapshot=None):
+        """Gather a layer. snapshot, taken with self.model.gather(layer) earlier, gives the expected
+        beats of a gather that is accepted before the appends generated since then."""
+        beats = self.model.gather(layer) if snapshot is None else snapshot
         start = self.expected_entries(beats)
         self.note_settling(layer)
         flags = 0
@@ -545,6 +550,39 @@ def run_workload(case):
             else:
                 last_gather[layer] = case.gather(layer, after=on_event(append, probe), probe=probe)
 
+    # Decode steps in which gathers stream back to back while the next layers append. Every
+    # window is full, so every append evicts. A gather presented by a_prev + max(8, beats_prev)
+    # must then be accepted in that cycle unless it waits for its own layer's append (interface
+    # section Gather request, subsection Waits of a gather): appends of other layers, and their
+    # coefficient rewrites, must not delay it.
+
+    # The next layer's evicting append starts when the current gather is accepted, and its gather
+    # follows while the current one streams. Layers 1, 5 and 7 follow gathers of 144 beats or
+    # more, which outlast the append, so their gathers must follow without a gap. For layers 2, 3
+    # and 6, which follow shorter gathers, the gather is presented three cycles after the evicting
+    # beat 3, while the rewrite holds it, and waits for its own append.
+    case.mark("decode step 4: the next layer appends while a gather streams")
+    previous = None
+    for layer in range(8):
+        held = layer in (2, 3, 6)
+        append = case.append(layer, after=on_event(last_gather[layer] if previous is None else previous),
+                             hold_beat=3 if held else 0)
+        if held:
+            gather = case.gather(layer, after=on_hold(append, 3), overlap=True)
+        else:
+            gather = case.gather(layer, after=on_event(append))
+        last_gather[layer] = previous = gather
+
+    # Appends run two layers ahead of the gathers: while the gather of layer L+1, whose own
+    # append is done, is due, the evicting append of layer L+2 waits for or runs its rewrite.
+    for step in (5, 6):
+        case.mark("decode step %d: appends run ahead of the gathers" % step)
+        appends = {layer: case.append(layer, after=on_event(last_gather[layer])) for layer in (0, 1)}
+        for layer in range(8):
+            last_gather[layer] = case.gather(layer, after=on_event(appends[layer]))
+            if layer + 2 < 8:
+                appends[layer + 2] = case.append(layer + 2, after=on_event(last_gather[layer + 2]))
+
     # One round of back-to-back gathers
     case.mark("back-to-back gathers of all layers", after=on_idle(2))
     for index, layer in enumerate([0, 6, 4, 2, 1, 7, 5, 3, 6, 0]):
@@ -694,6 +732,23 @@ def run_wrap(case):
         case.append(6, after=on_start(gather, delay))
         case.append(6)
         case.gather(6, after=on_idle(0))
+
+    # A gather of a layer in flight while the layer evicts (interface section Where requests meet,
+    # Evicting append and a gather of its layer in flight). The append spaces its beats by `gap`
+    # cycles, and the gather is presented from gap + 1 cycles before to the cycle in which the
+    # evicting beat 3 is first presented (h3), so it is accepted before the append holds beat 3. It
+    # returns the old window with the old coefficients while the token is written into the slot
+    # of the oldest token, which the gather reads first: the situation of the wrap-hazard guard.
+    # The next gather, presented at h3 + 3 while beat 3 is held, waits for the append and returns
+    # the new window with the new coefficients. Layer 2 streams 72 tokens, so its gather is still
+    # reading the layer's slots when the bank write comes.
+    case.mark("gathers in flight while their layer evicts", after=on_idle(2))
+    for layer, gap in [(2, 1), (0, 3), (3, 0)]:
+        for k in range(gap + 2):
+            old = case.model.gather(layer)
+            append = case.append(layer, after=on_idle(0), gap=gap, hold_beat=2)
+            case.gather(layer, after=on_hold(append, k), overlap=True, snapshot=old)
+            case.gather(layer, after=on_hold(append, gap + 4), overlap=True)
     case.end()
 
 
@@ -1399,6 +1454,144 @@ def run_rotation(case):
     case.end()
 
 
+def run_reset_async(case):
+    offsets = (50, 250, 500, 750, 950)
+    kinds = ("core", "register", "both")
+
+    def pulse(delay, fall, rise, extra=0):
+        # Hold a pin low from `fall` thousandths into clk cycle `delay` for at least 8 periods, and
+        # raise it `rise` thousandths into its last cycle. The result is (delay, fall, span, rise).
+        duration = 8000 + 1000 * extra + (rise - fall) % 1000
+        end = 1000 * delay + fall + duration
+        return delay, fall, end // 1000 - delay, end % 1000
+
+    def reset(core=None, register=None, after=None):
+        args = [0, 0, 0, 0, 1, 0, 0, 0, 0]
+        if core is not None:
+            args[2], args[5], args[0], args[6] = core
+            case.model.core_reset()
+            case.clear_state = {}
+        if register is not None:
+            args[3], args[7], args[1], args[8] = register
+        case.cycle_estimate += 60 + sum(args[:4])
+        index = case.command(OP_RESET, args, after, overlap=True)
+        if core is not None:
+            case.forget_history()
+        return index
+
+    def pulses(kind, delay, fall, rise, extra, shift):
+        core = pulse(delay, fall, rise, extra) if kind != "register" else None
+        register = None
+        if kind == "register":
+            register = pulse(delay, fall, rise, extra)
+        elif kind == "both":
+            register = pulse(max(0, delay + shift), offsets[(offsets.index(fall) + 2) % 5],
+                             offsets[(offsets.index(rise) + 1) % 5], extra)
+        return dict(core=core, register=register)
+
+    def traffic(after):
+        case.configure(0, 0, 16, 1, after=after)
+        case.configure(1, 64, 4, 0)
+        fill_layer(case, 0, 10, after=on_idle(0))
+        fill_layer(case, 1, 4)
+
+    standard_setup(case)
+
+    # Cut traffic with each reset alone and both, at every offset. A gather streams, an evicting
+    # append runs and a register write is in flight, and accesses follow in the first cycle after.
+    case.mark("asynchronous resets in mid-traffic", after=on_idle(2))
+    traffic(on_idle(0))
+    for index in range(30):
+        kind = kinds[index % 3]
+        step = index // 3
+        fall = offsets[step % 5]
+        rise = offsets[(2 * step + index) % 5]
+        extra = 0 if step < 5 else (1, 3, 6, 12, 20)[step - 5]
+        delay = 12 + (7 * index) % 29
+        address = reg_base(5 + index % 3)
+        old = case.model.staged_base[5 + index % 3]
+        new = (0x40 + 9 * index) & 0x1FF
+        case.mark("mid-traffic %s reset %d" % (kind, step), after=on_idle(2))
+        gather = case.gather(0)
+        case.append(1, gap=2, after=on_start(gather, 0))
+        pulse_index = reset(after=on_start(gather, 0),
+                            **pulses(kind, delay, fall, rise, extra, (-5, -1, 0, 2, 6)[step % 5]))
+        case.write(address, new, after=on_start(pulse_index, delay - 8 + index % 12), order=index % 3,
+                   lead=1, responses=ALL_OKAY if kind == "register" else OKAY_OR_SLVERR, apply=False,
+                   overlap=True)
+
+        # Access every port in the first cycle after the reset
+        case.read(REG_ID, after=on_event(pulse_index), overlap=True)
+        case.read(reg_length(0), overlap=True)
+        case.read(reg_sinks(0), overlap=True)
+        case.read(REG_STATUS, overlap=True)
+        case.gather(0, after=on_event(pulse_index), overlap=True)
+        case.beat(2, case.random.getrandbits(512), False, after=on_event(pulse_index), overlap=True)
+        case.append(2, overlap=True)
+
+        # Settle the write, then refill and check the windows
+        case.read(address, after=on_idle(0), alternative=new, mask=km.MASK32)
+        case.write(address, old)
+        if kind != "register":
+            traffic(on_idle(0))
+        case.gather(0, after=on_idle(0))
+        case.gather(1)
+
+    # Cut a register transfer in every clk cycle and at every offset, through the address alone, the
+    # data alone, the accept, the core access and a held response, and the same for a read
+    case.mark("asynchronous resets in each cycle of a register transfer", after=on_idle(2))
+    transfers = (("write, address first", dict(order=1, lead=2, bready_delay=2)),
+                 ("write, data first", dict(order=2, lead=1)),
+                 ("read", dict(rready_delay=2)))
+    count = 0
+    for kind in kinds:
+        for name, options in transfers:
+            case.mark("%s reset in each cycle of a %s" % (kind, name), after=on_idle(2))
+            for step in range(24):
+                for position, fall in enumerate(offsets):
+                    count += 1
+                    rise = offsets[(step + 2 * position) % 5]
+                    extra = 2 if count % 7 == 0 else 0
+                    shift = (0, 1, -1, 3, -3)[(step + position) % 5]
+                    old = case.model.frequency[9]
+                    new = (0x01010101 * (count % 200 + 1) + 0x5A) & km.MASK32
+                    responses = ALL_OKAY if kind == "register" else OKAY_OR_SLVERR
+                    if name == "read":
+                        transfer = case.read(REG_ID, after=on_idle(1), responses=responses, **options)
+                    else:
+                        transfer = case.write(reg_frequency(9), new, after=on_idle(1), responses=responses,
+                                              apply=False, **options)
+                    pulse_index = reset(after=on_start(transfer, 0),
+                                        **pulses(kind, step, fall, rise, extra, shift))
+                    case.read(REG_ID, after=on_event(pulse_index), overlap=True)
+                    if kind != "register" and position == 0:
+                        case.gather(0, after=on_event(pulse_index), overlap=True)
+                    if name != "read":
+                        case.read(reg_frequency(9), after=on_idle(0), alternative=new, mask=km.MASK32)
+                        case.write(reg_frequency(9), old if kind == "register" else 0)
+
+    # Cut a table read that waits for a rewrite with each reset. The next access must get its own
+    # response and not that of the table read.
+    case.mark("asynchronous resets while a table read waits for a rewrite", after=on_idle(2))
+    case.write(REG_TABLE_ADDRESS, 0, after=on_idle(0))
+    previous = "core"
+    for index, kind in enumerate(("register", "core", "both", "register", "core", "both")):
+        if previous != "register":
+            case.configure(1, 64, 4, 0, after=on_idle(0))
+            fill_layer(case, 1, 4, after=on_idle(0))
+        append = case.append(1, hold_beat=3, after=on_idle(2))
+        read = case.read(REG_TABLE_READ_LOW, after=on_hold(append, 4),
+                         responses=ALL_OKAY if kind == "register" else OKAY_OR_SLVERR)
+        fall = offsets[index % 5]
+        pulse_index = reset(after=on_start(read, 0),
+                            **pulses(kind, 10 + 5 * index, fall, offsets[(index + 3) % 5], index % 2, 2))
+        case.read(REG_ID, after=on_event(pulse_index), overlap=True)
+        case.read(REG_TABLE_READ_LOW, after=on_idle(0))
+        case.gather(1, after=on_idle(0))
+        previous = kind
+    case.end()
+
+
 RUNS = [
     ("workload", run_workload),
     ("back_to_back", run_back_to_back),
@@ -1411,6 +1604,7 @@ RUNS = [
     ("registers", run_registers),
     ("rotation", run_rotation),
     ("admission", run_admission),
+    ("reset_async", run_reset_async),
 ]
 
 
