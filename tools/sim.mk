@@ -2,12 +2,15 @@
 
 SIM_THREADS ?= 4
 SIM_BUILD   := build/sim
-SIM_RUNS    := workload back_to_back evict wrap sinks clear reset_traffic reset_min registers rotation admission
+SIM_RUNS    := workload back_to_back evict wrap sinks clear reset_traffic reset_min registers rotation admission \
+               reset_async
+SIM_RANDOM_RUNS  := reset_async
+SIM_RANDOM_SEEDS := 1 2 3 4
 SIM_MODELS  := $(wildcard tb/models/*.v)
 SIM_RTL     := $(wildcard rtl/*.v)
 POPPY       := poppy sim --threads $(SIM_THREADS) --timescale 1ns/1ps
 
-.PHONY: unit bench-4state xcheck
+.PHONY: unit bench-4state bench-random xcheck
 
 # Unit tests of the partition, the rotator, the phase engine, the registers and the write scheduler
 unit:
@@ -32,6 +35,17 @@ bench-4state:
 	    > $(SIM_BUILD)/bench_$$run.log 2>&1 || { tail -20 $(SIM_BUILD)/bench_$$run.log ; exit 1 ; } ; \
 	  grep -E '^(FIGURE|BENCH)' $(SIM_BUILD)/bench_$$run.log ; \
 	done
+
+# Reset runs with kvc_top in two states from random start values
+bench-random:
+	@mkdir -p $(SIM_BUILD)
+	@for run in $(SIM_RANDOM_RUNS) ; do for seed in $(SIM_RANDOM_SEEDS) ; do \
+	  echo "bench-random: $$run, start values $$seed" ; \
+	  $(POPPY) --two-state=random:$$seed --two-state-module kvc_top --top kvc_tb $(SIM_RTL) $(SIM_MODELS) \
+	    tb/kvc_tb.sv +test=$$run +period_ns=1.0 > $(SIM_BUILD)/random_$${run}_$$seed.log 2>&1 \
+	    || { tail -20 $(SIM_BUILD)/random_$${run}_$$seed.log ; exit 1 ; } ; \
+	  grep -E '^BENCH' $(SIM_BUILD)/random_$${run}_$$seed.log ; \
+	done ; done
 
 # Control outputs known after both resets, from an unknown start
 xcheck:
