@@ -5,11 +5,14 @@ The plan was reviewed before any design work by reviewers who had no part in
 it and had only the requirements and the plan. They worked concrete cases
 through it and reported the faults they could show. Cases R1 to R9 come from
 that review. Cases C1 to C6 come from a second review of the same kind, held
-on the plan as changed. Every case is fixed in the plan.
+on the plan as changed. Cases D1 to D5 come from a review of the design as
+signed off in runs part-15 and top-17, and cases P1 to P3 from a review of the
+plan as changed for D1, held on the requirements and the plan only.
 
 Tests are the testbench's runs, selected by name with ``+test=NAME``:
 ``workload``, ``back_to_back``, ``evict``, ``wrap``, ``sinks``, ``clear``,
-``reset_traffic``, ``reset_min``, ``registers`` and ``rotation``. The
+``reset_traffic``, ``reset_min``, ``reset_async``, ``registers``,
+``rotation`` and ``admission``. The
 reference model's stimulus generator writes their cases, and the testbench
 checks every beat, every register response and the port timing against the
 model. The last column names the part of each run that covers the case, or
@@ -182,6 +185,97 @@ the case.
      - ``back_to_back``. The testbench fails a gather that had nothing else
        in its way and is not accepted at a_prev + max(8, beats_prev), and it
        measures the gaps between back-to-back streams.
+   * - D1
+     - In the workload run of the sign-off of top-17 a gather presented while
+       the previous one streamed started 79 cycles after its last beat. An
+       evicting append held ``req_ready`` low for gathers of every layer from
+       its ``last_wait`` through the 68-cycle rewrite and its bank write, so
+       in steady decoding every append of one layer stalled the stream of
+       another.
+     - serious
+     - An append holds only gathers of its own layer. The rewrite runs beside
+       gathers of other layers, whose coefficient reads win the SRAM port; a
+       finished row waits in a one-row buffer for a free cycle, and
+       acceptances are at least 10 cycles apart while a rewrite waits or runs.
+       ``req_ready`` stays a register (P2). The interface specification,
+       section Gather request, lists every wait of a gather and its bound.
+     - The workload run fails an unexplained gap or a wait past its bound and
+       reports ``gather_gap_cycles`` and the worst wait by cause. It failed
+       on the RTL of commit 260106b (33 gaps, worst 78 cycles). Gathers of a
+       layer in flight while it evicts in ``wrap``. Protocol models.
+   * - D2
+     - The top placed 34,761 cells from 18,324 synthesized, 16,100 of them
+       repair buffers, most of the hold buffers on the 512 append inputs,
+       because the ingress registers capture against a minimum input delay
+       of 0 at the mean clock arrival with 5% derate on about 500 ps of
+       latency.
+     - moderate
+     - The run record of the top's repair buffers lists them for each level
+       by cause and net class, with the clock-structure change for the port
+       registers. The specification, section Cell counts, gives each level's
+       synthesized, clock-tree, repair and physical cells from a named run.
+     - ``make repair-buffers`` on the routed layouts of both levels.
+   * - D3
+     - The bench and the four-state check changed ``rst_n`` and
+       ``reg_rst_n`` only at clock edges, so the synchronizers' asynchronous
+       side and a release close to an edge were never exercised.
+     - moderate
+     - None needed in the design. The bench drives the pins between edges.
+     - ``reset_async``: 1,116 resets, each alone and both together, at 0.05
+       to 0.95 of a period after an edge, at the minimum length and longer,
+       in mid-traffic and in each cycle of AXI writes and reads, in four
+       states and from random start states. It passes, and fails on copies
+       with a late ``req_ready``, a one-stage synchronizer or an AXI slave
+       that leaves idle in a core reset.
+   * - D4
+     - A committed timing excerpt named its logs by absolute paths of the
+       build machine.
+     - minor
+     - Committed excerpts, documents and script messages give paths
+       relative to the repository.
+     - A search of every committed file for the build machine's paths.
+   * - D5
+     - The routed picture of the partition showed its M6 straps and little
+       else.
+     - minor
+     - The pictures show the macros, each unit's cells in its own colour and
+       the bus rows and stations, with the straps hidden.
+     - The pictures in runs/ and at the head of the README.
+   * - P1
+     - The protocol models still gave the rewrite the coefficient SRAM's
+       port for its whole length, with a 3-cycle rewrite, so the port
+       sharing, the row buffer and the 10-cycle spacing were never exercised
+       and the stated results belonged to the old rules.
+     - serious
+     - Both models follow the new rules. The pipeline model runs the rewrite
+       at its real cadence, with the row buffer, the spacing and reads that
+       win, and checks that no row is lost, that the port is never read and
+       written at once and that no gather reads a mix of old and new rows.
+     - ``make model``, with selftests that remove the spacing, the buffer
+       and the evicting layer's hold. Its counterexample (a rewrite that ends
+       8 cycles after its last row) is a case in ``evict``.
+   * - P2
+     - A ``req_ready`` that selects the hold by ``req_layer`` in the same
+       cycle makes a path from an input pin to an output pin within one
+       cycle, 170 ps after the 400 ps on each side and the uncertainty.
+     - serious
+     - ``req_ready`` stays a register. While a layer is held, it rises only
+       for a request presented in the cycle before, whose layer then cannot
+       change. A request first presented in the cycle of its gapless
+       acceptance waits one cycle, a wait that the interface specification
+       names. The first global route with the combinational ready missed
+       setup on that path by 43 ps.
+     - Top timing at sign-off. The workload run classifies the one-cycle
+       wait.
+   * - P3
+     - The plan said that a rewrite ends at most 2 cycles after its last row
+       and lasts at most 70 cycles. A gather of another layer accepted just
+       before the last row is finished delays its write by 8 cycles, so the
+       rewrite lasts up to 76 cycles.
+     - minor
+     - The plan and the bounds of the gather's own-layer wait are corrected
+       (68 to 76 cycles, within the 80-cycle bound).
+     - Pipeline model (checks the 8-cycle bound). A case in ``evict``.
 
 Two points were not faults but are watched. The top's cell estimate had
 little margin once the frequency words, port buffers and hold buffers were

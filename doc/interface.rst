@@ -249,18 +249,20 @@ releases its beat 0, a few cycles before beat 0 is accepted:
 
 A token whose beat 3 is accepted in cycle t is in every gather of its layer
 accepted after cycle t, until it is evicted or the layer is cleared, and in no
-gather accepted in cycle t or earlier. For a token that is kept, ``req_ready``
-is 0 from before beat 3 is accepted until the token can be gathered, so no
-gather is accepted while the token is half written. Without other traffic the
-first gather can be accepted in cycle t+5 after a window token and in t+8
-after a sink, whose beats reach the sink store only after the four partition
-stations.
+gather accepted in cycle t or earlier. For a window token, no gather of its
+layer is accepted from before beat 3 is accepted until the token can be
+gathered, so no gather sees the token half written. For a sink, no gather of
+any layer is accepted meanwhile. Without other traffic the first gather can be
+accepted in cycle t+5 after a window token and in t+8 after a sink, whose
+beats reach the sink store only after the four partition stations.
 
 
 Gather request
 --------------
 
-A request for layer L accepted in cycle a returns the layer's window as of
+You keep a presented request, with ``req_valid``, ``req_layer`` and
+``req_tag``, stable until it is accepted. A request for layer L accepted in
+cycle a returns the layer's window as of
 cycle a: its count n window tokens, oldest first, then its sinks written S'
 sink tokens, sink 0 first. Window keys are rotated with the layer's
 coefficients as of cycle a. Sink keys are converted to BF16 without rotation.
@@ -270,25 +272,76 @@ Values pass unchanged.
 
 1. The core is in reset, or has left it and the ring controller is not idle
    yet.
-2. Fewer than 8 cycles have passed since the previous acceptance.
+2. Fewer than 8 cycles have passed since the previous acceptance, or fewer
+   than 10 while a coefficient rewrite is waiting or running.
 3. The previous gather's stream would not have finished, that is
    a < a_prev + beats_prev, where beats_prev = 4 * (n + S') or 1 when the
    gather was empty.
-4. An append's beat 3 has been released and its bank write has not finished,
-   or an evicting append is waiting for or doing its coefficient rewrite.
-5. A sink append waits for the release of its beat 0, or has been released
-   and its beat 3 is not yet written into the sink store.
-6. A layer clear or disable is pending or running.
+4. ``req_layer`` names a layer L, and an append of L has had its beat 3
+   released and its bank write has not finished, or an evicting append of L is
+   holding its beat 3 for the coefficient rewrite.
+5. A sink append of any layer waits for the release of its beat 0, or has
+   been released and its beat 3 is not yet written into the sink store.
+6. A layer clear or disable of any layer is pending or running.
 
-``req_ready`` comes from a register. For rules 1, 4, 5 and 6 it is 0 in every
-cycle that follows a cycle in which the rule holds, so a request can still be
-accepted in the first cycle of such a condition. Rules 2 and 3 are exact as
-written. For a sink whose beat 3 is accepted in cycle t, the sink store writes
-beat 3 at the end of t+5, and ``req_ready`` stays 0 up to t+7.
+``req_ready`` comes from a register. While rule 4 holds for some layer, it
+is 1 only for a request that you presented in the cycle before, was not
+accepted then and names a layer that rule 4 does not hold, so a request of
+another layer is accepted from its second cycle. While rule 4 holds for no
+layer, a request can be accepted in its first cycle. For rules 1, 4, 5 and 6
+``req_ready`` is 0 in every cycle that follows a cycle in which the rule
+holds, so a request can still be accepted in the first cycle of such a
+condition. Rules 2
+and 3 are exact as written. For a sink whose beat 3 is accepted in cycle t, the
+sink store writes beat 3 at the end of t+5, and ``req_ready`` stays 0 up to
+t+7.
 
 When nothing else blocks, a request made while a gather streams is thus
 accepted at a_prev + max(8, beats_prev), and its stream follows the previous
-one without a gap.
+one without a gap. Window appends of other layers, evicting or not, delay it
+only by the spacing and first-cycle waits below.
+
+Waits of a gather
+~~~~~~~~~~~~~~~~~
+
+A request presented no later than a_prev + max(8, beats_prev) is accepted in
+that cycle, so that its first beat follows the last beat of the previous
+gather, unless one of these waits applies. Each wait is counted from that
+cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 40 32
+
+   * - Cause
+     - When
+     - Longest wait
+   * - Spacing of short gathers
+     - The previous gather has 8 beats or fewer and a coefficient rewrite of
+       another layer is waiting or running (rule 2).
+     - 2 cycles
+   * - First cycle of a request
+     - You present the request first in the cycle of its acceptance, and
+       rule 4 holds for another layer.
+     - 1 cycle
+   * - Append of the gather's own layer
+     - Beat 3 of a token of the requested layer is held or released and its
+       bank write is not done (rule 4).
+     - Accepted by 104 cycles after you first present beat 3, for an
+       evicting token, and by 18 cycles for one that does not evict
+   * - Sink append of any layer
+     - A sink token's beat 0 waits for the sink reads of accepted gathers, or
+       the token is on its way to the sink store (rule 5).
+     - until 8 cycles after its beat 3 is accepted
+   * - Clear or disable of any layer
+     - From the LAYER_CTRL write until the clear or disable is done (rule 6).
+     - until the accepted gathers' reads are done, then 40 cycles
+   * - Core reset
+     - Rule 1.
+     - 8 cycles after the reset ends
+
+Sink appends come only after a clear, and clears only when you reconfigure, so
+in steady decoding only the first two waits occur.
 
 
 Gather stream
@@ -525,12 +578,16 @@ Where requests meet
      - As above. The gather that includes the token also uses the new offset's
        coefficients, the one that excludes it the old ones.
    * - Append and gather of different layers
-     - The gather's contents do not depend on the append. Its acceptance may
-       wait by rules 4 and 5 of section Gather request.
-   * - Evicting append and a gather still to read the evicted token
-     - The gather returns the old token. The bank write waits until it has
-       been read. With the present timing the coefficient rewrite before the
-       write already lasts until then, so this wait is never seen.
+     - The gather's contents do not depend on the append. Its acceptance
+       waits only for a sink append, by rule 5 of section Gather request, by
+       2 cycles at most for the spacing of rule 2, and by 1 cycle for a request
+       first presented in the cycle of its acceptance.
+   * - Evicting append and a gather of its layer in flight
+     - The gather was accepted before the append held its beat 3 and returns
+       the old window with the old coefficients. The bank write would wait
+       until the gather has read the evicted token. With the present timing
+       the coefficient rewrite before the write already lasts until then, so
+       this wait is never seen.
    * - Sink append and a gather's sink phase, any layers
      - The sink append's beat 0 is held until no accepted gather has sink rows
        left to read from the sink store. A gather of the sink's layer accepted

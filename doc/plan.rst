@@ -188,13 +188,13 @@ single-port.
 That makes 37 SRAMs: 32 banks and five in the east region.
 
 The coefficient SRAM's single port serves both the phase engine's row
-writes and the ring controller's reads for gathers. The ring controller reads
-the eight rows of a gather in cycles a+1 to a+8, when no phase-engine
-operation, a rewrite or a clear, is requested or running. It accepts no gather
-while such an operation waits or runs, and it starts none while a gather waits
-for or reads its rows. A table access from the register port uses the table
-SRAM only, so it does not hold gathers back, although the phase engine counts
-as busy during it.
+writes and the ring controller's reads for gathers. The reads of a gather
+accepted in cycle a take cycles a+1 to a+8 and always win. A rewrite writes
+each of its eight rows in a cycle without a read, so it runs beside gathers of
+the other layers (section Evicting appends). A clear writes its rows while no
+gather is accepted or reading, because a clear holds every gather. A table
+access from the register port uses the table SRAM only, so it does not hold
+gathers back, although the phase engine counts as busy during it.
 
 Inside a partition, row r of a token covers the pairs 4r to 4r+3 of the
 partition's 16. Coefficient row 2Q holds the first eight pairs of ``u_partQ``
@@ -416,19 +416,41 @@ is low. The reasons are these:
 - While the core is in reset and until the ring controller is idle, the
   pipeline state is not defined.
 - Acceptances are at least 8 cycles apart because each gather reads eight rows
-  from the single-port coefficient SRAM in cycles a+1 to a+8.
+  from the single-port coefficient SRAM in cycles a+1 to a+8. While a
+  coefficient rewrite is waiting or running they are at least 10 cycles apart,
+  so that the rewrite finds free cycles for its row writes.
 - The stream has no ready, so a gather's first beat (a+16) may not come before
   the previous gather's last beat (a_prev + 15 + beats_prev).
-- An append whose beat 3 has been released changes the window at its commit
-  and its slot's contents at its bank write, and an evicting append also
-  changes the coefficients. No gather may be accepted between these changes.
-- A sink append writes the single-port sink store and changes the sink count.
-- A layer clear changes the window, the coefficients and the settings.
+- An append whose beat 3 has been released changes the window of its layer at
+  its commit and its slot's contents at its bank write, and an evicting append
+  also changes the layer's coefficients. No gather of that layer may be
+  accepted between these changes. Gathers of other layers read other slots and
+  other coefficient rows and are accepted meanwhile.
+- A sink append writes the single-port sink store, which every gather reads,
+  and changes the sink count.
+- A layer clear changes the window, the coefficients and the settings, and can
+  move the layer's slots.
+
+The append rule holds only the gathers of the append's layer, and every other
+reason holds all gathers. ``req_ready`` stays a register. While no layer is
+held, it is 1 for any request, as before. While a layer is held, it is 1 only
+for a request that was presented, and not accepted, in the cycle before and
+whose layer is not held, since you keep ``req_layer`` stable until the request
+is accepted. A ready that selected the hold by ``req_layer`` in the same cycle
+would put a path from an input pin to an output pin into one cycle, with
+400 ps outside at each end. In the top's first global route with it, that path
+missed setup by 43 ps at the slow corner, of which 77 ps is the 5% derate on
+the clock latency of the reference register at both ends, so the path was
+registered.
 
 A successor requested while a gather streams is therefore accepted at
 a_prev + max(8, beats_prev) when nothing else blocks, and its stream follows
-without a gap. A run of one-token gathers streams at half rate because of the
-8-cycle spacing.
+without a gap. Gathers have 1 beat or a multiple of 4, so only a predecessor of
+8 beats or fewer can meet the 10-cycle spacing, and its successor then starts
+at most 2 cycles late. A request that you first present in the very cycle of
+that acceptance, while an append of another layer holds its own layer, starts
+one cycle late. A run of one-token gathers streams at half rate because
+of the 8-cycle spacing.
 
 
 Ordering rules
@@ -450,8 +472,8 @@ request was taken, and the gather then finds the layer disabled and returns the
 empty beat. It was accepted after the request, so this is the outcome that the
 interface specification gives for a later gather. A commit changes head, count,
 sinks written and offset in one cycle. From an append's release of beat 3 to
-the end of its bank write no gather is accepted, so every gather sees a
-committed token together with its data.
+the end of its bank write no gather of its layer is accepted, so every gather
+sees a committed token together with its data.
 
 Holds and releases
 ~~~~~~~~~~~~~~~~~~
@@ -484,16 +506,19 @@ issued.
 For an evicting token there is a second condition, the wrap hazard. The token
 goes to the slot of the oldest token, which a gather accepted earlier may not
 have read yet, so the rows also wait while the active or the waiting gather of
-the same layer still has to read that slot. Under the present timing this
-guard never fires. The coefficient rewrite that comes before the release of an
-evicting beat 3 takes 68 cycles, against a bound of 80, and starts only after
-every accepted gather has read its coefficient rows, at a+9 at the earliest.
-By the time the write follows, each of those gathers has read the evicted
-token. It reads its tokens oldest first, one every four cycles from a+5, so
-the first token it loses is read in slots a+5 to a+8, and a later eviction
-needs another rewrite. No gather is accepted from the start of the rewrite to
-the end of the write. The wrap test therefore shows no hazard because of this
-order, which is no test of the guard itself.
+the same layer still has to read that slot. Such a gather can be in flight
+during the eviction, because only gathers requested after the hold of beat 3
+wait. Under the present timing the guard still never fires. A gather of the
+layer accepted in cycle a, at the latest in the cycle in which the hold
+begins, reads the evicted token, its oldest, in a+5 to a+8. The rewrite that
+precedes the release of beat 3 starts only after that gather's last
+coefficient read in a+8 and lasts at least 68 cycles, and the bank write
+follows the release. It reads its tokens oldest first, one
+every four cycles, and every later eviction of the layer needs another
+rewrite of at least 68 cycles, so the gather stays ahead of every write of
+its layer. The guard is therefore evaluated with a gather of the layer in
+flight but never holds the write. Its own test drives the write scheduler
+directly.
 
 The ring controller never sends a read and a write for the same bank in the
 same cycle.
@@ -516,16 +541,33 @@ in t+8.
 Evicting appends
 ~~~~~~~~~~~~~~~~
 
-On ``last_wait`` of an evicting token the ring controller drops ``req_ready``.
-It waits until the phase engine is free, no coefficient read for a gather is
-in flight and no accepted gather still has to read its coefficients, then
-starts the phase engine's rewrite of the layer. The rewrite reads the layer's
-32 accumulator rows, adds the frequencies, writes the rows back, reads the
-table once for each of the 64 pairs and writes the 8 coefficient rows. When it
-ends, the ring controller releases beat 3, commits on ``last_done`` and keeps
-``req_ready`` low until the bank write is done. A gather accepted earlier
-already holds its coefficients in its coefficient bank. Because new gathers
-wait, a run of short gathers cannot starve the rewrite.
+On ``last_wait`` of an evicting token of layer L the ring controller holds
+the gathers of layer L and no other. It waits until the phase engine is free
+and no gather of layer L reads its coefficient rows, then starts the phase
+engine's rewrite of the layer. The rewrite reads the layer's 32 accumulator
+rows, adds the frequencies, writes the rows back, reads the table once for
+each of the 64 pairs and builds the 8 coefficient rows of eight pairs each,
+one row every 8 cycles. When it ends, the ring controller releases beat 3,
+commits on ``last_done`` and holds the gathers of layer L until the bank
+write is done. A gather accepted earlier already holds its coefficients in
+its coefficient bank.
+
+Gathers of other layers are accepted and stream while the rewrite runs, and
+their coefficient reads go first. A finished row is written in its own cycle
+if no gather reads then, and otherwise waits in a row buffer for the first
+cycle without a read. While the rewrite waits or runs, acceptances are at
+least 10 cycles apart, so every blocked run of reads (8 cycles) is followed by
+at least two free cycles. A row that has to wait is therefore written at most
+8 cycles after it is finished, and if that is the cycle in which the next row
+is finished, the next row is written in the cycle after. The buffer thus holds
+at most one row, no row is lost, and the rewrite ends at most 8 cycles after
+its last row is finished, when a gather of another layer was accepted just
+before. Short gathers cannot starve the rewrite, and the rewrite never delays
+a gather's reads.
+
+No gather reads a mix of old and new rows of layer L. Gathers of layer L
+accepted before the hold read their rows in a+1 to a+8, before the first row
+write, and later ones wait until the commit, after the last row write.
 
 Layer clear
 ~~~~~~~~~~~
@@ -615,8 +657,10 @@ The pipeline model (``kvc_pipeline.m``) advances the ring controller, the ingres
 bus and the phase engine by one clock cycle per step. It keeps the timing of the design, with
 four rows a token, eight coefficient rows read in a+1 to a+8, slot x issued at the end of
 a+5+x, stage 1 in a+9+x and sink reads in a+14+x. A held beat is accepted three cycles after
-its release and reaches the sink store five cycles after acceptance. Only the phase engine is
-faster, with a rewrite of 3 cycles instead of up to 80 and a clear of 2 instead of about 40.
+its release and reaches the sink store five cycles after acceptance. The rewrite also runs at
+its real cadence. It finishes coefficient row R in its cycle 11 + 8R, so the last row comes in
+cycle 67, and it shares the coefficient SRAM's port with the gathers through the one-row
+buffer. Only the clear is faster, with 2 cycles instead of about 40.
 
 Running the models
 ~~~~~~~~~~~~~~~~~~
@@ -624,8 +668,9 @@ Running the models
 ``make model-protocol`` generates each checker with rumur, compiles it and runs it on four
 threads. A run passes only when the checker exits with 0, reports no error and reaches every
 listed situation (a ``cover`` property that is never reached counts as an error). A run that
-takes longer than 300 seconds fails. ``make model-protocol-selftest`` removes one rule from a
-copy of each model and requires the checker to find the resulting error.
+takes longer than 300 seconds fails. ``make model-protocol-selftest`` runs five selftests.
+Each removes one rule from a copy of a model and requires the checker to stop with the error
+named for it. ``make model`` runs both targets.
 
 .. list-table:: Results
    :header-rows: 1
@@ -635,21 +680,56 @@ copy of each model and requires the checker to find the resulting error.
      - Time (4 threads)
      - Result
    * - Message model
-     - 3,998,961
-     - 142 s
+     - 4,513,911
+     - 162 s
      - no error, every situation reached, progress property holds
    * - Pipeline model
-     - 11,361,843
-     - 139 s, 624 MB
+     - 3,390,753
+     - 48 s, 255 MB
      - no error, every situation reached
    * - Message model without the wrap-hazard condition
-     - 412,053
+     - 409,773
      - 5 s
-     - slot overwritten before an accepted gather read it, shortest trace 57 steps
+     - slot overwritten before an accepted gather read it, trace 59 steps
    * - Pipeline model without the same-bank check
-     - 398,166
+     - 321,117
      - 4 s
-     - bank read meets a write, shortest trace 69 cycles
+     - bank read meets a write, trace 72 cycles
+   * - Pipeline model without the 10-cycle spacing
+     - 975,774
+     - 12 s
+     - coefficient row finished while the buffer is full, trace 85 cycles
+   * - Pipeline model without the row buffer
+     - 833,779
+     - 12 s
+     - coefficient SRAM read and written in one cycle, trace 75 cycles
+   * - Pipeline model without the hold of an evicting append's layer
+     - 531,174
+     - 6 s
+     - gather reads old and new coefficient rows, trace 82 cycles
+   * - Pipeline model with a bound of 2 cycles from the last row to the rewrite's end
+     - 1,026,285
+     - 13 s
+     - the bound fails, trace 133 cycles
+   * - Pipeline model without the rewrite's wait for coefficient reads of its layer
+     - 3,502,797
+     - 46 s
+     - no error, two situations that need the wait not reached
+   * - Pipeline model with the 10-cycle spacing only while the rewrite runs
+     - 3,395,529
+     - 44 s
+     - no error, every situation reached
+   * - Pipeline model that requires no gather of the layer at an evicting commit
+     - 3,390,753
+     - 45 s
+     - no error, every situation reached
+
+The first seven runs make up ``make model``, which took 4 min 38 s in all. The last four are
+variants made by hand for the findings below. A run that stops at an error stops after a
+slightly different number of states each time, because the four threads race to it, and its
+trace is short but not always the shortest. The pipeline model has fewer states than with the former 3-cycle
+rewrite. Every gather of the evicting layer accepted before the hold has finished before the
+commit, so the orderings in which such a gather overlapped the next append no longer occur.
 
 What the models check
 ~~~~~~~~~~~~~~~~~~~~~
@@ -666,9 +746,19 @@ What the models check
    * - The sink store is not read and written at once
      - as phases
      - per cycle
-   * - The coefficient SRAM is not read during a rewrite or clear
+   * - The coefficient SRAM is not read during a clear, nor a layer's rows during a rewrite
+       of that layer
      - as phases
-     - per cycle
+     - per cycle, and by the generations below
+   * - The coefficient SRAM is not read and written in one cycle
+     - no
+     - yes
+   * - No coefficient row is lost in the row buffer, and none waits more than 8 cycles
+     - no
+     - yes
+   * - No gather reads a mix of old and new coefficient rows of its layer
+     - no
+     - yes
    * - A coefficient bank is not loaded while another gather uses it
      - yes
      - yes
@@ -684,9 +774,13 @@ What the models check
    * - No two gathers issue in one cycle (no stream collision)
      - no
      - yes
-   * - No gather is accepted while a sink append or an evicting append waits
+   * - No gather is accepted while a sink append waits, and no gather of its layer while an
+       evicting append waits
      - yes
      - no
+   * - The wrap-hazard guard never holds a write
+     - no
+     - yes
    * - From every state, a state with nothing in progress is reachable
      - yes
      - no
@@ -695,7 +789,16 @@ Each slot, sink and layer carries a generation number in place of data. A gather
 generations of its window tokens, its sinks and its layer's coefficients when it is accepted,
 and every read compares against them. Fields that nothing uses are cleared to undefined, and
 a read of an undefined value is an error, so a gather that reads a row never written since
-reset, or coefficients never written since the last clear, is caught.
+reset, or coefficients never written since the last clear, is caught. In the pipeline model
+each of the eight coefficient rows of a layer has its own generation. A gather compares every
+row it reads with the first one, and the last one with the generation of its acceptance.
+
+A run of the pipeline model must also reach these situations. A gather of another layer is
+accepted during a rewrite and during a bank write. A gather of the evicting layer is still in
+flight while the rewrite runs. An eviction holds its beat 3 while a gather of its layer still
+has to read the evicted slot, which is the situation of the wrap hazard. A row waits in the
+buffer, a row is finished in the cycle in which the buffered row is written, and the last row
+still waits 8 cycles after it is finished.
 
 The stream follows each slot issue by a fixed 11 cycles, so the pipeline model checks
 collisions at the issue. The issuer never stalls, so a gather has no gaps by construction.
@@ -707,16 +810,24 @@ These points are not fixed by the admission rules or the sequences as written. T
 take the choices below, and the counterexamples in the next section show why.
 
 * A table access does not hold back the coefficient reads of a gather, because it does not
-  use the coefficient SRAM. Only a rewrite or a clear owns that port.
-* A clear starts only when no coefficient read is left, as a rewrite does.
+  use the coefficient SRAM.
+* A clear starts only when no coefficient read is left. A rewrite waits only for the reads of
+  gathers of its own layer.
 * A sink's first beat is released only when no sink read is left in the issuer or in the
   beat delay line, that is, after the last sink SRAM read of every accepted gather.
 * The next first beat waits for a pending sink commit, as it waits for a pending bank write.
 * ``req_ready`` falls in the cycle in which the ring controller first sees the captured
-  first_wait of a sink or last_wait of an evicting append. Rule 5 applies from the first_wait.
+  first_wait of a sink, and for the layer of an evicting append in the cycle in which it
+  first sees its last_wait. Rule 5 applies from the first_wait.
+* The 10-cycle spacing applies from the cycle in which the ring controller first sees the
+  last_wait of an evicting append until the cycle in which the rewrite writes its last row.
 * A bank write may start in the cycle of its commit. A first beat may be released in the
   cycle in which the last row of the previous write is issued.
-* The phase engine may write the coefficient SRAM in any cycle of a rewrite or clear.
+* A clear writes all coefficient rows of its layer in its last cycle. A rewrite writes a row
+  in the cycle in which it is finished when no gather reads then. In a free cycle the buffered
+  row is written first, and a row finished in the same cycle takes its place in the buffer.
+* The rewrite ends in the cycle in which its last row is written, and beat 3 is released in
+  the next cycle.
 * A sink counts as finished, for a clear of its layer, once its last beat is written.
 
 What the models leave out
@@ -725,14 +836,21 @@ What the models leave out
 * Disabling a layer, and staged settings other than length 2 and one sink.
 * The register port. A clear request and a table access each arrive as one event.
 * Table accesses in the pipeline model, where they would only delay a rewrite or a clear.
+* Long windows. With windows of two slots every gather of the evicting layer has finished
+  before the eviction commits, so the wrap-hazard guard is never evaluated with such a
+  gather in flight, as it is in the design.
+* The duration of a clear. The pipeline model runs it in 2 cycles, during which every gather
+  is held and none reads coefficients.
 * Resets, except in the message model, where a core reset returns every component to idle
   at once, leaves the appender in the middle of its token and makes every SRAM content
   unknown. The pipeline model starts from reset only.
 * The arithmetic. Keys, values, coefficients and accumulators are generation numbers.
 * In the pipeline model, a held gather request. A request is presented only in a cycle in
   which it is accepted, since a waiting request changes nothing in the block.
-* The message model sends a token as two beats and two rows and the coefficients as one row.
-  The pipeline model keeps four beats, four rows and eight coefficient rows.
+* The message model sends a token as two beats and two rows and the coefficients as one row,
+  which a rewrite writes at once. The pipeline model keeps four beats, four rows and eight
+  coefficient rows. The message model has no cycles, so the 10-cycle spacing and the row
+  buffer are checked in the pipeline model only.
 * Fairness. The progress property of the message model says that from every reachable state
   all work can finish. It does not say that it finishes under every fair schedule. The
   pipeline model has no progress property, because at its size the check takes far longer
@@ -813,15 +931,46 @@ Rules 4 and 5 one cycle late
    from h. It accepts no gather in the eight cycles before h+2 and raises ``req_valid`` in
    h+2, where ``req_ready`` must be low.
 
+Rewrite end after a late last row
+   Section Evicting appends says that the rewrite ends at most two cycles after its last
+   row is finished. A gather of another layer accepted in the cycle before the last row is
+   finished reads coefficients in the next eight cycles, so the last row is written 8 cycles
+   late and the rewrite keeps the phase engine busy for 76 cycles, not 70. The pipeline model
+   with the bound of 2 cycles fails after 133 cycles. It passes with the bound of 8 cycles,
+   which is still within the requirement of 80 cycles for a rewrite.
+
+   The test clears layer B with one sink and length 2 and leaves layer A disabled. It appends
+   four tokens to B, the last of which evicts, and presents beat 3 of the evicting token in h.
+   The rewrite starts in h+3 and finishes its last row in h+70. The test requests a gather of
+   A so that it is accepted at the end of h+69. Beat 3 must then be accepted in h+82, against
+   h+74 without the gather. The test checks the empty beat of A in h+85 and a later gather of
+   B against the reference model with the new offset.
+
 Found without a counterexample
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The wrap-hazard condition never holds back a write. An evicting append replaces the oldest
-slot of every gather accepted before it, each such gather reads that slot in a+5 to a+8, and
-the rewrite, which precedes the commit and the write, starts only after the last coefficient
-read in a+8. A non-evicting append writes a slot outside every window. The pipeline model
-without the condition explores the same 11,361,843 states without error. No test at the ports
-can reach the condition, so you should cover it by an assertion that it never holds.
+The wrap-hazard condition never holds back a write, and the pipeline model checks this as an
+invariant. An evicting append replaces the oldest slot of every gather of its layer accepted
+before the hold, each such gather reads that slot in a+5 to a+8, and the rewrite, which
+precedes the commit and the write, starts only after the last coefficient read of the layer
+in a+8. A non-evicting append writes a slot outside every window. At the size of the models
+such a gather has at most 12 beats and reads its last slot by a+25, while the commit comes
+more than 70 cycles after the hold. The variant that requires no gather of the layer at an
+evicting commit therefore passes, and the model never evaluates the guard with a gather of
+the evicting layer in flight. In the design a gather of a long window still streams at the
+commit, and it has read the evicted slot first. No test at the ports can reach the
+condition, so you should cover it by an assertion that it never holds.
+
+The rewrite's wait for the coefficient reads of its own layer is not needed with the present
+timing. If the ring controller first sees last_wait in cycle w, the last gather of the layer
+is accepted in w-1 and reads its last row in w+7, while a rewrite started in w writes its
+first row in w+12 at the earliest. The pipeline model without the wait finds no error and only
+fails to reach the two situations in which the rewrite waits.
+
+The 10-cycle spacing is needed only while the rewrite runs. Gathers accepted 8 cycles apart
+before it starts have read their rows before its first row is finished, 11 cycles into the
+rewrite. While it runs the spacing is needed, and with it a row waits at most 8 cycles and the
+buffer never holds a second row, as the sequence for evicting appends states.
 
 A sink commits when its beat 3 is written, five cycles after beat 3 is accepted, while a
 token is to be visible no later than two cycles after it. The first gather that includes the
@@ -1070,17 +1219,31 @@ to the output register.
 The rewrite is bound by the accumulator SRAM, which carries 32 reads and 32
 writes, one a cycle, in 64 cycles, each time two reads and then the two writes
 of the same rows. The 64 table reads follow two cycles behind on their own
-macro, and the last coefficient row is written four cycles after the last
-accumulator access, so a rewrite keeps the phase engine busy for 68 cycles. A
-clear writes the 32 accumulator rows in 32 cycles and the 8 coefficient rows
-beside the first eight. Waiting for the gathers and the handshakes around it
-add to that.
+macro, and the last coefficient row is finished four cycles after the last
+accumulator access, so a rewrite keeps the phase engine busy for 68 cycles
+when no gather reads coefficients at the time, and for at most 76 when one
+does. A clear writes the 32 accumulator rows in 32 cycles and the 8
+coefficient rows beside the first eight. The handshakes around them add to
+that.
+
+A gather of the appending layer waits longest behind an evicting token. With
+beat 3 first presented in cycle h, the rewrite starts in h+3 at the earliest,
+in h+10 when a gather of the layer accepted in h still reads its coefficient
+rows, and two cycles later again behind a table access. It ends at most 76
+cycles after its start, beat 3 is released in the next cycle and accepted
+three cycles later, in t = h+91 at the latest. The four rows of the bank write
+go out in t to t+3 and wait at most 8 cycles in all for reads of their bank,
+since reads stay on one bank for 4 cycles a token and at most two tokens in a
+row read the same bank. The gather is accepted at the latest in t+13, that is
+h+104. A token that does not evict has beat 3 released at once and accepted in
+t = h+5, so the gather waits at most until h+18.
 
 Every token commits two cycles after its beat 3 is accepted in cycle t. The
 ingress register pulses ``last_done`` in t+1, and the ring controller
-registers it and commits at the end of t+2. No gather is accepted between the
-release of beat 3 and the end of the token's write, to the banks or to the
-sink store. Without other traffic, the four bank-write rows of a window token
+registers it and commits at the end of t+2. No gather of the token's layer is
+accepted between the release of beat 3 and the end of its bank write, and no
+gather at all between the release of a sink's beat 0 and the end of its write
+to the sink store. Without other traffic, the four bank-write rows of a window token
 go out in t to t+3 and the next gather can be accepted in t+5. The sink store
 writes beat 3 of a sink at the end of t+5, and the next gather can be accepted
 in t+8. The requirements ask that a token be in every gather requested from
@@ -1111,7 +1274,7 @@ Summary
      - in every gather requested from t+6
      - this section
    * - Rewrite, cycles
-     - 68
+     - 68 to 76
      - 80
      - this section
    * - Slowest top path

@@ -191,6 +191,17 @@ begin
   return coef_left(pool[0]) | coef_left(pool[1]);
 end;
 
+function layer_coef_left(l: layer_t): boolean;
+begin
+  return exists g: gather_id do coef_left(pool[g]) & pool[g].layer = l end;
+end;
+
+-- a clear owns the coefficient port, a rewrite only the rows of its layer
+function coef_port_free(l: layer_t): boolean;
+begin
+  return pe_state != E_CLEAR & !(pe_state = E_REWRITE & pe_layer = l);
+end;
+
 function any_reads_left(): boolean;
 begin
   return reads_left(pool[0]) | reads_left(pool[1]);
@@ -229,22 +240,24 @@ begin
   return pe_state = E_REWRITE | pe_state = E_CLEAR;
 end;
 
-function req_ready(): boolean;
+function req_ready(l: layer_t): boolean;
 begin
   -- gather slots and the coefficient port
   if pool[next_id].valid | coef_left(pool[1 - next_id]) then
     return false;
   endif;
 
-  -- rule 4, window append and evicting append
-  if wr_pending then
+  -- rule 4, window append and evicting append of the requested layer
+  if wr_pending & wr_layer = l then
     return false;
   endif;
-  if ap_state = A_RELEASED & (ap_kind = K_WINDOW | ap_kind = K_EVICT) then
-    return false;
-  endif;
-  if (ap_state = A_LAST_HELD | ap_state = A_REWRITE) & ap_kind = K_EVICT then
-    return false;
+  if started() & ap_layer = l then
+    if ap_state = A_RELEASED & (ap_kind = K_WINDOW | ap_kind = K_EVICT) then
+      return false;
+    endif;
+    if (ap_state = A_LAST_HELD | ap_state = A_REWRITE) & ap_kind = K_EVICT then
+      return false;
+    endif;
   endif;
 
   -- rule 5, sink append from its first_wait
@@ -641,13 +654,13 @@ end;
 
 ruleset l: layer_t do
   rule "gather request accepted"
-    req_ready()
+    req_ready(l)
   ==>
   begin
     -- a waiting append must not be starved by a stream of gathers
     assert !(ap_state = A_HELD & is_sink_next(ap_layer)) "gather accepted while a sink append waits";
-    assert !((ap_state = A_LAST_HELD | ap_state = A_REWRITE) & ap_kind = K_EVICT)
-      "gather accepted while an evicting append waits";
+    assert !((ap_state = A_LAST_HELD | ap_state = A_REWRITE) & ap_kind = K_EVICT & ap_layer = l)
+      "gather of its layer accepted while an evicting append waits";
 
     alias g: pool[next_id] do
       g.valid := true;
@@ -814,7 +827,7 @@ begin
 end;
 
 rule "ring controller starts a rewrite"
-  ap_state = A_LAST_HELD & ap_kind = K_EVICT & !any_coef_left() & pe_state = E_IDLE
+  ap_state = A_LAST_HELD & ap_kind = K_EVICT & !layer_coef_left(ap_layer) & pe_state = E_IDLE
 ==>
 begin
   pe_state := E_REWRITE;
@@ -855,7 +868,7 @@ end;
 ruleset g: gather_id do
   rule "ring controller broadcasts a coefficient row"
     coef_left(pool[g]) & !(g != older_id() & coef_left(pool[older_id()]))
-    & !op_running()
+    & coef_port_free(pool[g].layer)
   ==>
   var h: crow_t;
   begin
@@ -932,8 +945,8 @@ end;
 
 -- Ownership
 
-invariant "coefficient port owned by a gather from acceptance to its last row"
-  any_coef_left() -> !op_running();
+invariant "coefficient rows of a layer owned by a gather from acceptance to its last row"
+  forall g: gather_id do coef_left(pool[g]) -> coef_port_free(pool[g].layer) end;
 
 -- Progress
 
@@ -950,8 +963,11 @@ cover "write row waits for a gather to read the slot"
 cover "sink append waits for sink reads"
   ap_state = A_HELD & is_sink_next(ap_layer) & any_sink_reads_left();
 
-cover "rewrite waits for coefficient reads"
-  ap_state = A_LAST_HELD & ap_kind = K_EVICT & any_coef_left();
+cover "rewrite waits for coefficient reads of its layer"
+  ap_state = A_LAST_HELD & ap_kind = K_EVICT & layer_coef_left(ap_layer);
+
+cover "coefficient row of another layer read during a rewrite"
+  pe_state = E_REWRITE & exists g: gather_id do coef_left(pool[g]) & pool[g].layer != pe_layer end;
 
 cover "rewrite waits for a table access"
   ap_state = A_LAST_HELD & ap_kind = K_EVICT & pe_state = E_TABLE;

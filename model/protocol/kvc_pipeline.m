@@ -10,6 +10,7 @@ const
 
   -- cycles counted from the acceptance of a gather
   ACCEPT_GAP: 8;
+  REWRITE_GAP: 10;
   COEF_READ: 1;
   COEF_LOAD: 3;
   ISSUE: 5;
@@ -20,8 +21,12 @@ const
   SINK_WRITE: 5;
   BANK_DELAY: 2;
 
-  -- phase engine, scaled down from 80 and 40 cycles
-  REWRITE_CYCLES: 3;
+  -- phase engine. A rewrite finishes row R in its cycle ROW_FIRST + ROW_STEP * R, as the
+  -- design does. A clear is scaled down from about 40 cycles.
+  ROW_FIRST: 11;
+  ROW_STEP: 8;
+  ROW_WAIT: 8;
+  REWRITE_CYCLES: ROW_FIRST + ROW_STEP * (COEF_ROWS - 1) + 1;
   CLEAR_CYCLES: 2;
 
   MAX_BEATS: (LENGTH + SINKS) * ROWS;
@@ -46,7 +51,8 @@ type
   gather_index_t: 0..GATHERS-1;
   gap_t: 0..MAX_BEATS;
   bus_age_t: 0..SINK_WRITE;
-  timer_t: 0..REWRITE_CYCLES;
+  timer_t: 0..REWRITE_CYCLES + ROW_WAIT;
+  crow_t: 0..COEF_ROWS-1;
 
   append_state: enum {A_IDLE, A_HELD, A_STARTED, A_LAST_HELD, A_REWRITE, A_RELEASED};
   append_kind: enum {K_DROP, K_SINK, K_WINDOW, K_EVICT};
@@ -72,6 +78,7 @@ type
     want_gen: array [index_t] of gen_t;
     want_sink: array [sink_t] of gen_t;
     want_coef: gen_t;
+    coef_seen: gen_t;
   end;
 
   notify_rec: record
@@ -130,6 +137,8 @@ var
   pe_timer: timer_t;
   pe_layer: layer_t;
   pe_gen: gen_t;
+  row_buffer_full: boolean;
+  row_buffer: crow_t;
 
   -- storage contents as token generations
   slot_gen: array [slot_t] of gen_t;
@@ -137,7 +146,7 @@ var
   sink_gen: array [layer_t] of array [sink_t] of gen_t;
   sink_store: array [layer_t] of array [sink_t] of array [beat_t] of gen_t;
   coef_gen: array [layer_t] of gen_t;
-  coef_sram: array [layer_t] of gen_t;
+  coef_sram: array [layer_t] of array [crow_t] of gen_t;
 
 -- Functions
 
@@ -231,10 +240,42 @@ begin
   return pe_state = E_REWRITE | pe_state = E_CLEAR;
 end;
 
+function coef_read_now(): boolean;
+begin
+  return exists k: gather_index_t do
+    k < gather_count & gathers[k].age >= COEF_READ & gathers[k].age < COEF_READ + COEF_ROWS
+  end;
+end;
+
 -- coefficient reads in this cycle or later
 function coef_reads_left(): boolean;
 begin
   return exists k: gather_index_t do k < gather_count & gathers[k].age < COEF_READ + COEF_ROWS end;
+end;
+
+function layer_coef_reads_left(l: layer_t): boolean;
+begin
+  return exists k: gather_index_t do
+    k < gather_count & gathers[k].layer = l & gathers[k].age < COEF_READ + COEF_ROWS
+  end;
+end;
+
+-- a gather reads its coefficient rows in the order 0, 2, 4, 6, 1, 3, 5, 7
+function coef_row_of(k: 0..COEF_ROWS-1): crow_t;
+begin
+  return 2 * (k % 4) + k / 4;
+end;
+
+function rewrite_row_done(t: timer_t): boolean;
+begin
+  return t >= ROW_FIRST & t < REWRITE_CYCLES & (t - ROW_FIRST) % ROW_STEP = 0;
+end;
+
+-- an evicting append's rewrite waits or runs, from the cycle its last_wait is seen
+function rewrite_waits(): boolean;
+begin
+  return pe_state = E_REWRITE
+    | ((ap_state = A_LAST_HELD | (ap_state = A_STARTED & notify_capture.last_wait)) & ap_kind = K_EVICT);
 end;
 
 -- window reads launched or sink reads done in this cycle or later
@@ -280,24 +321,39 @@ begin
   end;
 end;
 
-function req_ready(): boolean;
+-- rule 4, the hold of one layer
+function layer_held(l: layer_t): boolean;
 begin
-  -- rules 2 and 3
+  if wr_pending & wr_layer = l then
+    return true;
+  endif;
+  if ap_state = A_IDLE | ap_state = A_HELD then
+    return false;
+  endif;
+  if ap_layer != l then
+    return false;
+  endif;
+  if ap_state = A_RELEASED & (ap_kind = K_WINDOW | ap_kind = K_EVICT) then
+    return true;
+  endif;
+  if (ap_state = A_LAST_HELD | ap_state = A_REWRITE) & ap_kind = K_EVICT then
+    return true;
+  endif;
+  return notify_capture.last_wait & ap_state = A_STARTED & ap_kind = K_EVICT;
+end;
+
+function req_ready(l: layer_t): boolean;
+begin
+  -- rules 2 and 3. The youngest gather is alive for at least ten cycles after its acceptance.
   if accept_wait > 0 then
+    return false;
+  endif;
+  if rewrite_waits() & gather_count > 0 & gathers[gather_count - 1].age < REWRITE_GAP then
     return false;
   endif;
 
   -- rule 4
-  if wr_pending then
-    return false;
-  endif;
-  if ap_state = A_RELEASED & (ap_kind = K_WINDOW | ap_kind = K_EVICT) then
-    return false;
-  endif;
-  if (ap_state = A_LAST_HELD | ap_state = A_REWRITE) & ap_kind = K_EVICT then
-    return false;
-  endif;
-  if notify_capture.last_wait & ap_state = A_STARTED & ap_kind = K_EVICT then
+  if layer_held(l) then
     return false;
   endif;
 
@@ -332,6 +388,8 @@ begin
   for k: gather_index_t do
     if k >= gather_count then
       undefine gathers[k];
+    elsif gathers[k].age >= COEF_READ + COEF_ROWS | window_beats(gathers[k]) = 0 then
+      undefine gathers[k].coef_seen;
     endif;
   end;
 
@@ -430,10 +488,20 @@ begin
     if !referenced & !pending then
       if isundefined(coef_gen[m]) then
         undefine coef_sram[m];
-      elsif !isundefined(coef_sram[m]) then
-        if coef_sram[m] = coef_gen[m] then
+      else
+        equal := true;
+        for c: crow_t do
+          if isundefined(coef_sram[m][c]) then
+            equal := false;
+          elsif coef_sram[m][c] != coef_gen[m] then
+            equal := false;
+          endif;
+        end;
+        if equal then
           coef_gen[m] := 0;
-          coef_sram[m] := 0;
+          for c: crow_t do
+            coef_sram[m][c] := 0;
+          end;
         endif;
       endif;
     endif;
@@ -473,6 +541,9 @@ begin
   if !op_running() then
     undefine pe_layer;
     undefine pe_gen;
+  endif;
+  if !row_buffer_full then
+    undefine row_buffer;
   endif;
   if ing_beat = 0 & !ing_wait then
     undefine ing_layer;
@@ -524,6 +595,7 @@ begin
   accept_wait := 0;
   clr_state := C_IDLE;
   pe_state := E_IDLE;
+  row_buffer_full := false;
   undefine slot_gen;
   undefine bank;
   undefine sink_gen;
@@ -541,7 +613,7 @@ ruleset present: boolean; layer: layer_t; gather: 0..2; clearing: 0..2 do
 rule "clock"
   (!present | (!app_valid & (ing_beat = 0 | ing_beat = ROWS - 1)))
   & (layer = 0 | (present & ing_beat = 0))
-  & (gather = 0 | req_ready())
+  & (gather = 0 | req_ready(gather - 1))
   & (clearing = 0 | clr_state = C_IDLE)
 ==>
 var accepted: boolean;
@@ -554,6 +626,9 @@ var sink_commit: boolean;
 var sink_read: boolean;
 var rel: release_kind;
 var op_request: boolean;
+var coef_read: boolean;
+var coef_write: boolean;
+var c: crow_t;
 var ready: boolean;
 var x: beats_t;
 var p: count_t;
@@ -663,6 +738,7 @@ begin
   -- Gathers: coefficient reads, coefficient loads, slot issue, stage 1 and sink reads
   read_valid := false;
   undefine read_bank;
+  coef_read := false;
   issuers := 0;
   sink_read := false;
   for k: gather_index_t do
@@ -671,10 +747,18 @@ begin
 
         -- coefficient SRAM read
         if h.age >= COEF_READ & h.age < COEF_READ + COEF_ROWS then
-          assert !op_running() "coefficient read meets a phase engine operation";
+          coef_read := true;
+          assert pe_state != E_CLEAR "coefficient read during a clear";
           if window_beats(h) > 0 then
-            assert !isundefined(coef_sram[h.layer]) "coefficients never written since reset";
-            assert coef_sram[h.layer] = h.want_coef "coefficients of another offset";
+            c := coef_row_of(h.age - COEF_READ);
+            assert !isundefined(coef_sram[h.layer][c]) "coefficients never written since reset";
+            if h.age > COEF_READ then
+              assert coef_sram[h.layer][c] = h.coef_seen "gather reads old and new coefficient rows";
+            endif;
+            h.coef_seen := coef_sram[h.layer][c];
+            if h.age = COEF_READ + COEF_ROWS - 1 then
+              assert h.coef_seen = h.want_coef "coefficients of another offset";
+            endif;
           endif;
         endif;
 
@@ -782,10 +866,11 @@ begin
   elsif ap_state = A_LAST_HELD & ap_kind != K_EVICT then
     ap_state := A_RELEASED;
     rel := R_LAST;
-  elsif ap_state = A_LAST_HELD & ap_kind = K_EVICT & !coef_reads_left() & pe_state = E_IDLE then
+  elsif ap_state = A_LAST_HELD & ap_kind = K_EVICT & !layer_coef_reads_left(ap_layer)
+        & pe_state = E_IDLE then
     op_request := true;
     pe_state := E_REWRITE;
-    pe_timer := REWRITE_CYCLES;
+    pe_timer := 0;
     pe_layer := ap_layer;
     pe_gen := flip(coef_gen[ap_layer]);
     ap_state := A_REWRITE;
@@ -802,7 +887,7 @@ begin
     op_request := true;
     clr_gen := next_gen(coef_gen[clr_layer]);
     pe_state := E_CLEAR;
-    pe_timer := CLEAR_CYCLES;
+    pe_timer := 0;
     pe_layer := clr_layer;
     pe_gen := clr_gen;
     clr_state := C_RUNNING;
@@ -819,15 +904,49 @@ begin
     clr_layer := clearing - 1;
   endif;
 
-  -- Phase engine
-  if !op_request & pe_state != E_IDLE then
-    if pe_timer = 1 then
-      coef_sram[pe_layer] := pe_gen;
+  -- Phase engine: a clear writes every row of its layer in its last cycle
+  coef_write := false;
+  if !op_request & pe_state = E_CLEAR then
+    if pe_timer = CLEAR_CYCLES - 1 then
+      for m: crow_t do
+        coef_sram[pe_layer][m] := pe_gen;
+      end;
+      coef_write := true;
       pe_state := E_IDLE;
     else
-      pe_timer := pe_timer - 1;
+      pe_timer := pe_timer + 1;
     endif;
   endif;
+
+  -- Phase engine: rewrite. The gathers' coefficient reads win the port, so a finished row waits
+  -- in the row buffer for a cycle without a read, and the buffered row is written first.
+  if !op_request & pe_state = E_REWRITE then
+    if row_buffer_full & !coef_read then
+      coef_sram[pe_layer][row_buffer] := pe_gen;
+      coef_write := true;
+      row_buffer_full := false;
+    endif;
+    if rewrite_row_done(pe_timer) then
+      assert !row_buffer_full "coefficient row finished while the buffer is full";
+      c := (pe_timer - ROW_FIRST) / ROW_STEP;
+      if coef_read | coef_write then
+        row_buffer_full := true;
+        row_buffer := c;
+      else
+        coef_sram[pe_layer][c] := pe_gen;
+        coef_write := true;
+      endif;
+    endif;
+    if row_buffer_full then
+      assert pe_timer < ROW_FIRST + ROW_STEP * row_buffer + ROW_WAIT "coefficient row waits longer than 8 cycles";
+    endif;
+    if pe_timer >= REWRITE_CYCLES - 1 & !row_buffer_full then
+      pe_state := E_IDLE;
+    else
+      pe_timer := pe_timer + 1;
+    endif;
+  endif;
+  assert !(coef_read & coef_write) "coefficient SRAM read and written in one cycle";
 
   -- Gathers: age, finish, accept
   for k: gather_index_t do
@@ -936,8 +1055,32 @@ cover "write row held back by a read of its bank"
   | (notify_capture.last_done & started() & (ap_kind = K_WINDOW | ap_kind = K_EVICT)
      & read_bank_now() = slot_of(ap_layer, ap_index) % BANKS);
 
-cover "rewrite waits for coefficient reads"
-  ap_state = A_LAST_HELD & ap_kind = K_EVICT & coef_reads_left();
+cover "rewrite waits for coefficient reads of its layer"
+  ap_state = A_LAST_HELD & ap_kind = K_EVICT & layer_coef_reads_left(ap_layer);
+
+cover "gather of another layer accepted during a rewrite"
+  pe_state = E_REWRITE & pe_timer > 0
+  & exists k: gather_index_t do k < gather_count & gathers[k].age = 1 & gathers[k].layer != pe_layer end;
+
+cover "gather of another layer accepted during a bank write"
+  wr_pending
+  & exists k: gather_index_t do k < gather_count & gathers[k].age = 1 & gathers[k].layer != wr_layer end;
+
+cover "gather of the evicting layer in flight during the rewrite"
+  ap_state = A_REWRITE & pe_state = E_REWRITE
+  & exists k: gather_index_t do k < gather_count & gathers[k].layer = ap_layer end;
+
+cover "eviction held while a gather of its layer still has to read the evicted slot"
+  ap_state = A_LAST_HELD & ap_kind = K_EVICT & slot_unread(slot_of(ap_layer, ap_index));
+
+cover "coefficient row waits in the row buffer"
+  row_buffer_full;
+
+cover "row finished in the cycle in which the buffered row is written"
+  pe_state = E_REWRITE & row_buffer_full & rewrite_row_done(pe_timer) & !coef_read_now();
+
+cover "last coefficient row still waits 8 cycles after it is finished"
+  pe_state = E_REWRITE & row_buffer_full & pe_timer = REWRITE_CYCLES - 1 + ROW_WAIT;
 
 cover "sink append waits for sink reads"
   ap_state = A_HELD & is_sink_next(ap_layer) & sink_reads_left();
@@ -954,3 +1097,8 @@ cover "successor streams right behind a gather longer than the gap"
 
 cover "three gathers alive"
   gather_count = 3;
+
+-- Properties of every state
+
+invariant "wrap-hazard guard never holds a write"
+  wr_pending -> !slot_unread(slot_of(wr_layer, wr_index));
