@@ -8,6 +8,7 @@ module kvc_gather_issue (
     input  wire         accept,
     input  wire [2:0]   accept_layer,
     input  wire [7:0]   accept_tag,
+    input  wire         spacing_wide,
     output wire         admit_open,
 
     // Layer state
@@ -152,17 +153,18 @@ module kvc_gather_issue (
         end
     end
 
-    // Admission: 8 cycles after the last acceptance and once its stream allows it
-    reg [2:0]  gap_left;
+    // Admission: 8 cycles after the last acceptance, 10 while a rewrite needs free cycles of the
+    // coefficient SRAM, and once the last stream allows it
+    reg [3:0]  gap_left;
     reg [11:0] stream_left;
 
     always @(posedge clk) begin
         if (!rst_n)
-            gap_left <= 3'd0;
+            gap_left <= 4'd0;
         else if (accept)
-            gap_left <= 3'd7;
-        else if (gap_left != 3'd0)
-            gap_left <= gap_left - 3'd1;
+            gap_left <= 4'd9;
+        else if (gap_left != 4'd0)
+            gap_left <= gap_left - 4'd1;
     end
 
     always @(posedge clk) begin
@@ -174,7 +176,9 @@ module kvc_gather_issue (
             stream_left <= stream_left - 12'd1;
     end
 
-    assign admit_open = (gap_left[2:1] == 2'b00) & (stream_left[11:1] == 11'd0);
+    wire spacing_met = spacing_wide ? (gap_left[3:1] == 3'd0) : (gap_left[3:2] == 2'd0);
+
+    assign admit_open = spacing_met & (stream_left[11:1] == 11'd0);
 
     // Coefficient rows in the order 0, 2, 4, 6, 1, 3, 5, 7 from a+1 to a+8
     reg       coef_run;
@@ -300,8 +304,9 @@ module kvc_gather_issue (
     end
 
     // Count evictions of the layer after the snapshot, from the release of the evicting beat 3. None
-    // comes while a gather waits, because the coefficient rewrite before it starts only when no gather
-    // waits and req_ready is low. Evictions are many cycles apart, so the count is prepared a cycle ahead.
+    // comes while a gather of the layer waits, because gathers of the layer are held from the hold of
+    // beat 3 and the rewrite after it is longer than the wait. Evictions are many cycles apart, so the
+    // count is prepared a cycle ahead.
     reg [9:0] evicted_step;
 
     always @(posedge clk) begin

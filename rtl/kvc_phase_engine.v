@@ -126,7 +126,7 @@ module kvc_phase_engine (
     reg  table_stage;
     wire table_start = tab_valid & ~op_running & ~pe_op_valid & ~table_stage & ~tab_done;
 
-    assign pe_busy = op_running | table_stage | tab_done;
+    assign pe_busy = op_running | row_held | table_stage | tab_done;
 
     wire [63:0] table_rdata;
 
@@ -215,17 +215,46 @@ module kvc_phase_engine (
         row_index <= lookup_pair[5:3];
     end
 
-    // Share the coefficient SRAM between row writes and gather reads
-    wire       clear_write = clear_running & (step[4:3] == 2'd0);
-    wire       coef_we     = row_write | clear_write;
-    wire [5:0] coef_addr   = coef_we ? {op_layer, (op_clear ? step[2:0] : row_index)} : coef_rd_row;
+    // Keep a finished row while a gather reads the coefficient SRAM. Gathers are accepted at
+    // least 10 cycles apart during a rewrite, so the row is written before the next one is finished
+    // or, at the latest, in the cycle in which it is, and one buffered row is enough.
+    reg         row_held;
+    reg [255:0] held_row;
+    reg [2:0]   held_index;
+
+    wire row_direct = row_write & ~row_held & ~coef_rd_valid;
+    wire held_write = row_held & ~coef_rd_valid;
+    wire row_keep   = row_write & (row_held | coef_rd_valid);
+
+    always @(posedge clk) begin
+        if (!reset_n)
+            row_held <= 1'b0;
+        else if (row_keep)
+            row_held <= 1'b1;
+        else if (held_write)
+            row_held <= 1'b0;
+    end
+
+    always @(posedge clk) begin
+        if (row_keep) begin
+            held_row <= coef_row;
+            held_index <= row_index;
+        end
+    end
+
+    // Share the coefficient SRAM, gather reads first
+    wire         clear_write = clear_running & (step[4:3] == 2'd0);
+    wire         coef_we     = row_direct | held_write | clear_write;
+    wire [2:0]   write_index = op_clear ? step[2:0] : (held_write ? held_index : row_index);
+    wire [255:0] write_row   = op_clear ? CLEAR_ROW : (held_write ? held_row : coef_row);
+    wire [5:0]   coef_addr   = coef_we ? {op_layer, write_index} : coef_rd_row;
 
     kvc_sram_64x256 u_coef_sram (
         .clk       (clk),
         .ce        (coef_we | coef_rd_valid),
         .we        (coef_we),
         .addr      (coef_addr),
-        .wdata     (op_clear ? CLEAR_ROW : coef_row),
+        .wdata     (write_row),
         .rdata     (coef_rd_data),
         .test_mode (test_mode)
     );

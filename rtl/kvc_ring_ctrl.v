@@ -207,6 +207,7 @@ module kvc_ring_ctrl (
         .accept            (accept),
         .accept_layer      (req_layer),
         .accept_tag        (req_tag),
+        .spacing_wide      (rewrite_busy),
         .admit_open        (admit_open),
         .enabled           (layer_enabled),
         .base              (layer_base),
@@ -298,9 +299,11 @@ module kvc_ring_ctrl (
     wire first_free = ~write_pending & ~sink_write_pending & ~clear_holds;
     wire release_first = first_pending & first_free & (~decide_sink | ((token_state == TOKEN_FIRST) & sink_clear));
 
-    // Release beat 3 at once, or after the coefficient rewrite of an evicting token
-    wire pe_free = ~pe_busy & ~coef_busy & ~gather_waiting & ~req_ready;
-    wire rewrite_request = (token_state == TOKEN_EVICT_WAIT) & pe_free;
+    // Release beat 3 at once, or after the coefficient rewrite of an evicting token. The rewrite
+    // waits only for gathers of its own layer still reading their coefficient rows; the gathers
+    // of other layers go on beside it.
+    wire coef_own_layer = coef_busy & (coef_rd_row[5:3] == token_layer);
+    wire rewrite_request = (token_state == TOKEN_EVICT_WAIT) & ~pe_busy & ~coef_own_layer;
     wire evict_needed = token_window & token_full;
     assign release_last = ((token_state == TOKEN_BODY) & ntf_last_wait & ~evict_needed) | ((token_state == TOKEN_EVICT_RUN) & ~pe_busy);
     wire commit = (token_state == TOKEN_LAST) & ntf_last_done;
@@ -402,7 +405,8 @@ module kvc_ring_ctrl (
     wire layer_started = ((token_state == TOKEN_BODY) | (token_state == TOKEN_EVICT_WAIT) | (token_state == TOKEN_EVICT_RUN) | (token_state == TOKEN_LAST) | sink_write_pending) & (token_layer == clear_layer);
     wire layer_writing = write_pending & (write_layer == clear_layer);
     wire layer_quiet = ~layer_started & ~layer_writing;
-    wire clear_request = (clear_state == CLEAR_DRAIN) & pe_free & ~gather_active & ~sink_reads_pending & ~rewrite_request;
+    wire pe_idle = ~pe_busy & ~coef_busy & ~gather_waiting & ~req_ready;
+    wire clear_request = (clear_state == CLEAR_DRAIN) & pe_idle & ~gather_active & ~sink_reads_pending & ~rewrite_request;
 
     assign clr_ready = (clear_state == CLEAR_IDLE);
     assign disable_valid = (clear_state == CLEAR_PEND) & layer_quiet & clear_disable;
@@ -452,16 +456,30 @@ module kvc_ring_ctrl (
     assign clear_busy = clear_running;
     assign rewrite_busy = (token_state == TOKEN_EVICT_WAIT) | (token_state == TOKEN_EVICT_RUN);
 
-    // Gather admission
+    // Gather admission: sink appends and clears hold every gather, window appends their own layer
     wire sink_hold = ((token_state == TOKEN_FIRST) & decide_sink) | (token_sink & (token_state != TOKEN_IDLE) & (token_state != TOKEN_FIRST)) | sink_write_pending;
-    wire append_hold = rewrite_busy | ((token_state == TOKEN_LAST) & token_window) | write_pending;
+    wire token_hold = rewrite_busy | ((token_state == TOKEN_LAST) & token_window);
 
     // Close admission from the cycle in which the captured notify is first seen. A gather accepted
     // in that cycle would not be known to the release or rewrite decided in it, so the arriving
     // notify lowers ready a cycle ahead, and a released beat 3 lowers it for the next cycle.
-    wire notify_hold = (notify_first_wait & sink_due[notify_layer]) | (notify_last_wait & evict_needed);
-    wire captured_hold = (first_pending & decide_sink) | ((token_state == TOKEN_BODY) & ntf_last_wait & evict_needed);
+    wire notify_sink_hold = notify_first_wait & sink_due[notify_layer];
+    wire notify_evict_hold = notify_last_wait & evict_needed;
+    wire captured_sink_hold = first_pending & decide_sink;
+    wire captured_evict_hold = (token_state == TOKEN_BODY) & ntf_last_wait & evict_needed;
     wire release_hold = release_last & token_window;
+
+    wire hold_token_layer = token_hold | notify_evict_hold | captured_evict_hold | release_hold;
+
+    wire [7:0] token_layer_bit = 8'd1 << token_layer;
+    wire [7:0] write_layer_bit = 8'd1 << write_layer;
+    wire [7:0] layer_hold = ({8{hold_token_layer}} & token_layer_bit) | ({8{write_pending}} & write_layer_bit);
+
+    // Take the request's layer from the cycle before, so that req_ready stays a register. While no
+    // layer is held any request may be accepted. While one is, a request is accepted only once it has
+    // been presented for a cycle, since it then keeps its layer until it is accepted.
+    wire ready_any = admit_open & ~accept & ~sink_hold & ~notify_sink_hold & ~captured_sink_hold & ~clear_busy;
+    wire request_free = req_valid & ~accept & ~layer_hold[req_layer];
 
     // Drop ready also when the core reset arrives, a cycle before the registered reset, so that no
     // request is taken while the controller and the units behind it reset
@@ -469,7 +487,7 @@ module kvc_ring_ctrl (
         if (!reset_n)
             req_ready <= 1'b0;
         else
-            req_ready <= admit_open & ~accept & ~sink_hold & ~append_hold & ~notify_hold & ~captured_hold & ~release_hold & ~clear_busy & rst_n;
+            req_ready <= ready_any & ((layer_hold == 8'd0) | request_free) & rst_n;
     end
 
     // Broadcast launch register

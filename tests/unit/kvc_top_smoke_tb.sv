@@ -339,10 +339,10 @@ module kvc_top_smoke_tb;
         end
     endtask
 
-    // Coefficient reads only while the phase engine is idle (no table access runs during traffic here)
+    // Coefficient reads never meet a row write of the phase engine
     always @(posedge clk) begin
-        if (dut.coef_rd_valid === 1'b1 && (dut.pe_busy !== 1'b0 || dut.pe_op_valid !== 1'b0)) begin
-            $error("cycle %0d: coefficient read while the phase engine is busy", cycle);
+        if (dut.coef_rd_valid === 1'b1 && dut.u_phase_engine.coef_we !== 1'b0) begin
+            $error("cycle %0d: coefficient read in a cycle with a coefficient row write", cycle);
             errors = errors + 1;
         end
     end
