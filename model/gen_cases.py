@@ -665,6 +665,39 @@ def run_evict(case):
     for gap in [1, 3, 7]:
         append = case.append(0, gap=gap, after=on_idle(0))
         case.gather(0, after=on_event(append, 2))
+
+    # Short gathers of other layers back to back while layer 3 rewrites its coefficients. Layer 7
+    # is empty (1 beat), layer 1 holds one token (4 beats) and layer 6 two (8 beats), both with a
+    # non-zero offset. Each acceptance comes 10 cycles after the previous one while the rewrite
+    # waits or runs and 8 cycles after it otherwise. The gather of layer 7 presented in the cycle
+    # in which the 12 beats of layer 2 allow it waits one cycle, since layer 3 is held.
+    case.mark("short gathers of other layers during a rewrite", after=on_idle(2))
+    case.configure(6, 48, 2, 0)
+    clear7 = case.configure(7, 56, 2, 0)
+    fill_layer(case, 6, 4, after=on_event(clear7, 2))
+    for order in ([7, 1, 6, 6, 1, 7, 1, 6, 7, 7, 6, 1], [6, 1, 7, 2]):
+        append = case.append(3, after=on_idle(0), hold_beat=3)
+        for index, layer in enumerate(order):
+            case.gather(layer, after=on_hold(append, 0) if index == 0 else None, tight=True)
+        if order[-1] == 2:
+            case.gather(7, after=on_event(case.previous(), 12), tight=True)
+            for layer in (1, 6, 7, 1, 6, 7, 6, 1):
+                case.gather(layer, tight=True)
+        case.gather(3, after=on_idle(0))
+
+    # Rewrite end after a late last row: layer 4 evicts with its rewrite starting in h+3, and a
+    # gather of the disabled layer 5 accepted in h+69 reads the coefficient SRAM while the last row
+    # is finished in h+70. The row is written 8 cycles late, so beat 3 is accepted by h+82 against
+    # h+74 without the gather.
+    case.mark("rewrite end after a late last row", after=on_idle(2))
+    for late in (False, True):
+        clear4 = case.configure(4, 40, 2, 1, after=on_idle(0))
+        fill_layer(case, 4, 3, after=on_event(clear4, 2))
+        append = case.append(4, after=on_idle(4), hold_beat=3, bound=82 if late else 74)
+        if late:
+            case.gather(5, after=on_hold(append, 68), tight=True)
+        case.gather(4, after=on_event(append, 6))
+    case.read(reg_offset(4), after=on_idle(0))
     case.end()
 
 
@@ -861,11 +894,13 @@ def run_admission(case):
         case.gather(1, after=on_idle(0))
         case.read(reg_control(1))
 
-    # Beat 3 of an evicting append held from h, and a gather of another layer requested at h+k
+    # Beat 3 of an evicting append held from h, and a gather of another layer requested at h+k. Only
+    # layer 3 is held, so the gather is accepted in its first cycle or, while the hold is seen, in
+    # its second.
     case.mark("gather at h+k while an evicting beat 3 is held", after=on_idle(2))
     for k in range(7):
         append = case.append(3, after=on_idle(10), hold_beat=3, quiet=(2, 0))
-        case.gather(4, after=on_hold(append, k))
+        case.gather(4, after=on_hold(append, k), tight=True)
         case.gather(3, after=on_idle(0))
     case.read(reg_offset(3), after=on_idle(0))
     case.end()
@@ -1165,6 +1200,7 @@ def run_reset_min(case):
         clear = case.configure(0, 10, 2, 1)
         fill_layer(case, 0, 3, after=on_event(clear))
         case.gather(0, after=on_event(case.previous()))
+        case.gather(0, tight=True)
 
     # Register reset in each reg_clk cycle of a write and a read
     case.mark("register reset in each cycle of a transfer", after=on_idle(2))
@@ -1451,6 +1487,11 @@ def run_rotation(case):
     for index in range(40):
         append = case.append(2, random_token(rng), after=on_event(last))
         last = case.gather(2, after=on_event(append))
+
+    # Back-to-back gathers through the arbitrary coefficients
+    case.mark("back-to-back gathers", after=on_idle(2))
+    for index, layer in enumerate([0, 1, 2, 0, 2, 1, 1, 0]):
+        case.gather(layer, tight=index > 0)
     case.end()
 
 
