@@ -327,7 +327,7 @@ cycle.
    * - Append of the gather's own layer
      - Beat 3 of a token of the requested layer is held or released and its
        bank write is not done (rule 4).
-     - Accepted by 104 cycles after you first present beat 3, for an
+     - Accepted by 105 cycles after you first present beat 3, for an
        evicting token, and by 18 cycles for one that does not evict
    * - Sink append of any layer
      - A sink token's beat 0 waits for the sink reads of accepted gathers, or

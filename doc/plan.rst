@@ -1227,16 +1227,18 @@ coefficient rows beside the first eight. The handshakes around them add to
 that.
 
 A gather of the appending layer waits longest behind an evicting token. With
-beat 3 first presented in cycle h, the rewrite starts in h+3 at the earliest,
-in h+10 when a gather of the layer accepted in h still reads its coefficient
-rows, and two cycles later again behind a table access. It ends at most 76
-cycles after its start, beat 3 is released in the next cycle and accepted
-three cycles later, in t = h+91 at the latest. The four rows of the bank write
-go out in t to t+3 and wait at most 8 cycles in all for reads of their bank,
+beat 3 first presented in cycle h, the ring controller sees it held in h+2
+and starts the rewrite in h+3 at the earliest. A gather of the layer accepted
+in h+1, the last cycle before the hold, reads its coefficient rows up to h+9,
+so the rewrite then starts in h+11, and two cycles later again behind a table
+access. Beat 3 is released 76 cycles after the start at the latest and
+accepted three cycles later, in t = h+92. The four rows of the bank write go
+out in t to t+3 and wait at most 8 cycles in all for reads of their bank,
 since reads stay on one bank for 4 cycles a token and at most two tokens in a
 row read the same bank. The gather is accepted at the latest in t+13, that is
-h+104. A token that does not evict has beat 3 released at once and accepted in
-t = h+5, so the gather waits at most until h+18.
+h+105. Without other traffic beat 3 is accepted in h+74. A token that does not
+evict has beat 3 released at once and accepted in t = h+5, so the gather waits
+at most until h+18.
 
 Every token commits two cycles after its beat 3 is accepted in cycle t. The
 ingress register pulses ``last_done`` in t+1, and the ring controller

@@ -300,11 +300,12 @@ module kvc_ring_ctrl (
     wire release_first = first_pending & first_free & (~decide_sink | ((token_state == TOKEN_FIRST) & sink_clear));
 
     // Release beat 3 at once, or after the coefficient rewrite of an evicting token. The rewrite
-    // waits only for gathers of its own layer still reading their coefficient rows; the gathers
-    // of other layers go on beside it.
-    wire coef_own_layer = coef_busy & (coef_rd_row[5:3] == token_layer);
-    wire rewrite_request = (token_state == TOKEN_EVICT_WAIT) & ~pe_busy & ~coef_own_layer;
+    // can start in the cycle in which the held beat 3 is seen, and waits only for gathers of its
+    // own layer still reading their coefficient rows; the gathers of other layers go on beside it.
     wire evict_needed = token_window & token_full;
+    wire evict_due = ((token_state == TOKEN_BODY) & ntf_last_wait & evict_needed) | (token_state == TOKEN_EVICT_WAIT);
+    wire coef_own_layer = coef_busy & (coef_rd_row[5:3] == token_layer);
+    wire rewrite_request = evict_due & ~pe_busy & ~coef_own_layer;
     assign release_last = ((token_state == TOKEN_BODY) & ntf_last_wait & ~evict_needed) | ((token_state == TOKEN_EVICT_RUN) & ~pe_busy);
     wire commit = (token_state == TOKEN_LAST) & ntf_last_done;
 
@@ -328,6 +329,8 @@ module kvc_ring_ctrl (
                 TOKEN_BODY:
                     if (release_last)
                         token_state <= TOKEN_LAST;
+                    else if (rewrite_request)
+                        token_state <= TOKEN_EVICT_RUN;
                     else if (ntf_last_wait)
                         token_state <= TOKEN_EVICT_WAIT;
                 TOKEN_EVICT_WAIT:
