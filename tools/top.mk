@@ -260,32 +260,94 @@ top-signoff: $(TOP_STAMPS)/gds.done
 	mkdir -p build && flock build/signoff.lock signoff run signoff/$(TOP).toml --out build/signoff_$(TOP)
 
 # Hand-off views of the block: abstract, one timing view a corner (each in a session of its own),
-# netlist, each corner's SPEF, the GDS and the constraints. The views' constraints leave out the
-# driving cells and the functional case analysis, as the partition's do.
-TOP_HANDOFF := $(TOP_BUILD)/handoff
+# the netlists and each corner's SPEF of both levels, the GDS and each mode's constraints with the
+# port references resolved. The views' constraints leave out the driving cells and the functional
+# case analysis, as the partition's do; they stay in the work folder, outside the hand-off.
+TOP_HANDOFF      := $(TOP_BUILD)/handoff
+TOP_HANDOFF_WORK := $(TOP_BUILD)/handoff_work
+TOP_HANDOFF_PART ?= $(abspath build/kvc_part)
+TOP_HANDOFF_SDCS := $(abspath constraints/$(TOP).sdc constraints/$(TOP)_shift.sdc)
 $(eval $(call top_key,handoff,$(TOP_STAMPS)/gds.key flow/scripts/top_handoff.tcl flow/scripts/cut_resistance.tcl \
   constraints/$(TOP).sdc constraints/$(TOP)_shift.sdc,))
+TOP_HANDOFF_SLOW_LIBS = $(TOP_SLOW_CELLS) $(TOP_SRAM_LIBS) $(TOP_VIEWS)/kvc_part_slow.lib
+top_handoff_session = PLATFORM_DIR=$(TOP_PLATFORM) TOP_HANDOFF_DB=$(TOP_ECO)/6_final.odb TOP_HANDOFF_DIR=$(TOP_HANDOFF) \
+  TOP_HANDOFF_CORNER=$(1) TOP_HANDOFF_LIBS=$(2) TOP_HANDOFF_SPEF=$(3)
 .PHONY: top-handoff
 top-handoff: $(TOP_STAMPS)/handoff.done
 $(TOP_STAMPS)/handoff.done: $(TOP_STAMPS)/handoff.key $(TOP_STAMPS)/gds.done
-	rm -rf $(TOP_HANDOFF)
-	mkdir -p $(TOP_HANDOFF)
-	grep -v -e set_driving_cell -e set_case_analysis constraints/$(TOP).sdc > $(TOP_HANDOFF)/kvc_top_views.sdc
+	rm -rf $(TOP_HANDOFF) $(TOP_HANDOFF_WORK)
+	mkdir -p $(TOP_HANDOFF) $(TOP_HANDOFF_WORK)
+	grep -v -e set_driving_cell -e set_case_analysis constraints/$(TOP).sdc > $(TOP_HANDOFF_WORK)/kvc_top_views.sdc
 	@for corner in slow typical fast ; do \
 	  case $$corner in \
-	    slow) libs="$(TOP_SLOW_CELLS) $(TOP_SRAM_LIBS) $(TOP_VIEWS)/kvc_part_slow.lib" ;; \
+	    slow) libs="$(TOP_HANDOFF_SLOW_LIBS)" ;; \
 	    typical) libs="$(TOP_TYPICAL_CELLS) $(TOP_SRAM_LIBS) $(TOP_VIEWS)/kvc_part_typical.lib" ;; \
 	    fast) libs="$(TOP_FAST_CELLS) $(TOP_SRAM_LIBS) $(TOP_VIEWS)/kvc_part_fast.lib" ;; \
 	  esac ; \
-	  PLATFORM_DIR=$(TOP_PLATFORM) TOP_HANDOFF_DB=$(TOP_ECO)/6_final.odb TOP_HANDOFF_DIR=$(TOP_HANDOFF) \
-	    TOP_HANDOFF_SDC=$(TOP_HANDOFF)/kvc_top_views.sdc TOP_HANDOFF_CORNER=$$corner TOP_HANDOFF_LIBS="$$libs" \
-	    $(TOP_LAYPNR) flow/scripts/top_handoff.tcl > $(TOP_HANDOFF)/views_$$corner.log 2>&1 \
-	    || { tail -20 $(TOP_HANDOFF)/views_$$corner.log ; exit 1 ; } ; \
-	  grep -h '^Hand-off:' $(TOP_HANDOFF)/views_$$corner.log ; \
+	  echo "top-handoff: $$corner corner" ; \
+	  $(call top_handoff_session,$$corner,"$$libs",$(TOP_HANDOFF)/kvc_top_$$corner.spef) \
+	    TOP_HANDOFF_SDC=$(TOP_HANDOFF_WORK)/kvc_top_views.sdc \
+	    $(TOP_LAYPNR) flow/scripts/top_handoff.tcl > $(TOP_HANDOFF_WORK)/views_$$corner.log 2>&1 \
+	    || { tail -20 $(TOP_HANDOFF_WORK)/views_$$corner.log ; exit 1 ; } ; \
+	  grep -h '^Hand-off:' $(TOP_HANDOFF_WORK)/views_$$corner.log ; \
 	done
-	cp $(TOP_BUILD)/final.gds constraints/$(TOP).sdc constraints/$(TOP)_shift.sdc $(TOP_HANDOFF)/
-	cp $(abspath build/kvc_part/final.v) $(TOP_HANDOFF)/kvc_part.v
+	@for sdc in $(TOP_HANDOFF_SDCS) ; do \
+	  echo "top-handoff: constraints of $$(basename $$sdc)" ; \
+	  $(call top_handoff_session,slow,"$(TOP_HANDOFF_SLOW_LIBS)",$(TOP_HANDOFF_WORK)/kvc_top_slow.spef) \
+	    TOP_HANDOFF_MODE_SDC=$$sdc \
+	    $(TOP_LAYPNR) flow/scripts/top_handoff.tcl > $(TOP_HANDOFF_WORK)/$$(basename $$sdc .sdc).log 2>&1 \
+	    || { tail -20 $(TOP_HANDOFF_WORK)/$$(basename $$sdc .sdc).log ; exit 1 ; } ; \
+	  grep -h '^Hand-off:' $(TOP_HANDOFF_WORK)/$$(basename $$sdc .sdc).log ; \
+	done
+	cp $(TOP_BUILD)/final.gds $(TOP_HANDOFF)/kvc_top.gds
+	cp $(TOP_HANDOFF_PART)/final.v $(TOP_HANDOFF)/kvc_part.v
+	for corner in slow typical fast ; do \
+	  cp $(TOP_HANDOFF_PART)/views/kvc_part_$$corner.spef $(TOP_HANDOFF)/ || exit 1 ; \
+	done
+	@for sdc in $(notdir $(TOP_HANDOFF_SDCS)) ; do \
+	  test -s $(TOP_HANDOFF)/$$sdc || { echo "top-handoff: no $$sdc" ; exit 1 ; } ; \
+	  if grep -n -E '(^|[[:space:]])source[[:space:]]|/opt/|at_mean_arrival' $(TOP_HANDOFF)/$$sdc ; then \
+	    echo "top-handoff: $$sdc does not stand alone" ; exit 1 ; fi ; \
+	done
+	cd $(TOP_HANDOFF) && sha256sum * > $(TOP_HANDOFF_WORK)/SHA256SUMS && mv $(TOP_HANDOFF_WORK)/SHA256SUMS .
+	@echo "top-handoff: $$(ls $(TOP_HANDOFF) | wc -l) files in $(patsubst $(CURDIR)/%,%,$(TOP_HANDOFF))"
 	touch $@
+
+# Hand-off from a clean checkout: the partition first, in a make of its own, because the top
+# chooses the partition views it takes when make starts
+.PHONY: handoff
+handoff:
+	$(MAKE) --no-print-directory part-views
+	$(MAKE) --no-print-directory top-handoff
+
+# Read every hand-off view back once, each in a fresh session, and record what each reported.
+# The test top and the empty die are the read-back's own; a bad view (another block's LEF, a
+# truncated Liberty) must make it fail.
+TOP_READBACK     := $(TOP_BUILD)/readback
+TOP_READBACK_DIR ?= $(TOP_HANDOFF)
+TOP_READBACK_ENV  = READBACK_DIR=$(TOP_READBACK_DIR) READBACK_OUT=$(TOP_READBACK) READBACK_TECH_LEF=$(TOP_TECH_LEF) \
+  READBACK_CELL_LEFS="$(TOP_CELL_LEFS) $(TOP_SRAM_LEFS)" \
+  READBACK_SLOW_LIBS="$(TOP_SLOW_CELLS) $(TOP_SRAM_LIBS) $(TOP_PLATFORM)/lib/NLDM/fakeram_256x128.lib" \
+  READBACK_TYPICAL_LIBS="$(TOP_TYPICAL_CELLS) $(TOP_SRAM_LIBS) $(TOP_PLATFORM)/lib/NLDM/fakeram_256x128.lib" \
+  READBACK_FAST_LIBS="$(TOP_FAST_CELLS) $(TOP_SRAM_LIBS) $(TOP_PLATFORM)/lib/NLDM/fakeram_256x128.lib" \
+  READBACK_PIN="$(TOP_PIN)" READBACK_THREADS=$(TOP_THREADS)
+.PHONY: top-handoff-readback top-handoff-readback-bad
+top-handoff-readback: $(if $(filter $(TOP_HANDOFF),$(TOP_READBACK_DIR)),$(TOP_STAMPS)/handoff.done)
+	@$(TOP_READBACK_ENV) bash scripts/handoff_readback.sh
+
+# The same on a copy with the partition's LEF as the block's and the slow Liberty cut short: this
+# run must fail
+TOP_READBACK_BAD := $(TOP_BUILD)/readback_bad_views
+top-handoff-readback-bad: $(TOP_STAMPS)/handoff.done
+	rm -rf $(TOP_READBACK_BAD)
+	mkdir -p $(TOP_READBACK_BAD)
+	ln -s $(TOP_HANDOFF)/* $(TOP_READBACK_BAD)/
+	rm $(TOP_READBACK_BAD)/kvc_top.lef $(TOP_READBACK_BAD)/kvc_top_slow.lib
+	cp $(TOP_VIEWS)/kvc_part.lef $(TOP_READBACK_BAD)/kvc_top.lef
+	head -c 1000000 $(TOP_HANDOFF)/kvc_top_slow.lib > $(TOP_READBACK_BAD)/kvc_top_slow.lib
+	@$(TOP_READBACK_ENV) READBACK_DIR=$(TOP_READBACK_BAD) READBACK_OUT=$(TOP_READBACK)_bad \
+	  bash scripts/handoff_readback.sh ; \
+	  status=$$? ; test $$status -ne 0 && echo "top-handoff-readback-bad: the bad views fail, as they must"
 
 top-all: top-gds top-routed-picture top-bumps-check top-handoff
 
