@@ -9,3 +9,5 @@ These documents describe it:
 - Diphda-KVC interface specification, the ports and registers as you see them
 - Diphda-KVC bus plan, the long buses, their stations and the partition budgets
 - Diphda-KVC design review, the faults found in the plan and the tests that cover them
+- Diphda-KVC integration guide, the block as the chip places, feeds, clocks, times and tests it,
+  and its hand-off views

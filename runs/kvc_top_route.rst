@@ -304,7 +304,7 @@ passed them.
 top-10: first whole sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``flock /tmp/kvc/signoff.lock signoff run signoff/kvc_top.toml --out
+``signoff run signoff/kvc_top.toml --out
 build/signoff_kvc_top`` took 27 minutes. 23 checks passed (setup +0.069 ns,
 hold +0.015 ns, drop within the 2% limit, routing, clocks, electrical, power
 38.4 mW). It failed:

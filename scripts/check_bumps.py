@@ -1,5 +1,6 @@
 # Bump sources check
 
+import os
 import sys
 import tomllib
 
@@ -17,8 +18,9 @@ for net, points in plan["sources"].items():
     given = sorted(tuple(point) for point in sources.get(net, []))
     wanted = sorted(tuple(point) for point in points)
     if given != wanted:
+        plan_name = plan_path.replace(os.getcwd() + os.sep, "")
         print(f"check_bumps: FAIL, {net} has {len(given)} sources in {configuration_path}, "
-              f"the power plan {len(wanted)} in {plan_path}, {len(set(given) ^ set(wanted))} differ")
+              f"the power plan {len(wanted)} in {plan_name}, {len(set(given) ^ set(wanted))} differ")
         failed = True
     else:
         print(f"check_bumps: {net} matches the power plan, {len(wanted)} feed points")

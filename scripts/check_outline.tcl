@@ -22,7 +22,7 @@ foreach name {TECH_LEF CELL_LEFS PART_ABSTRACT PART_DEF TOP_DEF PART_SYNTH_NETLI
   }
   foreach file $::env($name) {
     if {![file readable $file]} {
-      stop "no file $file ($name)"
+      stop "no file [string map [list [pwd]/ {}] $file] ($name)"
     }
   }
 }

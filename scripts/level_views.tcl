@@ -11,7 +11,7 @@ if {[info exists ::env(VIEW_LIBS)]} {
   }
 }
 if {![file exists $::env(VIEW_DEF)]} {
-  puts "level_views: FAIL, no layout $::env(VIEW_DEF)"
+  puts "level_views: FAIL, no layout [string map [list [pwd]/ {}] $::env(VIEW_DEF)]"
   exit 1
 }
 read_def $::env(VIEW_DEF)
@@ -28,11 +28,11 @@ foreach lib [[ord::get_db] getLibs] {
   }
 }
 write_verilog -remove_cells $physical $::env(VIEW_NETLIST)
-puts "level_views: netlist $::env(VIEW_NETLIST)"
+puts "level_views: netlist [string map [list [pwd]/ {}] $::env(VIEW_NETLIST)]"
 
 # Estimate the wires from the placement, for development before extraction
 if {[info exists ::env(VIEW_ESTIMATE_SPEF)]} {
   source $::env(PLATFORM_DIR)/setRC.tcl
   estimate_parasitics -placement -spef_file $::env(VIEW_ESTIMATE_SPEF)
-  puts "level_views: placement estimate of the parasitics in $::env(VIEW_ESTIMATE_SPEF)"
+  puts "level_views: placement estimate of the parasitics in [string map [list [pwd]/ {}] $::env(VIEW_ESTIMATE_SPEF)]"
 }

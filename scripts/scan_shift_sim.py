@@ -22,6 +22,7 @@ class ChainError(Exception):
 
 
 def say(message):
+    message = message.replace(os.getcwd() + os.sep, "")
     print(f"scan_shift: {message}", flush=True)
 
 

@@ -1,0 +1,722 @@
+Diphda-KVC integration guide
+============================
+
+You place Diphda-KVC on the accelerator as a hard block, ``kvc_top``, 32
+copies to a chip. Each copy is 692.928 um by 231.12 um, takes appends on its
+west edge and streams gathers from its east edge, and has its clock, reset,
+test and register pins on its north edge. Supply enters on the block's own M9
+straps. This guide gives what you need to place, feed, clock, reset, time and
+test the block, and lists the hand-off views that describe it.
+
+The figures in this guide come from the top-level layout of run top-17, built
+with the partitions of run part-15, and from its hand-off views. The last
+section lists every figure with the run and the file or command that gave it,
+so that you can check them against a later build. Timing and power that rest
+on an SRAM use the macros' typical-only views (with a 10% timing derate) and
+are estimates.
+
+.. figure:: ../runs/kvc_top_routed.png
+   :width: 100%
+
+   Run top-17, routed. The four partitions are the outlined blocks, the
+   SRAMs of the east region are filled in the colour of their unit, and the
+   grey cells are logic and repair buffers without a unit of their own
+   (``make top-routed-picture``).
+
+
+Abstract
+--------
+
+The abstract ``kvc_top.lef`` describes one macro of class BLOCK, 692.928 um
+by 231.12 um, with 612 input and 834 output pins and the supply pins
+``VDD`` and ``VSS``. Signal pins stand on the west, east and north edges, and
+the south edge has none.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 8 54
+
+   * - Pins
+     - Edge
+     - Layer
+     - Position (block frame, um)
+   * - ``app_data[511:0]``
+     - west
+     - M6
+     - y = 153.744 to 220.240, at the heights of the append pins of
+       ``u_part3``
+   * - ``app_valid``, ``app_first``, ``app_layer[2:0]``, ``app_ready``
+     - west
+     - M4
+     - y = 103.692 to 123.660
+   * - ``str_data[767:0]``, ``str_valid``
+     - east
+     - M6
+     - y = 10.960 to 153.424, at the heights of the stream pins of
+       ``u_part0``
+   * - ``str_tag[7:0]``, ``str_last``, ``str_empty``
+     - east
+     - M4
+     - y = 103.692 to 112.908
+   * - ``req_valid``, ``req_ready``, ``req_layer[2:0]``, ``req_tag[7:0]``
+     - east
+     - M4
+     - y = 114.060 to 126.540
+   * - ``clk``, ``reg_clk``, ``rst_n``, ``reg_rst_n``, ``test_mode``,
+       ``scan_en``
+     - north
+     - M5
+     - x = 344.508, 345.612, 345.996, 346.380, 346.764 and 347.148
+   * - ``scan_in[2Q+1:2Q]``, ``scan_out[2Q+1:2Q]`` of ``u_partQ``
+     - north
+     - M5
+     - above each partition: x = 502.7 to 504.4 (Q = 0), 372.2 to 374.0
+       (Q = 1), 241.8 to 243.5 (Q = 2), 111.3 to 113.0 (Q = 3)
+   * - ``scan_in[11:8]``, ``scan_out[11:8]``
+     - north
+     - M5
+     - x = 575.9 to 583.2
+   * - ``axi_*`` (106 pins)
+     - north
+     - M5
+     - x = 583.932 to 691.260, above the east region
+
+Pin shapes are 0.4 um deep into the block and one track wide: 32 nm on M6,
+24 nm on M4 and M5.
+
+The obstruction covers the whole block on every layer from M1 to M9, so you
+cannot route over it, and every wire must reach its pin from outside the
+outline. The obstruction and the layout's M5 to M7 strap ends reach 27 nm
+past the north edge (to y = 231.147 um). The other three edges hold every
+shape inside the outline, and the layout has no shape in the south strip
+below y = 10.233 um.
+
+When you place copies side by side, keep these distances:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Neighbour
+     - Distance
+   * - north of a copy
+     - At least 27 nm from the copy's north edge, for the overhang. The
+       neighbour's own south strip is empty, so the layouts do not meet, but
+       the two obstructions must not overlap. Add the channel for the wires
+       to the north pins of the lower copy.
+   * - east or west of a copy
+     - No halo for the layout. The bus pins of two copies do not stand at the
+       same heights (``app_data`` over y = 153.7 to 220.2 um, ``str_data``
+       over y = 11.0 to 153.4 um), so copies do not connect straight across,
+       and you need a channel for the wires of the projection unit and the
+       attention engine.
+
+The merged GDS ``kvc_top.gds`` has the same bounding box as the abstract's
+shapes, (0, 0) to (692.928, 231.147) um. Its top cell is ``kvc_top``, and it
+holds the partition ``kvc_part`` and the SRAMs ``fakeram7_256x256``,
+``fakeram7_64x256`` and ``fakeram_256x64``.
+
+
+Power
+-----
+
+The block routes signals on M1 to M7 and carries its supply grid on M8 and M9.
+Its supply pins are the M9 straps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Layer
+     - Straps
+     - Width
+     - Pitch
+     - Position
+   * - ``VDD``
+     - M9
+     - 64
+     - 1.6 um
+     - 10.8 um
+     - x = 9.6 + 10.8k um (left edge), y = 10.251 to 231.129 um
+   * - ``VSS``
+     - M9
+     - 64
+     - 1.6 um
+     - 10.8 um
+     - x = 4.2 + 10.8k um (left edge), y = 10.251 to 231.129 um
+
+The M8 straps (1.6 um wide, 10.8 um apart, full width) are inside the
+obstruction. The abstract shows them and the M1 and M2 rails only as short
+stubs at the side edges, which are not meant for a connection.
+
+The block was signed off with the supply fed on its M9 straps under 147 pads
+of 16 um, 74 for ``VDD`` and 73 for ``VSS``, in 7 rows 32.4 um apart. Along
+each row the pads stand on a 32.4 um grid, ``VDD`` and ``VSS`` in turn, and
+each row starts with the other net, so the pads of one net are 64.8 um apart in
+a row. Each pad feeds the M9 strap of its own net nearest its centre at four
+points 4 um apart. The first ``VDD`` points are at x = 21.2 um,
+y = 12.36 to 24.36 um, and the first ``VSS`` points at x = 59.0 um in the same
+row. The sign-off configuration of ``kvc_top`` lists all 588 points. Feed the
+straps at these points or closer together, because the drop below assumes
+ideal supplies there.
+
+The specification allows a static drop of 3% per rail. The drops of the two
+levels add, so the top has 2%, from the supply points to the partitions' M6
+pins, and a partition 1% inside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Limit
+     - VDD
+     - VSS
+     - Run
+   * - Top, from the supply points
+     - 2%
+     - 1.17% (8.19 mV, at the coefficient SRAM), estimate
+     - 1.04% (7.30 mV, at the accumulator SRAM), estimate
+     - top-17
+   * - Partition, from its M6 pins
+     - 1%
+     - 0.28% (1.96 mV), estimate
+     - 0.28% (1.97 mV), estimate
+     - part-15
+
+The drop rests on the macros' stated power (257 mW for the block at the
+typical corner on the workload), so it is an estimate.
+
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Functional mode
+     - Shift mode
+   * - ``clk``
+     - 1.0 GHz
+     - 100 MHz
+   * - ``reg_clk``
+     - 500 MHz, derived from ``clk``, rising edges on every second ``clk``
+       rising edge
+     - 100 MHz, edges coincident with ``clk``
+
+The two clocks are synchronous. The register port and the core sample each
+other's registers as timed paths, with 30 ps of setup and 8 ps of hold
+uncertainty, so you must derive ``reg_clk`` from ``clk`` and deliver the
+rising edges to both pins at the same time. Any skew between the two pins
+adds to those paths.
+
+The port budgets count from the mean clock arrival at the block's port
+registers. Balance the chip's tree so that the registers that drive and
+capture the block's ports see the block's clock edge at the pin delayed by
+that mean. The table gives the arrival midway between early and late, and the
+widest gap of a port register from the mean:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` mean arrival
+     - ``clk`` port registers, widest gap
+     - ``reg_clk`` mean arrival
+     - ``reg_clk`` port registers, widest gap
+   * - SS, 0.63 V, 100 C
+     - 474.3 ps
+     - 29.4 ps
+     - 501.4 ps
+     - 2.3 ps
+   * - TT
+     - 350.6 ps
+     - 25.9 ps
+     - 364.6 ps
+     - 2.9 ps
+   * - FF
+     - 278.9 ps
+     - 25.2 ps
+     - 284.5 ps
+     - 3.2 ps
+
+These come from sign-off of run top-17, with the 1,330 port registers of
+``clk`` and the 89 of ``reg_clk`` and a BUFx4_ASAP7_75t_R driving each clock
+pin. Over all register clock pins of both levels, the hand-off read-back of
+run top-17 measured these arrivals, with the 5% derate of the on-chip
+variation:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk``, 22,914 pins, late
+     - ``clk``, early
+     - ``reg_clk``, 93 pins, late
+     - ``reg_clk``, early
+   * - SS
+     - 478.2 to 557.7 ps, mean 527.0
+     - 416.4 to 493.7 ps, mean 453.4
+     - 538.2 to 561.4 ps, mean 540.6
+     - 472.4 to 497.6 ps, mean 473.8
+   * - TT
+     - 348.6 to 402.8 ps, mean 386.8
+     - 303.9 to 350.0 ps, mean 334.2
+     - 387.8 to 395.7 ps, mean 393.0
+     - 343.2 to 347.2 ps, mean 345.2
+   * - FF
+     - 273.3 to 320.6 ps, mean 307.4
+     - 238.6 to 279.2 ps, mean 266.4
+     - 289.3 to 309.7 ps, mean 306.5
+     - 257.2 to 272.3 ps, mean 269.9
+
+The timing models carry the block's insertion delay as clock tree paths
+(``max_clock_tree_path`` and ``min_clock_tree_path``), so a chip-level timer
+that reads them sees it without further input. The
+clock pins load the chip's tree lightly:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - 2.64 fF
+     - 2.81 fF
+     - 3.06 fF
+   * - ``reg_clk``
+     - 2.63 fF
+     - 2.79 fF
+     - 3.05 fF
+
+
+Resets
+------
+
+The resets are those of the interface specification, section Resets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 66
+
+   * - Reset
+     - Minimum length
+     - Effect
+   * - ``rst_n`` alone
+     - 8 ``clk`` cycles
+     - Every window is empty, every layer disabled, configuration registers
+       and frequency words are 0. ``app_ready`` and ``req_ready`` are 0. No
+       stream beat is driven, and a stream in progress is cut without
+       ``str_last``. The SRAM contents survive but are not used until a layer
+       is cleared. The AXI slave accepts nothing, and a transaction whose
+       response it has not presented when it sees the core reset ends with
+       SLVERR and read data 0. The ingress discards beats until one with
+       ``app_first`` at 1.
+   * - ``rst_n``, first cycles
+     -
+     - Cycle 1 is the first ``clk`` cycle in which ``rst_n`` is low.
+       ``app_ready`` and ``req_ready`` can still be 1 in cycles 1 to 3, and a
+       transfer in them is accepted and then lost in the reset. They are 0 from
+       cycle 4. Stream beats can still come up to cycle 4, and ``str_valid`` is
+       0 from cycle 5. ``axi_awready``, ``axi_wready`` and ``axi_arready`` can
+       still be 1 up to cycle 4, depending on the phase of ``reg_clk``, and a
+       transfer that the slave accepts after ``rst_n`` falls ends with SLVERR.
+       Each of these can come one cycle later when ``rst_n`` changes close to a
+       ``clk`` edge.
+   * - ``reg_rst_n`` alone
+     - 4 ``reg_clk`` cycles (8 ``clk`` cycles)
+     - The AXI slave returns to idle with ``axi_bvalid`` and ``axi_rvalid`` at
+       0. The core keeps running. A core access already started completes in
+       the core, and its response is lost. The slave works on through the
+       first three ``reg_clk`` cycles in which ``reg_rst_n`` is low and is
+       idle from the fourth. A transfer that it accepts in those cycles may
+       get no response, and such a write may or may not take effect.
+   * - Both
+     - as above
+     - Either order, any overlap. The result is that of both resets.
+
+Both pins are active low and may change at any time. The block synchronizes
+assertion and release to the clock of each domain, so you can drive them
+from any source, in either order. A pulse shorter than the minimum is not
+allowed. The constraints bound each reset to 500 ps from its pin to its
+synchronizer and check no hold on it.
+
+
+Timing at the ports
+-------------------
+
+The ``axi_`` ports are timed against ``reg_clk`` and every other port against
+``clk``. The budgets below are the external
+delays that the block was built for, counted from the mean clock arrival
+given in section Clocks. The block takes the rest of the cycle. Every input is
+driven by a BUFx4_ASAP7_75t_R and every output loaded with 10 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 17 17 18 18
+
+   * - Ports
+     - Functional, input delay
+     - Functional, output delay
+     - Shift, input delay
+     - Shift, output delay
+   * - ``app_``
+     - 400 ps
+     - 400 ps
+     - 5 ns
+     - 5 ns
+   * - ``req_``
+     - 400 ps
+     - 400 ps
+     - 5 ns
+     - 5 ns
+   * - ``str_``
+     -
+     - 500 ps
+     -
+     - 5 ns
+   * - ``axi_``
+     - 1.0 ns
+     - 1.0 ns
+     - 5 ns
+     - 5 ns
+   * - ``test_mode``, ``scan_en``, ``scan_in``
+     - 100 ps, held at 0 except ``scan_in``
+     - 100 ps (``scan_out``)
+     - 5 ns, held at 1 except ``scan_in``
+     - 5 ns (``scan_out``)
+   * - ``rst_n``, ``reg_rst_n``
+     - 0, at most 500 ps to the synchronizer
+     -
+     - 0, at most 500 ps to the synchronizer
+     -
+
+Every minimum delay is 0. The hand-off read-back of run top-17 timed both
+netlists flat with their SPEF against these budgets and found this slack left
+at each port group in the functional mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Setup, SS
+     - Hold, SS
+     - Setup, FF
+     - Hold, FF
+   * - ``app_`` inputs
+     - 69.6 ps
+     - 73.0 ps
+     - 307.7 ps
+     - 44.6 ps
+   * - ``app_ready``
+     - 272.4 ps
+     - 250.0 ps
+     - 418.3 ps
+     - 125.7 ps
+   * - ``req_`` inputs
+     - 112.6 ps
+     - 70.0 ps
+     - 329.3 ps
+     - 27.3 ps
+   * - ``req_ready``
+     - 230.7 ps
+     - 275.4 ps
+     - 411.7 ps
+     - 126.6 ps
+   * - ``str_`` outputs
+     - 156.8 ps
+     - 128.7 ps
+     - 324.2 ps
+     - 55.6 ps
+   * - ``axi_`` inputs
+     - 529.8 ps
+     - 55.4 ps
+     - 746.6 ps
+     - 18.0 ps
+   * - ``axi_`` outputs
+     - 702.4 ps
+     - 148.7 ps
+     - 853.0 ps
+     - 63.8 ps
+   * - ``test_mode``, ``scan_en``, ``scan_in``
+     - 385.9 ps
+     - 80.3 ps
+     - 588.1 ps
+     - 28.1 ps
+   * - ``scan_out``
+     - 333.3 ps
+     - 302.4 ps
+     - 619.4 ps
+     - 147.3 ps
+   * - ``rst_n``, ``reg_rst_n`` (bound)
+     - 454.9 ps
+     -
+     - 475.9 ps
+     -
+
+Over the whole design the same read-back found setup slack of +14.1 ps at SS,
++224.1 ps at TT and +307.7 ps at FF, and hold slack of +28.2 ps, +17.8 ps and
++11.0 ps. These figures cover the paths at the SRAMs, which rest on their
+typical-only views, so they are estimates. No port path passes an SRAM.
+
+Paths through the block
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every port is registered inside the block, so no path runs from an input to
+an output. The timing models of run top-17 have no such arc, and the
+read-back found none. ``req_ready`` depends on the request, but through its
+register: as the interface specification, section Gather request, gives it,
+while rule 4 holds for some layer ``req_ready`` is 1 only for a request that
+you presented in the cycle before and whose layer is free. ``req_valid`` and
+``req_layer`` of one cycle thus set ``req_ready`` of the next, and each leg
+has its own budget:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Path
+     - Functional mode
+     - Setup slack, SS (run top-17)
+   * - ``req_valid``, ``req_layer[2:0]`` to the ready register
+     - 400 ps input delay
+     - 112.6 ps (all ``req_`` inputs)
+   * - ready register to ``req_ready``
+     - 400 ps output delay
+     - 230.7 ps
+
+Timing models
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 24 50
+
+   * - View
+     - Corner
+     - Use
+   * - ``kvc_top_slow.lib``
+     - SS, 0.63 V, 100 C
+     - setup, with 5% on-chip variation
+   * - ``kvc_top_typical.lib``
+     - TT
+     - typical timing and power
+   * - ``kvc_top_fast.lib``
+     - FF
+     - hold
+
+Each model was written in a session of its own, from the routed and extracted
+block with its clock trees propagated and no latency from outside the block.
+Load each into its own corner; with several corners in one session a model can
+take another corner's delays. The models keep the arcs of ``test_mode`` and
+``scan_en``, which the block's constraints hold at 0 in the functional mode.
+Hold them at 0 in your functional timing as well. Every port is registered
+inside the block, so no arc of the models passes an SRAM.
+
+
+Test
+----
+
+The block is full scan with 12 chains. Every flop is a scan flop except the
+four stages of the reset synchronizers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Scan-in, scan-out
+     - Flops
+     - Pins (x, um)
+   * - 0, 1
+     - ``scan_in[1:0]``, ``scan_out[1:0]`` (``u_part0``)
+     - 2,122 and 2,123
+     - 502.7 to 504.4
+   * - 2, 3
+     - ``scan_in[3:2]``, ``scan_out[3:2]`` (``u_part1``)
+     - 2,122 and 2,123
+     - 372.2 to 374.0
+   * - 4, 5
+     - ``scan_in[5:4]``, ``scan_out[5:4]`` (``u_part2``)
+     - 2,122 and 2,123
+     - 241.8 to 243.5
+   * - 6, 7
+     - ``scan_in[7:6]``, ``scan_out[7:6]`` (``u_part3``)
+     - 2,122 and 2,123
+     - 111.3 to 113.0
+   * - 8 to 11
+     - ``scan_in[11:8]``, ``scan_out[11:8]`` (top)
+     - 1,496, 1,497, 1,496 and 1,497
+     - 575.9 to 583.2
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+   * - Functional
+     - 0
+     - 0
+     - ``clk`` 1.0 GHz, ``reg_clk`` 500 MHz
+   * - Scan shift
+     - 1
+     - 1
+     - both 100 MHz, coincident edges
+
+``test_mode`` is static and switches off the chip enable of every SRAM.
+``scan_en`` drives the test enable of every clock gate, so gated flops shift.
+The longest chain loads in 2,123 cycles, 21.2 us at 100 MHz. The project's
+scan shift check of run top-17 shifted a pattern through all 12 chains in the
+routed netlists. The constraints time the functional and the shift mode, and
+a capture cycle (``test_mode`` at 1, ``scan_en`` at 0) has no constraints of
+its own. In the shift mode the open timer passes no rising edge through a
+clock gate (section Hand-off views), so its shift timing covers only the
+7,722 register clock pins without a gate, of 22,914. The shift of the others
+is shown by the simulation alone.
+
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views into ``build/kvc_top/handoff`` from a clean
+checkout. It builds the partition and its views first and then runs
+``make top-handoff``, which builds the top to the merged GDS and writes the
+views. Once the partition is built, ``make top-handoff`` alone does the same.
+The logs and the views' own constraints stay in
+``build/kvc_top/handoff_work``, outside the folder that you take.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 38 32
+
+   * - File
+     - Content
+     - Read back with
+   * - ``kvc_top.gds``
+     - merged layout of the top with the partition's own GDS
+     - KLayout: top cell, cells, layers, bounding box against the LEF
+   * - ``kvc_top.lef``
+     - abstract
+     - OpenROAD: the block in an empty die in a test top
+   * - ``kvc_top_slow.lib``, ``kvc_top_typical.lib``, ``kvc_top_fast.lib``
+     - timing models, one a corner
+     - OpenROAD: each with the LEF in the test top, pins against the LEF,
+       arcs and clock pin loads
+   * - ``kvc_top.v``, ``kvc_part.v``
+     - routed netlists of the top and of the partition
+     - OpenSTA: linked flat with both SPEF and an SDC
+   * - ``kvc_top_slow.spef``, ``kvc_top_typical.spef``,
+       ``kvc_top_fast.spef``
+     - the top's extracted wires, each corner
+     - OpenSTA, one corner a session
+   * - ``kvc_part_slow.spef``, ``kvc_part_typical.spef``,
+       ``kvc_part_fast.spef``
+     - the partition's extracted wires, each corner, read once for each copy
+     - OpenSTA, with the top's SPEF of the same corner
+   * - ``kvc_top.sdc``, ``kvc_top_shift.sdc``
+     - constraints of the functional and the shift mode
+     - OpenSTA: read alone, ``check_setup``, setup and hold
+   * - ``SHA256SUMS``
+     - checksums of the files above
+     -
+
+ASAP7 has one set of extraction rules, so the SPEF of the three corners
+differ only in the small changes of the extraction. ``kvc_top.v`` holds the
+fill, decap and tap cells as well, which have no timing view, so a timer reads
+them as black boxes.
+
+The constraints stand alone. The block's own constraints count the port
+delays from the mean clock arrival through a procedure of the sign-off tools. The
+hand-off copies name instead a register clock pin near that mean as
+``-reference_pin``, found on the routed top at the slow corner, and set the
+clocks propagated. A comment above each reference gives the mean and the
+pin's own arrival (475.1 ps and 475.7 ps for ``clk``, 507.2 ps and 507.1 ps
+for ``reg_clk``, run top-17). The reference is always a register without a
+clock gate. With ``scan_en`` held at 1 the open timer passes only the falling
+clock edge through a clock gate, so in the shift mode it sees no rising edge
+at the 15,192 register clock pins behind a gate, and a budget counted from
+one of them would leave the ports untimed. For the same reason the registers
+behind a clock gate are not timed in the shift mode by an open-timer session
+that reads these constraints.
+
+When you time both netlists flat, derate the partitions' banks
+(``fakeram_256x128``) by 10% as well, early and late, because their only
+Liberty view is typical and the top's constraints derate only the top's own
+SRAMs.
+
+``make top-handoff-readback`` reads every view back once, each in a fresh
+session, and fails if any session fails: a missing or empty file, a view
+that does not read, a LEF without ``kvc_top``, pins that differ between LEF
+and Liberty, a netlist that does not link, a combinational loop or unclocked
+register, a port group without a timed path, negative slack, or a GDS box
+other than the LEF's.
+``make top-handoff-readback-bad`` runs it on a copy with the partition's LEF
+in place of the block's and the slow model cut short, and passes only when
+the read-back fails. The read-back record of run top-17 is
+``runs/handoff_readback.txt``.
+
+
+Figures and their sources
+-------------------------
+
+Every figure above is listed here with the run that made it and where it can
+be read again. After a new build, take the new value from the same place.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - Figure
+     - Run
+     - Source
+   * - Outline, pins, obstruction, supply straps
+     - top-17
+     - ``kvc_top.lef`` of the hand-off
+   * - GDS cells, layers and bounding box
+     - top-17
+     - read-back, session ``gds``
+   * - Supply points, 147 pads
+     - top-17
+     - sign-off configuration of ``kvc_top``, section power
+   * - Static drop of the top
+     - top-17
+     - sign-off of ``kvc_top``, check ``ir``
+   * - Static drop of a partition
+     - part-15
+     - sign-off of ``kvc_part``, check ``ir``
+   * - Block power, 257 mW
+     - top-17
+     - sign-off of ``kvc_top``, check ``power``
+   * - Mean clock arrival and widest gap at the port registers
+     - top-17
+     - sign-off of ``kvc_top``, check ``clocks``, port skew items
+   * - Clock arrival at all register pins of both levels
+     - top-17
+     - read-back, sessions ``netlist_func_slow``, ``_typical``, ``_fast``
+   * - Clock pin loads
+     - top-17
+     - read-back, sessions ``model_slow``, ``_typical``, ``_fast``
+   * - Port budgets
+     - top-17
+     - ``kvc_top.sdc`` and ``kvc_top_shift.sdc`` of the hand-off
+   * - Port slack and whole-design slack
+     - top-17
+     - read-back, sessions ``netlist_func_slow``, ``_typical`` and ``_fast``
+   * - Paths through the block
+     - top-17
+     - read-back, sessions ``model_slow``, ``_typical``, ``_fast``
+   * - Chain lengths and the shift of all chains
+     - top-17
+     - ``make scan-shift``
+   * - Register clock pins without a rising edge in the shift mode
+     - top-17
+     - read-back, session ``netlist_shift_slow``
+   * - Reference pins of the hand-off constraints
+     - top-17
+     - comments in ``kvc_top.sdc`` and ``kvc_top_shift.sdc`` of the hand-off
+   * - Picture of the routed top
+     - top-17
+     - ``make top-routed-picture``, ``runs/kvc_top_routed.png``

@@ -8,7 +8,7 @@ with every key re-rotated to the layer's current offset and the layer's sink
 tokens last. It is built in ASAP7 at 1.0 GHz as four copies of one hardened
 partition (`kvc_part`) and a top level (`kvc_top`), 37 SRAMs in all.
 
-![Top level, routed](runs/kvc_top_routed.png)
+![Top level, routed, with its units in colour](runs/kvc_top_routed.png)
 
 ## Status
 
