@@ -25,6 +25,7 @@ OP_RESET = 6
 OP_MARK = 8
 OP_END = 9
 OP_BOTH = 10
+OP_TEST = 11
 
 SYNC_NOW = 0
 SYNC_EVENT = 1
@@ -45,7 +46,7 @@ HEADER_WORKLOAD = 1
 
 CHANNEL = {OP_APPEND: "app", OP_BEAT: "app", OP_GATHER: "req", OP_WRITE: "axi",
            OP_READ: "axi", OP_BOTH: "axi", OP_RESET: "rst",
-           OP_MARK: "seq", OP_END: "seq"}
+           OP_MARK: "seq", OP_END: "seq", OP_TEST: "seq"}
 
 ALL_OKAY = 1 << km.RESP_OKAY
 OKAY_OR_SLVERR = (1 << km.RESP_OKAY) | (1 << km.RESP_SLVERR)
@@ -180,6 +181,7 @@ class Case:
         self.clear_state = {}
         self.tag = 0
         self.beats = 0
+        self.test_mode = False
         self.cycle_estimate = 200
 
     # Data words
@@ -305,7 +307,14 @@ class Case:
         if outcome == "evict":
             touches |= {("frequency", "read"), ("table", "read")}
         address = self.token_words(token)
+
+        # Keep the slots as they were: test_mode holds the banks off, so the token is never written
+        if self.test_mode and outcome != "window":
+            raise ValueError("%s: a %s token needs SRAMs that test_mode holds off" % (self.name, outcome))
+        kept = list(self.model.slots)
         self.model.append_token(layer, token)
+        if self.test_mode:
+            self.model.slots = kept
         self.note_settling(layer)
         flags = APPEND_EVICT if outcome == "evict" else 0
         if outcome == "sink":
@@ -331,6 +340,8 @@ class Case:
     def gather(self, layer, after=None, tight=False, probe=None, overlap=False, snapshot=None):
         """Gather a layer. snapshot, taken with self.model.gather(layer) earlier, gives the expected
         beats of a gather that is accepted before the appends generated since then."""
+        if self.test_mode:
+            raise ValueError("%s: no gather is defined while test_mode holds the SRAMs off" % self.name)
         beats = self.model.gather(layer) if snapshot is None else snapshot
         start = self.expected_entries(beats)
         self.note_settling(layer)
@@ -442,6 +453,11 @@ class Case:
         self.cycle_estimate += 40 + core + 2 * register + core_delay + register_delay
         index = self.command(OP_RESET, (core, register, core_delay, register_delay), after, overlap=True)
         return index
+
+    def set_test_mode(self, on, after=None):
+        self.test_mode = on
+        self.cycle_estimate += 4
+        return self.command(OP_TEST, (int(on),), after, overlap=True)
 
     def forget_history(self):
         """Start the ordering check afresh after a reset has wiped the state it guards."""
@@ -1077,6 +1093,21 @@ def run_clear(case):
     case.append(0, after=on_event(clear), overlap=True)
     case.gather(0, after=on_idle(0))
     case.read(reg_offset(0), after=on_idle(0))
+
+    # Appends while test_mode holds every SRAM off. Layers 4 and 6 share slots 300 to 307, one in
+    # each bank of every partition. The tokens that layer 6 takes in test mode fill its window but
+    # are never written, so both layers then return the tokens of layer 4. test_mode changes only
+    # after the last bank write has reached the banks, five cycles after its beat 3 is accepted.
+    case.mark("appends while test_mode holds the SRAMs off", after=on_idle(0))
+    case.configure(4, 300, 8, 0)
+    case.configure(6, 300, 8, 0)
+    fill_layer(case, 4, 8, after=on_idle(0))
+    test_on = case.set_test_mode(True, after=on_idle(8))
+    fill_layer(case, 6, 8, after=on_event(test_on))
+    test_off = case.set_test_mode(False, after=on_idle(8))
+    case.gather(6, after=on_event(test_off))
+    case.gather(4)
+    case.read(reg_control(6), after=on_idle(0))
     case.end()
 
 
