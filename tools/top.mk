@@ -29,6 +29,9 @@ TOP_VIEW_INPUTS  := flow/scripts/top_lef_outline.tcl $(if $(filter routed,$(TOP_
                     $(if $(filter placed,$(TOP_VIEW_SOURCE)),$(TOP_PART_DB) constraints/kvc_part.sdc flow/scripts/top_part_views.tcl))
 TOP_VIEW_FILES   := $(addprefix $(TOP_VIEWS)/kvc_part,.lef _slow.lib _typical.lib _fast.lib)
 
+# laypnr's tree builder spends skew on timing unless the skew is bounded.
+TOP_CTS_ARGS := -sink_clustering_enable -repair_clock_nets -max_skew 20
+
 # Flops without a scan twin and latches are barred; the flow swaps DFFHQN for SDFH by odb.
 TOP_SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
 TOP_FLOW_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDFL*
@@ -36,7 +39,7 @@ TOP_FLOW_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DFFASRHQN* D
 TOP_ORFS = $(TOP_PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_THREADS) \
   OPENROAD_EXE=$(shell command -v laypnr) SYNTH_NETLIST_FILES=$(TOP_BUILD)/synth.v \
-  DONT_USE_CELLS="$(TOP_FLOW_DONT_USE)" TOP_VIEWS=$(TOP_VIEWS)
+  DONT_USE_CELLS="$(TOP_FLOW_DONT_USE)" TOP_VIEWS=$(TOP_VIEWS) PRE_GLOBAL_PLACE_SKIP_IO_TCL=$(abspath tools/$(TOP)_laypnr.tcl)
 top_variable = $(shell MAKEFLAGS= $(MAKE) -s --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) print-$(1) | sed 's/^$(1): //')
 
@@ -67,9 +70,10 @@ TOP_FLOORPLAN_HOOKS := $(addprefix flow/scripts/,top_die.tcl top_macros.tcl top_
 $(eval $(call top_key,views,$(TOP_VIEW_INPUTS),$(TOP_VIEW_SOURCE)))
 $(eval $(call top_key,synth,$(TOP_VIEW_FILES) $(TOP_RTL) constraints/$(TOP).sdc tools/synth_$(TOP).tcl,$(TOP_SYNTH_DONT_USE)))
 $(eval $(call top_key,floorplan,$(TOP_STAMPS)/synth.key $(TOP_CONFIG) $(TOP_FLOORPLAN_HOOKS),$(TOP_FLOW_DONT_USE)))
-$(eval $(call top_key,place,$(TOP_STAMPS)/floorplan.key flow/scripts/top_reset_place.tcl flow/scripts/top_scan_stitch.tcl,))
+$(eval $(call top_key,place,$(TOP_STAMPS)/floorplan.key flow/scripts/top_reset_place.tcl flow/scripts/top_scan_stitch.tcl \
+  tools/$(TOP)_laypnr.tcl,))
 $(eval $(call top_key,cts,$(TOP_STAMPS)/place.key flow/scripts/top_cts_trunk.tcl flow/scripts/top_cts_balance.tcl \
-  flow/scripts/top_summary.tcl constraints/$(TOP).sdc,))
+  flow/scripts/top_summary.tcl constraints/$(TOP).sdc,$(TOP_CTS_ARGS)))
 $(eval $(call top_key,grt,$(TOP_STAMPS)/cts.key flow/scripts/top_grt_report.tcl,))
 $(eval $(call top_key,route,$(TOP_STAMPS)/grt.key flow/scripts/top_route_check.tcl,))
 $(eval $(call top_key,eco,$(TOP_STAMPS)/route.key flow/scripts/top_eco.tcl flow/scripts/cut_resistance.tcl,))
@@ -152,7 +156,7 @@ $(TOP_STAMPS)/place.done: $(TOP_STAMPS)/place.key $(TOP_STAMPS)/floorplan.done
 # Clock tree: trunks, trees below the taps, balance, then timing repair against the built tree
 top-cts: $(TOP_STAMPS)/cts.done
 $(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.key $(TOP_STAMPS)/place.done
-	$(TOP_ORFS) do-4_1_cts do-4_cts
+	$(TOP_ORFS) CTS_ARGS="$(TOP_CTS_ARGS)" do-4_1_cts do-4_cts
 	grep -E '^(Trunk|Balance):' $(TOP_WORK)/logs/asap7/$(TOP)/base/4_1_cts.log | grep -v ' by BUF'
 	touch $@
 
