@@ -15,6 +15,7 @@ CHECK_PART_DEF ?= $(call first_file,$(abspath build/kvc_part/final.def build/kvc
 CHECK_TOP_DEF  ?= $(call first_file,$(abspath build/kvc_top/final.def build/kvc_top/placed.def))
 CHECK_PART_ABSTRACT ?= $(abspath build/kvc_top/views/kvc_part.lef)
 CHECK_PART_SYNTH    ?= $(abspath build/kvc_part/synth/kvc_part.v)
+CHECK_TOP_SYNTH     ?= $(abspath build/kvc_top/synth.v)
 
 # Extracted parasitics of each level at the slow and the fast corner, as each level's whole
 # sign-off run extracted them (make part-signoff, make top-signoff)
@@ -41,12 +42,13 @@ CHECK_NETLISTS := $(CHECK_BUILD)/netlist/kvc_part.v $(CHECK_BUILD)/netlist/kvc_t
 CHECK_LAYOUT_ENV = TECH_LEF=$(CHECK_TECH_LEF) CELL_LEFS="$(CHECK_CELL_LEFS)" PART_ABSTRACT=$(CHECK_PART_ABSTRACT) \
   PART_DEF=$(CHECK_PART_DEF) TOP_DEF=$(CHECK_TOP_DEF)
 
-.PHONY: checks check-netlists check-slvt check-outline check-bus-plan flat-timing flat-timing-estimate
+.PHONY: checks check-netlists check-slvt check-outline check-bus-plan flat-timing flat-timing-estimate \
+  repair-buffers repair-buffers-unknown
 
 # Each level's netlist from its layout, and the placement estimate of its wires for development
 define check_views
 	@mkdir -p $(CHECK_BUILD)/netlist $(CHECK_BUILD)/estimate
-	@echo "check-netlists: $(1) from $(2)"
+	@echo "check-netlists: $(1) from $(patsubst $(CURDIR)/%,%,$(2))"
 	@TECH_LEF=$(CHECK_TECH_LEF) VIEW_LEFS="$(CHECK_CELL_LEFS) $(3)" VIEW_LIBS="$(CHECK_SLOW_LIBS)" VIEW_DEF=$(2) \
 	VIEW_NETLIST=$(CHECK_BUILD)/netlist/$(1).v $(4) PLATFORM_DIR=$(CHECK_PLATFORM) \
 	  $(CHECK_OPENROAD) scripts/level_views.tcl > $(CHECK_BUILD)/netlist/$(1).log 2>&1 \
@@ -74,6 +76,26 @@ check-bus-plan:
 	@$(CHECK_LAYOUT_ENV) $(CHECK_OPENROAD) scripts/check_bus_plan.tcl > $(CHECK_BUILD)/bus_plan.log 2>&1 ; \
 	  status=$$? ; grep -E '^check(_bus_plan:| )' $(CHECK_BUILD)/bus_plan.log ; test $$status -eq 0
 
+# Cells that the flow added to each level, by cause and net class, one table a level
+repair-buffers:
+	@mkdir -p $(CHECK_BUILD)
+	python3 scripts/repair_buffers.py --level kvc_part --def $(CHECK_PART_DEF) --synth $(CHECK_PART_SYNTH) \
+	  --lef $(CHECK_CELL_LEFS) --out $(CHECK_BUILD)/repair_buffers_kvc_part.txt
+	python3 scripts/repair_buffers.py --level kvc_top --def $(CHECK_TOP_DEF) --synth $(CHECK_TOP_SYNTH) \
+	  --lef $(CHECK_CELL_LEFS) $(CHECK_PART_ABSTRACT) --out $(CHECK_BUILD)/repair_buffers_kvc_top.txt
+
+# The same on a copy of the top's layout with one hold buffer renamed to a name that no step of the
+# flow gives: this run must fail
+repair-buffers-unknown:
+	@mkdir -p $(CHECK_BUILD)
+	@awk '!done && /^ *- hold[0-9]+ / { sub(/- hold[0-9]+ /, "- spare_buffer ") ; done = 1 } { print }' \
+	  $(CHECK_TOP_DEF) > $(CHECK_BUILD)/repair_buffers_unknown.def
+	@grep -q -- '- spare_buffer ' $(CHECK_BUILD)/repair_buffers_unknown.def
+	@status=0 ; python3 scripts/repair_buffers.py --level kvc_top --def $(CHECK_BUILD)/repair_buffers_unknown.def \
+	  --synth $(CHECK_TOP_SYNTH) --lef $(CHECK_CELL_LEFS) $(CHECK_PART_ABSTRACT) || status=$$? ; \
+	  rm -f $(CHECK_BUILD)/repair_buffers_unknown.def ; \
+	  test $$status -ne 0 && echo "repair-buffers-unknown: the renamed cell fails, as it must"
+
 # Flat timing at both corners in both modes, one session each. Every run goes ahead; the target
 # fails if any does.
 define flat_runs
@@ -84,13 +106,13 @@ define flat_runs
 	    if [ $$corner = fast ] ; then libs="$(CHECK_FAST_LIBS)" ; top_spef=$(3) ; part_spef=$(4) ; fi ; \
 	    sdc=$(abspath constraints/kvc_top.sdc) ; test $$mode = func || sdc=$(abspath constraints/kvc_top_$$mode.sdc) ; \
 	    log=$(CHECK_BUILD)/flat/$(5)$${corner}_$$mode.log ; \
-	    echo "flat-timing: corner $$corner, mode $$mode, log $$log" ; \
+	    echo "flat-timing: corner $$corner, mode $$mode, log $${log#$(CURDIR)/}" ; \
 	    FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_LIBS="$$libs" FLAT_SDC=$$sdc FLAT_THREADS=$(CHECK_THREADS) \
 	    TOP_NETLIST=$(CHECK_BUILD)/netlist/kvc_top.v PART_NETLIST=$(CHECK_BUILD)/netlist/kvc_part.v \
 	    TOP_SPEF=$$top_spef PART_SPEF=$$part_spef $(6) \
 	      $(CHECK_PIN) sta -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl > $$log 2>&1 ; \
 	    status=$$? ; \
-	    grep -E '^flat_timing: (setup|hold|PLACEMENT|[0-9]+ (drivers|loaded)|PASS|FAIL|no |.* not )' $$log ; \
+	    grep -E '^flat_timing: (setup|hold|PLACEMENT|[0-9]+ (drivers|loaded|of|unconstrained)|PASS|FAIL|no |.* not )' $$log ; \
 	    if [ $$status -ne 0 ] || ! grep -q '^flat_timing: PASS' $$log ; then failed=1 ; fi ; \
 	  done ; \
 	done ; \

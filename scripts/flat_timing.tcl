@@ -20,7 +20,7 @@ puts "flat_timing: $label"
 # extraction only while the routed levels do not exist, so its results are labelled.
 foreach name {TOP_NETLIST PART_NETLIST TOP_SPEF PART_SPEF FLAT_SDC} {
   if {![file readable $::env($name)]} {
-    stop "no file $::env($name) ($name)"
+    stop "no file [string map [list [pwd]/ {}] $::env($name)] ($name)"
   }
 }
 if {$estimate} {
@@ -33,7 +33,7 @@ if {[info exists ::env(FLAT_THREADS)]} {
 # Read the libraries and link the top with its four partitions
 foreach lib $::env(FLAT_LIBS) {
   if {![file readable $lib]} {
-    stop "no library $lib"
+    stop "no library [string map [list [pwd]/ {}] $lib]"
   }
   read_liberty $lib
 }
@@ -107,6 +107,25 @@ if {!$estimate} {
   set_propagated_clock [all_clocks]
 }
 
+# Require the rising clock edge at every register, since every register of the design uses it
+set registers [all_registers -edge_triggered -clock_pins]
+set rising [all_registers -edge_triggered -clock_pins -rise_clock [all_clocks]]
+set unclocked_count [expr {[llength $registers] - [llength $rising]}]
+puts "flat_timing: [llength $rising] of [llength $registers] register clock pins see a rising clock edge"
+
+# Require a timed check at every endpoint in functional mode. In shift mode the scan enable pins
+# are constant and the functional inputs of the scan flops are switched off, so those stay unconstrained.
+with_output_to_variable unconstrained {check_setup -unconstrained_endpoints}
+set unconstrained_count 0
+foreach line [split $unconstrained "\n"] {
+  if {[regexp {There (?:is|are) ([0-9]+) unconstrained endpoint} $line -> count]} {
+    set unconstrained_count $count
+  } elseif {[string trim $line] ne ""} {
+    stop "check_setup gave a line that this script does not read: $line"
+  }
+}
+puts "flat_timing: $unconstrained_count unconstrained endpoints"
+
 # The top's constraints derate its own typical-only SRAMs. The partitions' banks, which only the
 # flat netlist holds, have a typical view alone too: derate them by 10% as the partition's
 # constraints do.
@@ -143,6 +162,12 @@ foreach delay {max min} kind {setup hold} {
 
 # Judge
 set faults {}
+if {$unclocked_count > 0} {
+  lappend faults "$unclocked_count register clock pins without a rising clock edge"
+}
+if {$unconstrained_count > 0 && $::env(FLAT_MODE) eq "func"} {
+  lappend faults "$unconstrained_count unconstrained endpoints"
+}
 if {[llength $gaps] > 0} {
   lappend faults "[llength $gaps] loaded drivers without full parasitics ([lrange $gaps 0 9])"
 }

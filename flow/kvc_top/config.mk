@@ -83,7 +83,11 @@ export TOP_SCAN_CHAINS        = 4
 
 # Clock tree: trunks from the clock ports along the north strip, trees below the region taps,
 # then the regions and the register clock balanced against the partitions. Timing repair after
-# the tree runs in the hook, once the constraints are read again against the built tree.
+# the tree runs in the hook, once the constraints are read again against the built tree. The
+# clock gates whose registers all capture the lead inputs get a feed of their own, balanced so that
+# their earliest register stands the lead time (ps at the balance corner) ahead of the registers'
+# mean: the append registers then meet hold against the inputs' minimum delay of 0 with few hold
+# buffers, and sign-off's port skew limit of 50 ps bounds the lead.
 export PRE_CTS_TCL            = $(HOOKS)/top_cts_trunk.tcl
 export POST_CTS_TCL           = $(HOOKS)/top_cts_balance.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -92,13 +96,18 @@ export TOP_TRUNK_CELL         = BUFx16f_ASAP7_75t_R
 export TOP_TAP_CELL           = BUFx12f_ASAP7_75t_R
 export TOP_WEST_CELLS         = u_ingress.*
 export TOP_MIDDLE_CELLS       = u_reset_sync.*
-export TOP_SRAM_CLOCK_LEVELS  = 1
+export TOP_SRAM_CLOCK_LEVELS  = 2
 export TOP_DELAY_CELLS        = BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R
+export TOP_TRIM_CELLS         = BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R \
+  BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R
 export TOP_BALANCE_CORNER     = slow
 export TOP_BALANCE_TOLERANCE  = 5
 export TOP_BALANCE_SAMPLE     = 200
 export TOP_BALANCE_ROUNDS     = 80
 export TOP_SINK_WINDOW        = 30
+export TOP_LEAD_INPUTS        = app_valid app_first app_layer[*] app_data[*]
+export TOP_LEAD_TIME          = 36
+export TOP_LEAD_WINDOW        = 48
 export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
 

@@ -182,19 +182,21 @@ proc trunk_nodes {patterns} {
   return $nodes
 }
 
-proc group_latency {pins inside corner} {
-  set total 0.0
-  foreach pin $pins {
-    set total [expr {$total + [clock_arrival $pin $corner] + ($inside ? [partition_insertion $pin $corner] : 0.0)}]
+# Mean clock latency of a group, and for the lead group that of its earliest register, which the
+# port skew limit bounds
+proc group_latency {name pins inside corner} {
+  set latencies [lmap pin $pins {expr {[clock_arrival $pin $corner] + ($inside ? [partition_insertion $pin $corner] : 0.0)}}]
+  if {$name eq "lead"} {
+    return [tcl::mathfunc::min {*}$latencies]
   }
-  return [expr {$total / [llength $pins]}]
+  return [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
 }
 
 proc report_groups {groups label} {
   foreach corner [lmap scene [sta::scenes] { $scene name }] {
     set line [format "Balance: %-8s %-5s" $label $corner]
     foreach {name pins nodes inside} $groups {
-      append line [format " %s %.1f" $name [group_latency $pins $inside $corner]]
+      append line [format " %s %.1f" $name [group_latency $name $pins $inside $corner]]
     }
     puts $line
   }
@@ -216,6 +218,24 @@ proc add_delay {node cell name} {
   set_dont_touch $inst
   set_dont_touch [get_nets -of_objects [get_pins [get_full_name $inst]/Y]]
   return [[ord::get_db_block] findInst [get_full_name $inst]]
+}
+
+# Distance from the aim at which a group ends with the given delay cells before each of its trunk
+# buffers, which are taken out again
+proc delay_miss {nodes cells name pins inside corner target} {
+  set insts {}
+  foreach cell $cells {
+    foreach node $nodes {
+      lappend insts [add_delay $node $cell clk_delay_$name]
+    }
+  }
+  estimate_parasitics -placement
+  set miss [expr {abs([group_latency $name $pins $inside $corner] - $target)}]
+  foreach inst [lreverse $insts] {
+    remove_delay $inst
+  }
+  estimate_parasitics -placement
+  return $miss
 }
 
 # Take a delay buffer out again, lifting its loads and nets from dont_touch while they are rewired
@@ -241,7 +261,8 @@ proc remove_delay {inst} {
 
 # Groups: name, sampled clock pins, the trunk buffers before them, and whether the partitions' own
 # clock tree delay counts. The partitions take their delay at each of their four taps alike, below
-# the pairs that also feed the regions.
+# the pairs that also feed the regions. The lead group takes every clock pin, as its earliest one
+# counts.
 set sample $::env(TOP_BALANCE_SAMPLE)
 set clk_regions [region_pins clk $sample]
 set register_regions [region_pins reg_clk $sample]
@@ -249,6 +270,7 @@ set groups [list \
   partitions [lmap name $partitions {string cat $name /clk}] \
     [trunk_nodes [lmap name $partitions {string cat clk_tap_ $name *}]] 1 \
   west [dict get $clk_regions west] [trunk_nodes clk_trunk_west_feed*] 0 \
+  lead [dict get [region_pins clk [llength [all_registers -clock clk]]] lead] [trunk_nodes clk_trunk_lead_feed*] 0 \
   east [dict get $clk_regions east] [trunk_nodes clk_trunk_east_feed*] 0 \
   middle [dict get $clk_regions middle] [trunk_nodes clk_tap_middle*] 0 \
   register_east [dict get $register_regions east] [trunk_nodes reg_clk_trunk_east_feed*] 0 \
@@ -256,61 +278,128 @@ set groups [list \
 report_groups $groups before
 
 # Delay the early groups towards the latest one at the balance corner, which sets the aim once.
-# Each round tries one buffer of each delay cell at each trunk buffer of the earliest group, and
-# keeps the cell that ends nearest the aim, as long as that is nearer than the group stood.
+# The lead group aims the lead time ahead of the others. Each round tries the delay steps at each
+# trunk buffer of the group furthest short of its aim, and keeps the step that ends nearest the
+# aim, as long as that is nearer than the group stood.
 set corner $::env(TOP_BALANCE_CORNER)
 set tolerance $::env(TOP_BALANCE_TOLERANCE)
+proc lead_time {name} {
+  return [expr {$name eq "lead" ? $::env(TOP_LEAD_TIME) : 0.0}]
+}
 set aim 0.0
 foreach {name pins nodes inside} $groups {
-  set aim [expr {max($aim, [group_latency $pins $inside $corner])}]
+  set aim [expr {max($aim, [group_latency $name $pins $inside $corner] + [lead_time $name])}]
+}
+
+# Steps of one delay cell and of two in a row, since one cell alone can step further than the
+# lead time leaves. A pair is taken only where it ends nearer the aim than every single cell.
+set delays [lmap cell $::env(TOP_DELAY_CELLS) {list $cell}]
+foreach first $::env(TOP_DELAY_CELLS) {
+  foreach second [lrange $::env(TOP_DELAY_CELLS) [lsearch $::env(TOP_DELAY_CELLS) $first] end] {
+    lappend delays [list $first $second]
+  }
 }
 set done {}
 set added 0
 for {set round 0} {$round < $::env(TOP_BALANCE_ROUNDS)} {incr round} {
   set earliest ""
   foreach {name pins nodes inside} $groups {
-    set latency [group_latency $pins $inside $corner]
-    if {$name ni $done && $aim - $latency > $tolerance && ($earliest eq "" || $latency < $lowest)} {
+    set short [expr {$aim - [lead_time $name] - [group_latency $name $pins $inside $corner]}]
+    if {$name ni $done && $short > $tolerance && ($earliest eq "" || $short > $most_short)} {
       set earliest $name
-      set lowest $latency
+      set most_short $short
       set group [list $pins $nodes $inside]
     }
   }
   if {$earliest eq ""} break
   lassign $group pins nodes inside
+  set target [expr {$aim - [lead_time $earliest]}]
+  set lowest [expr {$target - $most_short}]
   set best ""
-  foreach cell $::env(TOP_DELAY_CELLS) {
-    set insts [lmap node $nodes {add_delay $node $cell clk_delay_$earliest}]
-    estimate_parasitics -placement
-    set miss [expr {abs([group_latency $pins $inside $corner] - $aim)}]
-    if {$best eq "" || $miss < $best_miss} {
-      set best $cell
+  foreach cells $delays {
+    set miss [delay_miss $nodes $cells $earliest $pins $inside $corner $target]
+    if {$best eq "" || $miss < $best_miss - 0.5} {
+      set best $cells
       set best_miss $miss
     }
-    foreach inst $insts {
-      remove_delay $inst
-    }
-    estimate_parasitics -placement
   }
-  if {$best_miss >= $aim - $lowest} {
+  if {$best_miss >= $most_short} {
     lappend done $earliest
-    puts [format "Balance: %s stays %.1f ps short of %.1f" $earliest [expr {$aim - $lowest}] $aim]
+    puts [format "Balance: %s stays %.1f ps short of %.1f" $earliest $most_short $target]
     continue
   }
-  foreach node $nodes {
-    add_delay $node $best clk_delay_$earliest
+  foreach cell $best {
+    foreach node $nodes {
+      add_delay $node $cell clk_delay_$earliest
+    }
   }
   estimate_parasitics -placement
-  incr added [llength $nodes]
+  incr added [expr {[llength $nodes] * [llength $best]}]
   puts [format "Balance: %s %.1f to %.1f ps by %s, aim %.1f" $earliest $lowest \
-    [group_latency $pins $inside $corner] $best $aim]
+    [group_latency $earliest $pins $inside $corner] [join $best " and "] $target]
+}
+
+# Mean clock arrival of a clock's registers at a corner, midway between early and late
+proc register_mean {clock corner} {
+  set arrivals {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {![get_property [$pin instance] is_macro]} {
+      lappend arrivals [clock_arrival $pin $corner]
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+# Trim a group of one trunk buffer that stays beyond the tolerance by the size of one of the
+# delay buffers before it, since a delay cell steps by 18 ps or more. The lead group is trimmed
+# whenever it can come nearer, to the lead time ahead of the registers' mean, which is what the
+# port skew limit counts from.
+proc swap_cell {inst cell} {
+  set inst_cell [get_cells [$inst getName]]
+  unset_dont_touch $inst_cell
+  $inst swapMaster [[ord::get_db] findMaster $cell]
+  set_dont_touch $inst_cell
+}
+set mean [register_mean clk $corner]
+foreach {name pins nodes inside} $groups {
+  set target [expr {$name eq "lead" ? $mean - [lead_time $name] : $aim}]
+  set best_miss [expr {abs([group_latency $name $pins $inside $corner] - $target)}]
+  if {[llength $nodes] != 1 || ($name ne "lead" && $best_miss <= $tolerance)} continue
+  set chain {}
+  set driver [driver_of [[[lindex $nodes 0] findITerm A] getNet]]
+  while {$driver ne "NULL" && [string match clk_delay_* [$driver getName]]} {
+    lappend chain $driver
+    set driver [driver_of [[$driver findITerm A] getNet]]
+  }
+  set best {}
+  foreach inst $chain {
+    set start [[$inst getMaster] getName]
+    foreach cell $::env(TOP_TRIM_CELLS) {
+      if {$cell eq $start} continue
+      swap_cell $inst $cell
+      estimate_parasitics -placement
+      set miss [expr {abs([group_latency $name $pins $inside $corner] - $target)}]
+      if {$miss < $best_miss} {
+        set best [list $inst $cell $start]
+        set best_miss $miss
+      }
+    }
+    swap_cell $inst $start
+  }
+  if {[llength $best]} {
+    lassign $best inst cell start
+    swap_cell $inst $cell
+    puts [format "Balance: %s trimmed, %s from %s to %s, %.1f ps from its aim %.1f" $name [$inst getName] $start $cell \
+      $best_miss $target]
+  }
+  estimate_parasitics -placement
 }
 report_groups $groups after
 puts "Balance: $added delay buffers added"
 
 # Delay the registers that the tree clocks far ahead of their clock's mean, a buffer before them
-# on their leaf net, so that every register on a port path stays within the port skew limit
-set window $::env(TOP_SINK_WINDOW)
+# on their leaf net, so that every register on a port path stays within the port skew limit. The
+# lead registers stand ahead by design and have a wider window of their own.
 set raised 0
 foreach clock {clk reg_clk} {
   for {set round 0} {$round < 3} {incr round} {
@@ -323,6 +412,10 @@ foreach clock {clk reg_clk} {
     set early [dict create]
     foreach entry $arrivals {
       lassign $entry pin arrival
+      set window $::env(TOP_SINK_WINDOW)
+      if {[dict exists $::top_lead_cells [get_full_name [$pin instance]]]} {
+        set window $::env(TOP_LEAD_WINDOW)
+      }
       if {$arrival < $mean - $window} {
         dict lappend early [get_full_name [get_nets -of_objects $pin]] $pin
       }
@@ -335,8 +428,8 @@ foreach clock {clk reg_clk} {
       set_dont_touch $inst
     }
     estimate_parasitics -placement
-    puts [format "Balance: %s round %d, %d registers over %.1f ps ahead of the mean %.1f ps on %d leaf nets delayed" \
-      $clock $round [llength [concat {*}[dict values $early]]] $window $mean [dict size $early]]
+    puts [format "Balance: %s round %d, %d registers beyond their window ahead of the mean %.1f ps on %d leaf nets delayed" \
+      $clock $round [llength [concat {*}[dict values $early]]] $mean [dict size $early]]
   }
 }
 

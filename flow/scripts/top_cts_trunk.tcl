@@ -18,6 +18,39 @@ foreach inst [$block getInsts] {
 }
 puts "Trunk: [llength $::top_sram_clocks] SRAM clock pins taken off the clock"
 
+# Find the clock gates of the lead inputs: those of clk whose every register captures one of the
+# inputs. Each gate and its registers get a feed of their own, which the post-tree hook balances
+# ahead of their region, so that the registers meet hold against the inputs' minimum delay of 0
+# without a chain of hold buffers on every bit. Registers on clk without a gate stay with their
+# region, because the tree builder clocked such ones on the lead tap 30 ps apart from the gated
+# branch.
+proc plain_name {inst} {
+  return [string map {\\ {}} [$inst getName]]
+}
+set capture [dict create]
+foreach pin [get_fanout -from [get_ports $::env(TOP_LEAD_INPUTS)] -endpoints_only] {
+  dict set capture [get_full_name [$pin instance]] 1
+}
+set ::top_lead_cells [dict create]
+foreach iterm [[$block findNet clk] getITerms] {
+  set gate [$iterm getInst]
+  set gated {}
+  foreach output [$gate getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+    foreach load [[$output getNet] getITerms] {
+      if {[$load isInputSignal] && [[$load getMTerm] getSigType] eq "CLOCK"} {
+        lappend gated [plain_name [$load getInst]]
+      }
+    }
+  }
+  if {![llength $gated] || [llength [lmap name $gated {if {[dict exists $capture $name]} continue; set name}]]} continue
+  dict set ::top_lead_cells [plain_name $gate] 1
+  foreach name $gated {
+    dict set ::top_lead_cells $name 1
+  }
+  puts "Trunk: clock gate [$gate getName] of [llength $gated] registers takes the lead feed"
+}
+
 # Partition row and the height of the trunk in the north strip
 set west_edge [[[$block findInst u_part3] getBBox] xMin]
 set east_edge [[[$block findInst u_part0] getBBox] xMax]
@@ -45,6 +78,9 @@ proc trunk_buffer {cell loads x y name} {
 # The placer spreads some of each region's cells into the north strip, so the place of a cell
 # does not tell its region.
 proc region_of {name} {
+  if {[dict exists $::top_lead_cells [string map {\\ {}} $name]]} {
+    return lead
+  }
   foreach region {west middle} {
     foreach pattern $::env(TOP_[string toupper $region]_CELLS) {
       if {[string match $pattern $name]} {
@@ -114,17 +150,41 @@ foreach port {clk reg_clk} {
 }
 dict set clk_taps middle $port_x(clk)
 
+# Put the lead tap over the middle of its loads
+set lead_x {}
+foreach iterm [[$block findNet clk] getITerms] {
+  if {[dict exists $::top_lead_cells [plain_name [$iterm getInst]]]} {
+    lappend lead_x [lindex [[$iterm getInst] getLocation] 0]
+  }
+}
+if {![llength $lead_x]} {
+  utl::error FLW 962 "No clock gate of clk has registers that all capture the lead inputs."
+}
+dict set clk_taps lead [expr {[tcl::mathop::+ {*}$lead_x] / [llength $lead_x]}]
+
 # Feed the four partitions by a balanced tree: the centre of the row, then the middle of each pair.
 # Each region's feed hangs on its pair's buffer, on both sides alike, so that the regions share
-# the trunk with their neighbour partitions as far as the pairs.
+# the trunk with their neighbour partitions as far as the pairs. The lead feed hangs on the pair
+# nearer its tap.
 set west_pair [expr {($partition_pin_x(u_part3) + $partition_pin_x(u_part2)) / 2}]
 set east_pair [expr {($partition_pin_x(u_part1) + $partition_pin_x(u_part0)) / 2}]
+set centre [expr {($west_pair + $east_pair) / 2}]
+set west_fed {u_part3 u_part2 west_feed}
+set east_fed {u_part1 u_part0 east_feed}
+if {[dict get $clk_taps lead] < $centre} {
+  set lead_pair $west_pair
+  lappend west_fed lead_feed
+} else {
+  set lead_pair $east_pair
+  lappend east_fed lead_feed
+}
 set clk_chain [list \
   west_feed $west_pair {west} \
   east_feed $east_pair {east} \
-  west_pair $west_pair {u_part3 u_part2 west_feed} \
-  east_pair $east_pair {u_part1 u_part0 east_feed} \
-  centre [expr {($west_pair + $east_pair) / 2}] {west_pair east_pair} \
+  lead_feed $lead_pair {lead} \
+  west_pair $west_pair $west_fed \
+  east_pair $east_pair $east_fed \
+  centre $centre {west_pair east_pair} \
   root $port_x(clk) {centre middle}]
 build_trunk clk $clk_taps $clk_chain $tap_cell $trunk_cell $tap_y $trunk_y
 
