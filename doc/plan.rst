@@ -1180,34 +1180,61 @@ Cell counts
 ~~~~~~~~~~~
 
 The requirements estimate a partition at 22,000 cells and the top at 16,000,
-about 104,000 in all with 37 SRAMs. These are estimates. The counts measured
-so far leave out taps and end caps:
+about 104,000 in all with 37 SRAMs. These are estimates. The counts below
+come from the routed layouts of runs part-15 and top-21 (``make
+repair-buffers``), and leave out taps, fill and decap cells, which the last
+row gives.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 40 20 20 20
 
-   * - Level
-     - Synthesized
-     - Placed
-     - Estimate
-   * - Partition
-     - 14,722
-     - 19,227
-     - 22,000
-   * - Top
-     - 18,885
-     - 23,929
-     - 16,000
-   * - Four partitions and the top
-     - 77,773
-     - 100,837
-     - about 104,000
+   * - Cells
+     - Partition (part-15)
+     - Top (top-21)
+     - Block, four partitions and the top
+   * - Synthesized, as kept in the layout
+     - 13,925
+     - 18,830
+     - 74,530
+   * - Tie cells
+     - 0
+     - 777
+     - 777
+   * - Feedthrough and port buffers
+     - 3,574
+     - 1,438
+     - 15,734
+   * - Clock tree
+     - 204
+     - 548
+     - 1,364
+   * - Repair for hold
+     - 3,082
+     - 3,833
+     - 16,161
+   * - Repair for setup, slew and wire length
+     - 2,310
+     - 1,447
+     - 10,687
+   * - Placed, in all
+     - 23,095
+     - 26,873
+     - 119,253
+   * - Taps; fill and decap
+     - 3,124; 49,311
+     - 6,471; 121,862
+     - 18,967; 319,106
 
-The synthesized counts come from the synthesis of the RTL of commit 6d33b79,
-the placed counts from the placement runs of the same RTL, the partition after
-detailed placement and the top after its placement timing repair. The
-partition stays below its estimate, and the top exceeds its own by half.
+The block places 119,253 cells, 15% above the estimate of 104,000. The
+partition stays within 5% of its estimate. The top exceeds its own by two
+thirds: its synthesized logic alone (18,908 cells with the RTL of commit
+4e3b43b) is above the estimate, because of the 64 frequency words of the
+register file (2,048 registers and 256 clock gates), the per-layer tables of the ring controller and
+the 768-bit output register, and the flow adds 8,043 cells, most of them hold
+buffers on the 512 append inputs and the scan chains. The record of the top's
+repair buffers gives them by cause and net class, with the changes that took
+the top from 34,761 placed cells (run top-17) to 26,873.
 
 Latency, rewrite and visibility
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1292,6 +1319,6 @@ Summary
      - 54%
      - Floorplan
    * - Cells as placed
-     - 100,837
+     - 119,253
      - about 104,000, estimate
      - Cell counts

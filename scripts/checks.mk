@@ -134,7 +134,7 @@ flat-timing-estimate:
 # Every project check of both levels, the scan shift included; each runs even when an earlier one fails
 checks:
 	@failed="" ; \
-	for target in check-slvt check-outline check-bus-plan scan-shift flat-timing ; do \
+	for target in check-slvt check-outline check-bus-plan scan-shift repair-buffers flat-timing ; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || failed="$$failed $$target" ; \
 	done ; \
 	if [ -n "$$failed" ] ; then echo "checks: FAIL:$$failed" ; exit 1 ; fi ; \

@@ -2,6 +2,7 @@
 # Repair buffers by cause and net class
 
 import argparse
+import os
 import re
 import sys
 from collections import Counter, defaultdict
@@ -423,7 +424,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="LEFs of every cell and macro")
     parser.add_argument("--out", help="file for the tables")
     arguments = parser.parse_args()
-    source = arguments.def_file or arguments.verilog
+    source = os.path.relpath(arguments.def_file or arguments.verilog)
 
     try:
         # Read the level and its cells
@@ -469,7 +470,7 @@ def main():
     if arguments.out:
         with open(arguments.out, "w") as handle:
             handle.write(text)
-        print(f"repair_buffers: tables in {arguments.out}")
+        print(f"repair_buffers: tables in {os.path.relpath(arguments.out)}")
     print("repair_buffers: PASS")
     return 0
 
