@@ -8,7 +8,7 @@ test and register pins on its north edge. Supply enters on the block's own M9
 straps. This guide gives what you need to place, feed, clock, reset, time and
 test the block, and lists the hand-off views that describe it.
 
-The figures in this guide come from the top-level layout of run top-17, built
+The figures in this guide come from the top-level layout of run top-21, built
 with the partitions of run part-15, and from its hand-off views. The last
 section lists every figure with the run and the file or command that gave it,
 so that you can check them against a later build. Timing and power that rest
@@ -18,7 +18,7 @@ are estimates.
 .. figure:: ../runs/kvc_top_routed.png
    :width: 100%
 
-   Run top-17, routed. The four partitions are the outlined blocks, the
+   Run top-21, routed. The four partitions are the outlined blocks, the
    SRAMs of the east region are filled in the colour of their unit, and the
    grey cells are logic and repair buffers without a unit of their own
    (``make top-routed-picture``).
@@ -174,17 +174,17 @@ pins, and a partition 1% inside it.
      - Run
    * - Top, from the supply points
      - 2%
-     - 1.17% (8.19 mV, at the coefficient SRAM), estimate
-     - 1.04% (7.30 mV, at the accumulator SRAM), estimate
-     - top-17
+     - 1.17% (8.22 mV, at the coefficient SRAM), estimate
+     - 1.04% (7.28 mV, at the accumulator SRAM), estimate
+     - top-21
    * - Partition, from its M6 pins
      - 1%
      - 0.28% (1.96 mV), estimate
      - 0.28% (1.97 mV), estimate
      - part-15
 
-The drop rests on the macros' stated power (257 mW for the block at the
-typical corner on the workload), so it is an estimate.
+The drop rests on the macros' stated power (260 mW for the block at the
+typical corner on the workload, run top-21), so it is an estimate.
 
 
 Clocks
@@ -225,55 +225,55 @@ widest gap of a port register from the mean:
      - ``reg_clk`` mean arrival
      - ``reg_clk`` port registers, widest gap
    * - SS, 0.63 V, 100 C
-     - 474.3 ps
-     - 29.4 ps
-     - 501.4 ps
-     - 2.3 ps
+     - 476.6 ps
+     - 30.5 ps
+     - 538.9 ps
+     - 2.6 ps
    * - TT
-     - 350.6 ps
-     - 25.9 ps
-     - 364.6 ps
-     - 2.9 ps
+     - 348.1 ps
+     - 29.8 ps
+     - 393.1 ps
+     - 3.0 ps
    * - FF
-     - 278.9 ps
-     - 25.2 ps
-     - 284.5 ps
-     - 3.2 ps
+     - 274.6 ps
+     - 29.2 ps
+     - 307.6 ps
+     - 3.6 ps
 
-These come from sign-off of run top-17, with the 1,330 port registers of
+These come from sign-off of run top-21, with the 1,331 port registers of
 ``clk`` and the 89 of ``reg_clk`` and a BUFx4_ASAP7_75t_R driving each clock
 pin. Over all register clock pins of both levels, the hand-off read-back of
-run top-17 measured these arrivals, with the 5% derate of the on-chip
+run top-21 measured these arrivals, with the 5% derate of the on-chip
 variation:
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - ``clk``, 22,914 pins, late
+     - ``clk``, 23,175 pins, late
      - ``clk``, early
      - ``reg_clk``, 93 pins, late
      - ``reg_clk``, early
    * - SS
-     - 478.2 to 557.7 ps, mean 527.0
-     - 416.4 to 493.7 ps, mean 453.4
-     - 538.2 to 561.4 ps, mean 540.6
-     - 472.4 to 497.6 ps, mean 473.8
+     - 481.7 to 580.1 ps, mean 543.7
+     - 412.1 to 513.2 ps, mean 468.1
+     - 573.5 to 582.8 ps, mean 580.7
+     - 507.0 to 510.9 ps, mean 509.4
    * - TT
-     - 348.6 to 402.8 ps, mean 386.8
-     - 303.9 to 350.0 ps, mean 334.2
-     - 387.8 to 395.7 ps, mean 393.0
-     - 343.2 to 347.2 ps, mean 345.2
+     - 342.5 to 419.1 ps, mean 397.0
+     - 294.7 to 364.4 ps, mean 343.1
+     - 396.5 to 426.9 ps, mean 423.6
+     - 352.1 to 374.9 ps, mean 372.4
    * - FF
-     - 273.3 to 320.6 ps, mean 307.4
-     - 238.6 to 279.2 ps, mean 266.4
-     - 289.3 to 309.7 ps, mean 306.5
-     - 257.2 to 272.3 ps, mean 269.9
+     - 263.6 to 332.8 ps, mean 314.3
+     - 227.1 to 290.0 ps, mean 272.4
+     - 295.6 to 335.5 ps, mean 331.4
+     - 262.9 to 295.0 ps, mean 291.8
 
 The timing models carry the block's insertion delay as clock tree paths
 (``max_clock_tree_path`` and ``min_clock_tree_path``), so a chip-level timer
 that reads them sees it without further input. The
-clock pins load the chip's tree lightly:
+clock pins load the chip's tree lightly (read-back of run top-21):
 
 .. list-table::
    :header-rows: 1
@@ -283,13 +283,13 @@ clock pins load the chip's tree lightly:
      - TT
      - FF
    * - ``clk``
-     - 2.64 fF
+     - 2.65 fF
      - 2.81 fF
-     - 3.06 fF
+     - 3.07 fF
    * - ``reg_clk``
-     - 2.63 fF
-     - 2.79 fF
-     - 3.05 fF
+     - 0.69 fF
+     - 0.71 fF
+     - 0.76 fF
 
 
 Resets
@@ -393,7 +393,7 @@ driven by a BUFx4_ASAP7_75t_R and every output loaded with 10 fF.
      - 0, at most 500 ps to the synchronizer
      -
 
-Every minimum delay is 0. The hand-off read-back of run top-17 timed both
+Every minimum delay is 0. The hand-off read-back of run top-21 timed both
 netlists flat with their SPEF against these budgets and found this slack left
 at each port group in the functional mode:
 
@@ -406,72 +406,75 @@ at each port group in the functional mode:
      - Setup, FF
      - Hold, FF
    * - ``app_`` inputs
-     - 69.6 ps
-     - 73.0 ps
-     - 307.7 ps
-     - 44.6 ps
+     - 81.5 ps
+     - 74.0 ps
+     - 306.2 ps
+     - 36.4 ps
    * - ``app_ready``
-     - 272.4 ps
-     - 250.0 ps
-     - 418.3 ps
-     - 125.7 ps
+     - 255.5 ps
+     - 268.3 ps
+     - 409.7 ps
+     - 134.0 ps
    * - ``req_`` inputs
-     - 112.6 ps
-     - 70.0 ps
-     - 329.3 ps
-     - 27.3 ps
+     - 106.5 ps
+     - 67.5 ps
+     - 326.1 ps
+     - 23.9 ps
    * - ``req_ready``
-     - 230.7 ps
-     - 275.4 ps
-     - 411.7 ps
-     - 126.6 ps
+     - 215.0 ps
+     - 280.5 ps
+     - 409.0 ps
+     - 132.7 ps
    * - ``str_`` outputs
-     - 156.8 ps
-     - 128.7 ps
-     - 324.2 ps
-     - 55.6 ps
+     - 163.2 ps
+     - 123.7 ps
+     - 333.4 ps
+     - 54.0 ps
    * - ``axi_`` inputs
-     - 529.8 ps
-     - 55.4 ps
-     - 746.6 ps
-     - 18.0 ps
+     - 498.0 ps
+     - 64.4 ps
+     - 737.4 ps
+     - 18.6 ps
    * - ``axi_`` outputs
-     - 702.4 ps
-     - 148.7 ps
-     - 853.0 ps
-     - 63.8 ps
+     - 686.0 ps
+     - 141.3 ps
+     - 842.6 ps
+     - 62.4 ps
    * - ``test_mode``, ``scan_en``, ``scan_in``
-     - 385.9 ps
-     - 80.3 ps
-     - 588.1 ps
-     - 28.1 ps
+     - 451.4 ps
+     - 82.7 ps
+     - 636.0 ps
+     - 31.3 ps
    * - ``scan_out``
-     - 333.3 ps
-     - 302.4 ps
-     - 619.4 ps
-     - 147.3 ps
+     - 425.1 ps
+     - 161.7 ps
+     - 620.4 ps
+     - 86.3 ps
    * - ``rst_n``, ``reg_rst_n`` (bound)
-     - 454.9 ps
+     - 454.6 ps
      -
-     - 475.9 ps
+     - 475.8 ps
      -
 
 Over the whole design the same read-back found setup slack of +14.1 ps at SS,
-+224.1 ps at TT and +307.7 ps at FF, and hold slack of +28.2 ps, +17.8 ps and
-+11.0 ps. These figures cover the paths at the SRAMs, which rest on their
++224.5 ps at TT and +306.2 ps at FF, and hold slack of +28.2 ps, +17.8 ps and
++11.0 ps. Sign-off of run top-21, which times the top by the partition's
+timing models, found setup slack of +63.3 ps, +222.9 ps and +301.5 ps and hold
+slack of +37.0 ps, +23.3 ps and +13.0 ps at SS, TT and FF in the functional
+mode. These figures cover the paths at the SRAMs, which rest on their
 typical-only views, so they are estimates. No port path passes an SRAM.
 
 Paths through the block
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Every port is registered inside the block, so no path runs from an input to
-an output. The timing models of run top-17 have no such arc, and the
-read-back found none. ``req_ready`` depends on the request, but through its
-register: as the interface specification, section Gather request, gives it,
-while rule 4 holds for some layer ``req_ready`` is 1 only for a request that
-you presented in the cycle before and whose layer is free. ``req_valid`` and
-``req_layer`` of one cycle thus set ``req_ready`` of the next, and each leg
-has its own budget:
+an output. The timing models of run top-21 have no such arc, and the
+read-back found none. ``req_ready`` is a register, as the interface
+specification, section Gather request, describes it. It depends on the
+request only through that register, so ``req_valid`` and ``req_layer`` of one
+cycle set ``req_ready`` of the next, and each leg has its own budget. How long
+a request waits when you first present it while another layer is held is given
+in that section alone.
 
 .. list-table::
    :header-rows: 1
@@ -479,13 +482,14 @@ has its own budget:
 
    * - Path
      - Functional mode
-     - Setup slack, SS (run top-17)
+     - Setup slack, SS (run top-21)
    * - ``req_valid``, ``req_layer[2:0]`` to the ready register
      - 400 ps input delay
-     - 112.6 ps (all ``req_`` inputs)
+     - 106.5 ps (all ``req_`` inputs)
    * - ready register to ``req_ready``
      - 400 ps output delay
-     - 230.7 ps
+     - 215.0 ps
+
 
 Timing models
 ~~~~~~~~~~~~~
@@ -574,7 +578,7 @@ routed netlists. The constraints time the functional and the shift mode, and
 a capture cycle (``test_mode`` at 1, ``scan_en`` at 0) has no constraints of
 its own. In the shift mode the open timer passes no rising edge through a
 clock gate (section Hand-off views), so its shift timing covers only the
-7,722 register clock pins without a gate, of 22,914. The shift of the others
+7,983 register clock pins without a gate, of 23,175 (run top-21). The shift of the others
 is shown by the simulation alone.
 
 
@@ -633,11 +637,11 @@ delays from the mean clock arrival through a procedure of the sign-off tools. Th
 hand-off copies name instead a register clock pin near that mean as
 ``-reference_pin``, found on the routed top at the slow corner, and set the
 clocks propagated. A comment above each reference gives the mean and the
-pin's own arrival (475.1 ps and 475.7 ps for ``clk``, 507.2 ps and 507.1 ps
-for ``reg_clk``, run top-17). The reference is always a register without a
+pin's own arrival (472.7 ps and 472.7 ps for ``clk``, 545.0 ps and 545.0 ps
+for ``reg_clk``, run top-21). The reference is always a register without a
 clock gate. With ``scan_en`` held at 1 the open timer passes only the falling
 clock edge through a clock gate, so in the shift mode it sees no rising edge
-at the 15,192 register clock pins behind a gate, and a budget counted from
+at the 15,192 register clock pins behind a gate (run top-21), and a budget counted from
 one of them would leave the ports untimed. For the same reason the registers
 behind a clock gate are not timed in the shift mode by an open-timer session
 that reads these constraints.
@@ -655,7 +659,7 @@ register, a port group without a timed path, negative slack, or a GDS box
 other than the LEF's.
 ``make top-handoff-readback-bad`` runs it on a copy with the partition's LEF
 in place of the block's and the slow model cut short, and passes only when
-the read-back fails. The read-back record of run top-17 is
+the read-back fails. The read-back record of run top-21 is
 ``runs/handoff_readback.txt``.
 
 
@@ -673,50 +677,53 @@ be read again. After a new build, take the new value from the same place.
      - Run
      - Source
    * - Outline, pins, obstruction, supply straps
-     - top-17
+     - top-21
      - ``kvc_top.lef`` of the hand-off
    * - GDS cells, layers and bounding box
-     - top-17
+     - top-21
      - read-back, session ``gds``
    * - Supply points, 147 pads
-     - top-17
+     - top-21
      - sign-off configuration of ``kvc_top``, section power
    * - Static drop of the top
-     - top-17
+     - top-21
      - sign-off of ``kvc_top``, check ``ir``
    * - Static drop of a partition
      - part-15
      - sign-off of ``kvc_part``, check ``ir``
-   * - Block power, 257 mW
-     - top-17
+   * - Block power, 260 mW
+     - top-21
      - sign-off of ``kvc_top``, check ``power``
    * - Mean clock arrival and widest gap at the port registers
-     - top-17
+     - top-21
      - sign-off of ``kvc_top``, check ``clocks``, port skew items
    * - Clock arrival at all register pins of both levels
-     - top-17
+     - top-21
      - read-back, sessions ``netlist_func_slow``, ``_typical``, ``_fast``
    * - Clock pin loads
-     - top-17
+     - top-21
      - read-back, sessions ``model_slow``, ``_typical``, ``_fast``
    * - Port budgets
-     - top-17
+     - top-21
      - ``kvc_top.sdc`` and ``kvc_top_shift.sdc`` of the hand-off
    * - Port slack and whole-design slack
-     - top-17
+     - top-21
      - read-back, sessions ``netlist_func_slow``, ``_typical`` and ``_fast``
+   * - Sign-off slack at each corner
+     - top-21
+     - sign-off of ``kvc_top``, check ``slack``
    * - Paths through the block
-     - top-17
+     - top-21
      - read-back, sessions ``model_slow``, ``_typical``, ``_fast``
    * - Chain lengths and the shift of all chains
      - top-17
-     - ``make scan-shift``
+     - ``make scan-shift``, not yet run on top-21
    * - Register clock pins without a rising edge in the shift mode
-     - top-17
+     - top-21
      - read-back, session ``netlist_shift_slow``
    * - Reference pins of the hand-off constraints
-     - top-17
+     - top-21
      - comments in ``kvc_top.sdc`` and ``kvc_top_shift.sdc`` of the hand-off
    * - Picture of the routed top
-     - top-17
+     - top-21
      - ``make top-routed-picture``, ``runs/kvc_top_routed.png``

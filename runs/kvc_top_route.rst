@@ -494,6 +494,76 @@ levels included. Excerpts are in ``kvc_top_signoff.txt`` and
 views with a 10% derate and is an estimate to that extent, and so is the power
 of the SRAMs.
 
+Appends that hold only their own layer (top-18 to top-20)
+----------------------------------------------------------
+
+The sign-off bench of top-17 printed ``gather_gap_cycles 79``: in the
+workload run a gather of one layer waited behind another layer's evicting
+append, whose coefficient rewrite held every gather. The bench's new gap check
+fails that RTL (commit 260106b) with 33 unexplained gaps, the worst 78 cycles.
+The RTL now holds only the appending layer's gathers and shares the
+coefficient SRAM's port between the rewrite and the gathers.
+
+top-18 selected each layer's hold by ``req_layer`` in the request's own cycle,
+which put a path from an input pin to an output pin into one cycle. Its global
+route stopped on that path:
+
+::
+
+  Global route: slow  setup wns  -0.044 tns   -0.044  hold wns  -0.004 tns   -0.004
+  Startpoint: req_layer[0] (input port clocked by clk)
+  Endpoint: req_ready (output port clocked by clk)
+                        554.9  554.9   clock network delay (propagated)
+                        400.0  954.9 v input external delay
+                        477.8 1477.8   clock network delay (propagated)
+                       -400.0 1047.8   output external delay
+                              -43.4   slack (VIOLATED)
+
+Of the 170 ps that the two 400 ps budgets and the uncertainty leave, the 5%
+derate on the reference register's clock latency takes 77 ps at the two ends,
+and the input buffer, two gates and the output buffer need 136 ps. The design
+review found the same path (case P2). ``req_ready`` is a register again: while
+a layer is held it rises only for a request presented in the cycle before,
+whose layer then cannot change.
+
+top-19 (RTL of commit 5e85c24) and top-20 (commit 4e3b43b, which starts the
+rewrite one cycle earlier) went from synthesis to GDS in about five minutes
+each. top-20's whole sign-off passed every check but two: ``levels``, since
+the partition's run at that time still had a testbench older than the RTL, and
+``record``, since the bench's figures changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-17
+     - top-18
+     - top-20
+   * - Synthesized cells
+     - 18,324
+     - 18,930
+     - 18,899
+   * - ``gather_gap_cycles`` (worst unexplained gap)
+     - 79 (all gaps counted)
+     - not simulated
+     - 0
+   * - Worst own-layer wait, worst short-spacing wait
+     - (not classified)
+     -
+     - 57 and 2 cycles
+   * - Global route, setup and hold at SS
+     - (not kept)
+     - -44 ps, -4 ps
+     - +69 ps, +30 ps
+   * - Sign-off setup, SS; hold, FF
+     - +73.2 ps, +13.2 ps
+     -
+     - +69.1 ps, +14.0 ps
+
+The gate-level runs of sign-off (``gatesim``, synthesized and routed
+netlists) passed the workload with ``gather_gap_cycles 0``, a latency of 16
+cycles and one token every 4 cycles.
+
 Open points
 -----------
 

@@ -29,3 +29,8 @@ top-14,kvc_top,ECO,0.092,0.000,0.013,0,0,,scan_en and test_mode held at 0 in fun
 top-15,kvc_top,GDS,0.080,0.000,0.007,0,0,,part-15 views; channels 12.036 um over the limit; sign-off stopped
 top-16,kvc_top,sign-off,0.093,0.000,0.015,0,0,4814,step rounded down: channels 11.988 um; SIGNOFF PASS; flat timing -21.7 ps setup and -6.7 ps hold (views without wires)
 top-17,kvc_top,sign-off,0.073,0.000,0.013,0,0,4713,views read their extracted wires; SIGNOFF PASS; flat timing passes at SS and FF in both modes; recorded
+top-18,kvc_top,global route,-0.044,-0.044,-0.004,0,,,RTL with req_ready selected by req_layer in the same cycle: req_layer to req_ready misses setup by 43 ps; stopped at global route
+top-19,kvc_top,GDS,0.065,0.000,0.015,0,0,,RTL 5e85c24: req_ready a register again; gathers of other layers accepted during a rewrite
+top-20,kvc_top,sign-off,0.069,0.000,0.014,0,0,4873,RTL 4e3b43b; sign-off passed all but levels (partition run with an older bench) and record; gather_gap_cycles 0
+top-21,kvc_top,sign-off,0.063,0.000,0.013,0,0,4251,flow 618bfa4: early clock feed for the append registers, SRAM clocks two levels up, crosstalk cures off; 26873 cells; SIGNOFF PASS; recorded
+part-16,kvc_part,sign-off,0.004,0.000,0.010,,0,3498,layout of part-15 under the limits with the outline goal and the new bench; SIGNOFF PASS; recorded
