@@ -328,8 +328,17 @@ Open points
   scan paths, likely for the same reason at its own level. That was not
   examined, and the partition was not changed.
 * 769 ties drive ``stream_in`` of ``u_part3``, one for each pin.
-* With the RTL of commit 4e3b43b, whose east region has changed, the same flow
-  files ran unchanged to the routed layout: 26,873 top cells against 34,050
-  in a build of the committed flow, with setup +56 ps at the slow corner and
-  hold +13 ps at the fast one in the flow's routed report. That layout was not signed off, so its
-  port skew is unchecked.
+* The partition's hold buffers were left as they are, to keep its
+  signed-off layout.
+
+Sign-off with the present RTL (top-21)
+--------------------------------------
+
+With the RTL of commit 4e3b43b, whose east region has changed, the same flow
+files ran unchanged to the routed layout of run top-21: 26,873 top cells
+(18,830 synthesized kept, 777 ties, 1,438 port buffers, 548 clock-tree cells,
+3,833 hold and 1,447 setup, slew and wire-length buffers). Its whole sign-off
+(``--record``) ended SIGNOFF PASS: setup +63.3 ps at SS, hold +13.0 ps at FF,
+port skew within 50 ps at every corner, IR drop 1.17%, 260 mW. The block then
+places 119,253 cells (4 x 23,095 + 26,873), 15% above the estimate of
+104,000, against 127,141 in run top-17.
