@@ -12,68 +12,80 @@ partition (`kvc_part`) and a top level (`kvc_top`), 37 SRAMs in all.
 
 ## Status
 
-Both levels are signed off. From one build of the committed files, the
-partition's whole sign-off ends SIGNOFF PASS (run part-15, 27 checks) and the
-top's ends SIGNOFF PASS with the partition's run counted in `levels` (run
-top-17, 29 checks). The project's own checks pass on the routed layouts: flat
+Both levels are signed off with the RTL of commit 4e3b43b and the flow of
+commit 618bfa4. The partition's whole sign-off ends SIGNOFF PASS (run part-16,
+the layout of part-15 under the limits that now hold the outline, 28 checks)
+and the top's ends SIGNOFF PASS with the partition's run counted in `levels`
+(run top-21, 29 checks). Both runs' figures are recorded in
+`runs/signoff.csv`. The project's own checks pass on the routed layouts: flat
 timing across both levels with extracted parasitics at SS and FF in both
 modes, the SLVT share, the outline, channels and cell count, the bus plan
-station for station, the scan shift through all 12 chains, and the four-state
-check after reset. `signoff/pending` is empty.
+station for station, the scan shift through all 12 chains, the repair-buffer
+count, and the four-state check after reset. `signoff/pending` is empty.
 
-A clean clone built everything with `make signoff`. Its partition sign-off
-passed, and its top sign-off failed only on a stale row of `signoff/pending`,
-which commit 892d3f9 removed; the top's sign-off and the project's checks then
-passed in that same build, and sign-off's `record` found every recorded figure
-reproduced (21 of the partition's and 23 of the top's).
+A fresh clone of commit b661d07, with no build folder, built both levels with
+`make signoff` in about 45 minutes, without an edit: the partition's sign-off
+and the top's ended SIGNOFF PASS (levels included), sign-off's `record` found
+every recorded figure reproduced (27 of the partition's and 29 of the top's),
+and every project check passed. The figures below come from that build and
+the recorded runs part-16 and top-21 of the same commit.
 
-RTL freeze is declared with the RTL of commit 260106b, the last RTL change,
-which its commit message ties to the partition's sign-off slack report. From
-here on an RTL change names its reason from a report, a review or a failing
-test in its commit.
-
-At the 54% starting utilization the partition's floorplan (run part-15) gives
-a core and die of 118.476 x 210.6 um, 24,951.0 um2 (banks 11,235.8 um2 and
-synthesized cells 2,237.6 um2). The top's die is 692.928 x 231.12 um,
-160,149.5 um2. These outlines are not yet among the locked limits.
+Since the first full pass, an evicting append no longer holds the gathers of
+other layers (design review D1). The workload run fails any gap between
+gathers that no wait of the interface specification explains, and it shows
+none on the RTL and on both netlists (`gather_gap_cycles 0`), where the RTL of
+commit 260106b had 33 gaps of up to 78 cycles. RTL freeze was declared with
+that commit; the two RTL changes after it, commits 5e85c24 and 4e3b43b, name
+their reasons (the failing gap check, and a failing case of the evict run
+from the protocol model). The top's repair buffers were cut at their cause,
+from 34,761 placed top cells to 26,873 (`runs/kvc_top_repair.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner (SS, 0.63 V, 100 C, 5% OCV) | 1.0 GHz, setup slack >= 0 | partition +3.9 ps; top +73.2 ps; flat +18.5 ps | sign-off part-15 and top-17; flat timing of top-17 |
-| hold, fast corner | >= 0 | partition +9.6 ps; top +13.2 ps; flat +9.6 ps | same runs |
-| scan shift, 100 MHz | setup and hold >= 0 | flat setup +455 ps, hold +9.6 ps; 12 chains shift | flat timing and scan shift check of top-17 |
-| gather latency | at most 18 cycles | 16 cycles, RTL and both netlists | bench run workload; sign-off `gatesim` of top-17 |
-| token spacing | 16/N cycles with N = 4 | 4 cycles, no gap inside a gather, RTL and both netlists | same runs |
+| core clock, slow corner (SS, 0.63 V, 100 C, 5% OCV) | 1.0 GHz, setup slack >= 0 | partition +3.9 ps; top +63.3 ps; flat +18.5 ps | sign-off part-16 and top-21; flat timing of top-21 |
+| hold, fast corner | >= 0 | partition +9.6 ps; top +13.0 ps; flat +9.6 ps | same runs |
+| scan shift, 100 MHz | setup and hold >= 0 | flat setup +454.8 ps, hold +9.6 ps; 12 chains shift | flat timing and scan shift check of top-21 |
+| gather latency | at most 18 cycles | 16 cycles, RTL and both netlists | bench run workload; sign-off `gatesim` of top-21 |
+| token spacing | 16/N cycles with N = 4, no gaps | 4 cycles; no unexplained gap between gathers (`gather_gap_cycles 0`), RTL and both netlists | same runs |
 | append visible to gathers | from t+6 | from t+0 (t+6 for a sink) | bench runs workload and sinks |
-| coefficient rewrite | at most 80 cycles | 69 cycles | unit test of the phase engine |
+| coefficient rewrite | at most 80 cycles | 68 to 76 cycles | plan, section Latency, rewrite and visibility; pipeline model |
 | rotators per partition | 2 to 4 | 4 | RTL |
-| cells | about 104,000 placed; estimates 22,000 a partition and 16,000 top | 127,141: partition 23,095 (14,620 synthesized), top 34,761 (18,324 synthesized) | project cell count of top-17 and part-15 |
-| partition utilization | 54% at the start | 54.0% at the start, 59.4% routed | partition floorplan, sign-off `placement` of part-15 |
-| outline | near 3:1, west to east; channels at most 12 um | 692.928 x 231.12 um, 3.0:1; channels 11.988 um | outline check of top-17 |
+| cells | about 104,000 placed; estimates 22,000 a partition and 16,000 top | 119,253: partition 23,095 (14,620 synthesized), top 26,873 (18,899 synthesized) | `make repair-buffers` on part-15 and top-21 |
+| partition utilization | 54% at the start | 54.0% at the start, 59.4% routed | partition floorplan, sign-off `placement` of part-16 |
+| outline | near 3:1, west to east; channels at most 12 um; at most 24,952 um2 and 160,150 um2 | partition 118.476 x 210.6 um, 24,951 um2; top 692.928 x 231.12 um, 160,150 um2, 3.0:1; channels 11.988 um | sign-off `goals`, outline check of top-21 |
 | SLVT share | at most 32% of cells | 0% | SLVT check of the routed layouts |
-| static IR drop | 1% partition, 2% top | 0.28% partition, 1.17% top | sign-off `ir` of part-15 and top-17 |
-| mutants | 85% of 30, 70% of 20 control | top 90% and 95%; partition 90% and 75% | sign-off `mutants` |
-| line and branch coverage | 90% | top 99.2% and 98.8%; partition 100% | sign-off `coverage` |
-| protocol models | pass in under 5 minutes each | pass, 138 s and 137 s | `make model` |
+| static IR drop | 1% partition, 2% top | 0.28% partition, 1.17% top | sign-off `ir` of part-16 and top-21 |
+| mutants | 85% of 30, 70% of 20 control | top 90% and 100%; partition 93% and 80% | sign-off `mutants` |
+| line and branch coverage | 90% | top 99.3% and 99.1%; partition 100% | sign-off `coverage` |
+| protocol models | pass in under 5 minutes each | pass, 162 s and 48 s | `make model` |
 
 Timing and power figures that rest on an SRAM use the macros' typical-only
-views (with a 10% timing derate) and are estimates. The layouts were built
-from the RTL of commit 260106b and the flow files of this commit;
-`runs/runs.csv` lists every run, and `runs/` holds the run records, the
-sign-off and flat timing excerpts and the layout pictures.
+views (with a 10% timing derate) and are estimates. `runs/runs.csv` lists
+every run, and `runs/` holds the run records, the sign-off and flat timing
+excerpts, the hand-off read-back and the layout pictures.
 
 What was not checked, or only in part:
 
 - Flat timing covers the slow and fast corners; the typical corner is timed
   by sign-off alone, level by level.
-- The four-state check and the bench change the reset pins only at clock
-  edges, so the asynchronous side of the reset synchronizers is not simulated
-  (design review case C3).
-- The wrap-hazard guard cannot fire at the ports under the present timing. It
-  is tested in the write scheduler's unit test and ordered by the pipeline
-  model, not by a top-level run.
-- The cell count is 22% above the requirements' estimate of 104,000: clock
-  tree, port, repair and hold buffers add 66% to the 76,804 synthesized cells.
+- Sink appends and layer clears of any layer still hold every gather, since
+  the sink store and a clear's slot ranges are shared. The interface
+  specification, section Gather request, names these waits; they come only
+  after a clear, not in steady decoding.
+- The wrap-hazard guard is reached from the ports (a gather of a layer in
+  flight while it evicts, in the wrap run) but never holds a write under the
+  present timing. The write scheduler's unit test drives it directly.
+- Nine surviving mutants change nothing that the specification fixes at the
+  ports (idle or extra SRAM reads that nobody captures, registers loaded on the
+  falling edge with values that change only at rising edges, a count used only
+  by the wrap-hazard guard); they stay listed in the sign-off reports.
+- The partition keeps about 950 hold buffers on its append inputs and 990 on
+  its scan paths, likely for the same clock-latency reason as the top had; it
+  was not changed, to keep its signed-off layout.
+- The partition's sign-off runs the eleven bench runs without `reset_async`,
+  which exercises the reset synchronizers of the top.
+- Release 1.0 (the release build with `signoff run --release` and the tag) has
+  not been made.
 
 ## Using the repository
 
