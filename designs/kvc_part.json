@@ -58,7 +58,8 @@
       "+test=reset_min",
       "+test=registers",
       "+test=rotation",
-      "+test=admission"
+      "+test=admission",
+      "+test=reset_async"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_part0"

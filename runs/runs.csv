@@ -34,3 +34,4 @@ top-19,kvc_top,GDS,0.065,0.000,0.015,0,0,,RTL 5e85c24: req_ready a register agai
 top-20,kvc_top,sign-off,0.069,0.000,0.014,0,0,4873,RTL 4e3b43b; sign-off passed all but levels (partition run with an older bench) and record; gather_gap_cycles 0
 top-21,kvc_top,sign-off,0.063,0.000,0.013,0,0,4251,flow 618bfa4: early clock feed for the append registers, SRAM clocks two levels up, crosstalk cures off; 26873 cells; SIGNOFF PASS; recorded
 part-16,kvc_part,sign-off,0.004,0.000,0.010,,0,3498,layout of part-15 under the limits with the outline goal and the new bench; SIGNOFF PASS; recorded
+part-17,kvc_part,sign-off,0.004,0.000,0.010,,0,3498,layout of part-15; the partition bench adds reset_async (twelve runs); SIGNOFF PASS; recorded with no figure moved
