@@ -551,7 +551,7 @@ four stages of the reset synchronizers.
      - 111.3 to 113.0
    * - 8 to 11
      - ``scan_in[11:8]``, ``scan_out[11:8]`` (top)
-     - 1,496, 1,497, 1,496 and 1,497
+     - 1,561, 1,562, 1,562 and 1,562
      - 575.9 to 583.2
 
 .. list-table::
@@ -573,9 +573,9 @@ four stages of the reset synchronizers.
 ``test_mode`` is static and switches off the chip enable of every SRAM.
 ``scan_en`` drives the test enable of every clock gate, so gated flops shift.
 The longest chain loads in 2,123 cycles, 21.2 us at 100 MHz. The project's
-scan shift check of run top-17 shifted a pattern through all 12 chains in the
-routed netlists. The constraints time the functional and the shift mode, and
-a capture cycle (``test_mode`` at 1, ``scan_en`` at 0) has no constraints of
+scan shift check of run top-21 shifted a pattern through all 12 chains in the
+routed netlists (23,227 scan flops). The constraints time the functional and
+the shift mode, and a capture cycle (``test_mode`` at 1, ``scan_en`` at 0) has no constraints of
 its own. In the shift mode the open timer passes no rising edge through a
 clock gate (section Hand-off views), so its shift timing covers only the
 7,983 register clock pins without a gate, of 23,175 (run top-21). The shift of the others
@@ -716,8 +716,8 @@ be read again. After a new build, take the new value from the same place.
      - top-21
      - read-back, sessions ``model_slow``, ``_typical``, ``_fast``
    * - Chain lengths and the shift of all chains
-     - top-17
-     - ``make scan-shift``, not yet run on top-21
+     - top-21
+     - ``make scan-shift``
    * - Register clock pins without a rising edge in the shift mode
      - top-21
      - read-back, session ``netlist_shift_slow``

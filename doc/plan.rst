@@ -1170,7 +1170,8 @@ shift. ``test_mode`` is static and switches every SRAM's chip enable off. In
 the shift mode both clocks run at 100 MHz with coincident edges. The placement
 runs with the RTL of commit 6d33b79 stitched 4,245 scan flops in a partition,
 in chains of 2,122 and 2,123, and 5,985 in the top, in chains of 1,496 or
-1,497. The longest chain takes 21.2 us to load.
+1,497. With the RTL of commit 4e3b43b (run top-21) the top has 6,247, in
+chains of 1,561 or 1,562. The longest chain takes 21.2 us to load.
 
 
 Sizes and margins
