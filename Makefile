@@ -12,7 +12,7 @@ include scripts/checks.mk
 include tools/checks.mk
 include model/protocol/model.mk
 
-.PHONY: help cases model ci ci-function ci-early signoff
+.PHONY: help cases model ci ci-function ci-early signoff release
 
 help:
 	@echo "make ci          what continuous integration runs"
@@ -23,6 +23,7 @@ help:
 	@echo "make top-place   top level through placement"
 	@echo "make checks      the project's own checks of both levels (flat timing, SLVT, outline, bus plan, scan shift)"
 	@echo "make signoff     both levels to GDS, each level's whole sign-off, then the project's checks"
+	@echo "make release     make signoff, then each level's sign-off with the release bars"
 
 # Test inputs written by the reference model and the unit-test generators
 cases:
@@ -62,3 +63,10 @@ signoff:
 	$(MAKE) --no-print-directory top-all
 	$(MAKE) --no-print-directory top-signoff
 	$(MAKE) --no-print-directory checks
+
+# The release build: everything that make signoff does, then each level's sign-off with the
+# release bars, under which nothing may stand open. The partition's release run comes first,
+# since the top's check of its levels reads a passing run of the partition.
+release: signoff
+	flock build/signoff.lock signoff run signoff/kvc_part.toml --release --out build/release_kvc_part
+	flock build/signoff.lock signoff run signoff/kvc_top.toml --release --out build/release_kvc_top
