@@ -12,23 +12,26 @@ partition (`kvc_part`) and a top level (`kvc_top`), 37 SRAMs in all.
 
 ## Status
 
-Both levels are signed off with the RTL of commit 4e3b43b and the flow of
-commit 618bfa4. The partition's whole sign-off ends SIGNOFF PASS (run part-16,
-the layout of part-15 under the limits that now hold the outline, 28 checks)
-and the top's ends SIGNOFF PASS with the partition's run counted in `levels`
-(run top-21, 29 checks). Both runs' figures are recorded in
-`runs/signoff.csv`. The project's own checks pass on the routed layouts: flat
-timing across both levels with extracted parasitics at SS and FF in both
-modes, the SLVT share, the outline, channels and cell count, the bus plan
-station for station, the scan shift through all 12 chains, the repair-buffer
-count, and the four-state check after reset. `signoff/pending` is empty.
+This is release 1.0 of Diphda-KVC, tagged `v1.0`. Both levels are signed off
+with the RTL of commit 4e3b43b and the flow of commit 618bfa4. The
+partition's whole sign-off ends SIGNOFF PASS (run part-17: the layout of
+part-15, with all twelve bench runs, `reset_async` included; 28 checks) and
+the top's ends SIGNOFF PASS with the partition's run counted in `levels` (run
+top-21, 29 checks). Both runs' figures are recorded in `runs/signoff.csv`.
+The project's own checks pass on the routed layouts: flat timing across both
+levels with extracted parasitics at SS and FF in both modes, the SLVT share,
+the outline, channels and cell count, the bus plan station for station, the
+scan shift through all 12 chains, the repair-buffer count, and the
+four-state check after reset. `signoff/pending` is empty.
 
-A fresh clone of commit b661d07, with no build folder, built both levels with
-`make signoff` in about 45 minutes, without an edit: the partition's sign-off
-and the top's ended SIGNOFF PASS (levels included), sign-off's `record` found
-every recorded figure reproduced (27 of the partition's and 29 of the top's),
-and every project check passed. The figures below come from that build and
-the recorded runs part-16 and top-21 of the same commit.
+The figures below come from the recorded runs part-17 and top-21. A fresh
+clone of commit b661d07, whose design and flow this release keeps, rebuilt
+them with `make signoff` without an edit (SIGNOFF PASS at both levels, every
+recorded figure reproduced, every project check passed). The release build is
+`make release` on a fresh clone of the tagged commit, with no build folder:
+`make signoff`, then each level's sign-off with `--release`. Its record, with
+the commit built, the verdicts, figures and run times, is
+`runs/release.rst`, committed after the tag.
 
 Since the first full pass, an evicting append no longer holds the gathers of
 other layers (design review D1). The workload run fails any gap between
@@ -42,7 +45,7 @@ from 34,761 placed top cells to 26,873 (`runs/kvc_top_repair.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner (SS, 0.63 V, 100 C, 5% OCV) | 1.0 GHz, setup slack >= 0 | partition +3.9 ps; top +63.3 ps; flat +18.5 ps | sign-off part-16 and top-21; flat timing of top-21 |
+| core clock, slow corner (SS, 0.63 V, 100 C, 5% OCV) | 1.0 GHz, setup slack >= 0 | partition +3.9 ps; top +63.3 ps; flat +18.5 ps | sign-off part-17 and top-21; flat timing of top-21 |
 | hold, fast corner | >= 0 | partition +9.6 ps; top +13.0 ps; flat +9.6 ps | same runs |
 | scan shift, 100 MHz | setup and hold >= 0 | flat setup +454.8 ps, hold +9.6 ps; 12 chains shift | flat timing and scan shift check of top-21 |
 | gather latency | at most 18 cycles | 16 cycles, RTL and both netlists | bench run workload; sign-off `gatesim` of top-21 |
@@ -51,10 +54,10 @@ from 34,761 placed top cells to 26,873 (`runs/kvc_top_repair.rst`).
 | coefficient rewrite | at most 80 cycles | 68 to 76 cycles | plan, section Latency, rewrite and visibility; pipeline model |
 | rotators per partition | 2 to 4 | 4 | RTL |
 | cells | about 104,000 placed; estimates 22,000 a partition and 16,000 top | 119,253: partition 23,095 (14,620 synthesized), top 26,873 (18,899 synthesized) | `make repair-buffers` on part-15 and top-21 |
-| partition utilization | 54% at the start | 54.0% at the start, 59.4% routed | partition floorplan, sign-off `placement` of part-16 |
+| partition utilization | 54% at the start | 54.0% at the start, 59.4% routed | partition floorplan, sign-off `placement` of part-17 |
 | outline | near 3:1, west to east; channels at most 12 um; at most 24,952 um2 and 160,150 um2 | partition 118.476 x 210.6 um, 24,951 um2; top 692.928 x 231.12 um, 160,150 um2, 3.0:1; channels 11.988 um | sign-off `goals`, outline check of top-21 |
 | SLVT share | at most 32% of cells | 0% | SLVT check of the routed layouts |
-| static IR drop | 1% partition, 2% top | 0.28% partition, 1.17% top | sign-off `ir` of part-16 and top-21 |
+| static IR drop | 1% partition, 2% top | 0.28% partition, 1.17% top | sign-off `ir` of part-17 and top-21 |
 | mutants | 85% of 30, 70% of 20 control | top 90% and 100%; partition 93% and 80% | sign-off `mutants` |
 | line and branch coverage | 90% | top 99.3% and 99.1%; partition 100% | sign-off `coverage` |
 | protocol models | pass in under 5 minutes each | pass, 162 s and 48 s | `make model` |
@@ -82,10 +85,8 @@ What was not checked, or only in part:
 - The partition keeps about 950 hold buffers on its append inputs and 990 on
   its scan paths, likely for the same clock-latency reason as the top had; it
   was not changed, to keep its signed-off layout.
-- The partition's sign-off runs the eleven bench runs without `reset_async`,
-  which exercises the reset synchronizers of the top.
-- Release 1.0 (the release build with `signoff run --release` and the tag) has
-  not been made.
+- The block places 119,253 cells, 15% over the estimate of about 104,000
+  (see the plan, section Cell counts).
 
 ## Using the repository
 
@@ -93,6 +94,8 @@ What was not checked, or only in part:
 level's whole sign-off in turn (the partition first, since the top's `levels`
 check reads its run) and then the project's own checks (`make checks`). It
 takes about an hour on this machine, and a whole sign-off needs up to 36 GB.
+`make release` adds each level's sign-off with `--release`, under which
+nothing may stand open, and takes about half an hour more.
 `make ci` runs what continuous integration runs (`bash .ci/run` wraps it):
 sign-off's function checks of both levels, the partition through placement,
 its equivalence with the RTL, the floorplan and scan check, and the early
