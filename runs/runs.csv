@@ -35,3 +35,5 @@ top-20,kvc_top,sign-off,0.069,0.000,0.014,0,0,4873,RTL 4e3b43b; sign-off passed 
 top-21,kvc_top,sign-off,0.063,0.000,0.013,0,0,4251,flow 618bfa4: early clock feed for the append registers, SRAM clocks two levels up, crosstalk cures off; 26873 cells; SIGNOFF PASS; recorded
 part-16,kvc_part,sign-off,0.004,0.000,0.010,,0,3498,layout of part-15 under the limits with the outline goal and the new bench; SIGNOFF PASS; recorded
 part-17,kvc_part,sign-off,0.004,0.000,0.010,,0,3498,layout of part-15; the partition bench adds reset_async (twelve runs); SIGNOFF PASS; recorded with no figure moved
+v1.0-part,kvc_part,release sign-off,0.004,0.000,0.010,,0,3498,release build of commit dd022f1 (tag v1.0): make release from a fresh clone; whole and --release sign-off SIGNOFF PASS; figures equal part-17
+v1.0-top,kvc_top,release sign-off,0.063,0.000,0.013,0,0,4251,release build of commit dd022f1 (tag v1.0): make release from a fresh clone; whole and --release sign-off SIGNOFF PASS; figures equal top-21

@@ -1,0 +1,212 @@
+Release 1.0
+===========
+
+Release 1.0 of Diphda-KVC is commit dd022f1, tagged ``v1.0``. This record
+gives the release build of that commit: what was run, the verdict and the
+figures of each level, the run times, and what was not run or rests on
+estimates.
+
+
+The build
+---------
+
+A fresh clone of commit dd022f1, placed where sign-off's ``lock`` check can
+compare the locked limits, with no build folder, ran ``make release`` once,
+without an edit, on 2026-12-23 from 16:20:59 to 17:27:06 (66 minutes, 15
+cores, 47 GB). ``make release`` runs ``make signoff`` (both levels to GDS, the partition's whole sign-off, the top's
+whole sign-off with the partition's run counted in ``levels``, then
+``make checks``) and then ``signoff run signoff/kvc_part.toml --release`` and
+``signoff run signoff/kvc_top.toml --release``, one at a time. The command
+ended with exit status 0. Signoff version 1.6d.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 12
+
+   * - Step
+     - From
+     - Minutes
+   * - Partition: synthesis to GDS, views, picture
+     - 16:20:59
+     - 10.2
+   * - Partition: whole sign-off
+     - 16:31:09
+     - 9.7
+   * - Top: partition views, synthesis to GDS, hand-off views
+     - 16:40:53
+     - 4.9
+   * - Top: whole sign-off
+     - 16:45:49
+     - 13.2
+   * - ``make checks``
+     - 16:59:00
+     - 7.9
+   * - Partition: sign-off with ``--release``
+     - 17:06:55
+     - 7.9
+   * - Top: sign-off with ``--release``
+     - 17:14:52
+     - 12.2
+
+The times come from the build's stage stamps and the sign-off folders' first
+and last files.
+
+An earlier release build of the same commit, in a folder where the ``lock``
+check had nothing to compare (not applicable), passed ``make signoff`` and the
+partition's ``--release`` run with the same figures; it was stopped during
+the top's ``--release`` run and replaced by the build above.
+
+
+Verdicts
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - Verdict
+   * - ``kvc_part``, whole sign-off
+     - SIGNOFF PASS: 29 passed (``lock`` and ``record`` included, 27 of 27
+       recorded figures reproduced); not applicable: frozen, antenna,
+       rebuilt, levels, faults
+   * - ``kvc_top``, whole sign-off
+     - SIGNOFF PASS: 30 passed (``lock``, ``levels`` and ``record``
+       included, 29 of 29 recorded figures reproduced); not applicable:
+       frozen, antenna, rebuilt, faults
+   * - ``make checks``
+     - PASS: SLVT share, outline and channels, bus plan, scan shift of all
+       12 chains, repair-buffer count, flat timing at SS and FF in both
+       modes
+   * - ``kvc_part``, ``--release``
+     - SIGNOFF PASS: 29 passed, nothing open, nothing left unrun; same
+       checks as the whole run
+   * - ``kvc_top``, ``--release``
+     - SIGNOFF PASS: 30 passed, nothing open, nothing left unrun; same
+       checks as the whole run
+
+``signoff/pending`` was empty. The configurations list no fault and no extra
+bench.
+
+
+Figures
+-------
+
+Every figure below is the same in the whole sign-off and in the
+``--release`` run of its level, and equals the one recorded in
+``runs/signoff.csv`` for runs part-17 and top-21.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``kvc_part``
+     - ``kvc_top``
+   * - Setup slack, worst corner (SS)
+     - +3.9 ps
+     - +63.3 ps
+   * - Hold slack, worst corner (FF)
+     - +9.6 ps
+     - +13.0 ps
+   * - Static IR drop
+     - 0.28%
+     - 1.17%
+   * - Power (estimate, typical-only SRAM views)
+     - 55.5 mW
+     - 260.4 mW (block)
+   * - Placed cells (synthesized)
+     - 23,095 (14,620)
+     - 26,873 (18,899)
+   * - Die area
+     - 24,951 um2
+     - 160,150 um2
+   * - Gather latency, token spacing, unexplained gaps
+     - 16 cycles, 4 cycles, 0
+     - 16 cycles, 4 cycles, 0
+   * - Append visible to gathers
+     - from t+0
+     - from t+0
+   * - Mutants caught, all and control
+     - 93% and 80%
+     - 90% and 100%
+   * - Line and branch coverage
+     - 100% and 100%
+     - 99.3% and 99.1%
+
+Project checks (``make checks``) on the routed layouts of both levels:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Check
+     - Result
+   * - Flat timing, SS, functional
+     - setup +18.5 ps, hold +26.6 ps; 23,268 of 23,268 register clock pins
+       clocked; 0 unconstrained endpoints
+   * - Flat timing, SS, shift
+     - setup +454.8 ps, hold +30.5 ps
+   * - Flat timing, FF, functional
+     - setup +280.9 ps, hold +9.6 ps; 0 unconstrained endpoints
+   * - Flat timing, FF, shift
+     - setup +475.8 ps, hold +9.6 ps
+   * - Scan shift
+     - 12 chains, 23,227 scan flops; chains of 2,122 and 2,123 in each
+       partition, 1,561 and 1,562 in the top; each pattern arrives after
+       exactly the chain's length
+   * - SLVT share
+     - 0 of 119,253 cells
+   * - Outline and channels
+     - partition 118.476 x 210.6 um; channels 11.988 um
+   * - Bus plan
+     - 515 append and 769 stream station registers in each partition; the
+       append and stream chains of the top station for station
+   * - Repair buffers
+     - counted by cause at both levels, every cell classified
+
+
+Exit criteria
+-------------
+
+- Sign-off at both levels with flat timing: both levels SIGNOFF PASS, with
+  and without ``--release``; flat timing passes at SS and FF in both modes.
+- The netlist workload: sign-off's ``gatesim`` ran all twelve bench runs on
+  the synthesized and on the final netlist of each level and passed. The
+  bench fails a gather latency over 18 cycles, an append not visible by
+  t+6 and any gap between gathers that the interface specification does not
+  explain; the workload measured 16 cycles, t+0 and a token every 4 cycles
+  (16/N with N = 4), with no unexplained gap.
+- The bus plan against the routed design: ``check_bus_plan`` passes station
+  for station on the routed layouts of this build.
+
+
+Hand-off
+--------
+
+The build wrote the hand-off views into ``build/kvc_top/handoff``. Against the
+views of the development build of run top-21, every file is byte-identical
+except ``kvc_top.gds``, which has the same size and differs only in the
+date fields of its library and structure records. After the
+release build, ``make top-handoff-readback`` read the release build's views
+back in eight fresh sessions (the model at three corners, the netlists with
+their SPEF in the functional mode at three corners and in the shift mode at
+the slow one, and the GDS against the LEF); every session and the whole
+read-back passed, in 4 minutes.
+
+
+Not run, and estimates
+----------------------
+
+- Timing and power figures that rest on an SRAM use the macros'
+  typical-only views, with a 10% timing derate, and are estimates.
+- Flat timing covers the slow and fast corners; the typical corner is timed
+  by each level's sign-off alone.
+- The release build rewrote the two routed pictures in ``runs/``; their
+  pixels equal the committed ones, and only the PNG time stamp differs.
+- The hand-off read-back's shift-mode session times only the register clock
+  pins outside clock gates (7,983 of 23,175), since the open timer passes no
+  rising edge through a clock gate held open; the shift of the gated
+  registers is shown by the scan shift simulation, and flat timing in the
+  project's own check clocks all 23,268 register clock pins.
+- The open items of the README, section Status, stand as listed there.

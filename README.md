@@ -12,26 +12,21 @@ partition (`kvc_part`) and a top level (`kvc_top`), 37 SRAMs in all.
 
 ## Status
 
-This is release 1.0 of Diphda-KVC, tagged `v1.0`. Both levels are signed off
-with the RTL of commit 4e3b43b and the flow of commit 618bfa4. The
-partition's whole sign-off ends SIGNOFF PASS (run part-17: the layout of
-part-15, with all twelve bench runs, `reset_async` included; 28 checks) and
-the top's ends SIGNOFF PASS with the partition's run counted in `levels` (run
-top-21, 29 checks). Both runs' figures are recorded in `runs/signoff.csv`.
-The project's own checks pass on the routed layouts: flat timing across both
+Release 1.0 of Diphda-KVC is commit dd022f1, tagged `v1.0`; its figures below
+come from the release build of that commit. Both levels are signed off with
+the RTL of commit 4e3b43b and the flow of commit 618bfa4. A fresh clone of
+dd022f1 with no build folder ran `make release` without an edit in 66
+minutes: the partition's whole sign-off and the top's (with the partition's
+run counted in `levels`) ended SIGNOFF PASS, every recorded figure was
+reproduced (27 of the partition's and 29 of the top's, runs part-17 and
+top-21 in `runs/signoff.csv`), every project check passed, and each level's
+sign-off with `--release` then ended SIGNOFF PASS with nothing open. The
+project's own checks cover the routed layouts: flat timing across both
 levels with extracted parasitics at SS and FF in both modes, the SLVT share,
 the outline, channels and cell count, the bus plan station for station, the
 scan shift through all 12 chains, the repair-buffer count, and the
-four-state check after reset. `signoff/pending` is empty.
-
-The figures below come from the recorded runs part-17 and top-21. A fresh
-clone of commit b661d07, whose design and flow this release keeps, rebuilt
-them with `make signoff` without an edit (SIGNOFF PASS at both levels, every
-recorded figure reproduced, every project check passed). The release build is
-`make release` on a fresh clone of the tagged commit, with no build folder:
-`make signoff`, then each level's sign-off with `--release`. Its record, with
-the commit built, the verdicts, figures and run times, is
-`runs/release.rst`, committed after the tag.
+four-state check after reset. `signoff/pending` is empty. The release record
+is `runs/release.rst`; later commits change only documents and run records.
 
 Since the first full pass, an evicting append no longer holds the gathers of
 other layers (design review D1). The workload run fails any gap between
