@@ -1,6 +1,6 @@
 # Project checks of both levels: flat timing, SLVT share, outline and bus plan
 
-CHECK_BUILD    := $(abspath build/checks)
+CHECK_BUILD    ?= $(abspath build/checks)
 CHECK_CPUS     ?= 0-1
 CHECK_THREADS  ?= 2
 CHECK_PIN      := taskset -c $(CHECK_CPUS)
@@ -109,7 +109,7 @@ define flat_runs
 	    echo "flat-timing: corner $$corner, mode $$mode, log $${log#$(CURDIR)/}" ; \
 	    FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_LIBS="$$libs" FLAT_SDC=$$sdc FLAT_THREADS=$(CHECK_THREADS) \
 	    TOP_NETLIST=$(CHECK_BUILD)/netlist/kvc_top.v PART_NETLIST=$(CHECK_BUILD)/netlist/kvc_part.v \
-	    TOP_SPEF=$$top_spef PART_SPEF=$$part_spef $(6) \
+	    TOP_SPEF=$$top_spef PART_SPEF=$$part_spef FLAT_PART_SDC=$(abspath constraints/kvc_part.sdc) $(6) \
 	      $(CHECK_PIN) sta -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl > $$log 2>&1 ; \
 	    status=$$? ; \
 	    grep -E '^flat_timing: (setup|hold|PLACEMENT|[0-9]+ (drivers|loaded|of|unconstrained)|PASS|FAIL|no |.* not )' $$log ; \

@@ -150,14 +150,97 @@ set boundary [get_pins [concat {*}[lmap partition $partitions { lmap bus $buses 
 puts "flat_timing: [llength $boundary] bus pins on the partitions"
 foreach delay {max min} kind {setup hold} {
   puts "flat_timing: worst $kind paths through a partition's bus pin"
-  report_checks -path_delay $delay -through $boundary -group_path_count 10 -endpoint_path_count 1 -format end
+  report_checks -path_delay $delay -through $boundary -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -format end
   report_checks -path_delay $delay -through $boundary -format full_clock_expanded -fields {fanout cap slew} -digits 1
 }
 
-# Report the worst paths of the whole design
+# Minimum input budgets of the partitions' buses against the flat design. For each partition and
+# bus, the least early arrival at the first cells behind the bus's input pins, which stand at the
+# pins, is counted from the mean clock arrival of that partition's registers, midway between
+# early and late as the partition's port budgets count. The
+# partition's functional constraints assume that the data change no sooner than their -min
+# input delay; where the flat design shows an earlier arrival, that budget is contradicted.
+proc arrival_range {pin} {
+  sta::redirect_string_begin
+  report_arrival -digits 3 $pin
+  set text [sta::redirect_string_end]
+  set early {}
+  set late {}
+  foreach line [split $text "\n"] {
+    if {![string match "(clk ^)*" $line]} continue
+    foreach {- e l} [regexp -all -inline {[rf] (-?[0-9]+\.?[0-9]*):(-?[0-9]+\.?[0-9]*)} $line] {
+      lappend early $e
+      lappend late $l
+    }
+  }
+  if {![llength $early]} { return {} }
+  list [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]
+}
+set budget_faults {}
+if {!$estimate && $::env(FLAT_MODE) eq "func"} {
+  if {![info exists ::env(FLAT_PART_SDC)] || ![file readable $::env(FLAT_PART_SDC)]} {
+    stop "no partition constraints to compare the minimum input budgets with (FLAT_PART_SDC)"
+  }
+  set budgets [dict create]
+  set sdc_file [open $::env(FLAT_PART_SDC)]
+  foreach line [split [read $sdc_file] "\n"] {
+    if {[regexp {^set_input_delay .* -min ([-0-9.]+) \[get_ports \{(\w+_in)_\*\}\]} $line -> delay bus]} {
+      dict set budgets $bus $delay
+    }
+  }
+  close $sdc_file
+  if {[lsort [dict keys $budgets]] ne {append_in broadcast_in notify_in stream_in}} {
+    stop "the partition constraints give minimum input delays for '[dict keys $budgets]', not the four buses"
+  }
+  foreach partition $partitions {
+    set sum 0.0
+    set count 0
+    foreach pin $rising {
+      if {![string match $partition/* [get_full_name $pin]] || [get_property $pin lib_pin_name] ne "CLK"} continue
+      if {[get_property [$pin instance] is_macro]} continue
+      set range [arrival_range $pin]
+      if {[llength $range] == 2} {
+        set sum [expr {$sum + ([lindex $range 0] + [lindex $range 1]) / 2}]
+        incr count
+      }
+    }
+    if {$count < 4000} {
+      stop "only $count register clock pins with a clock arrival in $partition"
+    }
+    set mean [expr {$sum / $count}]
+    dict for {bus budget} $budgets {
+      set least ""
+      set least_pin ""
+      foreach net [get_nets $partition/${bus}_*] {
+        foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+          if {[get_property $load is_hierarchical]} continue
+          set range [arrival_range $load]
+          if {[llength $range] == 2 && ($least eq "" || [lindex $range 0] < $least)} {
+            set least [lindex $range 0]
+            set least_pin [get_full_name $load]
+          }
+        }
+      }
+      if {$least eq ""} {
+        set constant [llength [get_pins -quiet $partition/${bus}_*]]
+        puts "flat_timing: minimum input $partition $bus: no timed arrival at any of its $constant pins (tied or constant)"
+        continue
+      }
+      set margin [expr {$least - $mean}]
+      puts [format "flat_timing: minimum input %s %s: least arrival %.1f ps at %s, mean clock arrival %.1f ps of %d registers, %.1f ps after it; budget %s ps" \
+        $partition $bus $least $least_pin $mean $count $margin $budget]
+      if {$margin < $budget} {
+        lappend budget_faults [format "%s %s arrives %.1f ps after the mean clock, before its budget of %s ps" $partition $bus $margin $budget]
+      }
+    }
+  }
+}
+
+# Report the worst endpoints of the whole design, by slack over every path group, so that the
+# reset synchronizers' max-delay bounds stand where their slack puts them
 foreach delay {max min} kind {setup hold} {
   puts "flat_timing: worst $kind paths"
-  report_checks -path_delay $delay -group_path_count 5 -endpoint_path_count 1 -format end
+  report_checks -path_delay $delay -group_path_count 8 -endpoint_path_count 1 -sort_by_slack -format end
 }
 
 # Judge
@@ -170,6 +253,9 @@ if {$unconstrained_count > 0 && $::env(FLAT_MODE) eq "func"} {
 }
 if {[llength $gaps] > 0} {
   lappend faults "[llength $gaps] loaded drivers without full parasitics ([lrange $gaps 0 9])"
+}
+foreach fault $budget_faults {
+  lappend faults "minimum input budget contradicted: $fault"
 }
 if {$setup_wns < 0} {
   lappend faults [format "setup WNS %.1f ps" $setup_wns]
