@@ -5,7 +5,7 @@ ifeq ($(FLOW_HOME),)
 endif
 
 PART          := kvc_part
-PART_BUILD    := $(abspath build/$(PART))
+PART_BUILD    ?= $(abspath build/$(PART))
 PART_CONFIG   := $(abspath flow/$(PART)/config.mk)
 PART_RTL      ?= $(wildcard $(addprefix rtl/,kvc_part.v kvc_bank_store.v kvc_rotator.v kvc_coef_regs.v \
                  kvc_stream_collect.v kvc_sram_256x128.v kvc_clock_gate.v))
@@ -21,15 +21,21 @@ part_space    := $(part_nothing) $(part_nothing)
 part_comma    := ,
 
 # Flops without a scan twin, and latches, are barred; the flow swaps DFFHQN for SDFH by odb.
+# Synthesis takes no cell below x1 drive (*xp*); the flow takes none either but the delay cells
+# HB1xp67 to HB4xp67, so that hold repair can put one delay cell where it would string two to
+# four buffers.
+FLOW_WEAK_CELLS := *xp2_ASAP7* *xp25_ASAP7* *xp33_ASAP7* *xp5_ASAP7* *xp75_ASAP7* \
+  AOI31xp67_ASAP7* OAI31xp67_ASAP7* INVxp67_ASAP7* NAND2xp67_ASAP7* NOR2xp67_ASAP7*
 PART_SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
-PART_FLOW_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDFL*
+PART_FLOW_DONT_USE  := *x1p*_ASAP7* $(FLOW_WEAK_CELLS) ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDFL*
 
 # laypnr runs the flow, with a hook of its own commands ahead of placement and repair.
 PART_ORFS = $(PART_PIN) $(MAKE) --no-print-directory \
   -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PART_CONFIG) WORK_HOME=$(PART_BUILD)/orfs \
   NUM_CORES=$(PART_THREADS) OPENROAD_EXE=$(shell command -v laypnr) \
   SYNTH_NETLIST_FILES=$(PART_BUILD)/synth/$(PART).v DONT_USE_CELLS="$(PART_FLOW_DONT_USE)" \
-  PRE_GLOBAL_PLACE_TCL=$(abspath tools/$(PART)_laypnr.tcl) PRE_RESIZE_TCL=$(abspath tools/$(PART)_laypnr.tcl)
+  PRE_GLOBAL_PLACE_TCL=$(abspath tools/$(PART)_laypnr.tcl) PRE_RESIZE_TCL=$(abspath tools/$(PART)_laypnr.tcl) \
+  LAYPNR_REPAIR_TCL=$(abspath tools/laypnr_repair.tcl)
 part_variable = $(shell $(MAKE) -s --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PART_CONFIG) WORK_HOME=$(PART_BUILD)/orfs print-$(1) | sed 's/^$(1): //')
 
@@ -141,11 +147,12 @@ $(PART_STAMPS)/check.done: $(PART_STAMPS)/check.key $(PART_STAMPS)/place.done
 	  $(PART_PIN) openroad -exit scripts/check_floorplan.tcl
 	touch $@
 
-# Picture of the placed layout
-part-picture: runs/$(PART)_placed.png
-runs/$(PART)_placed.png: $(PART_STAMPS)/picture.key $(PART_STAMPS)/place.done
-	mkdir -p runs
-	@$(PART_ENV) PART_DEF=$(PART_BUILD)/def/3_5_place_dp.def PART_PICTURE=$(abspath $@) \
+# Picture of the placed layout, written under build/; make pictures copies it into runs/
+PICTURES := $(abspath build/pictures)
+part-picture: $(PICTURES)/$(PART)_placed.png
+$(PICTURES)/$(PART)_placed.png: $(PART_STAMPS)/picture.key $(PART_STAMPS)/place.done
+	mkdir -p $(PICTURES)
+	@$(PART_ENV) PART_DEF=$(PART_BUILD)/def/3_5_place_dp.def PART_PICTURE=$@ \
 	  QT_QPA_PLATFORM=offscreen $(PART_PIN) openroad -exit scripts/layout_picture.tcl
 
 # Continuous integration: the partition through placement, proved and checked
@@ -169,7 +176,7 @@ endef
 # Options of laypnr's tree builder: strong buffers, and skew bounded so that it spends none on timing
 PART_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(call part_variable,PART_CLOCK_BUFFER) -max_skew 20 -clone_clock_gates
 
-$(eval $(call part_key,cts,$(PART_STAMPS)/place.key $(addprefix flow/scripts/$(PART)_,cts.tcl post_cts.tcl port_view.tcl feedthroughs.tcl stage_report.tcl) flow/scripts/cut_resistance.tcl,$(PART_CTS_ARGS)))
+$(eval $(call part_key,cts,$(PART_STAMPS)/place.key $(addprefix flow/scripts/$(PART)_,cts.tcl post_cts.tcl port_view.tcl feedthroughs.tcl stage_report.tcl) flow/scripts/cut_resistance.tcl flow/scripts/scan_order.tcl tools/laypnr_repair.tcl,$(PART_CTS_ARGS)))
 
 .PHONY: part-cts
 
@@ -212,10 +219,10 @@ $(PART_STAMPS)/route.done: $(PART_STAMPS)/route.key $(PART_STAMPS)/grt.done
 
 # Routed repair: slew, capacitance, setup and hold on extracted wires, changed nets routed again.
 # It writes the routed stage that the flow's last steps read.
-PART_ECO_ENV = PART_ECO_DIR=$(PART_BUILD)/eco PART_DB=$(PART_RESULTS)/5_3_fillcell.odb \
+PART_ECO_ENV = LAYPNR_REPAIR_TCL=$(abspath tools/laypnr_repair.tcl) PART_ECO_DIR=$(PART_BUILD)/eco PART_DB=$(PART_RESULTS)/5_3_fillcell.odb \
   PART_ECO_DB=$(PART_RESULTS)/5_route.odb PART_ECO_SDC=$(PART_RESULTS)/5_route.sdc \
   PART_SDC_FILE=$(abspath constraints/$(PART).sdc) PART_PORT_VIEW_TCL=$(abspath flow/scripts/$(PART)_port_view.tcl) \
-  SETUP_SLACK_MARGIN=$(call part_variable,SETUP_SLACK_MARGIN) PART_ECO_HOLD_MARGIN=$(call part_variable,PART_ECO_HOLD_MARGIN) \
+  PART_ECO_SETUP_MARGIN=$(call part_variable,PART_ECO_SETUP_MARGIN) PART_ECO_HOLD_MARGIN=$(call part_variable,PART_ECO_HOLD_MARGIN) \
   DETAILED_ROUTE_END_ITERATION=$(call part_variable,DETAILED_ROUTE_END_ITERATION) \
   FILL_CELLS="$(call part_variable,FILL_CELLS)" PART_PORT_BUFFER=$(call part_variable,PART_PORT_BUFFER)
 $(eval $(call part_key,eco,$(PART_STAMPS)/route.key flow/scripts/$(PART)_eco.tcl flow/scripts/cut_resistance.tcl,))
@@ -272,11 +279,12 @@ $(PART_STAMPS)/views.done: $(PART_STAMPS)/views.key $(PART_STAMPS)/gds.done
 	done
 	touch $@
 
-# Picture of the routed layout
+# Picture of the routed layout, written under build/ like the placed one
 $(eval $(call part_key,routed_picture,$(PART_STAMPS)/gds.key scripts/layout_picture.tcl,))
-part-routed-picture: runs/$(PART)_routed.png
-runs/$(PART)_routed.png: $(PART_STAMPS)/routed_picture.key $(PART_STAMPS)/gds.done
-	@$(PART_ENV) PART_DEF=$(PART_BUILD)/final.def PART_PICTURE=$(abspath $@) PART_PICTURE_RESOLUTION=0.32 \
+part-routed-picture: $(PICTURES)/$(PART)_routed.png
+$(PICTURES)/$(PART)_routed.png: $(PART_STAMPS)/routed_picture.key $(PART_STAMPS)/gds.done
+	mkdir -p $(PICTURES)
+	@$(PART_ENV) PART_DEF=$(PART_BUILD)/final.def PART_PICTURE=$@ PART_PICTURE_RESOLUTION=0.32 \
 	  QT_QPA_PLATFORM=offscreen $(PART_PIN) openroad -exit scripts/layout_picture.tcl
 
 # Sign-off, whole or in part. Only one whole run may use the machine at a time, so it takes the

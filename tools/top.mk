@@ -1,7 +1,7 @@
 # Top level flow
 
 TOP           := kvc_top
-TOP_BUILD     := $(abspath build/$(TOP))
+TOP_BUILD     ?= $(abspath build/$(TOP))
 TOP_CONFIG    := $(abspath flow/$(TOP)/config.mk)
 TOP_THREADS   ?= 4
 TOP_CPUS      ?= 3-6
@@ -32,14 +32,16 @@ TOP_VIEW_FILES   := $(addprefix $(TOP_VIEWS)/kvc_part,.lef _slow.lib _typical.li
 # laypnr's tree builder spends skew on timing unless the skew is bounded.
 TOP_CTS_ARGS := -sink_clustering_enable -repair_clock_nets -max_skew 20
 
-# Flops without a scan twin and latches are barred; the flow swaps DFFHQN for SDFH by odb.
+# Flops without a scan twin and latches are barred; the flow swaps DFFHQN for SDFH by odb. As in
+# the partition, the flow frees the delay cells HB1xp67 to HB4xp67 for hold repair.
 TOP_SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
-TOP_FLOW_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDFL*
+TOP_FLOW_DONT_USE  := *x1p*_ASAP7* $(FLOW_WEAK_CELLS) ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDFL*
 
 TOP_ORFS = $(TOP_PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_THREADS) \
   OPENROAD_EXE=$(shell command -v laypnr) SYNTH_NETLIST_FILES=$(TOP_BUILD)/synth.v \
-  DONT_USE_CELLS="$(TOP_FLOW_DONT_USE)" TOP_VIEWS=$(TOP_VIEWS) PRE_GLOBAL_PLACE_SKIP_IO_TCL=$(abspath tools/$(TOP)_laypnr.tcl)
+  DONT_USE_CELLS="$(TOP_FLOW_DONT_USE)" TOP_VIEWS=$(TOP_VIEWS) PRE_GLOBAL_PLACE_SKIP_IO_TCL=$(abspath tools/$(TOP)_laypnr.tcl) \
+  PRE_GLOBAL_ROUTE_TCL=$(abspath tools/$(TOP)_grt_laypnr.tcl) LAYPNR_REPAIR_TCL=$(abspath tools/laypnr_repair.tcl)
 top_variable = $(shell MAKEFLAGS= $(MAKE) -s --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) print-$(1) | sed 's/^$(1): //')
 
@@ -73,8 +75,8 @@ $(eval $(call top_key,floorplan,$(TOP_STAMPS)/synth.key $(TOP_CONFIG) $(TOP_FLOO
 $(eval $(call top_key,place,$(TOP_STAMPS)/floorplan.key flow/scripts/top_reset_place.tcl flow/scripts/top_scan_stitch.tcl \
   tools/$(TOP)_laypnr.tcl,))
 $(eval $(call top_key,cts,$(TOP_STAMPS)/place.key flow/scripts/top_cts_trunk.tcl flow/scripts/top_cts_balance.tcl \
-  flow/scripts/top_summary.tcl constraints/$(TOP).sdc,$(TOP_CTS_ARGS)))
-$(eval $(call top_key,grt,$(TOP_STAMPS)/cts.key flow/scripts/top_grt_report.tcl,))
+  flow/scripts/top_summary.tcl flow/scripts/scan_order.tcl tools/laypnr_repair.tcl constraints/$(TOP).sdc,$(TOP_CTS_ARGS)))
+$(eval $(call top_key,grt,$(TOP_STAMPS)/cts.key flow/scripts/top_grt_report.tcl tools/$(TOP)_grt_laypnr.tcl,))
 $(eval $(call top_key,route,$(TOP_STAMPS)/grt.key flow/scripts/top_route_check.tcl,))
 $(eval $(call top_key,eco,$(TOP_STAMPS)/route.key flow/scripts/top_eco.tcl flow/scripts/cut_resistance.tcl,))
 $(eval $(call top_key,final,$(TOP_STAMPS)/eco.key flow/scripts/top_final.tcl flow/scripts/top_routed_report.tcl constraints/$(TOP)_shift.sdc,))
@@ -222,13 +224,15 @@ $(TOP_STAMPS)/gds.done: $(TOP_STAMPS)/gds.key $(TOP_STAMPS)/final.done
 	rm -f $(TOP_BUILD)/final.gds.block.gds
 	touch $@
 
-# Picture of the routed top, small enough to commit
-top-routed-picture: runs/$(TOP)_routed.png
-runs/$(TOP)_routed.png: $(TOP_STAMPS)/routed_picture.key $(TOP_STAMPS)/final.done
+# Picture of the routed top, small enough to commit, written under build/; make pictures copies
+# it into runs/
+top-routed-picture: $(PICTURES)/$(TOP)_routed.png
+$(PICTURES)/$(TOP)_routed.png: $(TOP_STAMPS)/routed_picture.key $(TOP_STAMPS)/final.done
 	TOP_PICTURE=$(TOP_BUILD)/routed_full.png TOP_PICTURE_DEF=$(TOP_BUILD)/final.def \
 	TOP_PICTURE_TECH_LEF=$(TOP_TECH_LEF) TOP_PICTURE_LEFS="$(TOP_CELL_LEFS) $(TOP_SRAM_LEFS) $(TOP_VIEWS)/kvc_part.lef" \
 	  $(TOP_OPENROAD) flow/scripts/top_picture.tcl > $(TOP_BUILD)/routed_picture.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/routed_picture.log ; exit 1 ; }
+	mkdir -p $(PICTURES)
 	convert $(TOP_BUILD)/routed_full.png -resize 1000x -colors 64 $@
 	@echo "top-routed-picture: $@, $$(stat -c %s $@) bytes"
 
@@ -243,12 +247,13 @@ $(TOP_BUILD)/placed.def: $(TOP_STAMPS)/place.done flow/scripts/top_report.tcl
 	grep -E '^(Report:|tns|wns|worst slack)' $(TOP_BUILD)/placed_report.txt
 
 # Picture of the placed top, drawn in detail and scaled down to 1,300 pixels
-top-picture: runs/$(TOP)_placed.png
-runs/$(TOP)_placed.png: $(TOP_BUILD)/placed.def flow/scripts/top_picture.tcl
+top-picture: $(PICTURES)/$(TOP)_placed.png
+$(PICTURES)/$(TOP)_placed.png: $(TOP_BUILD)/placed.def flow/scripts/top_picture.tcl
 	TOP_PICTURE=$(TOP_BUILD)/placed_full.png TOP_PICTURE_DEF=$< \
 	TOP_PICTURE_TECH_LEF=$(TOP_TECH_LEF) TOP_PICTURE_LEFS="$(TOP_CELL_LEFS) $(TOP_SRAM_LEFS) $(TOP_VIEWS)/kvc_part.lef" \
 	  $(TOP_OPENROAD) flow/scripts/top_picture.tcl > $(TOP_BUILD)/picture.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/picture.log ; exit 1 ; }
+	mkdir -p $(PICTURES)
 	convert $(TOP_BUILD)/placed_full.png -resize 1300x $@
 
 # Early sign-off on the placed DEF
@@ -354,6 +359,12 @@ top-handoff-readback-bad: $(TOP_STAMPS)/handoff.done
 	  status=$$? ; test $$status -ne 0 && echo "top-handoff-readback-bad: the bad views fail, as they must"
 
 top-all: top-gds top-routed-picture top-bumps-check top-handoff
+
+# The layout pictures of both levels, copied from build/ into runs/ to be committed. No other
+# target writes into runs/, so a build leaves the committed files as they are.
+.PHONY: pictures
+pictures: part-picture part-routed-picture top-picture top-routed-picture
+	cp $(addprefix $(PICTURES)/,$(PART)_placed.png $(PART)_routed.png $(TOP)_placed.png $(TOP)_routed.png) runs/
 
 top-clean:
 	rm -rf $(TOP_BUILD)
