@@ -69,6 +69,8 @@ export PART_FEED_BUFFER       = BUFx16f_ASAP7_75t_L
 export PART_FEED_TAP_BUFFER   = BUFx6f_ASAP7_75t_L
 export PART_CLOCK_BUFFER      = BUFx12f_ASAP7_75t_L
 export PART_CLOCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
+# Hold margin of the repair after the tree, on placement estimates; the repair on the global routes
+# takes 2 ps (the laypnr hook of global routing), as the routed repair does
 export HOLD_SLACK_MARGIN      = 5
 export SETUP_SLACK_MARGIN     = 0
 
@@ -86,6 +88,8 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 2
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 export SKIP_REPORT_METRICS          = 1
 
-# Routed repair: a hold margin of its own, small, so that only real misses get new buffers
-export PART_ECO_HOLD_MARGIN = 2
+# Routed repair: a hold margin of its own, small, so that only real misses get new buffers, and
+# a setup margin that keeps a few picoseconds in hand for sign-off's extraction
+export PART_ECO_HOLD_MARGIN  = 2
+export PART_ECO_SETUP_MARGIN = 4
 export PART_PORT_BUFFER     = BUFx4_ASAP7_75t_L

@@ -108,7 +108,10 @@ export TOP_SINK_WINDOW        = 30
 export TOP_LEAD_INPUTS        = app_valid app_first app_layer[*] app_data[*]
 export TOP_LEAD_TIME          = 36
 export TOP_LEAD_WINDOW        = 48
-export HOLD_SLACK_MARGIN      = 10
+# Hold repair aims 4 ps past 0 at both corners: sign-off's extraction read the routed hold within
+# 1 ps of the flow's (top-21: +15 ps after the routed repair, +14 ps at sign-off), and the margin of
+# 10 ps that the flow had used set one or two hold cells on most of the 512 append inputs.
+export HOLD_SLACK_MARGIN      = 4
 export SETUP_SLACK_MARGIN     = 0
 
 # Global routing: the make include stops on overflow, and the stage's report stops the flow before

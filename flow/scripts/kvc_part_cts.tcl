@@ -1,5 +1,8 @@
 # Clock tree preparation
 
+# The project's options of timing repair, for the repair after the tree
+source $::env(LAYPNR_REPAIR_TCL)
+
 # Estimate clock wires as M5, where the tree is routed; the platform's average is far more resistive.
 set_wire_rc -clock -layer M5
 

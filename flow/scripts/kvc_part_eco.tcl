@@ -13,6 +13,7 @@ foreach library $::env(PART_FAST_LIBS) {
   read_liberty -corner fast $library
 }
 read_db $::env(PART_DB)
+source $::env(LAYPNR_REPAIR_TCL)
 set block [ord::get_db_block]
 source $::env(PLATFORM_DIR)/setRC.tcl
 
@@ -110,7 +111,7 @@ foreach bterm [$block getBTerms] {
 }
 global_connect
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -setup -setup_margin $::env(PART_ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(PART_ECO_HOLD_MARGIN)
 detailed_placement
 check_placement -verbose

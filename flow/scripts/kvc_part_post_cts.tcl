@@ -160,12 +160,21 @@ foreach name $bank_names {
   puts [format "Clock tree: %s clocked at %.1f ps" $name [slow_arrival $timer_pins([string map {\\ {}} $name]/clk)]]
 }
 
+# Order the scan chains by clock branch, now that the tree stands, so that consecutive flops
+# share a leaf wherever they can; the moved scan output drivers are legalized with the repair
+source [file join [file dirname [info script]] scan_order.tcl]
+set chains {}
+for {set chain 0} {$chain < $::env(PART_SCAN_CHAINS)} {incr chain} {
+  lappend chains [list "scan_in\[$chain\]" "scan_out_driver_$chain"]
+}
+scan_order_by_clock $chains clk
+
 # Time the feedthrough outputs as sign-off does
 source $::env(PART_PORT_VIEW_TCL)
 
-# Repair setup, then hold at both corners, then setup again where hold buffers took slack. Inputs
-# need hold buffers almost everywhere, since their minimum delay counts from the reference
-# register's early arrival; in one call a hold miss on a port path could have setup taken back.
+# Repair setup, then hold at both corners, then setup again where hold cells took slack; in one
+# call a hold miss on a port path could have setup taken back. The bus inputs' minimum delays
+# (the bus plan, section Minimum input delays) leave their paths little hold to repair.
 estimate_parasitics -placement
 repair_timing_helper -setup
 repair_timing_helper -hold

@@ -433,6 +433,17 @@ foreach clock {clk reg_clk} {
   }
 }
 
+# Order the top's scan chains by clock branch, now that the tree stands, so that consecutive
+# flops share a leaf wherever they can; the moved scan output drivers are legalized with the
+# repair. The core clock's tree comes first, the register clock's after it.
+source $::env(TOP_HOOKS)/scan_order.tcl
+set chains {}
+for {set chain 0} {$chain < $::env(TOP_SCAN_CHAINS)} {incr chain} {
+  set port [expr {$::env(TOP_SCAN_FIRST_CHAIN) + $chain}]
+  lappend chains [list "scan_in\[$port\]" "scan_out_driver_$port"]
+}
+scan_order_by_clock $chains {clk reg_clk}
+
 # Read the constraints again with the tree built, so that port delays count from the registers'
 # mean clock arrival, then repair setup and hold at both corners and legalize the new cells
 set ::clock_tree_built 1

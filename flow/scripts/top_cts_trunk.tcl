@@ -1,5 +1,8 @@
 # Top clock trunks
 
+# The project's options of timing repair, for the repair after the tree
+source $::env(LAYPNR_REPAIR_TCL)
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set trunk_cell $::env(TOP_TRUNK_CELL)

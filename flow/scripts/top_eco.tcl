@@ -2,6 +2,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
+source $::env(LAYPNR_REPAIR_TCL)
 source $::env(TOP_HOOKS)/top_summary.tcl
 set block [ord::get_db_block]
 set results $::env(TOP_ECO_RESULTS)
