@@ -37,15 +37,21 @@ set_input_delay {*}$outside -min 0 $north_inputs
 set_output_delay {*}$outside -max 500 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
+# Minimum input delays: each bus input is driven by a station register of the neighbouring
+# partition or of the top, on this clock, through that partition's output buffer and a channel.
+# The append and stream inputs change 31 ps or more after the mean clock arrival at the fast
+# corner in the flat timing of release 1.0, and keep 20 ps of it; the broadcast and notify inputs
+# keep 0 (the bus plan, section Minimum input delays, gives the derivation).
+
 # Append bus, west to east: station within 400 ps of the west pin, 300 ps of the east pin
 set_input_delay {*}$outside -max 600 [get_ports {append_in_*}]
-set_input_delay {*}$outside -min 0 [get_ports {append_in_*}]
+set_input_delay {*}$outside -min 20 [get_ports {append_in_*}]
 set_output_delay {*}$outside -max 700 [get_ports {append_out_*}]
 set_output_delay {*}$outside -min 0 [get_ports {append_out_*}]
 
 # Gather stream, west to east: station within 400 ps of the west pin, 300 ps of the east pin
 set_input_delay {*}$outside -max 600 [get_ports {stream_in_*}]
-set_input_delay {*}$outside -min 0 [get_ports {stream_in_*}]
+set_input_delay {*}$outside -min 20 [get_ports {stream_in_*}]
 set_output_delay {*}$outside -max 700 [get_ports {stream_out_*}]
 set_output_delay {*}$outside -min 0 [get_ports {stream_out_*}]
 

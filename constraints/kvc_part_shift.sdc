@@ -40,5 +40,10 @@ set functional_inputs [get_ports {rst_n part_id[*] append_in_* stream_in_* broad
 set functional_outputs [get_ports {append_out_* stream_out_* broadcast_out_* notify_out_*}]
 set_input_delay {*}$outside -max 4000 $functional_inputs
 set_input_delay {*}$outside -min 0 $functional_inputs
+
+# The append and stream inputs come from the same station registers as in functional mode, which
+# shift too, so they keep the functional mode's minimum delay of 20 ps (the bus plan, section
+# Minimum input delays). The timer checks hold at the stations' data pins in this mode as well.
+set_input_delay {*}$outside -min 20 [get_ports {append_in_* stream_in_*}]
 set_output_delay {*}$outside -max 4000 $functional_outputs
 set_output_delay {*}$outside -min 0 $functional_outputs

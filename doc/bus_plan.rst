@@ -257,6 +257,73 @@ levels with extracted parasitics, and that timing, not this table, decides
 whether the paths meet.
 
 
+Minimum input delays
+--------------------
+
+Every bus input of the partition is driven by a register on the same clock:
+a station register of the neighbouring partition behind that partition's
+output buffer and a 12 um channel, or a register of the top. The partition's
+constraints therefore let each bus's data change no sooner than a minimum
+input delay after the mean clock arrival at the partition's registers, not at
+that arrival itself. Each bus's minimum delay is the least arrival at that
+bus's input pins, over the four placements, at the fast corner in the flat
+timing of release 1.0 (commit dd022f1, runs part-17 and top-21, extracted
+parasitics, functional mode), counted from the mean clock arrival of the
+receiving partition's registers, less a margin of about 10 ps. The margin
+covers the top's own hold margin of 4 ps and the difference between the
+partition's timing view and the flat timing. The arrival is read at the
+first cell behind each pin, which stands at the pin, so it includes under
+1 ps of the partition's own wire. ``make flat-timing`` prints this table for
+every layout (lines ``minimum input``) and fails where an arrival comes
+before its bus's minimum delay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 28
+
+   * - Bus
+     - ``u_part0``
+     - ``u_part1``
+     - ``u_part2``
+     - ``u_part3``
+     - Minimum delay
+   * - ``append_in``
+     - +35.8 ps
+     - +35.4 ps
+     - +31.6 ps
+     - -21.8 ps (top)
+     - 20 ps
+   * - ``stream_in``
+     - +35.5 ps
+     - +35.1 ps
+     - +31.2 ps
+     - tied
+     - 20 ps
+   * - ``broadcast_in``
+     - +7.5 ps
+     - +50.5 ps
+     - +92.1 ps
+     - +136.7 ps
+     - 0 (least 7.5 ps)
+   * - ``notify_in``
+     - +133.1 ps
+     - +86.7 ps
+     - +40.7 ps
+     - +0.9 ps
+     - 0 (least 0.9 ps)
+
+The append inputs of ``u_part3`` are the one exception. The top's ingress
+registers drive them, and these registers are clocked ahead of the mean by
+the lead that lets them capture the top's append port inputs, whose minimum
+delay of 0 the specification fixes. Their data reached ``u_part3`` 21.8 ps
+before its mean clock arrival in release 1.0. The budget of the three other
+placements stands, and the top adds the delay on these 512 paths in its own
+channel: its hold repair times them against the partition's timing view, and
+the flat timing checks them against the budget above. The maximum budgets
+and the broadcast and notify inputs are unchanged. The shift mode keeps a
+minimum delay of 0 on every input, since only the scan inputs, which the
+north edge takes from the top, are timed there.
+
 Check against the routed design
 -------------------------------
 

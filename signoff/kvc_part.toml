@@ -6,18 +6,33 @@ synth = "build/kvc_part/synth/kvc_part.v"
 def = "build/kvc_part/final.def"
 gds = "build/kvc_part/final.gds"
 
-# Partition port budgets from the bus plan; the top's limits bind the top's own ports
+# Partition port budgets from the bus plan, section Port budgets, with the minimum input delays of
+# its section Minimum input delays; the top's limits bind the top's own ports
+[[timing.port]]
+name = "append_in_*"
+modes = ["shift"]
+input_ns = [0.02, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "stream_in_*"
+modes = ["shift"]
+input_ns = [0.02, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 [[timing.port]]
 name = "append_in_*"
 modes = ["func"]
-input_ns = [0.0, 0.6]
+input_ns = [0.02, 0.6]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "stream_in_*"
 modes = ["func"]
-input_ns = [0.0, 0.6]
+input_ns = [0.02, 0.6]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
