@@ -24,6 +24,7 @@ help:
 	@echo "make checks      the project's own checks of both levels (flat timing, SLVT, outline, bus plan, scan shift)"
 	@echo "make signoff     both levels to GDS, each level's whole sign-off, then the project's checks"
 	@echo "make release     make signoff, then each level's sign-off with the release bars"
+	@echo "make pictures    copy the layout pictures of both levels from build/pictures into runs/"
 
 # Test inputs written by the reference model and the unit-test generators
 cases:
