@@ -112,6 +112,9 @@ export TOP_LEAD_WINDOW        = 48
 # 1 ps of the flow's (top-21: +15 ps after the routed repair, +14 ps at sign-off), and the margin of
 # 10 ps that the flow had used set one or two hold cells on most of the 512 append inputs.
 export HOLD_SLACK_MARGIN      = 4
+
+# Buffer that the routed repair puts back at a port whose buffer an earlier repair took away
+export TOP_PORT_BUFFER        = BUFx4_ASAP7_75t_R
 export SETUP_SLACK_MARGIN     = 0
 
 # Global routing: the make include stops on overflow, and the stage's report stops the flow before

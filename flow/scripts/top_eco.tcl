@@ -21,9 +21,41 @@ proc extract_corners {spef} {
 extract_corners $results/5_routed.spef
 lassign [top_timing_summary "ECO: routed"] setup hold
 
+# Ports that meet logic with no buffer between, which sign-off's electrical check fails; an
+# earlier repair can take a port's buffer away (req_valid, top-23)
+proc is_buffer {inst} {
+  regexp {^(BUF|HB)} [[$inst getMaster] getName]
+}
+proc unbuffered_ports {block} {
+  set found {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isDoNotTouch]} continue
+    set logic {}
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {![is_buffer [$iterm getInst]]} {
+        lappend logic $iterm
+      }
+    }
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    if {$input && [llength $logic]} {
+      lappend found [list $bterm $logic]
+    } elseif {!$input && $driver ne "" && ![is_buffer [$driver getInst]]} {
+      lappend found [list $bterm {}]
+    }
+  }
+  return $found
+}
+set unbuffered [unbuffered_ports $block]
+puts "ECO: [llength $unbuffered] ports meet logic with no buffer between"
+
 # Write the routed design unchanged when it keeps the flow's setup and hold margins (ps) at both
-# corners
-if {$setup * 1000 >= $::env(SETUP_SLACK_MARGIN) && $hold * 1000 >= $::env(HOLD_SLACK_MARGIN)} {
+# corners and every port has its buffer
+if {$setup * 1000 >= $::env(SETUP_SLACK_MARGIN) && $hold * 1000 >= $::env(HOLD_SLACK_MARGIN) && ![llength $unbuffered]} {
   puts "ECO: nothing to repair"
   orfs_write_db $results/5_route.odb
   write_sdc $results/5_route.sdc
@@ -47,9 +79,43 @@ foreach net [$block getNets] {
   dict set nets_before [$net getName] [net_pins $net]
 }
 
-# Repair setup and hold on the extracted parasitics, and legalize the new and resized cells
+# Put a buffer back between each such port and its logic, at the port's pin, then repair setup and
+# hold on the extracted parasitics, and legalize the new and resized cells
 remove_fillers
 global_route -start_incremental
+set port_master [[ord::get_db] findMaster $::env(TOP_PORT_BUFFER)]
+set core [$block getCoreArea]
+set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+set count 0
+foreach entry $unbuffered {
+  lassign $entry bterm logic
+  set net [$bterm getNet]
+  set buffer [odb::dbInst_create $block $port_master "port_buffer_$count"]
+  set inner [odb::dbNet_create $block "port_net_$count"]
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm $logic {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {max([$core xMin] + $margin, min([$core xMax] - $margin, [$box xMin]))}]
+  set y [expr {max([$core yMin] + $margin, min([$core yMax] - $margin, [$box yMin]))}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "ECO: [$bterm getName] buffered by [$buffer getName]"
+  incr count
+}
+global_connect
 repair_timing_helper
 detailed_placement
 check_placement -verbose
