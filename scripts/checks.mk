@@ -43,7 +43,7 @@ CHECK_LAYOUT_ENV = TECH_LEF=$(CHECK_TECH_LEF) CELL_LEFS="$(CHECK_CELL_LEFS)" PAR
   PART_DEF=$(CHECK_PART_DEF) TOP_DEF=$(CHECK_TOP_DEF)
 
 .PHONY: checks check-netlists check-slvt check-outline check-bus-plan flat-timing flat-timing-estimate \
-  repair-buffers repair-buffers-unknown
+  repair-buffers repair-buffers-unknown check-hold-cells
 
 # Each level's netlist from its layout, and the placement estimate of its wires for development
 define check_views
@@ -84,6 +84,13 @@ repair-buffers:
 	python3 scripts/repair_buffers.py --level kvc_top --def $(CHECK_TOP_DEF) --synth $(CHECK_TOP_SYNTH) \
 	  --lef $(CHECK_CELL_LEFS) $(CHECK_PART_ABSTRACT) --out $(CHECK_BUILD)/repair_buffers_kvc_top.txt
 
+# Hold repair cells of the block, four partitions and the top, at most the target of release 1.1:
+# half of release 1.0's 16,161
+CHECK_HOLD_CELLS ?= 8000
+check-hold-cells: repair-buffers
+	python3 scripts/check_hold_cells.py --part $(CHECK_BUILD)/repair_buffers_kvc_part.txt \
+	  --top $(CHECK_BUILD)/repair_buffers_kvc_top.txt --limit $(CHECK_HOLD_CELLS)
+
 # The same on a copy of the top's layout with one hold buffer renamed to a name that no step of the
 # flow gives: this run must fail
 repair-buffers-unknown:
@@ -109,7 +116,8 @@ define flat_runs
 	    echo "flat-timing: corner $$corner, mode $$mode, log $${log#$(CURDIR)/}" ; \
 	    FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_LIBS="$$libs" FLAT_SDC=$$sdc FLAT_THREADS=$(CHECK_THREADS) \
 	    TOP_NETLIST=$(CHECK_BUILD)/netlist/kvc_top.v PART_NETLIST=$(CHECK_BUILD)/netlist/kvc_part.v \
-	    TOP_SPEF=$$top_spef PART_SPEF=$$part_spef FLAT_PART_SDC=$(abspath constraints/kvc_part.sdc) $(6) \
+	    TOP_SPEF=$$top_spef PART_SPEF=$$part_spef FLAT_PART_SDC=$(abspath constraints/kvc_part.sdc) \
+	    FLAT_MIN_SETUP=$(FLAT_MIN_SETUP) $(6) \
 	      $(CHECK_PIN) sta -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl > $$log 2>&1 ; \
 	    status=$$? ; \
 	    grep -E '^flat_timing: (setup|hold|PLACEMENT|[0-9]+ (drivers|loaded|of|unconstrained)|PASS|FAIL|no |.* not )' $$log ; \
@@ -119,6 +127,9 @@ define flat_runs
 	test $$failed -eq 0
 endef
 
+# Least setup slack of the flat timing, in ps, in every corner and mode: release 1.0 had +18.5 ps
+# at SS in the functional mode, and release 1.1 gives none of it away
+FLAT_MIN_SETUP ?= 18.5
 flat-timing: check-netlists
 	@mkdir -p $(CHECK_BUILD)/flat
 	$(call flat_runs,$(CHECK_TOP_SPEF_SLOW),$(CHECK_PART_SPEF_SLOW),$(CHECK_TOP_SPEF_FAST),$(CHECK_PART_SPEF_FAST),,)
@@ -129,12 +140,12 @@ flat-timing-estimate:
 	$(call check_views,kvc_part,$(CHECK_PART_DEF),,VIEW_ESTIMATE_SPEF=$(CHECK_BUILD)/estimate/kvc_part.spef)
 	$(call check_views,kvc_top,$(CHECK_TOP_DEF),$(CHECK_PART_ABSTRACT),VIEW_ESTIMATE_SPEF=$(CHECK_BUILD)/estimate/kvc_top.spef)
 	@mkdir -p $(CHECK_BUILD)/flat
-	$(call flat_runs,$(CHECK_BUILD)/estimate/kvc_top.spef,$(CHECK_BUILD)/estimate/kvc_part.spef,$(CHECK_BUILD)/estimate/kvc_top.spef,$(CHECK_BUILD)/estimate/kvc_part.spef,estimate_,FLAT_ESTIMATE=1)
+	$(call flat_runs,$(CHECK_BUILD)/estimate/kvc_top.spef,$(CHECK_BUILD)/estimate/kvc_part.spef,$(CHECK_BUILD)/estimate/kvc_top.spef,$(CHECK_BUILD)/estimate/kvc_part.spef,estimate_,FLAT_ESTIMATE=1 FLAT_MIN_SETUP=0)
 
 # Every project check of both levels, the scan shift included; each runs even when an earlier one fails
 checks:
 	@failed="" ; \
-	for target in check-slvt check-outline check-bus-plan scan-shift repair-buffers flat-timing ; do \
+	for target in check-slvt check-outline check-bus-plan scan-shift check-hold-cells flat-timing ; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || failed="$$failed $$target" ; \
 	done ; \
 	if [ -n "$$failed" ] ; then echo "checks: FAIL:$$failed" ; exit 1 ; fi ; \

@@ -257,8 +257,13 @@ if {[llength $gaps] > 0} {
 foreach fault $budget_faults {
   lappend faults "minimum input budget contradicted: $fault"
 }
-if {$setup_wns < 0} {
-  lappend faults [format "setup WNS %.1f ps" $setup_wns]
+# Setup slack must stay at least the floor given, in ps: release 1.1 keeps release 1.0's +18.5 ps
+set setup_floor 0.0
+if {[info exists ::env(FLAT_MIN_SETUP)] && $::env(FLAT_MIN_SETUP) ne ""} {
+  set setup_floor $::env(FLAT_MIN_SETUP)
+}
+if {$setup_wns < $setup_floor} {
+  lappend faults [format "setup WNS %.1f ps, below the floor of %.1f ps" $setup_wns $setup_floor]
 }
 if {$hold_wns < 0} {
   lappend faults [format "hold WNS %.1f ps" $hold_wns]

@@ -120,3 +120,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement"
+
+# Targets of release 1.1, the hold repair recovery: nothing that release 1.0 met is given away
+# (release 1.0, run part-17: setup slack +3.857 ps at SS, 55.5022 mW at the sustained workload,
+# an estimate on the typical-only SRAM views)
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.003857
+
+[[goal]]
+figure = "power_mw"
+max = 55.5022
