@@ -112,6 +112,12 @@ foreach bterm [$block getBTerms] {
 global_connect
 repair_design
 repair_timing -setup -setup_margin $::env(PART_ECO_SETUP_MARGIN)
+
+# Register-to-register paths inside the partition keep 20 ps of setup at the slow corner, since the
+# flat timing reads them as the partition does and the flat setup slack of release 1.0 was +18.5 ps:
+# the first layout of release 1.1 (part-19) read +16.0 ps there, on the rotators' magnitude_q.
+# A pass that changes the cells of failing paths alone aims every end at that margin.
+repair_timing -setup -setup_margin 20 -few_cells
 repair_timing -hold -hold_margin $::env(PART_ECO_HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
