@@ -117,7 +117,7 @@ define flat_runs
 	    FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_LIBS="$$libs" FLAT_SDC=$$sdc FLAT_THREADS=$(CHECK_THREADS) \
 	    TOP_NETLIST=$(CHECK_BUILD)/netlist/kvc_top.v PART_NETLIST=$(CHECK_BUILD)/netlist/kvc_part.v \
 	    TOP_SPEF=$$top_spef PART_SPEF=$$part_spef FLAT_PART_SDC=$(abspath constraints/kvc_part.sdc) \
-	    FLAT_MIN_SETUP=$(FLAT_MIN_SETUP) $(6) \
+	    FLAT_MIN_SETUP=$(FLAT_MIN_SETUP) FLAT_BUDGET_EXEMPT="$(FLAT_BUDGET_EXEMPT)" $(6) \
 	      $(CHECK_PIN) sta -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl > $$log 2>&1 ; \
 	    status=$$? ; \
 	    grep -E '^flat_timing: (setup|hold|PLACEMENT|[0-9]+ (drivers|loaded|of|unconstrained)|PASS|FAIL|no |.* not )' $$log ; \
@@ -130,6 +130,13 @@ endef
 # Least setup slack of the flat timing, in ps, in every corner and mode: release 1.0 had +18.5 ps
 # at SS in the functional mode, and release 1.1 gives none of it away
 FLAT_MIN_SETUP ?= 18.5
+
+# Partition inputs whose arrivals are not held to the partition's minimum input delays. u_part3's
+# append and notify inputs come from the top's ingress registers, which the top clocks ahead of
+# the mean for its own append port inputs: the top meets hold there end by end against the
+# partition's timing view, not the bus's budget, and their data reach u_part3 up to 17.4 ps before
+# its mean clock arrival at FF (run top-25). Their hold stays judged with every other end.
+FLAT_BUDGET_EXEMPT ?= u_part3/append_in u_part3/notify_in
 flat-timing: check-netlists
 	@mkdir -p $(CHECK_BUILD)/flat
 	$(call flat_runs,$(CHECK_TOP_SPEF_SLOW),$(CHECK_PART_SPEF_SLOW),$(CHECK_TOP_SPEF_FAST),$(CHECK_PART_SPEF_FAST),,)
