@@ -237,3 +237,9 @@ sources.VSS = [
   ["M9", 642.200, 206.760], ["M9", 642.200, 210.760], ["M9", 642.200, 214.760], ["M9", 642.200, 218.760]
 ]
 
+
+# Target of release 1.1, the hold repair recovery: the block's power at the sustained workload no
+# higher than release 1.0's (run top-21: 260.396 mW, an estimate on the typical-only SRAM views)
+[[goal]]
+figure = "power_mw"
+max = 260.396
