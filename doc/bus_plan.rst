@@ -274,8 +274,10 @@ covers the top's own hold margin of 4 ps and the difference between the
 partition's timing view and the flat timing. The arrival is read at the
 first cell behind each pin, which stands at the pin, so it includes under
 1 ps of the partition's own wire. ``make flat-timing`` prints this table for
-every layout (lines ``minimum input``) and fails where an arrival comes
-before its bus's minimum delay.
+every layout and corner (lines ``minimum input``) and fails where an arrival
+at the fast corner, where the budgets are derived and where hold binds, comes
+before its bus's minimum delay. At the slow corner it names such an arrival
+without judging it.
 
 .. list-table::
    :header-rows: 1
@@ -317,9 +319,16 @@ registers drive them, and these registers are clocked ahead of the mean by
 the lead that lets them capture the top's append port inputs, whose minimum
 delay of 0 the specification fixes. Their data reached ``u_part3`` 21.8 ps
 before its mean clock arrival in release 1.0. The budget of the three other
-placements stands, and the top adds the delay on these 512 paths in its own
-channel: its hold repair times them against the partition's timing view, and
-the flat timing checks them against the budget above. The maximum budgets
+placements stands. The top does not deliver it to ``u_part3``: its hold
+repair times these paths end by end against the partition's timing view,
+which asks for what each path inside the partition needs, not for the bus's
+budget, and in release 1.1 (run top-25) these data reach ``u_part3`` as early
+as 17.4 ps before its mean clock arrival at FF, and its notify inputs 4.3 ps
+before it. The flat timing meets hold at every one of these ends (+2.1 ps
+worst over the whole design at FF), and ``make flat-timing`` lists the two
+buses of ``u_part3`` as not held to their budgets (``FLAT_BUDGET_EXEMPT``).
+This is an open item: a top that met the budgets here would need its own
+delay on the ingress outputs into ``u_part3``. The maximum budgets
 and the broadcast and notify inputs are unchanged. The shift mode keeps a
 minimum delay of 0 on every input, since only the scan inputs, which the
 north edge takes from the top, are timed there.

@@ -9,19 +9,22 @@ straps. This guide gives what you need to place, feed, clock, reset, time and
 test the block, and lists the hand-off views that describe it.
 
 The figures in this guide come from the top-level layout of run top-21, built
-with the partitions of run part-15, and from its hand-off views. The last
-section lists every figure with the run and the file or command that gave it,
-so that you can check them against a later build. Timing and power that rest
+with the partitions of run part-15, and from its hand-off views (release 1.0).
+Release 1.1 changes no port, pin, outline, budget or clock of the block; its
+layouts (runs part-20 and top-25) carry far fewer hold repair cells, and the
+section Release 1.1 gives the figures measured on them. The others were not
+measured again. The last section lists every figure with the run and the file
+or command that gave it, so that you can check them against a later build. Timing and power that rest
 on an SRAM use the macros' typical-only views (with a 10% timing derate) and
 are estimates.
 
 .. figure:: ../runs/kvc_top_routed.png
    :width: 100%
 
-   Run top-21, routed. The four partitions are the outlined blocks, the
+   Run top-25 of release 1.1, routed. The four partitions are the outlined blocks, the
    SRAMs of the east region are filled in the colour of their unit, and the
    grey cells are logic and repair buffers without a unit of their own
-   (``make top-routed-picture``).
+   (``make top-routed-picture``, copied into ``runs/`` by ``make pictures``).
 
 
 Abstract
@@ -663,6 +666,42 @@ the read-back fails. The read-back record of run top-21 is
 ``runs/handoff_readback.txt``.
 
 
+Release 1.1
+-----------
+
+The hand-off views of release 1.1 are written from run top-25, with the
+partition of run part-20. Measured on these layouts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Release 1.0 (top-21)
+     - Release 1.1 (top-25)
+   * - Cells placed in the block (``make repair-buffers``)
+     - 119,253
+     - 106,607
+   * - Hold repair cells in the block
+     - 16,161
+     - 1,848
+   * - Sign-off setup and hold slack of the top
+     - +63.3 ps, +13.0 ps
+     - +56.4 ps, +3.5 ps
+   * - Block power at the sustained workload (estimate)
+     - 260 mW
+     - 258.6 mW
+   * - Static drop of the top
+     - 1.17%
+     - 1.17%
+   * - Chain lengths (``make scan-shift``)
+     - 2,122 or 2,123; 1,561 or 1,562
+     - the same, each chain ordered by clock branch
+
+The scan chains keep their ports and lengths, but their order of flops is
+new: a test program built for release 1.0's chains does not fit release 1.1.
+
+
 Figures and their sources
 -------------------------
 
@@ -725,5 +764,5 @@ be read again. After a new build, take the new value from the same place.
      - top-21
      - comments in ``kvc_top.sdc`` and ``kvc_top_shift.sdc`` of the hand-off
    * - Picture of the routed top
-     - top-21
-     - ``make top-routed-picture``, ``runs/kvc_top_routed.png``
+     - top-25
+     - ``make top-routed-picture``, then ``make pictures``, ``runs/kvc_top_routed.png``

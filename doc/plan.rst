@@ -1164,7 +1164,10 @@ The design is full scan. Every flop is a scan flop except the four stages of
 the reset synchronizers, with two chains in each partition
 (``scan_in[2Q+1:2Q]`` for ``u_partQ``) and four in the top
 (``scan_in[11:8]``). The RTL ties ``scan_out`` to 0, and the flow stitches the
-chains by location after a first placement. Every clock gate sits behind the
+chains by location after a first placement, then orders each level's chains
+again once the clock tree stands, in the depth-first order of the tree, so
+that consecutive flops share a leaf wherever they can; each chain keeps its
+length. Every clock gate sits behind the
 clock-gate wrapper, whose test enable is tied to ``scan_en``, so gated flops
 shift. ``test_mode`` is static and switches every SRAM's chip enable off. In
 the shift mode both clocks run at 100 MHz with coincident edges. The placement
@@ -1182,60 +1185,63 @@ Cell counts
 
 The requirements estimate a partition at 22,000 cells and the top at 16,000,
 about 104,000 in all with 37 SRAMs. These are estimates. The counts below
-come from the routed layouts of runs part-15 and top-21 (``make
+come from the routed layouts of runs part-20 and top-25 (``make
 repair-buffers``), and leave out taps, fill and decap cells, which the last
-row gives.
+row gives. Release 1.0 (runs part-15 and top-21) is in brackets.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
 
    * - Cells
-     - Partition (part-15)
-     - Top (top-21)
+     - Partition (part-20)
+     - Top (top-25)
      - Block, four partitions and the top
    * - Synthesized, as kept in the layout
-     - 13,925
-     - 18,830
-     - 74,530
+     - 14,118 (13,925)
+     - 18,781 (18,830)
+     - 75,253 (74,530)
    * - Tie cells
      - 0
      - 777
      - 777
    * - Feedthrough and port buffers
-     - 3,574
-     - 1,438
-     - 15,734
+     - 3,414 (3,574)
+     - 1,330 (1,438)
+     - 14,986 (15,734)
    * - Clock tree
-     - 204
-     - 548
-     - 1,364
+     - 233 (204)
+     - 736 (548)
+     - 1,668 (1,364)
    * - Repair for hold
-     - 3,082
-     - 3,833
-     - 16,161
+     - 244 (3,082)
+     - 872 (3,833)
+     - 1,848 (16,161)
    * - Repair for setup, slew and wire length
-     - 2,310
-     - 1,447
-     - 10,687
+     - 2,564 (2,310)
+     - 1,819 (1,447)
+     - 12,075 (10,687)
    * - Placed, in all
-     - 23,095
-     - 26,873
-     - 119,253
+     - 20,573 (23,095)
+     - 24,315 (26,873)
+     - 106,607 (119,253)
    * - Taps; fill and decap
-     - 3,124; 49,311
-     - 6,471; 121,862
-     - 18,967; 319,106
+     - 3,124; 49,301
+     - 6,471; 122,404
+     - 18,967; 319,608
 
-The block places 119,253 cells, 15% above the estimate of 104,000. The
-partition stays within 5% of its estimate. The top exceeds its own by two
-thirds: its synthesized logic alone (18,908 cells with the RTL of commit
-4e3b43b) is above the estimate, because of the 64 frequency words of the
-register file (2,048 registers and 256 clock gates), the per-layer tables of the ring controller and
-the 768-bit output register, and the flow adds 8,043 cells, most of them hold
-buffers on the 512 append inputs and the scan chains. The record of the top's
-repair buffers gives them by cause and net class, with the changes that took
-the top from 34,761 placed cells (run top-17) to 26,873.
+The block places 106,607 cells, 2% above the estimate of 104,000. The
+partition stays below its estimate. The top exceeds its own by half: its
+synthesized logic alone (18,899 cells with the RTL of commit 4e3b43b) is above
+the estimate, because of the 64 frequency words of the register file (2,048
+registers and 256 clock gates), the per-layer tables of the ring controller and
+the 768-bit output register. Release 1.1 took the hold repair cells from
+16,161 to 1,848 with constraints and flow alone: minimum input delays on the
+partition's bus inputs, scan chains ordered by clock branch, delay cells for
+hold repair, no padding of ends that meet their margin, and margins from what
+sign-off needs. The record of the hold repair recovery gives the causes class
+by class; the record of the top's repair buffers gives the earlier changes
+that took the top from 34,761 placed cells (run top-17) to 26,873.
 
 Latency, rewrite and visibility
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -32,8 +32,19 @@ top-17,kvc_top,sign-off,0.073,0.000,0.013,0,0,4713,views read their extracted wi
 top-18,kvc_top,global route,-0.044,-0.044,-0.004,0,,,RTL with req_ready selected by req_layer in the same cycle: req_layer to req_ready misses setup by 43 ps; stopped at global route
 top-19,kvc_top,GDS,0.065,0.000,0.015,0,0,,RTL 5e85c24: req_ready a register again; gathers of other layers accepted during a rewrite
 top-20,kvc_top,sign-off,0.069,0.000,0.014,0,0,4873,RTL 4e3b43b; sign-off passed all but levels (partition run with an older bench) and record; gather_gap_cycles 0
-top-21,kvc_top,sign-off,0.063,0.000,0.013,0,0,4251,flow 618bfa4: early clock feed for the append registers, SRAM clocks two levels up, crosstalk cures off; 26873 cells; SIGNOFF PASS; recorded
+top-21,kvc_top,sign-off,0.063,0.000,0.013,0,0,4251,flow 618bfa4: early clock feed for the append registers; SRAM clocks two levels up; crosstalk cures off; 26873 cells; SIGNOFF PASS; recorded
 part-16,kvc_part,sign-off,0.004,0.000,0.010,,0,3498,layout of part-15 under the limits with the outline goal and the new bench; SIGNOFF PASS; recorded
 part-17,kvc_part,sign-off,0.004,0.000,0.010,,0,3498,layout of part-15; the partition bench adds reset_async (twelve runs); SIGNOFF PASS; recorded with no figure moved
 v1.0-part,kvc_part,release sign-off,0.004,0.000,0.010,,0,3498,release build of commit dd022f1 (tag v1.0): make release from a fresh clone; whole and --release sign-off SIGNOFF PASS; figures equal part-17
 v1.0-top,kvc_top,release sign-off,0.063,0.000,0.013,0,0,4251,release build of commit dd022f1 (tag v1.0): make release from a fresh clone; whole and --release sign-off SIGNOFF PASS; figures equal top-21
+part-18a,kvc_part,routed repair,,,,,0,,hold recovery development in a build folder of its own: delay cells HB1xp67-HB4xp67 free and scan chains ordered by clock branch; 1891 hold cells (3082 before); stage report setup +0.5 ps at SS
+part-18b,kvc_part,routed repair,,,,,0,,as part-18a with few-cell sizing on the global routes and a routed setup margin of 4 ps; 1734 hold cells; stage report setup -3.2 ps at SS (an HB2xp67 on a broadcast input)
+part-18c,kvc_part,detailed route,,,,,0,,as part-18b with minimum input delays of 20 ps on the append and stream inputs and a route hold margin of 2 ps; 666 hold cells before the routed repair; stopped
+part-18,kvc_part,sign-off,0.017,0.000,-0.001,,0,3218,as part-18c with no padding of ends that meet the hold margin; 128 hold cells; SIGNOFF FAIL: hold -0.6 ps at FF on three append inputs (the two tools' reference registers differ)
+part-19,kvc_part,sign-off,0.010,0.000,0.004,,0,3218,as part-18 with a guard of 6 ps on the minimum input delays in repair; 244 hold cells; 20573 cells; 55.04 mW; SIGNOFF PASS; recorded then superseded by part-20
+top-22,kvc_top,ECO,0.053,0.000,0.004,0,,,hold recovery on part-18's views: delay cells; scan chains ordered by clock branch; no padding; hold margin 4 ps; 870 hold cells (3833 before); not signed off
+top-22x,kvc_top,ECO,0.055,0.000,0.004,0,,,top-22 with TOP_LEAD_TIME=0 in a build folder of its own: 828 hold cells but 650 on the append port inputs against 553; the lead was kept
+top-23,kvc_top,sign-off,0.050,0.000,0.004,0,,,top-22's flow on part-19's views; sign-off stopped after electrical failed (req_valid without a port buffer)
+top-24,kvc_top,sign-off,0.050,0.000,0.002,0,0,4018,top-23 with a buffer put back at every port that meets logic (req_valid and scan_out[8]); 861 hold cells; 24244 cells; block 106536 cells and 1837 hold cells; 258.5 mW; SIGNOFF PASS; recorded then superseded by top-25; flat setup +16.0 ps at SS
+part-20,kvc_part,sign-off,0.017,0.000,0.004,,0,3218,part-19 with a routed setup pass aimed at 20 ps (flat setup of part-19 +16.0 ps at SS against release 1.0's +18.5 ps); 244 hold cells; 20573 cells; 55.04 mW; SIGNOFF PASS; recorded
+top-25,kvc_top,sign-off,0.056,0.000,0.003,0,0,4028,top-24's flow on part-20's views; ports buffered again: scan_out[8] and str_data[139] to [141]; 872 hold cells; 24315 cells; block 106607 cells and 1848 hold cells; 258.6 mW; flat +29.0 ps SS and +2.1 ps FF hold; SIGNOFF PASS; recorded

@@ -12,21 +12,32 @@ partition (`kvc_part`) and a top level (`kvc_top`), 37 SRAMs in all.
 
 ## Status
 
-Release 1.0 of Diphda-KVC is commit dd022f1, tagged `v1.0`; its figures below
-come from the release build of that commit. Both levels are signed off with
-the RTL of commit 4e3b43b and the flow of commit 618bfa4. A fresh clone of
-dd022f1 with no build folder ran `make release` without an edit in 66
-minutes: the partition's whole sign-off and the top's (with the partition's
-run counted in `levels`) ended SIGNOFF PASS, every recorded figure was
-reproduced (27 of the partition's and 29 of the top's, runs part-17 and
-top-21 in `runs/signoff.csv`), every project check passed, and each level's
-sign-off with `--release` then ended SIGNOFF PASS with nothing open. The
-project's own checks cover the routed layouts: flat timing across both
-levels with extracted parasitics at SS and FF in both modes, the SLVT share,
-the outline, channels and cell count, the bus plan station for station, the
-scan shift through all 12 chains, the repair-buffer count, and the
-four-state check after reset. `signoff/pending` is empty. The release record
-is `runs/release.rst`; later commits change only documents and run records.
+This commit is release 1.1 of Diphda-KVC, the hold repair recovery, tagged
+`v1.1`; its figures below come from the development build of runs part-20 and
+top-25, and the release record `runs/release.rst` gives those of the release
+build beside release 1.0's. The RTL is that of release 1.0 (commit 4e3b43b);
+constraints and flow changed. The block places 106,607 cells, 1,848 of them
+hold repair cells, where release 1.0 (commit dd022f1, tag `v1.0`) placed
+119,253 with 16,161: the partition's bus inputs have minimum input delays from
+the flat timing of release 1.0, the scan chains are ordered by clock branch
+after the tree, hold repair takes the kit's delay cells, pads no end that
+meets its margin, and works to margins from what sign-off needs
+(`runs/hold_recovery.rst`). In the development build both levels' whole
+sign-off ended SIGNOFF PASS with `--record` (runs part-20 and top-25 in
+`runs/signoff.csv`). The project's checks passed there: flat timing across
+both levels with extracted parasitics at SS and FF in both modes on top-25,
+with the partitions' minimum input delays held to the flat design except at
+`u_part3`'s append and notify inputs (see below), and the hold cell count on
+top-25; the SLVT share, the outline, channels and cell count, the bus plan
+station for station and the scan shift through all 12 chains ran on top-24,
+the layout before the last partition change. `make release` from a fresh
+clone of this commit is recorded in `runs/release.rst`. `tb/pending`, the
+bench's locked list of open items, lists none.
+
+Release 1.0 stays buildable from its tag: `git clone` the repository,
+`git checkout v1.0` in a folder with no build folder, and run `make release`
+there. `signoff lock` on such a checkout of `v1.0` passes against the limits
+locked today (32 files, and no pending row off the locked list).
 
 Since the first full pass, an evicting append no longer holds the gathers of
 other layers (design review D1). The workload run fails any gap between
@@ -40,19 +51,20 @@ from 34,761 placed top cells to 26,873 (`runs/kvc_top_repair.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner (SS, 0.63 V, 100 C, 5% OCV) | 1.0 GHz, setup slack >= 0 | partition +3.9 ps; top +63.3 ps; flat +18.5 ps | sign-off part-17 and top-21; flat timing of top-21 |
-| hold, fast corner | >= 0 | partition +9.6 ps; top +13.0 ps; flat +9.6 ps | same runs |
-| scan shift, 100 MHz | setup and hold >= 0 | flat setup +454.8 ps, hold +9.6 ps; 12 chains shift | flat timing and scan shift check of top-21 |
-| gather latency | at most 18 cycles | 16 cycles, RTL and both netlists | bench run workload; sign-off `gatesim` of top-21 |
+| core clock, slow corner (SS, 0.63 V, 100 C, 5% OCV) | 1.0 GHz, setup slack >= 0 | partition +16.8 ps; top +56.4 ps; flat +29.0 ps | sign-off part-20 and top-25; flat timing of top-25 |
+| hold, fast corner | >= 0 | partition +4.2 ps; top +3.5 ps; flat +2.1 ps | same runs |
+| scan shift, 100 MHz | setup and hold >= 0 | flat setup +449.5 ps, hold +3.5 ps; 12 chains shift | flat timing and scan shift check of top-25 |
+| gather latency | at most 18 cycles | 16 cycles, RTL and both netlists | bench run workload; sign-off `gatesim` of top-25 |
 | token spacing | 16/N cycles with N = 4, no gaps | 4 cycles; no unexplained gap between gathers (`gather_gap_cycles 0`), RTL and both netlists | same runs |
 | append visible to gathers | from t+6 | from t+0 (t+6 for a sink) | bench runs workload and sinks |
 | coefficient rewrite | at most 80 cycles | 68 to 76 cycles | plan, section Latency, rewrite and visibility; pipeline model |
 | rotators per partition | 2 to 4 | 4 | RTL |
-| cells | about 104,000 placed; estimates 22,000 a partition and 16,000 top | 119,253: partition 23,095 (14,620 synthesized), top 26,873 (18,899 synthesized) | `make repair-buffers` on part-15 and top-21 |
-| partition utilization | 54% at the start | 54.0% at the start, 59.4% routed | partition floorplan, sign-off `placement` of part-17 |
-| outline | near 3:1, west to east; channels at most 12 um; at most 24,952 um2 and 160,150 um2 | partition 118.476 x 210.6 um, 24,951 um2; top 692.928 x 231.12 um, 160,150 um2, 3.0:1; channels 11.988 um | sign-off `goals`, outline check of top-21 |
+| cells | about 104,000 placed; estimates 22,000 a partition and 16,000 top | 106,607: partition 20,573 (14,620 synthesized), top 24,315 (18,841 synthesized); hold repair cells 1,848 (release 1.0: 16,161) | `make repair-buffers` on part-20 and top-25 |
+| partition utilization | 54% at the start | 54.0% at the start, 58.3% routed | partition floorplan, sign-off `placement` of part-20 |
+| outline | near 3:1, west to east; channels at most 12 um; at most 24,952 um2 and 160,150 um2 | partition 118.476 x 210.6 um, 24,951 um2; top 692.928 x 231.12 um, 160,150 um2, 3.0:1; channels 11.988 um | sign-off `goals`, outline check of top-25 |
 | SLVT share | at most 32% of cells | 0% | SLVT check of the routed layouts |
-| static IR drop | 1% partition, 2% top | 0.28% partition, 1.17% top | sign-off `ir` of part-17 and top-21 |
+| static IR drop | 1% partition, 2% top | 0.31% partition, 1.17% top | sign-off `ir` of part-20 and top-25 |
+| power at the sustained workload (estimate) | no higher than release 1.0: 55.5 mW a partition, 260.4 mW the block | 55.0 mW a partition, 258.6 mW the block | sign-off `power` of part-20 and top-25 |
 | mutants | 85% of 30, 70% of 20 control | top 90% and 100%; partition 93% and 80% | sign-off `mutants` |
 | line and branch coverage | 90% | top 99.3% and 99.1%; partition 100% | sign-off `coverage` |
 | protocol models | pass in under 5 minutes each | pass, 162 s and 48 s | `make model` |
@@ -77,11 +89,23 @@ What was not checked, or only in part:
   ports (idle or extra SRAM reads that nobody captures, registers loaded on the
   falling edge with values that change only at rising edges, a count used only
   by the wrap-hazard guard); they stay listed in the sign-off reports.
-- The partition keeps about 950 hold buffers on its append inputs and 990 on
-  its scan paths, likely for the same clock-latency reason as the top had; it
-  was not changed, to keep its signed-off layout.
-- The block places 119,253 cells, 15% over the estimate of about 104,000
-  (see the plan, section Cell counts).
+- The partition's minimum input delays hold at `u_part0` to `u_part2`, but
+  not at `u_part3`, whose append and notify inputs come from the top's
+  ingress registers: they change up to 17.4 ps before its mean clock arrival
+  at FF (budgets 20 and 0 ps). Hold is met there end by end in the flat
+  timing, and `make flat-timing` lists the two buses as not held to their
+  budgets (the bus plan, section Minimum input delays).
+- No crosstalk analysis: sign-off times none and no limit asks for one. The
+  flow no longer pads hold against coupling; its hold margins (2 ps on the
+  partition's routes, 4 ps at the top) stand in.
+- The block places 106,607 cells, 2% over the estimate of about 104,000 (see
+  the plan, section Cell counts). The top keeps 610 hold cells on its append
+  port inputs, whose minimum delay of 0 the specification fixes, and 97 on
+  the ingress outputs into `u_part3`, which meet that partition's minimum
+  input delay.
+- The integration guide's figures come from run top-21 of release 1.0, except
+  where it names top-25; the interface, outline, pins, budgets and clocking
+  are those of release 1.1 too.
 
 ## Using the repository
 
@@ -102,7 +126,9 @@ hand-off views into `build/kvc_top/handoff`: the merged GDS, the block's LEF
 abstract, its Liberty timing model at the slow, typical and fast corners, the
 netlists of both levels, the SPEF of each corner and the constraints of both
 modes. The partition's own views are in `build/kvc_part/views`, and the bus
-plan with the partition budgets in `doc/`.
+plan with the partition budgets in `doc/`. The layout pictures are written
+into `build/pictures`; `make pictures` copies them into `runs/`, so that no
+build changes a committed file.
 
 The project needs these tools, installed on the machine:
 
