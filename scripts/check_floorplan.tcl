@@ -228,7 +228,8 @@ proc next_link {net} {
       if {$pin eq "SI"} {
         return [list flop $inst $inversions]
       }
-      if {$pin eq "A" && [regexp {^(BUF|INV)} [[$inst getMaster] getName] -> kind]} {
+      # Follow the chain through buffers, the kit's delay cells (HB, which repair may now add) and inverters
+      if {$pin eq "A" && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName] -> kind]} {
         set out [[$inst findITerm Y] getNet]
         if {$out ne "NULL"} {
           lappend queue [list $out [expr {$inversions + ($kind eq "INV")}]]
