@@ -1,3 +1,161 @@
+Release 1.1
+===========
+
+Release 1.1 of Diphda-KVC, the hold repair recovery, is commit 01f66b3, tagged
+``v1.1``. It has the RTL and bench of release 1.0 and new constraints and flow
+(``runs/hold_recovery.rst``). This section gives its release build; release
+1.0's follows below.
+
+
+The build
+---------
+
+A fresh clone of commit 01f66b3, placed where sign-off's ``lock`` check
+compares the locked limits, bench and cases included, with no build folder,
+ran ``make release`` once, without an edit, on 2026-12-24 from 00:25:38 to
+01:36:40 (71 minutes, 15 cores, 47 GB), with the exit status 0. Signoff
+version 1.6d. For its first 10 minutes, continuous integration (``bash
+.ci/run`` on a clean clone of the same commit, 6 passed, 0 failed) ran on the
+same machine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 12
+
+   * - Step
+     - From
+     - Minutes
+   * - Partition: synthesis to GDS, views, picture
+     - 00:25:38
+     - 12.0
+   * - Partition: whole sign-off
+     - 00:37:37
+     - 8.7
+   * - Top: partition views, synthesis to GDS, hand-off views
+     - 00:46:19
+     - 5.2
+   * - Top: whole sign-off
+     - 00:51:30
+     - 13.8
+   * - ``make checks``
+     - 01:05:15
+     - 8.2
+   * - Partition: sign-off with ``--release``
+     - 01:13:27
+     - 14.3
+   * - Top: sign-off with ``--release``
+     - 01:27:42
+     - 9.0
+
+The times come from the build's stage stamps and the sign-off folders' first
+and last files. After the build, ``git status`` in the clone showed no
+changed file: the pictures now stay under ``build/pictures``.
+
+An earlier release build of commit 0d7c4b0 was stopped after its partition's
+placement, when continuous integration found the floorplan check unable to
+follow a scan chain through a delay cell; commit 01f66b3 mends the check and
+changes nothing that the build makes.
+
+
+Verdicts and figures
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - Verdict
+   * - ``kvc_part``, whole sign-off
+     - SIGNOFF PASS: 29 passed (``lock``, ``goals`` and ``record``
+       included, 27 of 27 recorded figures of part-20 reproduced); not
+       applicable: frozen, antenna, rebuilt, levels, faults
+   * - ``kvc_top``, whole sign-off
+     - SIGNOFF PASS: 30 passed (``lock``, ``levels``, ``goals`` and
+       ``record`` included, 29 of 29 recorded figures of top-25 reproduced);
+       not applicable: frozen, antenna, rebuilt, faults
+   * - ``make checks``
+     - PASS: SLVT share, outline and channels, bus plan, scan shift of all
+       12 chains, hold cells (1,848 in the block, limit 8,000), flat timing
+       at SS and FF in both modes (setup floor 18.5 ps, minimum input
+       budgets at FF, with ``u_part3``'s append and notify inputs listed as
+       not held to them)
+   * - ``kvc_part``, ``--release``
+     - SIGNOFF PASS: 29 passed, nothing open, nothing left unrun
+   * - ``kvc_top``, ``--release``
+     - SIGNOFF PASS: 30 passed, nothing open, nothing left unrun
+
+``tb/pending``, the bench's locked list, holds its one locked row and no
+other. The goals of release 1.1 passed: the partition's setup slack and
+power and the block's power no worse than release 1.0's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Figure
+     - ``kvc_part`` 1.0
+     - ``kvc_part`` 1.1
+     - ``kvc_top`` 1.0
+     - ``kvc_top`` 1.1
+   * - Setup slack, worst corner (SS)
+     - +3.9 ps
+     - +16.8 ps
+     - +63.3 ps
+     - +56.4 ps
+   * - Hold slack, worst corner (FF)
+     - +9.6 ps
+     - +4.2 ps
+     - +13.0 ps
+     - +3.5 ps
+   * - Static IR drop
+     - 0.28%
+     - 0.31%
+     - 1.17%
+     - 1.17%
+   * - Power (estimate, typical-only SRAM views)
+     - 55.5 mW
+     - 55.0 mW
+     - 260.4 mW (block)
+     - 258.6 mW (block)
+   * - Placed cells (synthesized)
+     - 23,095 (14,620)
+     - 20,573 (14,620)
+     - 26,873 (18,899)
+     - 24,315 (18,841)
+   * - Hold repair cells
+     - 3,082
+     - 244
+     - 3,833 (16,161 in the block)
+     - 872 (1,848 in the block)
+   * - Gather latency, token spacing, unexplained gaps
+     - 16, 4, 0
+     - 16, 4, 0
+     - 16, 4, 0
+     - 16, 4, 0
+
+Every figure of release 1.1 is the same in the whole sign-off and in the
+``--release`` run of its level, and equals the one recorded in
+``runs/signoff.csv`` for runs part-20 and top-25. Mutants and coverage are
+those of release 1.0 (partition 93% and 80%, 100% lines and branches; top 90%
+and 100%, 99.3% and 99.1%). Flat timing of this build: setup at SS +29.0 ps
+functional (release 1.0: +18.5) and +449.5 ps shift; hold at FF +2.1 ps
+functional (+9.6) and +3.5 ps shift; at SS +25.6 ps in both modes.
+
+Exit criteria
+-------------
+
+From this build: both levels' whole sign-off and ``--release`` sign-off
+ended SIGNOFF PASS with nothing open, every project check passed, and the
+recorded figures of part-20 and top-25 were reproduced. Open and weak items
+are those of the README and of the record of the hold repair recovery; the
+chief one is that ``u_part3``'s append and notify inputs are not held to the
+partition's minimum input delays. Release 1.0 stays buildable from its tag: on this machine a
+checkout of ``v1.0`` ran ``make part-views top-all`` and placed the same
+23,095 and 26,873 cells as part-17 and top-21 (its sign-off was not run
+again), and ``signoff lock`` passes on it.
+
+
 Release 1.0
 ===========
 

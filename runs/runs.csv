@@ -48,3 +48,5 @@ top-23,kvc_top,sign-off,0.050,0.000,0.004,0,,,top-22's flow on part-19's views; 
 top-24,kvc_top,sign-off,0.050,0.000,0.002,0,0,4018,top-23 with a buffer put back at every port that meets logic (req_valid and scan_out[8]); 861 hold cells; 24244 cells; block 106536 cells and 1837 hold cells; 258.5 mW; SIGNOFF PASS; recorded then superseded by top-25; flat setup +16.0 ps at SS
 part-20,kvc_part,sign-off,0.017,0.000,0.004,,0,3218,part-19 with a routed setup pass aimed at 20 ps (flat setup of part-19 +16.0 ps at SS against release 1.0's +18.5 ps); 244 hold cells; 20573 cells; 55.04 mW; SIGNOFF PASS; recorded
 top-25,kvc_top,sign-off,0.056,0.000,0.003,0,0,4028,top-24's flow on part-20's views; ports buffered again: scan_out[8] and str_data[139] to [141]; 872 hold cells; 24315 cells; block 106607 cells and 1848 hold cells; 258.6 mW; flat +29.0 ps SS and +2.1 ps FF hold; SIGNOFF PASS; recorded
+v1.1-part,kvc_part,release sign-off,0.017,0.000,0.004,,0,3218,release build of commit 01f66b3 (tag v1.1): make release from a fresh clone in 71 minutes; whole and --release sign-off SIGNOFF PASS; figures equal part-20
+v1.1-top,kvc_top,release sign-off,0.056,0.000,0.003,0,0,4028,release build of commit 01f66b3 (tag v1.1): make release from a fresh clone; whole and --release sign-off SIGNOFF PASS; figures equal top-25; flat and all project checks PASS

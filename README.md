@@ -12,10 +12,10 @@ partition (`kvc_part`) and a top level (`kvc_top`), 37 SRAMs in all.
 
 ## Status
 
-This commit is release 1.1 of Diphda-KVC, the hold repair recovery, tagged
-`v1.1`; its figures below come from the development build of runs part-20 and
-top-25, and the release record `runs/release.rst` gives those of the release
-build beside release 1.0's. The RTL is that of release 1.0 (commit 4e3b43b);
+Release 1.1 of Diphda-KVC, the hold repair recovery, is commit 01f66b3,
+tagged `v1.1`; its figures below come from the development build of runs
+part-20 and top-25, which its release build reproduced, and the release record
+`runs/release.rst` gives them beside release 1.0's. The RTL is that of release 1.0 (commit 4e3b43b);
 constraints and flow changed. The block places 106,607 cells, 1,848 of them
 hold repair cells, where release 1.0 (commit dd022f1, tag `v1.0`) placed
 119,253 with 16,161: the partition's bus inputs have minimum input delays from
@@ -30,8 +30,14 @@ with the partitions' minimum input delays held to the flat design except at
 `u_part3`'s append and notify inputs (see below), and the hold cell count on
 top-25; the SLVT share, the outline, channels and cell count, the bus plan
 station for station and the scan shift through all 12 chains ran on top-24,
-the layout before the last partition change. `make release` from a fresh
-clone of this commit is recorded in `runs/release.rst`. `tb/pending`, the
+the layout before the last partition change. A fresh clone of 01f66b3 with no
+build folder then ran `make release` without an edit in 71 minutes: both
+levels' whole sign-off ended SIGNOFF PASS (the partition's 27 and the top's
+29 recorded figures reproduced, the goals of release 1.1 met), every project
+check passed on the release layouts (SLVT, outline, bus plan, scan shift of
+all 12 chains, hold cells, flat timing), and each level's sign-off with
+`--release` ended SIGNOFF PASS with nothing open. The clone had no changed
+file afterwards. Later commits change only documents and run records. `tb/pending`, the
 bench's locked list of open items, lists none.
 
 Release 1.0 stays buildable from its tag: `git clone` the repository,
