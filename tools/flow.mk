@@ -26,14 +26,20 @@ part_comma    := ,
 # four buffers.
 FLOW_WEAK_CELLS := *xp2_ASAP7* *xp25_ASAP7* *xp33_ASAP7* *xp5_ASAP7* *xp75_ASAP7* \
   AOI31xp67_ASAP7* OAI31xp67_ASAP7* INVxp67_ASAP7* NAND2xp67_ASAP7* NOR2xp67_ASAP7*
-PART_SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
-PART_FLOW_DONT_USE  := *x1p*_ASAP7* $(FLOW_WEAK_CELLS) ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDFL*
+# SLVT cells are left to timing repair, which takes them on failing paths only: synthesis maps to
+# RVT and LVT, and no repair puts an SLVT buffer, delay cell or decap anywhere. Fill takes SLVT
+# fillers, which the placer needs beside SLVT cells, but no SLVT decap.
+FLOW_SLVT_BARRED    := BUF*_ASAP7_75t_SL HB*_ASAP7_75t_SL DECAP*_ASAP7_75t_SL
+FLOW_FILL_CELLS     := $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt)) \
+  $(foreach vt,R L,$(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(vt)))
+PART_SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* *_ASAP7_75t_SL
+PART_FLOW_DONT_USE  := *x1p*_ASAP7* $(FLOW_WEAK_CELLS) ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDFL* $(FLOW_SLVT_BARRED)
 
 # laypnr runs the flow, with a hook of its own commands ahead of placement and repair.
 PART_ORFS = $(PART_PIN) $(MAKE) --no-print-directory \
   -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PART_CONFIG) WORK_HOME=$(PART_BUILD)/orfs \
   NUM_CORES=$(PART_THREADS) OPENROAD_EXE=$(shell command -v laypnr) \
-  SYNTH_NETLIST_FILES=$(PART_BUILD)/synth/$(PART).v DONT_USE_CELLS="$(PART_FLOW_DONT_USE)" \
+  SYNTH_NETLIST_FILES=$(PART_BUILD)/synth/$(PART).v DONT_USE_CELLS="$(PART_FLOW_DONT_USE)" FILL_CELLS="$(FLOW_FILL_CELLS)" \
   PRE_GLOBAL_PLACE_TCL=$(abspath tools/$(PART)_laypnr.tcl) PRE_RESIZE_TCL=$(abspath tools/$(PART)_laypnr.tcl) \
   LAYPNR_REPAIR_TCL=$(abspath tools/laypnr_repair.tcl)
 part_variable = $(shell $(MAKE) -s --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -64,7 +70,7 @@ PART_LATE_SCRIPTS = $(addprefix flow/scripts/$(PART)_,cts.tcl post_cts.tcl port_
 PART_HOOKS = $(filter-out %_checks.tcl %_write_def.tcl $(PART_LATE_SCRIPTS),$(wildcard flow/scripts/$(PART)_*.tcl))
 
 $(eval $(call part_key,synth,$(PART_RTL) constraints/$(PART).sdc tools/synth_$(PART).tcl,$(PART_SYNTH_DONT_USE)))
-$(eval $(call part_key,floorplan,$(PART_STAMPS)/synth.key $(PART_CONFIG) $(PART_HOOKS),$(PART_FLOW_DONT_USE)))
+$(eval $(call part_key,floorplan,$(PART_STAMPS)/synth.key $(PART_CONFIG) $(PART_HOOKS),$(PART_FLOW_DONT_USE) $(FLOW_FILL_CELLS)))
 $(eval $(call part_key,place,$(PART_STAMPS)/floorplan.key flow/scripts/$(PART)_checks.tcl tools/$(PART)_laypnr.tcl,))
 $(eval $(call part_key,eqcheck,$(PART_STAMPS)/place.key tools/eqcheck_$(PART).yaml,))
 $(eval $(call part_key,check,$(PART_STAMPS)/place.key scripts/check_floorplan.tcl,))
@@ -224,7 +230,7 @@ PART_ECO_ENV = LAYPNR_REPAIR_TCL=$(abspath tools/laypnr_repair.tcl) PART_ECO_DIR
   PART_SDC_FILE=$(abspath constraints/$(PART).sdc) PART_PORT_VIEW_TCL=$(abspath flow/scripts/$(PART)_port_view.tcl) \
   PART_ECO_SETUP_MARGIN=$(call part_variable,PART_ECO_SETUP_MARGIN) PART_ECO_HOLD_MARGIN=$(call part_variable,PART_ECO_HOLD_MARGIN) \
   DETAILED_ROUTE_END_ITERATION=$(call part_variable,DETAILED_ROUTE_END_ITERATION) \
-  FILL_CELLS="$(call part_variable,FILL_CELLS)" PART_PORT_BUFFER=$(call part_variable,PART_PORT_BUFFER)
+  FILL_CELLS="$(FLOW_FILL_CELLS)" PART_PORT_BUFFER=$(call part_variable,PART_PORT_BUFFER)
 $(eval $(call part_key,eco,$(PART_STAMPS)/route.key flow/scripts/$(PART)_eco.tcl flow/scripts/cut_resistance.tcl,))
 
 .PHONY: part-eco

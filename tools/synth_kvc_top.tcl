@@ -27,7 +27,7 @@ read_rtl -top kvc_top -blackbox kvc_part {*}$::env(TOP_RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(TOP_SDC)
 
 # Build and report
-synthesize -stages $out/stages
+synthesize -effort high -stages $out/stages
 report_results
 report_results > $out/results.txt
 report_cell_usage > $out/cell_usage.txt

@@ -23,7 +23,7 @@ TOP_OPENROAD   = QT_QPA_PLATFORM=offscreen $(TOP_PIN) openroad -threads $(TOP_TH
 TOP_PART_DB      ?= $(abspath build/kvc_part/orfs/results/asap7/kvc_part/base/3_5_place_dp.odb)
 TOP_ROUTED_VIEWS ?= $(abspath build/kvc_part/views)
 TOP_ROUTED_GDS   ?= $(abspath build/kvc_part/final.gds)
-TOP_ROUTED_FILES := $(addprefix $(TOP_ROUTED_VIEWS)/kvc_part,.lef _slow.lib _typical.lib _fast.lib) $(TOP_ROUTED_GDS)
+TOP_ROUTED_FILES := $(addprefix $(TOP_ROUTED_VIEWS)/kvc_part,.lef _slow.lib _typical.lib _fast.lib _fast.mean) $(TOP_ROUTED_GDS)
 TOP_VIEW_SOURCE  := $(if $(filter-out $(wildcard $(TOP_ROUTED_FILES)),$(TOP_ROUTED_FILES)),$(if $(wildcard $(TOP_PART_DB)),placed,kept),routed)
 TOP_VIEW_INPUTS  := flow/scripts/top_lef_outline.tcl $(if $(filter routed,$(TOP_VIEW_SOURCE)),$(TOP_ROUTED_FILES),\
                     $(if $(filter placed,$(TOP_VIEW_SOURCE)),$(TOP_PART_DB) constraints/kvc_part.sdc flow/scripts/top_part_views.tcl))
@@ -34,13 +34,13 @@ TOP_CTS_ARGS := -sink_clustering_enable -repair_clock_nets -max_skew 20
 
 # Flops without a scan twin and latches are barred; the flow swaps DFFHQN for SDFH by odb. As in
 # the partition, the flow frees the delay cells HB1xp67 to HB4xp67 for hold repair.
-TOP_SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
-TOP_FLOW_DONT_USE  := *x1p*_ASAP7* $(FLOW_WEAK_CELLS) ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDFL*
+TOP_SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* *_ASAP7_75t_SL
+TOP_FLOW_DONT_USE  := *x1p*_ASAP7* $(FLOW_WEAK_CELLS) ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDFL* $(FLOW_SLVT_BARRED)
 
 TOP_ORFS = $(TOP_PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_THREADS) \
   OPENROAD_EXE=$(shell command -v laypnr) SYNTH_NETLIST_FILES=$(TOP_BUILD)/synth.v \
-  DONT_USE_CELLS="$(TOP_FLOW_DONT_USE)" TOP_VIEWS=$(TOP_VIEWS) PRE_GLOBAL_PLACE_SKIP_IO_TCL=$(abspath tools/$(TOP)_laypnr.tcl) \
+  DONT_USE_CELLS="$(TOP_FLOW_DONT_USE)" FILL_CELLS="$(FLOW_FILL_CELLS)" TOP_VIEWS=$(TOP_VIEWS) PRE_GLOBAL_PLACE_SKIP_IO_TCL=$(abspath tools/$(TOP)_laypnr.tcl) \
   PRE_GLOBAL_ROUTE_TCL=$(abspath tools/$(TOP)_grt_laypnr.tcl) LAYPNR_REPAIR_TCL=$(abspath tools/laypnr_repair.tcl)
 top_variable = $(shell MAKEFLAGS= $(MAKE) -s --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) print-$(1) | sed 's/^$(1): //')
@@ -71,7 +71,7 @@ TOP_FLOORPLAN_HOOKS := $(addprefix flow/scripts/,top_die.tcl top_macros.tcl top_
 
 $(eval $(call top_key,views,$(TOP_VIEW_INPUTS),$(TOP_VIEW_SOURCE)))
 $(eval $(call top_key,synth,$(TOP_VIEW_FILES) $(TOP_RTL) constraints/$(TOP).sdc tools/synth_$(TOP).tcl,$(TOP_SYNTH_DONT_USE)))
-$(eval $(call top_key,floorplan,$(TOP_STAMPS)/synth.key $(TOP_CONFIG) $(TOP_FLOORPLAN_HOOKS),$(TOP_FLOW_DONT_USE)))
+$(eval $(call top_key,floorplan,$(TOP_STAMPS)/synth.key $(TOP_CONFIG) $(TOP_FLOORPLAN_HOOKS),$(TOP_FLOW_DONT_USE) $(FLOW_FILL_CELLS)))
 $(eval $(call top_key,place,$(TOP_STAMPS)/floorplan.key flow/scripts/top_reset_place.tcl flow/scripts/top_scan_stitch.tcl \
   tools/$(TOP)_laypnr.tcl,))
 $(eval $(call top_key,cts,$(TOP_STAMPS)/place.key flow/scripts/top_cts_trunk.tcl flow/scripts/top_cts_balance.tcl \
