@@ -1,7 +1,7 @@
 # Partition constraints, functional mode
 
-# Core clock
-create_clock -name clk -period 1000 [get_ports clk]
+# Core clock, 1.1 GHz grade
+create_clock -name clk -period 909 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -32,9 +32,9 @@ set outside [at_mean_arrival clk]
 
 # North edge: reset, test and scan, half a period each way
 set north_inputs [get_ports {rst_n part_id[*] test_mode scan_en scan_in[*]}]
-set_input_delay {*}$outside -max 500 $north_inputs
+set_input_delay {*}$outside -max 454 $north_inputs
 set_input_delay {*}$outside -min 0 $north_inputs
-set_output_delay {*}$outside -max 500 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 454 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # Minimum input delays: each bus input is driven by a station register of the neighbouring
@@ -44,15 +44,15 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 # keep 0 (the bus plan, section Minimum input delays, gives the derivation).
 
 # Append bus, west to east: station within 400 ps of the west pin, 300 ps of the east pin
-set_input_delay {*}$outside -max 600 [get_ports {append_in_*}]
+set_input_delay {*}$outside -max 509 [get_ports {append_in_*}]
 set_input_delay {*}$outside -min 20 [get_ports {append_in_*}]
-set_output_delay {*}$outside -max 700 [get_ports {append_out_*}]
+set_output_delay {*}$outside -max 609 [get_ports {append_out_*}]
 set_output_delay {*}$outside -min 0 [get_ports {append_out_*}]
 
 # Gather stream, west to east: station within 400 ps of the west pin, 300 ps of the east pin
-set_input_delay {*}$outside -max 600 [get_ports {stream_in_*}]
+set_input_delay {*}$outside -max 509 [get_ports {stream_in_*}]
 set_input_delay {*}$outside -min 20 [get_ports {stream_in_*}]
-set_output_delay {*}$outside -max 700 [get_ports {stream_out_*}]
+set_output_delay {*}$outside -max 609 [get_ports {stream_out_*}]
 set_output_delay {*}$outside -min 0 [get_ports {stream_out_*}]
 
 # Broadcast bus, east to west: capture register and coefficient banks within 250 ps of the
@@ -60,13 +60,13 @@ set_output_delay {*}$outside -min 0 [get_ports {stream_out_*}]
 # bus plan's 150 ps less the setup uncertainty. A set_max_delay can't bound it once the tree is
 # built: the timer adds the reference register's clock arrival to the input delay but not to the
 # output delay, so the bound would miss by the whole clock latency.
-set_input_delay {*}$outside -max 750 [get_ports {broadcast_in_*}]
+set_input_delay {*}$outside -max 659 [get_ports {broadcast_in_*}]
 set_input_delay {*}$outside -min 0 [get_ports {broadcast_in_*}]
 set_output_delay {*}$outside -max 100 [get_ports {broadcast_out_*}]
 set_output_delay {*}$outside -min 0 [get_ports {broadcast_out_*}]
 
 # Notify bus, west to east, a feedthrough timed like the broadcast's
-set_input_delay {*}$outside -max 750 [get_ports {notify_in_*}]
+set_input_delay {*}$outside -max 659 [get_ports {notify_in_*}]
 set_input_delay {*}$outside -min 0 [get_ports {notify_in_*}]
 set_output_delay {*}$outside -max 100 [get_ports {notify_out_*}]
 set_output_delay {*}$outside -min 0 [get_ports {notify_out_*}]

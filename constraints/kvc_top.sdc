@@ -1,12 +1,12 @@
 # Top constraints, functional mode
 
-# Core clock
-create_clock -name clk -period 1000 -waveform {0 500} [get_ports clk]
+# Core clock, 1.1 GHz grade
+create_clock -name clk -period 909 -waveform {0 454.5} [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # Register clock, derived from clk outside the block with coincident rising edges
-create_clock -name reg_clk -period 2000 -waveform {0 1000} [get_ports reg_clk]
+create_clock -name reg_clk -period 1818 -waveform {0 909} [get_ports reg_clk]
 set_clock_uncertainty -setup 30 [get_clocks reg_clk]
 set_clock_uncertainty -hold 8 [get_clocks reg_clk]
 

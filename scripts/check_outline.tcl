@@ -166,9 +166,12 @@ set copies [llength [dict get $top_counts partition]]
 set total [expr {$copies * $part_cells + $top_cells}]
 set total_physical [expr {$copies * [dict get $part_counts physical] + [dict get $top_counts physical]}]
 set srams [expr {$copies * [llength [dict get $part_counts macro]] + [llength [dict get $top_counts macro]]}]
-verdict cell_count [expr {$part_cells > 0 && $top_cells > 0 && $copies > 0}] \
-  [format "%d x %d + %d = %d cells, %.3f of the estimate of 104,000 (%d taps and fill besides), %d SRAMs" \
-    $copies $part_cells $top_cells $total [expr {$total / 104000.0}] $total_physical $srams]
+if {![info exists ::env(CHECK_CELL_LIMIT)] || ![string is integer -strict $::env(CHECK_CELL_LIMIT)]} {
+  stop "CHECK_CELL_LIMIT is not set to a number of cells"
+}
+verdict cell_count [expr {$part_cells > 0 && $top_cells > 0 && $copies > 0 && $total <= $::env(CHECK_CELL_LIMIT)}] \
+  [format "%d x %d + %d = %d cells, at most %d, %.3f of the estimate of 104,000 (%d taps and fill besides), %d SRAMs" \
+    $copies $part_cells $top_cells $total $::env(CHECK_CELL_LIMIT) [expr {$total / 104000.0}] $total_physical $srams]
 
 if {$failures} {
   puts "check_outline: $failures failed"

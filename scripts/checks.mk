@@ -64,9 +64,12 @@ check-slvt: check-netlists
 	python3 scripts/check_slvt.py --part $(CHECK_BUILD)/netlist/kvc_part.v --top $(CHECK_BUILD)/netlist/kvc_top.v
 
 # Outline, channels, utilization and cell count
+# Cells of the block, four partitions and the top, at most the target of release 1.2: release
+# 1.1's 106,607 and 2%
+CHECK_CELL_LIMIT ?= 108700
 check-outline:
 	@mkdir -p $(CHECK_BUILD)
-	@$(CHECK_LAYOUT_ENV) PART_SYNTH_NETLIST=$(CHECK_PART_SYNTH) \
+	@$(CHECK_LAYOUT_ENV) PART_SYNTH_NETLIST=$(CHECK_PART_SYNTH) CHECK_CELL_LIMIT=$(CHECK_CELL_LIMIT) \
 	  $(CHECK_OPENROAD) scripts/check_outline.tcl > $(CHECK_BUILD)/outline.log 2>&1 ; \
 	  status=$$? ; grep -E '^check(_outline:| )' $(CHECK_BUILD)/outline.log ; test $$status -eq 0
 
@@ -84,9 +87,9 @@ repair-buffers:
 	python3 scripts/repair_buffers.py --level kvc_top --def $(CHECK_TOP_DEF) --synth $(CHECK_TOP_SYNTH) \
 	  --lef $(CHECK_CELL_LEFS) $(CHECK_PART_ABSTRACT) --out $(CHECK_BUILD)/repair_buffers_kvc_top.txt
 
-# Hold repair cells of the block, four partitions and the top, at most the target of release 1.1:
-# half of release 1.0's 16,161
-CHECK_HOLD_CELLS ?= 8000
+# Hold repair cells of the block, four partitions and the top, at most the target of release 1.2:
+# twice release 1.1's 1,848
+CHECK_HOLD_CELLS ?= 3700
 check-hold-cells: repair-buffers
 	python3 scripts/check_hold_cells.py --part $(CHECK_BUILD)/repair_buffers_kvc_part.txt \
 	  --top $(CHECK_BUILD)/repair_buffers_kvc_top.txt --limit $(CHECK_HOLD_CELLS)
@@ -117,7 +120,7 @@ define flat_runs
 	    FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_LIBS="$$libs" FLAT_SDC=$$sdc FLAT_THREADS=$(CHECK_THREADS) \
 	    TOP_NETLIST=$(CHECK_BUILD)/netlist/kvc_top.v PART_NETLIST=$(CHECK_BUILD)/netlist/kvc_part.v \
 	    TOP_SPEF=$$top_spef PART_SPEF=$$part_spef FLAT_PART_SDC=$(abspath constraints/kvc_part.sdc) \
-	    FLAT_MIN_SETUP=$(FLAT_MIN_SETUP) FLAT_BUDGET_EXEMPT="$(FLAT_BUDGET_EXEMPT)" $(6) \
+	    FLAT_MIN_SETUP=$(FLAT_MIN_SETUP) $(6) \
 	      $(CHECK_PIN) sta -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl > $$log 2>&1 ; \
 	    status=$$? ; \
 	    grep -E '^flat_timing: (setup|hold|PLACEMENT|[0-9]+ (drivers|loaded|of|unconstrained)|PASS|FAIL|no |.* not )' $$log ; \
@@ -127,16 +130,10 @@ define flat_runs
 	test $$failed -eq 0
 endef
 
-# Least setup slack of the flat timing, in ps, in every corner and mode: release 1.0 had +18.5 ps
-# at SS in the functional mode, and release 1.1 gives none of it away
-FLAT_MIN_SETUP ?= 18.5
+# Least setup slack of the flat timing, in ps, in every corner and mode, at the 909 ps period of
+# the 1.1 GHz grade
+FLAT_MIN_SETUP ?= 0
 
-# Partition inputs whose arrivals are not held to the partition's minimum input delays. u_part3's
-# append and notify inputs come from the top's ingress registers, which the top clocks ahead of
-# the mean for its own append port inputs: the top meets hold there end by end against the
-# partition's timing view, not the bus's budget, and their data reach u_part3 up to 17.4 ps before
-# its mean clock arrival at FF (run top-25). Their hold stays judged with every other end.
-FLAT_BUDGET_EXEMPT ?= u_part3/append_in u_part3/notify_in
 flat-timing: check-netlists
 	@mkdir -p $(CHECK_BUILD)/flat
 	$(call flat_runs,$(CHECK_TOP_SPEF_SLOW),$(CHECK_PART_SPEF_SLOW),$(CHECK_TOP_SPEF_FAST),$(CHECK_PART_SPEF_FAST),,)

@@ -231,10 +231,7 @@ if {!$estimate && $::env(FLAT_MODE) eq "func"} {
       set margin [expr {$least - $mean}]
       puts [format "flat_timing: minimum input %s %s: least arrival %.1f ps at %s, mean clock arrival %.1f ps of %d registers, %.1f ps after it; budget %s ps" \
         $partition $bus $least $least_pin $mean $count $margin $budget]
-      set exempt [expr {[info exists ::env(FLAT_BUDGET_EXEMPT)] && "$partition/$bus" in $::env(FLAT_BUDGET_EXEMPT)}]
-      if {$margin < $budget && $exempt} {
-        puts [format "flat_timing: minimum input %s %s before its budget, not judged: listed in FLAT_BUDGET_EXEMPT, its hold is judged end by end above" $partition $bus]
-      } elseif {$margin < $budget && $::env(FLAT_CORNER) ne "fast"} {
+      if {$margin < $budget && $::env(FLAT_CORNER) ne "fast"} {
         puts [format "flat_timing: minimum input %s %s before its budget at this corner, not judged: the budgets are derived and judged at the fast corner, where hold binds" $partition $bus]
       } elseif {$margin < $budget} {
         lappend budget_faults [format "%s %s arrives %.1f ps after the mean clock, before its budget of %s ps" $partition $bus $margin $budget]

@@ -25,41 +25,41 @@ load_ff = 10
 [[timing.port]]
 name = "append_in_*"
 modes = ["func"]
-input_ns = [0.02, 0.6]
+input_ns = [0.02, 0.509]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "stream_in_*"
 modes = ["func"]
-input_ns = [0.02, 0.6]
+input_ns = [0.02, 0.509]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "broadcast_in_*"
 modes = ["func"]
-input_ns = [0.0, 0.75]
+input_ns = [0.0, 0.659]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "notify_in_*"
 modes = ["func"]
-input_ns = [0.0, 0.75]
+input_ns = [0.0, 0.659]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "append_out_*"
 modes = ["func"]
-output_ns = [0.0, 0.7]
+output_ns = [0.0, 0.609]
 load_ff = 10
 
 [[timing.port]]
 name = "stream_out_*"
 modes = ["func"]
-output_ns = [0.0, 0.7]
+output_ns = [0.0, 0.609]
 load_ff = 10
 
 [[timing.port]]
@@ -77,8 +77,8 @@ load_ff = 10
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
+input_ns = [0.0, 0.454]
+output_ns = [0.0, 0.454]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
@@ -121,13 +121,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement"
 
-# Targets of release 1.1, the hold repair recovery: nothing that release 1.0 met is given away
-# (release 1.0, run part-17: setup slack +3.857 ps at SS, 55.5022 mW at the sustained workload,
-# an estimate on the typical-only SRAM views)
+# Targets of release 1.2, the 1.1 GHz grade: setup met at the 909 ps period, and power at most
+# release 1.1's 55.0 mW plus 15% (an estimate on the typical-only SRAM views)
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.003857
+min = 0.0
 
 [[goal]]
 figure = "power_mw"
-max = 55.5022
+max = 63.3

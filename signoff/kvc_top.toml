@@ -238,8 +238,12 @@ sources.VSS = [
 ]
 
 
-# Target of release 1.1, the hold repair recovery: the block's power at the sustained workload no
-# higher than release 1.0's (run top-21: 260.396 mW, an estimate on the typical-only SRAM views)
+# Targets of release 1.2, the 1.1 GHz grade: setup met at the 909 ps period, and the block's power at
+# most release 1.1's 258.6 mW plus 15% (an estimate on the typical-only SRAM views)
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0
+
 [[goal]]
 figure = "power_mw"
-max = 260.396
+max = 297.0

@@ -8,7 +8,7 @@ PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
 HOOKS        := $(PROJECT_ROOT)/flow/scripts
 
 # Libraries and corners
-export ASAP7_USE_VT    = RVT LVT
+export ASAP7_USE_VT    = RVT LVT SLVT
 export CORNER          = WC
 export CORNERS         = slow fast
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef

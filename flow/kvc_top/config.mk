@@ -11,7 +11,7 @@ TOP_VIEWS    ?= $(PROJECT_ROOT)/build/kvc_top/views
 TOP_SRAMS     = fakeram_256x64 fakeram7_64x256 fakeram7_256x256
 
 # Libraries and corners; the partition comes as an abstract and a timing view per corner
-export ASAP7_USE_VT    = RVT LVT
+export ASAP7_USE_VT    = RVT LVT SLVT
 export CORNER          = WC
 export CORNERS         = slow fast
 export ADDITIONAL_LEFS = $(foreach sram,$(TOP_SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef) $(TOP_VIEWS)/kvc_part.lef
@@ -87,7 +87,7 @@ export TOP_SCAN_CHAINS        = 4
 # clock gates whose registers all capture the lead inputs get a feed of their own, balanced so that
 # their earliest register stands the lead time (ps at the balance corner) ahead of the registers'
 # mean: the append registers then meet hold against the inputs' minimum delay of 0 with few hold
-# buffers, and sign-off's port skew limit of 50 ps bounds the lead.
+# buffers, and sign-off's port skew limit of 5% of the period (45 ps) bounds the lead.
 export PRE_CTS_TCL            = $(HOOKS)/top_cts_trunk.tcl
 export POST_CTS_TCL           = $(HOOKS)/top_cts_balance.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -107,7 +107,12 @@ export TOP_BALANCE_ROUNDS     = 80
 export TOP_SINK_WINDOW        = 30
 export TOP_LEAD_INPUTS        = app_valid app_first app_layer[*] app_data[*]
 export TOP_LEAD_TIME          = 36
-export TOP_LEAD_WINDOW        = 48
+export TOP_LEAD_WINDOW        = 42
+# The partitions' notify inputs, which have no hold arc in the partition's view, are held to the
+# partition's minimum input delay with this margin (ps) for the routes to come
+export TOP_PART_SDC_FILE      = $(PROJECT_ROOT)/constraints/kvc_part.sdc
+export TOP_NOTIFY_MARGIN      = 8
+export TOP_NOTIFY_DELAY_CELL  = HB1xp67_ASAP7_75t_R
 # Hold repair aims 4 ps past 0 at both corners: sign-off's extraction read the routed hold within
 # 1 ps of the flow's (top-21: +15 ps after the routed repair, +14 ps at sign-off), and the margin of
 # 10 ps that the flow had used set one or two hold cells on most of the 512 append inputs.

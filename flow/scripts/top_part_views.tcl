@@ -16,6 +16,11 @@ estimate_parasitics -placement
 write_timing_model -library_name kvc_part_$::env(TOP_VIEW_CORNER) $::env(TOP_VIEW_LIB)
 puts "Views: timing model of the $::env(TOP_VIEW_CORNER) corner in $::env(TOP_VIEW_LIB)"
 
+# Write the mean clock arrival of the partition's registers, which the top's clock step reads
+set mean_file [open [file rootname $::env(TOP_VIEW_LIB)].mean w]
+puts $mean_file [format %.3f [mean_clock_arrival clk]]
+close $mean_file
+
 # Write the abstract once, with the slow corner
 if {[info exists ::env(TOP_VIEW_LEF)]} {
   write_abstract_lef -bloat_occupied_layers $::env(TOP_VIEW_LEF)
