@@ -50,7 +50,7 @@ TOP_TYPICAL_CELLS = $(call top_variable,TC_NLDM_LIB_FILES)
 TOP_FAST_CELLS = $(call top_variable,BC_NLDM_LIB_FILES)
 TOP_SRAM_LIBS  = $(foreach sram,$(TOP_SRAMS),$(TOP_PLATFORM)/lib/NLDM/$(sram).lib)
 TOP_SRAM_LEFS  = $(foreach sram,$(TOP_SRAMS),$(TOP_PLATFORM)/lef/$(sram).lef)
-TOP_CELL_LEFS  = $(TOP_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(TOP_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef
+TOP_CELL_LEFS  = $(foreach vt,R L SL,$(TOP_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 TOP_TECH_LEF   = $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef
 
 top_view = PLATFORM_DIR=$(TOP_PLATFORM) TOP_PART_DB=$(TOP_VIEWS)/kvc_part_placed.odb TOP_VIEW_SDC=$(TOP_VIEWS)/kvc_part_views.sdc \
