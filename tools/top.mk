@@ -75,10 +75,12 @@ $(eval $(call top_key,floorplan,$(TOP_STAMPS)/synth.key $(TOP_CONFIG) $(TOP_FLOO
 $(eval $(call top_key,place,$(TOP_STAMPS)/floorplan.key flow/scripts/top_reset_place.tcl flow/scripts/top_scan_stitch.tcl \
   tools/$(TOP)_laypnr.tcl,))
 $(eval $(call top_key,cts,$(TOP_STAMPS)/place.key flow/scripts/top_cts_trunk.tcl flow/scripts/top_cts_balance.tcl \
-  flow/scripts/top_summary.tcl flow/scripts/scan_order.tcl tools/laypnr_repair.tcl constraints/$(TOP).sdc,$(TOP_CTS_ARGS)))
+  flow/scripts/top_summary.tcl flow/scripts/scan_order.tcl flow/scripts/top_notify_hold.tcl tools/laypnr_repair.tcl \
+  constraints/$(TOP).sdc constraints/kvc_part.sdc,$(TOP_CTS_ARGS)))
 $(eval $(call top_key,grt,$(TOP_STAMPS)/cts.key flow/scripts/top_grt_report.tcl tools/$(TOP)_grt_laypnr.tcl,))
 $(eval $(call top_key,route,$(TOP_STAMPS)/grt.key flow/scripts/top_route_check.tcl,))
-$(eval $(call top_key,eco,$(TOP_STAMPS)/route.key flow/scripts/top_eco.tcl flow/scripts/cut_resistance.tcl,))
+$(eval $(call top_key,eco,$(TOP_STAMPS)/route.key flow/scripts/top_eco.tcl flow/scripts/top_notify_hold.tcl \
+  flow/scripts/cut_resistance.tcl,))
 $(eval $(call top_key,final,$(TOP_STAMPS)/eco.key flow/scripts/top_final.tcl flow/scripts/top_routed_report.tcl constraints/$(TOP)_shift.sdc,))
 $(eval $(call top_key,gds,$(TOP_STAMPS)/final.key $(TOP_VIEWS)/kvc_part.gds flow/scripts/top_gds_merge.py,))
 $(eval $(call top_key,routed_picture,$(TOP_STAMPS)/final.key flow/scripts/top_picture.tcl,))
