@@ -109,9 +109,11 @@ export TOP_LEAD_INPUTS        = app_valid app_first app_layer[*] app_data[*]
 export TOP_LEAD_TIME          = 36
 export TOP_LEAD_WINDOW        = 42
 # The partitions' notify inputs, which have no hold arc in the partition's view, are held to the
-# partition's minimum input delay with this margin (ps) for the routes to come
+# partition's minimum input delay after the tree with a margin (ps) for the routes to come, and
+# again in the routed repair with a margin for sign-off's extraction
 export TOP_PART_SDC_FILE      = $(PROJECT_ROOT)/constraints/kvc_part.sdc
 export TOP_NOTIFY_MARGIN      = 8
+export TOP_ECO_NOTIFY_MARGIN  = 3
 export TOP_NOTIFY_DELAY_CELL  = HB1xp67_ASAP7_75t_R
 # Hold repair aims 4 ps past 0 at both corners: sign-off's extraction read the routed hold within
 # 1 ps of the flow's (top-21: +15 ps after the routed repair, +14 ps at sign-off), and the margin of

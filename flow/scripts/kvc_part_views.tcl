@@ -45,8 +45,12 @@ close $sdc_file
 if {[lsort [dict keys $budgets]] ne {append_in broadcast_in notify_in stream_in} || $hold_uncertainty eq ""} {
   utl::error FLW 971 "The constraints give minimum delays for '[dict keys $budgets]' and hold uncertainty '$hold_uncertainty'."
 }
+# Add a guard, because the mean here counts from a sharp clock edge at the pin and the top's
+# slower edge delays the partition's own tree: with none, u_part3's append data reached it
+# 18.4 ps after its mean in the flat timing of top-26, against 20.
+set hold_guard 5.0
 set mean [mean_clock_arrival clk]
-set floors [dict map {bus budget} $budgets { expr {$mean + $budget - $hold_uncertainty} }]
+set floors [dict map {bus budget} $budgets { expr {$mean + $budget - $hold_uncertainty + $hold_guard} }]
 
 # Rewrite the hold tables of those inputs with each value at least its bus's floor
 proc raise_values {line floor} {

@@ -459,54 +459,9 @@ estimate_parasitics -placement
 source $::env(TOP_HOOKS)/top_summary.tcl
 top_timing_summary "Clock tree: built"
 
-# Hold each partition's notify inputs to the bus's minimum input delay at the fast corner. They
-# only pass the partition, so its timing view has no hold arc at them to repair against: put a
-# delay cell before each pin whose data change sooner than that delay after the partition's mean
-# clock arrival, which is its clock pin's arrival plus the mean of its own tree from the view.
-set notify_budget ""
-set sdc_file [open $::env(TOP_PART_SDC_FILE)]
-foreach line [split [read $sdc_file] "\n"] {
-  regexp {^set_input_delay .* -min ([-0-9.]+) \[get_ports \{notify_in_\*\}\]} $line -> notify_budget
-}
-close $sdc_file
-set mean_file [open $::env(TOP_VIEWS)/kvc_part_fast.mean]
-set tree_mean [string trim [read $mean_file]]
-close $mean_file
-if {$notify_budget eq "" || ![string is double -strict $tree_mean]} {
-  utl::error FLW 975 "No minimum delay of notify_in in $::env(TOP_PART_SDC_FILE), or no mean clock arrival in the fast view."
-}
-proc early_arrival {pin corner} {
-  with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
-  set early {}
-  foreach {- value} [regexp -all -inline {[rf] (-?[0-9.]+):-?[0-9.]+} $text] {
-    lappend early $value
-  }
-  if {![llength $early]} {
-    return ""
-  }
-  return [tcl::mathfunc::min {*}$early]
-}
-set notify_cells 0
-for {set round 0} {$round < 4} {incr round} {
-  set short {}
-  foreach partition $partitions {
-    set floor [expr {[clock_arrival [get_pins $partition/clk] fast] + $tree_mean + $notify_budget + $::env(TOP_NOTIFY_MARGIN)}]
-    foreach pin [get_pins $partition/notify_in_*] {
-      set arrival [early_arrival $pin fast]
-      if {$arrival ne "" && $arrival < $floor} {
-        lappend short $pin
-      }
-    }
-  }
-  if {![llength $short]} break
-  foreach pin $short {
-    set name notify_delay_[incr notify_cells]
-    insert_buffer -buffer_cell $::env(TOP_NOTIFY_DELAY_CELL) -load_pins $pin -buffer_name $name -net_name ${name}_net
-  }
-  estimate_parasitics -placement
-  puts "Balance: notify round $round, [llength $short] partition inputs before their minimum delay delayed"
-}
-puts "Balance: $notify_cells delay cells on the partitions' notify inputs"
+# Hold the partitions' notify inputs to their minimum input delay, with a margin for the routes
+source $::env(TOP_HOOKS)/top_notify_hold.tcl
+hold_notify_inputs $::env(TOP_NOTIFY_MARGIN) notify_delay 1
 
 repair_timing_helper
 detailed_placement

@@ -53,9 +53,15 @@ proc unbuffered_ports {block} {
 set unbuffered [unbuffered_ports $block]
 puts "ECO: [llength $unbuffered] ports meet logic with no buffer between"
 
+# Notify inputs of the partitions that the repairs after the tree left before their minimum
+# input delay on the routed wires (top-26: u_part3's by 7.2 ps at FF in the flat timing)
+source $::env(TOP_HOOKS)/top_notify_hold.tcl
+set short_notify [short_notify_inputs $::env(TOP_ECO_NOTIFY_MARGIN)]
+
 # Write the routed design unchanged when it keeps the flow's setup and hold margins (ps) at both
 # corners and every port has its buffer
-if {$setup * 1000 >= $::env(SETUP_SLACK_MARGIN) && $hold * 1000 >= $::env(HOLD_SLACK_MARGIN) && ![llength $unbuffered]} {
+if {$setup * 1000 >= $::env(SETUP_SLACK_MARGIN) && $hold * 1000 >= $::env(HOLD_SLACK_MARGIN) && ![llength $unbuffered] \
+    && ![llength $short_notify]} {
   puts "ECO: nothing to repair"
   orfs_write_db $results/5_route.odb
   write_sdc $results/5_route.sdc
@@ -115,6 +121,7 @@ foreach entry $unbuffered {
   puts "ECO: [$bterm getName] buffered by [$buffer getName]"
   incr count
 }
+hold_notify_inputs $::env(TOP_ECO_NOTIFY_MARGIN) notify_eco_delay 0
 global_connect
 repair_timing_helper
 detailed_placement
