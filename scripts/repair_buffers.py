@@ -15,6 +15,7 @@ import verilog_netlist
 # and fanout repairs carry no name of their own, so they count under slew, wire length or setup.
 FLOW_CELLS = [
     (r"hold\d+", "repair", "hold"),
+    (r"notify_(eco_)?delay_\d+", "repair", "hold"),
     (r"load_slew\d+", "repair", "slew"),
     (r"(max_length|wire)\d+", "repair", "wire length"),
     (r"rebuffer\d+", "repair", "setup"),
