@@ -239,9 +239,59 @@ channel between partitions:
      - 710 ps
 
 By this estimate the slowest path, the broadcast from the east region through
-three partitions to ``u_part3``, leaves about 150 ps of the 1 ns cycle for the
-setup time, the 30 ps setup uncertainty, the 5% OCV derate and the clock skew
-between the east region and ``u_part3``.
+three partitions to ``u_part3``, leaves about 150 ps of the 1 ns cycle, and
+59 ps of the 909 ps cycle of the 1.1 GHz grade, for the setup time, the 30 ps
+setup uncertainty, the 5% OCV derate and the clock skew between the east
+region and ``u_part3``. The routed paths are much faster than the estimate.
+Timed flat at SS with a 909 ps period on the layouts of release 1.1 (runs
+part-20 and top-25, extracted parasitics), every path between the levels met
+with over 200 ps to spare:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Top path, worst of its class
+     - Data path
+     - Slack at 909 ps
+   * - Broadcast, launch register to ``u_part3``'s capture register
+     - 623.1 ps
+     - +207.0 ps
+   * - Broadcast, launch register to a coefficient bank of ``u_part3``
+     - 569.5 ps
+     - +234.4 ps
+   * - Append, ingress station to ``u_part3``'s station
+     - 331.7 ps
+     - +484.6 ps
+   * - Stream, ``u_part1``'s station to ``u_part0``'s station
+     - 371.7 ps
+     - +382.8 ps
+
+The budgets therefore keep their absolute values at 909 ps, and the
+partition's constraints give each port the period less its budget:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Partition ports
+     - At 1,000 ps
+     - At 909 ps
+   * - ``append_in``, ``stream_in``, input delay
+     - 600 ps
+     - 509 ps
+   * - ``append_out``, ``stream_out``, output delay
+     - 700 ps
+     - 609 ps
+   * - ``broadcast_in``, ``notify_in``, input delay
+     - 750 ps
+     - 659 ps
+   * - ``broadcast_out``, ``notify_out``, output delay
+     - 100 ps
+     - 100 ps
+   * - North edge, half the period
+     - 500 ps
+     - 454 ps
 
 The first budgets gave the partition 300 ps and 200 ps around a station,
 100 ps for a feedthrough and 200 ps to the capture register. The routed

@@ -26,13 +26,14 @@ Top ports
      - in
      - 1
      -
-     - Core clock, 1.0 GHz.
+     - Core clock, 1.0 GHz, or 1.1 GHz at the speed grade that the layout is
+       signed off at.
    * - ``reg_clk``
      - in
      - 1
      -
-     - Register clock, 500 MHz, rising edges on every second ``clk`` rising
-       edge.
+     - Register clock, half the core clock (500 MHz, or 550 MHz at 1.1 GHz),
+       rising edges on every second ``clk`` rising edge.
    * - ``rst_n``
      - in
      - 1

@@ -12,7 +12,7 @@ layer's pinned sink tokens at the end. Configuration, the pair frequencies and
 the quarter-wave sine table are reached through an AXI4-Lite port at half the
 core clock.
 
-The block is built in ASAP7 at 1.0 GHz as a top level, ``kvc_top``, and four
+The block is built in ASAP7 as a top level, ``kvc_top``, and four
 copies of one hardened partition, ``kvc_part`` (instances ``u_part0`` to
 ``u_part3``). Partition ``u_partQ`` holds dimensions 32Q to 32Q+31 of every key
 and value, which are the RoPE pairs 16Q to 16Q+15, in eight 256x128 banks, and
@@ -21,7 +21,9 @@ re-rotates them with four rotators. The rotator count is the parameter
 error at elaboration for any other value. The copies stand west to east in the
 order ``u_part3``, ``u_part2``, ``u_part1``, ``u_part0``, so quarter 0, the
 first beat of every streamed token, comes from the copy next to the east edge.
-The only input that differs between copies is ``part_id``, tied at the top.
+The only input that differs between copies is ``part_id``, tied at the top. The
+specification's core clock is 1.0 GHz. The layout is signed off at a speed
+grade of 1.1 GHz (909 ps), which it meets together with 1.0 GHz.
 
 The top holds the append ingress in a narrow west region. An east region holds
 the ring controller, the phase engine, the sink store, the output assembly,
@@ -1092,11 +1094,20 @@ Clocking
      - Mode func
      - Mode shift
    * - ``clk``
-     - 1.0 GHz
+     - 1.1 GHz (909 ps); the specification's 1.0 GHz is met by the same layout
      - 100 MHz
    * - ``reg_clk``
-     - 500 MHz, rising edges on every second ``clk`` rising edge
+     - 550 MHz (1,818 ps), rising edges on every second ``clk`` rising edge
      - 100 MHz
+
+The constraints of the functional mode give the 909 ps period of the 1.1 GHz
+grade, and sign-off times both levels at it. A layout that meets 909 ps meets
+1,000 ps too, with 91 ps more slack on a full-cycle path, so a chip can run
+the block at either clock. The port budgets of the specification stay in
+absolute time (append and request 400 ps, stream out 500 ps, register port
+1.0 ns each way), and so do the partition budgets of the bus plan. Timing
+repair takes SLVT cells on the paths that fail; synthesis maps to RVT and LVT
+only, and no repair step takes an SLVT buffer, delay cell or decap.
 
 ``reg_clk`` is derived from ``clk`` outside the block and enters as its own
 port. The two clocks are synchronous, so the AXI slave and the register file
@@ -1185,63 +1196,65 @@ Cell counts
 
 The requirements estimate a partition at 22,000 cells and the top at 16,000,
 about 104,000 in all with 37 SRAMs. These are estimates. The counts below
-come from the routed layouts of runs part-20 and top-25 (``make
-repair-buffers``), and leave out taps, fill and decap cells, which the last
-row gives. Release 1.0 (runs part-15 and top-21) is in brackets.
+come from the routed layouts of runs part-21 and top-27 of release 1.2 at
+909 ps (``make repair-buffers``), and leave out taps, fill and decap cells,
+which the last row gives. Release 1.1 (runs part-20 and top-25, at 1,000 ps)
+is in brackets.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
 
    * - Cells
-     - Partition (part-20)
-     - Top (top-25)
+     - Partition (part-21)
+     - Top (top-27)
      - Block, four partitions and the top
    * - Synthesized, as kept in the layout
-     - 14,118 (13,925)
-     - 18,781 (18,830)
-     - 75,253 (74,530)
+     - 13,824 (14,118)
+     - 18,709 (18,781)
+     - 74,005 (75,253)
    * - Tie cells
      - 0
      - 777
      - 777
    * - Feedthrough and port buffers
-     - 3,414 (3,574)
-     - 1,330 (1,438)
-     - 14,986 (15,734)
+     - 3,393 (3,414)
+     - 1,330 (1,330)
+     - 14,902 (14,986)
    * - Clock tree
-     - 233 (204)
-     - 736 (548)
-     - 1,668 (1,364)
+     - 202 (233)
+     - 574 (736)
+     - 1,382 (1,668)
    * - Repair for hold
-     - 244 (3,082)
-     - 872 (3,833)
-     - 1,848 (16,161)
+     - 288 (244)
+     - 1,367 (872)
+     - 2,519 (1,848)
    * - Repair for setup, slew and wire length
-     - 2,564 (2,310)
-     - 1,819 (1,447)
-     - 12,075 (10,687)
+     - 3,018 (2,564)
+     - 1,951 (1,819)
+     - 14,023 (12,075)
    * - Placed, in all
-     - 20,573 (23,095)
-     - 24,315 (26,873)
-     - 106,607 (119,253)
+     - 20,725 (20,573)
+     - 24,708 (24,315)
+     - 107,608 (106,607)
    * - Taps; fill and decap
-     - 3,124; 49,301
-     - 6,471; 122,404
-     - 18,967; 319,608
+     - 3,124; 66,851
+     - 6,471; 123,020
+     - 18,967; 390,424
 
-The block places 106,607 cells, 2% above the estimate of 104,000. The
-partition stays below its estimate. The top exceeds its own by half: its
-synthesized logic alone (18,899 cells with the RTL of commit 4e3b43b) is above
-the estimate, because of the 64 frequency words of the register file (2,048
-registers and 256 clock gates), the per-layer tables of the ring controller and
-the 768-bit output register. Release 1.1 took the hold repair cells from
-16,161 to 1,848 with constraints and flow alone: minimum input delays on the
-partition's bus inputs, scan chains ordered by clock branch, delay cells for
-hold repair, no padding of ends that meet their margin, and margins from what
-sign-off needs. The record of the hold repair recovery gives the causes class
-by class; the record of the top's repair buffers gives the earlier changes
-that took the top from 34,761 placed cells (run top-17) to 26,873.
+The block places 107,608 cells, 3% above the estimate of 104,000 and within
+the target of release 1.2 (release 1.1's 106,607 plus 2%, at most 108,700).
+The partition stays below its estimate. The top exceeds its own by half: its
+synthesized logic alone is above the estimate, because of the 64 frequency
+words of the register file (2,048 registers and 256 clock gates), the
+per-layer tables of the ring controller and the 768-bit output register.
+Release 1.1 took the hold repair cells from 16,161 to 1,848 with constraints
+and flow alone (the record of the hold repair recovery). Release 1.2 adds
+setup repair for the 909 ps period, 1,780 SLVT cells in each partition and 69
+in the top (6.7% of the block's cells, at most 32%), and 658 hold cells on
+the ingress outputs into ``u_part3``, which now meet that partition's minimum
+input delays (the record of the 1.1 GHz speed grade). Fill grew with the SLVT
+fillers, which the placer sets beside SLVT cells.
 
 Latency, rewrite and visibility
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1315,7 +1328,7 @@ Summary
      - this section
    * - Slowest top path
      - about 650 ps, estimate
-     - 1,000 ps
+     - 909 ps at the 1.1 GHz grade, 1,000 ps by the specification
      - bus plan, section Port budgets
    * - Pins per side edge
      - 1,578
@@ -1326,6 +1339,6 @@ Summary
      - 54%
      - Floorplan
    * - Cells as placed
-     - 119,253
+     - 107,608 (runs part-21 and top-27)
      - about 104,000, estimate
      - Cell counts
