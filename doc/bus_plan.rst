@@ -364,22 +364,25 @@ without judging it.
      - +0.9 ps
      - 0 (least 0.9 ps)
 
-The append inputs of ``u_part3`` are the one exception. The top's ingress
-registers drive them, and these registers are clocked ahead of the mean by
-the lead that lets them capture the top's append port inputs, whose minimum
-delay of 0 the specification fixes. Their data reached ``u_part3`` 21.8 ps
-before its mean clock arrival in release 1.0. The budget of the three other
-placements stands. The top does not deliver it to ``u_part3``: its hold
-repair times these paths end by end against the partition's timing view,
-which asks for what each path inside the partition needs, not for the bus's
-budget, and in release 1.1 (run top-25) these data reach ``u_part3`` as early
-as 17.4 ps before its mean clock arrival at FF, and its notify inputs 4.3 ps
-before it. The flat timing meets hold at every one of these ends (+2.1 ps
-worst over the whole design at FF), and ``make flat-timing`` lists the two
-buses of ``u_part3`` as not held to their budgets (``FLAT_BUDGET_EXEMPT``).
-This is an open item: a top that met the budgets here would need its own
-delay on the ingress outputs into ``u_part3``. The maximum budgets
-and the broadcast and notify inputs are unchanged. The shift mode keeps a
+The append inputs of ``u_part3`` need care. The top's ingress registers
+drive them, and these registers are clocked ahead of the mean by the lead
+that lets them capture the top's append port inputs, whose minimum delay of
+0 the specification fixes. In release 1.1 (run top-25) their data reached
+``u_part3`` up to 17.4 ps before its mean clock arrival at FF, and its notify
+data 4.3 ps before it, because the top's hold repair timed these paths only
+against what the partition's timing view asked, not against the bus's
+budget. From release 1.2 on, the partition's timing views carry the budgets:
+every hold requirement of an append, stream or broadcast input is raised to
+the mean clock arrival of the partition's registers at that corner, plus the
+bus's minimum delay and a guard of 5 ps, less the 8 ps hold uncertainty that
+the top adds again. The notify inputs only pass the partition and have no
+hold arc, so the top's clock step and its routed repair put a delay cell
+before any notify input whose data change sooner than that partition's mean
+clock arrival plus the bus's minimum delay. In run top-27 the least arrivals
+at ``u_part3`` at FF are 26.0 ps after its mean clock on the append inputs
+and 1.3 ps after it on the notify inputs, and ``make flat-timing`` holds every
+bus of every partition to its budget with no exemption. The minimum delays
+themselves are those of release 1.1. The shift mode keeps a
 minimum delay of 0 on every input, since only the scan inputs, which the
 north edge takes from the top, are timed there.
 

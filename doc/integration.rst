@@ -8,23 +8,25 @@ test and register pins on its north edge. Supply enters on the block's own M9
 straps. This guide gives what you need to place, feed, clock, reset, time and
 test the block, and lists the hand-off views that describe it.
 
-The figures in this guide come from the top-level layout of run top-21, built
-with the partitions of run part-15, and from its hand-off views (release 1.0).
-Release 1.1 changes no port, pin, outline, budget or clock of the block; its
-layouts (runs part-20 and top-25) carry far fewer hold repair cells, and the
-section Release 1.1 gives the figures measured on them. The others were not
-measured again. The last section lists every figure with the run and the file
-or command that gave it, so that you can check them against a later build. Timing and power that rest
-on an SRAM use the macros' typical-only views (with a 10% timing derate) and
-are estimates.
+The figures in this guide come from runs top-27 and part-21 of release 1.2,
+signed off with ``clk`` at 909 ps (a 1.1 GHz speed grade), and from the
+hand-off views of run top-27. The same layout meets the specification's
+1.0 GHz. Run top-27 is the top-level layout, built with the partitions of run
+part-21. Release 1.2 changes no port, pin, outline or budget of the block, and
+the section Release 1.2 compares it with release 1.1. The last section lists
+every figure with the run and the file or command that gave it, so that you
+can check them against a later build. Timing and power that rest on an SRAM
+use the macros' typical-only views (with a 10% timing derate) and are
+estimates.
 
 .. figure:: ../runs/kvc_top_routed.png
    :width: 100%
 
-   Run top-25 of release 1.1, routed. The four partitions are the outlined blocks, the
-   SRAMs of the east region are filled in the colour of their unit, and the
-   grey cells are logic and repair buffers without a unit of their own
-   (``make top-routed-picture``, copied into ``runs/`` by ``make pictures``).
+   Run top-27 of release 1.2, routed. The four partitions are the outlined
+   blocks, the SRAMs of the east region are filled in the colour of their
+   unit, and the grey cells are logic and repair buffers without a unit of
+   their own (``make top-routed-picture``, copied into ``runs/`` by
+   ``make pictures``).
 
 
 Abstract
@@ -177,17 +179,17 @@ pins, and a partition 1% inside it.
      - Run
    * - Top, from the supply points
      - 2%
-     - 1.17% (8.22 mV, at the coefficient SRAM), estimate
-     - 1.04% (7.28 mV, at the accumulator SRAM), estimate
-     - top-21
+     - 1.23% (8.60 mV, at the coefficient SRAM), estimate
+     - 1.10% (7.72 mV, at the accumulator SRAM), estimate
+     - top-27
    * - Partition, from its M6 pins
      - 1%
-     - 0.28% (1.96 mV), estimate
-     - 0.28% (1.97 mV), estimate
-     - part-15
+     - 0.36% (2.51 mV), estimate
+     - 0.31% (2.20 mV), estimate
+     - part-21
 
-The drop rests on the macros' stated power (260 mW for the block at the
-typical corner on the workload, run top-21), so it is an estimate.
+The drop rests on the macros' stated power (272.4 mW for the block at the
+typical corner on the workload at 1.1 GHz, run top-27), so it is an estimate.
 
 
 Clocks
@@ -200,11 +202,12 @@ Clocks
      - Functional mode
      - Shift mode
    * - ``clk``
-     - 1.0 GHz
+     - 1.1 GHz (909 ps) at the speed grade, 1.0 GHz by the specification
      - 100 MHz
    * - ``reg_clk``
-     - 500 MHz, derived from ``clk``, rising edges on every second ``clk``
-       rising edge
+     - half of ``clk`` (550 MHz at the speed grade, 500 MHz by the
+       specification), derived from ``clk``, rising edges on every second
+       ``clk`` rising edge
      - 100 MHz, edges coincident with ``clk``
 
 The two clocks are synchronous. The register port and the core sample each
@@ -228,25 +231,25 @@ widest gap of a port register from the mean:
      - ``reg_clk`` mean arrival
      - ``reg_clk`` port registers, widest gap
    * - SS, 0.63 V, 100 C
-     - 476.6 ps
-     - 30.5 ps
-     - 538.9 ps
-     - 2.6 ps
+     - 464.0 ps
+     - 42.0 ps
+     - 511.3 ps
+     - 1.1 ps
    * - TT
-     - 348.1 ps
-     - 29.8 ps
-     - 393.1 ps
-     - 3.0 ps
+     - 339.4 ps
+     - 25.6 ps
+     - 370.0 ps
+     - 1.2 ps
    * - FF
-     - 274.6 ps
-     - 29.2 ps
-     - 307.6 ps
-     - 3.6 ps
+     - 267.5 ps
+     - 22.3 ps
+     - 287.3 ps
+     - 1.6 ps
 
-These come from sign-off of run top-21, with the 1,331 port registers of
+These come from sign-off of run top-27, with the 1,335 port registers of
 ``clk`` and the 89 of ``reg_clk`` and a BUFx4_ASAP7_75t_R driving each clock
 pin. Over all register clock pins of both levels, the hand-off read-back of
-run top-21 measured these arrivals, with the 5% derate of the on-chip
+run top-27 measured these arrivals, with the 5% derate of the on-chip
 variation:
 
 .. list-table::
@@ -258,25 +261,25 @@ variation:
      - ``reg_clk``, 93 pins, late
      - ``reg_clk``, early
    * - SS
-     - 481.7 to 580.1 ps, mean 543.7
-     - 412.1 to 513.2 ps, mean 468.1
-     - 573.5 to 582.8 ps, mean 580.7
-     - 507.0 to 510.9 ps, mean 509.4
+     - 461.5 to 560.9 ps, mean 518.0
+     - 406.2 to 496.0 ps, mean 445.3
+     - 545.9 to 560.7 ps, mean 547.1
+     - 478.1 to 496.9 ps, mean 479.2
    * - TT
-     - 342.5 to 419.1 ps, mean 397.0
-     - 294.7 to 364.4 ps, mean 343.1
-     - 396.5 to 426.9 ps, mean 423.6
-     - 352.1 to 374.9 ps, mean 372.4
+     - 332.7 to 398.3 ps, mean 381.6
+     - 292.7 to 345.3 ps, mean 329.3
+     - 387.4 to 396.6 ps, mean 395.0
+     - 344.1 to 348.2 ps, mean 347.1
    * - FF
-     - 263.6 to 332.8 ps, mean 314.3
-     - 227.1 to 290.0 ps, mean 272.4
-     - 295.6 to 335.5 ps, mean 331.4
-     - 262.9 to 295.0 ps, mean 291.8
+     - 258.8 to 321.7 ps, mean 304.2
+     - 227.5 to 281.1 ps, mean 263.4
+     - 288.9 to 308.2 ps, mean 306.3
+     - 256.9 to 271.0 ps, mean 269.5
 
 The timing models carry the block's insertion delay as clock tree paths
 (``max_clock_tree_path`` and ``min_clock_tree_path``), so a chip-level timer
 that reads them sees it without further input. The
-clock pins load the chip's tree lightly (read-back of run top-21):
+clock pins load the chip's tree lightly (read-back of run top-27):
 
 .. list-table::
    :header-rows: 1
@@ -290,9 +293,9 @@ clock pins load the chip's tree lightly (read-back of run top-21):
      - 2.81 fF
      - 3.07 fF
    * - ``reg_clk``
-     - 0.69 fF
-     - 0.71 fF
-     - 0.76 fF
+     - 2.62 fF
+     - 2.78 fF
+     - 3.04 fF
 
 
 Resets
@@ -396,7 +399,7 @@ driven by a BUFx4_ASAP7_75t_R and every output loaded with 10 fF.
      - 0, at most 500 ps to the synchronizer
      -
 
-Every minimum delay is 0. The hand-off read-back of run top-21 timed both
+Every minimum delay is 0. The hand-off read-back of run top-27 timed both
 netlists flat with their SPEF against these budgets and found this slack left
 at each port group in the functional mode:
 
@@ -409,69 +412,69 @@ at each port group in the functional mode:
      - Setup, FF
      - Hold, FF
    * - ``app_`` inputs
-     - 81.5 ps
-     - 74.0 ps
-     - 306.2 ps
-     - 36.4 ps
-   * - ``app_ready``
-     - 255.5 ps
-     - 268.3 ps
-     - 409.7 ps
-     - 134.0 ps
-   * - ``req_`` inputs
      - 106.5 ps
-     - 67.5 ps
-     - 326.1 ps
-     - 23.9 ps
+     - 19.3 ps
+     - 267.2 ps
+     - 9.0 ps
+   * - ``app_ready``
+     - 207.5 ps
+     - 219.9 ps
+     - 362.1 ps
+     - 95.5 ps
+   * - ``req_`` inputs
+     - 90.0 ps
+     - 30.3 ps
+     - 255.6 ps
+     - 17.4 ps
    * - ``req_ready``
-     - 215.0 ps
-     - 280.5 ps
-     - 409.0 ps
-     - 132.7 ps
+     - 190.0 ps
+     - 246.4 ps
+     - 335.8 ps
+     - 117.5 ps
    * - ``str_`` outputs
-     - 163.2 ps
-     - 123.7 ps
-     - 333.4 ps
-     - 54.0 ps
+     - 78.2 ps
+     - 126.5 ps
+     - 244.9 ps
+     - 53.9 ps
    * - ``axi_`` inputs
-     - 498.0 ps
-     - 64.4 ps
-     - 737.4 ps
-     - 18.6 ps
+     - 379.6 ps
+     - 30.5 ps
+     - 582.1 ps
+     - 6.1 ps
    * - ``axi_`` outputs
-     - 686.0 ps
-     - 141.3 ps
-     - 842.6 ps
-     - 62.4 ps
+     - 579.5 ps
+     - 129.1 ps
+     - 686.7 ps
+     - 61.8 ps
    * - ``test_mode``, ``scan_en``, ``scan_in``
-     - 451.4 ps
-     - 82.7 ps
-     - 636.0 ps
-     - 31.3 ps
+     - 402.4 ps
+     - 27.0 ps
+     - 593.4 ps
+     - 16.9 ps
    * - ``scan_out``
-     - 425.1 ps
-     - 161.7 ps
-     - 620.4 ps
-     - 86.3 ps
+     - 381.6 ps
+     - 189.9 ps
+     - 570.1 ps
+     - 81.8 ps
    * - ``rst_n``, ``reg_rst_n`` (bound)
-     - 454.6 ps
+     - 449.3 ps
      -
-     - 475.8 ps
+     - 474.2 ps
      -
 
-Over the whole design the same read-back found setup slack of +14.1 ps at SS,
-+224.5 ps at TT and +306.2 ps at FF, and hold slack of +28.2 ps, +17.8 ps and
-+11.0 ps. Sign-off of run top-21, which times the top by the partition's
-timing models, found setup slack of +63.3 ps, +222.9 ps and +301.5 ps and hold
-slack of +37.0 ps, +23.3 ps and +13.0 ps at SS, TT and FF in the functional
-mode. These figures cover the paths at the SRAMs, which rest on their
+Over the whole design the same read-back found setup slack of +16.1 ps at SS,
++184.8 ps at TT and +244.9 ps at FF, and hold slack of +19.3 ps, +13.6 ps and
++3.7 ps. Sign-off of run top-27, which times the top by the partition's
+timing models, found setup slack of +53.3 ps, +187.1 ps and +242.5 ps and hold
+slack of +24.7 ps, +10.6 ps and +2.7 ps at SS, TT and FF in the functional
+mode at 909 ps. These figures cover the paths at the SRAMs, which rest on their
 typical-only views, so they are estimates. No port path passes an SRAM.
 
 Paths through the block
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Every port is registered inside the block, so no path runs from an input to
-an output. The timing models of run top-21 have no such arc, and the
+an output. The timing models of run top-27 have no such arc, and the
 read-back found none. ``req_ready`` is a register, as the interface
 specification, section Gather request, describes it. It depends on the
 request only through that register, so ``req_valid`` and ``req_layer`` of one
@@ -485,13 +488,13 @@ in that section alone.
 
    * - Path
      - Functional mode
-     - Setup slack, SS (run top-21)
+     - Setup slack, SS (run top-27)
    * - ``req_valid``, ``req_layer[2:0]`` to the ready register
      - 400 ps input delay
-     - 106.5 ps (all ``req_`` inputs)
+     - 90.0 ps (all ``req_`` inputs)
    * - ready register to ``req_ready``
      - 400 ps output delay
-     - 215.0 ps
+     - 190.0 ps
 
 
 Timing models
@@ -567,7 +570,8 @@ four stages of the reset synchronizers.
    * - Functional
      - 0
      - 0
-     - ``clk`` 1.0 GHz, ``reg_clk`` 500 MHz
+     - ``clk`` 1.1 GHz (1.0 GHz by the specification), ``reg_clk`` half of
+       ``clk``
    * - Scan shift
      - 1
      - 1
@@ -576,13 +580,13 @@ four stages of the reset synchronizers.
 ``test_mode`` is static and switches off the chip enable of every SRAM.
 ``scan_en`` drives the test enable of every clock gate, so gated flops shift.
 The longest chain loads in 2,123 cycles, 21.2 us at 100 MHz. The project's
-scan shift check of run top-21 shifted a pattern through all 12 chains in the
+scan shift check of run top-27 shifted a pattern through all 12 chains in the
 routed netlists (23,227 scan flops). The constraints time the functional and
-the shift mode, and a capture cycle (``test_mode`` at 1, ``scan_en`` at 0) has no constraints of
-its own. In the shift mode the open timer passes no rising edge through a
-clock gate (section Hand-off views), so its shift timing covers only the
-7,983 register clock pins without a gate, of 23,175 (run top-21). The shift of the others
-is shown by the simulation alone.
+the shift mode, and a capture cycle (``test_mode`` at 1, ``scan_en`` at 0) has
+no constraints of its own. In the shift mode the open timer passes no rising
+edge through a clock gate (section Hand-off views), so its shift timing covers
+only the 7,983 register clock pins without a gate, of 23,175 (run top-27). The
+shift of the others is shown by the simulation alone.
 
 
 Hand-off views
@@ -640,11 +644,11 @@ delays from the mean clock arrival through a procedure of the sign-off tools. Th
 hand-off copies name instead a register clock pin near that mean as
 ``-reference_pin``, found on the routed top at the slow corner, and set the
 clocks propagated. A comment above each reference gives the mean and the
-pin's own arrival (472.7 ps and 472.7 ps for ``clk``, 545.0 ps and 545.0 ps
-for ``reg_clk``, run top-21). The reference is always a register without a
+pin's own arrival (464.3 ps and 458.6 ps for ``clk``, 513.2 ps and 513.2 ps
+for ``reg_clk``, run top-27). The reference is always a register without a
 clock gate. With ``scan_en`` held at 1 the open timer passes only the falling
 clock edge through a clock gate, so in the shift mode it sees no rising edge
-at the 15,192 register clock pins behind a gate (run top-21), and a budget counted from
+at the 15,192 register clock pins behind a gate (run top-27), and a budget counted from
 one of them would leave the ports untimed. For the same reason the registers
 behind a clock gate are not timed in the shift mode by an open-timer session
 that reads these constraints.
@@ -662,44 +666,37 @@ register, a port group without a timed path, negative slack, or a GDS box
 other than the LEF's.
 ``make top-handoff-readback-bad`` runs it on a copy with the partition's LEF
 in place of the block's and the slow model cut short, and passes only when
-the read-back fails. The read-back record of run top-21 is
+the read-back fails. The read-back record of run top-27 is
 ``runs/handoff_readback.txt``.
 
 
-Release 1.1
+Release 1.2
 -----------
 
-The hand-off views of release 1.1 are written from run top-25, with the
-partition of run part-20. Measured on these layouts:
+The hand-off views of release 1.2 are written from run top-27, with the
+partition of run part-21. Both levels are signed off with ``clk`` at 909 ps,
+and the block's power is taken on the workload at 1.1 GHz.
 
 .. list-table::
    :header-rows: 1
    :widths: 50 25 25
 
    * - Figure
-     - Release 1.0 (top-21)
      - Release 1.1 (top-25)
-   * - Cells placed in the block (``make repair-buffers``)
-     - 119,253
-     - 106,607
-   * - Hold repair cells in the block
-     - 16,161
-     - 1,848
-   * - Sign-off setup and hold slack of the top
-     - +63.3 ps, +13.0 ps
-     - +56.4 ps, +3.5 ps
+     - Release 1.2 (top-27)
+   * - Sign-off setup and hold slack of the top (estimates)
+     - +56.4 ps at 1,000 ps, +3.5 ps
+     - +53.3 ps at 909 ps, +2.7 ps
    * - Block power at the sustained workload (estimate)
-     - 260 mW
-     - 258.6 mW
-   * - Static drop of the top
+     - 258.6 mW at 1.0 GHz
+     - 272.4 mW at 1.1 GHz
+   * - Static drop of the top (estimate)
      - 1.17%
-     - 1.17%
-   * - Chain lengths (``make scan-shift``)
-     - 2,122 or 2,123; 1,561 or 1,562
-     - the same, each chain ordered by clock branch
+     - 1.23%
 
-The scan chains keep their ports and lengths, but their order of flops is
-new: a test program built for release 1.0's chains does not fit release 1.1.
+The scan chains keep their ports and lengths. The layout of run top-27 orders
+each chain again along its new clock tree, so take the order of flops from the
+netlists of release 1.2.
 
 
 Figures and their sources
@@ -716,53 +713,53 @@ be read again. After a new build, take the new value from the same place.
      - Run
      - Source
    * - Outline, pins, obstruction, supply straps
-     - top-21
+     - top-27
      - ``kvc_top.lef`` of the hand-off
    * - GDS cells, layers and bounding box
-     - top-21
+     - top-27
      - read-back, session ``gds``
    * - Supply points, 147 pads
-     - top-21
+     - top-27
      - sign-off configuration of ``kvc_top``, section power
    * - Static drop of the top
-     - top-21
+     - top-27
      - sign-off of ``kvc_top``, check ``ir``
    * - Static drop of a partition
-     - part-15
+     - part-21
      - sign-off of ``kvc_part``, check ``ir``
-   * - Block power, 260 mW
-     - top-21
+   * - Block power, 272.4 mW
+     - top-27
      - sign-off of ``kvc_top``, check ``power``
    * - Mean clock arrival and widest gap at the port registers
-     - top-21
+     - top-27
      - sign-off of ``kvc_top``, check ``clocks``, port skew items
    * - Clock arrival at all register pins of both levels
-     - top-21
+     - top-27
      - read-back, sessions ``netlist_func_slow``, ``_typical``, ``_fast``
    * - Clock pin loads
-     - top-21
+     - top-27
      - read-back, sessions ``model_slow``, ``_typical``, ``_fast``
    * - Port budgets
-     - top-21
+     - top-27
      - ``kvc_top.sdc`` and ``kvc_top_shift.sdc`` of the hand-off
    * - Port slack and whole-design slack
-     - top-21
+     - top-27
      - read-back, sessions ``netlist_func_slow``, ``_typical`` and ``_fast``
    * - Sign-off slack at each corner
-     - top-21
+     - top-27
      - sign-off of ``kvc_top``, check ``slack``
    * - Paths through the block
-     - top-21
+     - top-27
      - read-back, sessions ``model_slow``, ``_typical``, ``_fast``
    * - Chain lengths and the shift of all chains
-     - top-21
+     - top-27
      - ``make scan-shift``
    * - Register clock pins without a rising edge in the shift mode
-     - top-21
+     - top-27
      - read-back, session ``netlist_shift_slow``
    * - Reference pins of the hand-off constraints
-     - top-21
+     - top-27
      - comments in ``kvc_top.sdc`` and ``kvc_top_shift.sdc`` of the hand-off
    * - Picture of the routed top
-     - top-25
+     - top-27
      - ``make top-routed-picture``, then ``make pictures``, ``runs/kvc_top_routed.png``
