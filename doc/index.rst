@@ -2,7 +2,8 @@ Diphda-KVC
 ==========
 
 Diphda-KVC is the sliding-window KV-cache ring of an LLM decode accelerator,
-built in ASAP7 at 1.0 GHz as four copies of one partition and a top level.
+built in ASAP7 as four copies of one partition and a top level for a core
+clock of 1.0 GHz, and signed off at a 1.1 GHz speed grade.
 These documents describe it:
 
 - Diphda-KVC specification, with the floorplan and the clocking
