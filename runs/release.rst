@@ -1,3 +1,170 @@
+Release 1.2
+===========
+
+Release 1.2 of Diphda-KVC, the 1.1 GHz speed grade, is commit f773240, tagged
+``v1.2``. It has the RTL and bench of release 1.0, and constraints and flow
+for a core clock of 909 ps (``runs/speed_grade.rst``). This section gives its
+release build; releases 1.1 and 1.0 follow below. To build any of them, check
+out its commit (f773240, 01f66b3 or dd022f1) in a fresh clone with no build
+folder and run ``make release``.
+
+
+The build
+---------
+
+A fresh clone of commit f773240, placed where sign-off's ``lock`` check
+compares the locked limits, bench and cases included, with no build folder,
+ran ``make release`` once, without an edit, on 2026-12-24 from 04:32:02 to
+05:50:37 (79 minutes, 15 cores, 47 GB), and no step failed. Signoff
+version 1.6d. For its first minutes, sign-off's power check of the
+development layouts at 1,000 ps ran on the same machine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 12
+
+   * - Step
+     - From
+     - Minutes
+   * - Partition: synthesis to GDS, views, picture
+     - 04:32:02
+     - 12.0
+   * - Partition: whole sign-off
+     - 04:44:00
+     - 10.2
+   * - Top: partition views, synthesis to GDS, hand-off views
+     - 04:54:11
+     - 6.0
+   * - Top: whole sign-off
+     - 05:00:12
+     - 14.7
+   * - ``make checks``
+     - 05:14:57
+     - 10.1
+   * - Partition: sign-off with ``--release``
+     - 05:25:05
+     - 9.8
+   * - Top: sign-off with ``--release``
+     - 05:34:56
+     - 15.7
+
+The times come from the build's stage stamps and the sign-off folders' last
+files. After the build, ``git status`` in the clone showed no changed file.
+
+
+Verdicts and figures
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - Verdict
+   * - ``kvc_part``, whole sign-off
+     - SIGNOFF PASS: 29 passed (``lock``, ``goals`` and ``record``
+       included, the recorded figures of part-21 reproduced); not
+       applicable: frozen, antenna, rebuilt, levels, faults
+   * - ``kvc_top``, whole sign-off
+     - SIGNOFF PASS: 30 passed (``lock``, ``levels``, ``goals`` and
+       ``record`` included, the recorded figures of top-27 reproduced); not
+       applicable: frozen, antenna, rebuilt, faults
+   * - ``make checks``
+     - PASS: SLVT share (6.68%), outline, channels and cell count (107,608,
+       at most 108,700), bus plan, scan shift of all 12 chains, hold cells
+       (2,519 in the block, at most 3,700), flat timing at SS and FF in both
+       modes (setup at least 0 at 909 ps, every partition's minimum input
+       budgets at FF with no exemption)
+   * - ``kvc_part``, ``--release``
+     - SIGNOFF PASS: 29 passed, nothing open, nothing left unrun
+   * - ``kvc_top``, ``--release``
+     - SIGNOFF PASS: 30 passed, nothing open, nothing left unrun
+
+``tb/pending``, the bench's locked list, holds its one locked row and no
+other. The goals of release 1.2 passed: setup slack at least 0 at 909 ps at
+both levels, at most 63.3 mW a partition and 297 mW the block at 1.1 GHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Figure
+     - ``kvc_part`` 1.1
+     - ``kvc_part`` 1.2
+     - ``kvc_top`` 1.1
+     - ``kvc_top`` 1.2
+   * - Period signed off
+     - 1,000 ps
+     - 909 ps
+     - 1,000 ps
+     - 909 ps
+   * - Setup slack, worst corner (SS)
+     - +16.8 ps
+     - +20.2 ps
+     - +56.4 ps
+     - +53.3 ps
+   * - Setup slack at 1,000 ps (timing runs, not sign-off)
+     - +16.8 ps
+     - +111.2 ps
+     - +56.4 ps
+     - +144.4 ps
+   * - Hold slack, worst corner (FF)
+     - +4.2 ps
+     - +3.6 ps
+     - +3.5 ps
+     - +2.7 ps
+   * - Static IR drop
+     - 0.31%
+     - 0.36%
+     - 1.17%
+     - 1.23%
+   * - Power (estimate, typical-only SRAM views)
+     - 55.0 mW at 1.0 GHz
+     - 58.0 mW at 1.1 GHz, 55.0 mW at 1.0 GHz
+     - 258.6 mW (block) at 1.0 GHz
+     - 272.4 mW (block) at 1.1 GHz, 258.4 mW at 1.0 GHz
+   * - Placed cells (synthesized)
+     - 20,573 (14,620)
+     - 20,725 (14,557)
+     - 24,315 (18,841)
+     - 24,708 (18,815)
+   * - SLVT cells
+     - 0
+     - 1,780 (8.6%)
+     - 0
+     - 69 (0.3%; 6.7% of the block)
+   * - Hold repair cells
+     - 244
+     - 288
+     - 872 (1,848 in the block)
+     - 1,367 (2,519 in the block)
+   * - Gather latency, token spacing, unexplained gaps
+     - 16, 4, 0
+     - 16, 4, 0
+     - 16, 4, 0
+     - 16, 4, 0
+
+Every figure of release 1.2 is the same in the whole sign-off and in the
+``--release`` run of its level, and equals the one recorded in
+``runs/signoff.csv`` for runs part-21 and top-27. Mutants and coverage are
+those of release 1.0 (partition 93% and 80%, 100% lines and branches; top 90%
+and 100%, 99.3% and 99.1%). Flat timing of this build at 909 ps: setup at SS
++28.4 ps functional and +449.7 ps shift; hold at FF +2.7 ps in both modes and
+at SS +22.1 ps. The least arrivals at ``u_part3`` at FF are 26.0 ps after its
+mean clock on the append inputs and 1.3 ps after it on the notify inputs
+(budgets 20 and 0 ps).
+
+
+Exit criteria
+-------------
+
+From this build: both levels' whole sign-off and ``--release`` sign-off ended
+SIGNOFF PASS with nothing open at 909 ps, every project check passed, and the
+recorded figures of part-21 and top-27 were reproduced. A layout that meets
+909 ps meets the specification's 1.0 GHz as well. Open and weak items are
+those of the README and of the record of the speed grade.
+
+
 Release 1.1
 ===========
 
@@ -150,8 +317,8 @@ ended SIGNOFF PASS with nothing open, every project check passed, and the
 recorded figures of part-20 and top-25 were reproduced. Open and weak items
 are those of the README and of the record of the hold repair recovery; the
 chief one is that ``u_part3``'s append and notify inputs are not held to the
-partition's minimum input delays. Release 1.0 stays buildable from its tag: on this machine a
-checkout of ``v1.0`` ran ``make part-views top-all`` and placed the same
+partition's minimum input delays. Release 1.0 stays buildable from its commit, dd022f1 (tag
+``v1.0``): on this machine a checkout of that commit ran ``make part-views top-all`` and placed the same
 23,095 and 26,873 cells as part-17 and top-21 (its sign-off was not run
 again), and ``signoff lock`` passes on it.
 

@@ -53,3 +53,5 @@ v1.1-top,kvc_top,release sign-off,0.056,0.000,0.003,0,0,4028,release build of co
 part-21,kvc_part,sign-off,0.020,0.000,0.004,,0,3193,first layout at 909 ps (1.1 GHz): synthesis at high effort without SLVT; SLVT in timing repair only; views hold the bus inputs to their minimum input delays; a first pass stopped at fill without SLVT fillers (DPL-0050); global route +9.5 ps; 1780 SLVT cells; 288 hold cells; 20725 cells; 58.0 mW at 1.1 GHz; SIGNOFF PASS; recorded
 top-26,kvc_top,sign-off,0.049,0.000,0.001,0,0,4054,first top at 909 ps on part-21's views: notify inputs held to the partition's minimum delay (no cell needed); lead window 42 ps; 69 SLVT cells; 1225 hold cells (529 into u_part3); 24566 cells; block 107466 cells and 2377 hold cells; 272.4 mW at 1.1 GHz; flat +28.4 ps SS; SIGNOFF PASS; recorded; make flat-timing FAIL at FF: u_part3 append inputs 18.4 ps after its mean clock (budget 20) and notify inputs -7.2 ps (budget 0)
 top-27,kvc_top,sign-off,0.053,0.000,0.003,0,0,4063,top-26's flow on part-21's views with a 5 ps guard on their hold floors; the routed repair holds the notify inputs again (1 delay cell on u_part3's notify_in_last_wait); 1367 hold cells (658 into u_part3); 24708 cells; block 107608 cells and 2519 hold cells; 272.4 mW at 1.1 GHz; SIGNOFF PASS; recorded
+v1.2-part,kvc_part,release sign-off,0.020,0.000,0.004,,0,3193,release build of commit f773240 (tag v1.2): make release from a fresh clone in 79 minutes; whole and --release sign-off SIGNOFF PASS at 909 ps; figures equal part-21
+v1.2-top,kvc_top,release sign-off,0.053,0.000,0.003,0,0,4063,release build of commit f773240 (tag v1.2): make release from a fresh clone; whole and --release sign-off SIGNOFF PASS at 909 ps; figures equal top-27; flat and all project checks PASS

@@ -5,45 +5,46 @@ keeps one KV head's rolling key and value windows for up to eight
 local-attention layers, takes appends from the projection unit on its west
 edge and streams a layer's window to the attention engine on its east edge,
 with every key re-rotated to the layer's current offset and the layer's sink
-tokens last. It is built in ASAP7 at 1.0 GHz as four copies of one hardened
-partition (`kvc_part`) and a top level (`kvc_top`), 37 SRAMs in all.
+tokens last. It is built in ASAP7 as four copies of one hardened partition
+(`kvc_part`) and a top level (`kvc_top`), 37 SRAMs in all, for the
+specification's core clock of 1.0 GHz, and signed off at a 1.1 GHz speed
+grade (909 ps) that the same layout meets.
 
 ![Top level, routed, with its units in colour](runs/kvc_top_routed.png)
 
 ## Status
 
-Release 1.1 of Diphda-KVC, the hold repair recovery, is commit 01f66b3,
-tagged `v1.1`; its figures below come from the development build of runs
-part-20 and top-25, which its release build reproduced, and the release record
-`runs/release.rst` gives them beside release 1.0's. The RTL is that of release 1.0 (commit 4e3b43b);
-constraints and flow changed. The block places 106,607 cells, 1,848 of them
-hold repair cells, where release 1.0 (commit dd022f1, tag `v1.0`) placed
-119,253 with 16,161: the partition's bus inputs have minimum input delays from
-the flat timing of release 1.0, the scan chains are ordered by clock branch
-after the tree, hold repair takes the kit's delay cells, pads no end that
-meets its margin, and works to margins from what sign-off needs
-(`runs/hold_recovery.rst`). In the development build both levels' whole
-sign-off ended SIGNOFF PASS with `--record` (runs part-20 and top-25 in
-`runs/signoff.csv`). The project's checks passed there: flat timing across
-both levels with extracted parasitics at SS and FF in both modes on top-25,
-with the partitions' minimum input delays held to the flat design except at
-`u_part3`'s append and notify inputs (see below), and the hold cell count on
-top-25; the SLVT share, the outline, channels and cell count, the bus plan
-station for station and the scan shift through all 12 chains ran on top-24,
-the layout before the last partition change. A fresh clone of 01f66b3 with no
-build folder then ran `make release` without an edit in 71 minutes: both
-levels' whole sign-off ended SIGNOFF PASS (the partition's 27 and the top's
-29 recorded figures reproduced, the goals of release 1.1 met), every project
-check passed on the release layouts (SLVT, outline, bus plan, scan shift of
-all 12 chains, hold cells, flat timing), and each level's sign-off with
+Release 1.2 of Diphda-KVC, the 1.1 GHz speed grade, is commit f773240
+(tag `v1.2`). Its figures below come from the development build of runs
+part-21 and top-27, which its release build reproduced; the release record
+`runs/release.rst` gives them beside those of release 1.1, and the record of
+the speed grade (`runs/speed_grade.rst`) gives the failing paths of release
+1.1 at 909 ps, their causes and fixes. The RTL is that of release 1.0 (commit
+4e3b43b). Constraints and flow changed: the functional mode's period is
+909 ps (register clock 1,818 ps), synthesis runs at high effort, timing repair
+takes SLVT cells on failing paths only (6.7% of the block's cells), and the
+partition's timing views hold every bus input to the partition's minimum input
+delays, so that all four placements keep the bus plan's budgets. In the
+development build both levels' whole sign-off ended SIGNOFF PASS with
+`--record` (runs part-21 and top-27 in `runs/signoff.csv`), and every project
+check passed on top-27: flat timing at SS and FF in both modes with the
+minimum input budgets held at every partition, the SLVT share, the outline
+and cell count, the bus plan station for station, the scan shift through all
+12 chains and the hold cell count. A fresh clone of f773240 with no build
+folder then ran `make release` without an edit in 79 minutes: both levels'
+whole sign-off ended SIGNOFF PASS (the partition's 27 and the top's 29
+recorded figures reproduced, the goals of release 1.2 met), every project
+check passed on the release layouts, and each level's sign-off with
 `--release` ended SIGNOFF PASS with nothing open. The clone had no changed
-file afterwards. Later commits change only documents and run records. `tb/pending`, the
-bench's locked list of open items, lists none.
+file afterwards. Later commits change only documents and run records. `tb/pending`, the bench's
+locked list of open items, lists none.
 
-Release 1.0 stays buildable from its tag: `git clone` the repository,
-`git checkout v1.0` in a folder with no build folder, and run `make release`
-there. `signoff lock` on such a checkout of `v1.0` passes against the limits
-locked today (32 files, and no pending row off the locked list).
+Each release is named by its commit, since tags do not travel with every copy
+of the repository: release 1.0 is commit dd022f1 (tag `v1.0`), release 1.1 is
+commit 01f66b3 (tag `v1.1`) and release 1.2 is commit f773240 (tag `v1.2`).
+To build one, `git clone` the repository, `git checkout` its commit in a
+folder with no build folder, and run `make release` there. Releases 1.0 and
+1.1 are signed off at 1.0 GHz.
 
 Since the first full pass, an evicting append no longer holds the gathers of
 other layers (design review D1). The workload run fails any gap between
@@ -53,24 +54,29 @@ commit 260106b had 33 gaps of up to 78 cycles. RTL freeze was declared with
 that commit; the two RTL changes after it, commits 5e85c24 and 4e3b43b, name
 their reasons (the failing gap check, and a failing case of the evict run
 from the protocol model). The top's repair buffers were cut at their cause,
-from 34,761 placed top cells to 26,873 (`runs/kvc_top_repair.rst`).
+from 34,761 placed top cells to 26,873 (`runs/kvc_top_repair.rst`), and the
+hold repair cells from 16,161 to 1,848 in release 1.1
+(`runs/hold_recovery.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner (SS, 0.63 V, 100 C, 5% OCV) | 1.0 GHz, setup slack >= 0 | partition +16.8 ps; top +56.4 ps; flat +29.0 ps | sign-off part-20 and top-25; flat timing of top-25 |
-| hold, fast corner | >= 0 | partition +4.2 ps; top +3.5 ps; flat +2.1 ps | same runs |
-| scan shift, 100 MHz | setup and hold >= 0 | flat setup +449.5 ps, hold +3.5 ps; 12 chains shift | flat timing and scan shift check of top-25 |
-| gather latency | at most 18 cycles | 16 cycles, RTL and both netlists | bench run workload; sign-off `gatesim` of top-25 |
+| core clock, slow corner (SS, 0.63 V, 100 C, 5% OCV) | 1.0 GHz, setup slack >= 0 | partition +111.2 ps; top +144.4 ps; flat +119.4 ps | part-21 and top-27 timed at 1,000 ps on their sign-off parasitics (`runs/speed_grade.rst`) |
+| speed grade of release 1.2, slow corner | 1.1 GHz (909 ps), setup slack >= 0 (the project's target) | partition +20.2 ps; top +53.3 ps; flat +28.4 ps | sign-off part-21 and top-27; flat timing of top-27 |
+| hold, fast corner | >= 0 | partition +3.6 ps; top +2.7 ps; flat +2.7 ps | same runs |
+| partition budgets | minimum input delays held at all four placements | held at FF: u_part3 append +26.0 ps, notify +1.3 ps after its mean clock (budgets 20 and 0 ps) | flat timing of top-27 |
+| scan shift, 100 MHz | setup and hold >= 0 | flat setup +449.7 ps, hold +2.7 ps; 12 chains shift | flat timing and scan shift check of top-27 |
+| gather latency | at most 18 cycles | 16 cycles, RTL and both netlists | bench run workload; sign-off `gatesim` of top-27 |
 | token spacing | 16/N cycles with N = 4, no gaps | 4 cycles; no unexplained gap between gathers (`gather_gap_cycles 0`), RTL and both netlists | same runs |
 | append visible to gathers | from t+6 | from t+0 (t+6 for a sink) | bench runs workload and sinks |
 | coefficient rewrite | at most 80 cycles | 68 to 76 cycles | plan, section Latency, rewrite and visibility; pipeline model |
 | rotators per partition | 2 to 4 | 4 | RTL |
-| cells | about 104,000 placed; estimates 22,000 a partition and 16,000 top | 106,607: partition 20,573 (14,620 synthesized), top 24,315 (18,841 synthesized); hold repair cells 1,848 (release 1.0: 16,161) | `make repair-buffers` on part-20 and top-25 |
-| partition utilization | 54% at the start | 54.0% at the start, 58.3% routed | partition floorplan, sign-off `placement` of part-20 |
-| outline | near 3:1, west to east; channels at most 12 um; at most 24,952 um2 and 160,150 um2 | partition 118.476 x 210.6 um, 24,951 um2; top 692.928 x 231.12 um, 160,150 um2, 3.0:1; channels 11.988 um | sign-off `goals`, outline check of top-25 |
-| SLVT share | at most 32% of cells | 0% | SLVT check of the routed layouts |
-| static IR drop | 1% partition, 2% top | 0.31% partition, 1.17% top | sign-off `ir` of part-20 and top-25 |
-| power at the sustained workload (estimate) | no higher than release 1.0: 55.5 mW a partition, 260.4 mW the block | 55.0 mW a partition, 258.6 mW the block | sign-off `power` of part-20 and top-25 |
+| cells | about 104,000 placed; at most 108,700 (the project's target) | 107,608: partition 20,725 (14,557 synthesized), top 24,708 (18,815 synthesized) | `make repair-buffers` and outline check on part-21 and top-27 |
+| hold repair cells | at most 3,700 (the project's target) | 2,519: 288 a partition, 1,367 in the top | `make check-hold-cells` on part-21 and top-27 |
+| partition utilization | 54% at the start | 54.0% at the start, 58.2% routed | partition floorplan, sign-off `placement` of part-21 |
+| outline | near 3:1, west to east; channels at most 12 um; at most 24,952 um2 and 160,150 um2 | partition 118.476 x 210.6 um, 24,951 um2; top 692.928 x 231.12 um, 160,150 um2, 3.0:1; channels 11.988 um | sign-off `goals`, outline check of top-27 |
+| SLVT share | at most 32% of cells | 6.7% of the block: partition 8.6%, top 0.3% | SLVT check of the routed layouts |
+| static IR drop | 1% partition, 2% top | 0.36% partition, 1.23% top | sign-off `ir` of part-21 and top-27 |
+| power at the sustained workload (estimate) | at 1.1 GHz at most 63.3 mW a partition and 297 mW the block (the project's target) | 58.0 mW a partition, 272.4 mW the block; at 1.0 GHz 55.0 mW and 258.4 mW (release 1.1: 55.0 mW and 258.6 mW) | sign-off `power` of part-21 and top-27; at 1.0 GHz `runs/speed_grade.rst` |
 | mutants | 85% of 30, 70% of 20 control | top 90% and 100%; partition 93% and 80% | sign-off `mutants` |
 | line and branch coverage | 90% | top 99.3% and 99.1%; partition 100% | sign-off `coverage` |
 | protocol models | pass in under 5 minutes each | pass, 162 s and 48 s | `make model` |
@@ -95,23 +101,21 @@ What was not checked, or only in part:
   ports (idle or extra SRAM reads that nobody captures, registers loaded on the
   falling edge with values that change only at rising edges, a count used only
   by the wrap-hazard guard); they stay listed in the sign-off reports.
-- The partition's minimum input delays hold at `u_part0` to `u_part2`, but
-  not at `u_part3`, whose append and notify inputs come from the top's
-  ingress registers: they change up to 17.4 ps before its mean clock arrival
-  at FF (budgets 20 and 0 ps). Hold is met there end by end in the flat
-  timing, and `make flat-timing` lists the two buses as not held to their
-  budgets (the bus plan, section Minimum input delays).
 - No crosstalk analysis: sign-off times none and no limit asks for one. The
-  flow no longer pads hold against coupling; its hold margins (2 ps on the
-  partition's routes, 4 ps at the top) stand in.
-- The block places 106,607 cells, 2% over the estimate of about 104,000 (see
-  the plan, section Cell counts). The top keeps 610 hold cells on its append
-  port inputs, whose minimum delay of 0 the specification fixes, and 97 on
-  the ingress outputs into `u_part3`, which meet that partition's minimum
-  input delay.
-- The integration guide's figures come from run top-21 of release 1.0, except
-  where it names top-25; the interface, outline, pins, budgets and clocking
-  are those of release 1.1 too.
+  flow does not pad hold against coupling; its hold margins (2 ps on the
+  partition's routes, 4 ps at the top) stand in, and the top's hold slack at
+  FF is +2.7 ps.
+- The setup slack at 1.0 GHz comes from timing runs of the sign-off
+  databases and parasitics with the period changed, and the power at 1.0 GHz
+  from sign-off's power check on a copy of the project with the period
+  changed; no whole sign-off ran at 1.0 GHz.
+- The block places 107,608 cells, 3% over the estimate of about 104,000 (see
+  the plan, section Cell counts). The top keeps 609 hold cells on its append
+  port inputs, whose minimum delay of 0 the specification fixes, and 658 on
+  the ingress outputs into `u_part3`, which hold that partition's minimum
+  input delays.
+- The scan chains keep their ports and lengths, but the flops' order follows
+  the new clock trees, so a test program must be generated for this layout.
 
 ## Using the repository
 
