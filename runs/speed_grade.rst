@@ -274,7 +274,9 @@ block at 1.0 GHz is the top's own 38.3 mW plus four times the partition's
 At the same clock the new layout draws what release 1.1 drew: the 1,780 SLVT
 cells of a partition add 0.011 mW of leakage. The 10% faster clock adds
 2.96 mW a partition (internal 2.56, switching 0.40, leakage 0) and 14.0 mW to
-the block (5.4%), well within the targets of 63.3 mW and 297 mW. The top's
+the block, 5.4% (internal 12.1, switching 1.9, leakage 0: the top's own cells
+add 1.84 mW internal and 0.30 mW switching), well within the targets of
+63.3 mW and 297 mW. The top's
 own figure for release 1.1 is its block power less four partitions.
 
 
