@@ -53,14 +53,14 @@ PART_ENV = PART_BUILD=$(PART_BUILD) PART_REPORTS=$(PART_REPORTS) PART_THREADS=$(
   PART_SDC=$(abspath constraints/$(PART).sdc)
 PART_LAYPNR = $(PART_PIN) laypnr -threads $(PART_THREADS) -exit
 
-# Keys: a stage runs again when the hash of its inputs' content changes, not their dates.
+# Keys: a stage runs again when the hash of its inputs' content changes, not their dates or paths.
 # Each key file is rewritten only when its hash differs, so make sees a change only then.
 # The inputs are prerequisites too, so that an upstream key is brought up to date first and a
 # missing input stops the build.
 define part_key
 $(PART_STAMPS)/$(1).key: $(2) FORCE
 	@mkdir -p $(PART_STAMPS)
-	@sha256sum $(2) > $$@.new && echo '$(3)' >> $$@.new
+	@set -o pipefail ; sha256sum $(2) | cut -d ' ' -f 1 > $$@.new && echo '$(3)' >> $$@.new
 	@if cmp -s $$@.new $$@ ; then rm $$@.new ; else mv $$@.new $$@ ; echo "$(1): inputs changed" ; fi
 endef
 

@@ -57,12 +57,12 @@ top_view = PLATFORM_DIR=$(TOP_PLATFORM) TOP_PART_DB=$(TOP_VIEWS)/kvc_part_placed
   TOP_VIEW_CORNER=$(1) TOP_VIEW_LIB=$(TOP_VIEWS)/kvc_part_$(1).lib \
   TOP_VIEW_LIBS="$(2) $(TOP_PLATFORM)/lib/NLDM/fakeram_256x128.lib"
 
-# Keys: a stage runs again when the hash of its inputs' content changes, not their dates. Each key
+# Keys: a stage runs again when the hash of its inputs' content changes, not their dates or paths. Each key
 # file is rewritten only when its hash differs, so make sees a change only then.
 define top_key
 $(TOP_STAMPS)/$(1).key: $(2) FORCE
 	@mkdir -p $(TOP_STAMPS)
-	@sha256sum $(2) > $$@.new && echo '$(3)' >> $$@.new
+	@set -o pipefail ; sha256sum $(2) | cut -d ' ' -f 1 > $$@.new && echo '$(3)' >> $$@.new
 	@if cmp -s $$@.new $$@ ; then rm $$@.new ; else mv $$@.new $$@ ; echo "top $(1): inputs changed" ; fi
 endef
 
