@@ -410,8 +410,9 @@ value after a core reset. A register-port reset alone changes no register.
    * - 0x000
      - ID
      - RO
-     - 0x4B564301
-     - [31:0] block identifier.
+     - 0x4B564302
+     - [31:0] block identifier, [7:0] the revision. Revision 1
+       (0x4B564301) is releases 1.0 to 1.2, revision 2 is release 1.3.
    * - 0x004
      - STATUS
      - RO
@@ -419,6 +420,14 @@ value after a core reset. A register-port reset alone changes no register.
      - [0] a clear or disable is pending or running, [1] an evicting append
        waits for or runs its coefficient rewrite, [15:8] enabled layers, bit
        8+L for layer L.
+   * - 0x008
+     - DROPPED
+     - RW1C
+     - 0
+     - [7:0] bit L is set when a token of layer L is dropped because the
+       layer is disabled. Writing 1 to a bit clears it, writing 0 leaves it,
+       and only ``axi_wstrb[0]`` is used. From revision 2. In revision 1 the
+       address is not in the map.
    * - 0x100 + 16L
      - LAYER_BASE
      - RW
@@ -484,6 +493,18 @@ value after a core reset. A register-port reset alone changes no register.
      -
      - [31:0] bits 63:32 of row TABLE_ADDR, read from the table at this
        access. Then TABLE_ADDR is incremented modulo 256.
+
+DROPPED records the tokens that the first rule of section Append drops. For
+such a token whose beat 3 is accepted in cycle t, bit L is set at the end of
+cycle t+2 and reads as 1 from cycle t+3. An access to DROPPED is performed in
+the core in one cycle, and when no other transaction is ahead of it, an access
+whose address (for a write, address and data) is accepted in cycle a, at the
+``reg_clk`` edge that ends ``clk`` cycle a, is performed in cycle a+3. A read
+returns the bits as they are in that cycle and a write takes effect at its
+end. A read accepted in cycle t or later therefore sees the drop, and one
+accepted in cycle t-1 or earlier does not. A clear or disable of the layer
+and the other layers' drops leave the bit as it is. Only a write of 1 and a
+core reset clear it.
 
 The response to a LAYER_CTRL write comes when the ring controller has taken
 the request, before the clear has finished. LAYER_CTRL bit 0 tells you when it
@@ -633,6 +654,13 @@ Where requests meet
      - A stream in progress is cut without ``str_last``. A token not fully
        committed is lost. After the reset the ingress discards beats until
        one with ``app_first`` at 1.
+   * - Drop of layer L and a DROPPED write that clears bit L (from revision 2)
+     - The write clears the bit at the end of the cycle in which it is
+       performed, and a drop sets it at the end of cycle t+2. When both fall
+       in the same cycle, which is a write accepted in cycle t-1, bit L stays
+       set, so no drop is lost. A write performed earlier is followed by the
+       drop and leaves the bit set too. A write performed in cycle t+3 or
+       later clears the bit that the drop set.
    * - Register read of layer state and an append
      - The value is the one in the cycle in which the core performs the read.
        Its order against an append is free.

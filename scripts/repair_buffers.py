@@ -27,6 +27,7 @@ FLOW_CELLS = [
     (r"(reg_)?clk_(trunk|tap|delay|raise)_\w+", "clock", "clock tree"),
     (r"(sram|bank)_clock_(buffer|trunk_buffer)\S*", "clock", "clock tree"),
     (r"feed_(tap_)?buffer_\w+", "feedthrough", "feedthrough"),
+    (r"eco_\w+", "eco", "functional ECO"),
 ]
 FLOW_PATTERNS = [(re.compile(pattern + "$"), origin, cause) for pattern, origin, cause in FLOW_CELLS]
 CAUSES = ["hold", "slew", "wire length", "setup", "setup, new logic", "port", "clock tree"]
@@ -421,7 +422,8 @@ def main():
     layout = parser.add_mutually_exclusive_group(required=True)
     layout.add_argument("--def", dest="def_file", help="routed or placed DEF of the level")
     layout.add_argument("--verilog", help="netlist of the level")
-    parser.add_argument("--synth", required=True, help="synthesized netlist of the level")
+    parser.add_argument("--synth", nargs="+", required=True,
+                        help="synthesized netlist of the level; for an ECO, the start's and the patched RTL's")
     parser.add_argument("--lef", nargs="+", required=True, help="LEFs of every cell and macro")
     parser.add_argument("--out", help="file for the tables")
     arguments = parser.parse_args()
@@ -435,7 +437,9 @@ def main():
             read_def(arguments.def_file, design)
         else:
             read_verilog(arguments.verilog, design, arguments.level)
-        synthesized = synthesized_names(arguments.synth, arguments.level)
+        synthesized = set()
+        for path in arguments.synth:
+            synthesized |= set(synthesized_names(path, arguments.level))
         print(f"repair_buffers: {arguments.level} from {source}, {len(design.cells)} instances, "
               f"{len(design.net_pins)} nets, {len(synthesized)} synthesized cells")
 
@@ -458,7 +462,7 @@ def main():
 
     # Write the cells by origin, then the flow's cells by net class and cause
     logic = sum(count for origin, count in origins.items() if origin not in ("macro", "physical"))
-    census = [(origin, origins[origin]) for origin in ("synthesized", "tie", "feedthrough", "port", "clock", "repair")]
+    census = [(origin, origins[origin]) for origin in ("synthesized", "eco", "tie", "feedthrough", "port", "clock", "repair")]
     census.append(("cells in all", logic))
     causes = [cause for cause in CAUSES if any(cause in row for row in counts.values())]
     rows = [[name] + [counts[name][cause] for cause in causes] + [sum(counts[name].values())]
