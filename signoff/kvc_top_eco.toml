@@ -43,15 +43,7 @@ module = "kvc_axi_slave"
 reason = "unchanged since release 1.2"
 
 [[mutants.keep]]
-module = "kvc_bank_store"
-reason = "unchanged since release 1.2"
-
-[[mutants.keep]]
 module = "kvc_clock_gate"
-reason = "unchanged since release 1.2"
-
-[[mutants.keep]]
-module = "kvc_coef_regs"
 reason = "unchanged since release 1.2"
 
 [[mutants.keep]]
@@ -83,31 +75,7 @@ module = "kvc_reset_sync"
 reason = "unchanged since release 1.2"
 
 [[mutants.keep]]
-module = "kvc_rotator"
-reason = "unchanged since release 1.2"
-
-[[mutants.keep]]
 module = "kvc_sink_store"
-reason = "unchanged since release 1.2"
-
-[[mutants.keep]]
-module = "kvc_sram_256x128"
-reason = "unchanged since release 1.2"
-
-[[mutants.keep]]
-module = "kvc_sram_256x256"
-reason = "unchanged since release 1.2"
-
-[[mutants.keep]]
-module = "kvc_sram_256x64"
-reason = "unchanged since release 1.2"
-
-[[mutants.keep]]
-module = "kvc_sram_64x256"
-reason = "unchanged since release 1.2"
-
-[[mutants.keep]]
-module = "kvc_sync_cell"
 reason = "unchanged since release 1.2"
 
 [[mutants.keep]]
