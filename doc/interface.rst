@@ -285,6 +285,10 @@ Values pass unchanged.
    been released and its beat 3 is not yet written into the sink store.
 6. A layer clear or disable of any layer is pending or running.
 
+Rule 4 holds for window tokens alone. A token that is dropped has no bank
+write, so it holds no gather of its layer, and a sink token holds gathers by
+rule 5.
+
 ``req_ready`` comes from a register. While rule 4 holds for some layer, it
 is 1 only for a request that you presented in the cycle before, was not
 accepted then and names a layer that rule 4 does not hold, so a request of

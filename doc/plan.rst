@@ -25,6 +25,14 @@ The only input that differs between copies is ``part_id``, tied at the top. The
 specification's core clock is 1.0 GHz. The layout is signed off at a speed
 grade of 1.1 GHz (909 ps), which it meets together with 1.0 GHz.
 
+Release 1.3 (revision 2 of the register map) adds the DROPPED register, a
+sticky record of the tokens that the ingress drops for a disabled layer, and
+reads revision 2 in the ID register. It is made as an ECO of release 1.2's
+routed top, which keeps the ports, pins, outline, partitions, budgets and the
+placement of every cell. The register is specified in the interface
+specification, sections Register map and Where requests meet, and the ECO is
+described in its run record.
+
 The top holds the append ingress in a narrow west region. An east region holds
 the ring controller, the phase engine, the sink store, the output assembly,
 the register file and the AXI slave. The ring controller keeps each layer's
@@ -1255,6 +1263,11 @@ in the top (6.7% of the block's cells, at most 32%), and 658 hold cells on
 the ingress outputs into ``u_part3``, which now meet that partition's minimum
 input delays (the record of the 1.1 GHz speed grade). Fill grew with the SLVT
 fillers, which the placer sets beside SLVT cells.
+
+The ECO of release 1.3 adds 88 cells to the top and moves or removes none:
+77 gates, the nine flops of DROPPED and its address hit, one inverter that
+keeps the parity of the scan chain that takes them, and one tie cell. The top
+then places 24,796 cells and the block 107,696.
 
 Latency, rewrite and visibility
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
