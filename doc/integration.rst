@@ -13,7 +13,9 @@ signed off with ``clk`` at 909 ps (a 1.1 GHz speed grade), and from the
 hand-off views of run top-27. The same layout meets the specification's
 1.0 GHz. Run top-27 is the top-level layout, built with the partitions of run
 part-21. Release 1.2 changes no port, pin, outline or budget of the block, and
-the section Release 1.2 compares it with release 1.1. The last section lists
+the section Release 1.2 compares it with release 1.1. Release 1.3 adds a
+register by an ECO of that layout and keeps every pin, budget and outline;
+its section gives what changed and where its views are. The last section lists
 every figure with the run and the file or command that gave it, so that you
 can check them against a later build. Timing and power that rest on an SRAM
 use the macros' typical-only views (with a 10% timing derate) and are
@@ -557,7 +559,8 @@ four stages of the reset synchronizers.
      - 111.3 to 113.0
    * - 8 to 11
      - ``scan_in[11:8]``, ``scan_out[11:8]`` (top)
-     - 1,561, 1,562, 1,562 and 1,562
+     - 1,561, 1,562, 1,562 and 1,562 (release 1.3: 1,570, 1,562, 1,562 and
+       1,562)
      - 575.9 to 583.2
 
 .. list-table::
@@ -697,6 +700,51 @@ and the block's power is taken on the workload at 1.1 GHz.
 The scan chains keep their ports and lengths. The layout of run top-27 orders
 each chain again along its new clock tree, so take the order of flops from the
 netlists of release 1.2.
+
+
+Release 1.3
+-----------
+
+Release 1.3 adds the DROPPED register at 0x008 and reads revision 2 in the
+ID register (0x4B564302). Software can tell the two releases apart by the ID's
+bits 7:0. The register is described in the interface specification, sections
+Register map and Where requests meet. The block is release 1.2's layout
+changed by an ECO (run eco-01): 88 cells were added to the top, and no cell
+was moved or removed. Ports, pins and their order, the outline, the supply
+straps and the partitions are unchanged, and the abstract ``kvc_top.lef``
+written from the ECO's database equals release 1.2's byte for byte
+(``make eco-lef-compare``). The constraints are release 1.2's.
+
+``make eco-all`` writes release 1.3's hand-off views into
+``build/kvc_top_eco/handoff``, under the same file names as release 1.2's,
+and ``make eco-readback`` reads them back as section Hand-off views
+describes. Take the timing models, netlists, SPEF and GDS from there. The
+partition's netlist and SPEF are release 1.2's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Release 1.2 (top-27)
+     - Release 1.3 (eco-01)
+   * - Sign-off setup and hold slack of the top, 909 ps (estimates)
+     - +53.3 ps, +2.7 ps
+     - +48.0 ps, +2.7 ps
+   * - Block power at the sustained workload, 1.1 GHz (estimate)
+     - 272.4 mW
+     - 272.4 mW
+   * - Static drop of the top (estimate)
+     - 1.23%
+     - 1.23%
+   * - Cells placed in the top
+     - 24,708
+     - 24,796
+
+The nine flops of the new register join one top chain ahead of a register
+file flop, with an inverter that keeps the chain non-inverting, so chain 8
+holds 1,570 flops (section Test). Generate the test program from
+the netlist of release 1.3.
 
 
 Figures and their sources

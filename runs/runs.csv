@@ -55,3 +55,4 @@ top-26,kvc_top,sign-off,0.049,0.000,0.001,0,0,4054,first top at 909 ps on part-2
 top-27,kvc_top,sign-off,0.053,0.000,0.003,0,0,4063,top-26's flow on part-21's views with a 5 ps guard on their hold floors; the routed repair holds the notify inputs again (1 delay cell on u_part3's notify_in_last_wait); 1367 hold cells (658 into u_part3); 24708 cells; block 107608 cells and 2519 hold cells; 272.4 mW at 1.1 GHz; SIGNOFF PASS; recorded
 v1.2-part,kvc_part,release sign-off,0.020,0.000,0.004,,0,3193,release build of commit f773240 (tag v1.2): make release from a fresh clone in 79 minutes; whole and --release sign-off SIGNOFF PASS at 909 ps; figures equal part-21
 v1.2-top,kvc_top,release sign-off,0.053,0.000,0.003,0,0,4063,release build of commit f773240 (tag v1.2): make release from a fresh clone; whole and --release sign-off SIGNOFF PASS at 909 ps; figures equal top-27; flat and all project checks PASS
+eco-01,kvc_top_eco,sign-off,0.048,0.000,0.003,0,0,4073,ECO of release 1.3 on top-27 (DROPPED register and ID revision 2): 88 cells added (77 logic 9 flops 1 scan inverter 1 tie) and none moved or removed; 153 nets rerouted; ID bit 0 by a tie in its read path; flat +28.4 ps SS and +2.7 ps FF with budgets held; 272.44 mW; IR 1.228%; abstract equal to release 1.2's; mutants 28 of 30; SIGNOFF PASS; recorded

@@ -14,37 +14,35 @@ grade (909 ps) that the same layout meets.
 
 ## Status
 
-Release 1.2 of Diphda-KVC, the 1.1 GHz speed grade, is commit f773240
-(tag `v1.2`). Its figures below come from the development build of runs
-part-21 and top-27, which its release build reproduced; the release record
-`runs/release.rst` gives them beside those of release 1.1, and the record of
-the speed grade (`runs/speed_grade.rst`) gives the failing paths of release
-1.1 at 909 ps, their causes and fixes. The RTL is that of release 1.0 (commit
-4e3b43b). Constraints and flow changed: the functional mode's period is
-909 ps (register clock 1,818 ps), synthesis runs at high effort, timing repair
-takes SLVT cells on failing paths only (6.7% of the block's cells), and the
-partition's timing views hold every bus input to the partition's minimum input
-delays, so that all four placements keep the bus plan's budgets. In the
-development build both levels' whole sign-off ended SIGNOFF PASS with
-`--record` (runs part-21 and top-27 in `runs/signoff.csv`), and every project
-check passed on top-27: flat timing at SS and FF in both modes with the
-minimum input budgets held at every partition, the SLVT share, the outline
-and cell count, the bus plan station for station, the scan shift through all
-12 chains and the hold cell count. A fresh clone of f773240 with no build
-folder then ran `make release` without an edit in 79 minutes: both levels'
-whole sign-off ended SIGNOFF PASS (the partition's 27 and the top's 29
-recorded figures reproduced, the goals of release 1.2 met), every project
-check passed on the release layouts, and each level's sign-off with
-`--release` ended SIGNOFF PASS with nothing open. The clone had no changed
-file afterwards. Later commits change only documents and run records. `tb/pending`, the bench's
-locked list of open items, lists none.
+Release 1.3 of Diphda-KVC adds the DROPPED register (a sticky record of
+tokens dropped for a disabled layer) and ID revision 2, as an ECO of release
+1.2's routed top. Its commit and tag are given below once its release build
+is recorded. Release 1.2's RTL, bench, cases, constraints and flow scripts
+are unchanged, so `make` rebuilds release 1.2's layouts exactly; the change
+is an RTL and test patch in `eco/`, which `make` applies to a copy under the
+build folder, and a scripted ECO on release 1.2's routed top database
+(`flow/scripts/top_eco_dropped.tcl`, run eco-01). The record
+`runs/eco_dropped.rst` gives the change, its tests, the ECO's steps, the
+frozen figures and the cells that a metal-only version would have needed.
+The ECO adds 88 cells to the top (77 gates, 9 flops, 1 scan inverter, 1 tie
+cell) and moves, resizes or removes none; ports, pins, outline, partitions
+and the abstract are release 1.2's. In the development build the whole
+sign-off of the ECO's configuration (`signoff/kvc_top_eco.toml`, with its
+`[frozen]` table against release 1.2's routed top) ended SIGNOFF PASS with
+`--record`, and so did release 1.2's partition and top sign-offs, rebuilt
+from content-keyed stages into byte-identical layouts. `make eco-checks`
+ran every project check on the ECO's layout. Release 1.2 (commit f773240,
+tag `v1.2`) signed both levels off at the 1.1 GHz speed grade (909 ps) with
+release 1.0's RTL; its record is `runs/speed_grade.rst`. `tb/pending`, the
+bench's locked list of open items, lists none.
 
 Each release is named by its commit, since tags do not travel with every copy
 of the repository: release 1.0 is commit dd022f1 (tag `v1.0`), release 1.1 is
 commit 01f66b3 (tag `v1.1`) and release 1.2 is commit f773240 (tag `v1.2`).
 To build one, `git clone` the repository, `git checkout` its commit in a
 folder with no build folder, and run `make release` there. Releases 1.0 and
-1.1 are signed off at 1.0 GHz.
+1.1 are signed off at 1.0 GHz. From release 1.3 on, `make release` builds
+release 1.2's levels, the ECO on the top, and signs off all three.
 
 Since the first full pass, an evicting append no longer holds the gathers of
 other layers (design review D1). The workload run fails any gap between
@@ -62,6 +60,7 @@ hold repair cells from 16,161 to 1,848 in release 1.1
 |---|---|---|---|
 | core clock, slow corner (SS, 0.63 V, 100 C, 5% OCV) | 1.0 GHz, setup slack >= 0 | partition +111.2 ps; top +144.4 ps; flat +119.4 ps | part-21 and top-27 timed at 1,000 ps on their sign-off parasitics (`runs/speed_grade.rst`) |
 | speed grade of release 1.2, slow corner | 1.1 GHz (909 ps), setup slack >= 0 (the project's target) | partition +20.2 ps; top +53.3 ps; flat +28.4 ps | sign-off part-21 and top-27; flat timing of top-27 |
+| ECO of release 1.3 (DROPPED, ID revision 2) | sign-off PASS with `[frozen]`; no start cell moved or removed; at most 250 cells added; setup and hold >= 0 at the top and flat; power and drop within release 1.2's plus 1% | SIGNOFF PASS; 88 cells added (77 logic, 9 flops, 1 scan, 1 tie), 0 moved, removed or resized, 153 nets rerouted; top setup +48.0 ps, hold +2.7 ps; flat setup +28.4 ps, hold +2.7 ps, budgets held; 272.44 mW, 1.228% (release 1.2: 272.43 mW, 1.228%); abstract equal to release 1.2's | sign-off of eco-01 (`runs/kvc_top_eco_signoff.txt`); `make eco-checks` |
 | hold, fast corner | >= 0 | partition +3.6 ps; top +2.7 ps; flat +2.7 ps | same runs |
 | partition budgets | minimum input delays held at all four placements | held at FF: u_part3 append +26.0 ps, notify +1.3 ps after its mean clock (budgets 20 and 0 ps) | flat timing of top-27 |
 | scan shift, 100 MHz | setup and hold >= 0 | flat setup +449.7 ps, hold +2.7 ps; 12 chains shift | flat timing and scan shift check of top-27 |
@@ -121,13 +120,17 @@ What was not checked, or only in part:
 
 `make signoff` builds both levels from a clean checkout to GDS, runs each
 level's whole sign-off in turn (the partition first, since the top's `levels`
-check reads its run) and then the project's own checks (`make checks`). It
-takes about an hour on this machine, and a whole sign-off needs up to 36 GB.
-`make release` adds each level's sign-off with `--release`, under which
-nothing may stand open, and takes about half an hour more.
+check reads its run), then builds the ECO of release 1.3 on the routed top
+(`make eco-all`) and runs its whole sign-off, and last the project's own
+checks of release 1.2's layouts (`make checks`) and of the ECO's
+(`make eco-checks`, which adds the hand-off read-back and the comparison of
+the abstract with release 1.2's). It takes about an hour and a half on this
+machine, and a whole sign-off needs up to 36 GB. `make release` adds the
+three sign-offs with `--release`, under which nothing may stand open.
 `make ci` runs what continuous integration runs (`bash .ci/run` wraps it):
-sign-off's function checks of both levels, the partition through placement,
-its equivalence with the RTL, the floorplan and scan check, and the early
+sign-off's function checks of both levels and of the ECO's patched copy
+(bench, coverage and mutants), the partition through placement, its
+equivalence with the RTL, the floorplan and scan check, and the early
 sign-off of both levels. `make help` lists the other targets: `make model` for
 the protocol models, `make cases` for the test inputs, `make unit` and
 `make xcheck` for the simulator runs, and the flow targets of both levels
@@ -157,6 +160,7 @@ The project needs these tools, installed on the machine:
 | `doc/` | specification with floorplan and clocking, interface, bus plan, design review |
 | `rtl/` | RTL, one module per file |
 | `tb/`, `tests/` | top-level testbench, macro models, unit tests, generated test cases |
+| `eco/` | the patches of release 1.3's ECO to the RTL, the bench, its model and generator |
 | `model/` | reference model, test-case generator and protocol models |
 | `constraints/` | SDC by level and mode |
 | `flow/` | flow settings and hooks of both levels |
