@@ -811,3 +811,9 @@ be read again. After a new build, take the new value from the same place.
    * - Picture of the routed top
      - top-27
      - ``make top-routed-picture``, then ``make pictures``, ``runs/kvc_top_routed.png``
+   * - Figures of section Release 1.3, chain 8's length
+     - eco-01
+     - sign-off of ``kvc_top_eco`` (``runs/kvc_top_eco_signoff.txt``), ``make eco-checks``
+   * - The abstract of release 1.3 against release 1.2's
+     - eco-01
+     - ``make eco-lef-compare``
