@@ -1,3 +1,115 @@
+Release 1.3
+===========
+
+Release 1.3 of Diphda-KVC is commit 093b3ac, tagged ``v1.3``. It adds the
+DROPPED register and ID revision 2 by an ECO on release 1.2's routed top
+(``runs/eco_dropped.rst``, run eco-01), and keeps release 1.2's RTL, bench,
+cases, constraints and flow scripts, so that its ``make release`` rebuilds
+release 1.2's partition and top first, then makes the ECO and signs off all
+three. This section gives its release build; releases 1.2, 1.1 and 1.0
+follow below. To build any of them, check out its commit (093b3ac, f773240,
+01f66b3 or dd022f1) in a fresh clone with no build folder and run
+``make release``.
+
+
+The build
+---------
+
+A fresh clone of commit 093b3ac, placed where sign-off's ``lock`` check
+compares the locked limits, bench and cases included, with no build folder,
+ran ``make release`` once, without an edit, on 2026-12-24 from 08:56:33 to
+10:55:15 (119 minutes, 15 cores, 47 GB), and no step failed. Signoff
+version 1.6d.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 12
+
+   * - Step
+     - From
+     - Minutes
+   * - Partition: synthesis to GDS, views, picture
+     - 08:56:33
+     - 9.5
+   * - Partition: whole sign-off
+     - 09:06:02
+     - 9.2
+   * - Top: partition views, synthesis to GDS, hand-off views
+     - 09:15:11
+     - 5.6
+   * - Top: whole sign-off
+     - 09:20:48
+     - 16.1
+   * - ECO: patched copy, synthesis, ECO, GDS, hand-off views
+     - 09:36:56
+     - 4.0
+   * - ECO: whole sign-off
+     - 09:40:58
+     - 14.7
+   * - ``make checks`` and ``make eco-checks``
+     - 09:55:37
+     - 21.9
+   * - Partition: sign-off with ``--release``
+     - 10:17:32
+     - 9.0
+   * - Top: sign-off with ``--release``
+     - 10:26:37
+     - 14.2
+   * - ECO: sign-off with ``--release``
+     - 10:40:51
+     - 14.4
+
+The times come from the build's stage stamps and the sign-off folders' first
+and last files. After the build, ``git status`` in the clone showed no
+changed file.
+
+
+Verdicts
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - Verdict
+   * - ``kvc_part``, whole sign-off
+     - SIGNOFF PASS: 29 passed (``record`` included, part-21's figures
+       reproduced); not applicable: frozen, antenna, rebuilt, levels, faults
+   * - ``kvc_top``, whole sign-off
+     - SIGNOFF PASS: 30 passed (``record`` included, top-27's figures
+       reproduced); not applicable: frozen, antenna, rebuilt, faults
+   * - ``kvc_top_eco``, whole sign-off
+     - SIGNOFF PASS: 31 passed (``frozen``, ``levels``, ``goals`` and
+       ``record`` included, eco-01's figures reproduced); not applicable:
+       antenna, rebuilt, faults
+   * - ``make checks``
+     - PASS on release 1.2's layouts
+   * - ``make eco-checks``
+     - PASS on the ECO's layout: SLVT share (6.68%), outline and cell count
+       (107,696, at most 108,700), bus plan, scan shift of all 12 chains
+       (chain 8 of 1,570 flops), hold cells (2,519), flat timing at SS and
+       FF in both modes with every partition's minimum input budgets, the
+       hand-off read-back, the abstract equal to release 1.2's, and the
+       supply sources against the bumps
+   * - ``kvc_part``, ``--release``
+     - SIGNOFF PASS: 29 passed, nothing open, nothing left unrun
+   * - ``kvc_top``, ``--release``
+     - SIGNOFF PASS: 30 passed, nothing open, nothing left unrun
+   * - ``kvc_top_eco``, ``--release``
+     - SIGNOFF PASS: 31 passed, nothing open, nothing left unrun
+
+The ECO's figures equal those of the development run eco-01: 88 cells
+added, none moved, resized or removed, 153 nets rerouted; top setup +48.0 ps
+and hold +2.7 ps at 909 ps; 272.44 mW; static drop 1.228%; flat setup
++28.4 ps at SS and hold +2.7 ps at FF. The three exit criteria hold from this
+build: every level and the ECO are signed off with flat timing included, the
+netlist simulations of the sustained workload meet both latency bounds and
+stream a token every 4 cycles without gaps (sign-off ``gatesim`` and the
+bench's figures), and the bus plan check passes station for station on the
+ECO's layout.
+
+
 Release 1.2
 ===========
 

@@ -56,3 +56,6 @@ top-27,kvc_top,sign-off,0.053,0.000,0.003,0,0,4063,top-26's flow on part-21's vi
 v1.2-part,kvc_part,release sign-off,0.020,0.000,0.004,,0,3193,release build of commit f773240 (tag v1.2): make release from a fresh clone in 79 minutes; whole and --release sign-off SIGNOFF PASS at 909 ps; figures equal part-21
 v1.2-top,kvc_top,release sign-off,0.053,0.000,0.003,0,0,4063,release build of commit f773240 (tag v1.2): make release from a fresh clone; whole and --release sign-off SIGNOFF PASS at 909 ps; figures equal top-27; flat and all project checks PASS
 eco-01,kvc_top_eco,sign-off,0.048,0.000,0.003,0,0,4073,ECO of release 1.3 on top-27 (DROPPED register and ID revision 2): 88 cells added (77 logic 9 flops 1 scan inverter 1 tie) and none moved or removed; 153 nets rerouted; ID bit 0 by a tie in its read path; flat +28.4 ps SS and +2.7 ps FF with budgets held; 272.44 mW; IR 1.228%; abstract equal to release 1.2's; mutants 28 of 30; SIGNOFF PASS; recorded
+v1.3-part,kvc_part,release sign-off,0.020,0.000,0.004,,0,3193,release build of commit 093b3ac (tag v1.3): make release from a fresh clone in 119 minutes; whole and --release sign-off SIGNOFF PASS at 909 ps; figures equal part-21
+v1.3-top,kvc_top,release sign-off,0.053,0.000,0.003,0,0,4063,release build of commit 093b3ac (tag v1.3): release 1.2's top rebuilt; whole and --release sign-off SIGNOFF PASS; figures equal top-27; make checks PASS
+v1.3-eco,kvc_top_eco,release sign-off,0.048,0.000,0.003,0,0,4073,release build of commit 093b3ac (tag v1.3): the ECO on the rebuilt top; whole and --release sign-off SIGNOFF PASS with frozen; figures equal eco-01; make eco-checks PASS

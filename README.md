@@ -16,8 +16,7 @@ grade (909 ps) that the same layout meets.
 
 Release 1.3 of Diphda-KVC adds the DROPPED register (a sticky record of
 tokens dropped for a disabled layer) and ID revision 2, as an ECO of release
-1.2's routed top. Its commit and tag are given below once its release build
-is recorded. Release 1.2's RTL, bench, cases, constraints and flow scripts
+1.2's routed top. It is commit 093b3ac (tag `v1.3`). Release 1.2's RTL, bench, cases, constraints and flow scripts
 are unchanged, so `make` rebuilds release 1.2's layouts exactly; the change
 is an RTL and test patch in `eco/`, which `make` applies to a copy under the
 build folder, and a scripted ECO on release 1.2's routed top database
@@ -31,14 +30,21 @@ sign-off of the ECO's configuration (`signoff/kvc_top_eco.toml`, with its
 `[frozen]` table against release 1.2's routed top) ended SIGNOFF PASS with
 `--record`, and so did release 1.2's partition and top sign-offs, rebuilt
 from content-keyed stages into byte-identical layouts. `make eco-checks`
-ran every project check on the ECO's layout. Release 1.2 (commit f773240,
+ran every project check on the ECO's layout. A fresh clone of 093b3ac with no
+build folder then ran `make release` without an edit in 119 minutes: the
+whole sign-offs of the partition, the top and the ECO ended SIGNOFF PASS with
+their recorded figures reproduced, `make checks` and `make eco-checks`
+passed, and the three sign-offs with `--release` ended SIGNOFF PASS with
+nothing open (`runs/release.rst`). The clone had no changed file afterwards.
+Later commits change only documents and run records. Release 1.2 (commit f773240,
 tag `v1.2`) signed both levels off at the 1.1 GHz speed grade (909 ps) with
 release 1.0's RTL; its record is `runs/speed_grade.rst`. `tb/pending`, the
 bench's locked list of open items, lists none.
 
 Each release is named by its commit, since tags do not travel with every copy
 of the repository: release 1.0 is commit dd022f1 (tag `v1.0`), release 1.1 is
-commit 01f66b3 (tag `v1.1`) and release 1.2 is commit f773240 (tag `v1.2`).
+commit 01f66b3 (tag `v1.1`), release 1.2 is commit f773240 (tag `v1.2`) and
+release 1.3 is commit 093b3ac (tag `v1.3`).
 To build one, `git clone` the repository, `git checkout` its commit in a
 folder with no build folder, and run `make release` there. Releases 1.0 and
 1.1 are signed off at 1.0 GHz. From release 1.3 on, `make release` builds
