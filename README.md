@@ -119,6 +119,14 @@ What was not checked, or only in part:
   port inputs, whose minimum delay of 0 the specification fixes, and 658 on
   the ingress outputs into `u_part3`, which hold that partition's minimum
   input delays.
+- Release 1.3's ECO: the new `hit_dropped` flop is clocked 0.1 ps after the
+  latest start flop on its leaf net, though within the spread of its branch;
+  its mutants 0 and 18 survive (one shown equivalent by a k-induction proof,
+  one a falling-edge load of a value that changes only at rising edges); the
+  bench still lets a dropped token hold other gathers as a window token may,
+  and the timing of a DROPPED access is specified and tested only with no
+  other transaction ahead (`runs/eco_dropped.rst`). Top scan chain 8 holds
+  1,570 flops in release 1.3, nine more than the other top chains.
 - The scan chains keep their ports and lengths, but the flops' order follows
   the new clock trees, so a test program must be generated for this layout.
 
