@@ -44,6 +44,20 @@ APPEND_SINK = 8
 
 HEADER_WORKLOAD = 1
 
+# Checks of a DROPPED read that the testbench makes from the cycles it sees at the ports
+DROPPED_READ_TIMED = 1
+DROPPED_WRITE_TIMED = 2
+DROPPED_AFTER_RESET = 3
+
+# Delays of a DROPPED access after the append whose drop it meets, from and to
+DROPPED_WRITE_DELAYS = (3, 15)
+DROPPED_READ_DELAYS = (4, 14)
+# Delays of the resets after the first DROPPED read in mid-traffic. The core reset must end in an
+# odd cycle, at whose end the testbench drives the register port, so that the next read is
+# presented in the first cycle after the reset.
+DROPPED_CORE_RESET_DELAY = 11
+DROPPED_REGISTER_RESET_DELAY = 11
+
 CHANNEL = {OP_APPEND: "app", OP_BEAT: "app", OP_GATHER: "req", OP_WRITE: "axi",
            OP_READ: "axi", OP_BOTH: "axi", OP_RESET: "rst",
            OP_MARK: "seq", OP_END: "seq", OP_TEST: "seq"}
@@ -53,6 +67,7 @@ OKAY_OR_SLVERR = (1 << km.RESP_OKAY) | (1 << km.RESP_SLVERR)
 
 REG_ID = 0x000
 REG_STATUS = 0x004
+REG_DROPPED = 0x008
 REG_TABLE_ADDRESS = 0x300
 REG_TABLE_LOW = 0x304
 REG_TABLE_HIGH = 0x308
@@ -183,6 +198,13 @@ class Case:
         self.beats = 0
         self.test_mode = False
         self.cycle_estimate = 200
+        self.dispatched = []
+        self.started = []
+        self.dropped_open = [[] for _ in range(km.LAYERS)]
+        self.dropped_unknown = 0
+        self.dropped_reads = []
+        self.token_starts = []
+        self.control_writes = []
 
     # Data words
 
@@ -280,11 +302,15 @@ class Case:
             word |= (value & km.MASK32) << (96 + 32 * slot)
         for position, character in enumerate(text[:48].encode()):
             word |= character << (128 + 8 * (47 - position))
+        self.note_start(channel, after)
         self.commands.append(word)
         self.channels.append(channel)
         self.touches.append(frozenset(touches))
         self.frontiers.append(frontier)
-        return len(self.commands) - 1
+        index = len(self.commands) - 1
+        if op == OP_RESET and args[0]:
+            self.note_core_reset(index)
+        return index
 
     def previous(self):
         return len(self.commands) - 1
@@ -325,17 +351,22 @@ class Case:
             flags |= APPEND_QUIET
         quiet_start, quiet_end = quiet if quiet is not None else (0, 0)
         self.cycle_estimate += 8 + 4 * gap + (100 if outcome == "evict" else 0)
-        return self.command(OP_APPEND, (layer, address, gap, flags, hold_beat, bound, quiet_start, quiet_end),
-                            after, touches, overlap)
+        index = self.command(OP_APPEND, (layer, address, gap, flags, hold_beat, bound, quiet_start, quiet_end),
+                             after, touches, overlap)
+        self.note_token(index, layer, outcome == "drop")
+        return index
 
     def beat(self, layer, data, first, after=None, overlap=False):
         address = self.beat_word(data)
         touches = {(("layer", layer), "write")}
         if self.model.expected_beat == 3 and self.model.token_kind == "evict":
             touches |= {("frequency", "read"), ("table", "read")}
-        self.model.append_beat(first, layer, data)
+        outcome = self.model.append_beat(first, layer, data)
         self.cycle_estimate += 4
-        return self.command(OP_BEAT, (layer, address, int(first)), after, touches, overlap)
+        index = self.command(OP_BEAT, (layer, address, int(first)), after, touches, overlap)
+        if outcome == "beat0" or outcome == "drop":
+            self.note_token(index, self.model.token_layer, outcome == "drop")
+        return index
 
     def gather(self, layer, after=None, tight=False, probe=None, overlap=False, snapshot=None):
         """Gather a layer. snapshot, taken with self.model.gather(layer) earlier, gives the expected
@@ -419,11 +450,24 @@ class Case:
         if responses is None:
             responses = 1 << response
         self.cycle_estimate += 24
-        return self.command(OP_WRITE, (address, data, strobes, responses, order, lead, bready_delay),
-                            after, touches, overlap)
+        index = self.command(OP_WRITE, (address, data, strobes, responses, order, lead, bready_delay),
+                             after, touches, overlap)
+        certain = apply and responses == ALL_OKAY
+        if address == REG_DROPPED and strobes & 1 and data & 0xFF:
+            self.note_dropped(index, data & 0xFF, "clear" if certain else "maybe")
+        if kind is not None and kind[0] == "control" and strobes & 1 and data & 3:
+            self.control_writes.append((index, kind[1]))
+            racing = [start for start, layer in self.token_starts
+                      if layer == kind[1] and not self.ordered_before(start, index)]
+            if racing:
+                self.note_dropped(index, 1 << kind[1], "maybe")
+        return index
 
     def read(self, address, after=None, rready_delay=0, responses=None, alternative=None,
-             mask=None, overlap=False):
+             mask=None, overlap=False, timing=()):
+        """Read a register. timing = (check, reference, write, layer) asks the testbench for a
+        DROPPED check of its own, with check one of DROPPED_READ_TIMED, DROPPED_WRITE_TIMED and
+        DROPPED_AFTER_RESET."""
         data, response, fixed = self.model.read(address)
         fixed &= self.settled_mask(address, after)
         if mask is not None:
@@ -432,8 +476,98 @@ class Case:
             responses = 1 << response
         self.cycle_estimate += 24
         args = (address, data, fixed, responses, rready_delay,
-                alternative if alternative is not None else 0, int(alternative is not None))
-        return self.command(OP_READ, args, after, self.read_touches(address), overlap)
+                alternative if alternative is not None else 0, int(alternative is not None)) + tuple(timing)
+        index = self.command(OP_READ, args, after, self.read_touches(address), overlap)
+        if address == REG_DROPPED:
+            self.dropped_reads.append(index)
+            self.unfix_read(index, self.dropped_loose(index))
+        return index
+
+    # DROPPED bits that the case leaves to timing
+
+    def note_start(self, channel, after):
+        # Keep, by channel, the last command that has surely finished when this one is dispatched
+        # and when it starts. A queued command can start long after it is dispatched, so a command
+        # takes over only the dispatch set of the command before it.
+        def merge(into, other):
+            for chan, index in other.items():
+                into[chan] = max(into.get(chan, -1), index)
+
+        dispatched = dict(self.dispatched[-1]) if self.dispatched else {}
+        if after is not None and after[0] == "idle":
+            merge(dispatched, {chan: index for index, chan in enumerate(self.channels)})
+        elif after is not None:
+            merge(dispatched, self.started[after[1]])
+            if after[0] == "event":
+                merge(dispatched, {self.channels[after[1]]: after[1]})
+        started = dict(dispatched)
+        for index in range(len(self.commands) - 1, -1, -1):
+            if self.channels[index] == channel:
+                merge(started, self.started[index])
+                merge(started, {channel: index})
+                break
+        self.dispatched.append(dispatched)
+        self.started.append(started)
+
+    def ordered_before(self, earlier, later):
+        return self.started[later].get(self.channels[earlier], -1) >= earlier
+
+    def unfix_read(self, index, bits):
+        shift = 96 + 32 * 2
+        fixed = (self.commands[index] >> shift) & km.MASK32
+        self.commands[index] &= ~(km.MASK32 << shift)
+        self.commands[index] |= (fixed & ~bits & km.MASK32) << shift
+
+    def dropped_loose(self, index):
+        bits = self.dropped_unknown
+        for layer, events in enumerate(self.dropped_open):
+            if any(not self.ordered_before(event, index) for event, _ in events):
+                bits |= 1 << layer
+        return bits
+
+    def note_dropped(self, index, bits, effect):
+        """Record a change of DROPPED bits: "set" by a drop, "clear" by a write or a core reset,
+        "maybe" by a token or write that may or may not change them."""
+        for read in self.dropped_reads:
+            if not self.ordered_before(read, index):
+                self.unfix_read(read, bits)
+        for layer in range(km.LAYERS):
+            if not bits >> layer & 1:
+                continue
+
+            # Settle the bit when every earlier change is ordered before this one
+            events = self.dropped_open[layer]
+            racing = [other for event, other in events if not self.ordered_before(event, index)]
+            if not racing and effect != "maybe":
+                self.dropped_open[layer] = [(index, effect)]
+                self.dropped_unknown &= ~(1 << layer)
+                continue
+            events.append((index, effect))
+            if effect == "maybe" or any(other != effect for other in racing):
+                self.dropped_unknown |= 1 << layer
+
+    def note_token(self, index, layer, dropped):
+        # A token may fall on either side of a clear or disable, or of a core reset, that it races
+        racing = any(not self.ordered_before(write, index) for write, other in self.control_writes
+                     if other == layer)
+        if not dropped:
+            racing |= any(not self.ordered_before(event, index) for event, effect in self.dropped_open[layer]
+                          if self.channels[event] == "rst")
+        self.token_starts.append((index, layer))
+        if racing:
+            self.note_dropped(index, 1 << layer, "maybe")
+        elif dropped:
+            self.note_dropped(index, 1 << layer, "set")
+
+    def note_core_reset(self, index):
+        self.model.dropped = 0
+        self.note_dropped(index, 0xFF, "clear")
+        racing = 0
+        for start, layer in self.token_starts:
+            if not self.ordered_before(start, index):
+                racing |= 1 << layer
+        if racing:
+            self.note_dropped(index, racing, "maybe")
 
     def write_then_read(self, write_address, data, read_address, after=None):
         touches = self.write_touches(write_address, data, 0xF) | self.read_touches(read_address)
@@ -872,6 +1006,20 @@ def run_sinks(case):
         case.write(reg_control(6), 1, after=on_idle(0))
         append = case.append(6, after=on_idle(0))
         case.gather(6, after=on_event(append, k), probe=k)
+
+    # A window token whose beat 0 follows a sink's beat 3 at once waits for the sink store write
+    # and is released in t+7. It must not hold gathers itself, so a gather presented during a
+    # long gather and held by the sink is still accepted by t+8.
+    case.mark("window token right behind a sink, during a long gather", after=on_idle(2))
+    case.configure(7, 80, 64, 0, after=on_idle(0))
+    for delay in (0, 3, 8, 14, 20, 28, 36):
+        case.write(reg_control(6), 1, after=on_idle(0))
+        gather = case.gather(0, after=on_idle(0))
+        case.append(6, after=on_start(gather, delay))
+        case.append(7)
+        case.gather(0)
+        case.gather(6, after=on_idle(0))
+    case.gather(7, after=on_idle(0))
     case.end()
 
 
@@ -919,6 +1067,14 @@ def run_admission(case):
         case.gather(4, after=on_hold(append, k), tight=True)
         case.gather(3, after=on_idle(0))
     case.read(reg_offset(3), after=on_idle(0))
+
+    # Beat 3 of a token of the disabled layer 6 presented from h, and a gather of that layer
+    # requested at h+k. The token is dropped and has no bank write, so nothing holds the gather and
+    # it is accepted in its first cycle.
+    case.mark("gather of a disabled layer at h+k while its beat 3 is presented", after=on_idle(2))
+    for k in range(10):
+        append = case.append(6, after=on_idle(10), hold_beat=3)
+        case.gather(6, after=on_hold(append, k), tight=True, overlap=True)
     case.end()
 
 
@@ -1198,7 +1354,63 @@ def run_reset_traffic(case):
     traffic_layers(case)
     case.gather(0, after=on_idle(0))
     case.gather(1)
+    dropped_across_resets(case, frequencies)
     case.end()
+
+
+def dropped_traffic(case, responses):
+    # Stream a gather, append to an enabled and a disabled layer, and read, with the reset to come
+    gather = case.gather(0, after=on_idle(2))
+    case.append(6, gap=1, after=on_start(gather, 0))
+    case.append(1, gap=3)
+    anchor = case.read(REG_DROPPED, after=on_start(gather, 0), responses=responses)
+    case.read(REG_ID, responses=responses)
+    case.read(REG_DROPPED, responses=responses)
+    return anchor
+
+
+def dropped_across_resets(case, frequencies):
+    # Drops of disabled layers 4, 5 and 7
+    case.mark("DROPPED across resets: bits of disabled layers", after=on_idle(2))
+    case.read(REG_DROPPED)
+    case.write(REG_DROPPED, 0xFF)
+    for layer in (4, 5, 7):
+        case.append(layer, after=on_idle(0) if layer == 4 else None)
+    case.read(REG_DROPPED, after=on_idle(0))
+
+    # Core reset of minimum length in mid-traffic, which clears every bit
+    case.mark("DROPPED across a core reset in mid-traffic")
+    anchor = dropped_traffic(case, OKAY_OR_SLVERR)
+    reset = case.reset(core=8, after=on_event(anchor, DROPPED_CORE_RESET_DELAY))
+    case.forget_history()
+    case.read(REG_DROPPED, after=on_event(reset), overlap=True, timing=(DROPPED_AFTER_RESET, reset))
+    case.read(REG_DROPPED, after=on_idle(0))
+    case.load_frequencies(frequencies)
+    traffic_layers(case)
+
+    # Register reset of minimum length in mid-traffic, which keeps them
+    case.mark("DROPPED across a register reset in mid-traffic", after=on_idle(2))
+    case.write(REG_DROPPED, 0xFF)
+    for layer in (3, 5, 7):
+        case.append(layer, after=on_idle(0) if layer == 3 else None)
+    case.read(REG_DROPPED, after=on_idle(0))
+    anchor = dropped_traffic(case, ALL_OKAY)
+    reset = case.reset(register=4, after=on_event(anchor, DROPPED_REGISTER_RESET_DELAY))
+    case.read(REG_DROPPED, after=on_event(reset), overlap=True, timing=(DROPPED_AFTER_RESET, reset))
+    case.read(REG_DROPPED, after=on_idle(0))
+    case.gather(0, after=on_idle(0))
+    case.gather(1)
+
+    # Every bit set, then a core reset of minimum length with nothing in flight
+    case.mark("DROPPED: every bit set, then a core reset", after=on_idle(2))
+    for layer in (0, 1, 2):
+        case.write(reg_control(layer), 2)
+    for layer in range(8):
+        case.append(layer, after=on_idle(0) if layer == 0 else None)
+    anchor = case.read(REG_DROPPED, after=on_idle(0))
+    reset = case.reset(core=8, after=on_event(anchor, DROPPED_CORE_RESET_DELAY))
+    case.forget_history()
+    case.read(REG_DROPPED, after=on_event(reset), overlap=True, timing=(DROPPED_AFTER_RESET, reset))
 
 
 def run_reset_min(case):
@@ -1451,7 +1663,79 @@ def run_registers(case):
             case.read(REG_TABLE_READ_LOW)
             case.read(REG_TABLE_READ_HIGH)
     case.read(reg_offset(2), after=on_idle(0))
+    check_dropped(case)
     case.end()
+
+
+def check_dropped(case):
+    # Window, sink and evicting tokens of enabled layers
+    case.mark("DROPPED: tokens of enabled layers set no bit", after=on_idle(2))
+    case.read(REG_DROPPED)
+    for layer in range(8):
+        case.configure(layer, 256 + 8 * layer, 2, 1)
+    for layer in range(8):
+        fill_layer(case, layer, 4, after=on_idle(0) if layer == 0 else None)
+    case.read(REG_DROPPED, after=on_idle(0))
+
+    # Disable one layer at a time and drop a token, then let enabled layers append
+    case.mark("DROPPED: a drop sets the bit of its layer")
+    order = (5, 0, 3, 7, 1, 6, 2, 4)
+    for position, layer in enumerate(order):
+        case.write(reg_control(layer), 2, after=on_idle(0))
+        case.append(layer, after=on_idle(0))
+        case.read(REG_DROPPED, after=on_idle(0))
+        for other in order[position + 1:position + 3]:
+            case.append(other)
+        case.gather(layer)
+        case.read(REG_DROPPED, after=on_idle(0))
+
+    # Unmapped neighbours leave the bits
+    case.mark("DROPPED: identity and unmapped neighbours", after=on_idle(0))
+    case.read(REG_ID)
+    for address in (0x00C, 0x009, 0x00A, 0x00B, 0x408, 0x808):
+        case.write(address, 0xFFFFFFFF)
+        case.read(address)
+    case.read(REG_DROPPED)
+
+    # A clear and a disable leave the bit of their layer
+    case.mark("DROPPED: clears and disables leave the bits")
+    for layer in (2, 5):
+        clear = case.configure(layer, 256 + 8 * layer, 2, 1, after=on_idle(0))
+        case.gather(layer, after=on_event(clear))
+        case.read(REG_DROPPED, after=on_idle(0))
+    disable = case.write(reg_control(2), 2, after=on_idle(0))
+    case.gather(2, after=on_event(disable))
+    case.read(REG_DROPPED, after=on_idle(0))
+    case.write(reg_control(6), 2)
+    case.read(REG_DROPPED, after=on_idle(0))
+
+    # Writes of 1 clear, and zeros, bits 31:8 and writes without strobe 0 leave the bits
+    case.mark("DROPPED: writes that clear and that do not")
+    for data, strobes in [(0x08, 0xF), (0x00, 0xF), (0xFFFFFF00, 0xF), (0xFF, 0xE), (0xFF, 0x0), (0xFF, 0x2),
+                          (0xFF, 0xC), (0xA5, 0xF), (0x02, 0x1), (0xFFFFFF41, 0x1), (0xFFFFFFFF, 0xF)]:
+        case.write(REG_DROPPED, data, strobes=strobes)
+        case.read(REG_DROPPED)
+
+    # Clearing writes accepted from before to after the meeting cycle t-1 of a drop of layer 6. The
+    # append starts 1 or 2 cycles after the anchor, so that t takes either parity against the
+    # reg_clk edges at which the write is accepted.
+    case.mark("DROPPED: clearing writes against a drop", after=on_idle(2))
+    for lead in (1, 2):
+        for delay in range(lead + DROPPED_WRITE_DELAYS[0], lead + DROPPED_WRITE_DELAYS[1]):
+            anchor = case.read(REG_ID, after=on_idle(0))
+            append = case.append(6, after=on_event(anchor, lead))
+            write = case.write(REG_DROPPED, 1 << 6, after=on_event(anchor, delay))
+            case.read(REG_DROPPED, after=on_idle(0), timing=(DROPPED_WRITE_TIMED, append, write, 6))
+
+    # Reads accepted from before to after t of a drop of layer 1
+    case.mark("DROPPED: reads against a drop", after=on_idle(2))
+    for lead in (1, 2):
+        for delay in range(lead + DROPPED_READ_DELAYS[0], lead + DROPPED_READ_DELAYS[1]):
+            clear = case.write(REG_DROPPED, 1 << 1, after=on_idle(0))
+            append = case.append(1, after=on_event(clear, lead))
+            case.read(REG_DROPPED, after=on_event(clear, delay), timing=(DROPPED_READ_TIMED, append, 0, 1))
+    case.write(REG_DROPPED, 0xFF, after=on_idle(0))
+    case.read(REG_DROPPED)
 
 
 def special_bf16(rng):

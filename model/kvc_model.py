@@ -13,7 +13,7 @@ RESP_OKAY = 0
 RESP_SLVERR = 2
 RESP_DECERR = 3
 
-ID_VALUE = 0x4B564301
+ID_VALUE = 0x4B564302
 
 MASK32 = 0xFFFFFFFF
 
@@ -237,6 +237,7 @@ class KvcModel:
         self.staged_length = [0] * LAYERS
         self.staged_sinks = [0] * LAYERS
         self.frequency = [0] * PAIRS
+        self.dropped = 0
         self.table_address = 0
         self.table_low = 0
         self.table_high = 0
@@ -287,6 +288,7 @@ class KvcModel:
     def commit(self, layer_index, kind, token):
         layer = self.layers[layer_index]
         if kind == "drop":
+            self.dropped |= 1 << layer_index
             return
         if kind == "sink":
             self.sink_store[layer_index][layer.sinks_written] = token
@@ -377,6 +379,8 @@ class KvcModel:
             return ("id", 0)
         if address == 0x004:
             return ("status", 0)
+        if address == 0x008:
+            return ("dropped", 0)
         if 0x100 <= address < 0x180:
             names = ("base", "length", "sinks", "control")
             return (names[(address >> 2) & 3], (address - 0x100) >> 4)
@@ -397,7 +401,10 @@ class KvcModel:
         name, index = kind
         if name in ("id", "status", "offset", "table_read_low", "table_read_high"):
             return RESP_SLVERR
-        if name == "base":
+        if name == "dropped":
+            if strobes & 1:
+                self.dropped &= ~data & 0xFF
+        elif name == "base":
             self.staged_base[index] = self.merge(self.staged_base[index], data, strobes) & 0x1FF
         elif name == "length":
             self.staged_length[index] = self.merge(self.staged_length[index], data, strobes) & 0x3FF
@@ -431,6 +438,8 @@ class KvcModel:
         if name == "status":
             enabled = sum(1 << i for i, layer in enumerate(self.layers) if layer.enabled)
             return enabled << 8, RESP_OKAY, MASK32 & ~0x3
+        if name == "dropped":
+            return self.dropped, RESP_OKAY, MASK32
         if name == "base":
             return self.staged_base[index], RESP_OKAY, MASK32
         if name == "length":

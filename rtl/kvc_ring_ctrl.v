@@ -56,6 +56,7 @@ module kvc_ring_ctrl (
     output wire [255:0] lay_offset,
     output wire         clear_busy,
     output wire         rewrite_busy,
+    output wire [7:0]   lay_dropped,
 
     // Beat descriptors to the output
     output wire         issue_valid,
@@ -311,6 +312,11 @@ module kvc_ring_ctrl (
 
     assign commit_window = commit & token_window;
     assign commit_sink = commit & token_sink;
+
+    // Flag a token of a disabled layer, neither window nor sink, as it completes
+    wire commit_drop = commit & ~token_window & ~token_sink;
+
+    assign lay_dropped = {8{commit_drop}} & (8'd1 << token_layer);
 
     // Token sequence
     always @(posedge clk) begin

@@ -465,6 +465,7 @@ module kvc_top (
     wire [255:0] lay_offset;
     wire         clear_busy;
     wire         rewrite_busy;
+    wire [7:0]   lay_dropped;
     wire [4:0]   freq_index;
     wire [63:0]  freq_data;
     wire         tab_valid;
@@ -499,6 +500,7 @@ module kvc_top (
         .lay_offset        (lay_offset),
         .clear_busy        (clear_busy),
         .rewrite_busy      (rewrite_busy),
+        .lay_dropped       (lay_dropped),
         .freq_index        (freq_index),
         .freq_data         (freq_data),
         .tab_valid         (tab_valid),
@@ -598,6 +600,7 @@ module kvc_top (
         .lay_offset            (lay_offset),
         .clear_busy            (clear_busy),
         .rewrite_busy          (rewrite_busy),
+        .lay_dropped           (lay_dropped),
         .issue_valid           (issue_valid),
         .issue_window          (issue_window),
         .issue_sink            (issue_sink),

@@ -6,7 +6,7 @@ module kvc_regs_tb;
 
     parameter integer RANDOM_TRANSFERS = 3000;
 
-    localparam [31:0] DEVICE_ID   = 32'h4B56_4301;
+    localparam [31:0] DEVICE_ID   = 32'h4B56_4302;
     localparam [1:0]  RESP_OKAY   = 2'd0;
     localparam [1:0]  RESP_SLVERR = 2'd2;
     localparam [1:0]  RESP_DECERR = 2'd3;
@@ -141,6 +141,7 @@ module kvc_regs_tb;
         .lay_count         (lay_count),
         .lay_sinks_written (lay_sinks_written),
         .lay_offset        (lay_offset),
+        .lay_dropped       (8'd0),
         .clear_busy        (clear_busy),
         .rewrite_busy      (rewrite_busy),
         .freq_index        (freq_index),
@@ -297,6 +298,8 @@ module kvc_regs_tb;
                 mapped = 1'b1;
                 read_only = 1'b1;
             end
+            if (a == 12'h008)
+                mapped = 1'b1;
             if (a >= 12'h100 && a < 12'h180)
                 mapped = 1'b1;
             if (a >= 12'h180 && a < 12'h1A0) begin
@@ -331,6 +334,8 @@ module kvc_regs_tb;
                 data = DEVICE_ID;
             else if (a == 12'h004)
                 data = {16'd0, lay_enabled, 6'd0, rewrite_busy, clear_busy};
+            else if (a == 12'h008)
+                data = 32'd0;
             else if (a < 12'h180) begin
                 case (a[3:2])
                     2'd0: data = {23'd0, model_base[layer]};
@@ -368,7 +373,7 @@ module kvc_regs_tb;
         resp         = classify(a, 1'b1);
         command      = 1'b0;
         disable_only = 1'b0;
-        if (resp == RESP_OKAY) begin
+        if (resp == RESP_OKAY && a != 12'h008) begin
             if (a < 12'h180) begin
                 case (a[3:2])
                     2'd0: begin

@@ -518,7 +518,7 @@ module kvc_top_smoke_tb;
         repeat (4) step();
 
         $display("smoke: identification, table row 0, frequency words");
-        expect_register(12'h000, 32'h4B564301, 32'hFFFFFFFF);
+        expect_register(12'h000, 32'h4B564302, 32'hFFFFFFFF);
         write_register(12'h300, 32'd0);
         write_register(12'h304, 32'h3F80_0000);
         write_register(12'h308, 32'd0);
