@@ -8,12 +8,11 @@ include tools/versions.mk
 include tools/sim.mk
 include tools/flow.mk
 include tools/top.mk
-include tools/eco.mk
 include scripts/checks.mk
 include tools/checks.mk
 include model/protocol/model.mk
 
-.PHONY: help cases model ci ci-function ci-eco ci-early signoff release
+.PHONY: help cases model ci ci-function ci-early signoff release
 
 help:
 	@echo "make ci          what continuous integration runs"
@@ -23,8 +22,7 @@ help:
 	@echo "make part-ci     partition through placement, equivalence (part-equiv) and floorplan check"
 	@echo "make top-place   top level through placement"
 	@echo "make checks      the project's own checks of both levels (flat timing, SLVT, outline, bus plan, scan shift)"
-	@echo "make eco-all     the ECO of release 1.3 on release 1.2's routed top, to GDS and hand-off views"
-	@echo "make signoff     both levels and the ECO to GDS, each whole sign-off, then the project's checks"
+	@echo "make signoff     both levels to GDS, each whole sign-off, then the project's checks"
 	@echo "make release     make signoff, then each sign-off with the release bars"
 	@echo "make pictures    copy the layout pictures of both levels from build/pictures into runs/"
 
@@ -48,11 +46,6 @@ ci-function:
 	done ; \
 	exit $$status
 
-# The ECO's patched copy, and the sign-off function checks of its configuration
-ci-eco: eco-src
-	@echo "ci: sign-off function checks of kvc_top_eco"
-	signoff run signoff/kvc_top_eco.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function_kvc_top_eco
-
 # Constraints and taps of both levels before routing
 ci-early: part-place top-synth
 	@echo "ci: early sign-off of kvc_part on the placed layout"
@@ -60,21 +53,16 @@ ci-early: part-place top-synth
 	@echo "ci: early sign-off of kvc_top on its synthesized netlist"
 	signoff run signoff/kvc_top.toml --early $(TOP_BUILD)/synth.v --out $(CI_OUT)/early_kvc_top
 
-ci: ci-function ci-eco part-ci ci-early
+ci: ci-function part-ci ci-early
 
-# Both levels from a clean checkout to GDS, each level's whole sign-off in turn, then the ECO of
-# release 1.3 on the routed top and its sign-off, then the project's own checks of release 1.2's
-# top and of the ECO. The partition is signed off first, since the top's check of its levels
-# reads that run.
+# Both levels from a clean checkout to GDS, each level's whole sign-off in turn, then the project's
+# own checks. The partition is signed off first, since the top's check of its levels reads that run.
 signoff:
 	$(MAKE) --no-print-directory part-views part-routed-picture
 	$(MAKE) --no-print-directory part-signoff
 	$(MAKE) --no-print-directory top-all
 	$(MAKE) --no-print-directory top-signoff
-	$(MAKE) --no-print-directory eco-all
-	$(MAKE) --no-print-directory eco-signoff
 	$(MAKE) --no-print-directory checks
-	$(MAKE) --no-print-directory eco-checks
 
 # The release build: everything that make signoff does, then each sign-off with the release bars,
 # under which nothing may stand open. The partition's release run comes first,
@@ -82,4 +70,3 @@ signoff:
 release: signoff
 	flock build/signoff.lock signoff run signoff/kvc_part.toml --release --out build/release_kvc_part
 	flock build/signoff.lock signoff run signoff/kvc_top.toml --release --out build/release_kvc_top
-	flock build/signoff.lock signoff run signoff/kvc_top_eco.toml --release --out build/release_kvc_top_eco
