@@ -47,6 +47,18 @@ export PART_M5_STRAP_OFFSET = 2.7
 
 # Placement, then scan chains stitched by location; the make include adds its own settings
 # ahead of global placement and resizing
+# Spare cell clusters, fixed after the first placement and ahead of global placement, so that
+# every free row lies within the radius of one (the plan's section Spare cells)
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(HOOKS)/spare_cells.tcl
+export SPARE_RADIUS      = 30
+export SPARE_STEP        = 4
+export SPARE_CLOCK       = clk
+export SPARE_SCAN_ENABLE = scan_en
+export SPARE_TIE_CELL    = TIELOx1_ASAP7_75t_R
+export SPARE_CELLS       = SDFHx1_ASAP7_75t_R 2 INVx1_ASAP7_75t_R 3 NAND2x1_ASAP7_75t_R 3 NOR2x1_ASAP7_75t_R 4 \
+  AND2x2_ASAP7_75t_R 1 OR2x2_ASAP7_75t_R 1 AND3x1_ASAP7_75t_R 1 AND4x1_ASAP7_75t_R 1 OA21x2_ASAP7_75t_R 1 \
+  AO21x1_ASAP7_75t_R 1 AO22x1_ASAP7_75t_R 1 XOR2x1_ASAP7_75t_R 1 BUFx2_ASAP7_75t_R 1
+
 export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1

@@ -70,10 +70,21 @@ export TOP_BUMP_POINTS    = 4
 export TOP_BUMP_VOLTAGE   = 0.7
 export TOP_BUMP_DIR       = $(PROJECT_ROOT)/build/kvc_top/bumps
 
-# Placement with the reset synchronizers fixed under their pins, then the top's four scan
-# chains stitched by location. The density is kept low because the east region's logic between
-# the SRAM columns left a few edges of global routing overflowing at 0.55.
+# Placement with the reset synchronizers fixed under their pins and the spare cell clusters fixed
+# in the west and east regions and along the north strip, the areas that hold top logic (the
+# plan's section Spare cells), then the top's four scan chains stitched by location. The density
+# is kept low because the east region's logic between the SRAM columns left a few edges of global
+# routing overflowing at 0.55.
 export PRE_GLOBAL_PLACE_TCL   = $(HOOKS)/top_reset_place.tcl
+export SPARE_REGIONS     = 0 0 53.04 231.12  562.908 0 692.928 231.12  53.04 220.968 562.908 231.12
+export SPARE_RADIUS      = 40
+export SPARE_STEP        = 4
+export SPARE_CLOCK       = clk
+export SPARE_SCAN_ENABLE = scan_en
+export SPARE_TIE_CELL    = TIELOx1_ASAP7_75t_R
+export SPARE_CELLS       = SDFHx1_ASAP7_75t_R 2 INVx1_ASAP7_75t_R 3 NAND2x1_ASAP7_75t_R 3 NOR2x1_ASAP7_75t_R 4 \
+  AND2x2_ASAP7_75t_R 1 OR2x2_ASAP7_75t_R 1 AND3x1_ASAP7_75t_R 1 AND4x1_ASAP7_75t_R 1 OA21x2_ASAP7_75t_R 1 \
+  AO21x1_ASAP7_75t_R 1 AO22x1_ASAP7_75t_R 1 XOR2x1_ASAP7_75t_R 1 BUFx2_ASAP7_75t_R 1
 export PLACE_DENSITY          = 0.45
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1

@@ -57,6 +57,8 @@ foreach iterm [[$block findNet clk] getITerms] {
 # Partition row and the height of the trunk in the north strip
 set west_edge [[[$block findInst u_part3] getBBox] xMin]
 set east_edge [[[$block findInst u_part0] getBBox] xMax]
+set ::top_west_edge $west_edge
+set ::top_east_edge $east_edge
 set strip_bottom [[[$block findInst u_part0] getBBox] yMax]
 set trunk_y [expr {($strip_bottom + [[$block getDieArea] yMax]) / 2}]
 set tap_y [expr {$strip_bottom + round(1.5 * $dbu)}]
@@ -102,11 +104,26 @@ proc region_loads {net_name} {
     set inst [$iterm getInst]
     if {[[$inst getMaster] getName] eq "kvc_part"} {
       dict lappend loads [$inst getName] [pin_name $iterm]
+    } elseif {[string match spare_* [$inst getName]]} {
+      dict lappend loads [spare_region $inst] [pin_name $iterm]
     } else {
       dict lappend loads [region_of [$inst getName]] [pin_name $iterm]
     }
   }
   return $loads
+}
+
+# Spare flops go by place: the west and east regions, and the middle feed for those in the
+# north strip, which runs along the synchronizers' row
+proc spare_region {inst} {
+  set x [lindex [$inst getLocation] 0]
+  if {$x < $::top_west_edge} {
+    return west
+  }
+  if {$x >= $::top_east_edge} {
+    return east
+  }
+  return middle
 }
 
 # Build a clock's trunk from its port: a tap buffer for each group of loads, then the given chain

@@ -65,3 +65,6 @@ foreach {pattern port} {*u_reset_sync.u_core_sync.* rst_n *u_reset_sync.u_reg_sy
       [expr {double([$row_box yMin]) / $dbu}]]
   }
 }
+
+# Place the spare cell clusters
+source [file join [file dirname [info script]] spare_cells.tcl]
