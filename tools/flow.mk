@@ -70,7 +70,7 @@ PART_LATE_SCRIPTS = $(addprefix flow/scripts/$(PART)_,cts.tcl post_cts.tcl port_
 PART_HOOKS = $(filter-out %_checks.tcl %_write_def.tcl $(PART_LATE_SCRIPTS),$(wildcard flow/scripts/$(PART)_*.tcl))
 
 $(eval $(call part_key,synth,$(PART_RTL) constraints/$(PART).sdc tools/synth_$(PART).tcl,$(PART_SYNTH_DONT_USE)))
-$(eval $(call part_key,floorplan,$(PART_STAMPS)/synth.key $(PART_CONFIG) $(PART_HOOKS),$(PART_FLOW_DONT_USE) $(FLOW_FILL_CELLS)))
+$(eval $(call part_key,floorplan,$(PART_STAMPS)/synth.key $(PART_CONFIG) $(PART_HOOKS) flow/scripts/spare_cells.tcl,$(PART_FLOW_DONT_USE) $(FLOW_FILL_CELLS)))
 $(eval $(call part_key,place,$(PART_STAMPS)/floorplan.key flow/scripts/$(PART)_checks.tcl tools/$(PART)_laypnr.tcl,))
 $(eval $(call part_key,eqcheck,$(PART_STAMPS)/place.key tools/eqcheck_$(PART).yaml,))
 $(eval $(call part_key,check,$(PART_STAMPS)/place.key scripts/check_floorplan.tcl,))
@@ -110,6 +110,7 @@ $(PART_STAMPS)/place.done: $(PART_STAMPS)/place.key $(PART_STAMPS)/floorplan.don
 	mkdir -p $(PART_REPORTS) $(PART_BUILD)/netlist
 	$(PART_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized \
 	  do-3_5_place_dp
+	cp $(PART_RESULTS)/spares.tsv $(PART_BUILD)/spares.tsv
 	@for stage in 3_3_place_gp 3_5_place_dp ; do \
 	  echo "Checking $$stage" ; \
 	  $(PART_ENV) PART_DB=$(PART_RESULTS)/$$stage.odb PART_STAGE=$$stage PART_LEGAL=$$(test $$stage = 3_5_place_dp && echo 1 || echo 0) \

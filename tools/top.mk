@@ -72,7 +72,8 @@ TOP_FLOORPLAN_HOOKS := $(addprefix flow/scripts/,top_die.tcl top_macros.tcl top_
 $(eval $(call top_key,views,$(TOP_VIEW_INPUTS),$(TOP_VIEW_SOURCE)))
 $(eval $(call top_key,synth,$(TOP_VIEW_FILES) $(TOP_RTL) constraints/$(TOP).sdc tools/synth_$(TOP).tcl,$(TOP_SYNTH_DONT_USE)))
 $(eval $(call top_key,floorplan,$(TOP_STAMPS)/synth.key $(TOP_CONFIG) $(TOP_FLOORPLAN_HOOKS),$(TOP_FLOW_DONT_USE) $(FLOW_FILL_CELLS)))
-$(eval $(call top_key,place,$(TOP_STAMPS)/floorplan.key flow/scripts/top_reset_place.tcl flow/scripts/top_scan_stitch.tcl \
+$(eval $(call top_key,place,$(TOP_STAMPS)/floorplan.key flow/scripts/top_reset_place.tcl flow/scripts/spare_cells.tcl \
+  flow/scripts/top_scan_stitch.tcl \
   tools/$(TOP)_laypnr.tcl,))
 $(eval $(call top_key,cts,$(TOP_STAMPS)/place.key flow/scripts/top_cts_trunk.tcl flow/scripts/top_cts_balance.tcl \
   flow/scripts/top_summary.tcl flow/scripts/scan_order.tcl flow/scripts/top_notify_hold.tcl tools/laypnr_repair.tcl \
@@ -155,6 +156,7 @@ top-place: $(TOP_STAMPS)/place.done
 $(TOP_STAMPS)/place.done: $(TOP_STAMPS)/place.key $(TOP_STAMPS)/floorplan.done
 	$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized \
 	  do-3_5_place_dp do-3_place do-3_place.sdc do-3_6_place_repair_timing
+	cp $(TOP_RESULTS)/spares.tsv $(TOP_BUILD)/spares.tsv
 	touch $@
 
 # Clock tree: trunks, trees below the taps, balance, then timing repair against the built tree
