@@ -58,7 +58,8 @@ proc physical_only {master} {
   return 1
 }
 proc census {block} {
-  set counts [dict create partition {} macro {} physical 0 logic 0 logic_area 0.0 macro_area 0.0 physical_area 0.0]
+  set counts [dict create partition {} macro {} physical 0 logic 0 spare 0 \
+    logic_area 0.0 macro_area 0.0 physical_area 0.0]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
@@ -73,6 +74,9 @@ proc census {block} {
     } else {
       dict incr counts logic
       dict set counts logic_area [expr {[dict get $counts logic_area] + $area}]
+      if {[regexp {^spare_c[0-9]{2,}_([0-9]+|tie)$} [$inst getName]]} {
+        dict incr counts spare
+      }
     }
   }
   return $counts
@@ -159,19 +163,26 @@ verdict die_rectangle $rectangle [expr {$rectangle ? "rectangle" : "not a rectan
 verdict long_side_west_east [expr {$width > $height}] [format "%.3f um west to east, %.3f um south to north" $width $height]
 verdict aspect_ratio [expr {abs($ratio - 3.0) <= 0.15}] [format "%.3f:1 (3:1 within 5%%, 2.85 to 3.15)" $ratio]
 
-# Count cells over every level against the estimate, as a figure
-set part_cells [dict get $part_counts logic]
-set top_cells [dict get $top_counts logic]
+# Count cells over every level against the estimate, as a figure. The limit holds for the cells
+# without spares, since the spare clusters came in after the target was set.
+set part_spares [dict get $part_counts spare]
+set top_spares [dict get $top_counts spare]
+set part_cells [expr {[dict get $part_counts logic] - $part_spares}]
+set top_cells [expr {[dict get $top_counts logic] - $top_spares}]
 set copies [llength [dict get $top_counts partition]]
 set total [expr {$copies * $part_cells + $top_cells}]
+set spares [expr {$copies * $part_spares + $top_spares}]
+puts [format "check_outline: cells without spares %d, spares %d (%d x %d + %d), %d in all" \
+  $total $spares $copies $part_spares $top_spares [expr {$total + $spares}]]
 set total_physical [expr {$copies * [dict get $part_counts physical] + [dict get $top_counts physical]}]
 set srams [expr {$copies * [llength [dict get $part_counts macro]] + [llength [dict get $top_counts macro]]}]
 if {![info exists ::env(CHECK_CELL_LIMIT)] || ![string is integer -strict $::env(CHECK_CELL_LIMIT)]} {
   stop "CHECK_CELL_LIMIT is not set to a number of cells"
 }
-verdict cell_count [expr {$part_cells > 0 && $top_cells > 0 && $copies > 0 && $total <= $::env(CHECK_CELL_LIMIT)}] \
-  [format "%d x %d + %d = %d cells, at most %d, %.3f of the estimate of 104,000 (%d taps and fill besides), %d SRAMs" \
-    $copies $part_cells $top_cells $total $::env(CHECK_CELL_LIMIT) [expr {$total / 104000.0}] $total_physical $srams]
+set detail [format "%d x %d + %d = %d cells without spares, at most %d, %.3f of the estimate of 104,000" \
+  $copies $part_cells $top_cells $total $::env(CHECK_CELL_LIMIT) [expr {$total / 104000.0}]]
+append detail [format " (%d spares, %d taps and fill besides), %d SRAMs" $spares $total_physical $srams]
+verdict cell_count [expr {$part_cells > 0 && $top_cells > 0 && $copies > 0 && $total <= $::env(CHECK_CELL_LIMIT)}] $detail
 
 if {$failures} {
   puts "check_outline: $failures failed"

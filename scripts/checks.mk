@@ -43,7 +43,7 @@ CHECK_LAYOUT_ENV = TECH_LEF=$(CHECK_TECH_LEF) CELL_LEFS="$(CHECK_CELL_LEFS)" PAR
   PART_DEF=$(CHECK_PART_DEF) TOP_DEF=$(CHECK_TOP_DEF)
 
 .PHONY: checks check-netlists check-slvt check-outline check-bus-plan flat-timing flat-timing-estimate \
-  repair-buffers repair-buffers-unknown check-hold-cells
+  repair-buffers repair-buffers-unknown check-hold-cells check-spares spares-bad
 
 # Each level's netlist from its layout, and the placement estimate of its wires for development
 define check_views
@@ -65,7 +65,7 @@ check-slvt: check-netlists
 
 # Outline, channels, utilization and cell count
 # Cells of the block, four partitions and the top, at most the target of release 1.2: release
-# 1.1's 106,607 and 2%
+# 1.1's 106,607 and 2%. Spare cells do not count against it.
 CHECK_CELL_LIMIT ?= 108700
 check-outline:
 	@mkdir -p $(CHECK_BUILD)
@@ -105,6 +105,81 @@ repair-buffers-unknown:
 	  --synth $(CHECK_TOP_SYNTH) --lef $(CHECK_CELL_LEFS) $(CHECK_PART_ABSTRACT) || status=$$? ; \
 	  rm -f $(CHECK_BUILD)/repair_buffers_unknown.def ; \
 	  test $$status -ne 0 && echo "repair-buffers-unknown: the renamed cell fails, as it must"
+
+# Spare cells of each level against the plan that their insertion wrote. Both levels run; the
+# target fails if either does.
+CHECK_PART_SPARES ?= $(abspath build/kvc_part/spares.tsv)
+CHECK_TOP_SPARES  ?= $(abspath build/kvc_top/spares.tsv)
+check-spares:
+	@failed=0 ; \
+	python3 scripts/check_spares.py --level kvc_part --def $(CHECK_PART_DEF) --plan $(CHECK_PART_SPARES) \
+	  --lef $(CHECK_CELL_LEFS) || failed=1 ; \
+	python3 scripts/check_spares.py --level kvc_top --def $(CHECK_TOP_DEF) --plan $(CHECK_TOP_SPARES) \
+	  --lef $(CHECK_CELL_LEFS) $(CHECK_PART_ABSTRACT) || failed=1 ; \
+	test $$failed -eq 0
+
+# Run the partition's check on one copy of its layout, which must fail at the given check
+SPARES_BAD := $(CHECK_BUILD)/spares_bad
+define spares_bad_run
+	@status=0 ; python3 scripts/check_spares.py --level kvc_part --def $(SPARES_BAD)/$(1).def \
+	  --plan $(CHECK_PART_SPARES) --lef $(CHECK_CELL_LEFS) > $(SPARES_BAD)/$(1).log 2>&1 || status=$$? ; \
+	  rm -f $(SPARES_BAD)/$(1).def ; grep '^check_spares: FAIL' $(SPARES_BAD)/$(1).log ; \
+	  if [ $$status -ne 0 ] && grep -qE '^check_spares: FAIL .*\b$(2)\b' $(SPARES_BAD)/$(1).log ; then \
+	    echo "spares-bad: $(3) fails at $(2), as it must" ; \
+	  else echo "spares-bad: $(3) does not fail at $(2)" ; exit 1 ; fi
+endef
+
+# The same on three copies of the partition's layout made bad: the most isolated cluster removed,
+# one spare flop resized, and one spare gate's input moved behind a buffer on the tie net. The
+# layout itself must pass first, or the failures prove nothing.
+spares-bad:
+	@mkdir -p $(SPARES_BAD)
+	@python3 scripts/check_spares.py --level kvc_part --def $(CHECK_PART_DEF) --plan $(CHECK_PART_SPARES) \
+	  --lef $(CHECK_CELL_LEFS) > $(SPARES_BAD)/layout.log 2>&1 \
+	  || { tail -3 $(SPARES_BAD)/layout.log ; echo "spares-bad: the layout itself fails" ; exit 1 ; }
+
+# Remove the cluster farthest from its nearest neighbour, components and pins
+	@tag=$$(awk 'NR > 1 { tag = $$1 ; sub(/_[^_]+$$/, "", tag) ; count[tag]++ ; x[tag] += $$4 ; y[tag] += $$5 } \
+	  END { best = -1 ; \
+	    for (c in count) { near = -1 ; \
+	      for (d in count) if (d != c) { \
+	        distance = (x[c] / count[c] - x[d] / count[d]) ^ 2 + (y[c] / count[c] - y[d] / count[d]) ^ 2 ; \
+	        if (near < 0 || distance < near) near = distance } ; \
+	      if (near > best) { best = near ; pick = c } } ; \
+	    print pick }' $(CHECK_PART_SPARES)) ; \
+	  test -n "$$tag" || { echo "spares-bad: the plan has fewer than two clusters" ; exit 1 ; } ; \
+	  awk -v tag=$$tag -v count=$$(grep -c "^$${tag}_" $(CHECK_PART_SPARES)) ' \
+	    /^COMPONENTS / { $$2 -= count ; section = "components" } \
+	    /^NETS / { section = "nets" } \
+	    /^END / { section = "" } \
+	    section == "components" && $$0 ~ "^ *- " tag "_[0-9a-z]+ " { next } \
+	    section == "nets" { gsub("[(] " tag "_[0-9a-z]+ [^ ]+ [)]", "") } \
+	    { print }' $(CHECK_PART_DEF) > $(SPARES_BAD)/removed.def ; \
+	  ! grep -qE -- "(- $${tag}_([0-9]+|tie) |[(] $${tag}_)" $(SPARES_BAD)/removed.def && echo "spares-bad: $$tag removed"
+	$(call spares_bad_run,removed,distance,the layout without its most isolated cluster)
+
+# Resize the first spare flop
+	@awk '!done && /^ *- spare_c[0-9]+_[0-9]+ SDFHx1_ASAP7_75t_R / { sub(/ SDFHx1_/, " SDFHx2_") ; done = 1 } { print }' \
+	  $(CHECK_PART_DEF) > $(SPARES_BAD)/resized.def
+	@grep -qE -- '- spare_c[0-9]+_[0-9]+ SDFHx2_ASAP7_75t_R ' $(SPARES_BAD)/resized.def
+	$(call spares_bad_run,resized,plan,the layout with a spare flop resized)
+
+# Move the first spare gate's first input from the tie net onto a new net behind a buffer
+	@set -- $$(awk 'NR > 1 && $$3 !~ /^(SDF|TIE)/ { print $$1, $$4, $$5 ; exit }' $(CHECK_PART_SPARES)) ; \
+	  awk -v gate=$$1 -v x=$$2 -v y=$$3 ' \
+	    BEGIN { net = gate ; sub(/_[^_]+$$/, "_tielo", net) } \
+	    /^UNITS DISTANCE MICRONS / { units = $$4 } \
+	    /^COMPONENTS / || /^NETS / { $$2++ } \
+	    /^END COMPONENTS/ { printf "    - rebuffer_spares_bad BUFx2_ASAP7_75t_R + PLACED ( %d %d ) N ;\n", \
+	      int(x * units + 0.5), int(y * units + 0.5) } \
+	    /^ *- / { tie = $$2 == net } \
+	    tie && !done && match($$0, "[(] " gate " [^ ]+ [)]") { \
+	      pin = substr($$0, RSTART + length(gate) + 3, RLENGTH - length(gate) - 5) ; \
+	      $$0 = substr($$0, 1, RSTART - 1) "( rebuffer_spares_bad A )" substr($$0, RSTART + RLENGTH) ; done = 1 } \
+	    /^END NETS/ && done { printf "    - net_spares_bad ( rebuffer_spares_bad Y ) ( %s %s ) + USE SIGNAL ;\n", gate, pin } \
+	    { print }' $(CHECK_PART_DEF) > $(SPARES_BAD)/buffered.def
+	@grep -q -- '- net_spares_bad ( rebuffer_spares_bad Y ) ( spare_c' $(SPARES_BAD)/buffered.def
+	$(call spares_bad_run,buffered,ties,the layout with a buffer between a tie cell and a spare gate)
 
 # Flat timing at both corners in both modes, one session each. Every run goes ahead; the target
 # fails if any does.
@@ -149,7 +224,7 @@ flat-timing-estimate:
 # Every project check of both levels, the scan shift included; each runs even when an earlier one fails
 checks:
 	@failed="" ; \
-	for target in check-slvt check-outline check-bus-plan scan-shift check-hold-cells flat-timing ; do \
+	for target in check-slvt check-outline check-bus-plan check-spares scan-shift check-hold-cells flat-timing ; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || failed="$$failed $$target" ; \
 	done ; \
 	if [ -n "$$failed" ] ; then echo "checks: FAIL:$$failed" ; exit 1 ; fi ; \

@@ -32,6 +32,10 @@ FLOW_CELLS = [
 FLOW_PATTERNS = [(re.compile(pattern + "$"), origin, cause) for pattern, origin, cause in FLOW_CELLS]
 CAUSES = ["hold", "slew", "wire length", "setup", "setup, new logic", "port", "clock tree"]
 
+# Spare cells, which the flow places but which no step of the repair adds. Only the exact names
+# of the spare clusters count, so that a stray cell named spare_ something still fails.
+SPARE_CELL = re.compile(r"spare_c\d{2,}_(\d+|tie)$")
+
 # Ports by group and the regions of each level's own logic, first match wins
 LEVELS = {
     "kvc_top": {
@@ -79,6 +83,7 @@ class Master:
     def __init__(self, name):
         self.name = name
         self.kind = "CORE"
+        self.size = None
         self.pins = {}
 
     def signal_pins(self, direction):
@@ -105,6 +110,8 @@ def read_lefs(paths):
                     continue
                 elif words[0] == "CLASS" and pin is None:
                     master.kind = words[-1].rstrip(";") if words[-1] != ";" else words[-2]
+                elif words[0] == "SIZE" and pin is None and len(words) >= 4:
+                    master.size = (float(words[1]), float(words[3]))
                 elif words[0] == "PIN":
                     pin = words[1]
                     master.pins[pin] = ["INPUT", "SIGNAL"]
@@ -124,6 +131,8 @@ class Design:
     def __init__(self):
         self.masters = {}
         self.cells = {}
+        self.places = {}
+        self.units = None
         self.ports = {}
         self.pin_nets = defaultdict(dict)
         self.net_pins = defaultdict(list)
@@ -148,11 +157,18 @@ def def_section(text, name):
 def read_def(path, design):
     with open(path) as handle:
         text = handle.read()
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.MULTILINE)
+    if units:
+        design.units = int(units.group(1))
     for statement in def_section(text, "COMPONENTS"):
         words = statement.split()
         if words[0] != "-" or len(words) < 3:
             raise Failure(f"unreadable component: {statement[:80]}")
-        design.cells[unescape(words[1])] = words[2]
+        name = unescape(words[1])
+        design.cells[name] = words[2]
+        place = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+)", statement)
+        if place:
+            design.places[name] = (place.group(1), int(place.group(2)), int(place.group(3)), place.group(4))
     for statement in def_section(text, "PINS"):
         match = re.match(r"- (\S+) \+ NET \S+.*?\+ DIRECTION (\w+)", statement, re.DOTALL)
         if not match:
@@ -236,6 +252,8 @@ class Classifier:
                 origin, cause = "macro", None
             elif master.is_physical():
                 origin, cause = "physical", None
+            elif SPARE_CELL.match(cell):
+                origin, cause = "spare", None
             elif cell in self.synthesized:
                 origin, cause = "synthesized", None
             elif master.kind in ("TIEHIGH", "TIELOW"):
@@ -462,7 +480,9 @@ def main():
 
     # Write the cells by origin, then the flow's cells by net class and cause
     logic = sum(count for origin, count in origins.items() if origin not in ("macro", "physical"))
-    census = [(origin, origins[origin]) for origin in ("synthesized", "eco", "tie", "feedthrough", "port", "clock", "repair")]
+    census = [(origin, origins[origin])
+              for origin in ("synthesized", "eco", "tie", "spare", "feedthrough", "port", "clock", "repair")]
+    census.append(("cells without spares", logic - origins["spare"]))
     census.append(("cells in all", logic))
     causes = [cause for cause in CAUSES if any(cause in row for row in counts.values())]
     rows = [[name] + [counts[name][cause] for cause in causes] + [sum(counts[name].values())]
