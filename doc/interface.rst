@@ -287,7 +287,8 @@ Values pass unchanged.
 
 Rule 4 holds for window tokens alone. A token that is dropped has no bank
 write, so it holds no gather of its layer, and a sink token holds gathers by
-rule 5.
+rule 5. A dropped token makes no request of any layer wait, not even in the
+request's first cycle.
 
 ``req_ready`` comes from a register. While rule 4 holds for some layer, it
 is 1 only for a request that you presented in the cycle before, was not
@@ -503,12 +504,20 @@ such a token whose beat 3 is accepted in cycle t, bit L is set at the end of
 cycle t+2 and reads as 1 from cycle t+3. An access to DROPPED is performed in
 the core in one cycle, and when no other transaction is ahead of it, an access
 whose address (for a write, address and data) is accepted in cycle a, at the
-``reg_clk`` edge that ends ``clk`` cycle a, is performed in cycle a+3. A read
-returns the bits as they are in that cycle and a write takes effect at its
-end. A read accepted in cycle t or later therefore sees the drop, and one
-accepted in cycle t-1 or earlier does not. A clear or disable of the layer
-and the other layers' drops leave the bit as it is. Only a write of 1 and a
-core reset clear it.
+``reg_clk`` edge that ends ``clk`` cycle a, is performed in cycle a+3. The
+slave accepts a transaction only once the core has finished the one before and
+its response has been accepted, so a transaction that you present while
+another is in progress (a read presented with a write, for example) has none
+ahead of it when it is accepted. Only a register-port reset can leave one
+access ahead, the access that the reset cut and that the core still performs.
+An access accepted in cycle a behind it is performed in cycle max(a, f)+3,
+where f is the cycle in which the core finishes the access ahead. A read
+returns the bits as they are in the cycle in which it is performed, and a
+write takes effect at its end. A read accepted in cycle t or later therefore
+sees the drop, and one accepted in cycle t-1 or earlier does not, unless an
+access ahead of it is finished in cycle t or later. A clear or disable of the
+layer and the other layers' drops leave the bit as it is. Only a write of 1
+and a core reset clear it.
 
 The response to a LAYER_CTRL write comes when the ring controller has taken
 the request, before the clear has finished. LAYER_CTRL bit 0 tells you when it

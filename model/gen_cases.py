@@ -41,8 +41,13 @@ APPEND_EVICT = 1
 APPEND_BOUND = 2
 APPEND_QUIET = 4
 APPEND_SINK = 8
+APPEND_DROP = 16
 
 HEADER_WORKLOAD = 1
+
+# Which access of a write-and-read command is presented first; the other is queued behind it
+BOTH_WRITE_FIRST = 0
+BOTH_READ_FIRST = 1
 
 # Checks of a DROPPED read that the testbench makes from the cycles it sees at the ports
 DROPPED_READ_TIMED = 1
@@ -52,11 +57,18 @@ DROPPED_AFTER_RESET = 3
 # Delays of a DROPPED access after the append whose drop it meets, from and to
 DROPPED_WRITE_DELAYS = (3, 15)
 DROPPED_READ_DELAYS = (4, 14)
+# The same for an access queued behind another, whose append starts this much later
+DROPPED_QUEUED_SHIFT = 10
+DROPPED_QUEUED_DELAYS = (8, 15)
 # Delays of the resets after the first DROPPED read in mid-traffic. The core reset must end in an
 # odd cycle, at whose end the testbench drives the register port, so that the next read is
 # presented in the first cycle after the reset.
 DROPPED_CORE_RESET_DELAY = 11
 DROPPED_REGISTER_RESET_DELAY = 11
+
+# Idle cycles after a disable before gathers whose waits the testbench puts down to their causes,
+# so that no wait can still be taken for one of the disable
+DISABLE_SETTLE = 100
 
 CHANNEL = {OP_APPEND: "app", OP_BEAT: "app", OP_GATHER: "req", OP_WRITE: "axi",
            OP_READ: "axi", OP_BOTH: "axi", OP_RESET: "rst",
@@ -205,6 +217,7 @@ class Case:
         self.dropped_reads = []
         self.token_starts = []
         self.control_writes = []
+        self.core_resets = []
 
     # Data words
 
@@ -353,7 +366,8 @@ class Case:
         self.cycle_estimate += 8 + 4 * gap + (100 if outcome == "evict" else 0)
         index = self.command(OP_APPEND, (layer, address, gap, flags, hold_beat, bound, quiet_start, quiet_end),
                              after, touches, overlap)
-        self.note_token(index, layer, outcome == "drop")
+        if not self.note_token(index, layer, outcome == "drop") and outcome == "drop":
+            self.commands[index] |= APPEND_DROP << (96 + 32 * 3)
         return index
 
     def beat(self, layer, data, first, after=None, overlap=False):
@@ -513,7 +527,8 @@ class Case:
         return self.started[later].get(self.channels[earlier], -1) >= earlier
 
     def unfix_read(self, index, bits):
-        shift = 96 + 32 * 2
+        slot = 5 if self.commands[index] & 0xFF == OP_BOTH else 2
+        shift = 96 + 32 * slot
         fixed = (self.commands[index] >> shift) & km.MASK32
         self.commands[index] &= ~(km.MASK32 << shift)
         self.commands[index] |= (fixed & ~bits & km.MASK32) << shift
@@ -547,6 +562,8 @@ class Case:
                 self.dropped_unknown |= 1 << layer
 
     def note_token(self, index, layer, dropped):
+        """Note the DROPPED bit that a token may set, and return whether its outcome is left to
+        timing."""
         # A token may fall on either side of a clear or disable, or of a core reset, that it races
         racing = any(not self.ordered_before(write, index) for write, other in self.control_writes
                      if other == layer)
@@ -558,8 +575,10 @@ class Case:
             self.note_dropped(index, 1 << layer, "maybe")
         elif dropped:
             self.note_dropped(index, 1 << layer, "set")
+        return racing or any(not self.ordered_before(reset, index) for reset in self.core_resets)
 
     def note_core_reset(self, index):
+        self.core_resets.append(index)
         self.model.dropped = 0
         self.note_dropped(index, 0xFF, "clear")
         racing = 0
@@ -569,15 +588,40 @@ class Case:
         if racing:
             self.note_dropped(index, racing, "maybe")
 
-    def write_then_read(self, write_address, data, read_address, after=None):
+    def write_then_read(self, write_address, data, read_address, after=None, timing=()):
+        """Present a write and a read together. The write goes first and the read is queued
+        behind it. timing asks for a DROPPED check of the read, as in read()."""
         touches = self.write_touches(write_address, data, 0xF) | self.read_touches(read_address)
         write_response = self.model.write(write_address, data)
         value, read_response, fixed = self.model.read(read_address)
         fixed &= self.settled_mask(read_address, after)
         responses = 1 << write_response | (1 << read_response) << 8
         self.cycle_estimate += 40
-        return self.command(OP_BOTH, (write_address, data, 0xF, read_address, value, fixed, responses),
-                            after, touches)
+        args = (write_address, data, 0xF, read_address, value, fixed, responses)
+        if timing:
+            args += (BOTH_WRITE_FIRST,) + tuple(timing)
+        index = self.command(OP_BOTH, args, after, touches)
+        if read_address == REG_DROPPED:
+            self.dropped_reads.append(index)
+            self.unfix_read(index, self.dropped_loose(index))
+        return index
+
+    def read_then_write(self, read_address, write_address, data, after=None):
+        """Present a read, and a write once the read address is accepted, so that the write is
+        queued behind the read."""
+        if read_address == REG_DROPPED:
+            raise ValueError("%s: a DROPPED read ahead of a write is not checked" % self.name)
+        touches = self.write_touches(write_address, data, 0xF) | self.read_touches(read_address)
+        value, read_response, fixed = self.model.read(read_address)
+        fixed &= self.settled_mask(read_address, after)
+        write_response = self.model.write(write_address, data)
+        responses = 1 << write_response | (1 << read_response) << 8
+        self.cycle_estimate += 40
+        index = self.command(OP_BOTH, (write_address, data, 0xF, read_address, value, fixed, responses,
+                                       BOTH_READ_FIRST), after, touches)
+        if write_address == REG_DROPPED and data & 0xFF:
+            self.note_dropped(index, data & 0xFF, "clear")
+        return index
 
     def reset(self, core=0, register=0, core_delay=0, register_delay=0, after=None, apply=True):
         """Pulse rst_n for core clk cycles and reg_rst_n for register reg_clk cycles."""
@@ -1264,6 +1308,20 @@ def run_clear(case):
     case.gather(6, after=on_event(test_off))
     case.gather(4)
     case.read(reg_control(6), after=on_idle(0))
+
+    # Tokens of the disabled layer 6 are dropped and hold no gather. Gathers of layer 6 follow
+    # each other at 8 cycles while a token of that layer passes, and a gather of layer 5 is first
+    # presented at h+k, where h is the first cycle of a dropped token's beat 3.
+    case.mark("dropped tokens against gathers", after=on_idle(0))
+    case.write(reg_control(6), 2)
+    for delay in range(12):
+        first = case.gather(6, after=on_idle(0 if delay else DISABLE_SETTLE))
+        for _ in range(5):
+            case.gather(6)
+        case.append(6, after=on_start(first, 8 + delay), overlap=True)
+    for k in range(10):
+        append = case.append(6, after=on_idle(10), hold_beat=3)
+        case.gather(5, after=on_hold(append, k), tight=True)
     case.end()
 
 
@@ -1734,6 +1792,33 @@ def check_dropped(case):
             clear = case.write(REG_DROPPED, 1 << 1, after=on_idle(0))
             append = case.append(1, after=on_event(clear, lead))
             case.read(REG_DROPPED, after=on_event(clear, delay), timing=(DROPPED_READ_TIMED, append, 0, 1))
+
+    # A read presented with a write, which goes first, and a clearing write presented while a
+    # read is in progress, each accepted from before to after the edge cycle of a drop. The
+    # sequencer dispatches in order, so the earlier of append and access comes first.
+    case.mark("DROPPED: accesses queued behind another", after=on_idle(2))
+    for lead in (1, 2):
+        for delay in range(*DROPPED_QUEUED_DELAYS):
+            clear = case.write(REG_DROPPED, 1 << 3, after=on_idle(0))
+            start = lead + DROPPED_QUEUED_SHIFT
+            if delay > start:
+                append = case.append(3, after=on_event(clear, start))
+            else:
+                append = len(case.commands) + 1
+            case.write_then_read(reg_base(3), 256 + 8 * 3, REG_DROPPED, after=on_event(clear, delay),
+                                 timing=(DROPPED_READ_TIMED, append, 0, 3))
+            if delay <= start and case.append(3, after=on_event(clear, start)) != append:
+                raise ValueError("%s: the queued read checks the wrong append" % case.name)
+    for lead in (1, 2):
+        for delay in range(*DROPPED_QUEUED_DELAYS):
+            anchor = case.read(REG_ID, after=on_idle(0))
+            start = lead + DROPPED_QUEUED_SHIFT
+            if delay > start:
+                append = case.append(4, after=on_event(anchor, start))
+            both = case.read_then_write(REG_ID, REG_DROPPED, 1 << 4, after=on_event(anchor, delay))
+            if delay <= start:
+                append = case.append(4, after=on_event(anchor, start))
+            case.read(REG_DROPPED, after=on_idle(0), timing=(DROPPED_WRITE_TIMED, append, both, 4))
     case.write(REG_DROPPED, 0xFF, after=on_idle(0))
     case.read(REG_DROPPED)
 

@@ -247,3 +247,8 @@ min = 0.0
 [[goal]]
 figure = "power_mw"
 max = 297.0
+
+# A dropped token that held gathers like a window token would pass the release 1.3 bench
+[[fault]]
+patch = "tests/cases/faults/dropped_hold.patch"
+fails = "bench:run/test=clear"
