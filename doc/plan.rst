@@ -1196,6 +1196,84 @@ in chains of 2,122 and 2,123, and 5,985 in the top, in chains of 1,496 or
 chains of 1,561 or 1,562. The longest chain takes 21.2 us to load.
 
 
+Spare cells
+-----------
+
+From release 1.4 both levels carry spare cells, so that a later fix can be
+made in the metal layers alone. They stand in clusters of 22 cells, all RVT,
+which give the kinds that the ECO of release 1.3 took (its run record lists
+9 scan flops, 28 NOR2, 11 AND4, 9 inverters, 8 OA21, 8 OR2, 4 NAND2 and 3
+each of AND2 and AND3) and those of the usual small fixes: an inversion, a
+gate on an enable, a two-input choice (AO22 with an inverter), a parity or
+polarity change, a buffer, and a register or two.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - In a cluster
+     - For
+   * - SDFHx1
+     - 2
+     - a register, clocked and scanned
+   * - INVx1, NAND2x1
+     - 3 each
+     - inversions, gating
+   * - NOR2x1
+     - 4
+     - gating, the decodes that the 1.3 change needed most
+   * - AND2x2, OR2x2, AND3x1, AND4x1
+     - 1 each
+     - enables and decodes
+   * - OA21x2, AO21x1, AO22x1
+     - 1 each
+     - set and clear terms, a two-input choice
+   * - XOR2x1, BUFx2
+     - 1 each
+     - polarity, a repeater
+   * - TIELOx1
+     - 1
+     - ties the cluster's inputs
+
+The clusters are fixed before global placement, so the placer, the clock tree
+and repair work around them. They are spread so that every free row of a
+level lies within a radius of one cluster's anchor: 30 um in the partition and
+40 um at the top, whose regions are larger. Each cell takes the free site
+nearest its anchor, within ten rows, so a cluster spans a few microns and
+every placed cell lies within 50 um of a spare flop and eight spare gates. In
+the partition the clusters cover all free rows, the channels beside the banks
+and the band between them. At the top they cover the west region, the east
+region and the north strip, where the trunk, the port buffers and the
+synchronizers stand. The south strip and the channels between the partitions
+hold no top logic and get none (release 1.2 placed none of its 24,708 top
+cells there). The partition's clusters are placed once and serve all four
+copies.
+
+Every input of a spare gate and the D pin of each spare flop is tied to the
+cluster's TIELOx1, and gate outputs stay open. The gates, the tie cells and
+the tie nets are dont-touch, so no repair resizes, removes or buffers them.
+A metal-only change cuts the tie wire at the pins it takes and routes them
+anew, on M2 and above.
+
+The spare flops are clocked and scanned so that using one needs no change to
+the clock tree or the chains. Each is a sink of the level's clock from the
+start, and the tree builder hangs it on a nearby leaf (at the top, the west or
+east region's tree, or the middle tap's for the north strip). The chains
+stitch them by location with every other scan flop, so the chain lengths
+include them and stay within one flop of each other. A change that uses a
+spare flop reconnects its D pin and takes its output from QN, which keeps
+driving the next SI. In capture a spare flop loads the tie's 0. They cost clock
+power and leaf load only; the run record gives their share of clock power and
+the skew and insertion delay of each level against release 1.2.
+
+Sign-off and the project's checks are told of the spares where they must be,
+each with its reason, and nothing else: a spare gate has an open output and a
+constant input, and a spare flop is a register that the RTL does not have.
+The spare check of the project measures, on the routed layouts, the distance
+from every placed cell to a cluster, the spares' share of each level's cells
+(1% to 2.5%), that every spare is in its planned place with its planned cell,
+and that its inputs are tied and its outputs open.
+
 Sizes and margins
 -----------------
 
