@@ -417,7 +417,8 @@ value after a core reset. A register-port reset alone changes no register.
      - RO
      - 0x4B564302
      - [31:0] block identifier, [7:0] the revision. Revision 1
-       (0x4B564301) is releases 1.0 to 1.2, revision 2 is release 1.3.
+       (0x4B564301) is releases 1.0 to 1.2, revision 2 is releases 1.3
+       and 1.4. Release 1.4 is a new layout of release 1.3's function.
    * - 0x004
      - STATUS
      - RO

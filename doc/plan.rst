@@ -33,6 +33,12 @@ placement of every cell. The register is specified in the interface
 specification, sections Register map and Where requests meet, and the ECO is
 described in its run record.
 
+Release 1.4 is a new layout of release 1.3's function. The DROPPED register is
+part of the RTL, the ID still reads revision 2, and both levels are placed and
+routed afresh on release 1.2's outlines, pins, partition places, bus plan and
+power plan, with spare cells in every region (section Spare cells), new clock
+trees and scan chains of equal length.
+
 The top holds the append ingress in a narrow west region. An east region holds
 the ring controller, the phase engine, the sink store, the output assembly,
 the register file and the AXI slave. The ring controller keeps each layer's
