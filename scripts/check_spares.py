@@ -17,7 +17,7 @@ PHYSICAL = re.compile("|".join(pattern.replace("*", r"\w*") for pattern in PHYSI
 TIE_MASTER = "TIELOx1_ASAP7_75t_R"
 FLOP_PINS = {"CLK", "D", "SE", "SI", "QN"}
 SCAN_ENABLE = "scan_en"
-BUFFER = re.compile(r"(BUF|HB|INV)\w*_ASAP7_75t_\w+$")
+BUFFER = re.compile(r"(BUF|HB|INV|CKINVDC)\w*_ASAP7_75t_\w+$")
 CLOCK_CELLS = [pattern for pattern, origin, cause in FLOW_PATTERNS if origin == "clock"]
 PLAN_COLUMNS = ["name", "cluster", "master", "x_um", "y_um"]
 
