@@ -229,3 +229,73 @@ checks:
 	done ; \
 	if [ -n "$$failed" ] ; then echo "checks: FAIL:$$failed" ; exit 1 ; fi ; \
 	echo "checks: PASS"
+
+# Clock arrivals and skew of each level at both corners with propagated clocks, one session each.
+# The top reads each partition as a block through its timing view of that corner.
+CHECK_PART_LIB_SLOW ?= $(dir $(CHECK_PART_ABSTRACT))kvc_part_slow.lib
+CHECK_PART_LIB_FAST ?= $(dir $(CHECK_PART_ABSTRACT))kvc_part_fast.lib
+CHECK_CLOCK := $(CHECK_BUILD)/clock
+
+# Run one level at one corner: level, corner, netlist, parasitics, constraints, table, block view
+define clock_run
+CLOCK_LEVEL=$(1) CLOCK_CORNER=$(2) CLOCK_NETLIST=$(3) CLOCK_SPEF=$(4) CLOCK_SDC=$(5) CLOCK_TABLE=$(6) \
+  CLOCK_BLOCK_LIB=$(7) CLOCK_THREADS=$(CHECK_THREADS) \
+  CLOCK_LIBS="$$(if [ $(2) = fast ] ; then echo "$(CHECK_FAST_LIBS)" ; else echo "$(CHECK_SLOW_LIBS)" ; fi)" \
+  $(CHECK_PIN) sta -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/clock_report.tcl
+endef
+
+.PHONY: clock-report clock-report-bad
+clock-report: check-netlists
+	@mkdir -p $(CHECK_CLOCK)
+	@failed="" ; \
+	for level in kvc_part kvc_top ; do \
+	  rm -f $(CHECK_BUILD)/clock_$$level.txt ; \
+	  for corner in slow fast ; do \
+	    case $$level.$$corner in \
+	      kvc_part.slow) spef=$(CHECK_PART_SPEF_SLOW) ; block="" ;; \
+	      kvc_part.fast) spef=$(CHECK_PART_SPEF_FAST) ; block="" ;; \
+	      kvc_top.slow) spef=$(CHECK_TOP_SPEF_SLOW) ; block=$(CHECK_PART_LIB_SLOW) ;; \
+	      kvc_top.fast) spef=$(CHECK_TOP_SPEF_FAST) ; block=$(CHECK_PART_LIB_FAST) ;; \
+	    esac ; \
+	    table=$(CHECK_CLOCK)/$${level}_$$corner.txt ; log=$(CHECK_CLOCK)/$${level}_$$corner.log ; \
+	    rm -f $$table ; \
+	    echo "clock-report: $$level, corner $$corner, log $${log#$(CURDIR)/}" ; \
+	    $(call clock_run,$$level,$$corner,$(CHECK_BUILD)/netlist/$$level.v,$$spef,$(abspath constraints)/$$level.sdc,$$table,$$block) \
+	      > $$log 2>&1 ; \
+	    status=$$? ; \
+	    if [ $$status -eq 0 ] && [ -s $$table ] ; then \
+	      cat $$table ; echo ; cat $$table >> $(CHECK_BUILD)/clock_$$level.txt ; echo >> $(CHECK_BUILD)/clock_$$level.txt ; \
+	    else \
+	      grep '^clock_report: FAIL' $$log || tail -5 $$log ; failed="$$failed $$level/$$corner" ; \
+	    fi ; \
+	  done ; \
+	done ; \
+	if [ -n "$$failed" ] ; then echo "clock_report: FAIL$$failed" ; exit 1 ; fi ; \
+	echo "clock_report: done"
+
+# The partition's slow corner run on a copy of its netlist whose clock port drives nothing, and on
+# a parasitics file that does not exist: both runs must fail. The netlist itself must pass first.
+CLOCK_BAD := $(CHECK_BUILD)/clock_bad
+clock-report-bad: check-netlists
+	@mkdir -p $(CLOCK_BAD)
+	@$(call clock_run,kvc_part,slow,$(CHECK_BUILD)/netlist/kvc_part.v,$(CHECK_PART_SPEF_SLOW),$(abspath constraints/kvc_part.sdc),$(CLOCK_BAD)/layout.txt,) \
+	  > $(CLOCK_BAD)/layout.log 2>&1 || { tail -3 $(CLOCK_BAD)/layout.log ; echo "clock-report-bad: the netlist itself fails" ; exit 1 ; }
+
+# Move every connection of the clock port onto a new net that nothing drives
+	@awk '!declared && /^ *wire / { print " wire clk_open;" ; declared = 1 } \
+	  /^ *(input|output|wire) / { print ; next } { gsub(/\(clk\)/, "(clk_open)") ; print }' \
+	  $(CHECK_BUILD)/netlist/kvc_part.v > $(CLOCK_BAD)/open_clock.v
+	@grep -q '(clk_open)' $(CLOCK_BAD)/open_clock.v && ! grep -q '(clk)' $(CLOCK_BAD)/open_clock.v
+	@failed=0 ; \
+	for run in open_clock missing_spef ; do \
+	  netlist=$(CHECK_BUILD)/netlist/kvc_part.v ; spef=$(CHECK_PART_SPEF_SLOW) ; \
+	  if [ $$run = open_clock ] ; then netlist=$(CLOCK_BAD)/open_clock.v ; else spef=$(CLOCK_BAD)/missing.spef ; fi ; \
+	  status=0 ; \
+	  $(call clock_run,kvc_part,slow,$$netlist,$$spef,$(abspath constraints/kvc_part.sdc),$(CLOCK_BAD)/$$run.txt,) \
+	    > $(CLOCK_BAD)/$$run.log 2>&1 || status=$$? ; \
+	  grep '^clock_report: FAIL' $(CLOCK_BAD)/$$run.log ; \
+	  if [ $$status -ne 0 ] && grep -q '^clock_report: FAIL' $(CLOCK_BAD)/$$run.log ; then \
+	    echo "clock-report-bad: $$run fails, as it must" ; \
+	  else echo "clock-report-bad: $$run does not fail" ; failed=1 ; fi ; \
+	done ; \
+	rm -f $(CLOCK_BAD)/open_clock.v ; test $$failed -eq 0

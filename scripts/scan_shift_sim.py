@@ -355,6 +355,18 @@ def main():
         chains.append({"length": length, "inversions": inversions, "names": names})
         say(f"chain {index}: {length} flops from {port} to {end}, {'inverting' if inversions % 2 else 'not inverting'}")
 
+    # Write each chain's flops in shift order, scan_in first, for the test program
+    order_path = os.path.join(arguments.out, "chain_order.txt")
+    os.makedirs(arguments.out, exist_ok=True)
+    with open(order_path, "w") as order:
+        order.write("# chain position flop (instance path from kvc_top), first flop after scan_in\n")
+        for index, chain in enumerate(chains):
+            for position, name in enumerate(chain["names"]):
+                path = "/".join(part for part in name.split("/") if part not in ("kvc_top", "kvc_part"))
+                order.write(f"{index} {position} {path}\n")
+    lengths = [chain["length"] for chain in chains]
+    say(f"chain order in {order_path}; lengths {min(lengths)} to {max(lengths)}")
+
     # Count the scan flops on chains against those in the netlists
     copies = sum(1 for instance in modules["kvc_top"].instances if instance.cell == "kvc_part")
     flops = {name: sum(1 for instance in modules[name].instances if SCAN_FLOP.match(instance.cell))
