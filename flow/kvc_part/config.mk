@@ -51,6 +51,9 @@ export PART_M5_STRAP_OFFSET = 2.7
 # every free row lies within the radius of one (the plan's section Spare cells)
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(HOOKS)/spare_cells.tcl
 export SPARE_RADIUS      = 30
+# No anchor in the band between the bank rows, whose rotators, collector and coefficient banks
+# are the partition's densest logic; anchors at the band's edges cover it
+export SPARE_KEEPOUT     = 0 85 118.476 125.6
 export SPARE_STEP        = 4
 export SPARE_CLOCK       = clk
 export SPARE_SCAN_ENABLE = scan_en

@@ -18,5 +18,17 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "Clock tree: [llength $::part_bank_clocks] bank clock pins taken off the clock"
 
+# Take the spare flops off the clock too. As sinks spread over every free row they lengthened the
+# tree (mean register arrival 312 ps after the tree at the slow corner, 297 ps without them), and
+# each picosecond there costs hold buffers at the bus inputs. The post-tree hook hangs each on the
+# ungated leaf nearest to it.
+set ::part_spare_flops {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match spare_c* [$inst getName]] || ![string match SDFH* [[$inst getMaster] getName]]} continue
+  lappend ::part_spare_flops [$inst getName]
+  [$inst findITerm CLK] disconnect
+}
+puts "Clock tree: [llength $::part_spare_flops] spare flop clock pins taken off the clock"
+
 # Rebuild the feedthroughs with a repeater at each pin
 source $::env(PART_FEEDTHROUGHS_TCL)

@@ -43,6 +43,23 @@ if {![llength $leaves]} {
   utl::error FLW 910 "The clock tree has no ungated leaf buffers."
 }
 
+# Hang each spare flop on the ungated leaf buffer nearest to it
+foreach name $::part_spare_flops {
+  set pin [[$block findInst $name] findITerm CLK]
+  set pin_box [$pin getBBox]
+  set nearest ""
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] x y
+    set distance [expr {abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $leaf
+      set nearest_distance $distance
+    }
+  }
+  $pin connect [[$nearest findITerm Y] getNet]
+}
+puts "Clock tree: [llength $::part_spare_flops] spare flops hung on their nearest leaf buffers"
+
 # Read the constraints again with the tree built, so that port delays count from the registers'
 # mean clock arrival
 set ::clock_tree_built 1

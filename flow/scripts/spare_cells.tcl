@@ -95,6 +95,15 @@ proc spare_in_regions {regions x y} {
   return 0
 }
 
+# Keep-out areas, in microns, where no anchor goes: dense logic that a cluster would push aside.
+# Their rows are still covered, from anchors outside them.
+set keepouts {}
+if {[info exists ::env(SPARE_KEEPOUT)]} {
+  foreach {x0 y0 x1 y1} $::env(SPARE_KEEPOUT) {
+    lappend keepouts [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]
+  }
+}
+
 # Sample the free rows on a grid of the given step
 set points {}
 set next_y -1
@@ -158,7 +167,26 @@ foreach first $order_index {
   lassign [lindex $points $first] fx fy
   set best -1
   set best_gain -1
-  foreach candidate [spare_near $buckets $points $radius $fx $fy] {
+  set candidates [lmap k [spare_near $buckets $points $radius $fx $fy] {
+    lassign [lindex $points $k] cx cy
+    if {[spare_in_regions $keepouts $cx $cy]} continue
+    set k
+  }]
+
+  # Take the nearest point outside the keep-outs where none lies within the radius
+  if {![llength $candidates]} {
+    set nearest_distance -1
+    for {set k 0} {$k < [llength $points]} {incr k} {
+      lassign [lindex $points $k] cx cy
+      if {[spare_in_regions $keepouts $cx $cy]} continue
+      set distance [expr {hypot($cx - $fx, $cy - $fy)}]
+      if {$nearest_distance < 0 || $distance < $nearest_distance} {
+        set nearest_distance $distance
+        set candidates [list $k]
+      }
+    }
+  }
+  foreach candidate $candidates {
     lassign [lindex $points $candidate] cx cy
     set gain 0
     foreach k [spare_near $buckets $points $radius $cx $cy] {
@@ -171,6 +199,7 @@ foreach first $order_index {
   }
   lassign [lindex $points $best] ax ay
   foreach k [spare_near $buckets $points $radius $ax $ay] { dict unset uncovered $k }
+  dict unset uncovered $first
   lappend anchors [list $ax $ay]
 }
 puts "Spare cells: [llength $anchors] clusters cover every sample point within $::env(SPARE_RADIUS) um"
