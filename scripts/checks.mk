@@ -221,10 +221,12 @@ flat-timing-estimate:
 	@mkdir -p $(CHECK_BUILD)/flat
 	$(call flat_runs,$(CHECK_BUILD)/estimate/kvc_top.spef,$(CHECK_BUILD)/estimate/kvc_part.spef,$(CHECK_BUILD)/estimate/kvc_top.spef,$(CHECK_BUILD)/estimate/kvc_part.spef,estimate_,FLAT_ESTIMATE=1 FLAT_MIN_SETUP=0)
 
-# Every project check of both levels, the scan shift included; each runs even when an earlier one fails
+# Every project check of both levels, the scan shift, the clock report and the hand-off read-back
+# included; each runs even when an earlier one fails
 checks:
 	@failed="" ; \
-	for target in check-slvt check-outline check-bus-plan check-spares scan-shift check-hold-cells flat-timing ; do \
+	for target in check-slvt check-outline check-bus-plan check-spares scan-shift check-hold-cells flat-timing \
+	    clock-report top-handoff-readback ; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || failed="$$failed $$target" ; \
 	done ; \
 	if [ -n "$$failed" ] ; then echo "checks: FAIL:$$failed" ; exit 1 ; fi ; \
@@ -299,3 +301,11 @@ clock-report-bad: check-netlists
 	  else echo "clock-report-bad: $$run does not fail" ; failed=1 ; fi ; \
 	done ; \
 	rm -f $(CLOCK_BAD)/open_clock.v ; test $$failed -eq 0
+
+# The top's hand-off LEF against another release's, given as LEF_REFERENCE: lines that differ
+lef-compare: $(abspath build/kvc_top/handoff/kvc_top.lef)
+	@test -f "$(LEF_REFERENCE)" || { echo "lef-compare: no reference LEF (LEF_REFERENCE=$(LEF_REFERENCE))" ; exit 1 ; }
+	@if cmp -s $(LEF_REFERENCE) $< ; then echo "lef-compare: kvc_top.lef equals the reference" ; \
+	else diff $(LEF_REFERENCE) $< | head -40 ; \
+	  echo "lef-compare: kvc_top.lef differs from the reference in $$(diff $(LEF_REFERENCE) $< | grep -c '^[<>]') lines" ; fi
+

@@ -20,6 +20,12 @@ set units {
 }
 set legend {green yellow cyan magenta red dark_green dark_magenta blue}
 
+# Spare cells alone, for the pictures of the spare plan
+if {[info exists ::env(PICTURE_SPARES)]} {
+  set units {0 "spare cells" {spare_c*}}
+  set legend {green}
+}
+
 # Draw in the GUI, which highlighting needs; the make include starts openroad without it
 proc draw {units legend} {
   foreach {group name patterns} $units {
