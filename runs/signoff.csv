@@ -12,18 +12,18 @@ kvc_part,bench_gather_wait_short_spacing_cycles,2
 kvc_part,bench_gather_wait_sink_append_cycles,0
 kvc_part,bench_rotators,4
 kvc_part,bench_token_cycles,4
-kvc_part,cell_area_um2,3193.37
+kvc_part,cell_area_um2,3236.19
 kvc_part,core_area_um2,24951
 kvc_part,die_area_um2,24951
 kvc_part,excepted_endpoints,0
 kvc_part,exceptions,4
-kvc_part,hold_slack_ns,0.003567
+kvc_part,hold_slack_ns,0.002654
 kvc_part,period_ns,0.909
-kvc_part,power_mw,57.9976
-kvc_part,setup_slack_ns,0.020157
+kvc_part,power_mw,57.9852
+kvc_part,setup_slack_ns,0.013191
 kvc_part,synth_cells,14557
-kvc_part,timed_endpoints,22362
-kvc_part,wire_length_um,446331
+kvc_part,timed_endpoints,22414
+kvc_part,wire_length_um,438499
 kvc_top,bench_append_visible_cycles,0
 kvc_top,bench_cycles,21627
 kvc_top,bench_evict_hold_cycles,82
@@ -37,20 +37,20 @@ kvc_top,bench_gather_wait_short_spacing_cycles,2
 kvc_top,bench_gather_wait_sink_append_cycles,0
 kvc_top,bench_rotators,4
 kvc_top,bench_token_cycles,4
-kvc_top,cell_area_um2,4062.51
+kvc_top,cell_area_um2,4186.3
 kvc_top,core_area_um2,153040
 kvc_top,die_area_um2,160150
 kvc_top,excepted_endpoints,8
 kvc_top,exceptions,7
-kvc_top,hold_slack_ns,0.002746
+kvc_top,hold_slack_ns,0.003271
 kvc_top,max_delays_ns,0.5
 kvc_top,period_ns,0.909
-kvc_top,power_mw,272.425
-kvc_top,setup_slack_ns,0.053346
-kvc_top,synth_cells,18815
-kvc_top,timed_endpoints,40087
+kvc_top,power_mw,272.947
+kvc_top,setup_slack_ns,0.020772
+kvc_top,synth_cells,18932
+kvc_top,timed_endpoints,40215
 kvc_top,token_cycles_times_rotators,16
-kvc_top,wire_length_um,486094
+kvc_top,wire_length_um,495735
 kvc_top_eco,bench_append_visible_cycles,0
 kvc_top_eco,bench_cycles,21627
 kvc_top_eco,bench_evict_hold_cycles,82
