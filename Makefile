@@ -21,7 +21,7 @@ help:
 	@echo "make unit        unit tests; make bench-4state, make xcheck"
 	@echo "make part-ci     partition through placement, equivalence (part-equiv) and floorplan check"
 	@echo "make top-place   top level through placement"
-	@echo "make checks      the project's own checks of both levels (flat timing, SLVT, outline, bus plan, scan shift)"
+	@echo "make checks      the project's own checks of both levels (flat timing, SLVT, outline, bus plan, spares, scan, clocks, hand-off)"
 	@echo "make signoff     both levels to GDS, each whole sign-off, then the project's checks"
 	@echo "make release     make signoff, then each sign-off with the release bars"
 	@echo "make pictures    copy the layout pictures of both levels from build/pictures into runs/"
