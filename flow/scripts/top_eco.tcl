@@ -60,7 +60,7 @@ set short_notify [short_notify_inputs $::env(TOP_ECO_NOTIFY_MARGIN)]
 
 # Write the routed design unchanged when it keeps the flow's setup and hold margins (ps) at both
 # corners and every port has its buffer
-if {$setup * 1000 >= $::env(SETUP_SLACK_MARGIN) && $hold * 1000 >= $::env(HOLD_SLACK_MARGIN) && ![llength $unbuffered] \
+if {$setup * 1000 >= $::env(TOP_ECO_SETUP_MARGIN) && $hold * 1000 >= $::env(HOLD_SLACK_MARGIN) && ![llength $unbuffered] \
     && ![llength $short_notify]} {
   puts "ECO: nothing to repair"
   orfs_write_db $results/5_route.odb
@@ -124,6 +124,13 @@ foreach entry $unbuffered {
 hold_notify_inputs $::env(TOP_ECO_NOTIFY_MARGIN) notify_eco_delay 0
 global_connect
 repair_timing_helper
+
+# Repair setup of the top's own paths to a margin of their own. The request port's paths into the
+# ring controller read 25 ps worse in the flat timing than at the top alone (top-29: req_valid to
+# wait_tag +16.1 ps here, -8.6 ps flat). Changing the cells of failing paths alone keeps the
+# hold buffers in place, and a hold pass after it takes back any hold that the resizing cost.
+repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -few_cells
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 check_placement -verbose
 
