@@ -37,7 +37,7 @@ kvc_top,bench_gather_wait_short_spacing_cycles,2
 kvc_top,bench_gather_wait_sink_append_cycles,0
 kvc_top,bench_rotators,4
 kvc_top,bench_token_cycles,4
-kvc_top,cell_area_um2,4186.3
+kvc_top,cell_area_um2,4186.33
 kvc_top,core_area_um2,153040
 kvc_top,die_area_um2,160150
 kvc_top,excepted_endpoints,8
@@ -46,11 +46,11 @@ kvc_top,hold_slack_ns,0.003271
 kvc_top,max_delays_ns,0.5
 kvc_top,period_ns,0.909
 kvc_top,power_mw,272.947
-kvc_top,setup_slack_ns,0.020772
+kvc_top,setup_slack_ns,0.043378
 kvc_top,synth_cells,18932
 kvc_top,timed_endpoints,40215
 kvc_top,token_cycles_times_rotators,16
-kvc_top,wire_length_um,495735
+kvc_top,wire_length_um,495737
 kvc_top_eco,bench_append_visible_cycles,0
 kvc_top_eco,bench_cycles,21627
 kvc_top_eco,bench_evict_hold_cycles,82
