@@ -190,6 +190,8 @@ proc clock_skew {check} {
     } elseif {[regexp {^(-?[0-9.]+) (source|target) latency (\S+) [\^v]$} $line -> value end pin]} {
       dict set found $clock $end $pin
       dict set found $clock parts [expr {[dict get $found $clock parts] + $value}]
+    } elseif {[regexp {^(-?[0-9.]+) (source|target) internal clock delay$} $line -> value end]} {
+      dict set found $clock parts [expr {[dict get $found $clock parts] + $value}]
     } elseif {[regexp {^(-?[0-9.]+) (clock uncertainty|CRPR)$} $line -> value]} {
       dict set found $clock parts [expr {[dict get $found $clock parts] + $value}]
     } elseif {[regexp "^(-?\[0-9.\]+) $check skew$" $line -> value]} {
