@@ -747,6 +747,53 @@ holds 1,570 flops (section Test). Generate the test program from
 the netlist of release 1.3.
 
 
+Release 1.4
+-----------
+
+Release 1.4 has release 1.3's function and ID (0x4B564302) in a new layout of
+both levels. Ports, pins and their order, the outline, the supply straps and
+bumps, the partition places and the constraints are release 1.2's, and the
+abstract ``kvc_top.lef`` equals release 1.2's byte for byte
+(``make lef-compare``). ``make top-all`` writes the hand-off views into
+``build/kvc_top/handoff`` under the same file names, and
+``make top-handoff-readback`` reads them back.
+
+Both levels carry spare cells for a later metal-only fix: 286 in each
+partition (13 clusters) and 506 in the top (23 clusters), each cluster with
+two scan flops, 19 gates and a tie cell, listed with their places in
+``build/kvc_part/spares.tsv`` and ``build/kvc_top/spares.tsv``. The spare
+flops are on the clock trees and in the scan chains already, so a change
+that uses them needs no new clock or scan wiring. Keep the spares' names
+when you flatten or rename the netlist, because the plan refers to them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Release 1.3 (eco-01)
+     - Release 1.4 (part-24, top-30)
+   * - Sign-off setup and hold slack of the top, 909 ps (estimates)
+     - +48.0 ps, +2.7 ps
+     - +43.4 ps, +3.3 ps
+   * - Block power at the sustained workload, 1.1 GHz (estimate)
+     - 272.4 mW
+     - 272.95 mW
+   * - Static drop of the top (estimate)
+     - 1.23%
+     - 1.23%
+   * - Cells placed in the top, spares included
+     - 24,796
+     - 25,924
+   * - Scan chains, partition and top
+     - 2,122 and 2,123; 1,561 to 1,570
+     - 2,135 and 2,136; 1,575 and 1,576
+
+The chains keep their ports, and every chain's order follows the new clock
+trees. Generate the test program from release 1.4's netlists; the scan shift
+check writes each chain's order (``build/checks/scan/chain_order.txt``).
+
+
 Figures and their sources
 -------------------------
 

@@ -1353,6 +1353,12 @@ The ECO of release 1.3 adds 88 cells to the top and moves or removes none:
 keeps the parity of the scan chain that takes them, and one tie cell. The top
 then places 24,796 cells and the block 107,696.
 
+Release 1.4 places 108,126 cells without spares (run part-24 with top-30):
+20,677 in a partition and 25,418 in the top, whose synthesized logic now
+holds DROPPED. The spares add 286 cells to each partition and 506 to the top,
+1,650 in all. Hold repair takes 3,074 cells, 290 in each partition and 1,914
+in the top, of which 1,051 hold the ingress outputs into ``u_part3``.
+
 Latency, rewrite and visibility
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -59,3 +59,9 @@ eco-01,kvc_top_eco,sign-off,0.048,0.000,0.003,0,0,4073,ECO of release 1.3 on top
 v1.3-part,kvc_part,release sign-off,0.020,0.000,0.004,,0,3193,release build of commit 093b3ac (tag v1.3): make release from a fresh clone in 119 minutes; whole and --release sign-off SIGNOFF PASS at 909 ps; figures equal part-21
 v1.3-top,kvc_top,release sign-off,0.053,0.000,0.003,0,0,4063,release build of commit 093b3ac (tag v1.3): release 1.2's top rebuilt; whole and --release sign-off SIGNOFF PASS; figures equal top-27; make checks PASS
 v1.3-eco,kvc_top_eco,release sign-off,0.048,0.000,0.003,0,0,4073,release build of commit 093b3ac (tag v1.3): the ECO on the rebuilt top; whole and --release sign-off SIGNOFF PASS with frozen; figures equal eco-01; make eco-checks PASS
+part-22,kvc_part,sign-off,0.007,0.000,0.004,,0,3269,release 1.4 first layout: 14 spare clusters (308 cells) five of them in the band between the bank rows and spare flops as tree sinks; SIGNOFF PASS but insertion 291 ps SS (release 1.2 about 264) 527 hold cells and 21049 cells without spares so the block exceeds 108700
+top-28,kvc_top,route,0.007,0.000,0.004,0,0,,top on part-22's views: 23 spare clusters (506 cells); 25234 cells without spares and 1682 hold cells (1037 into u_part3 append); not signed off
+part-23,kvc_part,route,0.002,0.000,-0.001,,0,,spare flops taken off the tree and hung on their nearest leaf after it; insertion 282 ps SS; 591 hold cells and 21164 cells; hold -1.0 ps at FF in the stage report; not signed off
+part-24,kvc_part,sign-off,0.013,0.000,0.003,,0,3236,release 1.4 partition: no spare anchor in the band (13 clusters 286 spares) and spare flops hung on leaves after the tree; insertion back to release 1.2's (263.8 ps SS); 290 hold cells; 20677 cells without spares; chains 2135 and 2136; SIGNOFF PASS with --record
+top-29,kvc_top,sign-off,0.021,0.000,0.003,0,0,4186,release 1.4 top on part-24's views: 23 spare clusters (506 spares); 25418 cells without spares; block 108126 without spares and 3074 hold cells; chains 1575 and 1576; SIGNOFF PASS with --record; flat timing FAIL at -8.6 ps SS on req_valid to u_gather_issue.wait_tag (+16.1 ps at the top alone)
+top-30,kvc_top,sign-off,0.043,0.000,0.003,0,0,4186,release 1.4 top: top-29 with the routed repair's setup margin of 30 ps on the top's own paths (resizing only); flat +17.9 ps SS and +2.7 ps FF with the partition budgets held (u_part3 append +25.8 notify +4.7); abstract LEF equal to release 1.2's; clk mean insertion 505.2 ps SS; SIGNOFF PASS with --record
