@@ -26,8 +26,10 @@ record `runs/spare_cells.rst` gives the plan, the figures against release
 1.2, how release 1.3's change would have been made from the spares, and what
 was left unchecked. The runs are part-24 and top-30; both whole sign-offs
 ended SIGNOFF PASS with `--record`, and every project check of `make checks`
-passed on their layouts. The release build of commit e6f9401, from a fresh clone with no
-build folder, is recorded in `runs/release.rst`. `tb/pending`, the bench's locked list of open items,
+passed on their layouts (the clock report once its parser read the
+partitions' internal clock delay, commit e6f9401). The release build of
+commit e6f9401, from a fresh clone with no build folder, is recorded in
+`runs/release.rst`. `tb/pending`, the bench's locked list of open items,
 lists none.
 
 Each release is named by its commit, since tags do not travel with every copy
@@ -46,9 +48,11 @@ other layers (design review D1). The workload run fails any gap between
 gathers that no wait of the interface specification explains, and it shows
 none on the RTL and on both netlists (`gather_gap_cycles 0`), where the RTL of
 commit 260106b had 33 gaps of up to 78 cycles. RTL freeze was declared with
-that commit; the two RTL changes after it, commits 5e85c24 and 4e3b43b, name
-their reasons (the failing gap check, and a failing case of the evict run
-from the protocol model). The top's repair buffers were cut at their cause,
+that commit; the RTL changes after it name their reasons: commits 5e85c24
+and 4e3b43b (the failing gap check, and a failing case of the evict run from
+the protocol model), and commit d25f694, which folds in release 1.3's
+DROPPED register, the change that the interface specification added in
+release 1.3. The top's repair buffers were cut at their cause,
 from 34,761 placed top cells to 26,873 (`runs/kvc_top_repair.rst`), and the
 hold repair cells from 16,161 to 1,848 in release 1.1
 (`runs/hold_recovery.rst`).
