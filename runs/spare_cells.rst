@@ -7,8 +7,8 @@ RTL now, both levels are placed and routed afresh with spare cells, and the
 clock trees and scan chains are built anew. The outlines, pins, pin order,
 partition places, bus plan, power plan and layer use are release 1.2's, and
 both levels are signed off at the 909 ps of the 1.1 GHz grade. The runs are
-part-24 and top-30 in ``runs/runs.csv``, built from the committed flow with no
-step run by hand.
+part-24 and top-30 in ``runs/runs.csv``, built by ``make`` from the committed
+flow.
 
 
 The fold-in
@@ -17,12 +17,26 @@ The fold-in
 ``rtl/`` is release 1.2's RTL with release 1.3's RTL patch applied and nothing
 else. The bench, its model, the case generator and the unit tests took
 release 1.3's bench and mutant-test patches, and the bench reads its cases
-from ``tests/cases`` again. Compared with the patched copy that release 1.3's
-build made (``build/kvc_top_eco/src``), ``diff -r`` of ``rtl/``, ``tb/``,
-``model/`` and ``tests/unit`` reports only the case folder's path in the
-bench (two lines), besides ``tb/pending`` and the protocol models, which that
-copy never held. The seven regenerated cases were equal to the copy's byte for
-byte. The ID still reads 0x4B564302.
+from ``tests/cases`` again (commit d25f694). Against the patched copy that
+release 1.3's build made (``build/kvc_top_eco/src``), ``diff -r`` of ``rtl/``,
+``tb/``, ``model/`` and ``tests/unit`` at that commit gave only the case
+folder's path, besides ``tb/pending`` and the protocol models, which that
+copy never held::
+
+    diff -r build/kvc_top_eco/src/tb/kvc_tb.sv tb/kvc_tb.sv
+    533c533
+    <     $readmemh({"build/kvc_top_eco/src/tests/cases/", test_name, ".hex"}, memory);
+    ---
+    >     $readmemh({"tests/cases/", test_name, ".hex"}, memory);
+    541c541
+    <       $display("ERROR: build/kvc_top_eco/src/tests/cases/%s.hex is missing or not a case file", test_name);
+    ---
+    >       $display("ERROR: tests/cases/%s.hex is missing or not a case file", test_name);
+    Only in tb: pending
+    Only in model: protocol
+
+The seven regenerated cases were equal to the copy's byte for byte; the
+tests below changed five of them again. The ID still reads 0x4B564302.
 
 Two weak points of release 1.3's tests were then closed:
 
