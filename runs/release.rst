@@ -1,3 +1,98 @@
+Release 1.4
+===========
+
+Release 1.4 of Diphda-KVC is commit e6f9401, tagged ``v1.4``: release 1.3's
+function in a new layout of both levels with spare cells, new clock trees and
+scan chains of equal length (``runs/spare_cells.rst``, runs part-24 and
+top-30). Its ``make release`` builds the partition and the top, signs both
+off, runs the project's checks and then both sign-offs with the release
+bars. This section gives its release build; releases 1.3, 1.2, 1.1 and 1.0
+follow below. To build any of them, check out its commit (e6f9401, 093b3ac,
+f773240, 01f66b3 or dd022f1) in a fresh clone with no build folder and run
+``make release``.
+
+
+The build
+---------
+
+A fresh clone of commit e6f9401, placed where sign-off's ``lock`` check
+compares the locked limits, models and cases, with no build folder, ran
+``make release`` once, without an edit, on 2026-12-24 from 16:59:17 to 18:30:20
+(91 minutes, 15 cores, 47 GB), and no step failed. For its first
+minutes the continuous integration run of the development repository ran on
+other cores of the same machine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 12
+
+   * - Step
+     - From
+     - Minutes
+   * - Partition: synthesis to GDS, views, picture
+     - 16:59:17
+     - 9.5
+   * - Partition: whole sign-off
+     - 17:08:44
+     - 11.2
+   * - Top: partition views, synthesis to GDS, hand-off views
+     - 17:19:57
+     - 6.5
+   * - Top: whole sign-off
+     - 17:26:25
+     - 19.0
+   * - ``make checks``
+     - 17:45:25
+     - 17.8
+   * - Partition: sign-off with ``--release``
+     - 18:03:15
+     - 10.1
+   * - Top: sign-off with ``--release``
+     - 18:13:20
+     - 17.0
+
+The times come from the build's stage stamps and the sign-off folders' last
+files. After the build, ``git status`` in the clone showed no changed file.
+
+
+Verdicts and figures
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - Verdict
+   * - ``kvc_part``, whole sign-off
+     - SIGNOFF PASS: 29 passed (``record`` included, part-24's figures
+       reproduced); not applicable: frozen, antenna, rebuilt, levels, faults
+   * - ``kvc_top``, whole sign-off
+     - SIGNOFF PASS: 31 passed (``faults``, ``levels``, ``goals`` and
+       ``record`` included, top-30's figures reproduced); not applicable:
+       frozen, antenna, rebuilt
+   * - ``make checks``
+     - PASS: SLVT share 6.42%; outline and cell count (108,126 without
+       spares, at most 108,700; 1,650 spares); bus plan; spare cells of both
+       levels; scan shift of all 12 chains (2,135 to 2,136 and 1,575 to
+       1,576 flops); hold cells 3,074 (at most 3,700); flat timing at SS and
+       FF in both modes with every partition's minimum input budgets; the
+       clock report; the hand-off read-back
+   * - ``kvc_part``, ``--release``
+     - SIGNOFF PASS: 29 passed, nothing open, nothing left unrun
+   * - ``kvc_top``, ``--release``
+     - SIGNOFF PASS: 31 passed, nothing open, nothing left unrun
+
+The figures equal those of the development runs part-24 and top-30:
+partition setup +13.2 ps and hold +2.7 ps, top +43.4 ps and +3.3 ps at
+909 ps; flat setup +17.9 ps at SS and hold +2.7 ps at FF; 272.95 mW for the
+block (an estimate); static drop 0.36% and 1.23%. The exit criteria hold from
+this build: both levels are signed off with flat timing included, the
+netlist simulations of the sustained workload meet both latency bounds and
+stream a token every 4 cycles without gaps (sign-off ``gatesim`` and the
+bench's figures), and the bus plan check passes station for station.
+
+
 Release 1.3
 ===========
 

@@ -65,3 +65,5 @@ part-23,kvc_part,route,0.002,0.000,-0.001,,0,,spare flops taken off the tree and
 part-24,kvc_part,sign-off,0.013,0.000,0.003,,0,3236,release 1.4 partition: no spare anchor in the band (13 clusters 286 spares) and spare flops hung on leaves after the tree; insertion back to release 1.2's (263.8 ps SS); 290 hold cells; 20677 cells without spares; chains 2135 and 2136; SIGNOFF PASS with --record
 top-29,kvc_top,sign-off,0.021,0.000,0.003,0,0,4186,release 1.4 top on part-24's views: 23 spare clusters (506 spares); 25418 cells without spares; block 108126 without spares and 3074 hold cells; chains 1575 and 1576; SIGNOFF PASS with --record; flat timing FAIL at -8.6 ps SS on req_valid to u_gather_issue.wait_tag (+16.1 ps at the top alone)
 top-30,kvc_top,sign-off,0.043,0.000,0.003,0,0,4186,release 1.4 top: top-29 with the routed repair's setup margin of 30 ps on the top's own paths (resizing only); flat +17.9 ps SS and +2.7 ps FF with the partition budgets held (u_part3 append +25.8 notify +4.7); abstract LEF equal to release 1.2's; clk mean insertion 505.2 ps SS; SIGNOFF PASS with --record
+v1.4-part,kvc_part,release sign-off,0.013,0.000,0.003,,0,3236,release build of commit e6f9401 (tag v1.4): make release from a fresh clone in 91 minutes; whole and --release sign-off SIGNOFF PASS at 909 ps; figures equal part-24
+v1.4-top,kvc_top,release sign-off,0.043,0.000,0.003,0,0,4186,release build of commit e6f9401 (tag v1.4): whole and --release sign-off SIGNOFF PASS with the planted fault caught; figures equal top-30; make checks PASS
