@@ -27,9 +27,12 @@ record `runs/spare_cells.rst` gives the plan, the figures against release
 was left unchecked. The runs are part-24 and top-30; both whole sign-offs
 ended SIGNOFF PASS with `--record`, and every project check of `make checks`
 passed on their layouts (the clock report once its parser read the
-partitions' internal clock delay, commit e6f9401). The release build of
-commit e6f9401, from a fresh clone with no build folder, is recorded in
-`runs/release.rst`. `tb/pending`, the bench's locked list of open items,
+partitions' internal clock delay, commit e6f9401). A fresh clone of commit
+e6f9401 with no build folder then ran `make release` without an edit in 91
+minutes: both whole sign-offs ended SIGNOFF PASS with the recorded figures
+reproduced, `make checks` passed, both sign-offs with `--release` ended
+SIGNOFF PASS with nothing open, and the clone had no changed file
+(`runs/release.rst`). Later commits change only documents and run records. `tb/pending`, the bench's locked list of open items,
 lists none.
 
 Each release is named by its commit, since tags do not travel with every copy
