@@ -415,25 +415,31 @@ value after a core reset. A register-port reset alone changes no register.
    * - 0x000
      - ID
      - RO
-     - 0x4B564302
+     - 0x4B564303
      - [31:0] block identifier, [7:0] the revision. Revision 1
-       (0x4B564301) is releases 1.0 to 1.2, revision 2 is releases 1.3
-       and 1.4. Release 1.4 is a new layout of release 1.3's function.
+       (0x4B564301) is releases 1.0 to 1.2, revision 2 (0x4B564302) is
+       releases 1.3 and 1.4, revision 3 is release 1.5. Release 1.4 is a new
+       layout of release 1.3's function; release 1.5 is release 1.4's layout
+       changed in its metal layers.
    * - 0x004
      - STATUS
      - RO
      - 0
      - [0] a clear or disable is pending or running, [1] an evicting append
-       waits for or runs its coefficient rewrite, [15:8] enabled layers, bit
-       8+L for layer L.
+       waits for or runs its coefficient rewrite, [2] ANY: 1 in every cycle
+       in which any bit of DROPPED[7:0] reads 1 (from revision 3; 0 before),
+       [15:8] enabled layers, bit 8+L for layer L.
    * - 0x008
      - DROPPED
      - RW1C
      - 0
      - [7:0] bit L is set when a token of layer L is dropped because the
        layer is disabled. Writing 1 to a bit clears it, writing 0 leaves it,
-       and only ``axi_wstrb[0]`` is used. From revision 2. In revision 1 the
-       address is not in the map.
+       and ``axi_wstrb[0]`` selects bits 7:0. [8] AGAIN (from revision 3):
+       set when a token of a layer is dropped while that layer's bit already
+       reads 1. Writing 1 to bit 8 with ``axi_wstrb[1]`` at 1 clears it. Bits
+       31:9 read 0. From revision 2. In revision 1 the address is not in the
+       map.
    * - 0x100 + 16L
      - LAYER_BASE
      - RW
@@ -519,6 +525,32 @@ sees the drop, and one accepted in cycle t-1 or earlier does not, unless an
 access ahead of it is finished in cycle t or later. A clear or disable of the
 layer and the other layers' drops leave the bit as it is. Only a write of 1
 and a core reset clear it.
+
+AGAIN (DROPPED bit 8, revision 3) records a repeat drop. For a dropped token
+of layer L whose beat 3 is accepted in cycle t, AGAIN is set at the end of
+cycle t+2, and reads as 1 from cycle t+3, when DROPPED bit L reads 1 in cycle
+t+2, that is, when bit L was set before this drop and not cleared by a write
+performed before cycle t+2. A drop that finds bit L at 0 sets bit L and
+leaves AGAIN as it is. Writing 1 to bit 8 with ``axi_wstrb[1]`` at 1 clears
+AGAIN; a write with ``axi_wstrb[1]`` at 0, or with bit 8 at 0, leaves it. Its
+accesses are timed as those of bits 7:0: performed in cycle a+3 (max(a, f)+3
+behind an access ahead), a read returning AGAIN as it is in that cycle, a
+write taking effect at its end, and a set in the same cycle winning over a
+clear. A core reset clears AGAIN; a register-port reset alone leaves it.
+STATUS bit 2 (ANY) reads 1 in every cycle in which any of DROPPED[7:0] reads
+1, and is timed as a read of DROPPED. The edges:
+
+- A clearing write of bit L performed in cycle t+2 of a drop of layer L: bit L
+  stays set (the set wins), and AGAIN is set if bit L read 1 in cycle t+2,
+  that is, before the write takes effect.
+- A clearing write of bit 8 performed in cycle t+2 of a repeat drop: AGAIN
+  stays set (the set wins). Performed in cycle t+3 or later, it clears AGAIN.
+- Two drops of one layer in consecutive tokens: the first sets bit L (and
+  AGAIN only if bit L already read 1); the second finds bit L at 1 in its own
+  cycle t+2, which follows the first's, and sets AGAIN.
+- Drops of two layers in consecutive tokens: each sets its own bit, and
+  neither sets AGAIN unless its own layer's bit already read 1.
+- A drop right after a core reset finds every bit at 0 and leaves AGAIN at 0.
 
 The response to a LAYER_CTRL write comes when the ring controller has taken
 the request, before the clear has finished. LAYER_CTRL bit 0 tells you when it

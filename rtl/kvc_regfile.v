@@ -44,7 +44,7 @@ module kvc_regfile (
     input  wire [63:0]  tab_rdata
 );
 
-    localparam [31:0] DEVICE_ID = 32'h4B56_4302;
+    localparam [31:0] DEVICE_ID = 32'h4B56_4303;
 
     localparam [1:0] RESP_OKAY   = 2'd0;
     localparam [1:0] RESP_SLVERR = 2'd2;
@@ -273,6 +273,22 @@ module kvc_regfile (
             dropped <= lay_dropped | (dropped & ~dropped_clear);
     end
 
+    // AGAIN: a drop of a layer whose bit already reads 1. A set in the cycle of a clearing write
+    // wins, as for bits 7:0.
+    reg  again;
+    wire again_set   = |(lay_dropped & dropped);
+    wire again_clear = write_now & hit_dropped & req_wstrb[1] & req_wdata[8];
+
+    always @(posedge clk) begin
+        if (!reset_n)
+            again <= 1'b0;
+        else
+            again <= again_set | (again & ~again_clear);
+    end
+
+    // ANY: some bit of DROPPED[7:0] reads 1
+    wire dropped_any = |dropped;
+
     // Remember the layer and kind of the accepted request
     reg [2:0] clear_layer;
     reg       clear_kind;
@@ -292,8 +308,8 @@ module kvc_regfile (
                               2'd0, lay_enabled[layer], clear_busy & clear_kind & (clear_layer == layer)};
 
     wire [31:0] read_data = ({32{hit_id}}         & DEVICE_ID)
-                          | ({32{hit_status}}     & {16'd0, lay_enabled, 6'd0, rewrite_busy, clear_busy})
-                          | ({32{hit_dropped}}    & {24'd0, dropped})
+                          | ({32{hit_status}}     & {16'd0, lay_enabled, 5'd0, dropped_any, rewrite_busy, clear_busy})
+                          | ({32{hit_dropped}}    & {23'd0, again, dropped})
                           | ({32{hit_base}}       & {23'd0, base_value[9*layer +: 9]})
                           | ({32{hit_length}}     & {22'd0, length_value[10*layer +: 10]})
                           | ({32{hit_sinks}}      & {28'd0, sinks_value[4*layer +: 4]})
