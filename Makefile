@@ -8,6 +8,8 @@ include tools/versions.mk
 include tools/sim.mk
 include tools/flow.mk
 include tools/top.mk
+include tools/base.mk
+include tools/eco.mk
 include scripts/checks.mk
 include tools/checks.mk
 include model/protocol/model.mk
