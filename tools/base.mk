@@ -30,3 +30,17 @@ base-part: base-src
 	$(BASE_MAKE) part-views part-routed-picture
 base: base-part
 	$(BASE_MAKE) top-all
+
+# The base partition's whole sign-off, which serves release 1.5, in the folder that the top's
+# levels check reads
+.PHONY: base-part-signoff base-figures
+base-part-signoff: base-part
+	mkdir -p build && flock build/signoff.lock signoff run signoff/kvc_part.toml -D part=build/base/build/kvc_part \
+	  --out build/signoff_kvc_part
+
+# The base top's layout figures (cells, slack by mode and corner, clocks, electrical, power, drop),
+# to hold against release 1.4's sign-off (run top-30) and against the ECO's. The function and logic
+# checks are left out: release 1.5's RTL is not the base's.
+base-figures: base
+	mkdir -p build && flock build/signoff.lock signoff run signoff/kvc_top.toml -D top=build/base/build/kvc_top \
+	  --only placement,slack,clocks,electrical,power,ir --out build/signoff_kvc_top_base

@@ -28,7 +28,7 @@ endef
 
 $(eval $(call eco_key,synth,$(TOP_RTL) constraints/$(TOP).sdc tools/synth_$(TOP).tcl $(BASE_STAMP),$(TOP_SYNTH_DONT_USE)))
 
-.PHONY: eco-synth eco-route eco-final eco-gds eco-picture eco-handoff eco-readback eco-lef-compare \
+.PHONY: eco-region-picture eco-synth eco-route eco-final eco-gds eco-picture eco-handoff eco-readback eco-lef-compare \
   eco-all eco-signoff eco-clean
 
 # Synthesis of release 1.5's RTL with the settings of the top and release 1.4's partition views: the
@@ -172,7 +172,67 @@ eco-lef-compare: $(ECO_STAMPS)/handoff.done
 	  exit 1 ; \
 	fi
 
-eco-all: eco-gds eco-picture eco-handoff
+eco-all: eco-gds eco-picture eco-region-picture eco-handoff
 
 eco-clean:
 	rm -rf $(ECO_BUILD)
+
+# The project's checks on the ECO'd top with the base's partition: SLVT, outline, bus plan, spares
+# with the ECO's used list, scan shift through every chain of the ECO netlist, hold cells, flat
+# timing with the partitions' minimum input budgets and the clock report; then the ECO's hand-off
+# read-back, its abstract against the base's, its supply sources, and the used-list check seen
+# failing once.
+ECO_CHECKS := $(abspath build/checks_eco)
+ECO_CHECK_ARGS = CHECK_BUILD=$(ECO_CHECKS) SCAN_BUILD=$(ECO_CHECKS)/scan CHECK_TOP_DEF=$(ECO_BUILD)/final.def \
+  CHECK_PART_DEF=$(BASE_PART)/final.def CHECK_PART_ABSTRACT=$(ECO_VIEWS)/kvc_part.lef \
+  CHECK_PART_SYNTH=$(BASE_PART)/synth/kvc_part.v CHECK_TOP_SYNTH="$(BASE_TOP)/synth.v $(ECO_BUILD)/synth.v" \
+  CHECK_PART_SIGNOFF=$(abspath build/signoff_kvc_part) CHECK_TOP_SIGNOFF=$(abspath build/signoff_$(ECO)) \
+  CHECK_PART_SPARES=$(BASE_PART)/spares.tsv CHECK_TOP_SPARES=$(ECO_PLAN) CHECK_TOP_USED=$(ECO_USED) \
+  CHECK_ECO_DEF=$(ECO_BUILD)/final.def CHECK_ECO_USED=$(ECO_USED) \
+  CHECK_TARGETS="check-slvt check-outline check-bus-plan check-spares scan-shift check-hold-cells flat-timing clock-report"
+.PHONY: eco-checks eco-bumps-check eco-chain-order
+eco-checks:
+	@failed="" ; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) checks $(ECO_CHECK_ARGS) || failed="$$failed checks" ; \
+	for target in eco-readback eco-lef-compare eco-bumps-check ; do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || failed="$$failed $$target" ; \
+	done ; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) spares-used-bad $(ECO_CHECK_ARGS) || failed="$$failed spares-used-bad" ; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-chain-order || failed="$$failed eco-chain-order" ; \
+	if [ -n "$$failed" ] ; then echo "eco-checks: FAIL:$$failed" ; exit 1 ; fi ; \
+	echo "eco-checks: PASS"
+
+# The ECO configuration's supply sources against the bumps of the base's power plan
+eco-bumps-check: base
+	python3 scripts/check_bumps.py signoff/$(ECO).toml $(BASE_TOP)/bumps/sources.toml
+
+# Sign-off of the ECO'd top, one whole run on the machine at a time; the partition's run comes first
+eco-signoff: $(ECO_STAMPS)/gds.done
+	mkdir -p build && flock build/signoff.lock signoff run signoff/$(ECO).toml --out build/signoff_$(ECO)
+
+# The scan chains of the ECO netlist in the base's order: the scan shift of the base's netlists
+# writes the base's order, which the ECO's must equal line for line (eco-checks runs the ECO's)
+eco-chain-order:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan-shift $(ECO_CHECK_ARGS) \
+	  CHECK_BUILD=$(ECO_CHECKS)/base SCAN_BUILD=$(ECO_CHECKS)/base/scan CHECK_TOP_DEF=$(BASE_TOP)/final.def > $(ECO_CHECKS)/base_scan.log 2>&1 \
+	  || { tail -5 $(ECO_CHECKS)/base_scan.log ; echo "eco-chain-order: the base's scan shift fails" ; exit 1 ; }
+	@test -s $(ECO_CHECKS)/scan/chain_order.txt || { echo "eco-chain-order: no chain order of the ECO netlist" ; exit 1 ; }
+	@if cmp -s $(ECO_CHECKS)/base/scan/chain_order.txt $(ECO_CHECKS)/scan/chain_order.txt ; then \
+	  echo "eco-chain-order: $$(grep -c . $(ECO_CHECKS)/scan/chain_order.txt) lines, equal to the base's" ; \
+	else \
+	  diff $(ECO_CHECKS)/base/scan/chain_order.txt $(ECO_CHECKS)/scan/chain_order.txt | head -10 ; \
+	  echo "eco-chain-order: the ECO's chain order differs from the base's" ; exit 1 ; \
+	fi
+
+# The ECO's region with the used spares and the ECO's nets marked, for the record
+ECO_PICTURE_AREA ?= 576 172 666 216
+eco-region-picture: $(PICTURES)/$(ECO)_region.png
+$(PICTURES)/$(ECO)_region.png: $(ECO_STAMPS)/final.done flow/scripts/top_picture.tcl
+	TOP_PICTURE=$(ECO_BUILD)/region.png TOP_PICTURE_DEF=$(ECO_BUILD)/final.def PICTURE_USED=$(ECO_USED) PICTURE_PLAN=$(ECO_PLAN) \
+	PICTURE_AREA="$(ECO_PICTURE_AREA)" TOP_PICTURE_WIDTH=1000 \
+	TOP_PICTURE_TECH_LEF=$(TOP_TECH_LEF) TOP_PICTURE_LEFS="$(TOP_CELL_LEFS) $(TOP_SRAM_LEFS) $(ECO_VIEWS)/kvc_part.lef" \
+	  $(TOP_OPENROAD) flow/scripts/top_picture.tcl > $(ECO_BUILD)/region_picture.log 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/region_picture.log ; exit 1 ; }
+	mkdir -p $(PICTURES)
+	cp $(ECO_BUILD)/region.png $@
+	@echo "eco-region-picture: $@, $$(stat -c %s $@) bytes"
