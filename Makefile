@@ -24,7 +24,10 @@ help:
 	@echo "make part-ci     partition through placement, equivalence (part-equiv) and floorplan check"
 	@echo "make top-place   top level through placement"
 	@echo "make checks      the project's own checks of both levels (flat timing, SLVT, outline, bus plan, spares, scan, clocks, hand-off)"
-	@echo "make signoff     both levels to GDS, each whole sign-off, then the project's checks"
+	@echo "make base        release 1.4's layouts of both levels, rebuilt from its commit into build/base"
+	@echo "make eco-all     the metal-only ECO of release 1.5 on the base's routed top, GDS and hand-off views"
+	@echo "make eco-checks  the project's checks of the ECO'd top with the base partition"
+	@echo "make signoff     base, its sign-off and figures, the ECO, its sign-off, then the project's checks"
 	@echo "make release     make signoff, then each sign-off with the release bars"
 	@echo "make pictures    copy the layout pictures of both levels from build/pictures into runs/"
 
@@ -41,7 +44,7 @@ model: model-protocol model-protocol-selftest
 # Sign-off's function checks at both levels, each in a folder of its own
 ci-function:
 	@status=0 ; \
-	for level in kvc_top kvc_part ; do \
+	for level in kvc_top_eco kvc_part ; do \
 	  echo "ci: sign-off function checks of $$level" ; \
 	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants \
 	    --out $(CI_OUT)/function_$$level || status=1 ; \
@@ -57,18 +60,21 @@ ci-early: part-place top-synth
 
 ci: ci-function part-ci ci-early
 
-# Both levels from a clean checkout to GDS, each level's whole sign-off in turn, then the project's
-# own checks. The partition is signed off first, since the top's check of its levels reads that run.
+# Release 1.5 from a clean checkout: release 1.4's layouts rebuilt from its commit (the base), the
+# base partition's whole sign-off and the base top's layout figures, the metal-only ECO of the top,
+# its whole sign-off, then the project's checks of the ECO'd top with the base partition.
 signoff:
-	$(MAKE) --no-print-directory part-views part-routed-picture
-	$(MAKE) --no-print-directory part-signoff
-	$(MAKE) --no-print-directory top-all
-	$(MAKE) --no-print-directory top-signoff
-	$(MAKE) --no-print-directory checks
+	$(MAKE) --no-print-directory base
+	$(MAKE) --no-print-directory base-part-signoff
+	$(MAKE) --no-print-directory base-figures
+	$(MAKE) --no-print-directory eco-all
+	$(MAKE) --no-print-directory eco-signoff
+	$(MAKE) --no-print-directory eco-checks
 
 # The release build: everything that make signoff does, then each sign-off with the release bars,
 # under which nothing may stand open. The partition's release run comes first,
 # since the top's check of its levels reads a passing run of the partition.
 release: signoff
-	flock build/signoff.lock signoff run signoff/kvc_part.toml --release --out build/release_kvc_part
-	flock build/signoff.lock signoff run signoff/kvc_top.toml --release --out build/release_kvc_top
+	flock build/signoff.lock signoff run signoff/kvc_part.toml -D part=build/base/build/kvc_part --release \
+	  --out build/release_kvc_part
+	flock build/signoff.lock signoff run signoff/kvc_top_eco.toml --release --out build/release_kvc_top_eco

@@ -20,10 +20,16 @@ SCAN_ENABLE = "scan_en"
 BUFFER = re.compile(r"(BUF|HB|INV|CKINVDC)\w*_ASAP7_75t_\w+$")
 CLOCK_CELLS = [pattern for pattern, origin, cause in FLOW_PATTERNS if origin == "clock"]
 PLAN_COLUMNS = ["name", "cluster", "master", "x_um", "y_um"]
+USED_COLUMNS = ["name", "cluster", "master", "function", "x_um", "y_um", "distance_um"]
+TIE_NET = re.compile(r"spare_c\d{2,}_tielo$")
 
 
 def report(message):
     print(f"check_spares: {message}", flush=True)
+
+
+def counted(number, word):
+    return f"{number} {word}" if number == 1 else f"{number} {word}s"
 
 
 def shown(path):
@@ -39,6 +45,7 @@ class Cluster:
         self.gates = []
         self.clocks = set()
         self.problems = []
+        self.used_problems = []
 
     def cells(self):
         return ([self.tie] if self.tie else []) + self.flops + self.gates
@@ -55,6 +62,9 @@ class Spares:
         self.spares = []
         self.stray = []
         self.clusters = {}
+        self.plan = None
+        self.used = None
+        self.used_path = None
         self.pins = Classifier(design, level, set())
         self.pins.sort_pins()
 
@@ -103,30 +113,28 @@ class Spares:
             width, height = height, width
         return x / self.units + width / 2, y / self.units + height / 2
 
-    def qualifies(self, cluster):
-        return len(cluster.flops) >= self.arguments.min_flops and len(cluster.gates) >= self.arguments.min_gates
+    def unused(self, cells):
+        return [cell for cell in cells if self.used is None or cell not in self.used]
 
-    # Measure each logic cell's distance to the nearest spare of a qualifying cluster
-    def check_distance(self):
+    # Count the unused spares only once a used list is given, unless every spare is asked for
+    def qualifies(self, cluster, every=False):
+        flops, gates = cluster.flops, cluster.gates
+        if not every:
+            flops, gates = self.unused(flops), self.unused(gates)
+        return len(flops) >= self.arguments.min_flops and len(gates) >= self.arguments.min_gates
+
+    # Measure each logic cell's distance to the nearest of the given spares
+    def distances(self, spares):
         radius = self.arguments.radius
-        unplaced = [cell for cell in self.logic + self.spares if cell not in self.design.places]
-        if unplaced:
-            self.fail("distance", f"{len(unplaced)} cells are not placed, {unplaced[0]} first")
-            return "not measured"
-        qualifying = [cluster for cluster in self.clusters.values() if self.qualifies(cluster)]
-        if not qualifying:
-            self.fail("distance", f"no cluster has {self.arguments.min_flops} spare flops and "
-                                  f"{self.arguments.min_gates} spare gates")
-            return "no qualifying cluster"
         buckets = defaultdict(list)
-        for cluster in qualifying:
-            for cell in cluster.cells():
-                x, y = self.centre(cell)
-                buckets[(int(x // radius), int(y // radius))].append((x, y))
+        for cell in spares:
+            x, y = self.centre(cell)
+            buckets[(int(x // radius), int(y // radius))].append((x, y))
+        if not buckets:
+            return {cell: math.inf for cell in self.logic}
         west, east = min(i for i, j in buckets), max(i for i, j in buckets)
         south, north = min(j for i, j in buckets), max(j for i, j in buckets)
-        worst = (0.0, None)
-        over = 0
+        result = {}
         for cell in self.logic:
             x, y = self.centre(cell)
             bx, by = int(x // radius), int(y // radius)
@@ -141,15 +149,74 @@ class Spares:
                         for px, py in buckets.get((i, j), ()):
                             best = min(best, math.hypot(px - x, py - y))
                 ring += 1
-            if best > radius:
-                over += 1
+            result[cell] = best
+        return result
+
+    def summary(self, distance):
+        radius = self.arguments.radius
+        worst = (0.0, None)
+        for cell, best in distance.items():
             if best > worst[0]:
                 worst = (best, cell)
-        detail = f"largest {worst[0]:.1f} um ({worst[1]}), {over} cells over {radius:g} um"
+        over = sum(1 for best in distance.values() if best > radius)
+        if worst[0] == math.inf:
+            return f"no qualifying cluster, {over} cells over {radius:g} um"
+        return f"largest {worst[0]:.1f} um ({worst[1]}), {over} cells over {radius:g} um"
+
+    # Measure the logic cells against the qualifying clusters
+    def check_distance(self):
+        radius = self.arguments.radius
+        unplaced = [cell for cell in self.logic + self.spares if cell not in self.design.places]
+        if unplaced:
+            self.fail("distance", f"{len(unplaced)} cells are not placed, {unplaced[0]} first")
+            return "not measured"
+        if self.used is not None:
+            return self.check_coverage()
+        qualifying = [cluster for cluster in self.clusters.values() if self.qualifies(cluster)]
+        if not qualifying:
+            self.fail("distance", f"no cluster has {self.arguments.min_flops} spare flops and "
+                                  f"{self.arguments.min_gates} spare gates")
+            return "no qualifying cluster"
+        distance = self.distances([cell for cluster in qualifying for cell in cluster.cells()])
+        over = sum(1 for best in distance.values() if best > radius)
+        detail = self.summary(distance)
         report(f"distance: {len(qualifying)} of {len(self.clusters)} clusters qualify, {detail}")
         if over:
             self.fail("distance", f"{over} cells lie farther than {radius:g} um from a qualifying cluster")
         return detail
+
+    # Measure the logic cells against the clusters that keep enough unused spares. Every spare
+    # is measured as well, to tell the cells that the used spares left uncovered.
+    def check_coverage(self):
+        radius = self.arguments.radius
+        clusters = sorted(self.clusters.values(), key=lambda cluster: cluster.number)
+        planned = [cluster for cluster in clusters if self.qualifies(cluster, every=True)]
+        before = self.distances([cell for cluster in planned for cell in cluster.cells()])
+        report(f"distance: every spare counted, {len(planned)} of {len(clusters)} clusters qualify, "
+               f"{self.summary(before)}")
+        remaining = [cluster for cluster in clusters if self.qualifies(cluster)]
+        after = self.distances([cell for cluster in remaining for cell in self.unused(cluster.cells())])
+        report(f"distance: unused spares only, {len(remaining)} of {len(clusters)} clusters qualify "
+               f"({self.arguments.min_flops} unused flops and {self.arguments.min_gates} unused gates), "
+               f"{self.summary(after)}")
+
+        # List the uncovered cells, farthest first
+        uncovered = sorted((cell for cell, best in after.items() if best > radius),
+                           key=lambda cell: (-after[cell], cell))
+        limit = self.arguments.uncovered_max
+        allowed = "any number allowed" if limit is None else f"at most {limit} allowed"
+        if not uncovered:
+            report(f"distance: no cell uncovered, every logic cell within {radius:g} um of unused spares ({allowed})")
+            return f"unused spares only, {self.summary(after)}, {allowed}"
+        worst = after[uncovered[0]]
+        worst = f"{worst:.1f} um" if worst < math.inf else "no qualifying cluster left"
+        newly = sum(1 for cell in uncovered if before[cell] <= radius)
+        names = ", ".join(uncovered[:5]) + (" ..." if len(uncovered) > 5 else "")
+        report(f"distance: {len(uncovered)} cells uncovered, {newly} of them covered while every spare counts, "
+               f"largest {worst}, first {names} ({allowed})")
+        if limit is not None and len(uncovered) > limit:
+            self.fail("distance", f"{len(uncovered)} cells uncovered, more than the {limit} allowed")
+        return f"unused spares only, {len(uncovered)} cells uncovered, largest {worst}, {allowed}"
 
     # Judge the spares' share of the cells
     def check_share(self):
@@ -187,6 +254,7 @@ class Spares:
                 raise Failure(f"{path}, line {number}: {name} planned twice")
             plan[name] = (master, location)
         report(f"plan: {len(plan)} spares in {shown(path)}")
+        self.plan = plan
         if not plan:
             self.fail("plan", "the plan lists no spare")
         problems = defaultdict(list)
@@ -236,8 +304,91 @@ class Spares:
             return f"clock buffer {owner}"
         return None
 
+    # Check a spare gate, tied and open while unused, or driven and loaded once used
+    def gate_problems(self, gate, tie_net, used):
+        problems = []
+        for pin in self.input_pins(gate):
+            net = self.net(gate, pin)
+            if not used:
+                if net != tie_net:
+                    problems.append(f"{gate}/{pin} on {net or 'no net'}, not {tie_net}")
+            elif net is None:
+                problems.append(f"{gate}/{pin} on no net, though listed as used")
+            elif TIE_NET.match(net):
+                problems.append(f"{gate}/{pin} still on the tie net {net}, though listed as used")
+            elif net not in self.pins.drivers:
+                problems.append(f"{gate}/{pin} on {net}, which nothing drives")
+        for pin in self.master(gate).signal_pins("OUTPUT"):
+            net = self.net(gate, pin)
+            if not used:
+                if net is not None and len(self.design.net_pins[net]) > 1:
+                    problems.append(f"{gate}/{pin} drives {net}")
+            elif net is None or not self.pins.loads.get(net):
+                problems.append(f"{gate}/{pin} drives {'no net' if net is None else 'nothing on ' + net}, "
+                                f"though listed as used")
+        return problems
+
+    # Check a spare flop's D pin, tied while unused, and its clock, scan enable and chain either way
+    def flop_problems(self, cluster, flop, tie_net, used):
+        problems = []
+        net = self.net(flop, "D")
+        if not used:
+            if net != tie_net:
+                problems.append(f"{flop}/D on {net or 'no net'}, not {tie_net}")
+        elif net is None:
+            problems.append(f"{flop}/D on no net, though listed as used")
+        elif TIE_NET.match(net):
+            problems.append(f"{flop}/D still on the tie net {net}, though listed as used")
+        elif net not in self.pins.drivers:
+            problems.append(f"{flop}/D on {net}, which nothing drives")
+        for pin in ("CLK", "SE", "SI", "QN"):
+            if self.net(flop, pin) is None:
+                problems.append(f"{flop}/{pin} on no net")
+            elif self.net(flop, pin).startswith("spare_c") and self.net(flop, pin).endswith("_tielo"):
+                problems.append(f"{flop}/{pin} on the tie net {self.net(flop, pin)}")
+        if any(self.net(flop, pin) is None for pin in ("CLK", "SE", "SI", "QN")):
+            return problems
+        clock = self.clock_driver(self.net(flop, "CLK"))
+        if clock is None:
+            owner, pin = self.pins.drivers.get(self.net(flop, "CLK"), (None, None))
+            problems.append(f"{flop}/CLK driven by {owner or pin or 'nothing'}, no clock buffer")
+        else:
+            cluster.clocks.add(clock)
+        owner, pin, inverted = self.source(self.net(flop, "SE"))
+        if owner is not None or pin != SCAN_ENABLE:
+            problems.append(f"{flop}/SE reaches {owner or pin or 'nothing'}, not {SCAN_ENABLE}")
+        elif inverted:
+            problems.append(f"{flop}/SE is {SCAN_ENABLE} inverted")
+        if self.net(flop, "SI") not in self.pins.drivers:
+            problems.append(f"{flop}/SI is not driven")
+        if not self.pins.loads.get(self.net(flop, "QN")):
+            problems.append(f"{flop}/QN drives nothing")
+        return problems
+
+    # Tell a spare that the used list leaves out but that logic drives or loads
+    def in_use(self, cell, tie_net):
+        if FLOP_PINS <= set(self.master(cell).pins):
+            inputs, outputs = ["D"], []
+        else:
+            inputs, outputs = self.input_pins(cell), self.master(cell).signal_pins("OUTPUT")
+        for pin in inputs:
+            net = self.net(cell, pin)
+            if net is not None and net != tie_net and not TIE_NET.match(net):
+                return True
+        return any(self.pins.loads.get(self.net(cell, pin)) for pin in outputs if self.net(cell, pin))
+
+    # Put each spare's problems under the ties while unused, under the used list otherwise
+    def sort_problems(self, cluster, cell, tie_net, problems):
+        if self.used is not None and cell in self.used:
+            cluster.used_problems += problems
+        elif self.used is not None and self.in_use(cell, tie_net):
+            cluster.used_problems.append(f"{cell} is in use, but the used list does not name it: {'; '.join(problems)}")
+        else:
+            cluster.problems += problems
+
     # Check the tie net, the gates' inputs and outputs and the flops' pins of every cluster
     def check_ties(self):
+        used = self.used or {}
         for number, cluster in sorted(self.clusters.items()):
             tag = f"spare_c{number:02d}"
             tie_net = f"{tag}_tielo"
@@ -254,54 +405,89 @@ class Spares:
                 elif owner != cluster.tie and owner not in cluster.flops + cluster.gates:
                     cluster.problems.append(f"{owner} ({self.design.cells[owner]}) on {tie_net}")
             for gate in cluster.gates:
-                for pin in self.input_pins(gate):
-                    if self.net(gate, pin) != tie_net:
-                        cluster.problems.append(f"{gate}/{pin} on {self.net(gate, pin) or 'no net'}, not {tie_net}")
-                for pin in self.master(gate).signal_pins("OUTPUT"):
-                    net = self.net(gate, pin)
-                    if net is not None and len(self.design.net_pins[net]) > 1:
-                        cluster.problems.append(f"{gate}/{pin} drives {net}")
+                self.sort_problems(cluster, gate, tie_net, self.gate_problems(gate, tie_net, gate in used))
             for flop in cluster.flops:
-                if self.net(flop, "D") != tie_net:
-                    cluster.problems.append(f"{flop}/D on {self.net(flop, 'D') or 'no net'}, not {tie_net}")
-                for pin in ("CLK", "SE", "SI", "QN"):
-                    if self.net(flop, pin) is None:
-                        cluster.problems.append(f"{flop}/{pin} on no net")
-                    elif self.net(flop, pin).startswith("spare_c") and self.net(flop, pin).endswith("_tielo"):
-                        cluster.problems.append(f"{flop}/{pin} on the tie net {self.net(flop, pin)}")
-                if any(self.net(flop, pin) is None for pin in ("CLK", "SE", "SI", "QN")):
-                    continue
-                clock = self.clock_driver(self.net(flop, "CLK"))
-                if clock is None:
-                    owner, pin = self.pins.drivers.get(self.net(flop, "CLK"), (None, None))
-                    cluster.problems.append(f"{flop}/CLK driven by {owner or pin or 'nothing'}, no clock buffer")
-                else:
-                    cluster.clocks.add(clock)
-                owner, pin, inverted = self.source(self.net(flop, "SE"))
-                if owner is not None or pin != SCAN_ENABLE:
-                    cluster.problems.append(f"{flop}/SE reaches {owner or pin or 'nothing'}, not {SCAN_ENABLE}")
-                elif inverted:
-                    cluster.problems.append(f"{flop}/SE is {SCAN_ENABLE} inverted")
-                if self.net(flop, "SI") not in self.pins.drivers:
-                    cluster.problems.append(f"{flop}/SI is not driven")
-                if not self.pins.loads.get(self.net(flop, "QN")):
-                    cluster.problems.append(f"{flop}/QN drives nothing")
+                self.sort_problems(cluster, flop, tie_net, self.flop_problems(cluster, flop, tie_net, flop in used))
             for problem in cluster.problems:
                 self.fail("ties", f"{tag}: {problem}")
+            for problem in cluster.used_problems:
+                self.fail("used", f"{tag}: {problem}")
         if not self.clusters:
             self.fail("ties", "no spare clusters")
             return "no spare clusters"
         bad = sum(1 for cluster in self.clusters.values() if cluster.problems)
+        if self.used is not None:
+            return f"{len(self.clusters) - bad} of {len(self.clusters)} clusters with their unused spares tied and open"
         return f"{len(self.clusters) - bad} of {len(self.clusters)} clusters tied and open as required"
+
+    # Read the list of the spares that an ECO took into use
+    def read_used(self, path):
+        with open(path) as handle:
+            lines = [line.rstrip("\r\n") for line in handle if line.strip()]
+        if not lines or lines[0].split("\t") != USED_COLUMNS:
+            raise Failure(f"{path}: the first line is not the tab-separated header {' '.join(USED_COLUMNS)}")
+        used = {}
+        for number, line in enumerate(lines[1:], 2):
+            fields = [field.strip() for field in line.split("\t")]
+            try:
+                name, cluster, master, function, x, y, distance = fields
+                cluster = int(cluster.lstrip("c"))
+                numbers = [float(x), float(y), float(distance)]
+            except ValueError:
+                raise Failure(f"{path}, line {number}: unreadable '{line}'")
+            if not function or not all(math.isfinite(value) for value in numbers) or numbers[2] < 0:
+                raise Failure(f"{path}, line {number}: unreadable '{line}'")
+            if not SPARE_CELL.match(name) or int(re.match(r"spare_c(\d+)_", name).group(1)) != cluster:
+                raise Failure(f"{path}, line {number}: {name} is no spare name of cluster {cluster}")
+            if name in used:
+                raise Failure(f"{path}, line {number}: {name} listed twice")
+            used[name] = master
+        report(f"used list: {len(used)} spares in {shown(path)}")
+        self.used = used
+        self.used_path = path
+
+    # Compare the used list with the plan and count the spares in and out of use
+    def check_used(self):
+        problems = defaultdict(list)
+        for name, master in sorted(self.used.items()):
+            if self.plan is None:
+                problems["listed without a plan to compare with"].append(name)
+            elif name not in self.plan:
+                problems["listed but not in the plan"].append(name)
+            elif self.plan[name][0] != master:
+                problems["listed as another master than planned"].append(
+                    f"{name} {master}, planned {self.plan[name][0]}")
+            if name.endswith("_tie"):
+                problems["listed that is the tie cell of its cluster"].append(name)
+        for kind, cells in problems.items():
+            self.fail("used", f"{counted(len(cells), 'spare')} {kind}: {', '.join(cells[:4])}"
+                              f"{' ...' if len(cells) > 4 else ''}")
+        if not self.used:
+            self.fail("used", f"{shown(self.used_path)} names no spare")
+
+        # Count the spares in and out of use
+        flops = [cell for cluster in self.clusters.values() for cell in cluster.flops]
+        gates = [cell for cluster in self.clusters.values() for cell in cluster.gates]
+        used_flops = len(flops) - len(self.unused(flops))
+        used_gates = len(gates) - len(self.unused(gates))
+        detail = (f"{used_flops + used_gates} used ({counted(used_flops, 'flop')}, {counted(used_gates, 'gate')}), "
+                  f"{len(flops) + len(gates) - used_flops - used_gates} unused "
+                  f"({counted(len(flops) - used_flops, 'flop')}, {counted(len(gates) - used_gates, 'gate')})")
+        wrong = sum(len(cluster.used_problems) for cluster in self.clusters.values())
+        report(f"used: {detail}, {counted(wrong, 'problem')} with spares in use")
+        return detail + (f", {counted(wrong, 'problem')}" if wrong else "")
 
     def cluster_table(self):
         rows = []
         for number, cluster in sorted(self.clusters.items()):
             clocks = sorted(cluster.clocks)
             clock = (clocks[0] + (f" +{len(clocks) - 1}" if len(clocks) > 1 else "")) if clocks else "-"
-            rows.append([f"spare_c{number:02d}", len(cluster.flops), len(cluster.gates), "yes" if cluster.tie else "no",
-                         "yes" if self.qualifies(cluster) else "no", clock,
-                         "FAIL" if cluster.problems else "PASS"])
+            row = [f"spare_c{number:02d}", len(cluster.flops), len(cluster.gates)]
+            if self.used is not None:
+                row += [len(cluster.flops) - len(self.unused(cluster.flops)),
+                        len(cluster.gates) - len(self.unused(cluster.gates))]
+            rows.append(row + ["yes" if cluster.tie else "no", "yes" if self.qualifies(cluster) else "no", clock,
+                               "FAIL" if cluster.problems or cluster.used_problems else "PASS"])
         return rows
 
 
@@ -316,11 +502,18 @@ def main():
     parser.add_argument("--min-gates", type=int, default=8, help="spare gates of a qualifying cluster")
     parser.add_argument("--share-min", type=float, default=1.0, help="least share of spares, percent")
     parser.add_argument("--share-max", type=float, default=2.5, help="largest share of spares, percent")
+    parser.add_argument("--used", help="spares that an ECO took into use (spares_used.tsv)")
+    parser.add_argument("--uncovered-max", type=int,
+                        help="most logic cells left beyond the radius of unused spares, no limit if not given")
     arguments = parser.parse_args()
+    if arguments.uncovered_max is not None and arguments.used is None:
+        parser.error("--uncovered-max needs --used")
+    if arguments.uncovered_max is not None and arguments.uncovered_max < 0:
+        parser.error("--uncovered-max must not be negative")
 
     try:
         # Read the cells and the level
-        for path in arguments.lef + [arguments.def_file]:
+        for path in arguments.lef + [arguments.def_file] + ([arguments.used] if arguments.used is not None else []):
             if not os.path.isfile(path):
                 raise Failure(f"no file {shown(path)}")
         design = Design()
@@ -332,6 +525,8 @@ def main():
                f"{len(design.net_pins)} nets")
         spares = Spares(design, arguments.level, arguments)
         spares.sort_cells()
+        if arguments.used is not None:
+            spares.read_used(arguments.used)
 
         # Run each check
         results = [
@@ -340,6 +535,8 @@ def main():
             ("plan", spares.check_plan(arguments.plan)),
             ("ties", spares.check_ties()),
         ]
+        if arguments.used is not None:
+            results.append(("used", spares.check_used()))
     except (OSError, Failure) as error:
         report(f"FAIL {error}")
         return 1
@@ -350,8 +547,9 @@ def main():
 
     # Write the clusters and the checks
     if spares.clusters:
+        used = ["used flops", "used gates"] if arguments.used is not None else []
         print(table(f"{arguments.level}: spare clusters", spares.cluster_table(),
-                    ["cluster", "flops", "gates", "tie", "qualifies", "clock", "result"]))
+                    ["cluster", "flops", "gates"] + used + ["tie", "qualifies", "clock", "result"]))
     print(f"{arguments.level}: spare checks\n")
     for name, detail in results:
         print(f"{name:<10}{'FAIL' if name in spares.failed else 'PASS':<6}{detail}")

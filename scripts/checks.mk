@@ -43,7 +43,8 @@ CHECK_LAYOUT_ENV = TECH_LEF=$(CHECK_TECH_LEF) CELL_LEFS="$(CHECK_CELL_LEFS)" PAR
   PART_DEF=$(CHECK_PART_DEF) TOP_DEF=$(CHECK_TOP_DEF)
 
 .PHONY: checks check-netlists check-slvt check-outline check-bus-plan flat-timing flat-timing-estimate \
-  repair-buffers repair-buffers-unknown check-hold-cells check-spares spares-bad
+  repair-buffers repair-buffers-unknown check-hold-cells check-spares spares-bad \
+  spares-used-bad
 
 # Each level's netlist from its layout, and the placement estimate of its wires for development
 define check_views
@@ -110,12 +111,14 @@ repair-buffers-unknown:
 # target fails if either does.
 CHECK_PART_SPARES ?= $(abspath build/kvc_part/spares.tsv)
 CHECK_TOP_SPARES  ?= $(abspath build/kvc_top/spares.tsv)
+# The spares of the top that an ECO took into use, for a layout after one (make eco-checks)
+CHECK_TOP_USED    ?=
 check-spares:
 	@failed=0 ; \
 	python3 scripts/check_spares.py --level kvc_part --def $(CHECK_PART_DEF) --plan $(CHECK_PART_SPARES) \
 	  --lef $(CHECK_CELL_LEFS) || failed=1 ; \
 	python3 scripts/check_spares.py --level kvc_top --def $(CHECK_TOP_DEF) --plan $(CHECK_TOP_SPARES) \
-	  --lef $(CHECK_CELL_LEFS) $(CHECK_PART_ABSTRACT) || failed=1 ; \
+	  --lef $(CHECK_CELL_LEFS) $(CHECK_PART_ABSTRACT) $(if $(CHECK_TOP_USED),--used $(CHECK_TOP_USED)) || failed=1 ; \
 	test $$failed -eq 0
 
 # Run the partition's check on one copy of its layout, which must fail at the given check
@@ -181,6 +184,31 @@ spares-bad:
 	@grep -q -- '- net_spares_bad ( rebuffer_spares_bad Y ) ( spare_c' $(SPARES_BAD)/buffered.def
 	$(call spares_bad_run,buffered,ties,the layout with a buffer between a tie cell and a spare gate)
 
+# Spares of the top that an ECO took into use. The layout must pass with the ECO's own used list
+# first, then fail with its first spare left out of the list, naming that spare.
+CHECK_ECO_DEF  ?= $(abspath build/kvc_top_eco/final.def)
+CHECK_ECO_USED ?= $(abspath build/kvc_top_eco/spares_used.tsv)
+SPARES_USED_BAD := $(CHECK_BUILD)/spares_used_bad
+spares_used_check = python3 scripts/check_spares.py --level kvc_top --def $(CHECK_ECO_DEF) --plan $(CHECK_TOP_SPARES) \
+  --lef $(CHECK_CELL_LEFS) $(CHECK_PART_ABSTRACT) --used $(1) > $(SPARES_USED_BAD)/$(2).log 2>&1
+spares-used-bad:
+	@mkdir -p $(SPARES_USED_BAD)
+	@$(call spares_used_check,$(CHECK_ECO_USED),layout) \
+	  || { tail -3 $(SPARES_USED_BAD)/layout.log ; echo "spares-used-bad: the layout fails with its own used list" ; exit 1 ; }
+	@grep -E '^check_spares: (used: [0-9]+ used|distance: ([0-9]+|no) cells? uncovered)' $(SPARES_USED_BAD)/layout.log
+
+# Drop the first used spare from a copy of the list
+	@spare=$$(awk 'NR > 1 && NF { print $$1 ; exit }' $(CHECK_ECO_USED)) ; \
+	  test -n "$$spare" || { echo "spares-used-bad: the used list names no spare" ; exit 1 ; } ; \
+	  awk -F '\t' -v spare=$$spare 'NR == 1 || $$1 != spare' $(CHECK_ECO_USED) > $(SPARES_USED_BAD)/dropped.tsv ; \
+	  echo "spares-used-bad: $$spare left out of the used list" ; \
+	  status=0 ; $(call spares_used_check,$(SPARES_USED_BAD)/dropped.tsv,dropped) || status=$$? ; \
+	  grep -E '^check_spares: (FAIL|used: .* is in use)' $(SPARES_USED_BAD)/dropped.log ; \
+	  if [ $$status -ne 0 ] && grep -qE '^check_spares: FAIL .*\bused\b' $(SPARES_USED_BAD)/dropped.log \
+	    && grep -qF " $$spare is in use, but the used list does not name it" $(SPARES_USED_BAD)/dropped.log ; then \
+	    echo "spares-used-bad: the list without $$spare fails at used, as it must" ; \
+	  else echo "spares-used-bad: the list without $$spare does not fail at used" ; exit 1 ; fi
+
 # Flat timing at both corners in both modes, one session each. Every run goes ahead; the target
 # fails if any does.
 define flat_runs
@@ -223,10 +251,11 @@ flat-timing-estimate:
 
 # Every project check of both levels, the scan shift, the clock report and the hand-off read-back
 # included; each runs even when an earlier one fails
+CHECK_TARGETS ?= check-slvt check-outline check-bus-plan check-spares scan-shift check-hold-cells flat-timing \
+  clock-report top-handoff-readback
 checks:
 	@failed="" ; \
-	for target in check-slvt check-outline check-bus-plan check-spares scan-shift check-hold-cells flat-timing \
-	    clock-report top-handoff-readback ; do \
+	for target in $(CHECK_TARGETS) ; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || failed="$$failed $$target" ; \
 	done ; \
 	if [ -n "$$failed" ] ; then echo "checks: FAIL:$$failed" ; exit 1 ; fi ; \

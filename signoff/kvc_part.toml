@@ -1,10 +1,15 @@
 include = "signoff/kvc_part.limits.toml"
 design = "designs/kvc_part.json"
 
+# The partition's build folder. Release 1.5's partition is release 1.4's, rebuilt by make base:
+# its sign-off runs with -D part=build/base/build/kvc_part.
+[vars]
+part = "build/kvc_part"
+
 [files]
-synth = "build/kvc_part/synth/kvc_part.v"
-def = "build/kvc_part/final.def"
-gds = "build/kvc_part/final.gds"
+synth = "$part/synth/kvc_part.v"
+def = "$part/final.def"
+gds = "$part/final.gds"
 
 # Partition port budgets from the bus plan, section Port budgets, with the minimum input delays of
 # its section Minimum input delays; the top's limits bind the top's own ports

@@ -2,10 +2,15 @@ include = "signoff/kvc_top.limits.toml"
 design = "designs/kvc_top.json"
 related_clocks = [["clk", "reg_clk"]]
 
+# The top's build folder. Release 1.5's base is release 1.4's top, rebuilt by make base; its layout
+# figures are read with -D top=build/base/build/kvc_top (make base-figures).
+[vars]
+top = "build/kvc_top"
+
 [files]
-synth = "build/kvc_top/synth.v"
-def = "build/kvc_top/final.def"
-gds = "build/kvc_top/final.gds"
+synth = "$top/synth.v"
+def = "$top/final.def"
+gds = "$top/final.gds"
 
 [[mode]]
 name = "func"
@@ -45,9 +50,9 @@ reason = "scan chains are stitched after placement"
 
 [[macro]]
 name = "kvc_part"
-lef = "build/kvc_top/views/kvc_part.lef"
-lib = { slow = "build/kvc_top/views/kvc_part_slow.lib", fast = "build/kvc_top/views/kvc_part_fast.lib", typical = "build/kvc_top/views/kvc_part_typical.lib" }
-gds = "build/kvc_top/views/kvc_part.gds"
+lef = "$top/views/kvc_part.lef"
+lib = { slow = "$top/views/kvc_part_slow.lib", fast = "$top/views/kvc_part_fast.lib", typical = "$top/views/kvc_part_typical.lib" }
+gds = "$top/views/kvc_part.gds"
 
 [[timing.port]]
 name = "scan_*"
