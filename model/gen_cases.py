@@ -53,6 +53,14 @@ BOTH_READ_FIRST = 1
 DROPPED_READ_TIMED = 1
 DROPPED_WRITE_TIMED = 2
 DROPPED_AFTER_RESET = 3
+DROPPED_AGAIN_READ_TIMED = 4
+DROPPED_AGAIN_WRITE_TIMED = 5
+DROPPED_LAYER_AGAIN_TIMED = 6
+DROPPED_ANY_READ_TIMED = 7
+
+# AGAIN in DROPPED, and ANY in STATUS
+AGAIN_BIT = 8
+ANY_BIT = 2
 
 # Delays of a DROPPED access after the append whose drop it meets, from and to
 DROPPED_WRITE_DELAYS = (3, 15)
@@ -212,7 +220,7 @@ class Case:
         self.cycle_estimate = 200
         self.dispatched = []
         self.started = []
-        self.dropped_open = [[] for _ in range(km.LAYERS)]
+        self.dropped_open = [[] for _ in range(AGAIN_BIT + 1)]
         self.dropped_unknown = 0
         self.dropped_reads = []
         self.token_starts = []
@@ -351,6 +359,7 @@ class Case:
         if self.test_mode and outcome != "window":
             raise ValueError("%s: a %s token needs SRAMs that test_mode holds off" % (self.name, outcome))
         kept = list(self.model.slots)
+        dropped_before = self.model.dropped
         self.model.append_token(layer, token)
         if self.test_mode:
             self.model.slots = kept
@@ -366,7 +375,7 @@ class Case:
         self.cycle_estimate += 8 + 4 * gap + (100 if outcome == "evict" else 0)
         index = self.command(OP_APPEND, (layer, address, gap, flags, hold_beat, bound, quiet_start, quiet_end),
                              after, touches, overlap)
-        if not self.note_token(index, layer, outcome == "drop") and outcome == "drop":
+        if not self.note_token(index, layer, outcome == "drop", dropped_before) and outcome == "drop":
             self.commands[index] |= APPEND_DROP << (96 + 32 * 3)
         return index
 
@@ -375,11 +384,12 @@ class Case:
         touches = {(("layer", layer), "write")}
         if self.model.expected_beat == 3 and self.model.token_kind == "evict":
             touches |= {("frequency", "read"), ("table", "read")}
+        dropped_before = self.model.dropped
         outcome = self.model.append_beat(first, layer, data)
         self.cycle_estimate += 4
         index = self.command(OP_BEAT, (layer, address, int(first)), after, touches, overlap)
         if outcome == "beat0" or outcome == "drop":
-            self.note_token(index, self.model.token_layer, outcome == "drop")
+            self.note_token(index, self.model.token_layer, outcome == "drop", dropped_before)
         return index
 
     def gather(self, layer, after=None, tight=False, probe=None, overlap=False, snapshot=None):
@@ -467,8 +477,9 @@ class Case:
         index = self.command(OP_WRITE, (address, data, strobes, responses, order, lead, bready_delay),
                              after, touches, overlap)
         certain = apply and responses == ALL_OKAY
-        if address == REG_DROPPED and strobes & 1 and data & 0xFF:
-            self.note_dropped(index, data & 0xFF, "clear" if certain else "maybe")
+        cleared = self.cleared_bits(address, data, strobes)
+        if cleared:
+            self.note_dropped(index, cleared, "clear" if certain else "maybe")
         if kind is not None and kind[0] == "control" and strobes & 1 and data & 3:
             self.control_writes.append((index, kind[1]))
             racing = [start for start, layer in self.token_starts
@@ -492,9 +503,7 @@ class Case:
         args = (address, data, fixed, responses, rready_delay,
                 alternative if alternative is not None else 0, int(alternative is not None)) + tuple(timing)
         index = self.command(OP_READ, args, after, self.read_touches(address), overlap)
-        if address == REG_DROPPED:
-            self.dropped_reads.append(index)
-            self.unfix_read(index, self.dropped_loose(index))
+        self.watch_read(index, address)
         return index
 
     # DROPPED bits that the case leaves to timing
@@ -526,6 +535,28 @@ class Case:
     def ordered_before(self, earlier, later):
         return self.started[later].get(self.channels[earlier], -1) >= earlier
 
+    @staticmethod
+    def cleared_bits(address, data, strobes):
+        if address != REG_DROPPED:
+            return 0
+        bits = data & 0xFF if strobes & 1 else 0
+        if strobes & 2:
+            bits |= data & 1 << AGAIN_BIT
+        return bits
+
+    def watch_read(self, index, address):
+        # Reads of DROPPED and STATUS leave out the bits that a drop may still change
+        if address in (REG_DROPPED, REG_STATUS):
+            self.dropped_reads.append((index, address))
+            self.unfix_read(index, self.read_bits(address, self.dropped_loose(index)))
+
+    @staticmethod
+    def read_bits(address, bits):
+        # ANY follows bits 7:0
+        if address == REG_STATUS:
+            return 1 << ANY_BIT if bits & 0xFF else 0
+        return bits
+
     def unfix_read(self, index, bits):
         slot = 5 if self.commands[index] & 0xFF == OP_BOTH else 2
         shift = 96 + 32 * slot
@@ -543,10 +574,10 @@ class Case:
     def note_dropped(self, index, bits, effect):
         """Record a change of DROPPED bits: "set" by a drop, "clear" by a write or a core reset,
         "maybe" by a token or write that may or may not change them."""
-        for read in self.dropped_reads:
+        for read, address in self.dropped_reads:
             if not self.ordered_before(read, index):
-                self.unfix_read(read, bits)
-        for layer in range(km.LAYERS):
+                self.unfix_read(read, self.read_bits(address, bits))
+        for layer in range(AGAIN_BIT + 1):
             if not bits >> layer & 1:
                 continue
 
@@ -561,9 +592,13 @@ class Case:
             if effect == "maybe" or any(other != effect for other in racing):
                 self.dropped_unknown |= 1 << layer
 
-    def note_token(self, index, layer, dropped):
-        """Note the DROPPED bit that a token may set, and return whether its outcome is left to
-        timing."""
+                # Whether a drop of this layer finds its bit at 1 is now open too
+                if layer < AGAIN_BIT:
+                    self.note_dropped(index, 1 << AGAIN_BIT, "maybe")
+
+    def note_token(self, index, layer, dropped, dropped_before):
+        """Note the DROPPED bits that a token may set, and return whether its outcome is left to
+        timing. dropped_before holds the model's bits 7:0 before the token."""
         # A token may fall on either side of a clear or disable, or of a core reset, that it races
         racing = any(not self.ordered_before(write, index) for write, other in self.control_writes
                      if other == layer)
@@ -574,13 +609,25 @@ class Case:
         if racing:
             self.note_dropped(index, 1 << layer, "maybe")
         elif dropped:
+            self.note_again(index, layer, dropped_before)
             self.note_dropped(index, 1 << layer, "set")
         return racing or any(not self.ordered_before(reset, index) for reset in self.core_resets)
+
+    def note_again(self, index, layer, dropped_before):
+        # A drop sets AGAIN when the bit of its layer reads 1, which is open while a change of the
+        # bit races the drop
+        open_bit = self.dropped_unknown >> layer & 1 or any(
+            not self.ordered_before(event, index) for event, _ in self.dropped_open[layer])
+        if open_bit:
+            self.note_dropped(index, 1 << AGAIN_BIT, "maybe")
+        elif dropped_before >> layer & 1:
+            self.note_dropped(index, 1 << AGAIN_BIT, "set")
 
     def note_core_reset(self, index):
         self.core_resets.append(index)
         self.model.dropped = 0
-        self.note_dropped(index, 0xFF, "clear")
+        self.model.again = 0
+        self.note_dropped(index, 0xFF | 1 << AGAIN_BIT, "clear")
         racing = 0
         for start, layer in self.token_starts:
             if not self.ordered_before(start, index):
@@ -601,9 +648,7 @@ class Case:
         if timing:
             args += (BOTH_WRITE_FIRST,) + tuple(timing)
         index = self.command(OP_BOTH, args, after, touches)
-        if read_address == REG_DROPPED:
-            self.dropped_reads.append(index)
-            self.unfix_read(index, self.dropped_loose(index))
+        self.watch_read(index, read_address)
         return index
 
     def read_then_write(self, read_address, write_address, data, after=None):
@@ -619,8 +664,9 @@ class Case:
         self.cycle_estimate += 40
         index = self.command(OP_BOTH, (write_address, data, 0xF, read_address, value, fixed, responses,
                                        BOTH_READ_FIRST), after, touches)
-        if write_address == REG_DROPPED and data & 0xFF:
-            self.note_dropped(index, data & 0xFF, "clear")
+        cleared = self.cleared_bits(write_address, data, 0xF)
+        if cleared:
+            self.note_dropped(index, cleared, "clear")
         return index
 
     def reset(self, core=0, register=0, core_delay=0, register_delay=0, after=None, apply=True):
@@ -1413,6 +1459,7 @@ def run_reset_traffic(case):
     case.gather(0, after=on_idle(0))
     case.gather(1)
     dropped_across_resets(case, frequencies)
+    again_across_resets(case)
     case.end()
 
 
@@ -1469,6 +1516,35 @@ def dropped_across_resets(case, frequencies):
     reset = case.reset(core=8, after=on_event(anchor, DROPPED_CORE_RESET_DELAY))
     case.forget_history()
     case.read(REG_DROPPED, after=on_event(reset), overlap=True, timing=(DROPPED_AFTER_RESET, reset))
+
+
+def again_across_resets(case):
+    # Every layer is disabled after the core reset before. A repeat drop sets AGAIN and ANY.
+    case.mark("AGAIN across a register reset", after=on_idle(2))
+    case.append(4, after=on_idle(0))
+    case.append(4)
+    case.read(REG_DROPPED, after=on_idle(0))
+    case.read(REG_STATUS)
+    reset = case.reset(register=4, after=on_idle(2))
+    case.read(REG_DROPPED, after=on_event(reset))
+    case.read(REG_STATUS)
+
+    # The core reset clears both
+    case.mark("AGAIN across a core reset")
+    reset = case.reset(core=8, after=on_idle(2))
+    case.forget_history()
+    case.read(REG_DROPPED, after=on_event(reset), overlap=True)
+    case.read(REG_STATUS, overlap=True)
+
+    # A drop of layer 6 right after a core reset finds bit 6 at 0, though it read 1 before
+    case.mark("AGAIN: a drop right after a core reset", after=on_idle(2))
+    case.append(6, after=on_idle(0))
+    case.read(REG_DROPPED, after=on_idle(0))
+    reset = case.reset(core=8, after=on_idle(2))
+    case.forget_history()
+    case.append(6, after=on_event(reset), overlap=True)
+    case.read(REG_DROPPED, after=on_idle(0))
+    case.read(REG_STATUS)
 
 
 def run_reset_min(case):
@@ -1722,6 +1798,8 @@ def run_registers(case):
             case.read(REG_TABLE_READ_HIGH)
     case.read(reg_offset(2), after=on_idle(0))
     check_dropped(case)
+    check_again(case)
+    check_kept_bits(case)
     case.end()
 
 
@@ -1821,6 +1899,118 @@ def check_dropped(case):
             case.read(REG_DROPPED, after=on_idle(0), timing=(DROPPED_WRITE_TIMED, append, both, 4))
     case.write(REG_DROPPED, 0xFF, after=on_idle(0))
     case.read(REG_DROPPED)
+
+
+def check_again(case):
+    # Disable layer 5, the one left enabled, so that every token is dropped
+    case.mark("AGAIN: identity, no bit set", after=on_idle(2))
+    case.read(REG_ID)
+    case.write(reg_control(5), 2)
+    case.write(REG_DROPPED, 0x1FF, strobes=0x3)
+    case.read(REG_DROPPED)
+    case.read(REG_STATUS)
+
+    # ANY with each bit alone
+    case.mark("ANY: each bit alone")
+    for layer in range(km.LAYERS):
+        case.append(layer, after=on_idle(0))
+        case.read(REG_STATUS, after=on_idle(0))
+        case.write(REG_DROPPED, 1 << layer)
+        case.read(REG_STATUS)
+
+    # A first drop, drops of two other layers in consecutive tokens, then two drops of one layer
+    case.mark("AGAIN: first drops leave it, a repeat drop sets it")
+    case.append(3, after=on_idle(0))
+    case.read(REG_DROPPED, after=on_idle(0))
+    case.read(REG_STATUS)
+    case.append(6, after=on_idle(0))
+    case.append(0)
+    case.read(REG_DROPPED, after=on_idle(0))
+    case.read(REG_STATUS)
+    case.append(1, after=on_idle(0))
+    case.append(1)
+    case.read(REG_DROPPED, after=on_idle(0))
+    case.read(REG_STATUS)
+
+    # Writes that leave AGAIN, then clears of some bits and of AGAIN alone
+    case.mark("AGAIN and ANY: writes that keep and that clear")
+    for data, strobes in [(0x100, 0x1), (0x100, 0xD), (0xFFFFFE00, 0xF), (0x100, 0x0), (0x48, 0x1),
+                          (0x1FF, 0x2)]:
+        case.write(REG_DROPPED, data, strobes=strobes)
+        case.read(REG_DROPPED)
+        case.read(REG_STATUS)
+
+    # Clear bits 7:0 with AGAIN set, so that ANY reads 0 beside it, then AGAIN
+    case.append(1, after=on_idle(0))
+    case.read(REG_DROPPED, after=on_idle(0))
+    for data, strobes in [(0x03, 0x1), (0x100, 0x2)]:
+        case.write(REG_DROPPED, data, strobes=strobes)
+        case.read(REG_DROPPED)
+        case.read(REG_STATUS)
+
+    # STATUS reads from before to after t of a first drop of layer 2
+    case.mark("ANY: reads against a first drop", after=on_idle(2))
+    for lead in (1, 2):
+        for delay in range(lead + DROPPED_READ_DELAYS[0], lead + DROPPED_READ_DELAYS[1]):
+            clear = case.write(REG_DROPPED, 0x1FF, strobes=0x3, after=on_idle(0))
+            append = case.append(2, after=on_event(clear, lead))
+            case.read(REG_STATUS, after=on_event(clear, delay), overlap=True,
+                      timing=(DROPPED_ANY_READ_TIMED, append, 0, 2))
+
+    # DROPPED reads from before to after t of a repeat drop of layer 2, AGAIN cleared first
+    case.mark("AGAIN: reads against a repeat drop", after=on_idle(2))
+    case.append(2)
+    for lead in (1, 2):
+        for delay in range(lead + DROPPED_READ_DELAYS[0], lead + DROPPED_READ_DELAYS[1]):
+            clear = case.write(REG_DROPPED, 0x100, strobes=0x2, after=on_idle(0))
+            append = case.append(2, after=on_event(clear, lead))
+            case.read(REG_DROPPED, after=on_event(clear, delay),
+                      timing=(DROPPED_AGAIN_READ_TIMED, append, 0, 2))
+
+    # Clearing writes of AGAIN from before to after the meeting cycle t-1 of a repeat drop
+    case.mark("AGAIN: clearing writes against a repeat drop", after=on_idle(2))
+    case.append(7)
+    for lead in (1, 2):
+        for delay in range(lead + DROPPED_WRITE_DELAYS[0], lead + DROPPED_WRITE_DELAYS[1]):
+            anchor = case.read(REG_ID, after=on_idle(0))
+            append = case.append(7, after=on_event(anchor, lead))
+            write = case.write(REG_DROPPED, 0x100, strobes=0x2, after=on_event(anchor, delay))
+            case.read(REG_DROPPED, after=on_idle(0), timing=(DROPPED_AGAIN_WRITE_TIMED, append, write, 7))
+
+    # Clearing writes of bit 4 against a repeat drop of layer 4. A drop and a clear of AGAIN come
+    # first, as the write may leave bit 4 at 0.
+    case.mark("AGAIN: clearing writes of the layer's bit against a repeat drop", after=on_idle(2))
+    for lead in (1, 2):
+        for delay in range(lead + DROPPED_WRITE_DELAYS[0], lead + DROPPED_WRITE_DELAYS[1]):
+            case.append(4, after=on_idle(0))
+            case.write(REG_DROPPED, 0x100, strobes=0x2, after=on_idle(0))
+            anchor = case.read(REG_ID)
+            append = case.append(4, after=on_event(anchor, lead))
+            write = case.write(REG_DROPPED, 1 << 4, after=on_event(anchor, delay))
+            case.read(REG_DROPPED, after=on_idle(0), timing=(DROPPED_LAYER_AGAIN_TIMED, append, write, 4))
+    case.write(REG_DROPPED, 0x1FF, strobes=0x3, after=on_idle(0))
+    case.read(REG_DROPPED)
+    case.read(REG_STATUS)
+
+
+def check_kept_bits(case):
+    # A partial write keeps each bit of the other bytes at 1 as at 0, in every layer
+    case.mark("layer settings: partial writes keep the other bytes", after=on_idle(2))
+    for layer in range(km.LAYERS):
+        for strobes in (0x1, 0x2, 0xC):
+            for kept in (0xFFFFFFFF, 0x00000000):
+                for address in (reg_base(layer), reg_length(layer), reg_sinks(layer)):
+                    case.write(address, kept)
+                    case.write(address, kept ^ 0xFFFFFFFF, strobes=strobes)
+                    case.read(address)
+
+    # Write the frequency words from the top down, so that a write to a lower word that also
+    # loads a higher one is seen
+    case.mark("frequency words written from the top down")
+    for m in reversed(range(km.PAIRS)):
+        case.write(reg_frequency(m), case.random.getrandbits(32))
+    for m in range(km.PAIRS):
+        case.read(reg_frequency(m))
 
 
 def special_bf16(rng):

@@ -13,7 +13,7 @@ RESP_OKAY = 0
 RESP_SLVERR = 2
 RESP_DECERR = 3
 
-ID_VALUE = 0x4B564302
+ID_VALUE = 0x4B564303
 
 MASK32 = 0xFFFFFFFF
 
@@ -238,6 +238,7 @@ class KvcModel:
         self.staged_sinks = [0] * LAYERS
         self.frequency = [0] * PAIRS
         self.dropped = 0
+        self.again = 0
         self.table_address = 0
         self.table_low = 0
         self.table_high = 0
@@ -288,6 +289,8 @@ class KvcModel:
     def commit(self, layer_index, kind, token):
         layer = self.layers[layer_index]
         if kind == "drop":
+            if self.dropped >> layer_index & 1:
+                self.again = 1
             self.dropped |= 1 << layer_index
             return
         if kind == "sink":
@@ -404,6 +407,8 @@ class KvcModel:
         if name == "dropped":
             if strobes & 1:
                 self.dropped &= ~data & 0xFF
+            if strobes & 2 and data & 0x100:
+                self.again = 0
         elif name == "base":
             self.staged_base[index] = self.merge(self.staged_base[index], data, strobes) & 0x1FF
         elif name == "length":
@@ -437,9 +442,10 @@ class KvcModel:
             return ID_VALUE, RESP_OKAY, MASK32
         if name == "status":
             enabled = sum(1 << i for i, layer in enumerate(self.layers) if layer.enabled)
-            return enabled << 8, RESP_OKAY, MASK32 & ~0x3
+            any_dropped = int(self.dropped != 0)
+            return enabled << 8 | any_dropped << 2, RESP_OKAY, MASK32 & ~0x3
         if name == "dropped":
-            return self.dropped, RESP_OKAY, MASK32
+            return self.dropped | self.again << 8, RESP_OKAY, MASK32
         if name == "base":
             return self.staged_base[index], RESP_OKAY, MASK32
         if name == "length":

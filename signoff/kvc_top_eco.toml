@@ -48,27 +48,11 @@ module = "kvc_axi_slave"
 reason = "unchanged since release 1.4"
 
 [[mutants.keep]]
-module = "kvc_bank_store"
-reason = "unchanged since release 1.4"
-
-[[mutants.keep]]
 module = "kvc_clock_gate"
 reason = "unchanged since release 1.4"
 
 [[mutants.keep]]
-module = "kvc_coef_regs"
-reason = "unchanged since release 1.4"
-
-[[mutants.keep]]
-module = "kvc_gather_issue"
-reason = "unchanged since release 1.4"
-
-[[mutants.keep]]
 module = "kvc_ingress"
-reason = "unchanged since release 1.4"
-
-[[mutants.keep]]
-module = "kvc_layer_table"
 reason = "unchanged since release 1.4"
 
 [[mutants.keep]]
@@ -92,19 +76,7 @@ module = "kvc_ring_ctrl"
 reason = "unchanged since release 1.4"
 
 [[mutants.keep]]
-module = "kvc_rotator"
-reason = "unchanged since release 1.4"
-
-[[mutants.keep]]
 module = "kvc_sink_store"
-reason = "unchanged since release 1.4"
-
-[[mutants.keep]]
-module = "kvc_sync_cell"
-reason = "unchanged since release 1.4"
-
-[[mutants.keep]]
-module = "kvc_write_sched"
 reason = "unchanged since release 1.4"
 
 [[crossing]]
@@ -337,3 +309,8 @@ max = 25924
 [[fault]]
 patch = "tests/cases/faults/dropped_hold.patch"
 fails = "bench:run/test=clear"
+
+# AGAIN set by every drop, a first drop included, would pass a bench that saw only repeat drops
+[[fault]]
+patch = "tests/cases/faults/again_first.patch"
+fails = "bench:run/test=registers"

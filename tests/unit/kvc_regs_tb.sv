@@ -6,7 +6,7 @@ module kvc_regs_tb;
 
     parameter integer RANDOM_TRANSFERS = 3000;
 
-    localparam [31:0] DEVICE_ID   = 32'h4B56_4302;
+    localparam [31:0] DEVICE_ID   = 32'h4B56_4303;
     localparam [1:0]  RESP_OKAY   = 2'd0;
     localparam [1:0]  RESP_SLVERR = 2'd2;
     localparam [1:0]  RESP_DECERR = 2'd3;
@@ -69,6 +69,7 @@ module kvc_regs_tb;
     reg  [255:0] lay_offset = 256'd0;
     reg          clear_busy = 1'b0;
     reg          rewrite_busy = 1'b0;
+    reg  [7:0]   lay_dropped = 8'd0;
     reg  [4:0]   freq_index = 5'd0;
     wire [63:0]  freq_data;
     wire         tab_valid;
@@ -141,7 +142,7 @@ module kvc_regs_tb;
         .lay_count         (lay_count),
         .lay_sinks_written (lay_sinks_written),
         .lay_offset        (lay_offset),
-        .lay_dropped       (8'd0),
+        .lay_dropped       (lay_dropped),
         .clear_busy        (clear_busy),
         .rewrite_busy      (rewrite_busy),
         .freq_index        (freq_index),
@@ -263,6 +264,8 @@ module kvc_regs_tb;
     reg [63:0] model_table  [0:255];
     reg [2:0]  model_clear_layer;
     reg        model_clear_kind;
+    reg [7:0]  model_dropped;
+    reg        model_again;
 
     task automatic model_reset;
         integer i;
@@ -278,6 +281,8 @@ module kvc_regs_tb;
         model_table_hi    = 32'd0;
         model_clear_layer = 3'd0;
         model_clear_kind = 1'b0;
+        model_dropped = 8'd0;
+        model_again = 1'b0;
     endtask
 
     function automatic [31:0] merge(input [31:0] old_value, input [31:0] new_value, input [3:0] strobe);
@@ -333,9 +338,9 @@ module kvc_regs_tb;
             if (a == 12'h000)
                 data = DEVICE_ID;
             else if (a == 12'h004)
-                data = {16'd0, lay_enabled, 6'd0, rewrite_busy, clear_busy};
+                data = {16'd0, lay_enabled, 5'd0, |model_dropped, rewrite_busy, clear_busy};
             else if (a == 12'h008)
-                data = 32'd0;
+                data = {23'd0, model_again, model_dropped};
             else if (a < 12'h180) begin
                 case (a[3:2])
                     2'd0: data = {23'd0, model_base[layer]};
@@ -364,6 +369,20 @@ module kvc_regs_tb;
         end
     endtask
 
+    // DROPPED: a drop sets the bit of its layer, and AGAIN when that bit is set already
+    task automatic model_drop(input [7:0] bits);
+        if (|(bits & model_dropped))
+            model_again = 1'b1;
+        model_dropped = model_dropped | bits;
+    endtask
+
+    task automatic model_clear_dropped(input [31:0] d, input [3:0] s);
+        if (s[0])
+            model_dropped = model_dropped & ~d[7:0];
+        if (s[1] && d[8])
+            model_again = 1'b0;
+    endtask
+
     // Apply a completed write to the model and return the clear command it should raise
     task automatic model_write(input [11:0] a, input [31:0] d, input [3:0] s, output [1:0] resp,
                                output bit command, output bit disable_only);
@@ -373,7 +392,9 @@ module kvc_regs_tb;
         resp         = classify(a, 1'b1);
         command      = 1'b0;
         disable_only = 1'b0;
-        if (resp == RESP_OKAY && a != 12'h008) begin
+        if (resp == RESP_OKAY && a == 12'h008)
+            model_clear_dropped(d, s);
+        else if (resp == RESP_OKAY) begin
             if (a < 12'h180) begin
                 case (a[3:2])
                     2'd0: begin
@@ -596,7 +617,7 @@ module kvc_regs_tb;
 
     function automatic [11:0] random_address();
         integer pick;
-        pick = $urandom_range(0, 19);
+        pick = $urandom_range(0, 20);
         case (pick)
             0, 1:         random_address = 12'h000 + 4 * $urandom_range(0, 1);
             2, 3, 4, 5:   random_address = 12'h100 + 4 * $urandom_range(0, 31);
@@ -607,6 +628,7 @@ module kvc_regs_tb;
             15:           random_address = 12'h1A0 + 4 * $urandom_range(0, 23);
             16:           random_address = {$urandom} & 12'hFFC;
             17:           random_address = 12'h100 + $urandom_range(0, 127);
+            18:           random_address = 12'h008;
             default:      random_address = $urandom;
         endcase
     endfunction
@@ -699,6 +721,7 @@ module kvc_regs_tb;
         integer i;
         read_check(12'h000);
         read_check(12'h004);
+        read_check(12'h008);
         for (i = 0; i < 32; i = i + 1)
             read_check(12'h100 + 4 * i);
         for (i = 0; i < 8; i = i + 1)
@@ -770,6 +793,102 @@ module kvc_regs_tb;
             fail("write with AW late answered wrongly");
     endtask
 
+    // Clock cycles, counted at each rising edge of clk
+    integer clk_count = 0;
+
+    always @(posedge clk) begin
+        clk_count <= clk_count + 1;
+    end
+
+    // Drive lay_dropped in cycle c, the cycle that the rising edge of clk with clk_count at c ends
+    task automatic drop_in_cycle(input integer c, input [7:0] bits);
+        if (clk_count > c)
+            fail("drop pulse asked for a cycle that has passed");
+        while (clk_count < c)
+            @(negedge clk);
+        lay_dropped = bits;
+        @(negedge clk);
+        lay_dropped = 8'd0;
+    endtask
+
+    task automatic drop_pulse(input [7:0] bits);
+        @(negedge clk);
+        drop_in_cycle(clk_count, bits);
+        model_drop(bits);
+    endtask
+
+    // Wait for the handshake of a write (address and data) or of a read address
+    task automatic wait_accept(input bit write, output integer accepted);
+        do
+            @(posedge reg_clk);
+        while (!(write ? (axi_awvalid && axi_awready === 1'b1) : (axi_arvalid && axi_arready === 1'b1)));
+        accepted = clk_count;
+    endtask
+
+    // A write to DROPPED accepted in cycle a is performed in a+3. Drive a drop in a+3+offset: the
+    // drop and the write take effect in their order, and in the same cycle the drop looks at the
+    // bits before the write and its set wins.
+    task automatic drop_write_trial(input integer offset, input [31:0] d, input [3:0] s, input [7:0] bits);
+        reg [1:0] resp;
+        bit       done;
+        integer   accepted;
+        reg       again_set;
+        fork
+            axi_write(12'h008, d, s, 0, 0, 0, resp, done);
+            begin
+                wait_accept(1'b1, accepted);
+                drop_in_cycle(accepted + 3 + offset, bits);
+            end
+        join
+        checks = checks + 1;
+        if (resp !== RESP_OKAY)
+            fail("write to DROPPED met by a drop answered wrongly");
+        if (offset < 0) begin
+            model_drop(bits);
+            model_clear_dropped(d, s);
+        end
+        else if (offset > 0) begin
+            model_clear_dropped(d, s);
+            model_drop(bits);
+        end
+        else begin
+            again_set = |(bits & model_dropped);
+            model_clear_dropped(d, s);
+            model_dropped = model_dropped | bits;
+            model_again = model_again | again_set;
+        end
+        read_check(12'h008);
+        read_check(12'h004);
+    endtask
+
+    // A read accepted in cycle a returns DROPPED or STATUS as it is in a+3, so it sees a drop
+    // driven in a+2 or earlier
+    task automatic drop_read_trial(input integer offset, input [11:0] a, input [7:0] bits);
+        reg [1:0]  resp;
+        reg [31:0] data;
+        reg [1:0]  expected_resp;
+        reg [31:0] unseen;
+        reg [31:0] seen;
+        bit        done;
+        integer    accepted;
+        fork
+            axi_read(a, 0, 0, resp, data, done);
+            begin
+                wait_accept(1'b0, accepted);
+                drop_in_cycle(accepted + 3 + offset, bits);
+            end
+        join
+        model_read(a, expected_resp, unseen);
+        model_drop(bits);
+        model_read(a, expected_resp, seen);
+        checks = checks + 1;
+        if (resp !== RESP_OKAY || data !== (offset <= -1 ? seen : unseen)) begin
+            $display("ERROR: read %h with a drop of 0x%02h %0d cycles after a+3: data %h, expected %h", a, bits, offset,
+                     data, offset <= -1 ? seen : unseen);
+            errors = errors + 1;
+        end
+    endtask
+
     // Core reset at a given offset into a transfer
     task automatic core_reset_trial(input integer offset, input integer kind);
         reg [1:0]  resp;
@@ -781,6 +900,8 @@ module kvc_regs_tb;
         reg [11:0] read_address;
         a = 12'h100 + 16 * $urandom_range(0, 7);
         read_address = (kind == 1) ? 12'h200 + 4 * $urandom_range(0, 63) : 12'h310;
+        drop_pulse(8'd1 << offset % 8);
+        drop_pulse(8'd1 << offset % 8);
         model_read(read_address, expected_resp, expected_data);
         clr_delay_max = 30;
         tab_delay_max = 30;
@@ -813,6 +934,8 @@ module kvc_regs_tb;
         if (resp !== RESP_OKAY || data !== 32'd0)
             fail("first read after a core reset returned wrong data");
         read_check(12'h000);
+        read_check(12'h008);
+        read_check(12'h004);
         clr_delay_max = 4;
         tab_delay_max = 4;
     endtask
@@ -855,6 +978,7 @@ module kvc_regs_tb;
         a = 12'h100 + 16 * $urandom_range(0, 7);
         d = $urandom;
         clears_before = clr_accepted;
+        drop_pulse(8'd1 << $urandom_range(0, 7));
         clr_delay_max = 40;
         tab_delay_max = 40;
         fork
@@ -1011,6 +1135,51 @@ module kvc_regs_tb;
         end
         read_check(12'h300);
 
+        // DROPPED and ANY by drops and writes
+        $display("registers: dropped tokens");
+        write_check(12'h008, 32'h0000_01FF, 4'h3);
+        read_check(12'h008);
+        read_check(12'h004);
+        drop_pulse(8'h08);
+        read_check(12'h008);
+        read_check(12'h004);
+        drop_pulse(8'h40);
+        drop_pulse(8'h01);
+        read_check(12'h008);
+        drop_pulse(8'h02);
+        drop_pulse(8'h02);
+        read_check(12'h008);
+        read_check(12'h004);
+        write_check(12'h008, 32'h0000_0100, 4'h1);
+        write_check(12'h008, 32'h0000_0100, 4'hD);
+        write_check(12'h008, 32'hFFFF_FE00, 4'hF);
+        read_check(12'h008);
+        write_check(12'h008, 32'h0000_0048, 4'h1);
+        read_check(12'h008);
+        read_check(12'h004);
+        write_check(12'h008, 32'h0000_01FF, 4'h2);
+        read_check(12'h008);
+        write_check(12'h008, 32'h0000_0003, 4'h3);
+        read_check(12'h008);
+        read_check(12'h004);
+
+        // Drops from two cycles before to two after the cycle in which an access is performed
+        $display("registers: drops against DROPPED accesses");
+        for (n = -2; n <= 2; n = n + 1) begin
+            write_check(12'h008, 32'h0000_01FF, 4'h3);
+            drop_read_trial(n, 12'h004, 8'h20);
+            drop_read_trial(n, 12'h008, 8'h20);
+            drop_write_trial(n, 32'h0000_0100, 4'h2, 8'h20);
+            drop_write_trial(n, 32'h0000_0100, 4'hF, 8'h20);
+            write_check(12'h008, 32'h0000_0100, 4'h2);
+            drop_write_trial(n, 32'h0000_0020, 4'h1, 8'h20);
+            drop_pulse(8'h20);
+            drop_write_trial(n, 32'h0000_0120, 4'h3, 8'h20);
+            drop_pulse(8'h20);
+            drop_write_trial(n, 32'h0000_0120, 4'h1, 8'h20);
+            drop_write_trial(n, 32'h0000_00DF, 4'h3, 8'h20);
+        end
+
         // Random transfers
         $display("registers: %0d random transfers", RANDOM_TRANSFERS);
         for (n = 0; n < RANDOM_TRANSFERS; n = n + 1) begin
@@ -1022,6 +1191,8 @@ module kvc_regs_tb;
                 read_check(address);
             if ($urandom_range(0, 15) == 0)
                 shuffle_status();
+            if ($urandom_range(0, 7) == 0)
+                drop_pulse(8'd1 << $urandom_range(0, 7));
             if ($urandom_range(0, 31) == 0)
                 check_outputs();
             if (n % 1000 == 999)

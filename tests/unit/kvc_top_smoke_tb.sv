@@ -131,6 +131,8 @@ module kvc_top_smoke_tb;
     integer layer_sink_ids [0:7][0:7];
     integer layer_window [0:7][$];
     integer freq_quarters [0:63];
+    reg [7:0] dropped = 8'd0;
+    reg again = 1'b0;
 
     task automatic model_clear(input integer layer, input integer length, input integer sinks);
         layer_enabled[layer] = 1;
@@ -143,6 +145,8 @@ module kvc_top_smoke_tb;
 
     task automatic model_commit(input integer layer, input integer id);
         if (layer_enabled[layer] == 0) begin
+            again = again | dropped[layer];
+            dropped[layer] = 1'b1;
         end else if (layer_sink_count[layer] < layer_sink_limit[layer]) begin
             layer_sink_ids[layer][layer_sink_count[layer]] = id;
             layer_sink_count[layer] = layer_sink_count[layer] + 1;
@@ -420,6 +424,12 @@ module kvc_top_smoke_tb;
         end
     endtask
 
+    // DROPPED with AGAIN, and ANY in STATUS
+    task automatic expect_dropped;
+        expect_register(12'h008, {23'd0, again, dropped}, 32'hFFFFFFFF);
+        expect_register(12'h004, {29'd0, |dropped, 2'd0}, 32'h0000_0004);
+    endtask
+
     // Configure and clear a layer; the clear is accepted before the write response
     task automatic start_clear(input integer layer, input integer base, input integer length, input integer sinks);
         write_register(12'h100 + 16 * layer, base);
@@ -518,7 +528,8 @@ module kvc_top_smoke_tb;
         repeat (4) step();
 
         $display("smoke: identification, table row 0, frequency words");
-        expect_register(12'h000, 32'h4B564302, 32'hFFFFFFFF);
+        expect_register(12'h000, 32'h4B564303, 32'hFFFFFFFF);
+        expect_dropped();
         write_register(12'h300, 32'd0);
         write_register(12'h304, 32'h3F80_0000);
         write_register(12'h308, 32'd0);
@@ -586,6 +597,7 @@ module kvc_top_smoke_tb;
             if (layer_enabled[m])
                 expect_register(12'h180 + 4 * m, layer_offset[m], 32'hFFFFFFFF);
         end
+        expect_dropped();
 
         $display("smoke: clear layer 0 again with a token of layer 0 arriving during the clear, then refill");
         start_clear(0, 8, 5, 2);
@@ -605,6 +617,18 @@ module kvc_top_smoke_tb;
         append_token(1, 0);
         gather(1);
         drain_stream();
+
+        $display("smoke: dropped tokens of layers 1 and 2, AGAIN after a repeat drop");
+        expect_dropped();
+        write_register(12'h008, 32'h0000_01FF);
+        dropped = 8'd0;
+        again = 1'b0;
+        expect_dropped();
+        append_token(1, 0);
+        expect_dropped();
+        append_token(2, 0);
+        append_token(1, 0);
+        expect_dropped();
 
         $display("smoke: core reset during a gather and a held beat 3, then resynchronisation");
         gather(0);
@@ -626,6 +650,8 @@ module kvc_top_smoke_tb;
         expect_empty.delete();
         for (m = 0; m < 8; m = m + 1)
             layer_enabled[m] = 0;
+        dropped = 8'd0;
+        again = 1'b0;
         last_accept = -1000;
         repeat (8) step();
         rst_n = 1'b1;
@@ -634,6 +660,7 @@ module kvc_top_smoke_tb;
         wait_append();
         app_valid = 1'b0;
         expect_register(12'h200 + 4 * 7, 32'd0, 32'hFFFFFFFF);
+        expect_dropped();
         for (m = 0; m < 64; m = m + 1)
             write_register(12'h200 + 4 * m, freq_quarters[m] << 30);
         gather(0);
