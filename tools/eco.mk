@@ -236,3 +236,8 @@ $(PICTURES)/$(ECO)_region.png: $(ECO_STAMPS)/final.done flow/scripts/top_picture
 	mkdir -p $(PICTURES)
 	cp $(ECO_BUILD)/region.png $@
 	@echo "eco-region-picture: $@, $$(stat -c %s $@) bytes"
+
+# Copy the ECO's pictures into runs/, as make pictures does for the levels
+.PHONY: eco-pictures
+eco-pictures: eco-picture eco-region-picture
+	cp $(addprefix $(PICTURES)/,$(ECO)_routed.png $(ECO)_region.png) runs/
