@@ -212,17 +212,54 @@ eco-signoff: $(ECO_STAMPS)/gds.done
 
 # The scan chains of the ECO netlist in the base's order: the scan shift of the base's netlists
 # writes the base's order, which the ECO's must equal line for line (eco-checks runs the ECO's)
+ECO_CHAIN_ORDER ?= $(ECO_CHECKS)/scan/chain_order.txt
+ECO_BASE_ORDER  := $(ECO_CHECKS)/base/scan/chain_order.txt
+.PHONY: eco-chain-compare eco-chain-order-bad eco-hold-bad
 eco-chain-order:
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan-shift $(ECO_CHECK_ARGS) \
 	  CHECK_BUILD=$(ECO_CHECKS)/base SCAN_BUILD=$(ECO_CHECKS)/base/scan CHECK_TOP_DEF=$(BASE_TOP)/final.def > $(ECO_CHECKS)/base_scan.log 2>&1 \
 	  || { tail -5 $(ECO_CHECKS)/base_scan.log ; echo "eco-chain-order: the base's scan shift fails" ; exit 1 ; }
-	@test -s $(ECO_CHECKS)/scan/chain_order.txt || { echo "eco-chain-order: no chain order of the ECO netlist" ; exit 1 ; }
-	@if cmp -s $(ECO_CHECKS)/base/scan/chain_order.txt $(ECO_CHECKS)/scan/chain_order.txt ; then \
-	  echo "eco-chain-order: $$(grep -c . $(ECO_CHECKS)/scan/chain_order.txt) lines, equal to the base's" ; \
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-chain-compare
+eco-chain-compare:
+	@test -s $(ECO_BASE_ORDER) || { echo "eco-chain-order: no chain order of the base's netlist" ; exit 1 ; }
+	@test -s $(ECO_CHAIN_ORDER) || { echo "eco-chain-order: no chain order of the ECO netlist" ; exit 1 ; }
+	@if cmp -s $(ECO_BASE_ORDER) $(ECO_CHAIN_ORDER) ; then \
+	  echo "eco-chain-order: $$(grep -c . $(ECO_CHAIN_ORDER)) lines, equal to the base's" ; \
 	else \
-	  diff $(ECO_CHECKS)/base/scan/chain_order.txt $(ECO_CHECKS)/scan/chain_order.txt | head -10 ; \
+	  diff $(ECO_BASE_ORDER) $(ECO_CHAIN_ORDER) | head -10 ; \
 	  echo "eco-chain-order: the ECO's chain order differs from the base's" ; exit 1 ; \
 	fi
+
+# The comparison on a copy of the ECO's chain order with the first two flops of chain 9 swapped,
+# which must fail (run after eco-checks)
+eco-chain-order-bad:
+	@awk '$$1 == 9 && $$2 == 0 { first = $$0 ; next } $$1 == 9 && $$2 == 1 { print $$1, 0, $$3 ; sub(/ 0 /, " 1 ", first) ; print first ; next } { print }' \
+	  $(ECO_CHAIN_ORDER) > $(ECO_CHECKS)/chain_order_swapped.txt
+	@! cmp -s $(ECO_CHAIN_ORDER) $(ECO_CHECKS)/chain_order_swapped.txt || { echo "eco-chain-order-bad: the copy is not changed" ; exit 1 ; }
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-chain-compare ECO_CHAIN_ORDER=$(ECO_CHECKS)/chain_order_swapped.txt ; then \
+	  echo "eco-chain-order-bad: the swapped order passes" ; exit 1 ; \
+	else echo "eco-chain-order-bad: the swapped order fails, as it must" ; fi
+
+# The ECO with no net held while its nets are routed, in a flow variant of its own: the router then
+# moves neighbours, and the script's check of the other nets' wires must stop it
+ECO_BAD_RESULTS := $(ECO_WORK)/results/asap7/$(TOP)/$(ECO_VARIANT)_unheld
+ECO_BAD_LOGS    := $(ECO_WORK)/logs/asap7/$(TOP)/$(ECO_VARIANT)_unheld
+eco-hold-bad: $(ECO_STAMPS)/synth.done
+	rm -rf $(ECO_BAD_RESULTS) $(ECO_BAD_LOGS)
+	mkdir -p $(ECO_BAD_RESULTS) $(ECO_BAD_LOGS)
+	cp $(ECO_START_DB) $(ECO_BAD_RESULTS)/5_0_eco_start.odb
+	cp $(ECO_START_SDC) $(ECO_BAD_RESULTS)/5_0_eco_start.sdc
+	@if $(TOP_ORFS) WORK_HOME=$(ECO_WORK) TOP_VIEWS=$(ECO_VIEWS) FLOW_VARIANT=$(ECO_VARIANT)_unheld ECO_SPARE_PLAN=$(ECO_PLAN) \
+	  ECO_USED_SPARES=$(ECO_BAD_RESULTS)/spares_used.tsv ECO_ROUTING_LAYERS=$(ECO_ROUTING_LAYERS) ECO_HOLD_MARGIN=-100000 \
+	  ECO_HOLD_COPIES=0 RUN_SCRIPT=$(abspath flow/scripts/top_eco_spares.tcl) RUN_LOG_NAME_STEM=5_4_eco_spares run \
+	  > /dev/null 2>&1 ; then \
+	  grep -E '^ECO: [0-9]+ nets (held|routed)' $(ECO_BAD_LOGS)/5_4_eco_spares.log ; \
+	  echo "eco-hold-bad: the ECO without held nets passes its own checks" ; exit 1 ; \
+	fi ; \
+	grep -E '^ECO: [0-9]+ nets held|FLW-0990' $(ECO_BAD_LOGS)/5_4_eco_spares.log ; \
+	if grep -q 'FLW-0990.*the wires of [0-9]* nets that the ECO does not route changed' $(ECO_BAD_LOGS)/5_4_eco_spares.log ; then \
+	  echo "eco-hold-bad: the ECO without held nets stops at the check of the other nets' wires, as it must" ; \
+	else echo "eco-hold-bad: the ECO without held nets fails for another reason" ; exit 1 ; fi
 
 # The ECO's region with the used spares and the ECO's nets marked, for the record
 ECO_PICTURE_AREA ?= 576 172 666 216
