@@ -794,6 +794,54 @@ trees. Generate the test program from release 1.4's netlists; the scan shift
 check writes each chain's order (``build/checks/scan/chain_order.txt``).
 
 
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4's layout with revision 3 of the register map
+(ID 0x4B564303, STATUS[2] ANY, DROPPED[8] AGAIN; interface specification,
+section Register map), made by a metal-only ECO of the top from its spare
+cells. The partition is release 1.4's, unchanged: take its views and its
+sign-off from release 1.4, or from ``build/base/build/kvc_part`` after
+``make base``. At the top, the cells, their places, the fill, the clock tree,
+the scan chains and their order, the ports, pins and outline, and every wire
+on M5 to M9 with V4 to V9 are release 1.4's; only M1 to M4 and V1 to V3
+change, on 63 nets. The abstract ``kvc_top.lef`` equals release 1.4's byte
+for byte (``make eco-lef-compare``). ``make eco-all`` writes the hand-off
+views into ``build/kvc_top_eco/handoff`` under the same file names, and
+``make eco-readback`` reads them back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Release 1.4 (top-30)
+     - Release 1.5 (eco-02)
+   * - Sign-off setup and hold slack of the top, 909 ps (estimates)
+     - +43.4 ps, +3.3 ps
+     - +33.6 ps, +3.3 ps
+   * - Block power at the sustained workload, 1.1 GHz (estimate)
+     - 272.947 mW
+     - 272.948 mW
+   * - Static drop of the top (estimate)
+     - 1.228%
+     - 1.228%
+   * - Cells placed in the top, spares included
+     - 25,924
+     - 25,924 (31 spares in use)
+   * - Scan chains, partition and top
+     - 2,135 and 2,136; 1,575 and 1,576
+     - the same chains in the same order
+
+Software tells revision 3 by the ID's last byte. The test program keeps
+release 1.4's chain order; generate its patterns again from release 1.5's
+netlist, whose 31 used spares (``build/kvc_top_eco/spares_used.tsv``) change
+the logic that the patterns cover. A later metal-only change near the
+register file or the ring controller finds clusters 18 and 13 used; the
+spare check of ``make eco-checks`` lists the cells that are no longer within
+50 um of a cluster with two unused flops and eight unused gates.
+
+
 Figures and their sources
 -------------------------
 

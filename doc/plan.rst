@@ -39,6 +39,11 @@ routed afresh on release 1.2's outlines, pins, partition places, bus plan and
 power plan, with spare cells in every region (section Spare cells), new clock
 trees and scan chains of equal length.
 
+Release 1.5 is release 1.4's layout with revision 3 of the register map
+(STATUS[2] ANY, DROPPED[8] AGAIN), made in the top's metal layers M1 to M4
+from its spare cells. The partition, the cells and their places, the clock
+trees and the scan chains are release 1.4's.
+
 The top holds the append ingress in a narrow west region. An east region holds
 the ring controller, the phase engine, the sink store, the output assembly,
 the register file and the AXI slave. The ring controller keeps each layer's
@@ -1279,6 +1284,14 @@ The spare check of the project measures, on the routed layouts, the distance
 from every placed cell to a cluster, the spares' share of each level's cells
 (1% to 2.5%), that every spare is in its planned place with its planned cell,
 and that its inputs are tied and its outputs open.
+
+Release 1.5 takes 31 of the top's spares (30 gates and one flop of clusters 18,
+13 and 21, beside the register file and the ring controller) for revision 3 of
+the register map, by a metal-only ECO of release 1.4's routed top. With a list
+of the used spares, the spare check holds each to the plan and in use, keeps
+every other one tied and open, and reports the cells that no longer lie within
+50 um of a cluster with two unused flops and eight unused gates; the run
+record (``runs/eco_spares.rst``) gives the spares, the masks and the figures.
 
 Sizes and margins
 -----------------

@@ -64,17 +64,17 @@ kvc_top_eco,bench_gather_wait_short_spacing_cycles,2
 kvc_top_eco,bench_gather_wait_sink_append_cycles,0
 kvc_top_eco,bench_rotators,4
 kvc_top_eco,bench_token_cycles,4
-kvc_top_eco,cell_area_um2,4072.66
+kvc_top_eco,cell_area_um2,4186.33
 kvc_top_eco,core_area_um2,153040
 kvc_top_eco,die_area_um2,160150
 kvc_top_eco,excepted_endpoints,8
 kvc_top_eco,exceptions,7
-kvc_top_eco,hold_slack_ns,0.002746
+kvc_top_eco,hold_slack_ns,0.003271
 kvc_top_eco,max_delays_ns,0.5
 kvc_top_eco,period_ns,0.909
-kvc_top_eco,power_mw,272.441
-kvc_top_eco,setup_slack_ns,0.048035
-kvc_top_eco,synth_cells,18853
-kvc_top_eco,timed_endpoints,40123
+kvc_top_eco,power_mw,272.948
+kvc_top_eco,setup_slack_ns,0.033603
+kvc_top_eco,synth_cells,18885
+kvc_top_eco,timed_endpoints,40217
 kvc_top_eco,token_cycles_times_rotators,16
-kvc_top_eco,wire_length_um,487115
+kvc_top_eco,wire_length_um,496726
