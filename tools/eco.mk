@@ -277,4 +277,5 @@ $(PICTURES)/$(ECO)_region.png: $(ECO_STAMPS)/final.done flow/scripts/top_picture
 # Copy the ECO's pictures into runs/, as make pictures does for the levels
 .PHONY: eco-pictures
 eco-pictures: eco-picture eco-region-picture
-	cp $(addprefix $(PICTURES)/,$(ECO)_routed.png $(ECO)_region.png) runs/
+	cp $(PICTURES)/$(ECO)_region.png runs/
+	cp $(PICTURES)/$(ECO)_routed.png runs/$(ECO)_spares_routed.png
