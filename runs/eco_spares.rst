@@ -501,5 +501,11 @@ What failed or went unchecked
 - The spare coverage of the register file's region is spent (above).
 - The bench reaches "right after a core reset" as closely as the ports
   allow: the drop's beat 3 is accepted about 17 cycles after the reset ends.
+- A clearing write of bit 8 and bit L together (0x1xx) in the cycle of a
+  repeat drop of layer L is tested at the register file's unit test only; the
+  bench sweeps the two clears separately.
+- Reads of DROPPED that race a change of a layer's bit leave AGAIN unchecked
+  in the generated cases; the bench's timed sweeps cover those cycles.
+- The protocol models were not run again: the ring controller is unchanged.
 - The DROPPED bound with an access ahead, which only a register-port reset
   can leave, is still specified but not tested at its edge.
