@@ -49,7 +49,7 @@ $(ECO_STAMPS)/synth.done: $(ECO_STAMPS)/synth.key | base
 	touch $@
 
 # The ECO on the base's final top database, in a flow work folder of its own
-ECO_ORFS = $(TOP_ORFS) WORK_HOME=$(ECO_WORK) TOP_VIEWS=$(ECO_VIEWS) FLOW_VARIANT=$(ECO_VARIANT)
+ECO_ORFS = $(TOP_ORFS) WORK_HOME=$(ECO_WORK) TOP_VIEWS=$(ECO_VIEWS) TOP_BUMP_DIR=$(BASE_TOP)/bumps FLOW_VARIANT=$(ECO_VARIANT)
 ECO_LOG  = $(ECO_LOGS)/5_4_eco_spares.log
 $(eval $(call eco_key,route,$(ECO_STAMPS)/synth.key $(BASE_TOP)/stamps/final.key $(ECO_PLAN) \
   flow/scripts/top_eco_spares.tcl flow/scripts/top_summary.tcl flow/scripts/cut_resistance.tcl,$(ECO_ROUTING_LAYERS) $(ECO_HOLD_MARGIN) $(ECO_HOLD_COPIES)))
@@ -249,7 +249,7 @@ eco-hold-bad: $(ECO_STAMPS)/synth.done
 	mkdir -p $(ECO_BAD_RESULTS) $(ECO_BAD_LOGS)
 	cp $(ECO_START_DB) $(ECO_BAD_RESULTS)/5_0_eco_start.odb
 	cp $(ECO_START_SDC) $(ECO_BAD_RESULTS)/5_0_eco_start.sdc
-	@if $(TOP_ORFS) WORK_HOME=$(ECO_WORK) TOP_VIEWS=$(ECO_VIEWS) FLOW_VARIANT=$(ECO_VARIANT)_unheld ECO_SPARE_PLAN=$(ECO_PLAN) \
+	@if $(TOP_ORFS) WORK_HOME=$(ECO_WORK) TOP_VIEWS=$(ECO_VIEWS) TOP_BUMP_DIR=$(BASE_TOP)/bumps FLOW_VARIANT=$(ECO_VARIANT)_unheld ECO_SPARE_PLAN=$(ECO_PLAN) \
 	  ECO_USED_SPARES=$(ECO_BAD_RESULTS)/spares_used.tsv ECO_ROUTING_LAYERS=$(ECO_ROUTING_LAYERS) ECO_HOLD_MARGIN=-100000 \
 	  ECO_HOLD_COPIES=0 RUN_SCRIPT=$(abspath flow/scripts/top_eco_spares.tcl) RUN_LOG_NAME_STEM=5_4_eco_spares run \
 	  > /dev/null 2>&1 ; then \
