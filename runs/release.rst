@@ -1,3 +1,74 @@
+Release 1.5
+===========
+
+Release 1.5 of Diphda-KVC is commit 7922933, tagged ``v1.5``: release 1.4's
+layout with revision 3 of the register map made by a metal-only ECO of the
+top from its spare cells (``runs/eco_spares.rst``, runs part-25, top-31 and
+eco-02). Its ``make release`` rebuilds release 1.4's levels from commit
+e6f9401 (``make base``), signs the base partition off, reads the base top's
+figures, makes the ECO, signs the ECO'd top off, runs ``make eco-checks`` and
+then both sign-offs with the release bars.
+
+
+The build
+---------
+
+A fresh clone of commit 7922933, placed where sign-off's ``lock`` check
+compares the locked limits, models and cases, with no build folder, ran
+``make release`` once, without an edit, on 2026-12-24 from 23:24:40 to
+01:06:28 (102 minutes, 15 cores, 47 GB), and no step failed. After the
+build, ``git status`` in the clone showed no changed file. An earlier fresh
+clone of commit 5e89eba stopped at the ECO's routed report, which looked for
+the supply bump sources under ``build/kvc_top`` (PSM-0089); commit 7922933
+names the base's folder, and the build above is the one of record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 12
+
+   * - Step
+     - From
+     - Minutes
+   * - Base: partition, synthesis to GDS, views, picture
+     - 23:24:40
+     - 9.5
+   * - Base: top, synthesis to GDS, hand-off views
+     - 23:34:10
+     - 6.5
+   * - Base: partition whole sign-off (part-25's figures)
+     - 23:40:42
+     - 11.6
+   * - Base: top layout figures (top-31's)
+     - 23:52:16
+     - 7.3
+   * - ECO: synthesis, ECO, final reports, GDS, pictures, hand-off views
+     - 23:59:36
+     - 4.6
+   * - ECO'd top: whole sign-off
+     - 00:04:09
+     - 18.4
+   * - ``make eco-checks``
+     - 00:22:30
+     - 18.0
+   * - Partition: sign-off with ``--release``
+     - 00:40:30
+     - 9.4
+   * - ECO'd top: sign-off with ``--release``
+     - 00:49:56
+     - 16.5
+
+The times come from the build's stamps and the sign-off folders' last files.
+
+Verdicts: partition whole and ``--release`` sign-off SIGNOFF PASS (29 passed,
+part-24's figures); ECO'd top whole and ``--release`` sign-off SIGNOFF PASS
+(32 passed, ``record`` included: eco-02's figures reproduced; frozen 0 cells
+added, removed, resized or moved, 63 nets rerouted; the AGAIN and DROPPED
+faults caught); base top figures equal top-30's; ``make eco-checks`` PASS
+(flat timing, spares with the used list, scan shift and chain order equal to
+the base's, clock report, hand-off read-back, abstract equal to release
+1.4's, used-list check failing on a bad list).
+
+
 Release 1.4
 ===========
 

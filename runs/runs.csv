@@ -70,3 +70,5 @@ v1.4-top,kvc_top,release sign-off,0.043,0.000,0.003,0,0,4186,release build of co
 part-25,kvc_part,sign-off,0.013,0.000,0.003,,0,3236,release 1.5's partition: part-24 rebuilt by make base from commit e6f9401 in build/base; SIGNOFF PASS; figures equal part-24
 top-31,kvc_top,sign-off (layout figures),0.043,0.000,0.003,0,,4186,release 1.5's base: top-30 rebuilt by make base from commit e6f9401; placement slack clocks electrical power and ir only (make base-figures); figures equal top-30 (272.947 mW; 1.228%; 25924 cells)
 eco-02,kvc_top_eco,sign-off,0.034,0.000,0.003,0,0,4186,release 1.5: metal-only ECO of top-31 from 31 spares (30 gates and 1 flop in clusters 18 13 21); 63 nets on M2-M4; frozen: 0 cells added removed resized moved with M5-M9 and V4-V9 held; -9.8 ps on cack_rdata[8]; flat +17.9 ps SS and +2.7 ps FF with budgets held; abstract LEF equal to release 1.4's; SIGNOFF PASS with --record
+v1.5-part,kvc_part,release sign-off,0.013,0.000,0.003,,0,3236,release build of commit 7922933 (tag v1.5): make release from a fresh clone in 102 minutes; base rebuilt from e6f9401; whole and --release sign-off SIGNOFF PASS; figures equal part-24
+v1.5-eco,kvc_top_eco,release sign-off,0.034,0.000,0.003,0,0,4186,release build of commit 7922933 (tag v1.5): ECO on the rebuilt base; whole and --release sign-off SIGNOFF PASS with both faults caught; figures equal eco-02; make eco-checks PASS

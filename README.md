@@ -17,7 +17,7 @@ grade (909 ps) that the same layout meets.
 Release 1.5 of Diphda-KVC is release 1.4's layout with a small functional
 change made in the metal layers alone: STATUS[2] ANY, DROPPED[8] AGAIN and ID
 0x4B564303 (revision 3), as the interface specification, section Register
-map, states them. It is commit 5e89eba (tag `v1.5`). `rtl/` is release
+map, states them. It is commit 7922933 (tag `v1.5`). `rtl/` is release
 1.4's RTL with that change in `kvc_regfile` and nothing else. The base is
 release 1.4's routed layouts, which `make base` rebuilds from commit e6f9401
 of this repository's history in `build/base`; the base partition's sign-off
@@ -45,14 +45,14 @@ figures), and `make eco-checks` passed: SLVT, outline, bus plan, the spare
 check with the ECO's list of used spares, scan shift of all 12 chains with
 the chain order equal to the base's, hold cells, flat timing with the
 partitions' minimum input budgets, the clock report, the hand-off read-back
-and the abstract equal to release 1.4's. RELEASE_BUILD_SENTENCE
+and the abstract equal to release 1.4's. A fresh clone of commit 7922933 with no build folder then ran `make release` without an edit in 102 minutes: all sign-offs, with and without `--release`, ended SIGNOFF PASS with the recorded figures reproduced, `make eco-checks` passed, and the clone had no changed file (`runs/release.rst`). Later commits change only documents and run records.
 `tb/pending`, the bench's locked list of open items, lists none.
 
 Each release is named by its commit, since tags do not travel with every copy
 of the repository: release 1.0 is commit dd022f1 (tag `v1.0`), release 1.1 is
 commit 01f66b3 (tag `v1.1`), release 1.2 is commit f773240 (tag `v1.2`),
 release 1.3 is commit 093b3ac (tag `v1.3`), release 1.4 is commit e6f9401
-(tag `v1.4`) and release 1.5 is commit 5e89eba (tag `v1.5`). To build
+(tag `v1.4`) and release 1.5 is commit 7922933 (tag `v1.5`). To build
 one, `git clone` the repository, `git checkout` its commit in a folder with
 no build folder, and run `make release` there. Releases 1.0 and 1.1 are
 signed off at 1.0 GHz, the later ones at 909 ps. Release 1.3's commit builds
