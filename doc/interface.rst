@@ -9,6 +9,14 @@ a cycle in which both are 1, and that cycle is called the cycle of the
 transfer. Formats, the rotation and the window rules are those of the
 specification, sections Function and Memories.
 
+The block comes in two grades with the same ports, registers and register map
+(revision 3, the same ID). ``kvc_top`` has four rotators in each partition
+``kvc_part`` and streams a token every 4 cycles. The two-rotator derivative
+``kvc_top_n2``, with the partition ``kvc_part_n2``, streams a token every 8
+cycles. Where this document gives a figure for both, T stands for the cycles
+of a token: 4 for ``kvc_top`` and 8 for ``kvc_top_n2``. Everything else holds
+for both grades as written.
+
 
 Top ports
 ---------
@@ -276,7 +284,7 @@ Values pass unchanged.
 2. Fewer than 8 cycles have passed since the previous acceptance, or fewer
    than 10 while a coefficient rewrite is waiting or running.
 3. The previous gather's stream would not have finished, that is
-   a < a_prev + beats_prev, where beats_prev = 4 * (n + S') or 1 when the
+   a < a_prev + cycles_prev, where cycles_prev = T * (n + S'), or T when the
    gather was empty.
 4. ``req_layer`` names a layer L, and an append of L has had its beat 3
    released and its bank write has not finished, or an evicting append of L is
@@ -303,17 +311,18 @@ sink store writes beat 3 at the end of t+5, and ``req_ready`` stays 0 up to
 t+7.
 
 When nothing else blocks, a request made while a gather streams is thus
-accepted at a_prev + max(8, beats_prev), and its stream follows the previous
-one without a gap. Window appends of other layers, evicting or not, delay it
+accepted at a_prev + max(8, cycles_prev), and its stream follows the previous
+one at the token cadence: without a gap in ``kvc_top``, and with the four idle
+cycles between tokens in ``kvc_top_n2``. Window appends of other layers, evicting or not, delay it
 only by the spacing and first-cycle waits below.
 
 Waits of a gather
 ~~~~~~~~~~~~~~~~~
 
-A request presented no later than a_prev + max(8, beats_prev) is accepted in
-that cycle, so that its first beat follows the last beat of the previous
-gather, unless one of these waits applies. Each wait is counted from that
-cycle.
+A request presented no later than a_prev + max(8, cycles_prev) is accepted in
+that cycle, so that its first token follows the last token of the previous
+gather at the token cadence, unless one of these waits applies. Each wait is
+counted from that cycle. The bounds hold for both grades.
 
 .. list-table::
    :header-rows: 1
@@ -323,8 +332,9 @@ cycle.
      - When
      - Longest wait
    * - Spacing of short gathers
-     - The previous gather has 8 beats or fewer and a coefficient rewrite of
-       another layer is waiting or running (rule 2).
+     - The previous gather has 8 beats or fewer in ``kvc_top``, or one token
+       or none in ``kvc_top_n2``, and a coefficient rewrite of another layer
+       is waiting or running (rule 2).
      - 2 cycles
    * - First cycle of a request
      - You present the request first in the cycle of its acceptance, and
@@ -353,14 +363,29 @@ in steady decoding only the first two waits occur.
 Gather stream
 -------------
 
-Beat x of a gather accepted in cycle a is on ``str_`` in cycle a + 16 + x. The
-requirements' bound is 18. Beats follow on every cycle without a gap until the
-last, which has ``str_last`` at 1. Window token j (j = 0 to n - 1) gives the
-beats x = 4j + q for its quarters q = 0 to 3, and sink k gives the beats
-x = 4n + 4k + q. Every beat carries ``str_tag`` = ``req_tag``.
+Window token j (j = 0 to n - 1) gives the beats x = 4j + q for its quarters
+q = 0 to 3, and sink k gives the beats x = 4n + 4k + q. Every beat carries
+``str_tag`` = ``req_tag``, and the last has ``str_last`` at 1. The
+requirements' bound on the first beat is 18 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Beat x = 4j + q of a gather accepted in cycle a is on ``str_`` in
+     - First beat
+   * - ``kvc_top``
+     - a + 16 + x. The beats follow on every cycle without a gap.
+     - a + 16
+   * - ``kvc_top_n2``
+     - a + 17 + 8j + q. The four beats of a token follow back to back, and
+       the next token starts 8 cycles after the one before. The four idle
+       cycles between tokens, sinks included, are the only gaps.
+     - a + 17
 
 A gather of a layer with n = 0 and S' = 0, or of a disabled layer, returns one
-beat in cycle a + 16 with ``str_last`` = 1, ``str_empty`` = 1 and zero data.
+beat in the cycle of the first beat (a + 16, or a + 17 in ``kvc_top_n2``) with
+``str_last`` = 1, ``str_empty`` = 1 and zero data.
 
 
 Register port

@@ -17,8 +17,9 @@ copies of one hardened partition, ``kvc_part`` (instances ``u_part0`` to
 ``u_part3``). Partition ``u_partQ`` holds dimensions 32Q to 32Q+31 of every key
 and value, which are the RoPE pairs 16Q to 16Q+15, in eight 256x128 banks, and
 re-rotates them with four rotators. The rotator count is the parameter
-``ROTATORS`` of ``kvc_part``. Only 4 is implemented, and the RTL stops with an
-error at elaboration for any other value. The copies stand west to east in the
+``ROTATORS`` of ``kvc_part``. Release 1.6 adds the two-rotator derivative
+(section Two-rotator derivative), and the RTL stops with an error at
+elaboration for any value but 2 and 4. The copies stand west to east in the
 order ``u_part3``, ``u_part2``, ``u_part1``, ``u_part0``, so quarter 0, the
 first beat of every streamed token, comes from the copy next to the east edge.
 The only input that differs between copies is ``part_id``, tied at the top. The
@@ -1458,3 +1459,151 @@ Summary
      - 107,608 (runs part-21 and top-27)
      - about 104,000, estimate
      - Cell counts
+
+
+Two-rotator derivative
+----------------------
+
+The derivative is the same block with ``ROTATORS`` = 2, the low end of the
+range that the requirements accept, for a chip whose attention engine takes a
+token every 8 cycles. Its top is ``kvc_top_n2`` and its partition
+``kvc_part_n2``, names of their own, so that both grades can stand in one
+library. It keeps the ports, the register map (revision 3, the same ID), the
+37 SRAMs, the bus plan's buses and pin heights, the clocks and modes, and the
+limits of both levels.
+
+One RTL serves both grades. The define ``KVC_N2`` names the modules
+``kvc_part_n2`` and ``kvc_top_n2`` and sets ``ROTATORS`` to 2, and every
+difference follows from ``ROTATORS`` at elaboration. A third value is refused:
+with three rotators a token would take 16/3 cycles on average, which neither
+the stations' fixed cadence, nor a coefficient row layout, nor the stream rule
+can follow. At 4 the RTL is proven equal to release 1.5's RTL at each level
+(``make rtl-equiv``), so release 1.5's checks still hold on it.
+
+Gather path
+~~~~~~~~~~~
+
+Each partition reads one bank row every two cycles, and its two rotators take
+pairs 0 and 1 of the row in one cycle and pairs 2 and 3 in the next. The
+read-mux register holds the row for both cycles, and a register marks the
+second. The collector takes each row's keys in two halves, and the first half
+of row 3 waits in a register of its own, so a partition finishes its 768-bit
+beat of a token 8 cycles after it starts it. All four partitions still load
+their beats of token j into their stations at the same edge. A partition's own
+beats are now 8 cycles apart and the three beats from the west pass in the
+three cycles after its own, so the stations are unchanged, and the four beats
+of a token leave the east region back to back. Sinks keep the same cadence, so
+the engine sees one rate in every gather, four beats back to back every 8
+cycles.
+
+Coefficient rows
+~~~~~~~~~~~~~~~~
+
+With the rows in the order of four rotators the second half of ``u_part3``'s
+coefficients would land only in a+10, four cycles after the first half is
+needed, and the first beat would reach ``str_`` in a+18, at the bound. The
+derivative therefore lays out its coefficient rows in the order of use. Row
+8L+k of the coefficient SRAM holds the pairs 16Q+2k and 16Q+2k+1 of every
+partition Q (k = 0 to 7), partition Q's 64 bits at bits 64Q+63 to 64Q, the
+even pair in the low word. The rows go out in the order 0 to 7, and each
+partition loads its 64 bits of row k into slot k of the gather's coefficient
+bank, straight from the pins. Row k is then loaded at the end of a+3+k and
+first used in a+6+k.
+
+The phase engine writes its rows in that layout. Coefficient row k needs the
+accumulator rows k, 8+k, 16+k and 24+k, so the rewrite takes them in that
+order, still two reads and then the two writes of the same rows. Each
+coefficient row is finished before the next one starts, in the rewrite's
+cycle 11 + 8k as with four rotators, and the rewrite takes 68 to 76 cycles.
+In ascending order the first row would be finished only in cycle 53 and the
+rest every second cycle, and a gather of another layer accepted in cycle 52
+would find the one-row buffer full.
+
+Latency
+~~~~~~~
+
+The convention is that of the section Latency: a register loaded at the end
+of cycle X holds its value during cycle X+1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 58 24
+
+   * - Loaded at the end of
+     - Register or memory
+     - Unit
+   * - a
+     - Request register.
+     - ring controller
+   * - a+1
+     - Active gather: first slot, distance to the wrap, token and sink
+       counts, found from the layer's state in a+1.
+     - ring controller
+   * - a+1+k
+     - Coefficient SRAM, read of row k (k = 0 to 7).
+     - phase engine
+   * - a+2+k
+     - Broadcast launch register with coefficient row k.
+     - ring controller
+   * - a+3+k
+     - Slot k of the gather's coefficient bank in every partition. The last
+       load is at the end of a+10.
+     - partition
+   * - a+2+8j+2r
+     - Broadcast launch register with the read command of row r of token j.
+     - ring controller
+   * - a+2+8j+q
+     - Beat descriptor q of token j, into a delay line of 14 stages.
+     - ring controller, output assembly
+   * - a+3+8j+2r
+     - Capture register.
+     - partition
+   * - a+4+8j+2r
+     - Bank SRAM read.
+     - partition
+   * - a+5+8j+2r
+     - Read-mux register, held for two cycles.
+     - partition
+   * - a+6+8j+2r+h
+     - Rotator stage 1 of half h (pairs 2h and 2h+1 of the row), reading
+       slot 2r+h of the coefficient bank.
+     - partition
+   * - a+7+8j+2r+h
+     - Rotator stage 2.
+     - partition
+   * - a+8+8j+2r+h
+     - Rotator stage 3. Halves 0 to 6 of the token go into the collector.
+     - partition
+   * - a+15+8j
+     - Stage 3 of the second half of row 3 is the stream station. All four
+       partitions load their beat of token j at this edge.
+     - partition
+   * - a+15+8j+q
+     - Sink SRAMs, read for beat q of a sink, which counts as token n+k.
+     - sink store
+   * - a+16+8j+q
+     - Output register.
+     - output assembly
+
+Beat q of token j is on ``str_`` during cycle a+17+8j+q, and the first beat
+comes 17 cycles after acceptance, one cycle inside the requirements' bound of
+18. The empty gather's single beat comes in a+17.
+
+Admission
+~~~~~~~~~
+
+The rules of the section Gather admission keep their causes and change one
+number. Acceptances stay at least 8 cycles apart, 10 while a rewrite waits or
+runs, for the eight coefficient reads of a gather. The stream rule becomes
+a >= a_prev + 8 * max(1, n + S'), so that tokens keep the 8-cycle cadence
+from one gather to the next. A gather's coefficient bank is reused by the
+gather after next, which is accepted at a_prev + 16 at the earliest and loads
+its first slot at the end of its own cycle +3. The first gather last reads
+slot 0 in a + 8n - 2 and slot 7 in a + 8n + 5, and the second is accepted no
+earlier than a + 8n, so the open gate of slot 0, from the end of a2 + 11 on,
+and the third gather's loads always come later.
+
+A token's four row reads come every second cycle, so a bank write waits at
+most one cycle a row for reads of its bank, four cycles in all, where four
+rotators allow up to 8. The waits of the interface specification's section
+Waits of a gather are bounds for both grades.
