@@ -1,6 +1,8 @@
 // Gather stream output
 
-module kvc_output (
+module kvc_output #(
+    parameter ROTATORS = 4
+) (
     input  wire         clk,
     input  wire         rst_n,
     input  wire         scan_en,
@@ -61,39 +63,43 @@ module kvc_output (
         reset_n <= rst_n;
     end
 
-    // Delay the descriptors from the slot issue (end of a+5+x) to the output register (end of a+15+x)
-    reg [9:0] line_valid;
-    reg [8:0] line_window;
-    reg [8:0] line_sink;
-    reg [9:0] line_last;
-    reg [7:0] line_tag [0:9];
-    reg [7:0] line_sink_row [0:8];
+    // Delay the descriptors from the slot issue to the output register: from the end of a+5+x to
+    // the end of a+15+x with four rotators, and from the end of a+2+8j+q to the end of a+16+8j+q
+    // with two
+    localparam LINE = (ROTATORS == 2) ? 14 : 10;
+
+    reg [LINE-1:0] line_valid;
+    reg [LINE-2:0] line_window;
+    reg [LINE-2:0] line_sink;
+    reg [LINE-1:0] line_last;
+    reg [7:0]      line_tag [0:LINE-1];
+    reg [7:0]      line_sink_row [0:LINE-2];
 
     integer stage;
 
     always @(posedge clk) begin
         if (!reset_n)
-            line_valid <= 10'd0;
+            line_valid <= {LINE{1'b0}};
         else
-            line_valid <= {line_valid[8:0], issue_valid};
+            line_valid <= {line_valid[LINE-2:0], issue_valid};
     end
 
     always @(posedge clk) begin
-        line_window <= {line_window[7:0], issue_window};
-        line_sink <= {line_sink[7:0], issue_sink};
-        line_last <= {line_last[8:0], issue_last};
+        line_window <= {line_window[LINE-3:0], issue_window};
+        line_sink <= {line_sink[LINE-3:0], issue_sink};
+        line_last <= {line_last[LINE-2:0], issue_last};
         line_tag[0] <= issue_tag;
         line_sink_row[0] <= issue_sink_row;
-        for (stage = 1; stage < 10; stage = stage + 1)
+        for (stage = 1; stage < LINE; stage = stage + 1)
             line_tag[stage] <= line_tag[stage - 1];
-        for (stage = 1; stage < 9; stage = stage + 1)
+        for (stage = 1; stage < LINE - 1; stage = stage + 1)
             line_sink_row[stage] <= line_sink_row[stage - 1];
     end
 
-    // Read the sink store at a+14+x
-    assign sink_read_valid = line_valid[8] & line_sink[8];
-    assign sink_read_row = line_sink_row[8];
-    assign sink_reads_pending = |(line_valid[8:0] & line_sink[8:0]);
+    // Read the sink store a cycle ahead of the output register
+    assign sink_read_valid = line_valid[LINE-2] & line_sink[LINE-2];
+    assign sink_read_row = line_sink_row[LINE-2];
+    assign sink_reads_pending = |(line_valid[LINE-2:0] & line_sink[LINE-2:0]);
 
     // Assemble the sink beat
     wire [511:0] sink_keys;
@@ -114,12 +120,12 @@ module kvc_output (
             beat_window <= 1'b0;
             beat_sink <= 1'b0;
         end else begin
-            beat_window <= line_valid[8] & line_window[8];
-            beat_sink <= line_valid[8] & line_sink[8];
+            beat_window <= line_valid[LINE-2] & line_window[LINE-2];
+            beat_sink <= line_valid[LINE-2] & line_sink[LINE-2];
         end
     end
 
-    wire beat_valid = line_valid[9];
+    wire beat_valid = line_valid[LINE-1];
 
     // Select zero in reset, also in its first cycle, so that the data clears with str_valid
     wire select_window = beat_window & reset_n;
@@ -136,8 +142,8 @@ module kvc_output (
             str_empty <= 1'b0;
         end else begin
             str_valid <= beat_valid;
-            str_tag <= beat_valid ? line_tag[9] : 8'd0;
-            str_last <= beat_valid & line_last[9];
+            str_tag <= beat_valid ? line_tag[LINE-1] : 8'd0;
+            str_last <= beat_valid & line_last[LINE-1];
             str_empty <= beat_valid & ~beat_window & ~beat_sink;
         end
     end

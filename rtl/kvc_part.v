@@ -1,8 +1,14 @@
 // KV-cache partition
 
+`ifdef KVC_N2
+module kvc_part_n2 #(
+    parameter ROTATORS = 2
+) (
+`else
 module kvc_part #(
     parameter ROTATORS = 4
 ) (
+`endif
     input  wire         clk,
     input  wire         rst_n,
     input  wire [1:0]   part_id,
@@ -60,10 +66,10 @@ module kvc_part #(
     output wire         broadcast_out_rel_last
 );
 
-    // Refuse rotator counts other than 4 at elaboration
+    // Refuse rotator counts other than 2 and 4 at elaboration
     generate
-        if (ROTATORS != 4) begin : unsupported_rotators
-            localparam [0:0] ROTATORS_MUST_BE_4 = {(-1){1'b0}};
+        if (ROTATORS != 2 && ROTATORS != 4) begin : unsupported_rotators
+            localparam [0:0] ROTATORS_MUST_BE_2_OR_4 = {(-1){1'b0}};
         end
     endgenerate
 
@@ -179,20 +185,38 @@ module kvc_part #(
         .read_data        (read_data)
     );
 
-    // Decode the coefficient quarter a cycle ahead to keep stage 1 short
-    wire [7:0] capture_coef_select = 8'd1 << {capture_rd_coef_sel, capture_rd_row[1:0]};
-    reg  [7:0] access_coef_select;
-    reg  [7:0] read_coef_select;
+    // Decode the coefficient quarter a cycle ahead to keep stage 1 short. With two rotators each
+    // quarter has two halves, and the second half's select follows the first's.
+    localparam SELECTS = 32 / ROTATORS;
 
-    always @(posedge clk) begin
-        access_coef_select <= capture_coef_select;
-        read_coef_select <= access_coef_select;
-    end
+    wire [SELECTS-1:0] capture_coef_select;
+    reg  [SELECTS-1:0] access_coef_select;
+    reg  [SELECTS-1:0] read_coef_select;
+
+    generate
+        if (ROTATORS == 2) begin : half_select
+            assign capture_coef_select = 16'd1 << {capture_rd_coef_sel, capture_rd_row[1:0], 1'b0};
+
+            always @(posedge clk) begin
+                access_coef_select <= capture_coef_select;
+                read_coef_select <= read_valid ? {read_coef_select[14:0], 1'b0} : access_coef_select;
+            end
+        end else begin : row_select
+            assign capture_coef_select = 8'd1 << {capture_rd_coef_sel, capture_rd_row[1:0]};
+
+            always @(posedge clk) begin
+                access_coef_select <= capture_coef_select;
+                read_coef_select <= access_coef_select;
+            end
+        end
+    endgenerate
 
     // Coefficient registers, loaded from the broadcast pins
-    wire [127:0] coefficients;
+    wire [32*ROTATORS-1:0] coefficients;
 
-    kvc_coef_regs u_coef_regs (
+    kvc_coef_regs #(
+        .ROTATORS     (ROTATORS)
+    ) u_coef_regs (
         .clk          (clk),
         .reset_n      (reset_n),
         .test_enable  (scan_en),
@@ -213,10 +237,46 @@ module kvc_part #(
     reg [63:0] stage2_values;
     wire       stage1_clk;
     wire       stage2_clk;
+    wire       rotate_valid;
+    wire       stage2_last;
+
+    wire [16*ROTATORS-1:0] row_pairs;
+
+    // Two rotators take the row's pairs 0 and 1, then pairs 2 and 3 in the next cycle
+    generate
+        if (ROTATORS == 2) begin : halves
+            reg second_half;
+            reg stage1_half;
+            reg stage2_half;
+
+            always @(posedge clk) begin
+                if (!reset_n)
+                    second_half <= 1'b0;
+                else
+                    second_half <= read_valid;
+            end
+
+            always @(posedge stage1_clk) begin
+                stage1_half <= second_half;
+            end
+
+            always @(posedge stage2_clk) begin
+                stage2_half <= stage1_half;
+            end
+
+            assign rotate_valid = read_valid | second_half;
+            assign row_pairs = second_half ? read_data[63:32] : read_data[31:0];
+            assign stage2_last = stage2_half;
+        end else begin : rows
+            assign rotate_valid = read_valid;
+            assign row_pairs = read_data[63:0];
+            assign stage2_last = 1'b1;
+        end
+    endgenerate
 
     kvc_clock_gate u_stage1_gate (
         .clk         (clk),
-        .enable      (read_valid),
+        .enable      (rotate_valid),
         .test_enable (scan_en),
         .gated_clk   (stage1_clk)
     );
@@ -233,7 +293,7 @@ module kvc_part #(
             stage1_valid <= 1'b0;
             stage2_valid <= 1'b0;
         end else begin
-            stage1_valid <= read_valid;
+            stage1_valid <= rotate_valid;
             stage2_valid <= stage1_valid;
         end
     end
@@ -248,8 +308,8 @@ module kvc_part #(
         stage2_values <= stage1_values;
     end
 
-    // Rotate the four key pairs of the row
-    wire [127:0] row_keys;
+    // Rotate the key pairs of the row
+    wire [32*ROTATORS-1:0] row_keys;
 
     genvar pair;
     generate
@@ -257,7 +317,7 @@ module kvc_part #(
             kvc_rotator u_rotator (
                 .stage1_clk (stage1_clk),
                 .stage2_clk (stage2_clk),
-                .key_pair   (read_data[16 * pair + 15:16 * pair]),
+                .key_pair   (row_pairs[16 * pair + 15:16 * pair]),
                 .cosine     (coefficients[32 * pair + 15:32 * pair]),
                 .sine       (coefficients[32 * pair + 31:32 * pair + 16]),
                 .result     (row_keys[32 * pair + 31:32 * pair])
@@ -285,8 +345,18 @@ module kvc_part #(
                 .gated_clk   (load_clk)
             );
 
+            // Two rotators fill the row's keys in two halves
+            if (ROTATORS == 2) begin : halves
+                always @(posedge load_clk) begin
+                    keys <= {row_keys, keys[127:64]};
+                end
+            end else begin : whole
+                always @(posedge load_clk) begin
+                    keys <= row_keys;
+                end
+            end
+
             always @(posedge load_clk) begin
-                keys <= row_keys;
                 values <= stage2_values;
             end
 
@@ -295,9 +365,34 @@ module kvc_part #(
         end
     endgenerate
 
+    // Keep the first half of row 3
+    wire [127:0] last_keys;
+
+    generate
+        if (ROTATORS == 2) begin : last_half
+            wire       load_clk;
+            reg [63:0] keys;
+
+            kvc_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (stage2_valid & (stage2_quarter == 2'd3) & ~stage2_last),
+                .test_enable (scan_en),
+                .gated_clk   (load_clk)
+            );
+
+            always @(posedge load_clk) begin
+                keys <= row_keys;
+            end
+
+            assign last_keys = {row_keys, keys};
+        end else begin : last_row
+            assign last_keys = row_keys;
+        end
+    endgenerate
+
     // Stream station: row 3 completes the own beat, else pass stream_in. It loads every cycle, so
     // no enable comes from the input pins; the data counts only with stream_out_valid.
-    wire own_beat = stage2_valid & (stage2_quarter == 2'd3);
+    wire own_beat = stage2_valid & (stage2_quarter == 2'd3) & stage2_last;
 
     always @(posedge clk) begin
         if (!reset_n) begin
@@ -310,7 +405,7 @@ module kvc_part #(
     always @(posedge clk) begin
         if (own_beat) begin
             stream_out_data <= {stage2_values, collect_values[2], collect_values[1], collect_values[0],
-                                row_keys, collect_keys[2], collect_keys[1], collect_keys[0]};
+                                last_keys, collect_keys[2], collect_keys[1], collect_keys[0]};
         end else begin
             stream_out_data <= stream_in_data;
         end

@@ -1,6 +1,8 @@
 // Phase engine
 
-module kvc_phase_engine (
+module kvc_phase_engine #(
+    parameter ROTATORS = 4
+) (
     input  wire         clk,
     input  wire         rst_n,
     input  wire         test_mode,
@@ -74,14 +76,19 @@ module kvc_phase_engine (
     wire rewrite_running = op_running & ~op_clear;
     wire clear_running   = op_running & op_clear;
 
-    // Access the accumulator rows in the order read 2j, read 2j+1, write 2j, write 2j+1
+    // Access the accumulator rows in pairs: read one, read the other, write both. With four
+    // rotators the pairs are rows 2j and 2j+1. With two, coefficient row k holds pairs of the
+    // accumulator rows k, 8+k, 16+k and 24+k, which are taken in that order, so that each
+    // coefficient row is finished before the next one.
     wire [63:0] acc_rdata;
     reg  [63:0] sum_even;
     reg  [63:0] sum_odd;
 
+    wire [4:0] rewrite_row = (ROTATORS == 2) ? {step[2], step[0], step[5:3]} : {step[5:2], step[0]};
+
     wire       acc_ce    = op_running & ~step[6];
     wire       acc_we    = op_clear | step[1];
-    wire [4:0] acc_row   = op_clear ? step[4:0] : {step[5:2], step[0]};
+    wire [4:0] acc_row   = op_clear ? step[4:0] : rewrite_row;
     wire [63:0] acc_wdata = op_clear ? 64'd0 : (step[0] ? sum_odd : sum_even);
 
     kvc_sram_256x64 u_acc_sram (
@@ -97,7 +104,7 @@ module kvc_phase_engine (
     // Fetch the frequency words of the row being read
     reg [63:0] freq_word;
 
-    assign freq_index = {step[5:2], step[0]};
+    assign freq_index = rewrite_row;
 
     always @(posedge clk) begin
         freq_word <= freq_data;

@@ -1,6 +1,8 @@
 // Ring controller
 
-module kvc_ring_ctrl (
+module kvc_ring_ctrl #(
+    parameter ROTATORS = 4
+) (
     input  wire         clk,
     input  wire         rst_n,
     input  wire         scan_en,
@@ -202,7 +204,9 @@ module kvc_ring_ctrl (
     wire       coef_busy;
     wire [2:0] write_layer;
 
-    kvc_gather_issue u_gather_issue (
+    kvc_gather_issue #(
+        .ROTATORS (ROTATORS)
+    ) u_gather_issue (
         .clk               (clk),
         .rst_n             (reset_n),
         .accept            (accept),

@@ -1,6 +1,12 @@
 // Diphda-KVC top level
 
+`ifdef KVC_N2
+`define KVC_PARTITION kvc_part_n2
+module kvc_top_n2 (
+`else
+`define KVC_PARTITION kvc_part
 module kvc_top (
+`endif
     input  wire         clk,
     input  wire         reg_clk,
     input  wire         rst_n,
@@ -49,6 +55,13 @@ module kvc_top (
     input  wire [11:0]  scan_in,
     output wire [11:0]  scan_out
 );
+
+    // Rotators of each partition, chosen with the module names
+`ifdef KVC_N2
+    localparam ROTATORS = 2;
+`else
+    localparam ROTATORS = 4;
+`endif
 
     // Resets
     wire core_rst_n;
@@ -170,7 +183,7 @@ module kvc_top (
     // Partition 3, reset by the ingress's register beside it
     wire west_rst_n;
 
-    kvc_part u_part3 (
+    `KVC_PARTITION u_part3 (
         .clk                       (clk),
         .rst_n                     (west_rst_n),
         .part_id                   (2'd3),
@@ -225,7 +238,7 @@ module kvc_top (
     );
 
     // Partition 2
-    kvc_part u_part2 (
+    `KVC_PARTITION u_part2 (
         .clk                       (clk),
         .rst_n                     (core_rst_n),
         .part_id                   (2'd2),
@@ -280,7 +293,7 @@ module kvc_top (
     );
 
     // Partition 1
-    kvc_part u_part1 (
+    `KVC_PARTITION u_part1 (
         .clk                       (clk),
         .rst_n                     (core_rst_n),
         .part_id                   (2'd1),
@@ -335,7 +348,7 @@ module kvc_top (
     );
 
     // Partition 0
-    kvc_part u_part0 (
+    `KVC_PARTITION u_part0 (
         .clk                       (clk),
         .rst_n                     (core_rst_n),
         .part_id                   (2'd0),
@@ -520,7 +533,9 @@ module kvc_top (
     wire [5:0]   coef_rd_row;
     wire [255:0] coef_rd_data;
 
-    kvc_phase_engine u_phase_engine (
+    kvc_phase_engine #(
+        .ROTATORS (ROTATORS)
+    ) u_phase_engine (
         .clk           (clk),
         .rst_n         (core_rst_n),
         .test_mode     (test_mode),
@@ -554,7 +569,9 @@ module kvc_top (
     wire       sink_write_done;
     wire       store_rst_n;
 
-    kvc_ring_ctrl u_ring_ctrl (
+    kvc_ring_ctrl #(
+        .ROTATORS (ROTATORS)
+    ) u_ring_ctrl (
         .clk                   (clk),
         .rst_n                 (core_rst_n),
         .scan_en               (scan_en),
@@ -636,7 +653,9 @@ module kvc_top (
     );
 
     // Output register, east edge
-    kvc_output u_output (
+    kvc_output #(
+        .ROTATORS (ROTATORS)
+    ) u_output (
         .clk                (clk),
         .rst_n              (core_rst_n),
         .scan_en            (scan_en),
