@@ -1,6 +1,9 @@
 -- KV-cache ring controller pipeline, cycle by cycle
 
 const
+  -- rotators a partition, 4 or 2
+  ROTATORS: 4;
+
   LENGTH: 2;
   SINKS: 1;
   BANKS: 2;
@@ -8,14 +11,20 @@ const
   COEF_ROWS: 8;
   GATHERS: 4;
 
-  -- cycles counted from the acceptance of a gather
+  -- a row of four pairs passes the rotators in ROW_CYCLES
+  ROW_CYCLES: 4 / ROTATORS;
+  TOKEN_CYCLES: ROWS * ROW_CYCLES;
+
+  -- cycles counted from the acceptance of a gather. With two rotators the read commands of a
+  -- token go out every second cycle and its four beat slots in the first four cycles of the
+  -- token's eight, so slot issue, read launch and stage 1 are counted per token.
   ACCEPT_GAP: 8;
   REWRITE_GAP: 10;
   COEF_READ: 1;
   COEF_LOAD: 3;
-  ISSUE: 5;
-  STAGE1: 9;
-  SINK_READ: 14;
+  ISSUE: ROTATORS = 4 ? 5 : 2;
+  STAGE1: ISSUE + 4;
+  SINK_READ: ISSUE + TOKEN_CYCLES + 5;
 
   -- append path
   SINK_WRITE: 5;
@@ -30,7 +39,8 @@ const
   CLEAR_CYCLES: 2;
 
   MAX_BEATS: (LENGTH + SINKS) * ROWS;
-  MAX_AGE: SINK_READ + MAX_BEATS;
+  MAX_STREAM: (LENGTH + SINKS) * TOKEN_CYCLES;
+  MAX_AGE: SINK_READ + MAX_STREAM;
   SLOTS: 2 * LENGTH;
 
 type
@@ -49,7 +59,7 @@ type
   gen_t: 0..1;
   gather_count_t: 0..GATHERS;
   gather_index_t: 0..GATHERS-1;
-  gap_t: 0..MAX_BEATS;
+  gap_t: 0..MAX_STREAM;
   bus_age_t: 0..SINK_WRITE;
   timer_t: 0..REWRITE_CYCLES + ROW_WAIT;
   crow_t: 0..COEF_ROWS-1;
@@ -173,20 +183,53 @@ begin
   return (head + LENGTH - count + position) % LENGTH;
 end;
 
-function beats_of(var g: gather_rec): beats_t;
-begin
-  if g.empty then
-    return 1;
-  endif;
-  return (g.count + g.sinks) * ROWS;
-end;
-
 function window_beats(var g: gather_rec): beats_t;
 begin
   if g.empty then
     return 0;
   endif;
   return g.count * ROWS;
+end;
+
+function tokens_of(var g: gather_rec): 0..LENGTH + SINKS;
+begin
+  if g.empty then
+    return 0;
+  endif;
+  return g.count + g.sinks;
+end;
+
+-- cycles between acceptance and the earliest successor the stream allows
+function stream_cycles(var g: gather_rec): gap_t;
+begin
+  if g.empty then
+    return ROTATORS = 4 ? 1 : TOKEN_CYCLES;
+  endif;
+  return tokens_of(g) * TOKEN_CYCLES;
+end;
+
+-- age at which the read command of row r of window token j is launched
+function read_age(j: index_t; r: 0..ROWS): age_t;
+begin
+  return ISSUE + TOKEN_CYCLES * j + ROW_CYCLES * r;
+end;
+
+function last_issue(var g: gather_rec): age_t;
+begin
+  if g.empty then
+    return ISSUE;
+  endif;
+  return ISSUE + TOKEN_CYCLES * (tokens_of(g) - 1) + ROWS - 1;
+end;
+
+function last_stage1(var g: gather_rec): age_t;
+begin
+  return STAGE1 + TOKEN_CYCLES * g.count - 1;
+end;
+
+function last_sink_read(var g: gather_rec): age_t;
+begin
+  return SINK_READ + TOKEN_CYCLES * (tokens_of(g) - 1) + ROWS - 1;
 end;
 
 function max(a: age_t; b: age_t): age_t;
@@ -201,12 +244,12 @@ end;
 function last_age(var g: gather_rec): age_t;
 var last: age_t;
 begin
-  last := max(COEF_LOAD + COEF_ROWS - 1, ISSUE + beats_of(g) - 1);
+  last := max(COEF_LOAD + COEF_ROWS - 1, last_issue(g));
   if window_beats(g) > 0 then
-    last := max(last, STAGE1 + window_beats(g) - 1);
+    last := max(last, last_stage1(g));
   endif;
   if !g.empty & g.sinks > 0 then
-    last := max(last, SINK_READ + beats_of(g) - 1);
+    last := max(last, last_sink_read(g));
   endif;
   return last;
 end;
@@ -260,10 +303,32 @@ begin
   end;
 end;
 
--- a gather reads its coefficient rows in the order 0, 2, 4, 6, 1, 3, 5, 7
+-- a gather reads its coefficient rows in the order 0, 2, 4, 6, 1, 3, 5, 7, or in ascending
+-- order with two rotators
 function coef_row_of(k: 0..COEF_ROWS-1): crow_t;
 begin
-  return 2 * (k % 4) + k / 4;
+  return ROTATORS = 4 ? 2 * (k % 4) + k / 4 : k;
+end;
+
+-- Coefficient row c holds pairs of row r, half h, in some partition. With four rotators row
+-- 2Q + r div 2 holds them for u_partQ. With two, row c holds pairs 2c and 2c+1 of every
+-- partition.
+function holds_pairs(c: crow_t; r: row_t; h: 0..ROW_CYCLES-1): boolean;
+begin
+  return ROTATORS = 4 ? c % 2 = r / 2 : c = ROW_CYCLES * r + h;
+end;
+
+-- age at whose end the last coefficient row for row r, half h, is loaded in every partition
+function coef_loaded(r: row_t; h: 0..ROW_CYCLES-1): age_t;
+var last: age_t;
+begin
+  last := 0;
+  for k: 0..COEF_ROWS-1 do
+    if holds_pairs(coef_row_of(k), r, h) then
+      last := COEF_LOAD + k;
+    endif;
+  end;
+  return last;
 end;
 
 function rewrite_row_done(t: timer_t): boolean;
@@ -283,8 +348,8 @@ function reads_left(): boolean;
 begin
   return exists k: gather_index_t do
     k < gather_count & !gathers[k].empty
-    & ((gathers[k].count > 0 & gathers[k].age < ISSUE + window_beats(gathers[k]) + BANK_DELAY)
-       | (gathers[k].sinks > 0 & gathers[k].age < SINK_READ + beats_of(gathers[k])))
+    & ((gathers[k].count > 0 & gathers[k].age <= read_age(gathers[k].count - 1, ROWS - 1) + BANK_DELAY)
+       | (gathers[k].sinks > 0 & gathers[k].age <= last_sink_read(gathers[k])))
   end;
 end;
 
@@ -293,19 +358,21 @@ function sink_reads_left(): boolean;
 begin
   return exists k: gather_index_t do
     k < gather_count & !gathers[k].empty & gathers[k].sinks > 0
-    & gathers[k].age < SINK_READ + beats_of(gathers[k])
+    & gathers[k].age <= last_sink_read(gathers[k])
   end;
 end;
 
 -- bank of the window read launched in this cycle, or BANKS when there is none
 function read_bank_now(): 0..BANKS;
-var x: beats_t;
+var y: 0..MAX_AGE;
 begin
   for k: gather_index_t do
     if k < gather_count then
-      if gathers[k].age >= ISSUE & gathers[k].age < ISSUE + window_beats(gathers[k]) then
-        x := gathers[k].age - ISSUE;
-        return slot_of(gathers[k].layer, (gathers[k].oldest + x / ROWS) % LENGTH) % BANKS;
+      if gathers[k].age >= ISSUE & gathers[k].age < ISSUE + TOKEN_CYCLES * gathers[k].count then
+        y := gathers[k].age - ISSUE;
+        if y % TOKEN_CYCLES % ROW_CYCLES = 0 then
+          return slot_of(gathers[k].layer, (gathers[k].oldest + y / TOKEN_CYCLES) % LENGTH) % BANKS;
+        endif;
       endif;
     endif;
   end;
@@ -317,7 +384,7 @@ function slot_unread(s: slot_t): boolean;
 begin
   return exists k: gather_index_t do
     k < gather_count & position_of(gathers[k], s) < LENGTH
-    & gathers[k].age <= ISSUE + position_of(gathers[k], s) * ROWS + ROWS - 1
+    & gathers[k].age <= read_age(position_of(gathers[k], s), ROWS - 1)
   end;
 end;
 
@@ -630,7 +697,9 @@ var coef_read: boolean;
 var coef_write: boolean;
 var c: crow_t;
 var ready: boolean;
-var x: beats_t;
+var y: 0..MAX_AGE;
+var j: index_t;
+var q: beat_t;
 var p: count_t;
 var s: slot_t;
 var r: row_t;
@@ -767,43 +836,44 @@ begin
           for o: gather_index_t do
             if o < gather_count & o != k then
               if gathers[o].sel = h.sel & window_beats(gathers[o]) > 0 then
-                assert gathers[o].age >= STAGE1 + window_beats(gathers[o]) - 1
-                  "coefficient bank overwritten while in use";
+                assert gathers[o].age >= last_stage1(gathers[o]) "coefficient bank overwritten while in use";
               endif;
             endif;
           end;
         endif;
 
-        -- beat slot issue
-        if h.age >= ISSUE & h.age < ISSUE + beats_of(h) then
+        -- beat slot issue, the first four cycles of each token
+        if h.age >= ISSUE & h.age <= last_issue(h) & (h.age - ISSUE) % TOKEN_CYCLES < ROWS then
           issuers := issuers + 1;
-          x := h.age - ISSUE;
-          if x < window_beats(h) then
-            s := slot_of(h.layer, (h.oldest + x / ROWS) % LENGTH);
-            r := x % ROWS;
-            read_valid := true;
-            read_bank := s % BANKS;
-            assert !isundefined(bank[s][r]) "read of a row never written";
-            assert bank[s][r] = h.want_gen[x / ROWS] "gather reads another token";
-          endif;
         endif;
 
-        -- stage 1 uses half r div 2 of the coefficient bank
-        if h.age >= STAGE1 & h.age < STAGE1 + window_beats(h) then
-          x := h.age - STAGE1;
-          if x % ROWS < ROWS / 2 then
-            assert STAGE1 + x > COEF_LOAD + COEF_ROWS / 2 - 1 "coefficient half used before it is loaded";
-          else
-            assert STAGE1 + x > COEF_LOAD + COEF_ROWS - 1 "coefficient half used before it is loaded";
-          endif;
+        -- read command launch, one row every ROW_CYCLES
+        if h.age >= ISSUE & h.age < ISSUE + TOKEN_CYCLES * h.count & (h.age - ISSUE) % ROW_CYCLES = 0 then
+          y := h.age - ISSUE;
+          j := y / TOKEN_CYCLES;
+          r := y % TOKEN_CYCLES / ROW_CYCLES;
+          s := slot_of(h.layer, (h.oldest + j) % LENGTH);
+          read_valid := true;
+          read_bank := s % BANKS;
+          assert !isundefined(bank[s][r]) "read of a row never written";
+          assert bank[s][r] = h.want_gen[j] "gather reads another token";
+        endif;
+
+        -- stage 1 of a row half
+        if h.age >= STAGE1 & h.age <= last_stage1(h) then
+          r := (h.age - STAGE1) % TOKEN_CYCLES / ROW_CYCLES;
+          assert h.age > coef_loaded(r, (h.age - STAGE1) % ROW_CYCLES) "coefficient half used before it is loaded";
         endif;
 
         -- sink SRAM read
-        if !h.empty & h.sinks > 0 & h.age >= SINK_READ + window_beats(h) & h.age < SINK_READ + beats_of(h) then
-          x := h.age - SINK_READ - window_beats(h);
+        if !h.empty & h.sinks > 0 & h.age >= SINK_READ + TOKEN_CYCLES * h.count & h.age <= last_sink_read(h)
+           & (h.age - SINK_READ) % TOKEN_CYCLES < ROWS then
+          y := h.age - SINK_READ;
+          j := y / TOKEN_CYCLES - h.count;
+          q := y % TOKEN_CYCLES;
           sink_read := true;
-          assert !isundefined(sink_store[h.layer][x / ROWS][x % ROWS]) "read of a sink never written";
-          assert sink_store[h.layer][x / ROWS][x % ROWS] = h.want_sink[x / ROWS] "sink read returns another token";
+          assert !isundefined(sink_store[h.layer][j][q]) "read of a sink never written";
+          assert sink_store[h.layer][j][q] = h.want_sink[j] "sink read returns another token";
         endif;
       end;
     endif;
@@ -823,7 +893,7 @@ begin
           p := position_of(gathers[k], s);
           if p < LENGTH then
             if gathers[k].want_gen[p] != wr_gen then
-              assert gathers[k].age > ISSUE + p * ROWS + wr_rows "slot overwritten before an accepted gather read it";
+              assert gathers[k].age > read_age(p, wr_rows) "slot overwritten before an accepted gather read it";
             endif;
           endif;
         endif;
@@ -842,7 +912,8 @@ begin
   -- Ring controller: releases and rewrite. A first beat also waits for a pending sink commit,
   -- which decides whether the next token is a sink. A sink's first beat waits until no sink
   -- read is left in the issuer or the beat delay line: its first sink store write comes eight
-  -- cycles after the release, the last sink read nine cycles after its slot is issued.
+  -- cycles after the release, the last sink read nine cycles after its slot is issued, or
+  -- thirteen with two rotators.
   if ap_state = A_HELD & !wr_pending & !bus_sink
      & !(clr_state != C_IDLE & clr_layer = ap_layer)
      & !(is_sink_next(ap_layer) & sink_reads_left()) then
@@ -1002,7 +1073,7 @@ begin
     assert gather_count < GATHERS "more gathers alive than the model holds";
     gathers[gather_count] := g;
     gather_count := gather_count + 1;
-    accept_wait := max(ACCEPT_GAP, beats_of(g)) - 1;
+    accept_wait := max(ACCEPT_GAP, stream_cycles(g)) - 1;
   endif;
 
   -- Ring controller: commit a sink once its last beat is written
@@ -1092,8 +1163,8 @@ cover "first beat held by a clear of its layer"
   ap_state = A_HELD & clr_state != C_IDLE & clr_layer = ap_layer;
 
 cover "successor streams right behind a gather longer than the gap"
-  gather_count = 2 & beats_of(gathers[0]) > ACCEPT_GAP
-  & gathers[1].age + beats_of(gathers[0]) = gathers[0].age;
+  gather_count = 2 & stream_cycles(gathers[0]) > ACCEPT_GAP
+  & gathers[1].age + stream_cycles(gathers[0]) = gathers[0].age;
 
 cover "three gathers alive"
   gather_count = 3;
