@@ -31,12 +31,15 @@ help:
 	@echo "make release     make signoff, then each sign-off with the release bars"
 	@echo "make pictures    copy the layout pictures of both levels from build/pictures into runs/"
 
-# Test inputs written by the reference model and the unit-test generators
+# Test inputs written by the reference model and the unit-test generators, for both grades
 cases:
 	python3 model/gen_cases.py
 	python3 tests/unit/gen_rotator_vectors.py
 	python3 tests/unit/gen_part_cases.py
 	python3 tests/unit/gen_phase_cases.py
+	python3 model/gen_cases.py --rotators 2
+	python3 tests/unit/gen_part_cases.py --rotators 2
+	python3 tests/unit/gen_phase_cases.py --rotators 2
 
 # Protocol models of the ring controller, outside CI
 model: model-protocol model-protocol-selftest

@@ -17,6 +17,60 @@ ID_VALUE = 0x4B564303
 
 MASK32 = 0xFFFFFFFF
 
+GRADE_ROTATORS = (4, 2)
+
+
+# Grades
+
+class Grade:
+    """Timing and coefficient layout of a grade, set by the rotators of each partition."""
+
+    def __init__(self, rotators=4):
+        if rotators not in GRADE_ROTATORS:
+            raise ValueError("no grade has %r rotators" % (rotators,))
+        self.rotators = rotators
+        self.token_cycles = 16 // rotators
+        self.first_beat = 16 if rotators == 4 else 17
+
+    def beat_cycle(self, beat):
+        """Cycles from the acceptance of a gather to its beat x = 4j + q on the stream port."""
+        return self.first_beat + self.token_cycles * (beat // 4) + beat % 4
+
+    def stream_cycles(self, beats):
+        """Cycles that a gather of `beats` beats holds the stream, the empty beat counting as a token."""
+        return self.token_cycles * max(1, beats // 4)
+
+    def spacing(self, beats):
+        """Cycles from the acceptance of a gather to the earliest acceptance of the next."""
+        return max(8, self.stream_cycles(beats))
+
+    def coefficient_place(self, pair):
+        """Row within the layer's eight and lowest bit of pair m's (c, s) word in the coefficient SRAM."""
+        if self.rotators == 4:
+            return pair // 8, 32 * (pair % 8)
+        part, rest = divmod(pair, 16)
+        return rest // 2, 64 * part + 32 * (pair % 2)
+
+    def coefficient_rows(self, words):
+        """Eight 256-bit rows of a layer from its 64 coefficient words {s, c}."""
+        rows = [0] * 8
+        for pair, word in enumerate(words):
+            row, bit = self.coefficient_place(pair)
+            rows[row] |= word << bit
+        return rows
+
+    def broadcast_order(self):
+        """Coefficient rows in the order in which a gather reads and broadcasts them."""
+        if self.rotators == 4:
+            return [0, 2, 4, 6, 1, 3, 5, 7]
+        return list(range(8))
+
+    def rewrite_order(self):
+        """Accumulator rows of a layer in the order in which a rewrite takes them."""
+        if self.rotators == 4:
+            return list(range(32))
+        return [row + 8 * part for row in range(8) for part in range(4)]
+
 
 # FP8 E4M3 codes
 
@@ -214,9 +268,10 @@ class Layer:
 
 
 class KvcModel:
-    """Transaction-level view of kvc_top at its ports."""
+    """Transaction-level view of kvc_top, or kvc_top_n2 with two rotators, at its ports."""
 
-    def __init__(self):
+    def __init__(self, rotators=4):
+        self.grade = Grade(rotators)
         self.table = [None] * 256
         self.slots = [None] * SLOTS
         self.sink_store = [[None] * MAX_SINKS for _ in range(LAYERS)]

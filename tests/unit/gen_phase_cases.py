@@ -4,6 +4,10 @@
 import argparse
 import os
 import random
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "model"))
+from kvc_model import GRADE_ROTATORS, Grade  # noqa: E402
 
 LAYERS = 8
 PAIRS = 64
@@ -30,14 +34,8 @@ def coefficient(table, accumulator):
     return ((sine ^ 0x8000) << 16) | cosine
 
 
-def layer_rows(coefficients, layer):
-    rows = []
-    for row in range(8):
-        value = 0
-        for position in range(8):
-            value |= coefficients[layer][8 * row + position] << (32 * position)
-        rows.append(value)
-    return rows
+def layer_rows(coefficients, layer, grade):
+    return grade.coefficient_rows(coefficients[layer])
 
 
 def frequency_word(rng):
@@ -51,11 +49,18 @@ def main():
     parser = argparse.ArgumentParser(description="Write phase engine stimulus and expected rows")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--ops", type=int, default=64)
-    parser.add_argument("--out", default=os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "cases")))
+    parser.add_argument("--rotators", type=int, choices=GRADE_ROTATORS, default=4)
+    parser.add_argument("--out", help="default: tests/cases, or tests/cases_n2 with two rotators")
     args = parser.parse_args()
+    grade = Grade(args.rotators)
+    out = args.out
+    if out is None:
+        folder = "cases" if args.rotators == 4 else "cases_n2"
+        out = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", folder))
 
     rng = random.Random(args.seed)
-    header = f"// tests/unit/gen_phase_cases.py --seed {args.seed} --ops {args.ops}\n"
+    option = "" if args.rotators == 4 else f" --rotators {args.rotators}"
+    header = f"// tests/unit/gen_phase_cases.py --seed {args.seed} --ops {args.ops}{option}\n"
 
     # Fill the table with arbitrary words, which the hardware treats as opaque
     table = [rng.getrandbits(64) for _ in range(TABLE_ROWS)]
@@ -85,13 +90,13 @@ def main():
             else:
                 accumulators[layer][pair] = (accumulators[layer][pair] + frequencies[pair]) & 0xFFFFFFFF
                 coefficients[layer][pair] = coefficient(table, accumulators[layer][pair])
-        expected.extend(layer_rows(coefficients, layer))
+        expected.extend(layer_rows(coefficients, layer, grade))
 
     final = []
     for layer in range(LAYERS):
-        final.extend(layer_rows(coefficients, layer))
+        final.extend(layer_rows(coefficients, layer, grade))
 
-    os.makedirs(args.out, exist_ok=True)
+    os.makedirs(out, exist_ok=True)
     files = {
         "phase_table.hex": [f"{row:016x}" for row in table],
         "phase_ops.hex": [f"{clear:x}{layer:x}" for clear, layer in ops],
@@ -100,7 +105,7 @@ def main():
         "phase_final.hex": [f"{row:064x}" for row in final],
     }
     for name, lines in files.items():
-        path = os.path.join(args.out, name)
+        path = os.path.join(out, name)
         with open(path, "w") as handle:
             handle.write(header)
             handle.write("\n".join(lines) + "\n")

@@ -2,7 +2,23 @@
 
 module kvc_part_tb;
 
-    localparam CYCLES = 3072;
+    // Grade: kvc_part_n2 under KVC_N2, kvc_part otherwise
+`ifdef KVC_N2
+    localparam ROTATORS = 2;
+    localparam CASES = "tests/cases_n2/";
+`else
+    localparam ROTATORS = 4;
+    localparam CASES = "tests/cases/";
+`endif
+
+    // Pipeline offsets from the acceptance of a gather: the first read command, the cycles between
+    // two rows and two tokens, and the edge at which the stations load their beats of token 0
+    localparam READ_FIRST = (ROTATORS == 4) ? 5 : 2;
+    localparam ROW_CYCLES = 4 / ROTATORS;
+    localparam TOKEN_CYCLES = 16 / ROTATORS;
+    localparam STATION_LOAD = (ROTATORS == 4) ? 14 : 15;
+
+    localparam CYCLES = 3072 * 4 / ROTATORS;
     localparam MAX_TOKENS = 64;
     localparam MAX_GATHERS = 64;
     localparam MAX_BEATS = 1024;
@@ -102,7 +118,11 @@ module kvc_part_tb;
         for (q = 0; q < 4; q = q + 1) begin : parts
             localparam [1:0] PART = q;
 
+`ifdef KVC_N2
+            kvc_part_n2 u_part (
+`else
             kvc_part u_part (
+`endif
                 .clk                       (clk),
                 .rst_n                     (rst_n),
                 .part_id                   (PART),
@@ -183,10 +203,10 @@ module kvc_part_tb;
         integer g;
         integer beat;
         begin
-            $readmemh("tests/cases/kvc_part_plan.hex", plan);
-            $readmemh("tests/cases/kvc_part_tokens.hex", tokens);
-            $readmemh("tests/cases/kvc_part_coefs.hex", coef_rows);
-            $readmemh("tests/cases/kvc_part_beats.hex", beats);
+            $readmemh({CASES, "kvc_part_plan.hex"}, plan);
+            $readmemh({CASES, "kvc_part_tokens.hex"}, tokens);
+            $readmemh({CASES, "kvc_part_coefs.hex"}, coef_rows);
+            $readmemh({CASES, "kvc_part_beats.hex"}, beats);
             token_count = plan[0];
             gather_count = plan[1];
             group0_tokens = plan[2];
@@ -246,17 +266,13 @@ module kvc_part_tb;
         integer part;
         integer hop;
         integer order [0:7];
+        integer read;
+        integer own;
         begin
-            order[0] = 0;
-            order[1] = 2;
-            order[2] = 4;
-            order[3] = 6;
-            order[4] = 1;
-            order[5] = 3;
-            order[6] = 5;
-            order[7] = 7;
-
-            // Coefficient rows in the order 0, 2, 4, 6, 1, 3, 5, 7
+            // Coefficient rows in the order 0, 2, 4, 6, 1, 3, 5, 7, or 0 to 7 with two rotators
+            for (k = 0; k < 8; k = k + 1) begin
+                order[k] = (ROTATORS == 4) ? 2 * (k % 4) + k / 4 : k;
+            end
             for (k = 0; k < 8; k = k + 1) begin
                 s_coef_valid[a + 2 + k] = 1'b1;
                 s_coef_index[a + 2 + k] = 3'(order[k]);
@@ -268,21 +284,23 @@ module kvc_part_tb;
             for (j = 0; j < gather_size[g]; j = j + 1) begin
                 token = plan[gather_members[g] + j];
                 for (r = 0; r < 4; r = r + 1) begin
-                    s_rd_valid[a + 5 + 4 * j + r] = 1'b1;
-                    s_rd_bank[a + 5 + 4 * j + r] = 3'(slot[token] % 8);
-                    s_rd_row[a + 5 + 4 * j + r] = 8'(4 * (slot[token] / 8) + r);
-                    s_rd_sel[a + 5 + 4 * j + r] = 1'(sel);
+                    read = a + READ_FIRST + TOKEN_CYCLES * j + ROW_CYCLES * r;
+                    s_rd_valid[read] = 1'b1;
+                    s_rd_bank[read] = 3'(slot[token] % 8);
+                    s_rd_row[read] = 8'(4 * (slot[token] / 8) + r);
+                    s_rd_sel[read] = 1'(sel);
                 end
-                e_own[a + 15 + 4 * j] = gather_beat[g] + 4 * j;
+                own = a + STATION_LOAD + 1 + TOKEN_CYCLES * j;
+                e_own[own] = gather_beat[g] + 4 * j;
                 for (part = 0; part < 4; part = part + 1) begin
-                    e_kind[a + 15 + 4 * j + part] = 1;
-                    e_index[a + 15 + 4 * j + part] = gather_beat[g] + 4 * j + part;
+                    e_kind[own + part] = 1;
+                    e_index[own + part] = gather_beat[g] + 4 * j + part;
                     for (hop = 0; hop <= part; hop = hop + 1) begin
-                        busy[a + 15 + 4 * j + hop][part - hop] = 1'b1;
+                        busy[own + hop][part - hop] = 1'b1;
                     end
                 end
             end
-            next = a + max(8, 4 * gather_size[g]);
+            next = a + max(8, TOKEN_CYCLES * gather_size[g]);
         end
     endtask
 
@@ -569,7 +587,7 @@ module kvc_part_tb;
                     end
                 end
 
-                // Every station takes its own beat at the end of a+14+4j
+                // Every station takes its own beat of token j at the same edge
                 if (e_own[cycle] >= 0) begin
                     checked_own = checked_own + 1;
                     for (part = 0; part < 4; part = part + 1) begin

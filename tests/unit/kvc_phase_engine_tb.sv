@@ -8,6 +8,15 @@ module kvc_phase_engine_tb;
     parameter  integer REWRITE_LIMIT = 80;
     localparam integer CLEAR_LIMIT   = 40;
 
+    // Grade: coefficient row layout and rewrite order of two rotators under KVC_N2
+`ifdef KVC_N2
+    parameter  integer ROTATORS      = 2;
+    localparam         CASES         = "tests/cases_n2";
+`else
+    parameter  integer ROTATORS      = 4;
+    localparam         CASES         = "tests/cases";
+`endif
+
     reg clk   = 1'b0;
     reg rst_n = 1'b0;
 
@@ -29,7 +38,9 @@ module kvc_phase_engine_tb;
     wire         tab_done;
     wire [63:0]  tab_rdata;
 
-    kvc_phase_engine dut (
+    kvc_phase_engine #(
+        .ROTATORS      (ROTATORS)
+    ) dut (
         .clk           (clk),
         .rst_n         (rst_n),
         .test_mode     (1'b0),
@@ -65,7 +76,22 @@ module kvc_phase_engine_tb;
     integer checks        = 0;
     integer worst_rewrite = 0;
     integer worst_clear   = 0;
+    integer read_rewrites = 0;
+    integer worst_read_rewrite = 0;
     reg     op_active     = 1'b0;
+    reg     reads_beside  = 1'b0;
+
+    // Rows of every layer as the last operation left them
+    reg [255:0] current_rows [0:63];
+
+    // Accumulator row of a layer that a rewrite takes in place `position`: rows 0 to 31 in order, or
+    // with two rotators k, 8+k, 16+k and 24+k for coefficient row k
+    function automatic integer rewrite_row(input integer position);
+        if (ROTATORS == 4)
+            rewrite_row = position;
+        else
+            rewrite_row = position / 4 + 8 * (position % 4);
+    endfunction
 
     // Flag a table access that completes while an operation runs
     always @(negedge clk) begin
@@ -114,11 +140,14 @@ module kvc_phase_engine_tb;
         end
     endtask
 
-    // Run one operation and measure the cycles from pe_op_valid to pe_busy low
+    // Run one operation and measure the cycles from pe_op_valid to pe_busy low. A rewrite must take
+    // the accumulator rows in the order of the grade, seen at freq_index.
     task automatic run_op(input integer k);
         reg      clear;
         reg [2:0] layer;
         integer  cycles;
+        integer  taken;
+        reg [31:0] seen;
         clear    = ops[k][4];
         layer    = ops[k][2:0];
         freq_set = k;
@@ -131,16 +160,36 @@ module kvc_phase_engine_tb;
         pe_op_layer = $urandom;
         op_active   = 1'b1;
         cycles      = 1;
+        taken       = 0;
+        seen        = 32'd0;
         if (pe_busy !== 1'b1) begin
             $display("ERROR: op %0d: pe_busy low in the cycle after pe_op_valid", k);
             errors = errors + 1;
         end
         while (pe_busy === 1'b1 && cycles < 200) begin
+            if (!clear && !seen[freq_index]) begin
+                if (taken < 32 && freq_index !== 5'(rewrite_row(taken))) begin
+                    $display("ERROR: op %0d: rewrite takes accumulator row %0d in place %0d, expected row %0d",
+                             k, freq_index, taken, rewrite_row(taken));
+                    errors = errors + 1;
+                end
+                seen[freq_index] = 1'b1;
+                taken = taken + 1;
+            end
             @(negedge clk);
             cycles = cycles + 1;
         end
         op_active = 1'b0;
         checks = checks + 1;
+        if (!clear && taken != 32) begin
+            $display("ERROR: op %0d: rewrite took %0d accumulator rows, expected 32", k, taken);
+            errors = errors + 1;
+        end
+        if (!clear && reads_beside) begin
+            read_rewrites = read_rewrites + 1;
+            if (cycles > worst_read_rewrite)
+                worst_read_rewrite = cycles;
+        end
         if (clear) begin
             if (cycles > worst_clear)
                 worst_clear = cycles;
@@ -157,6 +206,32 @@ module kvc_phase_engine_tb;
                 errors = errors + 1;
             end
         end
+    endtask
+
+    // Read another layer's rows as gathers do during a rewrite: eight rows in a row, then at least
+    // two free cycles, since acceptances are 10 cycles apart while a rewrite runs. The reads go
+    // first, and the rewrite must still end within its limit with no row lost.
+    task automatic gather_reads(input integer k);
+        integer other;
+        integer position;
+        integer burst;
+        reg [255:0] data;
+        other = (ops[k][2:0] + 1 + $urandom_range(0, 6)) % 8;
+        reads_beside = 1'b1;
+        idle($urandom_range(0, 9));
+        for (burst = 0; burst < 10 && (burst == 0 || op_active); burst = burst + 1) begin
+            for (position = 0; position < 8; position = position + 1) begin
+                read_row({other[2:0], position[2:0]}, data);
+                checks = checks + 1;
+                if (data !== current_rows[8 * other + position]) begin
+                    $display("ERROR: op %0d: row %0d of layer %0d read during the rewrite: got %h expected %h",
+                             k, position, other, data, current_rows[8 * other + position]);
+                    errors = errors + 1;
+                end
+            end
+            idle(2 + $urandom_range(0, 2));
+        end
+        reads_beside = 1'b0;
     endtask
 
     // Issue a table read that must wait for the operation
@@ -182,7 +257,7 @@ module kvc_phase_engine_tb;
 
     initial begin
         if (!$value$plusargs("cases=%s", cases))
-            cases = "tests/cases";
+            cases = CASES;
         if ($value$plusargs("seed=%d", seed))
             void'($urandom(seed));
         $readmemh({cases, "/phase_table.hex"}, table_rows);
@@ -230,10 +305,19 @@ module kvc_phase_engine_tb;
                     run_op(k);
                     table_read_behind_op($urandom_range(1, 70));
                 join
+                2: if (k >= 8 && !ops[k][4])
+                    fork
+                        run_op(k);
+                        gather_reads(k);
+                    join
+                else
+                    run_op(k);
                 default: run_op(k);
             endcase
-            for (r = 0; r < 8; r = r + 1)
+            for (r = 0; r < 8; r = r + 1) begin
                 check_row({ops[k][2:0], r[2:0]}, expect_rows[8*k + r], "operation");
+                current_rows[8 * ops[k][2:0] + r] = expect_rows[8*k + r];
+            end
             if (k % 16 == 15)
                 $display("phase engine: %0d operations done, %0d errors", k + 1, errors);
         end
@@ -281,8 +365,12 @@ module kvc_phase_engine_tb;
         for (r = 0; r < 64; r = r + 1)
             check_row(r[5:0], final_rows[r], "final after resets");
 
-        $display("phase engine: longest rewrite %0d cycles (limit %0d), longest clear %0d cycles",
-                 worst_rewrite, REWRITE_LIMIT, worst_clear);
+        $display("phase engine: %0d rotators; longest rewrite %0d cycles (limit %0d), longest clear %0d cycles; %0d rewrites beside coefficient reads, longest %0d cycles",
+                 ROTATORS, worst_rewrite, REWRITE_LIMIT, worst_clear, read_rewrites, worst_read_rewrite);
+        if (read_rewrites == 0) begin
+            $display("ERROR: no rewrite ran beside coefficient reads");
+            errors = errors + 1;
+        end
         $display("phase engine: %0d checks, %0d errors", checks, errors);
         if (errors != 0)
             $fatal(1, "phase engine: FAIL");

@@ -8,6 +8,17 @@ module kvc_top_smoke_tb;
     parameter integer RANDOM_TOKENS = 240;
     parameter integer RANDOM_GATHERS = 160;
 
+    // Grade: kvc_top_n2 under KVC_N2, kvc_top otherwise. Beat q of token j of a gather accepted in
+    // cycle a comes in a + FIRST_BEAT + TOKEN_CYCLES * j + q.
+`ifdef KVC_N2
+    localparam integer ROTATORS = 2;
+    localparam integer FIRST_BEAT = 17;
+`else
+    localparam integer ROTATORS = 4;
+    localparam integer FIRST_BEAT = 16;
+`endif
+    localparam integer TOKEN_CYCLES = 16 / ROTATORS;
+
     // Clocks with coinciding rising edges, reg_clk at half rate
     reg clk = 1'b0;
     reg reg_clk = 1'b0;
@@ -67,7 +78,11 @@ module kvc_top_smoke_tb;
     wire [1:0]   axi_rresp;
     wire [11:0]  scan_out;
 
+`ifdef KVC_N2
+    kvc_top_n2 dut (
+`else
     kvc_top dut (
+`endif
         .clk         (clk),
         .reg_clk     (reg_clk),
         .rst_n       (rst_n),
@@ -238,6 +253,15 @@ module kvc_top_smoke_tb;
     integer      accept_beats [$];
     integer      beat3_cycle = -1;
 
+    // Cycles that a gather holds the stream, and the earliest spacing of the next acceptance
+    function automatic integer stream_cycles(input integer beats);
+        stream_cycles = TOKEN_CYCLES * ((beats < 4) ? 1 : beats / 4);
+    endfunction
+
+    function automatic integer spacing(input integer beats);
+        spacing = (stream_cycles(beats) > 8) ? stream_cycles(beats) : 8;
+    endfunction
+
     task automatic push_beat(input integer at, input [767:0] data, input [7:0] tag, input bit last, input bit empty);
         expect_cycle.push_back(at);
         expect_data.push_back(data);
@@ -260,7 +284,7 @@ module kvc_top_smoke_tb;
             tokens = layer_enabled[layer] ? layer_window[layer].size() : 0;
             sinks = layer_enabled[layer] ? layer_sink_count[layer] : 0;
             beats = (tokens + sinks == 0) ? 1 : 4 * (tokens + sinks);
-            if (cycle - last_accept < 8 || cycle - last_accept < last_beats) begin
+            if (cycle - last_accept < spacing(last_beats)) begin
                 $error("gather accepted in cycle %0d, %0d cycles after the previous one of %0d beats", cycle, cycle - last_accept, last_beats);
                 errors = errors + 1;
             end
@@ -270,17 +294,19 @@ module kvc_top_smoke_tb;
             end
             x = 0;
             if (beats == 1) begin
-                push_beat(cycle + 16, 768'd0, req_tag, 1'b1, 1'b1);
+                push_beat(cycle + FIRST_BEAT, 768'd0, req_tag, 1'b1, 1'b1);
             end else begin
                 for (j = 0; j < tokens; j = j + 1) begin
                     for (q = 0; q < 4; q = q + 1) begin
-                        push_beat(cycle + 16 + x, window_beat(layer_window[layer][j], q, layer_offset[layer]), req_tag, x == beats - 1, 1'b0);
+                        push_beat(cycle + FIRST_BEAT + TOKEN_CYCLES * (x / 4) + q,
+                                  window_beat(layer_window[layer][j], q, layer_offset[layer]), req_tag, x == beats - 1, 1'b0);
                         x = x + 1;
                     end
                 end
                 for (j = 0; j < sinks; j = j + 1) begin
                     for (q = 0; q < 4; q = q + 1) begin
-                        push_beat(cycle + 16 + x, sink_beat(layer_sink_ids[layer][j], q), req_tag, x == beats - 1, 1'b0);
+                        push_beat(cycle + FIRST_BEAT + TOKEN_CYCLES * (x / 4) + q,
+                                  sink_beat(layer_sink_ids[layer][j], q), req_tag, x == beats - 1, 1'b0);
                         x = x + 1;
                     end
                 end
@@ -584,7 +610,7 @@ module kvc_top_smoke_tb;
             gather(m % 5);
         drain_stream();
         for (m = 1; m < accept_cycles.size(); m = m + 1) begin
-            k = (accept_beats[m - 1] > 8) ? accept_beats[m - 1] : 8;
+            k = spacing(accept_beats[m - 1]);
             if (accept_cycles[m] - accept_cycles[m - 1] != k) begin
                 $error("gather %0d accepted %0d cycles after the previous one (%0d beats)", m, accept_cycles[m] - accept_cycles[m - 1], accept_beats[m - 1]);
                 errors = errors + 1;
@@ -630,6 +656,33 @@ module kvc_top_smoke_tb;
         append_token(1, 0);
         expect_dropped();
 
+        // Evict while a gather of the layer streams its 512 tokens. Each token goes into the slot of
+        // the oldest, which the gather has read first, and the gather returns the old window. Layer 6
+        // covers every slot, so layer 0 is refilled before its next gather.
+        $display("smoke: evictions while a 512-token window streams");
+        clear_layer(6, 0, 512, 0);
+        for (m = 0; m < 514; m = m + 1)
+            append_token(6, 0);
+        fork
+            gather(6);
+            begin
+                repeat (2) step();
+                for (m = 0; m < 4; m = m + 1)
+                    append_token(6, 0);
+            end
+        join
+        gather(6);
+        drain_stream();
+        expect_register(12'h10C + 16 * 6, 32'h0000_2002, 32'h000F3FF3);
+        expect_register(12'h180 + 4 * 6, layer_offset[6], 32'hFFFFFFFF);
+        if (layer_offset[6] != 6) begin
+            $error("layer 6 evicted %0d tokens, expected 6", layer_offset[6]);
+            errors = errors + 1;
+        end
+        clear_layer(0, 8, 5, 2);
+        for (m = 0; m < 7; m = m + 1)
+            append_token(0, 0);
+
         $display("smoke: core reset during a gather and a held beat 3, then resynchronisation");
         gather(0);
         repeat (18) step();
@@ -672,7 +725,7 @@ module kvc_top_smoke_tb;
         drain_stream();
 
         if (errors == 0)
-            $display("smoke: PASS, %0d gathers and %0d beats checked, %0d tokens appended", gathers_checked, beats_checked, tokens_made);
+            $display("smoke: PASS, %0d rotators, %0d gathers and %0d beats checked, %0d tokens appended", ROTATORS, gathers_checked, beats_checked, tokens_made);
         else
             $display("smoke: FAIL, %0d errors, %0d gathers and %0d beats checked", errors, gathers_checked, beats_checked);
         $finish;

@@ -43,7 +43,11 @@ module kvc_xcheck_tb;
   wire [1:0] axi_rresp;
   wire [11:0] scan_out;
 
+`ifdef KVC_N2
+  kvc_top_n2 dut (
+`else
   kvc_top dut (
+`endif
     .clk(clk),
     .reg_clk(reg_clk),
     .rst_n(rst_n),
