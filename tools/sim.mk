@@ -10,7 +10,10 @@ SIM_MODELS  := $(wildcard tb/models/*.v)
 SIM_RTL     := $(wildcard rtl/*.v)
 POPPY       := poppy sim --threads $(SIM_THREADS) --timescale 1ns/1ps
 
-.PHONY: unit bench-4state bench-random xcheck
+SIM_BUILD_N2 := build/sim_n2
+SIM_N2       := -D KVC_N2
+
+.PHONY: unit bench-4state bench-random xcheck unit-n2 bench-n2-4state
 
 # Unit tests of the partition, the rotator, the phase engine, the registers and the write scheduler
 unit:
@@ -54,3 +57,27 @@ xcheck:
 	@$(POPPY) --top kvc_xcheck_tb $(SIM_RTL) $(SIM_MODELS) tests/xcheck/kvc_xcheck_tb.sv \
 	  > $(SIM_BUILD)/xcheck.log 2>&1 || { tail -20 $(SIM_BUILD)/xcheck.log ; exit 1 ; }
 	@tail -1 $(SIM_BUILD)/xcheck.log
+
+# Unit tests of the two-rotator partition and phase engine, and the smoke test of kvc_top_n2
+unit-n2:
+	@mkdir -p $(SIM_BUILD_N2)
+	@for test in kvc_part kvc_phase_engine ; do \
+	  echo "unit-n2: $$test" ; \
+	  $(POPPY) $(SIM_N2) -f tests/unit/$$test.f --top $${test}_tb > $(SIM_BUILD_N2)/$$test.log 2>&1 \
+	    || { tail -20 $(SIM_BUILD_N2)/$$test.log ; exit 1 ; } ; \
+	  tail -1 $(SIM_BUILD_N2)/$$test.log ; \
+	done
+	@echo "unit-n2: kvc_top_smoke"
+	@$(POPPY) $(SIM_N2) --top kvc_top_smoke_tb -G SEED=1 $(SIM_RTL) $(SIM_MODELS) tests/unit/kvc_top_smoke_tb.sv \
+	  > $(SIM_BUILD_N2)/kvc_top_smoke.log 2>&1 || { tail -20 $(SIM_BUILD_N2)/kvc_top_smoke.log ; exit 1 ; }
+	@tail -1 $(SIM_BUILD_N2)/kvc_top_smoke.log
+
+# Every run of the top-level bench on kvc_top_n2 in four states, with the cases of tests/cases_n2
+bench-n2-4state:
+	@mkdir -p $(SIM_BUILD_N2)
+	@for run in $(SIM_RUNS) ; do \
+	  echo "bench-n2-4state: $$run" ; \
+	  $(POPPY) $(SIM_N2) --top kvc_tb $(SIM_RTL) $(SIM_MODELS) tb/kvc_tb.sv +test=$$run +period_ns=1.0 \
+	    > $(SIM_BUILD_N2)/bench_$$run.log 2>&1 || { tail -20 $(SIM_BUILD_N2)/bench_$$run.log ; exit 1 ; } ; \
+	  grep -E '^(FIGURE|BENCH)' $(SIM_BUILD_N2)/bench_$$run.log ; \
+	done
