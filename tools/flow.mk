@@ -4,9 +4,20 @@ ifeq ($(FLOW_HOME),)
   $(error FLOW_HOME must name the OpenROAD flow scripts' flow folder)
 endif
 
-PART          := kvc_part
+# Grade of the block: the released one, or the two-rotator derivative (GRADE=n2), which the same
+# RTL, constraints and hooks give under the define KVC_N2. The targets n2-part-place, n2-top-place
+# and so on run the rules of this file and top.mk for the derivative.
+GRADE         ?= release
+ifeq ($(filter $(GRADE),release n2),)
+  $(error GRADE must be release or n2, not '$(GRADE)')
+endif
+PART_SUFFIX   := $(if $(filter n2,$(GRADE)),_n2)
+RTL_DEFINES   := $(if $(filter n2,$(GRADE)),KVC_N2)
+
+PART          := kvc_part$(PART_SUFFIX)
 PART_BUILD    ?= $(abspath build/$(PART))
 PART_CONFIG   := $(abspath flow/$(PART)/config.mk)
+PART_CONFIGS  := $(sort $(abspath flow/kvc_part/config.mk) $(PART_CONFIG))
 PART_RTL      ?= $(wildcard $(addprefix rtl/,kvc_part.v kvc_bank_store.v kvc_rotator.v kvc_coef_regs.v \
                  kvc_stream_collect.v kvc_sram_256x128.v kvc_clock_gate.v))
 PART_THREADS  ?= 8
@@ -40,7 +51,7 @@ PART_ORFS = $(PART_PIN) $(MAKE) --no-print-directory \
   -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PART_CONFIG) WORK_HOME=$(PART_BUILD)/orfs \
   NUM_CORES=$(PART_THREADS) OPENROAD_EXE=$(shell command -v laypnr) \
   SYNTH_NETLIST_FILES=$(PART_BUILD)/synth/$(PART).v DONT_USE_CELLS="$(PART_FLOW_DONT_USE)" FILL_CELLS="$(FLOW_FILL_CELLS)" \
-  PRE_GLOBAL_PLACE_TCL=$(abspath tools/$(PART)_laypnr.tcl) PRE_RESIZE_TCL=$(abspath tools/$(PART)_laypnr.tcl) \
+  PRE_GLOBAL_PLACE_TCL=$(abspath tools/kvc_part_laypnr.tcl) PRE_RESIZE_TCL=$(abspath tools/kvc_part_laypnr.tcl) \
   LAYPNR_REPAIR_TCL=$(abspath tools/laypnr_repair.tcl)
 part_variable = $(shell $(MAKE) -s --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PART_CONFIG) WORK_HOME=$(PART_BUILD)/orfs print-$(1) | sed 's/^$(1): //')
@@ -50,7 +61,7 @@ PART_ENV = PART_BUILD=$(PART_BUILD) PART_REPORTS=$(PART_REPORTS) PART_THREADS=$(
   PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   PART_LEFS="$(call part_variable,SC_LEF) $(call part_variable,ADDITIONAL_LEFS)" \
   PART_SLOW_LIBS="$(call part_variable,SLOW_LIB_FILES)" PART_FAST_LIBS="$(call part_variable,FAST_LIB_FILES)" \
-  PART_SDC=$(abspath constraints/$(PART).sdc)
+  PART_SDC=$(abspath constraints/kvc_part.sdc)
 PART_LAYPNR = $(PART_PIN) laypnr -threads $(PART_THREADS) -exit
 
 # Keys: a stage runs again when the hash of its inputs' content changes, not their dates or paths.
@@ -65,14 +76,14 @@ $(PART_STAMPS)/$(1).key: $(2) FORCE
 endef
 
 # Hooks and scripts of the stages after placement key those stages alone
-PART_LATE_SCRIPTS = $(addprefix flow/scripts/$(PART)_,cts.tcl post_cts.tcl port_view.tcl feedthroughs.tcl grt.tcl grt_report.tcl \
+PART_LATE_SCRIPTS = $(addprefix flow/scripts/kvc_part_,cts.tcl post_cts.tcl port_view.tcl feedthroughs.tcl grt.tcl grt_report.tcl \
   stage_report.tcl eco.tcl views.tcl route_close.tcl)
-PART_HOOKS = $(filter-out %_checks.tcl %_write_def.tcl $(PART_LATE_SCRIPTS),$(wildcard flow/scripts/$(PART)_*.tcl))
+PART_HOOKS = $(filter-out %_checks.tcl %_write_def.tcl $(PART_LATE_SCRIPTS),$(wildcard flow/scripts/kvc_part_*.tcl))
 
-$(eval $(call part_key,synth,$(PART_RTL) constraints/$(PART).sdc tools/synth_$(PART).tcl,$(PART_SYNTH_DONT_USE)))
-$(eval $(call part_key,floorplan,$(PART_STAMPS)/synth.key $(PART_CONFIG) $(PART_HOOKS) flow/scripts/spare_cells.tcl,$(PART_FLOW_DONT_USE) $(FLOW_FILL_CELLS)))
-$(eval $(call part_key,place,$(PART_STAMPS)/floorplan.key flow/scripts/$(PART)_checks.tcl tools/$(PART)_laypnr.tcl,))
-$(eval $(call part_key,eqcheck,$(PART_STAMPS)/place.key tools/eqcheck_$(PART).yaml,))
+$(eval $(call part_key,synth,$(PART_RTL) constraints/kvc_part.sdc tools/synth_kvc_part.tcl,$(strip $(PART_SYNTH_DONT_USE) $(RTL_DEFINES))))
+$(eval $(call part_key,floorplan,$(PART_STAMPS)/synth.key $(PART_CONFIGS) $(PART_HOOKS) flow/scripts/spare_cells.tcl,$(PART_FLOW_DONT_USE) $(FLOW_FILL_CELLS)))
+$(eval $(call part_key,place,$(PART_STAMPS)/floorplan.key flow/scripts/kvc_part_checks.tcl tools/kvc_part_laypnr.tcl,))
+$(eval $(call part_key,eqcheck,$(PART_STAMPS)/place.key tools/eqcheck_kvc_part.yaml,))
 $(eval $(call part_key,check,$(PART_STAMPS)/place.key scripts/check_floorplan.tcl,))
 $(eval $(call part_key,picture,$(PART_STAMPS)/place.key scripts/layout_picture.tcl,))
 
@@ -86,8 +97,8 @@ $(PART_STAMPS)/synth.done: $(PART_STAMPS)/synth.key
 	mkdir -p $(PART_BUILD)/synth
 	@echo "Synthesis of $(PART) from $(PART_RTL)"
 	@$(PART_ENV) PART_SYNTH_DIR=$(PART_BUILD)/synth PART_SYNTH_DONT_USE="$(PART_SYNTH_DONT_USE)" \
-	PART_RTL_FILES="$(abspath $(PART_RTL))" \
-	  $(PART_PIN) gatesyn tools/synth_$(PART).tcl > $(PART_BUILD)/synth/synth.log 2>&1 \
+	PART_TOP=$(PART) PART_RTL_DEFINES="$(RTL_DEFINES)" PART_RTL_FILES="$(abspath $(PART_RTL))" \
+	  $(PART_PIN) gatesyn tools/synth_kvc_part.tcl > $(PART_BUILD)/synth/synth.log 2>&1 \
 	  || { tail -20 $(PART_BUILD)/synth/synth.log ; exit 1 ; }
 	grep -E '^(cells|registers|area|worst slack|total negative)' $(PART_BUILD)/synth/synth.log
 	touch $@
@@ -100,7 +111,7 @@ $(PART_STAMPS)/floorplan.done: $(PART_STAMPS)/floorplan.key $(PART_STAMPS)/synth
 	$(PART_ORFS) do-yosys do-1_synth do-2_1_floorplan do-2_2_floorplan_macro \
 	  do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 	@$(PART_ENV) PART_DB=$(PART_RESULTS)/2_floorplan.odb PART_STAGE=2_floorplan \
-	  $(PART_LAYPNR) flow/scripts/$(PART)_write_def.tcl > $(PART_BUILD)/def/2_floorplan.log 2>&1
+	  $(PART_LAYPNR) flow/scripts/kvc_part_write_def.tcl > $(PART_BUILD)/def/2_floorplan.log 2>&1
 	touch $@
 
 # Global placement, scan stitching, repair and legal placement; global and legal placement checked
@@ -114,7 +125,7 @@ $(PART_STAMPS)/place.done: $(PART_STAMPS)/place.key $(PART_STAMPS)/floorplan.don
 	@for stage in 3_3_place_gp 3_5_place_dp ; do \
 	  echo "Checking $$stage" ; \
 	  $(PART_ENV) PART_DB=$(PART_RESULTS)/$$stage.odb PART_STAGE=$$stage PART_LEGAL=$$(test $$stage = 3_5_place_dp && echo 1 || echo 0) \
-	    $(PART_LAYPNR) flow/scripts/$(PART)_checks.tcl > $(PART_REPORTS)/$${stage}_checks.log 2>&1 ; \
+	    $(PART_LAYPNR) flow/scripts/kvc_part_checks.tcl > $(PART_REPORTS)/$${stage}_checks.log 2>&1 ; \
 	  status=$$? ; grep -E '^(check |checks:)' $(PART_REPORTS)/$${stage}_checks.log ; \
 	  cat $(PART_REPORTS)/$${stage}_cells.txt $(PART_REPORTS)/$${stage}_timing.txt 2>/dev/null | head -8 ; \
 	  test $$status -eq 0 || exit 1 ; \
@@ -132,10 +143,10 @@ $(PART_STAMPS)/eqcheck.done: $(PART_STAMPS)/eqcheck.key $(PART_STAMPS)/place.don
 	cp -r $(PART_BUILD)/synth/stages $(PART_EQ)/stages
 	cp $(PART_BUILD)/netlist/3_5_place_dp_without_scan_out.v $(PART_EQ)/net/$(PART)_placed.v
 	@echo "Reference of $(PART) for the equivalence check"
-	@$(PART_PIN) gatesyn ref --top $(PART) $(foreach lib,$(call part_variable,SLOW_LIB_FILES),--lib $(lib)) \
+	@$(PART_PIN) gatesyn ref --top $(PART) $(addprefix -D ,$(RTL_DEFINES)) $(foreach lib,$(call part_variable,SLOW_LIB_FILES),--lib $(lib)) \
 	  --remove-port scan_out -o $(PART_EQ)/ref/$(PART).v $(abspath $(PART_RTL)) > $(PART_EQ)/ref.log 2>&1 \
 	  || { tail -20 $(PART_EQ)/ref.log ; exit 1 ; }
-	@{ cat tools/eqcheck_$(PART).yaml ; \
+	@{ sed 's/kvc_part/$(PART)/g' tools/eqcheck_kvc_part.yaml ; \
 	  echo "liberty_files: [$(subst $(part_space),$(part_comma)$(part_space),$(strip $(call part_variable,SLOW_LIB_FILES)))]" ; \
 	  echo "threads: $(PART_THREADS)" ; } > $(PART_EQ)/job.yaml
 	@echo "Equivalence of the placed netlist with the RTL"
@@ -169,12 +180,12 @@ part-ci: part-place part-equiv part-check
 define part_report
 	@mkdir -p $(PART_BUILD)/def $(PART_REPORTS)
 	@$(PART_ENV) PART_DB=$(PART_RESULTS)/$(1).odb PART_STAGE=$(1) \
-	  $(PART_LAYPNR) flow/scripts/$(PART)_write_def.tcl > $(PART_BUILD)/def/$(1).log 2>&1 \
+	  $(PART_LAYPNR) flow/scripts/kvc_part_write_def.tcl > $(PART_BUILD)/def/$(1).log 2>&1 \
 	  || { tail -20 $(PART_BUILD)/def/$(1).log ; exit 1 ; }
 	@for mode in func shift ; do \
 	  $(PART_ENV) PART_DEF=$(PART_BUILD)/def/$(1).def PART_STAGE=$(1) PART_MODE=$$mode PART_PARASITICS=$(2) \
-	    PART_MODE_SDC=$(abspath constraints/$(PART))$$(test $$mode = shift && echo _shift).sdc \
-	    $(PART_PIN) openroad -no_init -threads $(PART_THREADS) -exit flow/scripts/$(PART)_stage_report.tcl > $(PART_REPORTS)/$(1)_$$mode.log 2>&1 \
+	    PART_MODE_SDC=$(abspath constraints/kvc_part)$$(test $$mode = shift && echo _shift).sdc \
+	    $(PART_PIN) openroad -no_init -threads $(PART_THREADS) -exit flow/scripts/kvc_part_stage_report.tcl > $(PART_REPORTS)/$(1)_$$mode.log 2>&1 \
 	    || { tail -20 $(PART_REPORTS)/$(1)_$$mode.log ; exit 1 ; } ; \
 	  cat $(PART_REPORTS)/$(1)_$${mode}_timing.txt ; \
 	done
@@ -183,7 +194,7 @@ endef
 # Options of laypnr's tree builder: strong buffers, and skew bounded so that it spends none on timing
 PART_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(call part_variable,PART_CLOCK_BUFFER) -max_skew 20 -clone_clock_gates
 
-$(eval $(call part_key,cts,$(PART_STAMPS)/place.key $(addprefix flow/scripts/$(PART)_,cts.tcl post_cts.tcl port_view.tcl feedthroughs.tcl stage_report.tcl) flow/scripts/cut_resistance.tcl flow/scripts/scan_order.tcl tools/laypnr_repair.tcl,$(PART_CTS_ARGS)))
+$(eval $(call part_key,cts,$(PART_STAMPS)/place.key $(addprefix flow/scripts/kvc_part_,cts.tcl post_cts.tcl port_view.tcl feedthroughs.tcl stage_report.tcl) flow/scripts/cut_resistance.tcl flow/scripts/scan_order.tcl tools/laypnr_repair.tcl,$(PART_CTS_ARGS)))
 
 .PHONY: part-cts
 
@@ -197,12 +208,12 @@ $(PART_STAMPS)/cts.done: $(PART_STAMPS)/cts.key $(PART_STAMPS)/place.done
 
 # Global routing, judged before detailed routing: a route with overflow or with setup far from met
 # stops here. laypnr's hook keeps the feedthroughs' wires on the top layers.
-$(eval $(call part_key,grt,$(PART_STAMPS)/cts.key $(addprefix flow/scripts/$(PART)_,grt.tcl grt_report.tcl) tools/$(PART)_grt_laypnr.tcl,))
+$(eval $(call part_key,grt,$(PART_STAMPS)/cts.key $(addprefix flow/scripts/kvc_part_,grt.tcl grt_report.tcl) tools/kvc_part_grt_laypnr.tcl,))
 
 .PHONY: part-grt
 part-grt: $(PART_STAMPS)/grt.done
 $(PART_STAMPS)/grt.done: $(PART_STAMPS)/grt.key $(PART_STAMPS)/cts.done
-	$(PART_ORFS) PRE_GLOBAL_ROUTE_TCL=$(abspath tools/$(PART)_grt_laypnr.tcl) do-5_1_grt
+	$(PART_ORFS) PRE_GLOBAL_ROUTE_TCL=$(abspath tools/kvc_part_grt_laypnr.tcl) do-5_1_grt
 	@grep -hE 'GRT-90(10|11|38)' $(PART_BUILD)/orfs/logs/asap7/$(PART)/base/5_1_grt.log | tail -3
 	@if grep -E 'GRT-9038' $(PART_BUILD)/orfs/logs/asap7/$(PART)/base/5_1_grt.log | tail -1 | grep -qv ' 0 edges short of tracks' ; then \
 	  echo "part-grt: global routing overflows" ; exit 1 ; fi
@@ -214,7 +225,7 @@ $(PART_STAMPS)/grt.done: $(PART_STAMPS)/grt.key $(PART_STAMPS)/cts.done
 	touch $@
 
 # Detailed routing, with the antenna steps, and fill cells; judged on extracted wires
-$(eval $(call part_key,route,$(PART_STAMPS)/grt.key flow/scripts/$(PART)_route_close.tcl,))
+$(eval $(call part_key,route,$(PART_STAMPS)/grt.key flow/scripts/kvc_part_route_close.tcl,))
 
 .PHONY: part-route
 part-route: $(PART_STAMPS)/route.done
@@ -228,11 +239,11 @@ $(PART_STAMPS)/route.done: $(PART_STAMPS)/route.key $(PART_STAMPS)/grt.done
 # It writes the routed stage that the flow's last steps read.
 PART_ECO_ENV = LAYPNR_REPAIR_TCL=$(abspath tools/laypnr_repair.tcl) PART_ECO_DIR=$(PART_BUILD)/eco PART_DB=$(PART_RESULTS)/5_3_fillcell.odb \
   PART_ECO_DB=$(PART_RESULTS)/5_route.odb PART_ECO_SDC=$(PART_RESULTS)/5_route.sdc \
-  PART_SDC_FILE=$(abspath constraints/$(PART).sdc) PART_PORT_VIEW_TCL=$(abspath flow/scripts/$(PART)_port_view.tcl) \
+  PART_SDC_FILE=$(abspath constraints/kvc_part.sdc) PART_PORT_VIEW_TCL=$(abspath flow/scripts/kvc_part_port_view.tcl) \
   PART_ECO_SETUP_MARGIN=$(call part_variable,PART_ECO_SETUP_MARGIN) PART_ECO_HOLD_MARGIN=$(call part_variable,PART_ECO_HOLD_MARGIN) \
   DETAILED_ROUTE_END_ITERATION=$(call part_variable,DETAILED_ROUTE_END_ITERATION) \
   FILL_CELLS="$(FLOW_FILL_CELLS)" PART_PORT_BUFFER=$(call part_variable,PART_PORT_BUFFER)
-$(eval $(call part_key,eco,$(PART_STAMPS)/route.key flow/scripts/$(PART)_eco.tcl flow/scripts/cut_resistance.tcl,))
+$(eval $(call part_key,eco,$(PART_STAMPS)/route.key flow/scripts/kvc_part_eco.tcl flow/scripts/cut_resistance.tcl,))
 
 .PHONY: part-eco
 part-eco: $(PART_STAMPS)/eco.done
@@ -240,21 +251,21 @@ $(PART_STAMPS)/eco.done: $(PART_STAMPS)/eco.key $(PART_STAMPS)/route.done
 	rm -rf $(PART_BUILD)/eco
 	mkdir -p $(PART_BUILD)/eco
 	@echo "Routed repair of $(PART)"
-	@$(PART_ENV) $(PART_ECO_ENV) $(PART_LAYPNR) flow/scripts/$(PART)_eco.tcl > $(PART_BUILD)/eco/eco.log 2>&1 \
+	@$(PART_ENV) $(PART_ECO_ENV) $(PART_LAYPNR) flow/scripts/kvc_part_eco.tcl > $(PART_BUILD)/eco/eco.log 2>&1 \
 	  || { tail -20 $(PART_BUILD)/eco/eco.log ; exit 1 ; }
 	@grep -hE '^ECO|DRT-0199' $(PART_BUILD)/eco/eco.log | tail -8
 	$(call part_report,5_route,extracted)
 	touch $@
 
 # Final report, layout and GDS; the banks stay empty cells, as the kit has no layout for them
-$(eval $(call part_key,gds,$(PART_STAMPS)/eco.key flow/scripts/$(PART)_gds_pins.py,))
+$(eval $(call part_key,gds,$(PART_STAMPS)/eco.key flow/scripts/kvc_part_gds_pins.py,))
 
 .PHONY: part-gds
 part-gds: $(PART_STAMPS)/gds.done
 $(PART_STAMPS)/gds.done: $(PART_STAMPS)/gds.key $(PART_STAMPS)/eco.done
 	$(PART_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	cp $(PART_RESULTS)/6_final.def $(PART_BUILD)/final.def
-	$(PART_PIN) python3 flow/scripts/$(PART)_gds_pins.py $(PART_RESULTS)/6_final.gds $(PART_BUILD)/final.gds
+	$(PART_PIN) python3 flow/scripts/kvc_part_gds_pins.py $(PART_RESULTS)/6_final.gds $(PART_BUILD)/final.gds
 	cp $(PART_RESULTS)/6_final.v $(PART_BUILD)/final.v
 	touch $@
 
@@ -263,7 +274,7 @@ $(PART_STAMPS)/gds.done: $(PART_STAMPS)/gds.key $(PART_STAMPS)/eco.done
 # leaves out the driving cells, which would count into every arc, and the functional case
 # analysis of scan_en and test_mode, so that the views keep the scan arcs for the top's shift mode.
 PART_VIEWS := $(PART_BUILD)/views
-$(eval $(call part_key,views,$(PART_STAMPS)/gds.key constraints/$(PART).sdc flow/scripts/$(PART)_views.tcl \
+$(eval $(call part_key,views,$(PART_STAMPS)/gds.key constraints/kvc_part.sdc flow/scripts/kvc_part_views.tcl \
   flow/scripts/cut_resistance.tcl,))
 
 .PHONY: part-views
@@ -271,7 +282,7 @@ part-views: $(PART_STAMPS)/views.done
 $(PART_STAMPS)/views.done: $(PART_STAMPS)/views.key $(PART_STAMPS)/gds.done
 	rm -rf $(PART_VIEWS)
 	mkdir -p $(PART_VIEWS)
-	grep -v -e set_driving_cell -e set_case_analysis constraints/$(PART).sdc > $(PART_VIEWS)/$(PART)_views.sdc
+	grep -v -e set_driving_cell -e set_case_analysis constraints/kvc_part.sdc > $(PART_VIEWS)/$(PART)_views.sdc
 	@for corner in slow typical fast ; do \
 	  case $$corner in \
 	    slow) libs="$(call part_variable,SLOW_LIB_FILES)" ;; \
@@ -280,7 +291,7 @@ $(PART_STAMPS)/views.done: $(PART_STAMPS)/views.key $(PART_STAMPS)/gds.done
 	  esac ; \
 	  $(PART_ENV) PART_DB=$(PART_RESULTS)/6_final.odb PART_VIEWS=$(PART_VIEWS) \
 	    PART_VIEW_SDC=$(PART_VIEWS)/$(PART)_views.sdc PART_VIEW_CORNER=$$corner PART_VIEW_LIBS="$$libs" \
-	    $(PART_LAYPNR) flow/scripts/$(PART)_views.tcl > $(PART_VIEWS)/views_$$corner.log 2>&1 \
+	    $(PART_LAYPNR) flow/scripts/kvc_part_views.tcl > $(PART_VIEWS)/views_$$corner.log 2>&1 \
 	    || { tail -20 $(PART_VIEWS)/views_$$corner.log ; exit 1 ; } ; \
 	  grep -h '^Views:' $(PART_VIEWS)/views_$$corner.log ; \
 	done
@@ -302,3 +313,9 @@ part-signoff: $(PART_STAMPS)/gds.done
 
 part-signoff-timing: $(PART_STAMPS)/gds.done
 	signoff run signoff/$(PART).toml --only slack,electrical,clocks --out build/signoff_$(PART)_timing
+
+# The derivative: each n2- target runs the target of the same name in a make of its own with
+# GRADE=n2. The top takes the partition views that it finds when its make starts, so build the
+# partition first (make n2-part-grt, then make n2-top-place).
+n2-%:
+	$(MAKE) --no-print-directory GRADE=n2 $*

@@ -22,8 +22,9 @@ set_design_rules -same_polarity -keep_tap_names
 set_tie_cells -per_port -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}
 set_port_buffer BUFx2_ASAP7_75t_R
 
-# Read the design
-read_rtl -top kvc_part {*}$::env(PART_RTL_FILES)
+# Read the design; the grade's defines select its module
+set defines [concat {*}[lmap name $::env(PART_RTL_DEFINES) { list -define $name }]]
+read_rtl -top $::env(PART_TOP) {*}$defines {*}$::env(PART_RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(PART_SDC)
 
 # Build and report
@@ -32,4 +33,4 @@ report_results
 report_results > $out/results.txt
 report_cell_usage > $out/cell_usage.txt
 report_checks -path_count 20 > $out/checks.txt
-write_netlist $out/kvc_part.v
+write_netlist $out/$::env(PART_TOP).v

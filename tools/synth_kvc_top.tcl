@@ -22,8 +22,15 @@ set_design_rules -same_polarity -keep_tap_names
 set_tie_cells -per_port -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}
 set_port_buffer BUFx2_ASAP7_75t_R
 
-# Read the design with the partition as a black box
-read_rtl -top kvc_top -blackbox kvc_part {*}$::env(TOP_RTL_FILES)
+# Read the design with the partition as a black box. A grade other than the released one gives
+# its top, its partition and the defines that select them.
+set top [expr {[info exists ::env(TOP_DESIGN)] ? $::env(TOP_DESIGN) : "kvc_top"}]
+set partition [expr {[info exists ::env(TOP_PARTITION)] ? $::env(TOP_PARTITION) : "kvc_part"}]
+set defines {}
+if {[info exists ::env(TOP_RTL_DEFINES)]} {
+  set defines [concat {*}[lmap name $::env(TOP_RTL_DEFINES) { list -define $name }]]
+}
+read_rtl -top $top -blackbox $partition {*}$defines {*}$::env(TOP_RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(TOP_SDC)
 
 # Build and report

@@ -1,8 +1,9 @@
 # Top level flow
 
-TOP           := kvc_top
+TOP           := kvc_top$(PART_SUFFIX)
 TOP_BUILD     ?= $(abspath build/$(TOP))
 TOP_CONFIG    := $(abspath flow/$(TOP)/config.mk)
+TOP_CONFIGS   := $(sort $(abspath flow/kvc_top/config.mk) $(TOP_CONFIG))
 TOP_THREADS   ?= 4
 TOP_CPUS      ?= 3-6
 TOP_PIN       := taskset -c $(TOP_CPUS)
@@ -20,14 +21,14 @@ TOP_OPENROAD   = QT_QPA_PLATFORM=offscreen $(TOP_PIN) openroad -threads $(TOP_TH
 # Partition views. The routed views and GDS replace the placed views as soon as all of them are
 # there; until then the views are written from the placed database. Either source is copied first,
 # so that a new run of the partition can't pull it away midway.
-TOP_PART_DB      ?= $(abspath build/kvc_part/orfs/results/asap7/kvc_part/base/3_5_place_dp.odb)
-TOP_ROUTED_VIEWS ?= $(abspath build/kvc_part/views)
-TOP_ROUTED_GDS   ?= $(abspath build/kvc_part/final.gds)
-TOP_ROUTED_FILES := $(addprefix $(TOP_ROUTED_VIEWS)/kvc_part,.lef _slow.lib _typical.lib _fast.lib _fast.mean) $(TOP_ROUTED_GDS)
+TOP_PART_DB      ?= $(abspath build/$(PART)/orfs/results/asap7/$(PART)/base/3_5_place_dp.odb)
+TOP_ROUTED_VIEWS ?= $(abspath build/$(PART)/views)
+TOP_ROUTED_GDS   ?= $(abspath build/$(PART)/final.gds)
+TOP_ROUTED_FILES := $(addprefix $(TOP_ROUTED_VIEWS)/$(PART),.lef _slow.lib _typical.lib _fast.lib _fast.mean) $(TOP_ROUTED_GDS)
 TOP_VIEW_SOURCE  := $(if $(filter-out $(wildcard $(TOP_ROUTED_FILES)),$(TOP_ROUTED_FILES)),$(if $(wildcard $(TOP_PART_DB)),placed,kept),routed)
 TOP_VIEW_INPUTS  := flow/scripts/top_lef_outline.tcl $(if $(filter routed,$(TOP_VIEW_SOURCE)),$(TOP_ROUTED_FILES),\
                     $(if $(filter placed,$(TOP_VIEW_SOURCE)),$(TOP_PART_DB) constraints/kvc_part.sdc flow/scripts/top_part_views.tcl))
-TOP_VIEW_FILES   := $(addprefix $(TOP_VIEWS)/kvc_part,.lef _slow.lib _typical.lib _fast.lib)
+TOP_VIEW_FILES   := $(addprefix $(TOP_VIEWS)/$(PART),.lef _slow.lib _typical.lib _fast.lib)
 
 # laypnr's tree builder spends skew on timing unless the skew is bounded.
 TOP_CTS_ARGS := -sink_clustering_enable -repair_clock_nets -max_skew 20
@@ -40,8 +41,8 @@ TOP_FLOW_DONT_USE  := *x1p*_ASAP7* $(FLOW_WEAK_CELLS) ICG* DFFHQx4* DFFLQ* DFFAS
 TOP_ORFS = $(TOP_PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_THREADS) \
   OPENROAD_EXE=$(shell command -v laypnr) SYNTH_NETLIST_FILES=$(TOP_BUILD)/synth.v \
-  DONT_USE_CELLS="$(TOP_FLOW_DONT_USE)" FILL_CELLS="$(FLOW_FILL_CELLS)" TOP_VIEWS=$(TOP_VIEWS) PRE_GLOBAL_PLACE_SKIP_IO_TCL=$(abspath tools/$(TOP)_laypnr.tcl) \
-  PRE_GLOBAL_ROUTE_TCL=$(abspath tools/$(TOP)_grt_laypnr.tcl) LAYPNR_REPAIR_TCL=$(abspath tools/laypnr_repair.tcl)
+  DONT_USE_CELLS="$(TOP_FLOW_DONT_USE)" FILL_CELLS="$(FLOW_FILL_CELLS)" TOP_VIEWS=$(TOP_VIEWS) PRE_GLOBAL_PLACE_SKIP_IO_TCL=$(abspath tools/kvc_top_laypnr.tcl) \
+  PRE_GLOBAL_ROUTE_TCL=$(abspath tools/kvc_top_grt_laypnr.tcl) LAYPNR_REPAIR_TCL=$(abspath tools/laypnr_repair.tcl)
 top_variable = $(shell MAKEFLAGS= $(MAKE) -s --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) print-$(1) | sed 's/^$(1): //')
 
@@ -53,8 +54,8 @@ TOP_SRAM_LEFS  = $(foreach sram,$(TOP_SRAMS),$(TOP_PLATFORM)/lef/$(sram).lef)
 TOP_CELL_LEFS  = $(foreach vt,R L SL,$(TOP_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 TOP_TECH_LEF   = $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef
 
-top_view = PLATFORM_DIR=$(TOP_PLATFORM) TOP_PART_DB=$(TOP_VIEWS)/kvc_part_placed.odb TOP_VIEW_SDC=$(TOP_VIEWS)/kvc_part_views.sdc \
-  TOP_VIEW_CORNER=$(1) TOP_VIEW_LIB=$(TOP_VIEWS)/kvc_part_$(1).lib \
+top_view = PLATFORM_DIR=$(TOP_PLATFORM) TOP_PART_DB=$(TOP_VIEWS)/$(PART)_placed.odb TOP_VIEW_SDC=$(TOP_VIEWS)/$(PART)_views.sdc \
+  TOP_VIEW_CORNER=$(1) TOP_VIEW_LIB=$(TOP_VIEWS)/$(PART)_$(1).lib \
   TOP_VIEW_LIBS="$(2) $(TOP_PLATFORM)/lib/NLDM/fakeram_256x128.lib"
 
 # Keys: a stage runs again when the hash of its inputs' content changes, not their dates or paths. Each key
@@ -70,20 +71,20 @@ TOP_FLOORPLAN_HOOKS := $(addprefix flow/scripts/,top_die.tcl top_macros.tcl top_
   top_tapcell.tcl top_pdn.tcl top_bumps.tcl top_fastroute.tcl)
 
 $(eval $(call top_key,views,$(TOP_VIEW_INPUTS),$(TOP_VIEW_SOURCE)))
-$(eval $(call top_key,synth,$(TOP_VIEW_FILES) $(TOP_RTL) constraints/$(TOP).sdc tools/synth_$(TOP).tcl,$(TOP_SYNTH_DONT_USE)))
-$(eval $(call top_key,floorplan,$(TOP_STAMPS)/synth.key $(TOP_CONFIG) $(TOP_FLOORPLAN_HOOKS),$(TOP_FLOW_DONT_USE) $(FLOW_FILL_CELLS)))
+$(eval $(call top_key,synth,$(TOP_VIEW_FILES) $(TOP_RTL) constraints/kvc_top.sdc tools/synth_kvc_top.tcl,$(strip $(TOP_SYNTH_DONT_USE) $(RTL_DEFINES))))
+$(eval $(call top_key,floorplan,$(TOP_STAMPS)/synth.key $(TOP_CONFIGS) $(TOP_FLOORPLAN_HOOKS),$(TOP_FLOW_DONT_USE) $(FLOW_FILL_CELLS)))
 $(eval $(call top_key,place,$(TOP_STAMPS)/floorplan.key flow/scripts/top_reset_place.tcl flow/scripts/spare_cells.tcl \
   flow/scripts/top_scan_stitch.tcl \
-  tools/$(TOP)_laypnr.tcl,))
+  tools/kvc_top_laypnr.tcl,))
 $(eval $(call top_key,cts,$(TOP_STAMPS)/place.key flow/scripts/top_cts_trunk.tcl flow/scripts/top_cts_balance.tcl \
   flow/scripts/top_summary.tcl flow/scripts/scan_order.tcl flow/scripts/top_notify_hold.tcl tools/laypnr_repair.tcl \
-  constraints/$(TOP).sdc constraints/kvc_part.sdc,$(TOP_CTS_ARGS)))
-$(eval $(call top_key,grt,$(TOP_STAMPS)/cts.key flow/scripts/top_grt_report.tcl tools/$(TOP)_grt_laypnr.tcl,))
+  constraints/kvc_top.sdc constraints/kvc_part.sdc,$(TOP_CTS_ARGS)))
+$(eval $(call top_key,grt,$(TOP_STAMPS)/cts.key flow/scripts/top_grt_report.tcl tools/kvc_top_grt_laypnr.tcl,))
 $(eval $(call top_key,route,$(TOP_STAMPS)/grt.key flow/scripts/top_route_check.tcl,))
 $(eval $(call top_key,eco,$(TOP_STAMPS)/route.key flow/scripts/top_eco.tcl flow/scripts/top_notify_hold.tcl \
   flow/scripts/cut_resistance.tcl,))
-$(eval $(call top_key,final,$(TOP_STAMPS)/eco.key flow/scripts/top_final.tcl flow/scripts/top_routed_report.tcl constraints/$(TOP)_shift.sdc,))
-$(eval $(call top_key,gds,$(TOP_STAMPS)/final.key $(TOP_VIEWS)/kvc_part.gds flow/scripts/top_gds_merge.py,))
+$(eval $(call top_key,final,$(TOP_STAMPS)/eco.key flow/scripts/top_final.tcl flow/scripts/top_routed_report.tcl constraints/kvc_top_shift.sdc,))
+$(eval $(call top_key,gds,$(TOP_STAMPS)/final.key $(TOP_VIEWS)/$(PART).gds flow/scripts/top_gds_merge.py,))
 $(eval $(call top_key,routed_picture,$(TOP_STAMPS)/final.key flow/scripts/top_picture.tcl,))
 
 .PHONY: top-views top-synth top-floorplan top-place top-report top-picture top-early top-cts top-grt \
@@ -93,24 +94,24 @@ $(eval $(call top_key,routed_picture,$(TOP_STAMPS)/final.key flow/scripts/top_pi
 # driving cells, which would count into every arc. The top takes the abstract with its obstructions
 # cut back to the block's outline.
 top-views: $(TOP_STAMPS)/views.done
-$(TOP_VIEW_FILES) $(TOP_VIEWS)/kvc_part.gds: $(TOP_STAMPS)/views.done ;
+$(TOP_VIEW_FILES) $(TOP_VIEWS)/$(PART).gds: $(TOP_STAMPS)/views.done ;
 $(TOP_STAMPS)/views.done: $(TOP_STAMPS)/views.key
 ifeq ($(TOP_VIEW_SOURCE),kept)
 	@echo "top-views: $(TOP_PART_DB) is missing, the views stay as they are"
-	test -f $(TOP_VIEWS)/kvc_part.lef
+	test -f $(TOP_VIEWS)/$(PART).lef
 else
 	rm -rf $(TOP_VIEWS)
 	mkdir -p $(TOP_VIEWS)
 ifeq ($(TOP_VIEW_SOURCE),routed)
 	@echo "top-views: routed partition views from $(TOP_ROUTED_VIEWS) and $(TOP_ROUTED_GDS)"
 	cp $(filter-out $(TOP_ROUTED_GDS),$(TOP_ROUTED_FILES)) $(TOP_VIEWS)/
-	cp $(TOP_ROUTED_GDS) $(TOP_VIEWS)/kvc_part.gds
-	mv $(TOP_VIEWS)/kvc_part.lef $(TOP_VIEWS)/kvc_part_abstract.lef
+	cp $(TOP_ROUTED_GDS) $(TOP_VIEWS)/$(PART).gds
+	mv $(TOP_VIEWS)/$(PART).lef $(TOP_VIEWS)/$(PART)_abstract.lef
 else
 	@echo "top-views: placed partition views from $(TOP_PART_DB)"
-	cp $(TOP_PART_DB) $(TOP_VIEWS)/kvc_part_placed.odb
-	grep -v set_driving_cell constraints/kvc_part.sdc > $(TOP_VIEWS)/kvc_part_views.sdc
-	$(call top_view,slow,$(TOP_SLOW_CELLS)) TOP_VIEW_LEF=$(TOP_VIEWS)/kvc_part_abstract.lef \
+	cp $(TOP_PART_DB) $(TOP_VIEWS)/$(PART)_placed.odb
+	grep -v set_driving_cell constraints/kvc_part.sdc > $(TOP_VIEWS)/$(PART)_views.sdc
+	$(call top_view,slow,$(TOP_SLOW_CELLS)) TOP_VIEW_LEF=$(TOP_VIEWS)/$(PART)_abstract.lef \
 	  $(TOP_LAYPNR) flow/scripts/top_part_views.tcl > $(TOP_VIEWS)/views_slow.log 2>&1 \
 	  || { tail -20 $(TOP_VIEWS)/views_slow.log ; exit 1 ; }
 	$(call top_view,typical,$(TOP_TYPICAL_CELLS)) \
@@ -121,7 +122,7 @@ else
 	  || { tail -20 $(TOP_VIEWS)/views_fast.log ; exit 1 ; }
 	grep -h '^Views:' $(TOP_VIEWS)/views_*.log
 endif
-	tclsh flow/scripts/top_lef_outline.tcl $(TOP_VIEWS)/kvc_part_abstract.lef $(TOP_VIEWS)/kvc_part.lef
+	tclsh flow/scripts/top_lef_outline.tcl $(TOP_VIEWS)/$(PART)_abstract.lef $(TOP_VIEWS)/$(PART).lef
 	echo $(TOP_VIEW_SOURCE) > $(TOP_VIEWS)/source.txt
 endif
 	touch $@
@@ -133,11 +134,12 @@ $(TOP_STAMPS)/synth.done: $(TOP_STAMPS)/synth.key
 	mkdir -p $(TOP_BUILD)/synth
 	TOP_SYNTH_DIR=$(TOP_BUILD)/synth TOP_NETLIST=$(TOP_BUILD)/synth.v TOP_THREADS=$(TOP_THREADS) \
 	TOP_SYNTH_DONT_USE="$(TOP_SYNTH_DONT_USE)" \
-	TOP_SLOW_LIBS="$(TOP_SLOW_CELLS) $(TOP_SRAM_LIBS) $(TOP_VIEWS)/kvc_part_slow.lib" \
+	TOP_SLOW_LIBS="$(TOP_SLOW_CELLS) $(TOP_SRAM_LIBS) $(TOP_VIEWS)/$(PART)_slow.lib" \
 	TECH_LEF=$(TOP_TECH_LEF) PLATFORM_DIR=$(TOP_PLATFORM) \
-	TOP_LEFS="$(TOP_CELL_LEFS) $(TOP_SRAM_LEFS) $(TOP_VIEWS)/kvc_part.lef" \
-	TOP_RTL_FILES="$(abspath $(TOP_RTL))" TOP_SDC=$(abspath constraints/$(TOP).sdc) \
-	  $(TOP_PIN) gatesyn tools/synth_$(TOP).tcl > $(TOP_BUILD)/synth/synth.log 2>&1 \
+	TOP_LEFS="$(TOP_CELL_LEFS) $(TOP_SRAM_LEFS) $(TOP_VIEWS)/$(PART).lef" \
+	TOP_DESIGN=$(TOP) TOP_PARTITION=$(PART) TOP_RTL_DEFINES="$(RTL_DEFINES)" \
+	TOP_RTL_FILES="$(abspath $(TOP_RTL))" TOP_SDC=$(abspath constraints/kvc_top.sdc) \
+	  $(TOP_PIN) gatesyn tools/synth_kvc_top.tcl > $(TOP_BUILD)/synth/synth.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/synth/synth.log ; exit 1 ; }
 	grep -E '^(cells|registers|area|worst slack|total negative)' $(TOP_BUILD)/synth/synth.log
 	touch $@
@@ -206,7 +208,7 @@ $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.key $(TOP_STAMPS)/eco.done
 	cp $(TOP_ECO)/6_final.def $(TOP_BUILD)/final.def
 	cp $(TOP_ECO)/6_final.v $(TOP_BUILD)/final.v
 	@for mode in func shift ; do \
-	  sdc=$(abspath constraints/$(TOP)).sdc ; test $$mode = func || sdc=$(abspath constraints/$(TOP))_$$mode.sdc ; \
+	  sdc=$(abspath constraints/kvc_top).sdc ; test $$mode = func || sdc=$(abspath constraints/kvc_top)_$$mode.sdc ; \
 	  $(TOP_ORFS) FLOW_VARIANT=eco TOP_REPORT_MODE=$$mode TOP_REPORT_SDC=$$sdc TOP_REPORT_DIR=$(TOP_BUILD)/report \
 	    RUN_SCRIPT=$(abspath flow/scripts/top_routed_report.tcl) RUN_LOG_NAME_STEM=6_routed_$$mode run > /dev/null 2>&1 \
 	    || { tail -30 $(TOP_WORK)/logs/asap7/$(TOP)/eco/6_routed_$$mode.log ; exit 1 ; } ; \
@@ -217,13 +219,13 @@ $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.key $(TOP_STAMPS)/eco.done
 # GDS: the flow's KLayout merge of the top with an empty partition cell, then the partition's own
 # GDS placed in it and the top's pin shapes (the flow's datatype 251) drawn on the metal datatype 0,
 # which the layout deck reads, where no metal covers them yet
-TOP_PART_GDS   = $(TOP_VIEWS)/kvc_part.gds
+TOP_PART_GDS   = $(TOP_VIEWS)/$(PART).gds
 TOP_GDS_METALS = 19,20,30,40,50,60,70,80,90
 top-gds: $(TOP_STAMPS)/gds.done
 $(TOP_STAMPS)/gds.done: $(TOP_STAMPS)/gds.key $(TOP_STAMPS)/final.done
-	$(TOP_ORFS) FLOW_VARIANT=eco GDS_ALLOW_EMPTY='fakeram.*|kvc_part' do-gds
+	$(TOP_ORFS) FLOW_VARIANT=eco GDS_ALLOW_EMPTY='fakeram.*|$(PART)' do-gds
 	$(TOP_PIN) klayout -b -r flow/scripts/top_gds_merge.py -rd top=$(TOP_ECO)/6_final.gds -rd block=$(TOP_PART_GDS) \
-	  -rd block_cell=kvc_part -rd output=$(TOP_BUILD)/final.gds -rd metals=$(TOP_GDS_METALS) \
+	  -rd block_cell=$(PART) -rd output=$(TOP_BUILD)/final.gds -rd metals=$(TOP_GDS_METALS) \
 	  -rd pin_datatype=251 -rd drawing_datatype=0
 	rm -f $(TOP_BUILD)/final.gds.block.gds
 	touch $@
@@ -233,7 +235,7 @@ $(TOP_STAMPS)/gds.done: $(TOP_STAMPS)/gds.key $(TOP_STAMPS)/final.done
 top-routed-picture: $(PICTURES)/$(TOP)_routed.png
 $(PICTURES)/$(TOP)_routed.png: $(TOP_STAMPS)/routed_picture.key $(TOP_STAMPS)/final.done
 	TOP_PICTURE=$(TOP_BUILD)/routed_full.png TOP_PICTURE_DEF=$(TOP_BUILD)/final.def \
-	TOP_PICTURE_TECH_LEF=$(TOP_TECH_LEF) TOP_PICTURE_LEFS="$(TOP_CELL_LEFS) $(TOP_SRAM_LEFS) $(TOP_VIEWS)/kvc_part.lef" \
+	TOP_PICTURE_TECH_LEF=$(TOP_TECH_LEF) TOP_PICTURE_LEFS="$(TOP_CELL_LEFS) $(TOP_SRAM_LEFS) $(TOP_VIEWS)/$(PART).lef" \
 	  $(TOP_OPENROAD) flow/scripts/top_picture.tcl > $(TOP_BUILD)/routed_picture.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/routed_picture.log ; exit 1 ; }
 	mkdir -p $(PICTURES)
@@ -244,8 +246,8 @@ $(PICTURES)/$(TOP)_routed.png: $(TOP_STAMPS)/routed_picture.key $(TOP_STAMPS)/fi
 top-report: $(TOP_BUILD)/placed.def
 $(TOP_BUILD)/placed.def: $(TOP_STAMPS)/place.done flow/scripts/top_report.tcl
 	PLATFORM_DIR=$(TOP_PLATFORM) TOP_REPORT_DB=$(TOP_RESULTS)/3_6_place_repair_timing.odb \
-	TOP_REPORT_SDC=$(abspath constraints/$(TOP).sdc) TOP_REPORT_DEF=$@ \
-	TOP_REPORT_LIBS="$(TOP_SLOW_CELLS) $(TOP_SRAM_LIBS) $(TOP_VIEWS)/kvc_part_slow.lib" \
+	TOP_REPORT_SDC=$(abspath constraints/kvc_top.sdc) TOP_REPORT_DEF=$@ \
+	TOP_REPORT_LIBS="$(TOP_SLOW_CELLS) $(TOP_SRAM_LIBS) $(TOP_VIEWS)/$(PART)_slow.lib" \
 	  $(TOP_LAYPNR) flow/scripts/top_report.tcl > $(TOP_BUILD)/placed_report.txt 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/placed_report.txt ; exit 1 ; }
 	grep -E '^(Report:|tns|wns|worst slack)' $(TOP_BUILD)/placed_report.txt
@@ -254,7 +256,7 @@ $(TOP_BUILD)/placed.def: $(TOP_STAMPS)/place.done flow/scripts/top_report.tcl
 top-picture: $(PICTURES)/$(TOP)_placed.png
 $(PICTURES)/$(TOP)_placed.png: $(TOP_BUILD)/placed.def flow/scripts/top_picture.tcl
 	TOP_PICTURE=$(TOP_BUILD)/placed_full.png TOP_PICTURE_DEF=$< \
-	TOP_PICTURE_TECH_LEF=$(TOP_TECH_LEF) TOP_PICTURE_LEFS="$(TOP_CELL_LEFS) $(TOP_SRAM_LEFS) $(TOP_VIEWS)/kvc_part.lef" \
+	TOP_PICTURE_TECH_LEF=$(TOP_TECH_LEF) TOP_PICTURE_LEFS="$(TOP_CELL_LEFS) $(TOP_SRAM_LEFS) $(TOP_VIEWS)/$(PART).lef" \
 	  $(TOP_OPENROAD) flow/scripts/top_picture.tcl > $(TOP_BUILD)/picture.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/picture.log ; exit 1 ; }
 	mkdir -p $(PICTURES)
@@ -262,7 +264,7 @@ $(PICTURES)/$(TOP)_placed.png: $(TOP_BUILD)/placed.def flow/scripts/top_picture.
 
 # Early sign-off on the placed DEF
 top-early: $(TOP_BUILD)/placed.def
-	signoff run signoff/$(TOP).toml --early $< --out build/signoff_early_top
+	signoff run signoff/$(TOP).toml --early $< --out build/signoff_early_top$(PART_SUFFIX)
 
 # The sign-off configuration's supply sources against the bumps of the power plan
 top-bumps-check: $(TOP_STAMPS)/floorplan.done
@@ -278,11 +280,11 @@ top-signoff: $(TOP_STAMPS)/gds.done
 # case analysis, as the partition's do; they stay in the work folder, outside the hand-off.
 TOP_HANDOFF      := $(TOP_BUILD)/handoff
 TOP_HANDOFF_WORK := $(TOP_BUILD)/handoff_work
-TOP_HANDOFF_PART ?= $(abspath build/kvc_part)
-TOP_HANDOFF_SDCS := $(abspath constraints/$(TOP).sdc constraints/$(TOP)_shift.sdc)
+TOP_HANDOFF_PART ?= $(abspath build/$(PART))
+TOP_HANDOFF_SDCS := $(abspath constraints/kvc_top.sdc constraints/kvc_top_shift.sdc)
 $(eval $(call top_key,handoff,$(TOP_STAMPS)/gds.key flow/scripts/top_handoff.tcl flow/scripts/cut_resistance.tcl \
-  constraints/$(TOP).sdc constraints/$(TOP)_shift.sdc,))
-TOP_HANDOFF_SLOW_LIBS = $(TOP_SLOW_CELLS) $(TOP_SRAM_LIBS) $(TOP_VIEWS)/kvc_part_slow.lib
+  constraints/kvc_top.sdc constraints/kvc_top_shift.sdc,))
+TOP_HANDOFF_SLOW_LIBS = $(TOP_SLOW_CELLS) $(TOP_SRAM_LIBS) $(TOP_VIEWS)/$(PART)_slow.lib
 top_handoff_session = PLATFORM_DIR=$(TOP_PLATFORM) TOP_HANDOFF_DB=$(TOP_ECO)/6_final.odb TOP_HANDOFF_DIR=$(TOP_HANDOFF) \
   TOP_HANDOFF_CORNER=$(1) TOP_HANDOFF_LIBS=$(2) TOP_HANDOFF_SPEF=$(3)
 .PHONY: top-handoff
@@ -290,32 +292,32 @@ top-handoff: $(TOP_STAMPS)/handoff.done
 $(TOP_STAMPS)/handoff.done: $(TOP_STAMPS)/handoff.key $(TOP_STAMPS)/gds.done
 	rm -rf $(TOP_HANDOFF) $(TOP_HANDOFF_WORK)
 	mkdir -p $(TOP_HANDOFF) $(TOP_HANDOFF_WORK)
-	grep -v -e set_driving_cell -e set_case_analysis constraints/$(TOP).sdc > $(TOP_HANDOFF_WORK)/kvc_top_views.sdc
+	grep -v -e set_driving_cell -e set_case_analysis constraints/kvc_top.sdc > $(TOP_HANDOFF_WORK)/$(TOP)_views.sdc
 	@for corner in slow typical fast ; do \
 	  case $$corner in \
 	    slow) libs="$(TOP_HANDOFF_SLOW_LIBS)" ;; \
-	    typical) libs="$(TOP_TYPICAL_CELLS) $(TOP_SRAM_LIBS) $(TOP_VIEWS)/kvc_part_typical.lib" ;; \
-	    fast) libs="$(TOP_FAST_CELLS) $(TOP_SRAM_LIBS) $(TOP_VIEWS)/kvc_part_fast.lib" ;; \
+	    typical) libs="$(TOP_TYPICAL_CELLS) $(TOP_SRAM_LIBS) $(TOP_VIEWS)/$(PART)_typical.lib" ;; \
+	    fast) libs="$(TOP_FAST_CELLS) $(TOP_SRAM_LIBS) $(TOP_VIEWS)/$(PART)_fast.lib" ;; \
 	  esac ; \
 	  echo "top-handoff: $$corner corner" ; \
-	  $(call top_handoff_session,$$corner,"$$libs",$(TOP_HANDOFF)/kvc_top_$$corner.spef) \
-	    TOP_HANDOFF_SDC=$(TOP_HANDOFF_WORK)/kvc_top_views.sdc \
+	  $(call top_handoff_session,$$corner,"$$libs",$(TOP_HANDOFF)/$(TOP)_$$corner.spef) \
+	    TOP_HANDOFF_SDC=$(TOP_HANDOFF_WORK)/$(TOP)_views.sdc \
 	    $(TOP_LAYPNR) flow/scripts/top_handoff.tcl > $(TOP_HANDOFF_WORK)/views_$$corner.log 2>&1 \
 	    || { tail -20 $(TOP_HANDOFF_WORK)/views_$$corner.log ; exit 1 ; } ; \
 	  grep -h '^Hand-off:' $(TOP_HANDOFF_WORK)/views_$$corner.log ; \
 	done
 	@for sdc in $(TOP_HANDOFF_SDCS) ; do \
 	  echo "top-handoff: constraints of $$(basename $$sdc)" ; \
-	  $(call top_handoff_session,slow,"$(TOP_HANDOFF_SLOW_LIBS)",$(TOP_HANDOFF_WORK)/kvc_top_slow.spef) \
+	  $(call top_handoff_session,slow,"$(TOP_HANDOFF_SLOW_LIBS)",$(TOP_HANDOFF_WORK)/$(TOP)_slow.spef) \
 	    TOP_HANDOFF_MODE_SDC=$$sdc \
 	    $(TOP_LAYPNR) flow/scripts/top_handoff.tcl > $(TOP_HANDOFF_WORK)/$$(basename $$sdc .sdc).log 2>&1 \
 	    || { tail -20 $(TOP_HANDOFF_WORK)/$$(basename $$sdc .sdc).log ; exit 1 ; } ; \
 	  grep -h '^Hand-off:' $(TOP_HANDOFF_WORK)/$$(basename $$sdc .sdc).log ; \
 	done
-	cp $(TOP_BUILD)/final.gds $(TOP_HANDOFF)/kvc_top.gds
-	cp $(TOP_HANDOFF_PART)/final.v $(TOP_HANDOFF)/kvc_part.v
+	cp $(TOP_BUILD)/final.gds $(TOP_HANDOFF)/$(TOP).gds
+	cp $(TOP_HANDOFF_PART)/final.v $(TOP_HANDOFF)/$(PART).v
 	for corner in slow typical fast ; do \
-	  cp $(TOP_HANDOFF_PART)/views/kvc_part_$$corner.spef $(TOP_HANDOFF)/ || exit 1 ; \
+	  cp $(TOP_HANDOFF_PART)/views/$(PART)_$$corner.spef $(TOP_HANDOFF)/ || exit 1 ; \
 	done
 	@for sdc in $(notdir $(TOP_HANDOFF_SDCS)) ; do \
 	  test -s $(TOP_HANDOFF)/$$sdc || { echo "top-handoff: no $$sdc" ; exit 1 ; } ; \
@@ -355,9 +357,9 @@ top-handoff-readback-bad: $(TOP_STAMPS)/handoff.done
 	rm -rf $(TOP_READBACK_BAD)
 	mkdir -p $(TOP_READBACK_BAD)
 	ln -s $(TOP_HANDOFF)/* $(TOP_READBACK_BAD)/
-	rm $(TOP_READBACK_BAD)/kvc_top.lef $(TOP_READBACK_BAD)/kvc_top_slow.lib
-	cp $(TOP_VIEWS)/kvc_part.lef $(TOP_READBACK_BAD)/kvc_top.lef
-	head -c 1000000 $(TOP_HANDOFF)/kvc_top_slow.lib > $(TOP_READBACK_BAD)/kvc_top_slow.lib
+	rm $(TOP_READBACK_BAD)/$(TOP).lef $(TOP_READBACK_BAD)/$(TOP)_slow.lib
+	cp $(TOP_VIEWS)/$(PART).lef $(TOP_READBACK_BAD)/$(TOP).lef
+	head -c 1000000 $(TOP_HANDOFF)/$(TOP)_slow.lib > $(TOP_READBACK_BAD)/$(TOP)_slow.lib
 	@$(TOP_READBACK_ENV) READBACK_DIR=$(TOP_READBACK_BAD) READBACK_OUT=$(TOP_READBACK)_bad \
 	  bash scripts/handoff_readback.sh ; \
 	  status=$$? ; test $$status -ne 0 && echo "top-handoff-readback-bad: the bad views fail, as they must"
