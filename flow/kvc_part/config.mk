@@ -48,12 +48,11 @@ export PART_M5_STRAP_OFFSET = 2.7
 # Placement, then scan chains stitched by location; the make include adds its own settings
 # ahead of global placement and resizing
 # Spare cell clusters, fixed after the first placement and ahead of global placement, so that
-# every free row lies within the radius of one (the plan's section Spare cells)
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(HOOKS)/spare_cells.tcl
+# every free row lies within the radius of one (the plan's section Spare cells). The hook keeps
+# their anchors out of the band between the bank rows, less this margin (um) along each row.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(HOOKS)/kvc_part_spares.tcl
 export SPARE_RADIUS      = 30
-# No anchor in the band between the bank rows, whose rotators, collector and coefficient banks
-# are the partition's densest logic; anchors at the band's edges cover it
-export SPARE_KEEPOUT     = 0 85 118.476 125.6
+export SPARE_BAND_MARGIN = $(MACRO_ROWS_HALO_Y)
 export SPARE_STEP        = 4
 export SPARE_CLOCK       = clk
 export SPARE_SCAN_ENABLE = scan_en

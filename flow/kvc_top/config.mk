@@ -7,18 +7,19 @@ export PLATFORM        = asap7
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
 HOOKS        := $(PROJECT_ROOT)/flow/scripts
 export TOP_HOOKS = $(HOOKS)
-TOP_VIEWS    ?= $(PROJECT_ROOT)/build/kvc_top/views
+TOP_VIEWS    ?= $(PROJECT_ROOT)/build/$(DESIGN_NICKNAME)/views
 TOP_SRAMS     = fakeram_256x64 fakeram7_64x256 fakeram7_256x256
 
 # Libraries and corners; the partition comes as an abstract and a timing view per corner
+export TOP_PARTITION   = kvc_part
 export ASAP7_USE_VT    = RVT LVT SLVT
 export CORNER          = WC
 export CORNERS         = slow fast
-export ADDITIONAL_LEFS = $(foreach sram,$(TOP_SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef) $(TOP_VIEWS)/kvc_part.lef
+export ADDITIONAL_LEFS = $(foreach sram,$(TOP_SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef) $(TOP_VIEWS)/$(TOP_PARTITION).lef
 export SRAM_LIBS       = $(foreach sram,$(TOP_SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib)
-export ADDITIONAL_LIBS = $(SRAM_LIBS) $(TOP_VIEWS)/kvc_part_slow.lib
-export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TOP_VIEWS)/kvc_part_slow.lib
-export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TOP_VIEWS)/kvc_part_fast.lib
+export ADDITIONAL_LIBS = $(SRAM_LIBS) $(TOP_VIEWS)/$(TOP_PARTITION)_slow.lib
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TOP_VIEWS)/$(TOP_PARTITION)_slow.lib
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TOP_VIEWS)/$(TOP_PARTITION)_fast.lib
 
 # Synthesis is run outside the flow; the netlist arrives as SYNTH_NETLIST_FILES.
 export SDC_FILE        = $(PROJECT_ROOT)/constraints/kvc_top.sdc
@@ -68,15 +69,14 @@ export TOP_BUMP_PITCH     = 32.4
 export TOP_BUMP_PAD       = 16
 export TOP_BUMP_POINTS    = 4
 export TOP_BUMP_VOLTAGE   = 0.7
-export TOP_BUMP_DIR       = $(PROJECT_ROOT)/build/kvc_top/bumps
+export TOP_BUMP_DIR       = $(PROJECT_ROOT)/build/$(DESIGN_NICKNAME)/bumps
 
 # Placement with the reset synchronizers fixed under their pins and the spare cell clusters fixed
 # in the west and east regions and along the north strip, the areas that hold top logic (the
-# plan's section Spare cells), then the top's four scan chains stitched by location. The density
-# is kept low because the east region's logic between the SRAM columns left a few edges of global
-# routing overflowing at 0.55.
+# plan's section Spare cells), then the top's four scan chains stitched by location. The hook
+# takes the regions from the partitions' row. The density is kept low because the east region's
+# logic between the SRAM columns left a few edges of global routing overflowing at 0.55.
 export PRE_GLOBAL_PLACE_TCL   = $(HOOKS)/top_reset_place.tcl
-export SPARE_REGIONS     = 0 0 53.04 231.12  562.908 0 692.928 231.12  53.04 220.968 562.908 231.12
 export SPARE_RADIUS      = 40
 export SPARE_STEP        = 4
 export SPARE_CLOCK       = clk

@@ -5,10 +5,11 @@ foreach library $::env(PART_VIEW_LIBS) {
   read_liberty $library
 }
 read_db $::env(PART_DB)
+set part [[ord::get_db_block] getName]
 source [file join [file dirname [info script]] cut_resistance.tcl]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-set spef $::env(PART_VIEWS)/kvc_part_$::env(PART_VIEW_CORNER).spef
+set spef $::env(PART_VIEWS)/${part}_$::env(PART_VIEW_CORNER).spef
 write_spef $spef
 read_spef $spef
 
@@ -21,8 +22,8 @@ set_clock_latency -source 0 [all_clocks]
 
 # Write the timing view of this corner
 set corner $::env(PART_VIEW_CORNER)
-set view $::env(PART_VIEWS)/kvc_part_$corner.lib
-write_timing_model -library_name kvc_part_$corner $view
+set view $::env(PART_VIEWS)/${part}_$corner.lib
+write_timing_model -library_name ${part}_$corner $view
 puts "Views: timing model of the $corner corner in $view"
 
 # Hold the bus inputs to their minimum input delays. The model asks each input for what the
@@ -106,12 +107,12 @@ close $model
 puts [format "Views: mean clock arrival %.1f ps; hold floors %s" $mean \
   [join [lmap {bus floor} $floors { format "%s %.1f ps (%d arcs)" $bus $floor [expr {[dict exists $arcs $bus] ? [dict get $arcs $bus] : 0}] }] ", "]]
 puts "Views: $::views_raised of $::views_values hold values of the bus inputs raised to their floor"
-set mean_file [open $::env(PART_VIEWS)/kvc_part_$corner.mean w]
+set mean_file [open $::env(PART_VIEWS)/${part}_$corner.mean w]
 puts $mean_file [format %.3f $mean]
 close $mean_file
 
 # Write the abstract once
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(PART_VIEWS)/kvc_part.lef
-  puts "Views: abstract in $::env(PART_VIEWS)/kvc_part.lef"
+  write_abstract_lef -bloat_occupied_layers $::env(PART_VIEWS)/$part.lef
+  puts "Views: abstract in $::env(PART_VIEWS)/$part.lef"
 }

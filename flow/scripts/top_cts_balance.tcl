@@ -28,7 +28,7 @@ proc insertion_tables {corner} {
   if {[info exists ::top_insertion_tables($corner)]} {
     return $::top_insertion_tables($corner)
   }
-  set view $::env(TOP_VIEWS)/kvc_part_$corner.lib
+  set view $::env(TOP_VIEWS)/$::env(TOP_PARTITION)_$corner.lib
   set handle [open $view]
   set text [read $handle]
   close $handle

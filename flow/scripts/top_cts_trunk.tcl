@@ -102,7 +102,7 @@ proc region_loads {net_name} {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    if {[[$inst getMaster] getName] eq "kvc_part"} {
+    if {[[$inst getMaster] getName] eq $::env(TOP_PARTITION)} {
       dict lappend loads [$inst getName] [pin_name $iterm]
     } elseif {[string match spare_* [$inst getName]]} {
       dict lappend loads [spare_region $inst] [pin_name $iterm]

@@ -2,9 +2,9 @@
 
 set db [ord::get_db]
 set dbu [[$db getTech] getDbUnitsPerMicron]
-set partition [$db findMaster kvc_part]
+set partition [$db findMaster $::env(TOP_PARTITION)]
 if {$partition eq "NULL"} {
-  utl::error FLW 920 "No partition abstract (kvc_part) is loaded."
+  utl::error FLW 920 "No partition abstract ($::env(TOP_PARTITION)) is loaded."
 }
 set part_width [$partition getWidth]
 set part_height [$partition getHeight]

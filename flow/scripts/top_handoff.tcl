@@ -10,6 +10,7 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 set corner $::env(TOP_HANDOFF_CORNER)
 set handoff $::env(TOP_HANDOFF_DIR)
+set top [[ord::get_db_block] getName]
 write_spef $::env(TOP_HANDOFF_SPEF)
 read_spef $::env(TOP_HANDOFF_SPEF)
 
@@ -157,12 +158,12 @@ foreach clock {clk reg_clk} {
 }
 
 # Write the timing view of this corner
-write_timing_model -library_name kvc_top_$corner $handoff/kvc_top_$corner.lib
-puts "Hand-off: timing model of the $corner corner in kvc_top_$corner.lib"
+write_timing_model -library_name ${top}_$corner $handoff/${top}_$corner.lib
+puts "Hand-off: timing model of the $corner corner in ${top}_$corner.lib"
 
 # Write the abstract and the netlist once
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $handoff/kvc_top.lef
-  write_verilog $handoff/kvc_top.v
-  puts "Hand-off: abstract kvc_top.lef and netlist kvc_top.v"
+  write_abstract_lef -bloat_occupied_layers $handoff/$top.lef
+  write_verilog $handoff/$top.v
+  puts "Hand-off: abstract $top.lef and netlist $top.v"
 }

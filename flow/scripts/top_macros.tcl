@@ -12,7 +12,7 @@ set partitions {}
 set srams [dict create]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {$master eq "kvc_part"} {
+  if {$master eq $::env(TOP_PARTITION)} {
     lappend partitions [list [$inst getName] $inst]
   } elseif {[string match fakeram* $master]} {
     dict set srams [$inst getName] $inst

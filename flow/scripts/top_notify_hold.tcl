@@ -10,7 +10,7 @@ proc notify_limits {} {
     regexp {^set_input_delay .* -min ([-0-9.]+) \[get_ports \{notify_in_\*\}\]} $line -> budget
   }
   close $sdc_file
-  set mean_file [open $::env(TOP_VIEWS)/kvc_part_fast.mean]
+  set mean_file [open $::env(TOP_VIEWS)/$::env(TOP_PARTITION)_fast.mean]
   set mean [string trim [read $mean_file]]
   close $mean_file
   if {$budget eq "" || ![string is double -strict $mean]} {

@@ -13,7 +13,7 @@ read_sdc $::env(TOP_VIEW_SDC)
 estimate_parasitics -placement
 
 # Write the timing view of this corner
-write_timing_model -library_name kvc_part_$::env(TOP_VIEW_CORNER) $::env(TOP_VIEW_LIB)
+write_timing_model -library_name [[ord::get_db_block] getName]_$::env(TOP_VIEW_CORNER) $::env(TOP_VIEW_LIB)
 puts "Views: timing model of the $::env(TOP_VIEW_CORNER) corner in $::env(TOP_VIEW_LIB)"
 
 # Write the mean clock arrival of the partition's registers, which the top's clock step reads

@@ -24,7 +24,7 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Partitions: their M6 straps meet the M7 straps that cross them.
-define_pdn_grid -name partitions -voltage_domains CORE -macro -cells kvc_part
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $::env(TOP_PARTITION)
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
 # SRAMs: their M4 supply bars meet M5 straps, which M6 straps gather up to the M7 straps. A via

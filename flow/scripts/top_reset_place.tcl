@@ -66,5 +66,26 @@ foreach {pattern port} {*u_reset_sync.u_core_sync.* rst_n *u_reset_sync.u_reg_sy
   }
 }
 
-# Place the spare cell clusters
+# Find the partitions' row
+set die [$block getDieArea]
+set row_west [$die xMax]
+set row_east [$die xMin]
+set row_north [$die yMin]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(TOP_PARTITION)} continue
+  set box [$inst getBBox]
+  set row_west [expr {min($row_west, [$box xMin])}]
+  set row_east [expr {max($row_east, [$box xMax])}]
+  set row_north [expr {max($row_north, [$box yMax])}]
+}
+if {$row_west >= $row_east} {
+  utl::error FLW 952 "No partition ($::env(TOP_PARTITION)) is placed."
+}
+
+# Place the spare cell clusters in the regions that hold top logic: west and east of the
+# partitions' row, and the north strip above it
+set regions [list [$die xMin] [$die yMin] $row_west [$die yMax] $row_east [$die yMin] [$die xMax] [$die yMax] \
+  $row_west $row_north $row_east [$die yMax]]
+set ::env(SPARE_REGIONS) [lmap value $regions { expr {double($value) / $dbu} }]
+puts "Spare cells: regions ($::env(SPARE_REGIONS)) um"
 source [file join [file dirname [info script]] spare_cells.tcl]

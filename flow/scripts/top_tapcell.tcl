@@ -11,7 +11,7 @@ cut_rows -endcap_master $::env(TAP_CELL_NAME) -halo_width_x $::env(MACRO_ROWS_HA
 # on M6 from pin to pin, and the rails' via stacks up to the M7 straps would stand on their tracks.
 set partitions {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "kvc_part"} {
+  if {[[$inst getMaster] getName] eq $::env(TOP_PARTITION)} {
     lappend partitions [[$inst getBBox] xMin] [[$inst getBBox] xMax]
   }
 }
