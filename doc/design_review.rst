@@ -297,3 +297,67 @@ gathers requested around a held sink or evicting beat in ``admission``. The
 ``admission`` run failed once on the RTL, because ``req_ready`` fell two
 cycles after the ring controller first saw the held beat; the RTL was changed
 and the run passes.
+
+
+Review of the two-rotator derivative
+------------------------------------
+
+The plan's section Two-rotator derivative was reviewed once, against the
+requirements, the plan and the released block's specification, by one
+reviewer who looked for failures in normal operation, at limits and mode
+changes, and against the budgets. The pipeline at N = 2, the stations, the
+stream rule, the coefficient banks, the wrap hazard over a 512-token window,
+bank writes and visibility, the empty gather and the floorplan were worked
+through and found sound. Three cases came out of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 33 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D-N1
+     - The plan counted the derivative top's port delays from one named
+       register clock pin near the mean. Sign-off counts the budgets from
+       the mean at every corner, so every input path would gain the pin's
+       offset from the mean (5.7 ps at SS with release 1.2's pin), and at FF
+       the offset is not chosen at all.
+     - serious
+     - The top keeps the mean-arrival reference in its own constraints. The
+       derivative's flat timing counts the top's port delays from the mean
+       clock arrival at the top's own registers at each corner, a fixed
+       figure, instead of the mean over every register of the flat netlist,
+       which moved the reference later (R21). The top's routed repair then
+       keeps only 4 ps of setup in hand, as the partition does, where the
+       released top keeps 30 ps for the flat view.
+     - Flat timing of the derivative in ``make n2-checks``; sign-off
+       ``timing`` of ``kvc_top_n2``.
+   * - D-N2
+     - With one RTL, release 1.5 rebuilt from the new sources would start
+       its ECO from another placement, and its spares would not be the ones
+       named.
+     - none as stated
+     - Release 1.5's base is rebuilt from release 1.4's commit and its ECO
+       is the patch netlist in its script, so neither reads the new RTL. The
+       new RTL at N = 4 is the reference of the ECO'd top's equivalence, RTL
+       and bench checks only, and it is proven equal to release 1.5's RTL.
+     - ``make rtl-equiv`` (both levels against commit 7922933), with
+       ``make rtl-equiv-bad`` finding release 1.4's difference; ``make
+       release`` at the new commit reproducing release 1.5's sign-off.
+   * - D-N3
+     - At N = 2 coefficient row k holds pairs of the accumulator rows k,
+       8+k, 16+k and 24+k. A rewrite in ascending order finishes its first
+       coefficient row only in cycle 53 and the rest every second cycle, so
+       a gather of another layer accepted in cycle 52 blocks the coefficient
+       port and the one-row buffer overflows.
+     - minor
+     - At N = 2 the rewrite takes the accumulator rows in the order k, 8+k,
+       16+k, 24+k, and finishes each coefficient row before the next.
+     - Every rewrite timed within 80 cycles in the bench at both grades, with
+       gathers of other layers accepted during one in ``evict``; the phase
+       engine's unit test at N = 2 checks the row order; the pipeline model
+       at the N = 2 cadence; the planted ascending order
+       (``n2_ascending_rewrite.patch``), which the bench catches.

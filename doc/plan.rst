@@ -684,13 +684,22 @@ its real cadence. It finishes coefficient row R in its cycle 11 + 8R, so the las
 cycle 67, and it shares the coefficient SRAM's port with the gathers through the one-row
 buffer. Only the clear is faster, with 2 cycles instead of about 40.
 
+The model takes its cadence from the constant ``ROTATORS``. ``make model-protocol`` also
+checks a copy with ``ROTATORS`` set to 2, written into the build folder, at the derivative's
+timing (section Two-rotator derivative): read commands every second cycle from a+2, beats
+issued four a token from a+2, stage 1 of row r and half h in a+6+8j+2r+h, sink reads in
+a+15+8(n+k)+q, the stream rule of 8 cycles a token, and the coefficient layout in which row c
+holds pairs 2c and 2c+1 of every partition. That copy must also reach a bank row written
+between two reads of the same bank of a token. With the four-rotator layout at the
+two-rotator cadence it stops with a coefficient half used before it is loaded.
+
 Running the models
 ~~~~~~~~~~~~~~~~~~
 
 ``make model-protocol`` generates each checker with rumur, compiles it and runs it on four
 threads. A run passes only when the checker exits with 0, reports no error and reaches every
 listed situation (a ``cover`` property that is never reached counts as an error). A run that
-takes longer than 300 seconds fails. ``make model-protocol-selftest`` runs five selftests.
+takes longer than 300 seconds fails. ``make model-protocol-selftest`` runs nine selftests.
 Each removes one rule from a copy of a model and requires the checker to stop with the error
 named for it. ``make model`` runs both targets.
 
@@ -703,32 +712,64 @@ named for it. ``make model`` runs both targets.
      - Result
    * - Message model
      - 4,513,911
-     - 162 s
+     - 175 s, 245 MB
      - no error, every situation reached, progress property holds
    * - Pipeline model
      - 3,390,753
      - 48 s, 255 MB
      - no error, every situation reached
+   * - Pipeline model, two rotators
+     - 2,445,697
+     - 34 s, 157 MB
+     - no error, every situation reached
    * - Message model without the wrap-hazard condition
-     - 409,773
+     - 371,067
      - 5 s
      - slot overwritten before an accepted gather read it, trace 59 steps
    * - Pipeline model without the same-bank check
-     - 321,117
-     - 4 s
-     - bank read meets a write, trace 72 cycles
+     - 472,792
+     - 5 s
+     - bank read meets a write, trace 70 cycles
    * - Pipeline model without the 10-cycle spacing
-     - 975,774
-     - 12 s
-     - coefficient row finished while the buffer is full, trace 85 cycles
+     - 403,430
+     - 5 s
+     - coefficient row finished while the buffer is full, trace 87 cycles
    * - Pipeline model without the row buffer
-     - 833,779
-     - 12 s
-     - coefficient SRAM read and written in one cycle, trace 75 cycles
+     - 482,158
+     - 5 s
+     - coefficient SRAM read and written in one cycle, trace 79 cycles
    * - Pipeline model without the hold of an evicting append's layer
-     - 531,174
+     - 102,865
+     - 1 s
+     - gather reads old and new coefficient rows, trace 101 cycles
+   * - Two rotators, without the same-bank check
+     - 328,375
+     - 4 s
+     - bank read meets a write, trace 79 cycles
+   * - Two rotators, without the 10-cycle spacing
+     - 645,988
+     - 7 s
+     - coefficient row finished while the buffer is full, trace 83 cycles
+   * - Two rotators, without the row buffer
+     - 372,733
+     - 4 s
+     - coefficient SRAM read and written in one cycle, trace 78 cycles
+   * - Two rotators, without the hold of an evicting append's layer
+     - 515,731
      - 6 s
-     - gather reads old and new coefficient rows, trace 82 cycles
+     - gather reads old and new coefficient rows, trace 81 cycles
+   * - Two rotators, with the four-rotator stream rule (4 cycles a token)
+     - 140,079
+     - 1 s
+     - two gathers issue in one cycle, trace 62 cycles
+   * - Two rotators, with one coefficient bank for every gather
+     - 49,135
+     - 1 s
+     - coefficient bank overwritten while in use, trace 45 cycles
+   * - Two rotators, with the four-rotator coefficient layout
+     - 43,245
+     - 1 s
+     - coefficient half used before it is loaded, trace 46 cycles
    * - Pipeline model with a bound of 2 cycles from the last row to the rewrite's end
      - 1,026,285
      - 13 s
@@ -746,7 +787,7 @@ named for it. ``make model`` runs both targets.
      - 45 s
      - no error, every situation reached
 
-The first seven runs make up ``make model``, which took 4 min 38 s in all. The last four are
+The first twelve runs make up ``make model``, which took 6 min 12 s in all. The last four are
 variants made by hand for the findings below. A run that stops at an error stops after a
 slightly different number of states each time, because the four threads race to it, and its
 trace is short but not always the shortest. The pipeline model has fewer states than with the former 3-cycle
