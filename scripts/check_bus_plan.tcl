@@ -16,6 +16,13 @@ proc stop {message} {
   exit 1
 }
 
+foreach name {PART_NAME TOP_NAME} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    stop "$name is not set"
+  }
+}
+set part_name $::env(PART_NAME)
+set top_name $::env(TOP_NAME)
 foreach name {TECH_LEF CELL_LEFS PART_ABSTRACT PART_DEF TOP_DEF} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     stop "$name is not set"
@@ -41,6 +48,11 @@ proc load_layout {lefs def} {
 }
 set part [load_layout $::env(CELL_LEFS) $::env(PART_DEF)]
 set top [load_layout [concat $::env(CELL_LEFS) $::env(PART_ABSTRACT)] $::env(TOP_DEF)]
+foreach block [list $part $top] name [list $part_name $top_name] file [list $::env(PART_DEF) $::env(TOP_DEF)] {
+  if {[$block getName] ne $name} {
+    stop "[file tail $file] is the layout of [$block getName], not $name"
+  }
+}
 set dbu [$part getDbUnitsPerMicron]
 proc um {value} {
   global dbu
@@ -51,9 +63,10 @@ puts "check_bus_plan: partition [file tail $::env(PART_DEF)], top [file tail $::
 # Sort instances into kinds. Registers and clock gates end a cone, and so do the pins of macros
 # and partitions.
 proc kind {inst} {
+  global part_name
   set master [$inst getMaster]
   set name [$master getName]
-  if {$name eq "kvc_part"} {
+  if {$name eq $part_name} {
     return partition
   }
   if {[$master isBlock]} {
@@ -263,7 +276,7 @@ verdict partition_feedthroughs [expr {[llength $feedthrough_faults] == 0}] \
 # Find the partitions in one row, u_part3 west-most
 set partitions {}
 foreach inst [$top getInsts] {
-  if {[[$inst getMaster] getName] eq "kvc_part"} {
+  if {[[$inst getMaster] getName] eq $part_name} {
     lappend partitions [list [[$inst getBBox] xMin] $inst]
   }
 }

@@ -49,13 +49,15 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--part", required=True, help="table of the partition (make repair-buffers)")
     parser.add_argument("--top", required=True, help="table of the top")
+    parser.add_argument("--part-name", required=True, help="module of the partition, for example kvc_part")
+    parser.add_argument("--top-name", required=True, help="module of the top, for example kvc_top")
     parser.add_argument("--copies", type=int, default=4, help="partitions in the block")
     parser.add_argument("--limit", type=int, required=True, help="most hold cells in the block")
     args = parser.parse_args()
-    part_classes, part = hold_cells(args.part, "kvc_part")
-    top_classes, top = hold_cells(args.top, "kvc_top")
+    part_classes, part = hold_cells(args.part, args.part_name)
+    top_classes, top = hold_cells(args.top, args.top_name)
     block = args.copies * part + top
-    for level, classes in (("kvc_part", part_classes), ("kvc_top", top_classes)):
+    for level, classes in ((args.part_name, part_classes), (args.top_name, top_classes)):
         for name, count in sorted(classes.items(), key=lambda item: -item[1]):
             if count:
                 print(f"check_hold_cells: {level} {name}: {count}")

@@ -16,6 +16,13 @@ proc stop {message} {
   exit 1
 }
 
+foreach name {PART_NAME TOP_NAME} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    stop "$name is not set"
+  }
+}
+set part_name $::env(PART_NAME)
+set top_name $::env(TOP_NAME)
 foreach name {TECH_LEF CELL_LEFS PART_ABSTRACT PART_DEF TOP_DEF PART_SYNTH_NETLIST} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     stop "$name is not set"
@@ -41,6 +48,11 @@ proc load_layout {lefs def} {
 }
 set part [load_layout $::env(CELL_LEFS) $::env(PART_DEF)]
 set top [load_layout [concat $::env(CELL_LEFS) $::env(PART_ABSTRACT)] $::env(TOP_DEF)]
+foreach block [list $part $top] name [list $part_name $top_name] file [list $::env(PART_DEF) $::env(TOP_DEF)] {
+  if {[$block getName] ne $name} {
+    stop "[file tail $file] is the layout of [$block getName], not $name"
+  }
+}
 set dbu [$top getDbUnitsPerMicron]
 proc um {value} {
   global dbu
@@ -58,12 +70,13 @@ proc physical_only {master} {
   return 1
 }
 proc census {block} {
+  global part_name
   set counts [dict create partition {} macro {} physical 0 logic 0 spare 0 \
     logic_area 0.0 macro_area 0.0 physical_area 0.0]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-    if {[$master getName] eq "kvc_part"} {
+    if {[$master getName] eq $part_name} {
       dict lappend counts partition $inst
     } elseif {[$master isBlock]} {
       dict lappend counts macro $inst
@@ -90,7 +103,7 @@ foreach lef $::env(CELL_LEFS) {
   read_lef $lef
 }
 read_verilog $::env(PART_SYNTH_NETLIST)
-link_design kvc_part
+link_design $part_name
 set synth_counts [census [ord::get_db_block]]
 set part_die [$part getDieArea]
 set part_area [expr {[um [$part_die dx]] * [um [$part_die dy]]}]
@@ -120,7 +133,7 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     [expr {100 * $now}] [expr {100 * $with_taps}] [expr {100 * ($now - $start)}]]
 }
 verdict partition_copies [expr {$master_ok && [llength [dict get $top_counts partition]] == 4}] \
-  "[llength [dict get $top_counts partition]] copies of kvc_part, each the size of the partition's layout"
+  "[llength [dict get $top_counts partition]] copies of $part_name, each the size of the partition's layout"
 
 # Measure the channels, the gaps between neighbouring blocks that share a stretch of height
 set blocks [concat [dict get $top_counts partition] [dict get $top_counts macro]]
@@ -140,7 +153,7 @@ foreach inst $blocks {
   if {$nearest eq ""} continue
   set gap [expr {[[$nearest getBBox] xMin] - [$box xMax]}]
   lappend channels [format "%s|%s %.3f" [$inst getName] [$nearest getName] [um $gap]]
-  if {[[$inst getMaster] getName] eq "kvc_part"} {
+  if {[[$inst getMaster] getName] eq $part_name} {
     set widest [expr {max($widest, $gap)}]
   }
 }

@@ -31,8 +31,10 @@ def count_cells(module):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--top", required=True, help="netlist of kvc_top")
-    parser.add_argument("--part", required=True, help="netlist of kvc_part")
+    parser.add_argument("--top", required=True, help="netlist of the top")
+    parser.add_argument("--part", required=True, help="netlist of the partition")
+    parser.add_argument("--top-name", required=True, help="module of the top, for example kvc_top")
+    parser.add_argument("--part-name", required=True, help="module of the partition, for example kvc_part")
     parser.add_argument("--limit", type=float, default=0.32)
     arguments = parser.parse_args()
 
@@ -41,18 +43,19 @@ def main():
         modules = verilog_netlist.read([arguments.part, arguments.top])
     except (OSError, verilog_netlist.NetlistError) as error:
         fail(f"cannot read the netlists: {error}")
-    for name in ("kvc_part", "kvc_top"):
+    top_name, part_name = arguments.top_name, arguments.part_name
+    for name in (part_name, top_name):
         if name not in modules:
             fail(f"no module {name}")
     print(f"check_slvt: read {arguments.part} and {arguments.top}")
 
     # Count the partition once for each of its copies
-    top = count_cells(modules["kvc_top"])
-    part = count_cells(modules["kvc_part"])
-    copies = top.pop("kvc_part", 0)
+    top = count_cells(modules[top_name])
+    part = count_cells(modules[part_name])
+    copies = top.pop(part_name, 0)
     if copies != 4:
-        fail(f"kvc_top has {copies} copies of kvc_part, not 4")
-    levels = {"kvc_part": part, "kvc_top": top}
+        fail(f"{top_name} has {copies} copies of {part_name}, not 4")
+    levels = {part_name: part, top_name: top}
     for level, counts in levels.items():
         macros = {name: count for name, count in counts.items() if name not in FLAVOURS}
         logic = sum(counts[flavour] for flavour in FLAVOURS)

@@ -9,7 +9,7 @@ import sys
 import traceback
 from collections import defaultdict
 
-from repair_buffers import FLOW_PATTERNS, LEVELS, SPARE_CELL, Classifier, Design, Failure, read_def, read_lefs, table
+from repair_buffers import FLOW_PATTERNS, SPARE_CELL, Classifier, Design, Failure, read_def, read_lefs, table
 
 # Masters that carry no logic, by name. A master without signal pins counts as physical too.
 PHYSICAL_MASTERS = ["FILLER*", "DECAP*", "TAPCELL*"]
@@ -18,6 +18,7 @@ TIE_MASTER = "TIELOx1_ASAP7_75t_R"
 FLOP_PINS = {"CLK", "D", "SE", "SI", "QN"}
 SCAN_ENABLE = "scan_en"
 BUFFER = re.compile(r"(BUF|HB|INV|CKINVDC)\w*_ASAP7_75t_\w+$")
+INVERTER = re.compile(r"(INV|CKINVDC)")
 CLOCK_CELLS = [pattern for pattern, origin, cause in FLOW_PATTERNS if origin == "clock"]
 PLAN_COLUMNS = ["name", "cluster", "master", "x_um", "y_um"]
 USED_COLUMNS = ["name", "cluster", "master", "function", "x_um", "y_um", "distance_um"]
@@ -65,7 +66,7 @@ class Spares:
         self.plan = None
         self.used = None
         self.used_path = None
-        self.pins = Classifier(design, level, set())
+        self.pins = Classifier(design, arguments.partition, set())
         self.pins.sort_pins()
 
     def master(self, cell):
@@ -292,13 +293,13 @@ class Spares:
             owner, pin = self.pins.drivers.get(net, (None, None))
             if owner is None or not BUFFER.match(self.design.cells[owner]):
                 return owner, pin, inverted
-            inverted ^= self.design.cells[owner].startswith("INV")
+            inverted ^= bool(INVERTER.match(self.design.cells[owner]))
             net = self.net(owner, self.input_pins(owner)[0])
         return owner, pin, inverted
 
     def clock_driver(self, net):
         owner, pin = self.pins.drivers.get(net, (None, None))
-        if owner is None and pin in LEVELS[self.level]["clocks"]:
+        if owner is None and pin in self.pins.level["clocks"]:
             return f"clock root {pin}"
         if owner is not None and any(pattern.match(owner) for pattern in CLOCK_CELLS):
             return f"clock buffer {owner}"
@@ -493,7 +494,8 @@ class Spares:
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--level", required=True, choices=sorted(LEVELS))
+    parser.add_argument("--level", required=True, help="module of the level, for example kvc_top")
+    parser.add_argument("--partition", help="module of the partitions that a top holds; not given for a partition")
     parser.add_argument("--def", dest="def_file", required=True, help="placed or routed DEF of the level")
     parser.add_argument("--plan", required=True, help="spare plan of the level (spares.tsv)")
     parser.add_argument("--lef", nargs="+", required=True, help="LEFs of every cell and macro")
@@ -521,6 +523,8 @@ def main():
         read_def(arguments.def_file, design)
         if not design.units:
             raise Failure(f"{arguments.def_file} gives no DEF units")
+        if design.name != arguments.level:
+            raise Failure(f"{shown(arguments.def_file)} is the layout of {design.name}, not {arguments.level}")
         report(f"{arguments.level} from {shown(arguments.def_file)}, {len(design.cells)} instances, "
                f"{len(design.net_pins)} nets")
         spares = Spares(design, arguments.level, arguments)

@@ -23,11 +23,11 @@ foreach name {CLOCK_LEVEL CLOCK_CORNER CLOCK_LIBS CLOCK_NETLIST CLOCK_SPEF CLOCK
 }
 set level $::env(CLOCK_LEVEL)
 set corner $::env(CLOCK_CORNER)
-set level_clocks {kvc_part {clk} kvc_top {clk reg_clk}}
-if {![dict exists $level_clocks $level]} {
-  stop "no level $level"
-}
-set clocks [dict get $level_clocks $level]
+
+# A top names the module of its partitions, a partition names none
+set part_name [expr {[info exists ::env(CLOCK_PARTITION)] ? $::env(CLOCK_PARTITION) : ""}]
+set is_top [expr {$part_name ne ""}]
+set clocks [expr {$is_top ? {clk reg_clk} : {clk}}]
 set spef_name [file tail $::env(CLOCK_SPEF)]
 puts "clock_report: $level, $corner corner, parasitics $::env(CLOCK_SPEF)"
 if {[info exists ::env(CLOCK_THREADS)]} {
@@ -36,7 +36,7 @@ if {[info exists ::env(CLOCK_THREADS)]} {
 
 # Check every input before the first read
 set inputs [concat $::env(CLOCK_LIBS) [list $::env(CLOCK_NETLIST) $::env(CLOCK_SPEF) $::env(CLOCK_SDC)]]
-if {$level eq "kvc_top"} {
+if {$is_top} {
   if {![info exists ::env(CLOCK_BLOCK_LIB)] || $::env(CLOCK_BLOCK_LIB) eq ""} {
     stop "CLOCK_BLOCK_LIB, the partition's timing view, is not set"
   }
@@ -52,7 +52,7 @@ foreach file $inputs {
 foreach lib $::env(CLOCK_LIBS) {
   read_liberty $lib
 }
-if {$level eq "kvc_top"} {
+if {$is_top} {
   read_liberty $::env(CLOCK_BLOCK_LIB)
 }
 read_verilog $::env(CLOCK_NETLIST)
@@ -60,10 +60,10 @@ if {![link_design $level]} {
   stop "$level does not link"
 }
 set partitions {}
-if {$level eq "kvc_top"} {
-  set partitions [lsort [lmap cell [get_cells -filter "ref_name == kvc_part" *] { get_full_name $cell }]]
+if {$is_top} {
+  set partitions [lsort [lmap cell [get_cells -filter "ref_name == $part_name" *] { get_full_name $cell }]]
   if {$partitions ne {u_part0 u_part1 u_part2 u_part3}} {
-    stop "partition instances are '$partitions', not u_part0 to u_part3"
+    stop "instances of $part_name are '$partitions', not u_part0 to u_part3"
   }
 }
 puts "clock_report: linked $level with [llength [get_cells *]] cells"
@@ -143,7 +143,7 @@ foreach clock $clocks {
   set own {}
   set srams {}
   foreach pin [all_registers -clock $clock -clock_pins] {
-    if {[get_property [$pin instance] ref_name] eq "kvc_part"} continue
+    if {$is_top && [get_property [$pin instance] ref_name] eq $part_name} continue
     if {[get_property [$pin instance] is_memory]} {
       lappend srams $pin
     } else {
@@ -165,7 +165,7 @@ foreach clock $clocks {
   dict set registers $clock partitions [arrivals $clock $blocks]
   puts "clock_report: $clock reaches [llength $own] register clock pins, [llength $srams] SRAM clock pins and [llength $blocks] partitions"
 }
-if {$level eq "kvc_top" && [dict size [dict get $registers clk partitions]] != 4} {
+if {$is_top && [dict size [dict get $registers clk partitions]] != 4} {
   stop "clk does not reach the clock pins of all four partitions"
 }
 
@@ -212,12 +212,12 @@ proc clock_skew {check} {
 }
 
 proc pin_kind {pin} {
-  global register_set
+  global register_set is_top part_name
   if {[dict exists $register_set $pin]} {
     return register
   }
   set cell [[get_pins $pin] instance]
-  if {[get_property $cell ref_name] eq "kvc_part"} {
+  if {$is_top && [get_property $cell ref_name] eq $part_name} {
     return partition
   }
   if {[get_property $cell is_memory]} {

@@ -6,7 +6,7 @@ proc stop {message} {
   exit 1
 }
 
-foreach name {FLAT_CORNER FLAT_MODE FLAT_LIBS FLAT_SDC TOP_NETLIST PART_NETLIST TOP_SPEF PART_SPEF} {
+foreach name {FLAT_CORNER FLAT_MODE FLAT_LIBS FLAT_SDC FLAT_TOP FLAT_PART TOP_NETLIST PART_NETLIST TOP_SPEF PART_SPEF} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     stop "$name is not set"
   }
@@ -37,16 +37,18 @@ foreach lib $::env(FLAT_LIBS) {
   }
   read_liberty $lib
 }
+set top_name $::env(FLAT_TOP)
+set part_name $::env(FLAT_PART)
 read_verilog $::env(PART_NETLIST)
 read_verilog $::env(TOP_NETLIST)
-if {![link_design kvc_top]} {
-  stop "kvc_top does not link"
+if {![link_design $top_name]} {
+  stop "$top_name does not link"
 }
-set partitions [lsort [lmap cell [get_cells -filter "ref_name == kvc_part" *] { get_full_name $cell }]]
+set partitions [lsort [lmap cell [get_cells -filter "ref_name == $part_name" *] { get_full_name $cell }]]
 if {$partitions ne {u_part0 u_part1 u_part2 u_part3}} {
-  stop "partition instances are '$partitions', not u_part0 to u_part3"
+  stop "instances of $part_name are '$partitions', not u_part0 to u_part3"
 }
-puts "flat_timing: linked kvc_top with [llength [get_cells -hierarchical *]] cells, partitions $partitions"
+puts "flat_timing: linked $top_name with [llength [get_cells -hierarchical *]] cells, partitions $partitions of $part_name"
 
 # Read each level's parasitics, the partition's once for every copy
 read_spef $::env(TOP_SPEF)
@@ -98,13 +100,169 @@ set gaps [concat $gaps [dict get $drivers partially]]
 puts "flat_timing: [llength [dict get $drivers unannotated]] drivers without parasitics, $unloaded of them without a load"
 puts "flat_timing: [llength [dict get $drivers partially]] drivers with parasitics to only part of their loads, missing: [lrange $missing_loads 0 9]"
 
+# Port reference of the top. The constraints' at_mean_arrival picks its pin among every register
+# of the flat netlist, the partitions' too, which lands later than the top's own mean; top_mean
+# counts the port delays from the top's own mean clock arrival at this corner instead.
+set port_reference ""
+if {[info exists ::env(FLAT_PORT_REFERENCE)]} {
+  set port_reference $::env(FLAT_PORT_REFERENCE)
+}
+if {$port_reference ni {"" top_mean}} {
+  stop "FLAT_PORT_REFERENCE is '$port_reference', not top_mean or empty"
+}
+
+# Rising-edge arrival of a clock at a register clock pin, early and late
+proc rise_arrival {clock pin} {
+  sta::redirect_string_begin
+  report_arrival -digits 3 $pin
+  set text [sta::redirect_string_end]
+  foreach line [split $text "\n"] {
+    if {[regexp {^\((\S+) \^\) r (-?[0-9.]+):(-?[0-9.]+) } $line -> found early late] && $found eq $clock} {
+      return [list $early $late]
+    }
+  }
+  return {}
+}
+
+# Stand-in for at_mean_arrival: virtual clocks whose ideal latencies are the mean early and the
+# mean late arrival at the top's registers outside the partitions. A shifted waveform would move
+# the output paths' capture edge into the launch cycle, so the latency carries the figure. The
+# timer counts from a reference pin's late arrival for setup and its early arrival for hold, at
+# inputs and outputs alike, as sign-off's top runs do; a launching clock takes its late latency for
+# setup, but a capturing clock its early one. The input delays therefore take a clock with the
+# early and late means as they are, and the output delays a second clock with the two swapped.
+# The virtual clocks capture the output paths, so they take the clock's uncertainty too.
+proc output_reference {options} {
+  set clock_at [lsearch -exact $options -clock]
+  set clock_name [lindex $options $clock_at+1]
+  if {$clock_at >= 0 && [string match *_top_mean $clock_name]} {
+    lset options $clock_at+1 ${clock_name}_out
+  }
+  return $options
+}
+
+proc top_mean_arrival {name} {
+  global partitions sdc_text estimate
+  set clock [get_clocks -quiet $name]
+  if {[llength $clock] != 1} {
+    stop "port reference: the constraints ask for the mean arrival of $name, which is no clock"
+  }
+  set virtual ${name}_top_mean
+  if {[llength [get_clocks -quiet $virtual]]} {
+    return [list -clock $virtual]
+  }
+
+  # Measure over the top's own registers, macros and clock gates left out
+  if {!$estimate} {
+    foreach other [all_clocks] {
+      if {![get_property $other is_virtual]} {
+        set_propagated_clock $other
+      }
+    }
+  }
+  set top_sum 0.0
+  set top_early 0.0
+  set top_late 0.0
+  set top_count 0
+  set flat_sum 0.0
+  set flat_count 0
+  set without 0
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set cell [$pin instance]
+    if {[get_property $cell is_macro] || [get_property $cell is_memory]} continue
+    if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] { sta::is_clock $out }]} continue
+    set range [rise_arrival $name $pin]
+    if {[llength $range] != 2} {
+      incr without
+      continue
+    }
+    set middle [expr {([lindex $range 0] + [lindex $range 1]) / 2}]
+    set flat_sum [expr {$flat_sum + $middle}]
+    incr flat_count
+    set inside 0
+    foreach partition $partitions {
+      if {[string match $partition/* [get_full_name $pin]]} {
+        set inside 1
+        break
+      }
+    }
+    if {!$inside} {
+      set top_sum [expr {$top_sum + $middle}]
+      set top_early [expr {$top_early + [lindex $range 0]}]
+      set top_late [expr {$top_late + [lindex $range 1]}]
+      incr top_count
+    }
+  }
+  if {$top_count == 0} {
+    stop "port reference: no clock arrival of $name at the top's own registers at the $::env(FLAT_CORNER) corner"
+  }
+  set mean [expr {$top_sum / $top_count}]
+  set early [expr {$top_early / $top_count}]
+  set late [expr {$top_late / $top_count}]
+  set period [get_property $clock period]
+  if {$mean < 0 || $mean >= $period} {
+    stop [format "port reference: mean clock arrival of %s %.1f ps, outside its period of %.1f ps" $name $mean $period]
+  }
+
+  # Create the virtual clocks of the input and the output delays
+  set waveform [lmap edge [$clock waveform] { format %.3f [sta::time_sta_ui $edge] }]
+  foreach clock_name [list $virtual ${virtual}_out] first [list $early $late] second [list $late $early] {
+    create_clock -name $clock_name -period $period -waveform $waveform
+    set_clock_latency -early [format %.3f $first] [get_clocks $clock_name]
+    set_clock_latency -late [format %.3f $second] [get_clocks $clock_name]
+  }
+  set copied 0
+  foreach line [split $sdc_text "\n"] {
+    if {[regexp {^\s*set_clock_uncertainty\s+(.*\S)\s+\[get_clocks \{?([^\s\]\}]+)\}?\]\s*$} $line -> options target] && $target eq $name} {
+      set_clock_uncertainty {*}$options [get_clocks [list $virtual ${virtual}_out]]
+      incr copied
+    }
+  }
+  puts [format "flat_timing: port reference %s, corner %s: %.1f ps early, %.1f ps late, mean %.1f ps, at %d top registers (%.1f ps over all %d registers of the flat netlist, %d registers without a rising arrival); virtual clocks %s and %s_out with %d uncertainty lines" \
+    $name $::env(FLAT_CORNER) $early $late $mean $top_count [expr {$flat_count ? $flat_sum / $flat_count : 0}] $flat_count $without $virtual $virtual $copied]
+  return [list -clock $virtual]
+}
+
+# Write the constraints with the stand-in, without the sign-off helper
+set sdc $::env(FLAT_SDC)
+if {$port_reference eq "top_mean"} {
+  if {![info exists ::env(FLAT_SDC_COPY)] || $::env(FLAT_SDC_COPY) eq ""} {
+    stop "FLAT_SDC_COPY, the file for the constraints with the top's mean reference, is not set"
+  }
+  set handle [open $sdc]
+  set sdc_text [read $handle]
+  close $handle
+  set copy_text [regsub -all -line {^\s*source\s+\S*/signoff/sdc\.tcl\s*$} $sdc_text {}]
+  set replaced [regsub -all {\[at_mean_arrival (\w+)\]} $copy_text {[top_mean_arrival \1]} copy_text]
+  set outputs [regsub -all -line {^(\s*set_output_delay\s+)\{\*\}(\$\w+)} $copy_text {\1{*}[output_reference \2]} copy_text]
+  if {$replaced == 0} {
+    stop "port reference: [file tail $sdc] takes no port reference from at_mean_arrival"
+  }
+  if {[regexp {at_mean_arrival|mean_clock_arrival} $copy_text]} {
+    stop "port reference: [file tail $sdc] uses the sign-off helper in a form that this script does not replace"
+  }
+  set handle [open $::env(FLAT_SDC_COPY) w]
+  puts $handle "# Generated by scripts/flat_timing.tcl from [file tail $sdc], whose at_mean_arrival references"
+  puts $handle "# are replaced by top_mean_arrival of that script: virtual clocks at the top's own mean clock arrival"
+  puts -nonewline $handle $copy_text
+  close $handle
+  set sdc $::env(FLAT_SDC_COPY)
+  puts "flat_timing: port reference from the top's own registers, $replaced references replaced and $outputs output delay commands moved to the output clocks in [file tail $sdc]"
+}
+
 # Constrain the mode. A routed layout has its clock trees, so its clocks propagate.
 if {!$estimate} {
   set ::clock_tree_built 1
 }
-read_sdc $::env(FLAT_SDC)
+read_sdc $sdc
 if {!$estimate} {
-  set_propagated_clock [all_clocks]
+  set real_clocks {}
+  foreach clock [all_clocks] {
+    if {![get_property $clock is_virtual]} {
+      lappend real_clocks $clock
+    }
+  }
+  set_propagated_clock $real_clocks
 }
 
 # Require the rising clock edge at every register, since every register of the design uses it
@@ -143,6 +301,16 @@ set hold_wns [worst_slack -min]
 set hold_tns [total_negative_slack -min]
 puts [format "flat_timing: setup WNS %.1f ps, TNS %.1f ps" $setup_wns $setup_tns]
 puts [format "flat_timing: hold WNS %.1f ps, TNS %.1f ps" $hold_wns $hold_tns]
+
+# Report the worst slack of the paths from and to the top's ports
+set port_slacks {}
+foreach delay {max min} {
+  foreach selection [list [list -from [all_inputs -no_clocks]] [list -to [all_outputs]]] {
+    set ends [find_timing_paths {*}$selection -path_delay $delay -group_path_count 1 -sort_by_slack]
+    lappend port_slacks [expr {[llength $ends] ? [format "%.1f ps" [get_property [lindex $ends 0] slack]] : "none"}]
+  }
+}
+puts [format "flat_timing: port paths, setup WNS %s from inputs and %s to outputs, hold WNS %s from inputs and %s to outputs" {*}$port_slacks]
 
 # Report the worst paths through the bus pins of the partitions
 set buses {append_* stream_* broadcast_* notify_*}

@@ -3,6 +3,9 @@
 
 dir=$READBACK_DIR
 out=$READBACK_OUT
+top=${READBACK_TOP:-kvc_top}
+part=${READBACK_PART:-kvc_part}
+export READBACK_TOP=$top READBACK_PART=$part
 pin=${READBACK_PIN:-}
 threads=${READBACK_THREADS:-2}
 rm -rf "$out"
@@ -25,10 +28,10 @@ readback() {
 }
 
 # Every view of the hand-off
-echo "handoff-readback: views in ${dir#$PWD/}"
-for file in kvc_top.gds kvc_top.lef kvc_top_slow.lib kvc_top_typical.lib kvc_top_fast.lib kvc_top.v kvc_part.v \
-    kvc_top_slow.spef kvc_top_typical.spef kvc_top_fast.spef kvc_part_slow.spef kvc_part_typical.spef \
-    kvc_part_fast.spef kvc_top.sdc kvc_top_shift.sdc ; do
+echo "handoff-readback: views of $top in ${dir#$PWD/}"
+for file in $top.gds $top.lef ${top}_slow.lib ${top}_typical.lib ${top}_fast.lib $top.v $part.v \
+    ${top}_slow.spef ${top}_typical.spef ${top}_fast.spef ${part}_slow.spef ${part}_typical.spef \
+    ${part}_fast.spef kvc_top.sdc kvc_top_shift.sdc ; do
   if [ ! -s "$dir/$file" ] ; then
     echo "handoff-readback: $file is missing or empty"
     failed="$failed $file"
@@ -54,7 +57,8 @@ for run in "func slow" "func typical" "func fast" "shift slow" ; do
 done
 
 # Merged GDS against the abstract
-readback gds $pin klayout -b -r scripts/handoff_readback_gds.py -rd gds="$dir/kvc_top.gds" -rd lef="$dir/kvc_top.lef"
+readback gds $pin klayout -b -r scripts/handoff_readback_gds.py -rd gds="$dir/$top.gds" -rd lef="$dir/$top.lef" \
+  -rd top="$top" -rd part="$part"
 
 if [ -n "$failed" ] ; then
   echo "handoff-readback: FAIL:$failed"

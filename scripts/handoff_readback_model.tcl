@@ -8,8 +8,9 @@ proc fail {message} {
 
 # Find the views of this corner
 set corner $::env(READBACK_CORNER)
-set lef $::env(READBACK_DIR)/kvc_top.lef
-set liberty $::env(READBACK_DIR)/kvc_top_$corner.lib
+set top $::env(READBACK_TOP)
+set lef $::env(READBACK_DIR)/$top.lef
+set liberty $::env(READBACK_DIR)/${top}_$corner.lib
 foreach file [list $lef $liberty] {
   if {![file readable $file] || [file size $file] == 0} {
     fail "no file [file tail $file]"
@@ -28,10 +29,10 @@ if {[catch {read_liberty $liberty} message]} {
   fail "[file tail $liberty] does not read: $message"
 }
 
-# Check that both views describe kvc_top with the same signal pins
-set master [[ord::get_db] findMaster kvc_top]
+# Check that both views describe the top with the same signal pins
+set master [[ord::get_db] findMaster $top]
 if {$master eq "NULL"} {
-  fail "[file tail $lef] has no macro kvc_top"
+  fail "[file tail $lef] has no macro $top"
 }
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set width [expr {[$master getWidth] / double($dbu)}]
@@ -45,9 +46,9 @@ foreach mterm [$master getMTerms] {
   lappend lef_pins [$mterm getName]
   dict set directions [$mterm getName] [string tolower [$mterm getIoType]]
 }
-set lib_cell [get_lib_cells -quiet */kvc_top]
+set lib_cell [get_lib_cells -quiet */$top]
 if {[llength $lib_cell] == 0} {
-  fail "[file tail $liberty] has no cell kvc_top"
+  fail "[file tail $liberty] has no cell $top"
 }
 set lib_pins [lmap pin [get_lib_pins -of_objects $lib_cell] { get_name $pin }]
 set buses [dict create]
@@ -71,9 +72,9 @@ foreach pin $lib_pins {
     lappend only_lib $pin
   }
 }
-puts [format "readback: %s: macro kvc_top %.3f x %.3f um, %d signal pins, class %s" \
-  [file tail $lef] $width $height [llength $lef_pins] [$master getType]]
-puts "readback: [file tail $liberty]: cell kvc_top, [llength $lib_pins] pins and buses"
+puts [format "readback: %s: macro %s %.3f x %.3f um, %d signal pins, class %s" \
+  [file tail $lef] $top $width $height [llength $lef_pins] [$master getType]]
+puts "readback: [file tail $liberty]: cell $top, [llength $lib_pins] pins and buses"
 if {[llength $only_lef] > 0 || [llength $only_lib] > 0} {
   fail "pins differ: only in the LEF [lrange $only_lef 0 4], only in the Liberty [lrange $only_lib 0 4]"
 }
@@ -86,7 +87,7 @@ dict for {bus msb} $buses {
   set range [expr {$msb >= 0 ? "\[$msb:0\] " : ""}]
   puts $handle "  [dict get $directions $bus] $range$bus;"
 }
-puts $handle "  kvc_top u_block ([join [lmap bus [dict keys $buses] { string cat . $bus ( $bus ) }] {, }]);"
+puts $handle "  $top u_block ([join [lmap bus [dict keys $buses] { string cat . $bus ( $bus ) }] {, }]);"
 puts $handle "endmodule"
 close $handle
 read_verilog $test_top
@@ -120,13 +121,13 @@ with_output_to_variable setup_report {check_setup -verbose}
 set setup_lines [llength [lsearch -all -regexp [split $setup_report "\n"] {\S}]]
 puts "readback: check_setup on the test top: $setup_lines lines of warnings"
 foreach pin {clk reg_clk} {
-  set capacitance [get_property [get_lib_pins */kvc_top/$pin] capacitance]
+  set capacitance [get_property [get_lib_pins */$top/$pin] capacitance]
   puts [format "readback: %s pin capacitance %.2f fF" $pin $capacitance]
 }
 set arcs [llength [concat {*}[get_timing_edges -of_objects [get_cells u_block]]]]
 puts "readback: $arcs timing arcs on u_block"
 if {$arcs == 0} {
-  fail "the model of kvc_top has no timing arcs"
+  fail "the model of $top has no timing arcs"
 }
 with_output_to_variable through {report_checks -from $inputs -to [all_outputs] -unconstrained -format end -group_path_count 100}
 set paths {}

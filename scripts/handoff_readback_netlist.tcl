@@ -10,8 +10,10 @@ proc fail {message} {
 set corner $::env(READBACK_CORNER)
 set mode $::env(READBACK_MODE)
 set dir $::env(READBACK_DIR)
+set top $::env(READBACK_TOP)
+set part $::env(READBACK_PART)
 set sdc $dir/[expr {$mode eq "func" ? "kvc_top.sdc" : "kvc_top_$mode.sdc"}]
-set files [list $dir/kvc_part.v $dir/kvc_top.v $dir/kvc_top_$corner.spef $dir/kvc_part_$corner.spef $sdc]
+set files [list $dir/$part.v $dir/$top.v $dir/${top}_$corner.spef $dir/${part}_$corner.spef $sdc]
 foreach file $files {
   if {![file readable $file] || [file size $file] == 0} {
     fail "no file [file tail $file]"
@@ -26,24 +28,24 @@ puts "readback: corner $corner, mode $mode: [join [lmap file $files { file tail 
 foreach library $::env(READBACK_LIBS) {
   read_liberty $library
 }
-read_verilog $dir/kvc_part.v
-read_verilog $dir/kvc_top.v
-if {![link_design kvc_top]} {
-  fail "kvc_top does not link"
+read_verilog $dir/$part.v
+read_verilog $dir/$top.v
+if {![link_design $top]} {
+  fail "$top does not link"
 }
-set partitions [lsort [lmap cell [get_cells -filter "ref_name == kvc_part" *] { get_full_name $cell }]]
-puts "readback: linked kvc_top with [llength [get_cells -hierarchical *]] cells, partitions [join $partitions {, }]"
+set partitions [lsort [lmap cell [get_cells -filter "ref_name == $part" *] { get_full_name $cell }]]
+puts "readback: linked $top with [llength [get_cells -hierarchical *]] cells, partitions [join $partitions {, }]"
 if {[llength $partitions] != 4} {
   fail "four partitions expected"
 }
 
 # Read each level's parasitics, the partition's once for every copy
-if {[catch {read_spef $dir/kvc_top_$corner.spef} message]} {
-  fail "kvc_top_$corner.spef does not read: $message"
+if {[catch {read_spef $dir/${top}_$corner.spef} message]} {
+  fail "${top}_$corner.spef does not read: $message"
 }
 foreach partition $partitions {
-  if {[catch {read_spef -path $partition $dir/kvc_part_$corner.spef} message]} {
-    fail "kvc_part_$corner.spef does not read into $partition: $message"
+  if {[catch {read_spef -path $partition $dir/${part}_$corner.spef} message]} {
+    fail "${part}_$corner.spef does not read into $partition: $message"
   }
 }
 with_output_to_variable annotation {report_parasitic_annotation}

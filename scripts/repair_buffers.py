@@ -36,10 +36,10 @@ CAUSES = ["hold", "slew", "wire length", "setup", "setup, new logic", "port", "c
 # of the spare clusters count, so that a stray cell named spare_ something still fails.
 SPARE_CELL = re.compile(r"spare_c\d{2,}_(\d+|tie)$")
 
-# Ports by group and the regions of each level's own logic, first match wins
+# Ports by group and the regions of each kind of level's own logic, first match wins. A top holds
+# copies of its partition, whose module the caller names.
 LEVELS = {
-    "kvc_top": {
-        "partition": "kvc_part",
+    "top": {
         "clocks": {"clk", "reg_clk"},
         "ports": [
             (r"app_", "append port"),
@@ -55,8 +55,7 @@ LEVELS = {
             (r"u_", "east-region logic"),
         ],
     },
-    "kvc_part": {
-        "partition": None,
+    "partition": {
         "clocks": {"clk"},
         "ports": [
             (r"append_", "append bus"),
@@ -129,6 +128,7 @@ def read_lefs(paths):
 
 class Design:
     def __init__(self):
+        self.name = None
         self.masters = {}
         self.cells = {}
         self.places = {}
@@ -160,6 +160,9 @@ def read_def(path, design):
     units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.MULTILINE)
     if units:
         design.units = int(units.group(1))
+    name = re.search(r"^DESIGN (\S+) ;", text, re.MULTILINE)
+    if name:
+        design.name = name.group(1)
     for statement in def_section(text, "COMPONENTS"):
         words = statement.split()
         if words[0] != "-" or len(words) < 3:
@@ -229,9 +232,10 @@ def synthesized_names(path, top):
 
 
 class Classifier:
-    def __init__(self, design, level, synthesized):
+    def __init__(self, design, partition, synthesized):
         self.design = design
-        self.level = LEVELS[level]
+        self.level = LEVELS["top" if partition else "partition"]
+        self.partition = partition
         self.synthesized = synthesized
         self.origin = {}
         self.cause = {}
@@ -414,7 +418,7 @@ class Classifier:
         raise Failure(f"no net class for {cell}: driven by {owner or port}, loads {leaves[:3]}")
 
     def is_partition(self, cell):
-        return self.origin[cell] == "macro" and self.design.cells[cell] == self.level["partition"]
+        return self.origin[cell] == "macro" and self.design.cells[cell] == self.partition
 
 
 def bus_of(pin):
@@ -436,7 +440,8 @@ def table(title, rows, columns):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--level", required=True, choices=sorted(LEVELS))
+    parser.add_argument("--level", required=True, help="module of the level, for example kvc_top")
+    parser.add_argument("--partition", help="module of the partitions that a top holds; not given for a partition")
     layout = parser.add_mutually_exclusive_group(required=True)
     layout.add_argument("--def", dest="def_file", help="routed or placed DEF of the level")
     layout.add_argument("--verilog", help="netlist of the level")
@@ -453,6 +458,8 @@ def main():
         design.masters = read_lefs(arguments.lef)
         if arguments.def_file:
             read_def(arguments.def_file, design)
+            if design.name != arguments.level:
+                raise Failure(f"{source} is the layout of {design.name}, not {arguments.level}")
         else:
             read_verilog(arguments.verilog, design, arguments.level)
         synthesized = set()
@@ -462,7 +469,7 @@ def main():
               f"{len(design.net_pins)} nets, {len(synthesized)} synthesized cells")
 
         # Sort the cells and the pins of every net
-        classifier = Classifier(design, arguments.level, synthesized)
+        classifier = Classifier(design, arguments.partition, synthesized)
         classifier.sort_cells()
         classifier.sort_pins()
         origins = Counter(classifier.origin.values())

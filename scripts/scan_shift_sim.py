@@ -12,7 +12,8 @@ import time
 
 import verilog_netlist
 
-PASS_THROUGH = re.compile(r"^(BUF|INV|HB)")
+PASS_THROUGH = re.compile(r"^(BUF|INV|HB|CKINVDC)")
+INVERTER = re.compile(r"^(INV|CKINVDC)")
 SCAN_FLOP = re.compile(r"^SDF")
 FLAVOURS = {"L": "_ASAP7_75t_L", "SL": "_ASAP7_75t_SL"}
 
@@ -129,7 +130,7 @@ def next_links(level, level_name, net, modules):
             elif PASS_THROUGH.match(instance.cell) and pin == "A":
                 output = level.pin_net.get((instance.name, "Y"))
                 if output is not None:
-                    queue.append((level.find(output), inversions + instance.cell.startswith("INV")))
+                    queue.append((level.find(output), inversions + bool(INVERTER.match(instance.cell))))
         for port in level.outputs.get(net, []):
             if port.startswith("scan_out"):
                 found.append(("port", port, None, inversions))
@@ -219,7 +220,7 @@ module scan_shift_tb;
     logic expected;
 
 {declarations}
-    kvc_top dut (
+    {top} dut (
 {connections}
     );
 
@@ -302,15 +303,17 @@ def write_bench(path, top, chains, cycles, seed):
     lengths = ", ".join(str(chain["length"]) for chain in chains)
     inverts = ", ".join("1'b1" if chain["inversions"] % 2 else "1'b0" for chain in chains)
     with open(path, "w") as handle:
-        handle.write(BENCH.format(chains=len(chains), cycles=cycles, lengths=lengths, inverts=inverts,
+        handle.write(BENCH.format(top=top.name, chains=len(chains), cycles=cycles, lengths=lengths, inverts=inverts,
                                   declarations="\n".join(declarations), connections=",\n".join(connections),
                                   seed=seed))
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--top", required=True, help="netlist of kvc_top")
-    parser.add_argument("--part", required=True, help="netlist of kvc_part")
+    parser.add_argument("--top", required=True, help="netlist of the top")
+    parser.add_argument("--part", required=True, help="netlist of the partition")
+    parser.add_argument("--top-name", required=True, help="module of the top, for example kvc_top")
+    parser.add_argument("--part-name", required=True, help="module of the partition, for example kvc_part")
     parser.add_argument("--cells", required=True, help="folder of the kit's cell models")
     parser.add_argument("--macros", nargs="+", required=True, help="SRAM models")
     parser.add_argument("--out", required=True, help="scratch folder")
@@ -331,23 +334,24 @@ def main():
         modules = verilog_netlist.read([arguments.part, arguments.top])
     except verilog_netlist.NetlistError as error:
         fail(f"cannot read the netlists: {error}")
-    if "kvc_top" not in modules or "kvc_part" not in modules:
-        fail("the netlists lack kvc_top or kvc_part")
+    top_name, part_name = arguments.top_name, arguments.part_name
+    if top_name not in modules or part_name not in modules:
+        fail(f"the netlists lack {top_name} or {part_name}")
     model_files = [path for path in glob.glob(os.path.join(arguments.cells, "*.v")) if not path.endswith("dff.v")]
     directions = cell_directions(model_files + arguments.macros)
     for flavour, suffix in FLAVOURS.items():
         for name in list(directions):
             if name.endswith("_ASAP7_75t_R"):
                 directions[name[:-len("_ASAP7_75t_R")] + suffix] = directions[name]
-    levels = {name: Level(modules[name], modules, directions) for name in ("kvc_top", "kvc_part")}
+    levels = {name: Level(modules[name], modules, directions) for name in (top_name, part_name)}
     say(f"read {arguments.part} and {arguments.top}")
 
     # Trace every chain from its scan_in port through the levels
     chains = []
-    scan_in = modules["kvc_top"].port_bits("scan_in")
+    scan_in = modules[top_name].port_bits("scan_in")
     for index, port in enumerate(reversed(scan_in)):
         try:
-            length, inversions, end, names = follow(levels, "kvc_top", port, modules)
+            length, inversions, end, names = follow(levels, top_name, port, modules)
         except ChainError as error:
             fail(f"chain {index} does not trace: {error}")
         if end != f"scan_out[{index}]":
@@ -359,22 +363,22 @@ def main():
     order_path = os.path.join(arguments.out, "chain_order.txt")
     os.makedirs(arguments.out, exist_ok=True)
     with open(order_path, "w") as order:
-        order.write("# chain position flop (instance path from kvc_top), first flop after scan_in\n")
+        order.write(f"# chain position flop (instance path from {top_name}), first flop after scan_in\n")
         for index, chain in enumerate(chains):
             for position, name in enumerate(chain["names"]):
-                path = "/".join(part for part in name.split("/") if part not in ("kvc_top", "kvc_part"))
+                path = "/".join(part for part in name.split("/") if part not in (top_name, part_name))
                 order.write(f"{index} {position} {path}\n")
     lengths = [chain["length"] for chain in chains]
     say(f"chain order in {order_path}; lengths {min(lengths)} to {max(lengths)}")
 
     # Count the scan flops on chains against those in the netlists
-    copies = sum(1 for instance in modules["kvc_top"].instances if instance.cell == "kvc_part")
+    copies = sum(1 for instance in modules[top_name].instances if instance.cell == part_name)
     flops = {name: sum(1 for instance in modules[name].instances if SCAN_FLOP.match(instance.cell))
-             for name in ("kvc_top", "kvc_part")}
-    total = copies * flops["kvc_part"] + flops["kvc_top"]
+             for name in (top_name, part_name)}
+    total = copies * flops[part_name] + flops[top_name]
     on_chains = sum(chain["length"] for chain in chains)
     distinct = len({name for chain in chains for name in chain["names"]})
-    say(f"{on_chains} flops on {len(chains)} chains, {distinct} distinct; {copies} x {flops['kvc_part']} + {flops['kvc_top']} = {total} scan flops in the netlists")
+    say(f"{on_chains} flops on {len(chains)} chains, {distinct} distinct; {copies} x {flops[part_name]} + {flops[top_name]} = {total} scan flops in the netlists")
     if on_chains != total or distinct != total:
         fail("not every scan flop is on exactly one chain")
 
@@ -382,9 +386,9 @@ def main():
     part_netlist = arguments.part
     if arguments.cut:
         middle = chains[0]["names"][len(chains[0]["names"]) // 2:]
-        victim = next(name for name in middle if name.startswith("u_part0/kvc_part/"))
+        victim = next(name for name in middle if name.startswith(f"u_part0/{part_name}/"))
         instance = victim.split("/", 2)[2]
-        part_netlist = os.path.join(arguments.out, "kvc_part_cut.v")
+        part_netlist = os.path.join(arguments.out, f"{part_name}_cut.v")
         net = cut_netlist(arguments.part, instance, part_netlist)
         say(f"CUT: scan input of {instance} in the partition disconnected from {net} in {part_netlist}")
 
@@ -394,7 +398,7 @@ def main():
     models = flavour_models(arguments.cells, arguments.out, sorted(used))
     cycles = max(chain["length"] for chain in chains) + arguments.patterns
     bench = os.path.join(arguments.out, "scan_shift_tb.sv")
-    write_bench(bench, modules["kvc_top"], chains, cycles, arguments.seed)
+    write_bench(bench, modules[top_name], chains, cycles, arguments.seed)
     file_list = os.path.join(arguments.out, "files.f")
     with open(file_list, "w") as handle:
         for path in models + [os.path.abspath(path) for path in arguments.macros] + \
