@@ -2,8 +2,8 @@
 
 SCAN_BUILD     ?= $(abspath build/checks/scan)
 SCAN_SIMULATOR  = poppy sim --threads $(CHECK_THREADS) --timescale 1ns/1ps -nospecify
-SCAN_ARGUMENTS  = --part $(CHECK_BUILD)/netlist/kvc_part.v --top $(CHECK_BUILD)/netlist/kvc_top.v \
-  --cells $(CHECK_PLATFORM)/verilog/stdcell --macros $(foreach sram,$(CHECK_SRAMS),tb/models/$(sram).v)
+SCAN_ARGUMENTS  = --part $(CHECK_PART_NETLIST) --top $(CHECK_TOP_NETLIST) --part-name $(CHECK_PART_NAME) \
+  --top-name $(CHECK_TOP_NAME) --cells $(CHECK_PLATFORM)/verilog/stdcell --macros $(foreach sram,$(CHECK_SRAMS),tb/models/$(sram).v)
 
 .PHONY: scan-shift scan-shift-cut
 
