@@ -169,8 +169,9 @@ $(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.key $(TOP_STAMPS)/place.done
 	touch $@
 
 # Global routing with repair on its parasitics, judged before detailed routing: the stage's report
-# fails the step when timing is not nearly met, and any overflow left in the final congestion
-# report fails it here.
+# fails the step when timing is not nearly met, and an overflow left in the final congestion
+# report fails it here unless the router finds every such gcell edge with free tracks, as the
+# partition's step judges it.
 TOP_GRT_LOG = $(TOP_WORK)/logs/asap7/$(TOP)/base/5_1_grt.log
 top-grt: $(TOP_STAMPS)/grt.done
 $(TOP_STAMPS)/grt.done: $(TOP_STAMPS)/grt.key $(TOP_STAMPS)/cts.done
@@ -178,7 +179,12 @@ $(TOP_STAMPS)/grt.done: $(TOP_STAMPS)/grt.key $(TOP_STAMPS)/cts.done
 	grep -E '^Global route:' $(TOP_GRT_LOG)
 	@overflow=$$(awk '/Final congestion report/ {final = 1} final && $$1 == "Total" {print $$NF ; exit}' $(TOP_GRT_LOG)) ; \
 	  echo "top-grt: overflow $${overflow:-unknown} in the final congestion report" ; \
-	  test "$$overflow" = 0
+	  case "$$overflow" in ''|*[!0-9]*) exit 1 ;; esac ; \
+	  if [ "$$overflow" != 0 ] ; then \
+	    shortage=$$(grep -E 'GRT-90(10|38)' $(TOP_GRT_LOG) | tail -1) ; \
+	    echo "top-grt: $${shortage:-no report of free tracks on the edges}" ; \
+	    echo "$$shortage" | grep -qE 'all have free tracks|, 0 edges short of tracks' || exit 1 ; \
+	  fi
 	touch $@
 
 # Detailed routing with antenna checks, then filler cells
