@@ -10,11 +10,12 @@ include tools/flow.mk
 include tools/top.mk
 include tools/base.mk
 include tools/eco.mk
+include tools/rtl_equiv.mk
 include scripts/checks.mk
 include tools/checks.mk
 include model/protocol/model.mk
 
-.PHONY: help cases model ci ci-function ci-early signoff release
+.PHONY: help cases model ci ci-function ci-early signoff release release-r15 n2-build n2-signoff n2-release
 
 help:
 	@echo "make ci          what continuous integration runs"
@@ -28,7 +29,10 @@ help:
 	@echo "make eco-all     the metal-only ECO of release 1.5 on the base's routed top, GDS and hand-off views"
 	@echo "make eco-checks  the project's checks of the ECO'd top with the base partition"
 	@echo "make signoff     base, its sign-off and figures, the ECO, its sign-off, then the project's checks"
-	@echo "make release     make signoff, then each sign-off with the release bars"
+	@echo "make n2-build    the two-rotator derivative (kvc_part_n2, kvc_top_n2) to GDS and hand-off views"
+	@echo "make n2-signoff  n2-build, each level's sign-off and the project's checks of the derivative"
+	@echo "make release     release 1.5 (make signoff) and the derivative (make n2-signoff), then every"
+	@echo "                 sign-off with the release bars"
 	@echo "make pictures    copy the layout pictures of both levels from build/pictures into runs/"
 
 # Test inputs written by the reference model and the unit-test generators, for both grades
@@ -44,24 +48,25 @@ cases:
 # Protocol models of the ring controller, outside CI
 model: model-protocol model-protocol-selftest
 
-# Sign-off's function checks at both levels, each in a folder of its own
+# Sign-off's function checks at both levels of both grades, each in a folder of its own
 ci-function:
 	@status=0 ; \
-	for level in kvc_top_eco kvc_part ; do \
+	for level in kvc_top_eco kvc_part kvc_top_n2 kvc_part_n2 ; do \
 	  echo "ci: sign-off function checks of $$level" ; \
 	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants \
 	    --out $(CI_OUT)/function_$$level || status=1 ; \
 	done ; \
 	exit $$status
 
-# Constraints and taps of both levels before routing
+# Constraints and taps of both levels before routing, of the grade that GRADE names
+# (make n2-ci-early for the derivative)
 ci-early: part-place top-synth
-	@echo "ci: early sign-off of kvc_part on the placed layout"
-	signoff run signoff/kvc_part.toml --early $(PART_BUILD)/def/3_5_place_dp.def --out $(CI_OUT)/early_kvc_part
-	@echo "ci: early sign-off of kvc_top on its synthesized netlist"
-	signoff run signoff/kvc_top.toml --early $(TOP_BUILD)/synth.v --out $(CI_OUT)/early_kvc_top
+	@echo "ci: early sign-off of $(PART) on the placed layout"
+	signoff run signoff/$(PART).toml --early $(PART_BUILD)/def/3_5_place_dp.def --out $(CI_OUT)/early_$(PART)
+	@echo "ci: early sign-off of $(TOP) on its synthesized netlist"
+	signoff run signoff/$(TOP).toml --early $(TOP_BUILD)/synth.v --out $(CI_OUT)/early_$(TOP)
 
-ci: ci-function part-ci ci-early
+ci: ci-function rtl-equiv part-ci ci-early n2-part-ci n2-ci-early
 
 # Release 1.5 from a clean checkout: release 1.4's layouts rebuilt from its commit (the base), the
 # base partition's whole sign-off and the base top's layout figures, the metal-only ECO of the top,
@@ -74,10 +79,31 @@ signoff:
 	$(MAKE) --no-print-directory eco-signoff
 	$(MAKE) --no-print-directory eco-checks
 
-# The release build: everything that make signoff does, then each sign-off with the release bars,
-# under which nothing may stand open. The partition's release run comes first,
+# Release 1.5's release runs: everything that make signoff does, then each sign-off with the
+# release bars, under which nothing may stand open. The partition's release run comes first,
 # since the top's check of its levels reads a passing run of the partition.
-release: signoff
+release-r15: signoff
 	flock build/signoff.lock signoff run signoff/kvc_part.toml -D part=build/base/build/kvc_part --release \
 	  --out build/release_kvc_part
 	flock build/signoff.lock signoff run signoff/kvc_top_eco.toml --release --out build/release_kvc_top_eco
+
+# Release 1.6's two-rotator derivative from a clean checkout: both levels to GDS with the
+# partition's views and picture and the top's hand-off views and pictures, each level's whole
+# sign-off, the project's checks of the derivative, then both sign-offs with the release bars
+n2-build:
+	$(MAKE) --no-print-directory n2-part-views n2-part-routed-picture
+	$(MAKE) --no-print-directory n2-top-all n2-top-picture
+
+n2-signoff: n2-build
+	$(MAKE) --no-print-directory n2-part-signoff
+	$(MAKE) --no-print-directory n2-top-signoff
+	$(MAKE) --no-print-directory n2-checks
+
+n2-release: n2-signoff
+	flock build/signoff.lock signoff run signoff/kvc_part_n2.toml --release --out build/release_kvc_part_n2
+	flock build/signoff.lock signoff run signoff/kvc_top_n2.toml --release --out build/release_kvc_top_n2
+
+# The release build: release 1.5 and the derivative side by side. Their builds overlap, and each
+# whole sign-off waits for the lock, so only one runs at a time.
+release:
+	$(MAKE) --no-print-directory -j2 release-r15 n2-release
