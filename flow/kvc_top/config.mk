@@ -128,6 +128,10 @@ export TOP_ECO_NOTIFY_MARGIN  = 3
 # Setup margin of the routed repair, ps: what the flat timing reads worse than the top alone on
 # the request port's paths, and a few picoseconds
 export TOP_ECO_SETUP_MARGIN   = 30
+# Hold uncertainty, ps, that the routed repair gives the sink store SRAMs' clock pins, 0 for the
+# constraints' own, which is the clock's hold uncertainty of TOP_SDC_HOLD_UNCERTAINTY ps
+export TOP_ECO_SINK_HOLD        = 0
+export TOP_SDC_HOLD_UNCERTAINTY = 8
 export TOP_NOTIFY_DELAY_CELL  = HB1xp67_ASAP7_75t_R
 # Hold repair aims 4 ps past 0 at both corners: sign-off's extraction read the routed hold within
 # 1 ps of the flow's (top-21: +15 ps after the routed repair, +14 ps at sign-off), and the margin of

@@ -8,6 +8,25 @@ set block [ord::get_db_block]
 set results $::env(TOP_ECO_RESULTS)
 set_propagated_clock [all_clocks]
 
+# Give the repair a tighter hold at the sink store's SRAMs, whose inputs come from u_part0's
+# append stations. The flat timing reads those paths worse than the partition's timing view
+# lets the top see them (the derivative's first layout: -4.4 ps flat at FF, +1.9 ps at the top
+# alone). The uncertainty is the repair's own and is taken off before the constraints are written.
+set sink_clocks {}
+if {$::env(TOP_ECO_SINK_HOLD) > 0} {
+  set sink_clocks [get_pins -quiet {u_sink_store.*u_macro/clk}]
+  if {![llength $sink_clocks]} {
+    utl::error FLW 960 "No clock pin of a sink store SRAM found."
+  }
+  set_clock_uncertainty -hold $::env(TOP_ECO_SINK_HOLD) $sink_clocks
+  puts "ECO: hold uncertainty $::env(TOP_ECO_SINK_HOLD) ps at [llength $sink_clocks] sink store SRAM clock pins"
+}
+proc clear_sink_hold {} {
+  if {[llength $::sink_clocks]} {
+    set_clock_uncertainty -hold $::env(TOP_SDC_HOLD_UNCERTAINTY) $::sink_clocks
+  }
+}
+
 # Extract the routed wires. The kit has one set of rules, so both corners read the same file.
 source $::env(TOP_HOOKS)/cut_resistance.tcl
 proc extract_corners {spef} {
@@ -63,6 +82,7 @@ set short_notify [short_notify_inputs $::env(TOP_ECO_NOTIFY_MARGIN)]
 if {$setup * 1000 >= $::env(TOP_ECO_SETUP_MARGIN) && $hold * 1000 >= $::env(HOLD_SLACK_MARGIN) && ![llength $unbuffered] \
     && ![llength $short_notify]} {
   puts "ECO: nothing to repair"
+  clear_sink_hold
   orfs_write_db $results/5_route.odb
   write_sdc $results/5_route.sdc
   exit
@@ -174,5 +194,6 @@ check_antennas
 # Time the result on its own extraction and write it
 extract_corners $results/5_eco.spef
 top_timing_summary "ECO: repaired"
+clear_sink_hold
 orfs_write_db $results/5_route.odb
 write_sdc $results/5_route.sdc
