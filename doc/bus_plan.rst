@@ -394,3 +394,15 @@ bus it counts the registers between source and destination, checks that the
 feedthroughs carry no register, and checks the layer, edge and height of every
 partition pin and of its partner. It reads the routed layouts once they exist
 and the placed ones before.
+
+Two-rotator derivative
+----------------------
+
+The derivative (``kvc_top_n2`` with ``kvc_part_n2``) keeps every bus, station,
+pin layer, edge and height of this plan. Its partition is 115.776 um wide
+instead of 118.476 um, so the pins sit at the same heights on side edges
+2.7 um closer together, and the channels stay 12 um. The stream carries a
+token every 8 cycles, four beats back to back, through the same stations. The
+port budgets and minimum input delays of the sections above hold for the
+derivative too: its flat timing reads every bus against them (``make
+n2-checks``), and the same check of the plan runs on its routed layout.

@@ -842,6 +842,49 @@ spare check of ``make eco-checks`` lists the cells that are no longer within
 50 um of a cluster with two unused flops and eight unused gates.
 
 
+Release 1.6: the two-rotator derivative
+---------------------------------------
+
+Release 1.6 adds a second grade of the block for a chip whose attention
+engine takes a token every 8 cycles: ``kvc_top_n2``, with four copies of the
+partition ``kvc_part_n2``, which has two rotators instead of four. Both grades
+can stand in one library, since every macro and view has a name of its own.
+The derivative has the same ports, pin layers, pin edges and pin heights, the
+same register map and ID (revision 3), the same clocks, modes, port budgets,
+supply plan and test ports. Read the sections above for it as written, with
+these differences.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``kvc_top`` (release 1.5)
+     - ``kvc_top_n2`` (release 1.6)
+   * - Outline
+     - 692.928 um by 231.12 um
+     - 682.56 um by 231.12 um
+   * - Partition outline
+     - 118.476 um by 210.6 um
+     - 115.776 um by 210.6 um
+   * - Gather stream
+     - beat x in a+16+x, no gaps
+     - beat q of token j in a+17+8j+q, four beats back to back every 8 cycles
+   * - Stream rule of gather admission
+     - a >= a_prev + 4 max(1, n + S')
+     - a >= a_prev + 8 max(1, n + S')
+
+The hand-off views of the derivative are built by ``make n2-build`` into
+``build/kvc_top_n2/handoff`` (``kvc_top_n2.gds``, ``kvc_top_n2.lef``,
+``kvc_top_n2`` Liberty at the slow, typical and fast corners, the netlists of
+both levels, the SPEF of each corner and the constraints of both modes, which
+keep the file names ``kvc_top.sdc`` and ``kvc_top_shift.sdc`` of the released
+grade), and the partition's own views into ``build/kvc_part_n2/views``. The
+figures of the derivative are in its run record, ``runs/derivative_n2.rst``,
+with the sign-off of each level; timing and power that rest on an SRAM are
+estimates, as for the released grade.
+
+
 Figures and their sources
 -------------------------
 

@@ -1648,3 +1648,88 @@ A token's four row reads come every second cycle, so a bank write waits at
 most one cycle a row for reads of its bank, four cycles in all, where four
 rotators allow up to 8. The waits of the interface specification's section
 Waits of a gather are bounds for both grades.
+
+Floorplan
+~~~~~~~~~
+
+The partition keeps release 1.4's height of 210.6 um, its eight banks in two
+rows of four, its pin heights and pin sides, so the bus plan holds. Its width
+follows from the derivative's synthesized cells at 54% start utilization,
+rounded to pairs of sites: 1,930.4 um2 of cells and 11,235.8 um2 of banks
+give 115.776 um, 2.7 um less than the released partition, and the access
+channels narrow to 24.448 um. The top keeps its west and east regions, the
+partitions' order and the 12 um channels, so the die is 682.56 um by
+231.12 um, 2.95:1. The spare cell plan of release 1.4 holds at both levels,
+with the spare regions found from the placed banks and partitions (13
+clusters of 286 cells in a partition, 24 clusters of 528 cells in the top).
+These outlines are the derivative's goals on ``die_area_um2``, set at its RTL
+freeze (commit 76d2493): 24,383 um2 and 157,754 um2.
+
+The derivative's top differs from the released one in three settings, for
+reasons that its run record gives: its append registers lead the mean clock
+arrival by 26 ps instead of 36 ps, its routed repair keeps 4 ps of setup in
+hand instead of 30 ps, and that repair holds the sink store SRAMs' inputs
+10 ps past the constraints.
+
+Cell counts
+~~~~~~~~~~~
+
+The counts come from the routed layouts of runs part-n2-01 and top-n2-04
+(``make repair-buffers`` in ``make n2-checks``), against release 1.5's
+partition and top, and leave out taps, fill and decap cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - Cells
+     - ``kvc_part_n2``
+     - ``kvc_part``
+     - ``kvc_top_n2``
+     - ``kvc_top``
+   * - Synthesized, as kept in the layout
+     - 11,289
+     - 13,970
+     - 19,128
+     - 18,856
+   * - Tie cells
+     - 8
+     - 0
+     - 777
+     - 777
+   * - Feedthrough and port buffers
+     - 3,222
+     - 3,445
+     - 1,336
+     - 1,327
+   * - Clock tree
+     - 259
+     - 238
+     - 672
+     - 720
+   * - Repair for hold
+     - 219
+     - 290
+     - 1,501
+     - 1,914
+   * - Repair for setup, slew and wire length
+     - 2,820
+     - 2,734
+     - 1,950
+     - 1,824
+   * - Spares
+     - 286
+     - 286
+     - 528
+     - 506
+   * - Placed, in all
+     - 18,103
+     - 20,963
+     - 25,892
+     - 25,924
+
+The derivative's block places 98,304 cells, 96,632 without spares, where
+release 1.5 places 109,776. Two rotators fewer take 2,681 synthesized cells
+from each partition; the top's own logic grows by 272 cells, the slot
+counter and the longer descriptor line of two rotators. The top's lead of
+26 ps instead of 36 ps takes fewer hold cells on the append inputs.

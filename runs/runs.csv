@@ -72,3 +72,8 @@ top-31,kvc_top,sign-off (layout figures),0.043,0.000,0.003,0,,4186,release 1.5's
 eco-02,kvc_top_eco,sign-off,0.034,0.000,0.003,0,0,4186,release 1.5: metal-only ECO of top-31 from 31 spares (30 gates and 1 flop in clusters 18 13 21); 63 nets on M2-M4; frozen: 0 cells added removed resized moved with M5-M9 and V4-V9 held; -9.8 ps on cack_rdata[8]; flat +17.9 ps SS and +2.7 ps FF with budgets held; abstract LEF equal to release 1.4's; SIGNOFF PASS with --record
 v1.5-part,kvc_part,release sign-off,0.013,0.000,0.003,,0,3236,release build of commit 7922933 (tag v1.5): make release from a fresh clone in 102 minutes; base rebuilt from e6f9401; whole and --release sign-off SIGNOFF PASS; figures equal part-24
 v1.5-eco,kvc_top_eco,release sign-off,0.034,0.000,0.003,0,0,4186,release build of commit 7922933 (tag v1.5): ECO on the rebuilt base; whole and --release sign-off SIGNOFF PASS with both faults caught; figures equal eco-02; make eco-checks PASS
+part-n2-01,kvc_part_n2,sign-off,0.016,0.000,0.006,,0,2929,release 1.6 derivative partition (two rotators): 115.776 x 210.6 um at 54% start utilization; placed +17.8 ps; global route with no edge short of tracks; SIGNOFF PASS with --record; power 56.92 mW; IR 0.56%
+top-n2-01,kvc_top_n2,sign-off,0.029,0.000,0.002,0,0,4165,derivative top 682.56 x 231.12 um with the released lead of 36 ps; SIGNOFF FAIL on clocks only: port skew 49.0 ps SS and 45.6 ps TT (limit 45.45); flat timing hold -4.4 ps FF into the sink store value SRAM
+top-n2-02,kvc_top_n2,route (clocks),,,,0,,,lead window 36 ps with the lead of 36 ps: port skew still 49.0 ps; sign-off --only clocks,slack
+top-n2-03,kvc_top_n2,global route,0.011,0.000,0.004,1,,,leads of 30 ps and 26 ps: one gcell edge over its adjusted capacity by one track with free tracks (GRT-9010); the top's step now judges such edges as the partition's does
+top-n2-04,kvc_top_n2,sign-off,0.018,0.000,0.003,0,0,4163,release 1.6 derivative top: lead 26 ps window 32 ps; routed repair setup margin 4 ps; sink store SRAM hold 10 ps past the constraints; port skew 35.9 ps; flat +8.9 ps SS and +2.5 ps FF with the top's own port reference and the budgets held; power 268.19 mW; SIGNOFF PASS with --record

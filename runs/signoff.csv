@@ -24,6 +24,31 @@ kvc_part,setup_slack_ns,0.013191
 kvc_part,synth_cells,14557
 kvc_part,timed_endpoints,22414
 kvc_part,wire_length_um,438499
+kvc_part_n2,bench_append_visible_cycles,0
+kvc_part_n2,bench_cycles,32155
+kvc_part_n2,bench_evict_hold_cycles,74
+kvc_part_n2,bench_gather_gap_cycles,0
+kvc_part_n2,bench_gather_latency_cycles,17
+kvc_part_n2,bench_gather_wait_clear_cycles,0
+kvc_part_n2,bench_gather_wait_first_cycle_cycles,0
+kvc_part_n2,bench_gather_wait_own_append_cycles,25
+kvc_part_n2,bench_gather_wait_reset_cycles,0
+kvc_part_n2,bench_gather_wait_short_spacing_cycles,0
+kvc_part_n2,bench_gather_wait_sink_append_cycles,0
+kvc_part_n2,bench_rotators,2
+kvc_part_n2,bench_token_cycles,8
+kvc_part_n2,cell_area_um2,2929.24
+kvc_part_n2,core_area_um2,24382.4
+kvc_part_n2,die_area_um2,24382.4
+kvc_part_n2,excepted_endpoints,0
+kvc_part_n2,exceptions,4
+kvc_part_n2,hold_slack_ns,0.005632
+kvc_part_n2,period_ns,0.909
+kvc_part_n2,power_mw,56.9176
+kvc_part_n2,setup_slack_ns,0.016133
+kvc_part_n2,synth_cells,12025
+kvc_part_n2,timed_endpoints,21700
+kvc_part_n2,wire_length_um,431911
 kvc_top,bench_append_visible_cycles,0
 kvc_top,bench_cycles,21627
 kvc_top,bench_evict_hold_cycles,82
@@ -78,3 +103,30 @@ kvc_top_eco,synth_cells,18885
 kvc_top_eco,timed_endpoints,40217
 kvc_top_eco,token_cycles_times_rotators,16
 kvc_top_eco,wire_length_um,496726
+kvc_top_n2,bench_append_visible_cycles,0
+kvc_top_n2,bench_cycles,32155
+kvc_top_n2,bench_evict_hold_cycles,74
+kvc_top_n2,bench_gather_gap_cycles,0
+kvc_top_n2,bench_gather_latency_cycles,17
+kvc_top_n2,bench_gather_wait_clear_cycles,0
+kvc_top_n2,bench_gather_wait_first_cycle_cycles,0
+kvc_top_n2,bench_gather_wait_own_append_cycles,25
+kvc_top_n2,bench_gather_wait_reset_cycles,0
+kvc_top_n2,bench_gather_wait_short_spacing_cycles,0
+kvc_top_n2,bench_gather_wait_sink_append_cycles,0
+kvc_top_n2,bench_rotators,2
+kvc_top_n2,bench_token_cycles,8
+kvc_top_n2,cell_area_um2,4163.19
+kvc_top_n2,core_area_um2,150750
+kvc_top_n2,die_area_um2,157753
+kvc_top_n2,excepted_endpoints,8
+kvc_top_n2,exceptions,7
+kvc_top_n2,hold_slack_ns,0.002524
+kvc_top_n2,max_delays_ns,0.5
+kvc_top_n2,period_ns,0.909
+kvc_top_n2,power_mw,268.191
+kvc_top_n2,setup_slack_ns,0.018452
+kvc_top_n2,synth_cells,19178
+kvc_top_n2,timed_endpoints,40215
+kvc_top_n2,token_cycles_times_rotators,16
+kvc_top_n2,wire_length_um,504331

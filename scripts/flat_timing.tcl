@@ -128,8 +128,8 @@ proc rise_arrival {clock pin} {
 # mean late arrival at the top's registers outside the partitions. A shifted waveform would move
 # the output paths' capture edge into the launch cycle, so the latency carries the figure. The
 # timer counts from a reference pin's late arrival for setup and its early arrival for hold, at
-# inputs and outputs alike, as sign-off's top runs do; a launching clock takes its late latency for
-# setup, but a capturing clock its early one. The input delays therefore take a clock with the
+# inputs and outputs alike, as sign-off's top runs do; a launching clock takes its maximum latency
+# for setup, but a capturing clock its minimum one. The input delays therefore take a clock with the
 # early and late means as they are, and the output delays a second clock with the two swapped.
 # The virtual clocks capture the output paths, so they take the clock's uncertainty too.
 proc output_reference {options} {
@@ -208,8 +208,8 @@ proc top_mean_arrival {name} {
   set waveform [lmap edge [$clock waveform] { format %.3f [sta::time_sta_ui $edge] }]
   foreach clock_name [list $virtual ${virtual}_out] first [list $early $late] second [list $late $early] {
     create_clock -name $clock_name -period $period -waveform $waveform
-    set_clock_latency -early [format %.3f $first] [get_clocks $clock_name]
-    set_clock_latency -late [format %.3f $second] [get_clocks $clock_name]
+    set_clock_latency -min [format %.3f $first] [get_clocks $clock_name]
+    set_clock_latency -max [format %.3f $second] [get_clocks $clock_name]
   }
   set copied 0
   foreach line [split $sdc_text "\n"] {

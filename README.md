@@ -8,11 +8,39 @@ with every key re-rotated to the layer's current offset and the layer's sink
 tokens last. It is built in ASAP7 as four copies of one hardened partition
 (`kvc_part`) and a top level (`kvc_top`), 37 SRAMs in all, for the
 specification's core clock of 1.0 GHz, and signed off at a 1.1 GHz speed
-grade (909 ps) that the same layout meets.
+grade (909 ps) that the same layout meets. A two-rotator derivative,
+`kvc_top_n2` with `kvc_part_n2`, streams a token every 8 cycles instead of 4
+from the same RTL.
 
 ![Top level, routed, with its units in colour](runs/kvc_top_routed.png)
 
 ## Status
+
+Release 1.6 adds the two-rotator derivative, a grade of its own for a chip
+whose attention engine takes a token every 8 cycles: `kvc_top_n2` with four
+copies of `kvc_part_n2`, two rotators a partition, built from the same RTL,
+bench and flow as the released grade and signed off at 909 ps. One RTL serves
+both grades: the define `KVC_N2` names the modules and sets `ROTATORS` to 2,
+and any value but 2 and 4 stops at elaboration. At 4 the RTL is proven equal
+to release 1.5's at both levels (`make rtl-equiv`), so release 1.5 still
+builds and signs off from this repository as before, unchanged. The
+derivative's RTL was frozen with commit 76d2493, once the placed timing of
+both its levels met 909 ps at SS. Its record is `runs/derivative_n2.rst`:
+the bench diff, the runs and their causes and fixes, the figures against
+release 1.5 and what went unchecked.
+
+![Derivative top level, routed](runs/kvc_top_n2_routed.png)
+
+The derivative's whole sign-offs ended SIGNOFF PASS with `--record`: the
+partition in run part-n2-01 (29 passed) and the top in run top-n2-04 (30
+passed, the partition's run read by its `levels` check). The first routed
+top, top-n2-01, failed sign-off's port skew (49.0 ps against 45.45 ps) with
+the released lead of the append registers' clock; the derivative's top now
+leads them by 26 ps. Its routed repair keeps 4 ps of setup in hand, where the
+released top keeps 30 ps for its flat view, because the derivative's flat
+timing counts the top's port delays from the top's own mean clock arrival at
+each corner (design review D-N1). `make n2-checks` runs the project's checks
+on the derivative.
 
 Release 1.5 of Diphda-KVC is release 1.4's layout with a small functional
 change made in the metal layers alone: STATUS[2] ANY, DROPPED[8] AGAIN and ID
@@ -60,6 +88,8 @@ release 1.2's levels and then its ECO on the routed top, with the ECO's
 patches, scripts and sign-off configuration. Release 1.5's commit builds
 release 1.4's levels from commit e6f9401 (`make base`, which needs the
 repository's history, as a clone has it) and then its ECO on the routed top.
+Release 1.6's commit builds release 1.5 in the same way and, beside it, the
+two-rotator derivative from its own RTL.
 
 Since the first full pass, an evicting append no longer holds the gathers of
 other layers (design review D1). The workload run fails any gap between
@@ -75,42 +105,87 @@ buffers were cut at their cause, from 34,761 placed top cells to 26,873
 (`runs/kvc_top_repair.rst`), and the hold repair cells from 16,161 to 1,848
 in release 1.1 (`runs/hold_recovery.rst`).
 
-| target | specification | release 1.5 | release 1.4 | run |
+| target | specification | derivative `kvc_top_n2` (release 1.6) | `kvc_top` (release 1.5) | run |
 |---|---|---|---|---|
-| speed grade, slow corner (SS, 0.63 V, 100 C, 5% OCV) | 1.1 GHz (909 ps), setup slack >= 0 (the project's target) | partition +13.2 ps; top +33.6 ps; flat +17.9 ps | +13.2; +43.4; +17.9 ps | sign-off part-25 and eco-02; flat timing of eco-02 (release 1.4: part-24, top-30) |
-| hold, fast corner | >= 0 | partition +2.7 ps; top +3.3 ps; flat +2.7 ps | +2.7; +3.3; +2.7 ps | same runs |
-| core clock 1.0 GHz | setup slack >= 0 | not timed at 1,000 ps; a full-cycle path gains 91 ps over 909 ps | not timed | `runs/speed_grade.rst` (release 1.2) |
-| partition budgets | minimum input delays held at all four placements | held at FF: u_part3 append +25.8, notify +4.7 ps after its mean clock (budgets 20 and 0 ps) | +25.8, +4.7 ps | flat timing of eco-02 |
-| metal-only change | no cell added, removed, moved or resized; M5 to M9 and V4 to V9 held; the tree, chains and their order kept | cells_added, cells_removed, cells_resized, cells_moved 0; nets_rerouted 63; M1 to M4 and V1 to V3 changed; chain order equal to the base's | none | sign-off `frozen` of eco-02; `make eco-chain-order` |
-| scan shift, 100 MHz | setup and hold >= 0, chains within one flop at each level | top setup +454.2 ps, hold +3.3 ps; chains of 2,135 and 2,136 (partition), 1,575 and 1,576 (top); all 12 shift | same chains; flat +454.2, +4.4 ps | sign-off eco-02; scan shift check of the ECO netlist |
-| spare cells | every cell within 50 um of a cluster of at least 2 scan flops and 8 gates; 1% to 2.5% of each level; tied and open unless used | partition as in 1.4; top 31 used (1 flop, 30 gates), 452 unused and tied; 3,172 top cells now beyond 50 um of a qualifying cluster (largest 70.2 um) | all within 30.7 and 42.9 um | `make eco-checks` (spare check with the used list) |
-| gather latency | at most 18 cycles | 16 cycles, RTL and both netlists | 16 | bench run workload; sign-off `gatesim` |
-| token spacing | 16/N cycles with N = 4, no gaps | 4 cycles; no unexplained gap between gathers (`gather_gap_cycles 0`), RTL and both netlists | same | same runs |
+| speed grade, slow corner (SS, 0.63 V, 100 C, 5% OCV) | 1.1 GHz (909 ps), setup slack >= 0 (the project's target) | partition +16.1 ps; top +18.5 ps; flat +8.9 ps | +13.2; +33.6; +17.9 ps | part-n2-01, top-n2-04, flat timing of `make n2-checks` (release 1.5: part-25, eco-02) |
+| hold, fast corner | >= 0 | partition +5.6 ps; top +2.5 ps; flat +2.5 ps | +2.7; +3.3; +2.7 ps | same runs |
+| core clock 1.0 GHz | setup slack >= 0 | not timed at 1,000 ps | not timed | `runs/speed_grade.rst` (release 1.2) |
+| partition budgets | minimum input delays held at all four placements | held at FF: u_part3 append +26.4, notify +7.1 ps after its mean clock (budgets 20 and 0 ps); u_part0 broadcast +21.8 ps (budget 0) | u_part3 append +25.8, notify +4.7 ps | flat timing |
+| scan shift, 100 MHz | setup and hold >= 0, chains within one flop at each level | top +452.8 ps, +2.5 ps; chains of 2,045 and 2,045 (partition), 1,575 and 1,576 (top); all 12 shift | +454.2, +3.3 ps; 2,135 and 2,136, 1,575 and 1,576 | sign-off; scan shift check |
+| gather latency | at most 18 cycles | 17 cycles (plan 17), RTL and both netlists | 16 | bench run workload; sign-off `gatesim` |
+| token spacing | 16/N cycles, no gaps but the idle cycles between tokens | 8 cycles, four beats back to back; `gather_gap_cycles 0` | 4 cycles; `gather_gap_cycles 0` | same runs |
+| `token_cycles` times `rotators` | at most 16 | 8 x 2 = 16 | 4 x 4 = 16 | sign-off `goals` |
 | append visible to gathers | from t+6 | from t+0 (t+6 for a sink) | same | bench runs workload and sinks |
-| coefficient rewrite | at most 80 cycles | 68 to 76 cycles | same | plan, section Latency, rewrite and visibility; pipeline model |
-| rotators per partition | 2 to 4 | 4 | 4 | RTL |
-| cells | about 104,000 placed; at most 108,700 without spares (the project's target) | 108,126 without spares, as in 1.4 (31 of the 1,650 spares now in use) | 108,126 | `make check-outline` in `make eco-checks` |
-| hold repair cells | at most 3,700 (the project's target) | 3,074, as in 1.4 | 3,074 | `make check-hold-cells` |
-| outline | near 3:1, west to east; at most 24,952 um2 and 160,150 um2 | as in 1.4; the top's LEF equal to release 1.4's | partition 24,951 um2; top 160,150 um2 | sign-off `goals`, `make eco-lef-compare` |
-| SLVT share | at most 32% of cells, by timing repair only | 6.42% of the block | 6.42% | SLVT check |
-| static IR drop | 1% partition, 2% top; release 1.5 within release 1.4's plus 1% | 0.36% partition, 1.228% top | 0.36%, 1.228% | sign-off `ir` |
-| power at the sustained workload (estimate) | at 1.1 GHz at most 297 mW the block; release 1.5 within release 1.4's plus 1% | 57.99 mW a partition, 272.948 mW the block | 57.99, 272.947 mW | sign-off `power` |
-| clock skew at the top's registers, SS | from sign-off's `clocks` | 85.8 ps (tree unchanged) | 85.8 ps | sign-off `clocks` |
-| mutants | 85% of 30, 70% of 20 control | top, drawn from `kvc_regfile` alone: 97% and 90%; partition 93% and 80% | top 93% and 100%; partition 93% and 80% | sign-off `mutants` |
-| line and branch coverage | 90% | top 99.3% and 99.3%; partition 100% | 99.3% and 99.1%; 100% | sign-off `coverage` |
-| protocol models | pass in under 5 minutes each | not run again: the ring controller is unchanged | pass | `make model` (release 1.4) |
+| coefficient rewrite | at most 80 cycles | 68 to 76 cycles, longest timed 76 | same | bench (every rewrite timed); pipeline model |
+| rotators per partition | 2 to 4 | 2 | 4 | RTL |
+| cells | about 104,000 placed; at most 108,700 without spares (the project's target) | 96,632 without spares (17,817 a partition, 25,364 top), 1,672 spares | 108,126 without spares, 1,650 spares | `make check-outline` |
+| hold repair cells | at most 3,700 (the project's target) | 2,377 (219 a partition, 1,501 top) | 3,074 | `make check-hold-cells` |
+| outline | near 3:1; at most 24,952 um2 and 160,150 um2; the derivative's own goals | partition 115.776 x 210.6 um (24,382 um2); top 682.56 x 231.12 um (157,753 um2), 2.95:1 | 24,951 um2; 160,150 um2, 3.0:1 | sign-off `goals`; `make check-outline` |
+| SLVT share | at most 32% of cells | 8.75% of the block | 6.42% | SLVT check |
+| static IR drop | 1% partition, 2% top | 0.56% partition, 1.118% top | 0.36%, 1.228% | sign-off `ir` |
+| power at the sustained workload (estimate) | at 1.1 GHz at most 297 mW the block | 56.92 mW a partition, 268.19 mW the block | 57.99, 272.948 mW | sign-off `power` |
+| clock skew at the top's registers, SS; port skew | from sign-off's `clocks`; port skew at most 45.45 ps | 82.9 ps; 35.9 ps | 85.8 ps; 40.1 ps | sign-off `clocks` |
+| mutants | 85% of 30, 70% of 20 control | top, drawn from every module: 97% and 100%; partition 90% and 80% | top (`kvc_regfile` alone) 97% and 90%; partition 93% and 80% | sign-off `mutants` |
+| line and branch coverage | 90% | top 99.3% and 99.3%; partition 100% | 99.3% and 99.3%; 100% | sign-off `coverage` |
+| planted fault | caught | four-rotator rewrite order at N = 2, caught at both levels | AGAIN set on a first drop; DROPPED hold | sign-off `faults` |
+| protocol models | pass in under 5 minutes each | pipeline model at N = 2: 2,445,697 states, 34 s | pipeline model 3,390,753 states, 48 s; message model 175 s | `make model` |
+
+Cells by class, from the routed layouts (`make repair-buffers` in `make n2-checks` and
+`make eco-checks`):
+
+| cells | `kvc_part_n2` | `kvc_part` (1.5) | `kvc_top_n2` | `kvc_top` (1.5) |
+|---|---|---|---|---|
+| synthesized, as kept in the layout | 11,289 | 13,970 | 19,128 | 18,856 |
+| tie cells | 8 | 0 | 777 | 777 |
+| feedthrough and port buffers | 3,222 | 3,445 | 1,336 | 1,327 |
+| clock tree | 259 | 238 | 672 | 720 |
+| repair for hold | 219 | 290 | 1,501 | 1,914 |
+| repair for setup, slew and wire length | 2,820 | 2,734 | 1,950 | 1,824 |
+| spares | 286 | 286 | 528 | 506 |
+| placed, in all | 18,103 | 20,963 | 25,892 | 25,924 |
 
 Timing and power figures that rest on an SRAM use the macros' typical-only
 views (with a 10% timing derate) and are estimates. `runs/runs.csv` lists
 every run, and `runs/` holds the run records, the sign-off and flat timing
 excerpts, the hand-off read-back and the layout pictures.
 
-Closed in release 1.5: a metal-only change made from the spare cells (open
-since release 1.4), with the masks above M4 held and checked by sign-off's
-`frozen`; the spare check with a list of used spares, seen failing on a list
-that leaves one out; the chain order held to the base's.
+Closed in release 1.6: the two-rotator grade that the requirements accept,
+with its own macros, sign-offs and hand-off views; the flat timing's port
+reference (design review D-N1), which let the derivative's top close without
+the released top's 30 ps setup margin; the rewrite order at N = 2 (D-N3),
+checked in the bench at both grades; release 1.5's RTL proven equal to the
+working RTL at four rotators (D-N2). Closed in release 1.5: a metal-only
+change made from the spare cells, with the masks above M4 held and checked by
+sign-off's `frozen`; the spare check with a list of used spares; the chain
+order held to the base's.
 
 What was not checked, or only in part:
+
+- The derivative's hold margins are thin: +2.5 ps at the top and +5.6 ps in
+  the partition at FF. The flat timing read the append bus from `u_part0`
+  into the sink store SRAMs 6 ps worse than the top alone in the first
+  layout; the routed repair holds those inputs 10 ps past the constraints for
+  it, a margin set from that one layout.
+- In the shift mode the timer drops the rising clock through the ICGx1 clock
+  gates while `scan_en` is held at 1, so the registers behind clock gates get
+  no clock arrival there and their scan paths are not timed in the shift
+  mode by the flat timing or the hand-off read-back (8,142 of 23,334 core
+  clock register pins are timed in the released top, at both grades alike).
+  The scan shift simulation of every chain passes on the netlists, and
+  sign-off's shift-mode timing passes; whether sign-off times those paths was
+  not checked. The flat check's count of register pins with a rising edge
+  reads the structure and misses this.
+- The derivative's partition budgets were not derived anew: its flat timing
+  reads every bus against the released budgets and each holds (table above),
+  so they are kept.
+- The derivative's hand-off constraint files keep the released grade's names
+  (`kvc_top.sdc`, `kvc_top_shift.sdc`), which collide when both grades' views
+  stand in one folder.
+- The derivative's surviving mutants (partition: clock-gate clocks inverted,
+  an enable of the first half of row 3 stuck, extra loads of coefficient slot
+  7, reads of an idle bank; top: the active gather's registers stepping while
+  nothing is valid, with every output they feed gated by it) change nothing
+  at the ports; they are listed in the sign-off excerpts.
 
 - Flat timing covers the slow and fast corners; the typical corner is timed
   by sign-off alone, level by level.
@@ -159,6 +234,21 @@ What was not checked, or only in part:
 
 ## Using the repository
 
+`make release` builds release 1.6 from a clean checkout: release 1.5 as
+described below (`make release-r15`) and, side by side, the derivative
+(`make n2-release`): `make n2-build` builds `kvc_part_n2` and `kvc_top_n2`
+to GDS with the partition's views, the pictures and the top's hand-off views
+in `build/kvc_part_n2` and `build/kvc_top_n2`, `make n2-signoff` adds each
+level's whole sign-off and `make n2-checks`, the project's checks of the
+derivative in `build/checks_n2` (flat timing with the top's own port
+reference included), and both sign-offs then run again with `--release`.
+The whole sign-offs take a lock, so only one runs at a time. Any flow target
+builds the derivative with `GRADE=n2` or an `n2-` prefix (`make n2-part-grt`,
+`make n2-top-place`); build the partition first, since the top takes the
+partition views that it finds. `make unit-n2` and `make bench-n2-4state` run
+the derivative's unit tests and bench in the simulator, and `make
+rtl-equiv` proves the working RTL at four rotators equal to release 1.5's.
+
 `make signoff` builds release 1.5 from a clean checkout: `make base` takes
 release 1.4's files from commit e6f9401 into `build/base` and builds both
 levels there to GDS; the base partition's whole sign-off follows
@@ -176,9 +266,12 @@ chain order against the base's. It takes about two hours on this machine,
 and a whole sign-off needs up to 36 GB. `make release` adds the two
 sign-offs with `--release`, under which nothing may stand open. `make ci`
 runs what continuous integration runs (`bash .ci/run` wraps it): sign-off's
-function checks of the ECO'd top and the partition (bench, coverage and
-mutants), the partition through placement, its equivalence with the RTL, the
-floorplan and scan check, and the early sign-off of both levels. `make help`
+function checks of the ECO'd top, the partition and both derivative levels
+(bench, coverage and mutants), `make rtl-equiv`, the partition and the
+derivative's partition through placement, their equivalence with the RTL,
+their floorplan and scan checks, and the early sign-off of both levels of
+both grades. It leaves out the layouts after placement, the whole sign-offs
+and the project's checks of routed layouts, which `make release` runs. `make help`
 lists the other targets: `make model` for the protocol models, `make cases` for the test
 inputs, `make unit` and `make xcheck` for the simulator runs, and the flow
 targets of both levels (`part-signoff`, `top-all`, `top-signoff`). Checks
@@ -220,7 +313,7 @@ The project needs these tools, installed on the machine:
 | `tb/`, `tests/` | top-level testbench, macro models, unit tests, generated test cases, planted faults |
 | `model/` | reference model, test-case generator and protocol models |
 | `constraints/` | SDC by level and mode |
-| `flow/` | flow settings and hooks of both levels |
+| `flow/` | flow settings and hooks of both levels and both grades |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configurations, locked limits and open items |
 | `tools/` | everything that names the team's tools |
