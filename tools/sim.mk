@@ -13,7 +13,7 @@ POPPY       := poppy sim --threads $(SIM_THREADS) --timescale 1ns/1ps
 SIM_BUILD_N2 := build/sim_n2
 SIM_N2       := -D KVC_N2
 
-.PHONY: unit bench-4state bench-random xcheck unit-n2 bench-n2-4state
+.PHONY: unit bench-4state bench-random xcheck unit-n2 bench-n2-4state xcheck-n2
 
 # Unit tests of the partition, the rotator, the phase engine, the registers and the write scheduler
 unit:
@@ -57,6 +57,14 @@ xcheck:
 	@$(POPPY) --top kvc_xcheck_tb $(SIM_RTL) $(SIM_MODELS) tests/xcheck/kvc_xcheck_tb.sv \
 	  > $(SIM_BUILD)/xcheck.log 2>&1 || { tail -20 $(SIM_BUILD)/xcheck.log ; exit 1 ; }
 	@tail -1 $(SIM_BUILD)/xcheck.log
+
+# The same for the derivative
+xcheck-n2:
+	@mkdir -p $(SIM_BUILD)
+	@echo "xcheck-n2: control outputs of kvc_top_n2 after reset"
+	@$(POPPY) -D KVC_N2 --top kvc_xcheck_tb $(SIM_RTL) $(SIM_MODELS) tests/xcheck/kvc_xcheck_tb.sv \
+	  > $(SIM_BUILD)/xcheck_n2.log 2>&1 || { tail -20 $(SIM_BUILD)/xcheck_n2.log ; exit 1 ; }
+	@tail -1 $(SIM_BUILD)/xcheck_n2.log
 
 # Unit tests of the two-rotator partition and phase engine, and the smoke test of kvc_top_n2
 unit-n2:
