@@ -103,7 +103,12 @@ n2-release: n2-signoff
 	flock build/signoff.lock signoff run signoff/kvc_part_n2.toml --release --out build/release_kvc_part_n2
 	flock build/signoff.lock signoff run signoff/kvc_top_n2.toml --release --out build/release_kvc_top_n2
 
-# The release build: release 1.5 and the derivative side by side. Their builds overlap, and each
-# whole sign-off waits for the lock, so only one runs at a time.
+# The release build: release 1.5 and the derivative side by side, in two makes of their own so
+# that each runs its steps in order. Their builds overlap, and each whole sign-off waits for the
+# lock, so only one runs at a time. Both go to the end, and the build fails if either does.
 release:
-	$(MAKE) --no-print-directory -j2 release-r15 n2-release
+	@$(MAKE) --no-print-directory release-r15 & first=$$! ; \
+	$(MAKE) --no-print-directory n2-release ; second=$$? ; \
+	wait $$first ; first=$$? ; \
+	echo "release: release 1.5 exit $$first, derivative exit $$second" ; \
+	test $$first -eq 0 && test $$second -eq 0
