@@ -1,3 +1,109 @@
+Release 1.6
+===========
+
+Release 1.6 of Diphda-KVC is commit e95a180, tagged ``v1.6``: release 1.5,
+rebuilt from its own sources as before, and beside it the two-rotator
+derivative ``kvc_part_n2`` and ``kvc_top_n2`` (``runs/derivative_n2.rst``,
+runs part-n2-01 and top-n2-04). Its ``make release`` runs release 1.5's
+chain (``make release-r15``: the base from commit e6f9401, the base
+partition's sign-off, the base top's figures, the ECO, the ECO'd top's
+sign-off, ``make eco-checks``, both sign-offs with the release bars) and,
+beside it, the derivative's (``make n2-release``: both levels to GDS and
+hand-off views, each level's whole sign-off, ``make n2-checks``, both
+sign-offs with the release bars). Every whole sign-off takes the lock, so
+only one runs at a time.
+
+
+The build
+---------
+
+A fresh clone of commit e95a180, placed where sign-off's ``lock`` check
+compares the locked limits, models and cases, with no build folder, ran
+``make release`` once, without an edit, on 2026-12-25 from 04:56:26 to
+06:58:06 (122 minutes, 15 cores, 47 GB), and no step failed. A first fresh
+clone, of commit a074f42, stopped in its first two minutes: its ``make
+release`` ran the two lanes with ``make -j2``, whose job server reached the
+flow's own make, which then ran the floorplan's steps at once
+(``2_4_floorplan_pdn.odb`` missing). Commit e95a180 runs the lanes as two
+makes of their own, and the build above is the one of record. The
+continuous integration run of commit e95a180 ran on other cores of the same
+machine from 05:36 to 05:55.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 12
+
+   * - Step
+     - From
+     - Minutes
+   * - Release 1.5 base: partition, synthesis to GDS, views, picture
+     - 04:56:28
+     - 8.0
+   * - Derivative: partition, synthesis to GDS, views, picture
+     - 04:56:28
+     - 11.0
+   * - Release 1.5 base: top, synthesis to GDS, hand-off views
+     - 05:04:28
+     - 5.8
+   * - Derivative: top, synthesis to GDS, hand-off views, pictures
+     - 05:07:29
+     - 6.2
+   * - Release 1.5 base: partition whole sign-off (part-25's figures)
+     - 05:10:15
+     - 9.7
+   * - Derivative: partition whole sign-off (part-n2-01's figures)
+     - 05:19:59
+     - 10.0
+   * - Release 1.5 base: top layout figures (top-31's)
+     - 05:30:00
+     - 7.5
+   * - Release 1.5: ECO, final reports, GDS, pictures, hand-off views
+     - 05:37:28
+     - 5.9
+   * - Derivative: top whole sign-off (top-n2-04's figures)
+     - 05:37:28
+     - 18.0
+   * - Release 1.5: ECO'd top whole sign-off (eco-02's figures)
+     - 05:55:27
+     - 15.8
+   * - Derivative: ``make n2-checks``
+     - 05:55:27
+     - 12.0
+   * - Derivative: partition sign-off with ``--release``
+     - 06:11:14
+     - 10.4
+   * - Release 1.5: ``make eco-checks``
+     - 06:11:14
+     - 15.5
+   * - Derivative: top sign-off with ``--release``
+     - 06:21:35
+     - 14.5
+   * - Release 1.5: partition sign-off with ``--release``
+     - 06:36:06
+     - 8.4
+   * - Release 1.5: ECO'd top sign-off with ``--release``
+     - 06:44:29
+     - 13.6
+
+The times come from the build's stamps and the sign-off folders' last files.
+
+Verdicts: release 1.5's base partition whole and ``--release`` sign-off
+SIGNOFF PASS (29 passed, part-25's figures); its ECO'd top whole and
+``--release`` sign-off SIGNOFF PASS (32 passed, ``record`` included: eco-02's
+figures reproduced, ``levels`` reading the base partition's run; frozen 0
+cells added, removed, resized or moved, 63 nets rerouted; both faults
+caught); the base top's figures equal top-31's; ``make eco-checks`` PASS.
+The derivative's partition whole and ``--release`` sign-off SIGNOFF PASS (30
+passed, ``record`` included: part-n2-01's figures reproduced, the planted
+rewrite order caught); its top whole and ``--release`` sign-off SIGNOFF PASS
+(31 passed, ``record`` included: top-n2-04's figures reproduced, ``levels``
+reading the partition's run, the planted faults caught); ``make n2-checks``
+PASS (SLVT, outline, bus plan, spares, scan shift of all 12 chains, hold
+cells, flat timing with the top's own port reference and the partition
+budgets held, clock report, hand-off read-back). After the build, ``git status`` in the clone showed no
+changed file.
+
+
 Release 1.5
 ===========
 

@@ -77,3 +77,7 @@ top-n2-01,kvc_top_n2,sign-off,0.029,0.000,0.002,0,0,4165,derivative top 682.56 x
 top-n2-02,kvc_top_n2,route (clocks),,,,0,,,lead window 36 ps with the lead of 36 ps: port skew still 49.0 ps; sign-off --only clocks,slack
 top-n2-03,kvc_top_n2,global route,0.011,0.000,0.004,1,,,leads of 30 ps and 26 ps: one gcell edge over its adjusted capacity by one track with free tracks (GRT-9010); the top's step now judges such edges as the partition's does
 top-n2-04,kvc_top_n2,sign-off,0.018,0.000,0.003,0,0,4163,release 1.6 derivative top: lead 26 ps window 32 ps; routed repair setup margin 4 ps; sink store SRAM hold 10 ps past the constraints; port skew 35.9 ps; flat +8.9 ps SS and +2.5 ps FF with the top's own port reference and the budgets held; power 268.19 mW; SIGNOFF PASS with --record
+v1.6-part,kvc_part,release sign-off,0.013,0.000,0.003,,0,3236,release build of commit e95a180 (tag v1.6): make release from a fresh clone in 122 minutes; release 1.5's base rebuilt from e6f9401; whole and --release sign-off SIGNOFF PASS; figures equal part-24
+v1.6-eco,kvc_top_eco,release sign-off,0.034,0.000,0.003,0,0,4186,release build of commit e95a180 (tag v1.6): release 1.5's ECO on the rebuilt base; whole and --release sign-off SIGNOFF PASS with both faults caught; figures equal eco-02; make eco-checks PASS
+v1.6-part-n2,kvc_part_n2,release sign-off,0.016,0.000,0.006,,0,2929,release build of commit e95a180 (tag v1.6): derivative partition; whole and --release sign-off SIGNOFF PASS with the planted fault caught; figures equal part-n2-01
+v1.6-top-n2,kvc_top_n2,release sign-off,0.018,0.000,0.003,0,0,4163,release build of commit e95a180 (tag v1.6): derivative top; whole and --release sign-off SIGNOFF PASS with the planted faults caught; figures equal top-n2-04; make n2-checks PASS

@@ -16,7 +16,7 @@ from the same RTL.
 
 ## Status
 
-Release 1.6 adds the two-rotator derivative, a grade of its own for a chip
+Release 1.6, commit e95a180 (tag `v1.6`), adds the two-rotator derivative, a grade of its own for a chip
 whose attention engine takes a token every 8 cycles: `kvc_top_n2` with four
 copies of `kvc_part_n2`, two rotators a partition, built from the same RTL,
 bench and flow as the released grade and signed off at 909 ps. One RTL serves
@@ -40,7 +40,12 @@ leads them by 26 ps. Its routed repair keeps 4 ps of setup in hand, where the
 released top keeps 30 ps for its flat view, because the derivative's flat
 timing counts the top's port delays from the top's own mean clock arrival at
 each corner (design review D-N1). `make n2-checks` runs the project's checks
-on the derivative.
+on the derivative. A fresh clone of commit e95a180 with no build folder ran
+`make release` without an edit in 122 minutes: release 1.5's four sign-offs
+and the derivative's four, with and without `--release`, ended SIGNOFF PASS
+with the recorded figures reproduced, `make eco-checks` and `make n2-checks`
+passed, and the clone had no changed file (`runs/release.rst`). Later
+commits change only documents and run records.
 
 Release 1.5 of Diphda-KVC is release 1.4's layout with a small functional
 change made in the metal layers alone: STATUS[2] ANY, DROPPED[8] AGAIN and ID
@@ -73,14 +78,15 @@ figures), and `make eco-checks` passed: SLVT, outline, bus plan, the spare
 check with the ECO's list of used spares, scan shift of all 12 chains with
 the chain order equal to the base's, hold cells, flat timing with the
 partitions' minimum input budgets, the clock report, the hand-off read-back
-and the abstract equal to release 1.4's. A fresh clone of commit 7922933 with no build folder then ran `make release` without an edit in 102 minutes: all sign-offs, with and without `--release`, ended SIGNOFF PASS with the recorded figures reproduced, `make eco-checks` passed, and the clone had no changed file (`runs/release.rst`). Later commits change only documents and run records.
+and the abstract equal to release 1.4's. A fresh clone of commit 7922933 with no build folder then ran `make release` without an edit in 102 minutes: all sign-offs, with and without `--release`, ended SIGNOFF PASS with the recorded figures reproduced, `make eco-checks` passed, and the clone had no changed file (`runs/release.rst`).
 `tb/pending`, the bench's locked list of open items, lists none.
 
 Each release is named by its commit, since tags do not travel with every copy
 of the repository: release 1.0 is commit dd022f1 (tag `v1.0`), release 1.1 is
 commit 01f66b3 (tag `v1.1`), release 1.2 is commit f773240 (tag `v1.2`),
 release 1.3 is commit 093b3ac (tag `v1.3`), release 1.4 is commit e6f9401
-(tag `v1.4`) and release 1.5 is commit 7922933 (tag `v1.5`). To build
+(tag `v1.4`), release 1.5 is commit 7922933 (tag `v1.5`) and release 1.6
+is commit e95a180 (tag `v1.6`). To build
 one, `git clone` the repository, `git checkout` its commit in a folder with
 no build folder, and run `make release` there. Releases 1.0 and 1.1 are
 signed off at 1.0 GHz, the later ones at 909 ps. Release 1.3's commit builds
