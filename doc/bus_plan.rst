@@ -382,9 +382,10 @@ clock arrival plus the bus's minimum delay. In run top-27 the least arrivals
 at ``u_part3`` at FF are 26.0 ps after its mean clock on the append inputs
 and 1.3 ps after it on the notify inputs, and ``make flat-timing`` holds every
 bus of every partition to its budget with no exemption. The minimum delays
-themselves are those of release 1.1. The shift mode keeps a
-minimum delay of 0 on every input, since only the scan inputs, which the
-north edge takes from the top, are timed there.
+themselves are those of release 1.1. The shift mode keeps the minimum delay
+of 20 ps on the append and stream inputs, because their station registers
+shift too and the kit's scan flop keeps its hold check at D with scan enable
+at 1, and a minimum delay of 0 on every other input.
 
 Check against the routed design
 -------------------------------

@@ -337,10 +337,12 @@ The resets are those of the interface specification, section Resets:
      - 4 ``reg_clk`` cycles (8 ``clk`` cycles)
      - The AXI slave returns to idle with ``axi_bvalid`` and ``axi_rvalid`` at
        0. The core keeps running. A core access already started completes in
-       the core, and its response is lost. The slave works on through the
-       first three ``reg_clk`` cycles in which ``reg_rst_n`` is low and is
-       idle from the fourth. A transfer that it accepts in those cycles may
-       get no response, and such a write may or may not take effect.
+       the core, one that waits there included (a clear behind another clear,
+       a table access behind a rewrite), and its response is lost. The slave
+       works on through the first three ``reg_clk`` cycles in which
+       ``reg_rst_n`` is low and is idle from the fourth. A transfer that it
+       accepts in those cycles may get no response, and such a write may or
+       may not take effect.
    * - Both
      - as above
      - Either order, any overlap. The result is that of both resets.

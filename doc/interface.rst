@@ -262,8 +262,9 @@ gather accepted in cycle t or earlier. For a window token, no gather of its
 layer is accepted from before beat 3 is accepted until the token can be
 gathered, so no gather sees the token half written. For a sink, no gather of
 any layer is accepted meanwhile. Without other traffic the first gather can be
-accepted in cycle t+5 after a window token and in t+8 after a sink, whose
-beats reach the sink store only after the four partition stations.
+accepted in cycle t+6 after a window token, whose bank write goes out in t+1 to
+t+4, and in t+8 after a sink, whose beats reach the sink store only after the
+four partition stations.
 
 
 Gather request
@@ -291,7 +292,11 @@ Values pass unchanged.
    holding its beat 3 for the coefficient rewrite.
 5. A sink append of any layer waits for the release of its beat 0, or has
    been released and its beat 3 is not yet written into the sink store.
-6. A layer clear or disable of any layer is pending or running.
+6. A layer clear or disable of any layer is pending or running. One that
+   waits behind another clear or disable is pending only from the cycle in
+   which the ring controller takes it, and STATUS bit 0 counts it from then
+   too, so a gather can be accepted between the two. It returns the full
+   window of the second one's layer.
 
 Rule 4 holds for window tokens alone. A token that is dropped has no bank
 write, so it holds no gather of its layer, and a sink token holds gathers by
@@ -343,18 +348,23 @@ counted from that cycle. The bounds hold for both grades.
    * - Append of the gather's own layer
      - Beat 3 of a token of the requested layer is held or released and its
        bank write is not done (rule 4).
-     - Accepted by 105 cycles after you first present beat 3, for an
-       evicting token, and by 18 cycles for one that does not evict
+     - Accepted by 114 cycles after you first present beat 3, for an
+       evicting token, and by 27 cycles for one that does not evict
    * - Sink append of any layer
      - A sink token's beat 0 waits for the sink reads of accepted gathers, or
        the token is on its way to the sink store (rule 5).
      - until 8 cycles after its beat 3 is accepted
    * - Clear or disable of any layer
      - From the LAYER_CTRL write until the clear or disable is done (rule 6).
-     - until the accepted gathers' reads are done, then 40 cycles
+     - Until the core performs the write (cycle W+3 for a write accepted in
+       W with no access ahead), the layer's tokens whose beat 0 was accepted
+       are written (an evicting token's rewrite and beats that you present
+       later included), the accepted gathers' bank and sink reads are done
+       (a clear only) and a rewrite in progress, at most 76 cycles, has
+       ended; then 40 cycles, counted from the last of these
    * - Core reset
      - Rule 1.
-     - 8 cycles after the reset ends
+     - 8 cycles, counted from the first cycle in which ``rst_n`` is high
 
 Sink appends come only after a clear, and clears only when you reconfigure, so
 in steady decoding only the first two waits occur.
@@ -450,8 +460,9 @@ value after a core reset. A register-port reset alone changes no register.
      - STATUS
      - RO
      - 0
-     - [0] a clear or disable is pending or running, [1] an evicting append
-       waits for or runs its coefficient rewrite, [2] ANY: 1 in every cycle
+     - [0] a clear or disable is pending or running (one that waits behind
+       another from the cycle in which the ring controller takes it), [1] an
+       evicting append waits for or runs its coefficient rewrite, [2] ANY: 1 in every cycle
        in which any bit of DROPPED[7:0] reads 1 (from revision 3; 0 before),
        [15:8] enabled layers, bit 8+L for layer L.
    * - 0x008
@@ -518,7 +529,8 @@ value after a core reset. A register-port reset alone changes no register.
      - 0
      - [31:0] bits 63:32 of the row. A write to this register writes
        {TABLE_WDATA_HI, TABLE_WDATA_LO} to row TABLE_ADDR and then increments
-       TABLE_ADDR modulo 256. A read returns the value last written.
+       TABLE_ADDR modulo 256, a write with no byte strobe set included. A read
+       returns the value last written.
    * - 0x30C
      - TABLE_RDATA_LO
      - RO
@@ -633,9 +645,10 @@ Resets
      - 4 ``reg_clk`` cycles (8 ``clk`` cycles)
      - The AXI slave returns to idle with ``axi_bvalid`` and ``axi_rvalid`` at
        0. The core keeps running. A core access already started completes in
-       the core, and its response is lost. The slave works on through the
-       first three ``reg_clk`` cycles in which ``reg_rst_n`` is low and is
-       idle from the fourth. A transfer that it accepts in those cycles may
+       the core, one that waits there included (a clear behind another clear,
+       a table access behind a rewrite), and its response is lost. The slave
+       works on through the first three ``reg_clk`` cycles in which
+       ``reg_rst_n`` is low and is idle from the fourth. A transfer that it accepts in those cycles may
        get no response, and such a write may or may not take effect.
    * - Both
      - as above
@@ -700,7 +713,10 @@ Where requests meet
        side a gather falls on when the two come close together is free.
    * - Two clears or disables
      - Handled one at a time in the order their writes complete. The second
-       write's response waits.
+       write's response waits. The second is pending, for rule 6 and STATUS
+       bit 0, only from the cycle in which the ring controller takes it, so a
+       gather can be accepted between the two and returns the full window of
+       the second one's layer.
    * - Staged setting write and a clear of that layer
      - A clear applies the staged values as they are when it applies them.
        Whether a write made while the clear is pending is taken is free. Wait
@@ -720,7 +736,9 @@ Where requests meet
      - See section Resets. The transaction's effect on core state is lost in
        the reset.
    * - AXI transaction and a register-port reset
-     - See section Resets. A core access already started takes effect.
+     - See section Resets. A core access already started takes effect, one
+       that waits in the core included, such as a clear behind another clear
+       or a table access behind a rewrite.
    * - Append or gather and a core reset
      - A stream in progress is cut without ``str_last``. A token not fully
        committed is lost. After the reset the ingress discards beats until
@@ -736,8 +754,11 @@ Where requests meet
      - The value is the one in the cycle in which the core performs the read.
        Its order against an append is free.
    * - Two layers with overlapping slot ranges
-     - Appends of each layer overwrite the other's tokens in the common slots.
-       The block does not check this.
+     - Keep the slot ranges of enabled layers apart; the block does not check
+       this. If they overlap, appends of each layer overwrite the other's
+       tokens in the common slots, and a gather that reads a common slot while
+       a token of the other layer is written there can return rows of both
+       tokens.
 
 
 Partition ports

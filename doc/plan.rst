@@ -1437,13 +1437,25 @@ and starts the rewrite in h+3 at the earliest. A gather of the layer accepted
 in h+1, the last cycle before the hold, reads its coefficient rows up to h+9,
 so the rewrite then starts in h+11, and two cycles later again behind a table
 access. Beat 3 is released 76 cycles after the start at the latest and
-accepted three cycles later, in t = h+92. The four rows of the bank write go
-out in t to t+3 and wait at most 8 cycles in all for reads of their bank,
-since reads stay on one bank for 4 cycles a token and at most two tokens in a
-row read the same bank. The gather is accepted at the latest in t+13, that is
-h+105. Without other traffic beat 3 is accepted in h+74. A token that does not
-evict has beat 3 released at once and accepted in t = h+5, so the gather waits
-at most until h+18.
+accepted three cycles later, in t = h+92. The write scheduler holds the four
+rows of the bank write three cycles after the release, so they go out in t+1
+to t+4 when no read of their bank is in the way, and ``req_ready``, a
+register, rises two cycles after the last row. Reads stay on one bank for 4
+cycles a token, and slot s lies in bank s mod 8. Inside one gather two tokens
+in a row read the same bank only at the wrap of a full window whose length is
+one more than a multiple of 8, where the last slot of the range and the base
+follow each other. Across back-to-back gathers of other layers, one that ends
+with such a pair and one that starts with one read the same bank for four
+tokens, 16 cycles, even with a few idle cycles between them. Every other token
+of those two gathers reads another bank, sinks read the sink store, and a
+gather of one token is followed by at least 4 cycles without reads, since
+acceptances are at least 8 cycles apart (no rewrite waits or runs while a bank
+write is pending). Before the fourth cycle free for a row there are thus at
+most 16 reads of the row's bank, and the rows wait at most 16 cycles in all.
+The gather is accepted at the latest in t+22, that is h+114. Without other
+traffic beat 3 is accepted in h+74 and the gather in h+80. A token that does
+not evict has beat 3 released at once and accepted in t = h+5, so the gather
+waits at most until h+27.
 
 Every token commits two cycles after its beat 3 is accepted in cycle t. The
 ingress register pulses ``last_done`` in t+1, and the ring controller
@@ -1451,7 +1463,7 @@ registers it and commits at the end of t+2. No gather of the token's layer is
 accepted between the release of beat 3 and the end of its bank write, and no
 gather at all between the release of a sink's beat 0 and the end of its write
 to the sink store. Without other traffic, the four bank-write rows of a window token
-go out in t to t+3 and the next gather can be accepted in t+5. The sink store
+go out in t+1 to t+4 and the next gather can be accepted in t+6. The sink store
 writes beat 3 of a sink at the end of t+5, and the next gather can be accepted
 in t+8. The requirements ask that a token be in every gather requested from
 t+6. A gather requested then waits for ``req_ready`` if it must, and it
@@ -1646,7 +1658,7 @@ and the third gather's loads always come later.
 
 A token's four row reads come every second cycle, so a bank write waits at
 most one cycle a row for reads of its bank, four cycles in all, where four
-rotators allow up to 8. The waits of the interface specification's section
+rotators allow up to 16. The waits of the interface specification's section
 Waits of a gather are bounds for both grades.
 
 Floorplan
