@@ -24,7 +24,7 @@ help:
 	@echo "make unit        unit tests; make bench-4state, make xcheck"
 	@echo "make part-ci     partition through placement, equivalence (part-equiv) and floorplan check"
 	@echo "make top-place   top level through placement"
-	@echo "make checks      the project's own checks of both levels (flat timing, SLVT, outline, bus plan, spares, scan, clocks, hand-off)"
+	@echo "make checks      the project's own checks of both levels (flat timing, SLVT, outline, bus plan, spares, scan, shift-mode clocks, clocks, hand-off)"
 	@echo "make base        release 1.4's layouts of both levels, rebuilt from its commit into build/base"
 	@echo "make eco-all     the metal-only ECO of release 1.5 on the base's routed top, GDS and hand-off views"
 	@echo "make eco-checks  the project's checks of the ECO'd top with the base partition"

@@ -8,8 +8,12 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 # Hold test_mode at 1, which blocks the banks while the chains shift.
 set_case_analysis 1 [get_ports test_mode]
 
-# Hold scan_en at 1, which selects the scan inputs and opens every clock gate.
-set_case_analysis 1 [get_ports scan_en]
+# Hold the scan flops' scan enables at 1, which selects their scan inputs. The case analysis goes
+# on the flops' SE pins and not on scan_en: held at 1 at a clock gate's SE pin, it leaves the timer
+# the gate's conditional clock arc alone, which passes only the falling edge, so no register behind
+# the gate would be timed. scan_en reaches the clock gates as data, with the scan inputs' delays.
+set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDF*" *]
+set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "name == SE"]
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
@@ -30,8 +34,8 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Scan chains
-set_input_delay {*}$outside -max 4000 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -max 4000 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$outside -max 4000 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 

@@ -10,8 +10,13 @@ set_clock_uncertainty -hold 8 [get_clocks reg_clk]
 
 # Hold test_mode at 1, because shift runs only in test mode with every SRAM disabled.
 set_case_analysis 1 [get_ports test_mode]
-# Hold scan_en at 1, because this mode times the shift paths through the scan inputs of every flop.
-set_case_analysis 1 [get_ports scan_en]
+# Hold the scan flops' scan enables at 1, because this mode times the shift paths through the scan
+# inputs of every flop. The case analysis goes on the flops' SE pins and not on scan_en: held at 1
+# at a clock gate's SE pin, it leaves the timer the gate's conditional clock arc alone, which passes
+# only the falling edge, so no register behind the gate would be timed. scan_en reaches the clock
+# gates and the partitions as data, with the scan inputs' delays.
+set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDF*" *]
+set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "name == SE"]
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
@@ -34,8 +39,8 @@ set core_outside [at_mean_arrival clk]
 set register_outside [at_mean_arrival reg_clk]
 
 # Scan chains
-set_input_delay {*}$core_outside -max 5000 [get_ports {scan_in[*]}]
-set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_outside -max 5000 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$core_outside -min 0 [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$core_outside -max 5000 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 

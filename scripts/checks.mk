@@ -312,10 +312,47 @@ flat-timing-reference-bad: check-netlists
 	done ; \
 	rm -f $(FLAT_BAD)/open_clock.v ; test $$failed -eq 0
 
+# Shift-mode clocks: under each level's shift-mode constraints every scan flop takes a rising clock
+# edge, so that the timer checks its scan input (scripts/check_shift_clocks.tcl). The bad input is a
+# copy of the partition's shift-mode constraints that holds the scan_en port at 1 instead of the
+# flops' SE pins: the clock gates then pass only the falling edge, and the check must fail on it.
+CHECK_PART_SHIFT_SDC ?= $(abspath constraints/kvc_part_shift.sdc)
+CHECK_SHIFT := $(CHECK_BUILD)/shift_clocks
+shift_clocks_run = SHIFT_LEVEL=$(1) SHIFT_DEF=$(2) SHIFT_SDC=$(3) SHIFT_LEFS="$(CHECK_CELL_LEFS) $(4)" \
+  SHIFT_BLOCK_LIB=$(5) SHIFT_LIBS="$(CHECK_FAST_LIBS)" TECH_LEF=$(CHECK_TECH_LEF) \
+  $(CHECK_OPENROAD) scripts/check_shift_clocks.tcl > $(6) 2>&1
+.PHONY: check-shift-clocks check-shift-clocks-bad
+# CHECK_SHIFT_LEVELS=part checks the partition alone, as continuous integration does on its placement.
+CHECK_SHIFT_LEVELS ?= part top
+check-shift-clocks:
+	@mkdir -p $(CHECK_SHIFT)
+	@failed=0 ; logs="" ; \
+	$(if $(filter part,$(CHECK_SHIFT_LEVELS)),$(call shift_clocks_run,$(CHECK_PART_NAME),$(CHECK_PART_DEF),$(CHECK_PART_SHIFT_SDC),,,$(CHECK_SHIFT)/$(CHECK_PART_NAME).log) \
+	  || failed=1 ; logs="$$logs $(CHECK_SHIFT)/$(CHECK_PART_NAME).log" ;) \
+	$(if $(filter top,$(CHECK_SHIFT_LEVELS)),$(call shift_clocks_run,$(CHECK_TOP_NAME),$(CHECK_TOP_DEF),$(CHECK_TOP_SHIFT_SDC),$(CHECK_PART_ABSTRACT),$(CHECK_PART_LIB_FAST),$(CHECK_SHIFT)/$(CHECK_TOP_NAME).log) \
+	  || failed=1 ; logs="$$logs $(CHECK_SHIFT)/$(CHECK_TOP_NAME).log" ;) \
+	test -n "$$logs" || { echo "check-shift-clocks: no level in CHECK_SHIFT_LEVELS" ; exit 1 ; } ; \
+	grep -h '^check_shift_clocks' $$logs ; \
+	test $$failed -eq 0 && echo "check-shift-clocks: PASS" || { echo "check-shift-clocks: FAIL" ; exit 1 ; }
+
+check-shift-clocks-bad:
+	@mkdir -p $(CHECK_SHIFT)
+	@sed -e '/^set scan_flops /d' -e 's/^set_case_analysis 1 \[get_pins -of_objects \$$scan_flops .*/set_case_analysis 1 [get_ports scan_en]/' \
+	  $(CHECK_PART_SHIFT_SDC) > $(CHECK_SHIFT)/port_case.sdc
+	@grep -q '^set_case_analysis 1 \[get_ports scan_en\]$$' $(CHECK_SHIFT)/port_case.sdc && ! grep -q scan_flops $(CHECK_SHIFT)/port_case.sdc \
+	  || { echo "check-shift-clocks-bad: the bad copy of the constraints was not made" ; exit 1 ; }
+	@status=0 ; \
+	$(call shift_clocks_run,$(CHECK_PART_NAME),$(CHECK_PART_DEF),$(CHECK_SHIFT)/port_case.sdc,,,$(CHECK_SHIFT)/port_case.log) \
+	  || status=$$? ; \
+	grep -h '^check_shift_clocks' $(CHECK_SHIFT)/port_case.log ; \
+	if [ $$status -ne 0 ] && grep -q 'get no rising clock edge' $(CHECK_SHIFT)/port_case.log ; then \
+	  echo "check-shift-clocks-bad: scan_en held at the port fails, as it must" ; \
+	else echo "check-shift-clocks-bad: scan_en held at the port does not fail" ; exit 1 ; fi
+
 # Every project check of both levels, the scan shift, the clock report and the hand-off read-back
 # included; each runs even when an earlier one fails
-CHECK_TARGETS ?= check-slvt check-outline check-bus-plan check-spares scan-shift check-hold-cells flat-timing \
-  clock-report top-handoff-readback
+CHECK_TARGETS ?= check-slvt check-outline check-bus-plan check-spares scan-shift check-shift-clocks \
+  check-shift-clocks-bad check-hold-cells flat-timing clock-report top-handoff-readback
 checks:
 	@failed="" ; \
 	for target in $(CHECK_TARGETS) ; do \
@@ -422,8 +459,8 @@ N2_PART       := kvc_part_n2
 N2_TOP        := kvc_top_n2
 N2_PART_BUILD := $(abspath build/$(N2_PART))
 N2_TOP_BUILD  := $(abspath build/$(N2_TOP))
-N2_CHECK_TARGETS ?= check-slvt check-outline check-bus-plan check-spares scan-shift check-hold-cells flat-timing \
-  clock-report check-handoff-readback
+N2_CHECK_TARGETS ?= check-slvt check-outline check-bus-plan check-spares scan-shift check-shift-clocks \
+  check-shift-clocks-bad check-hold-cells flat-timing clock-report check-handoff-readback
 N2_CHECK_ARGS = CHECK_BUILD=$(N2_CHECKS) SCAN_BUILD=$(N2_CHECKS)/scan CHECK_PART_NAME=$(N2_PART) CHECK_TOP_NAME=$(N2_TOP) \
   CHECK_PART_DEF=$(call first_file,$(N2_PART_BUILD)/final.def $(N2_PART_BUILD)/def/3_5_place_dp.def) \
   CHECK_TOP_DEF=$(call first_file,$(N2_TOP_BUILD)/final.def $(N2_TOP_BUILD)/placed.def) \

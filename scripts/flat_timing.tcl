@@ -265,9 +265,25 @@ if {!$estimate} {
   set_propagated_clock $real_clocks
 }
 
-# Require the rising clock edge at every register, since every register of the design uses it
+# Require the rising clock edge at every register, since every register of the design uses it. The
+# timer's arrivals decide, not the structure: a clock gate whose SE pin the constraints hold at 1
+# passes only the falling edge, which all_registers -rise_clock does not see.
+proc rise_arrives {pin} {
+  sta::redirect_string_begin
+  report_arrival $pin
+  set text [sta::redirect_string_end]
+  if {[string trim $text] eq ""} {
+    stop "no arrival report at [get_full_name $pin]"
+  }
+  regexp -line {^\(\S+ [\^v]\) r -?[0-9]} $text
+}
 set registers [all_registers -edge_triggered -clock_pins]
-set rising [all_registers -edge_triggered -clock_pins -rise_clock [all_clocks]]
+set rising {}
+foreach pin $registers {
+  if {[rise_arrives $pin]} {
+    lappend rising $pin
+  }
+}
 set unclocked_count [expr {[llength $registers] - [llength $rising]}]
 puts "flat_timing: [llength $rising] of [llength $registers] register clock pins see a rising clock edge"
 
