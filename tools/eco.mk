@@ -178,10 +178,10 @@ eco-clean:
 	rm -rf $(ECO_BUILD)
 
 # The project's checks on the ECO'd top with the base's partition: SLVT, outline, bus plan, spares
-# with the ECO's used list, scan shift through every chain of the ECO netlist, hold cells, flat
-# timing with the partitions' minimum input budgets and the clock report; then the ECO's hand-off
-# read-back, its abstract against the base's, its supply sources, and the used-list check seen
-# failing once.
+# with the ECO's used list, scan shift through every chain of the ECO netlist, the shift-mode clocks
+# of both levels (and that check failing on bad constraints), hold cells, flat timing with the
+# partitions' minimum input budgets and the clock report; then the ECO's hand-off read-back, its
+# abstract against the base's, its supply sources, and the used-list check seen failing once.
 ECO_CHECKS := $(abspath build/checks_eco)
 ECO_CHECK_ARGS = CHECK_BUILD=$(ECO_CHECKS) SCAN_BUILD=$(ECO_CHECKS)/scan CHECK_TOP_DEF=$(ECO_BUILD)/final.def \
   CHECK_PART_DEF=$(BASE_PART)/final.def CHECK_PART_ABSTRACT=$(ECO_VIEWS)/kvc_part.lef \
@@ -189,7 +189,8 @@ ECO_CHECK_ARGS = CHECK_BUILD=$(ECO_CHECKS) SCAN_BUILD=$(ECO_CHECKS)/scan CHECK_T
   CHECK_PART_SIGNOFF=$(abspath build/signoff_kvc_part) CHECK_TOP_SIGNOFF=$(abspath build/signoff_$(ECO)) \
   CHECK_PART_SPARES=$(BASE_PART)/spares.tsv CHECK_TOP_SPARES=$(ECO_PLAN) CHECK_TOP_USED=$(ECO_USED) \
   CHECK_ECO_DEF=$(ECO_BUILD)/final.def CHECK_ECO_USED=$(ECO_USED) \
-  CHECK_TARGETS="check-slvt check-outline check-bus-plan check-spares scan-shift check-hold-cells flat-timing clock-report"
+  CHECK_TARGETS="check-slvt check-outline check-bus-plan check-spares scan-shift check-shift-clocks check-shift-clocks-bad \
+  check-hold-cells flat-timing clock-report"
 .PHONY: eco-checks eco-bumps-check eco-chain-order
 eco-checks:
 	@failed="" ; \

@@ -84,7 +84,8 @@ $(eval $(call part_key,synth,$(PART_RTL) constraints/kvc_part.sdc tools/synth_kv
 $(eval $(call part_key,floorplan,$(PART_STAMPS)/synth.key $(PART_CONFIGS) $(PART_HOOKS) flow/scripts/spare_cells.tcl,$(PART_FLOW_DONT_USE) $(FLOW_FILL_CELLS)))
 $(eval $(call part_key,place,$(PART_STAMPS)/floorplan.key flow/scripts/kvc_part_checks.tcl tools/kvc_part_laypnr.tcl,))
 $(eval $(call part_key,eqcheck,$(PART_STAMPS)/place.key tools/eqcheck_kvc_part.yaml,))
-$(eval $(call part_key,check,$(PART_STAMPS)/place.key scripts/check_floorplan.tcl,))
+$(eval $(call part_key,check,$(PART_STAMPS)/place.key scripts/check_floorplan.tcl scripts/check_shift_clocks.tcl \
+  scripts/checks.mk constraints/kvc_part_shift.sdc,))
 $(eval $(call part_key,picture,$(PART_STAMPS)/place.key scripts/layout_picture.tcl,))
 
 .PHONY: FORCE part-synth part-floorplan part-place part-equiv part-check part-picture part-ci part-routed-picture
@@ -154,7 +155,12 @@ $(PART_STAMPS)/eqcheck.done: $(PART_STAMPS)/eqcheck.key $(PART_STAMPS)/place.don
 	  status=$$? ; tail -5 eqcheck.log ; test $$status -eq 0
 	touch $@
 
-# Floorplan and scan targets on the placed layout
+# Floorplan and scan targets on the placed layout; then every scan flop clocked with a rising edge
+# under the shift-mode constraints, and the same check seen failing on constraints that hold the
+# scan_en port at 1 (scripts/checks.mk)
+PART_SHIFT_CHECK = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) CHECK_SHIFT_LEVELS=part \
+  CHECK_PART_NAME=$(PART) CHECK_PART_DEF=$(PART_BUILD)/def/3_5_place_dp.def CHECK_BUILD=$(PART_BUILD)/checks \
+  CHECK_CPUS=$(PART_CPUS)
 part-check: $(PART_STAMPS)/check.done
 $(PART_STAMPS)/check.done: $(PART_STAMPS)/check.key $(PART_STAMPS)/place.done
 	@$(PART_ENV) PART_DEF=$(PART_BUILD)/def/3_5_place_dp.def \
@@ -163,6 +169,8 @@ $(PART_STAMPS)/check.done: $(PART_STAMPS)/check.key $(PART_STAMPS)/place.done
 	  MACRO_ROWS_HALO_X=$(call part_variable,MACRO_ROWS_HALO_X) \
 	  PART_SCAN_CHAINS=$(call part_variable,PART_SCAN_CHAINS) \
 	  $(PART_PIN) openroad -exit scripts/check_floorplan.tcl
+	@$(PART_SHIFT_CHECK) check-shift-clocks
+	@$(PART_SHIFT_CHECK) check-shift-clocks-bad
 	touch $@
 
 # Picture of the placed layout, written under build/; make pictures copies it into runs/
