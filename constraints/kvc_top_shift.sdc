@@ -15,8 +15,11 @@ set_case_analysis 1 [get_ports test_mode]
 # at a clock gate's SE pin, it leaves the timer the gate's conditional clock arc alone, which passes
 # only the falling edge, so no register behind the gate would be timed. scan_en reaches the clock
 # gates and the partitions as data, with the scan inputs' delays.
+# A netlist from synthesis, before the scan flops are swapped in, has none to hold.
 set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDF*" *]
-set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "name == SE"]
+if {[llength $scan_flops] > 0} {
+  set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "name == SE"]
+}
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay

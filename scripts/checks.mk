@@ -337,8 +337,7 @@ check-shift-clocks:
 
 check-shift-clocks-bad:
 	@mkdir -p $(CHECK_SHIFT)
-	@sed -e '/^set scan_flops /d' -e 's/^set_case_analysis 1 \[get_pins -of_objects \$$scan_flops .*/set_case_analysis 1 [get_ports scan_en]/' \
-	  $(CHECK_PART_SHIFT_SDC) > $(CHECK_SHIFT)/port_case.sdc
+	@sed -e '/^set scan_flops /,/^}/c\set_case_analysis 1 [get_ports scan_en]' $(CHECK_PART_SHIFT_SDC) > $(CHECK_SHIFT)/port_case.sdc
 	@grep -q '^set_case_analysis 1 \[get_ports scan_en\]$$' $(CHECK_SHIFT)/port_case.sdc && ! grep -q scan_flops $(CHECK_SHIFT)/port_case.sdc \
 	  || { echo "check-shift-clocks-bad: the bad copy of the constraints was not made" ; exit 1 ; }
 	@status=0 ; \
