@@ -588,10 +588,15 @@ The longest chain loads in 2,123 cycles, 21.2 us at 100 MHz. The project's
 scan shift check of run top-27 shifted a pattern through all 12 chains in the
 routed netlists (23,227 scan flops). The constraints time the functional and
 the shift mode, and a capture cycle (``test_mode`` at 1, ``scan_en`` at 0) has
-no constraints of its own. In the shift mode the open timer passes no rising
-edge through a clock gate (section Hand-off views), so its shift timing covers
-only the 7,983 register clock pins without a gate, of 23,175 (run top-27). The
-shift of the others is shown by the simulation alone.
+no constraints of its own. The shift mode holds the scan flops' SE pins at 1,
+not the ``scan_en`` port: held at 1 at a clock gate's SE pin, it would leave
+the timer the ICGx1's conditional clock arc alone, which passes only the
+falling edge, and no register behind a gate would be timed. ``scan_en``
+reaches the clock gates and the partitions as data, with the scan inputs' port
+delays. The constraints find the scan flops as the cells named ``SDF*``; keep
+this form in a chip-level shift mode. ``make check-shift-clocks``
+counts the scan flops that the shift-mode timer clocks with a rising edge at
+each level; it must equal the number of scan flops.
 
 
 Hand-off views
@@ -649,14 +654,18 @@ delays from the mean clock arrival through a procedure of the sign-off tools. Th
 hand-off copies name instead a register clock pin near that mean as
 ``-reference_pin``, found on the routed top at the slow corner, and set the
 clocks propagated. A comment above each reference gives the mean and the
-pin's own arrival (464.3 ps and 458.6 ps for ``clk``, 513.2 ps and 513.2 ps
-for ``reg_clk``, run top-27). The reference is always a register without a
-clock gate. With ``scan_en`` held at 1 the open timer passes only the falling
-clock edge through a clock gate, so in the shift mode it sees no rising edge
-at the 15,192 register clock pins behind a gate (run top-27), and a budget counted from
-one of them would leave the ports untimed. For the same reason the registers
-behind a clock gate are not timed in the shift mode by an open-timer session
-that reads these constraints.
+pin's own arrival (466.1 ps and 466.2 ps for ``clk``, 538.1 ps and 538.1 ps
+for ``reg_clk``, run eco-03). The reference is the sign-off procedure's pin
+unless a clock gate feeds it, and then the register without a clock gate
+nearest the mean (for ``clk`` of the ECO'd top a spare flop,
+``spare_c04_1``). It is found at the slow corner and serves every corner. At
+the fast corner it lies 3.7 ps after the top's mean, and the read-back's hold
+on the scan inputs there, +6.0 ps, rests on that: with the gated register
+nearest the mean, which lies 0.8 ps before it at the fast corner, the
+read-back read -1.2 ps (run eco-03). The shift-mode constraints hold the scan
+flops' SE pins at 1 and leave ``scan_en`` free at the clock gates, so every
+register, gated or not, has its rising clock edge in the shift mode too
+(section Test).
 
 When you time both netlists flat, derate the partitions' banks
 (``fakeram_256x128``) by 10% as well, early and late, because their only
@@ -942,11 +951,11 @@ be read again. After a new build, take the new value from the same place.
    * - Chain lengths and the shift of all chains
      - top-27
      - ``make scan-shift``
-   * - Register clock pins without a rising edge in the shift mode
-     - top-27
-     - read-back, session ``netlist_shift_slow``
+   * - Register clock pins with a rising edge in the shift mode
+     - eco-03
+     - read-back, session ``netlist_shift_slow``; ``make check-shift-clocks``
    * - Reference pins of the hand-off constraints
-     - top-27
+     - eco-03
      - comments in ``kvc_top.sdc`` and ``kvc_top_shift.sdc`` of the hand-off
    * - Picture of the routed top
      - top-27
