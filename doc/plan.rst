@@ -1242,7 +1242,10 @@ that consecutive flops share a leaf wherever they can; each chain keeps its
 length. Every clock gate sits behind the
 clock-gate wrapper, whose test enable is tied to ``scan_en``, so gated flops
 shift. ``test_mode`` is static and switches every SRAM's chip enable off. In
-the shift mode both clocks run at 100 MHz with coincident edges. The placement
+the shift mode both clocks run at 100 MHz with coincident edges, and the
+constraints hold the scan flops' SE pins at 1, not ``scan_en``, whose case
+analysis at a clock gate's SE pin would pass only the falling clock edge to
+the registers behind the gate. The placement
 runs with the RTL of commit 6d33b79 stitched 4,245 scan flops in a partition,
 in chains of 2,122 and 2,123, and 5,985 in the top, in chains of 1,496 or
 1,497. With the RTL of commit 4e3b43b (run top-21) the top has 6,247, in

@@ -81,3 +81,7 @@ v1.6-part,kvc_part,release sign-off,0.013,0.000,0.003,,0,3236,release build of c
 v1.6-eco,kvc_top_eco,release sign-off,0.034,0.000,0.003,0,0,4186,release build of commit e95a180 (tag v1.6): release 1.5's ECO on the rebuilt base; whole and --release sign-off SIGNOFF PASS with both faults caught; figures equal eco-02; make eco-checks PASS
 v1.6-part-n2,kvc_part_n2,release sign-off,0.016,0.000,0.006,,0,2929,release build of commit e95a180 (tag v1.6): derivative partition; whole and --release sign-off SIGNOFF PASS with the planted fault caught; figures equal part-n2-01
 v1.6-top-n2,kvc_top_n2,release sign-off,0.018,0.000,0.003,0,0,4163,release build of commit e95a180 (tag v1.6): derivative top; whole and --release sign-off SIGNOFF PASS with the planted faults caught; figures equal top-n2-04; make n2-checks PASS
+part-26,kvc_part,sign-off,0.013,0.000,0.003,,0,3236,release 1.7 shift constraints (SE pins of the scan flops held at 1 instead of scan_en) on the base partition rebuilt from e6f9401; SIGNOFF PASS; shift setup +1866.3 ps SS and hold +2.7 ps FF; check-shift-clocks 4271 of 4271 (release 1.6's constraints 1369)
+eco-03,kvc_top_eco,sign-off,0.034,0.000,0.003,0,0,4186,release 1.7 shift constraints on release 1.5's ECO'd top; SIGNOFF PASS (32 passed); shift +454.2 ps SS and +3.3 ps FF; flat 23427 of 23427 register pins clocked in every session and shift +454.2 / +2.7 ps; eco-checks PASS after the hand-off reference rule was restored (a gated reference read -1.2 ps fast hold on the scan inputs in the read-back)
+part-n2-02,kvc_part_n2,sign-off,0.016,0.000,0.006,,0,2929,release 1.7 shift constraints on the derivative partition; SIGNOFF PASS (30 passed); shift +1871.3 ps SS and +5.6 ps FF; check-shift-clocks 4090 of 4090 (release 1.6's constraints 1386 on the placement)
+top-n2-05,kvc_top_n2,sign-off,0.018,0.000,0.003,0,0,4163,release 1.7 shift constraints on the derivative top; SIGNOFF PASS (31 passed); shift +452.8 ps SS and +2.5 ps FF; flat 22704 of 22704 clocked and shift +452.8 / +2.5 ps; n2-checks PASS

@@ -16,6 +16,28 @@ from the same RTL.
 
 ## Status
 
+Release 1.7, commit fd11f37 (tag `v1.7`), mends the scan shift mode's
+constraints of both levels, which both grades share. Release 1.6's shift
+constraints held the `scan_en` port at 1; at the SE pin of an ICGx1 clock gate
+that leaves the timer the cell's conditional clock arc alone, which passes
+only the falling edge, so no register behind a clock gate (two in three) had
+its scan input timed in the shift mode, in sign-off, the flat timing or the
+hand-off read-back. The constraints now hold the scan flops' SE pins at 1 and
+let `scan_en` reach the clock gates as data, and `make check-shift-clocks`
+holds every level to it: the number of scan flops that the shift-mode timer
+clocks with a rising edge must equal the number of scan flops (4,271 of 4,271
+in `kvc_part`, 6,302 of 6,302 in `kvc_top`; release 1.6's constraints give
+1,369 of 4,271, and `make check-shift-clocks-bad` must fail on them). The
+layouts are release 1.6's, unchanged: the flow's hold repair had always left
+`scan_en` free and timed those paths, and with the mended constraints every
+level and the flat design meet setup and hold in the shift mode at every
+corner, so nothing was repaired. Every level's whole sign-off ran again and
+passed; the record is `runs/shift_mode.rst`. The interface specification, plan,
+bus plan and integration guide also state the figures that the design follows
+where they had stated others (first gather t+6 after a window token, the
+waits behind a bank write of 27 and 114 cycles, the clear's wait, the shift
+mode's minimum input delays) and the outcomes that they had left open.
+
 Release 1.6, commit e95a180 (tag `v1.6`), adds the two-rotator derivative, a grade of its own for a chip
 whose attention engine takes a token every 8 cycles: `kvc_top_n2` with four
 copies of `kvc_part_n2`, two rotators a partition, built from the same RTL,
@@ -85,8 +107,9 @@ Each release is named by its commit, since tags do not travel with every copy
 of the repository: release 1.0 is commit dd022f1 (tag `v1.0`), release 1.1 is
 commit 01f66b3 (tag `v1.1`), release 1.2 is commit f773240 (tag `v1.2`),
 release 1.3 is commit 093b3ac (tag `v1.3`), release 1.4 is commit e6f9401
-(tag `v1.4`), release 1.5 is commit 7922933 (tag `v1.5`) and release 1.6
-is commit e95a180 (tag `v1.6`). To build
+(tag `v1.4`), release 1.5 is commit 7922933 (tag `v1.5`), release 1.6
+is commit e95a180 (tag `v1.6`) and release 1.7 is commit fd11f37 (tag
+`v1.7`). To build
 one, `git clone` the repository, `git checkout` its commit in a folder with
 no build folder, and run `make release` there. Releases 1.0 and 1.1 are
 signed off at 1.0 GHz, the later ones at 909 ps. Release 1.3's commit builds
@@ -95,7 +118,8 @@ patches, scripts and sign-off configuration. Release 1.5's commit builds
 release 1.4's levels from commit e6f9401 (`make base`, which needs the
 repository's history, as a clone has it) and then its ECO on the routed top.
 Release 1.6's commit builds release 1.5 in the same way and, beside it, the
-two-rotator derivative from its own RTL.
+two-rotator derivative from its own RTL; release 1.7's commit builds the same
+layouts and signs them off with the mended shift constraints.
 
 Since the first full pass, an evicting append no longer holds the gathers of
 other layers (design review D1). The workload run fails any gap between
@@ -117,7 +141,7 @@ in release 1.1 (`runs/hold_recovery.rst`).
 | hold, fast corner | >= 0 | partition +5.6 ps; top +2.5 ps; flat +2.5 ps | +2.7; +3.3; +2.7 ps | same runs |
 | core clock 1.0 GHz | setup slack >= 0 | not timed at 1,000 ps | not timed | `runs/speed_grade.rst` (release 1.2) |
 | partition budgets | minimum input delays held at all four placements | held at FF: u_part3 append +26.4, notify +7.1 ps after its mean clock (budgets 20 and 0 ps); u_part0 broadcast +21.8 ps (budget 0) | u_part3 append +25.8, notify +4.7 ps | flat timing |
-| scan shift, 100 MHz | setup and hold >= 0, chains within one flop at each level | top +452.8 ps, +2.5 ps; chains of 2,045 and 2,045 (partition), 1,575 and 1,576 (top); all 12 shift | +454.2, +3.3 ps; 2,135 and 2,136, 1,575 and 1,576 | sign-off; scan shift check |
+| scan shift, 100 MHz | setup and hold >= 0, chains within one flop at each level | every scan flop timed; partition +1,871.3 ps, +5.6 ps; top +452.8 ps, +2.5 ps; flat +452.8 ps, +2.5 ps; chains of 2,045 and 2,045 (partition), 1,575 and 1,576 (top); all 12 shift | every scan flop timed; +1,866.3, +2.7; +454.2, +3.3; +454.2, +2.7 ps; 2,135 and 2,136, 1,575 and 1,576 | release 1.7's sign-offs and flat timing; `make check-shift-clocks`; scan shift check |
 | gather latency | at most 18 cycles | 17 cycles (plan 17), RTL and both netlists | 16 | bench run workload; sign-off `gatesim` |
 | token spacing | 16/N cycles, no gaps but the idle cycles between tokens | 8 cycles, four beats back to back; `gather_gap_cycles 0` | 4 cycles; `gather_gap_cycles 0` | same runs |
 | `token_cycles` times `rotators` | at most 16 | 8 x 2 = 16 | 4 x 4 = 16 | sign-off `goals` |
@@ -155,7 +179,10 @@ views (with a 10% timing derate) and are estimates. `runs/runs.csv` lists
 every run, and `runs/` holds the run records, the sign-off and flat timing
 excerpts, the hand-off read-back and the layout pictures.
 
-Closed in release 1.6: the two-rotator grade that the requirements accept,
+Closed in release 1.7: the shift mode times the scan input of every scan
+flop, gated or not, at both levels, in the flat timing and in the hand-off
+views, and a check of the project holds it; the flat timing's count of
+clocked registers reads the timer's arrivals. Closed in release 1.6: the two-rotator grade that the requirements accept,
 with its own macros, sign-offs and hand-off views; the flat timing's port
 reference (design review D-N1), which let the derivative's top close without
 the released top's 30 ps setup margin; the rewrite order at N = 2 (D-N3),
@@ -172,15 +199,16 @@ What was not checked, or only in part:
   into the sink store SRAMs 6 ps worse than the top alone in the first
   layout; the routed repair holds those inputs 10 ps past the constraints for
   it, a margin set from that one layout.
-- In the shift mode the timer drops the rising clock through the ICGx1 clock
-  gates while `scan_en` is held at 1, so the registers behind clock gates get
-  no clock arrival there and their scan paths are not timed in the shift
-  mode by the flat timing or the hand-off read-back (8,142 of 23,334 core
-  clock register pins are timed in the released top, at both grades alike).
-  The scan shift simulation of every chain passes on the netlists, and
-  sign-off's shift-mode timing passes; whether sign-off times those paths was
-  not checked. The flat check's count of register pins with a rising edge
-  reads the structure and misses this.
+- The shift constraints find the scan flops as the cells named `SDF*`; a
+  scan cell of another name would escape the case analysis, and the shift
+  clock check counts the same cells. The capture cycle has no constraints of
+  its own.
+- The hand-off constraints' reference pin is found at the slow corner and
+  serves every corner. For `clk` of the ECO'd top it is a spare flop without
+  a clock gate that lies 3.7 ps after the top's mean arrival at the fast
+  corner; the read-back's fast-corner hold on the scan inputs, +6.0 ps, rests
+  on that, and reads -1.2 ps with the gated register nearest the mean
+  (integration guide, section Hand-off views).
 - The derivative's partition budgets were not derived anew: its flat timing
   reads every bus against the released budgets and each holds (table above),
   so they are kept.
@@ -265,7 +293,8 @@ ECO on the base's routed top, final reports, GDS, pictures and hand-off
 views in `build/kvc_top_eco`), the ECO'd top's whole sign-off
 (`make eco-signoff`) and the project's checks of the ECO'd top with the base
 partition (`make eco-checks`): SLVT share, outline and cell count, bus plan,
-spare cells with the ECO's used list, scan shift of every chain, hold cells,
+spare cells with the ECO's used list, scan shift of every chain, the
+shift-mode clocks of both levels (`make check-shift-clocks`), hold cells,
 flat timing, the clock report, the hand-off read-back, the abstract against
 release 1.4's, the supply points, the used-list check on a bad list and the
 chain order against the base's. It takes about two hours on this machine,
@@ -275,7 +304,7 @@ runs what continuous integration runs (`bash .ci/run` wraps it): sign-off's
 function checks of the ECO'd top, the partition and both derivative levels
 (bench, coverage and mutants), `make rtl-equiv`, the partition and the
 derivative's partition through placement, their equivalence with the RTL,
-their floorplan and scan checks, and the early sign-off of both levels of
+their floorplan, scan and shift-clock checks, and the early sign-off of both levels of
 both grades. It leaves out the layouts after placement, the whole sign-offs
 and the project's checks of routed layouts, which `make release` runs. `make help`
 lists the other targets: `make model` for the protocol models, `make cases` for the test
@@ -283,6 +312,7 @@ inputs, `make unit` and `make xcheck` for the simulator runs, and the flow
 targets of both levels (`part-signoff`, `top-all`, `top-signoff`). Checks
 that must be seen to fail on a bad input have targets of their own
 (`spares-bad`, `spares-used-bad`, `clock-report-bad`, `repair-buffers-unknown`,
+`check-shift-clocks-bad`,
 `top-handoff-readback-bad`, `scan-shift-cut`). The flow targets of both
 levels (`part-views`, `top-all`) still build a layout from the checkout's own
 RTL, which for release 1.5 is not the release: the release is the base with
