@@ -453,9 +453,10 @@ value after a core reset. A register-port reset alone changes no register.
      - 0x4B564303
      - [31:0] block identifier, [7:0] the revision. Revision 1
        (0x4B564301) is releases 1.0 to 1.2, revision 2 (0x4B564302) is
-       releases 1.3 and 1.4, revision 3 is release 1.5. Release 1.4 is a new
-       layout of release 1.3's function; release 1.5 is release 1.4's layout
-       changed in its metal layers.
+       releases 1.3 and 1.4, revision 3 is releases 1.5 to 1.7, both grades.
+       Release 1.4 is a new layout of release 1.3's function; release 1.5 is
+       release 1.4's layout changed in its metal layers, and releases 1.6 and
+       1.7 keep its layout.
    * - 0x004
      - STATUS
      - RO
