@@ -203,6 +203,11 @@ What was not checked, or only in part:
   scan cell of another name would escape the case analysis, and the shift
   clock check counts the same cells. The capture cycle has no constraints of
   its own.
+- The waits of a gather behind its own layer's bank write (27 and 114
+  cycles, from runs of up to 16 cycles of reads of one bank across
+  back-to-back gathers) and behind a clear (40 cycles from the last thing it
+  waits for) are derived in the plan; no bench case drives them to those
+  bounds.
 - The hand-off constraints' reference pin is found at the slow corner and
   serves every corner. For `clk` of the ECO'd top it is a spare flop without
   a clock gate that lies 3.7 ps after the top's mean arrival at the fast
