@@ -1,3 +1,77 @@
+Release 1.7
+===========
+
+Release 1.7 of Diphda-KVC is commit fd11f37, tagged ``v1.7``: release 1.6's
+layouts of both grades, rebuilt unchanged from their sources, signed off with
+the mended shift-mode constraints (``runs/shift_mode.rst``). Its ``make
+release`` is release 1.6's: release 1.5's chain and, beside it, the
+derivative's, with the shift-mode clock check and its bad input now in
+``make eco-checks`` and ``make n2-checks``.
+
+
+The build
+---------
+
+A fresh clone of commit fd11f37, placed where sign-off's ``lock`` check
+compares the locked limits, models and cases, with no build folder, ran
+``make release`` once, without an edit, on 2026-12-25 from 17:08:11 to
+19:33:51 (146 minutes, 15 cores, 47 GB), and no step failed. After the
+build, ``git status`` in the clone showed no changed file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16
+
+   * - Step
+     - Ended
+   * - Release 1.5 base: partition, synthesis to GDS, views, picture
+     - 17:19:21
+   * - Derivative: partition, synthesis to GDS, views, picture
+     - 17:23:34
+   * - Release 1.5 base: top, synthesis to GDS, hand-off views
+     - 17:26:16
+   * - Derivative: top, synthesis to GDS, hand-off views, pictures
+     - 17:32:23
+   * - Release 1.5 base: partition whole sign-off
+     - 17:38:23
+   * - Derivative: partition whole sign-off
+     - 17:50:46
+   * - Release 1.5 base: top layout figures
+     - 17:59:29
+   * - Release 1.5: ECO, final reports, GDS, pictures, hand-off views
+     - 18:04:34
+   * - Derivative: top whole sign-off
+     - 18:17:39
+   * - Release 1.5: ECO'd top whole sign-off
+     - 18:33:54
+   * - Derivative: partition sign-off with ``--release``
+     - 18:46:58
+   * - Derivative: top sign-off with ``--release``
+     - 19:04:19
+   * - Release 1.5: partition sign-off with ``--release``
+     - 19:14:57
+   * - Release 1.5: ECO'd top sign-off with ``--release``
+     - 19:33:51
+
+The times come from the build's stamps and the sign-off folders' reports.
+
+Verdicts: release 1.5's base partition whole and ``--release`` sign-off
+SIGNOFF PASS (29 passed); its ECO'd top whole and ``--release`` sign-off
+SIGNOFF PASS (32 passed, ``record`` included, ``levels`` reading the base
+partition's run, both faults caught); ``make eco-checks`` PASS, with the
+shift-mode clocks of both levels (4,271 of 4,271 and 6,302 of 6,302 scan
+flops), the bad constraints failing as they must (1,369 of 4,271) and flat
+timing clocking 23,427 of 23,427 register pins in every session. The
+derivative's partition whole and ``--release`` sign-off SIGNOFF PASS (30
+passed); its top whole and ``--release`` sign-off SIGNOFF PASS (31 passed);
+``make n2-checks`` PASS (4,090 of 4,090 and 6,303 of 6,303; bad input 1,386 of
+4,090; flat 22,704 of 22,704). Shift-mode slack equals the development runs
+part-26, eco-03, part-n2-02 and top-n2-05: setup at SS +1,866.3, +454.2,
++1,871.3 and +452.8 ps, hold at FF +2.7, +3.3, +5.6 and +2.5 ps; flat shift
+hold at FF +2.7 ps (released grade) and +2.5 ps (derivative). The continuous
+integration run of commit fd11f37 passed 11 of 11 steps before the build.
+
+
 Release 1.6
 ===========
 

@@ -85,3 +85,7 @@ part-26,kvc_part,sign-off,0.013,0.000,0.003,,0,3236,release 1.7 shift constraint
 eco-03,kvc_top_eco,sign-off,0.034,0.000,0.003,0,0,4186,release 1.7 shift constraints on release 1.5's ECO'd top; SIGNOFF PASS (32 passed); shift +454.2 ps SS and +3.3 ps FF; flat 23427 of 23427 register pins clocked in every session and shift +454.2 / +2.7 ps; eco-checks PASS after the hand-off reference rule was restored (a gated reference read -1.2 ps fast hold on the scan inputs in the read-back)
 part-n2-02,kvc_part_n2,sign-off,0.016,0.000,0.006,,0,2929,release 1.7 shift constraints on the derivative partition; SIGNOFF PASS (30 passed); shift +1871.3 ps SS and +5.6 ps FF; check-shift-clocks 4090 of 4090 (release 1.6's constraints 1386 on the placement)
 top-n2-05,kvc_top_n2,sign-off,0.018,0.000,0.003,0,0,4163,release 1.7 shift constraints on the derivative top; SIGNOFF PASS (31 passed); shift +452.8 ps SS and +2.5 ps FF; flat 22704 of 22704 clocked and shift +452.8 / +2.5 ps; n2-checks PASS
+v1.7-part,kvc_part,release sign-off,0.013,0.000,0.003,,0,3236,release build of commit fd11f37 (tag v1.7): make release from a fresh clone in 146 minutes; whole and --release sign-off SIGNOFF PASS; figures equal part-26
+v1.7-eco,kvc_top_eco,release sign-off,0.034,0.000,0.003,0,0,4186,release build of commit fd11f37 (tag v1.7): whole and --release sign-off SIGNOFF PASS with both faults caught; figures equal eco-03; make eco-checks PASS with check-shift-clocks 4271/4271 and 6302/6302
+v1.7-part-n2,kvc_part_n2,release sign-off,0.016,0.000,0.006,,0,2929,release build of commit fd11f37 (tag v1.7): whole and --release sign-off SIGNOFF PASS; figures equal part-n2-02
+v1.7-top-n2,kvc_top_n2,release sign-off,0.018,0.000,0.003,0,0,4163,release build of commit fd11f37 (tag v1.7): whole and --release sign-off SIGNOFF PASS; figures equal top-n2-05; make n2-checks PASS with check-shift-clocks 4090/4090 and 6303/6303

@@ -36,7 +36,12 @@ passed; the record is `runs/shift_mode.rst`. The interface specification, plan,
 bus plan and integration guide also state the figures that the design follows
 where they had stated others (first gather t+6 after a window token, the
 waits behind a bank write of 27 and 114 cycles, the clear's wait, the shift
-mode's minimum input delays) and the outcomes that they had left open.
+mode's minimum input delays) and the outcomes that they had left open. A
+fresh clone of commit fd11f37 with no build folder ran `make release` without
+an edit in 146 minutes: every sign-off of both grades, with and without
+`--release`, ended SIGNOFF PASS, `make eco-checks` and `make n2-checks`
+passed, and the clone had no changed file (`runs/release.rst`). Later commits
+change only documents and run records.
 
 Release 1.6, commit e95a180 (tag `v1.6`), adds the two-rotator derivative, a grade of its own for a chip
 whose attention engine takes a token every 8 cycles: `kvc_top_n2` with four
